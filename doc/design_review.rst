@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed twice by reading and arithmetic, against the
+requirements. The table keeps every finding that held for the plan, with its
+failing case, its severity, the fix now in the design, and the test or run
+that covers it. Bench runs are named as in the test plan of the
+specification (``+test=NAME``). A finding whose covering run has not passed
+is listed in ``tb/pending`` or ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The throughput figure ran from a chunk's first offered beat to its
+       last accepted beat. D(c) and X(c) are never adjacent, so at the real-time
+       cadence a correct design read 8,184 cycles against a goal of 5,000.
+     - serious
+     - ``chunk_cycles`` is the longest steady-state interval between the
+       last output beats of X(c) and X(c+1) with the input offered back to
+       back. A second, paced phase gives the power window.
+     - run ``workload`` (``FIGURE chunk_cycles``); goal ``bench_chunk_cycles``
+   * - DR-2
+     - At power-up the root-gate enables reset to closed, so the gated flops,
+       which have synchronous resets, never saw a clock edge in reset and
+       ``m_axis_eq_tvalid`` stayed unknown.
+     - serious
+     - Every root gate is held open while the core reset is asserted and for
+       the reset tree's depth after it. The minimum reset length counts this.
+     - four-state Icarus run after reset; gate-level runs from random and
+       all-ones starts; run ``resets``
+   * - DR-3
+     - Through a registered reset tree, ``s_axis_re_tready`` and
+       ``m_axis_eq_tvalid`` kept their values for several cycles after
+       ``rst_n`` fell, so transfers completed while the logic was in reset.
+     - serious
+     - The registered output of the reset synchronizer drops both handshakes
+       and the acceptance of core accesses in the first reset cycle.
+     - run ``resets`` (no handshake from the first reset cycle on)
+   * - DR-4
+     - Chunk c+1's Doppler phasors were written while X(c) was still being
+       equalized, so the end symbols of X(c) were rotated by the next chunk's
+       ramp.
+     - serious
+     - The half-angle phasor and the ramp are banked by chunk parity under
+       the bank ownership rules.
+     - run ``doppler`` (sign change from chunk to chunk, beat by beat)
+   * - DR-5
+     - USER held one table and refused writes during a slot, leaving about
+       220 AXI4-Lite cycles for 768 between full-load slots.
+     - serious
+     - The user tag travels with the gain, only the estimation units read
+       USER, and USER is free once the last D of a slot is accepted, shown in
+       STATUS.
+     - run ``b2b`` (back-to-back slots, each with a new table)
+   * - DR-6
+     - With a core near 132 um tall, COV above an EST macro left 0.85 um for
+       halos, and the first channel was narrower than COV.
+     - serious
+     - The EST channel is at least 38 um wide with COV above it, GAIN stands
+       flush north above the lane channel, and the arrangement holds for any
+       core from 130 um tall.
+     - CI floorplan check on the placed database
+   * - DR-7
+     - With a long output stall at the end of a slot, the gates closed and
+       froze the output register with tvalid high.
+     - serious
+     - Each enable is the slot state or the unit's busy flag; the equalizer
+       is busy until its last beat is accepted.
+     - run ``backpressure`` (10,000-cycle stall, exact beat count, no repeated tag)
+   * - DR-8
+     - A rank-one covariance at full-scale mantissas lost its diagonal
+       loading to saturation, and rounding could hand a negative D to the
+       seed table.
+     - serious
+     - Loading is added in the wide accumulator before the exponent is
+       chosen, with a floor of 4 LSB of the stored mantissa; the reciprocal
+       clamps arguments of zero or less.
+     - run ``extremes``; the inversion engine's assertion that every D is
+       positive; the model's floating-point comparison
+   * - DR-9
+     - ``s_axil_aclk`` reaches its port after ``clk`` because the SoC divides
+       in a flop, so paths between the domains hold-fixed with ideal arrivals
+       fail in the SoC.
+     - serious
+     - The functional SDC gives ``s_axil_aclk`` the divider's delay range as
+       source latency; the integration notes bound it.
+     - sign-off timing in ``func`` at SS and FF; listing of the paths between
+       the clocks with their hold slack at FF
+   * - DR-10
+     - One-beat-a-cycle estimation needs about 74 real multipliers, which
+       alone exceed the 5,000 um2 of cells first assumed.
+     - serious
+     - The core is derived from the first synthesis by module.
+     - first synthesis report by module; placed-cell count against 55,000
+   * - DR-11
+     - USER on a gated clock could not be loaded while idle.
+     - minor
+     - USER and its wrapper are on the ungated branch.
+     - run ``idle`` (table loaded and read back with the gates closed, then a slot)
+   * - DR-12
+     - The single-port EST macros see a weight-engine read together with a
+       denoiser write or a Doppler read in steady state.
+     - minor
+     - Fixed priority in each wrapper: denoiser write, then Doppler read,
+       then weight-engine read.
+     - run ``workload`` (back-to-back phase, where the collisions occur)
+   * - DR-13
+     - The plan routed the estimate writes over EST_A on M5 and M7, which run
+       vertically.
+     - minor
+     - The plan names M6.
+     - routing report of the layout run
+   * - DR-14
+     - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
+     - minor
+     - Not adopted: the limit is a ceiling of twice the estimate. The
+       55,000-cell target is held by the placed-cell figure and the ``LANES``
+       choice.
+     - placed-cell count in the run table
+   * - R2-1
+     - The residual covariance was never scaled to the noise covariance, so
+       with taps 0.4, 0.2, 0.1 and s = 100 the gain came out 0.90 in place of
+       0.990.
+     - serious
+     - w = v / (b + s) and gain s / (b + s), where b is the reciprocal of the
+       PRB's summed residual noise gain, from a table by window class and
+       edge truncation.
+     - the model's floating-point comparison (review example); runs
+       ``workload`` and ``small`` against the model
+   * - R2-2
+     - An asynchronous reset assertion reached port gating and access
+       acceptance unsynchronized, so an AXI4-Lite access could be accepted by
+       some flops and not by others.
+     - serious
+     - Each synchronizer output passes through two plain flops, and the port
+       gating, access acceptance and reset tree use only that result.
+     - run ``resets`` (reset in each cycle of a transfer)
+   * - R2-3
+     - Unscheduled PRBs inside a chunk were equalized with stale weights and
+       another user's tag.
+     - serious
+     - Every subcarrier of a chunk is sent; an unscheduled PRB gets zero
+       weights and gain and the tag's unassigned bit.
+     - runs ``small`` and ``empty``
+   * - R2-4
+     - Nothing held a slot's first beat until its user table was complete, so
+       late table writes were refused and users estimated with old entries.
+     - serious
+     - A slot is armed by a write of SLOT after the table is loaded, with room
+       for one pending slot; the first beat of a slot waits for it.
+     - run ``b2b`` (first beat held until SLOT is written)

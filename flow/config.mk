@@ -1,0 +1,63 @@
+export PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = ceq
+export DESIGN_NICKNAME = ceq
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(addprefix $(PROJECT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/design.json))
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export CEQ_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# macros
+export MACRO_MASTERS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
+
+# libraries and corners
+# flops and clock buffers come from the first threshold flavour
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/setup.tcl
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 904
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 53
+export CORE_ASPECT = 1.25
+export CORE_MIN_HEIGHT = 134.8
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/columns.tcl
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/clock.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/post_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final.tcl

@@ -1,0 +1,286 @@
+from .fixed import rnd, sat, usat, signed
+from .recip import reciprocal, LATENCY as RECIP_LATENCY
+
+MANTISSA_BITS = 18
+EXPONENT_MIN = -512
+EXPONENT_MAX = 511
+PRODUCT_BITS = 2 * MANTISSA_BITS + 1
+C_SHIFT = PRODUCT_BITS - MANTISSA_BITS
+
+# op latency: operand read, two multiplier stages, align, add, two normalize stages
+OP_LATENCY = 7
+# fix stage, reciprocal pipeline, write of RT
+RECIP_STEPS = 2 + RECIP_LATENCY
+
+ZERO = (0, 0, EXPONENT_MIN)
+ONE = (1 << 16, 0, -16)
+
+# file entries
+D0, D1, D2, D3 = 0, 1, 2, 3
+E01, E02, E03, E12, E13, E23 = 4, 5, 6, 7, 8, 9
+U01, U02, U03, U12, U13, U23 = 10, 11, 12, 13, 14, 15
+RT, T = 16, 17
+C_ZERO, C_ONE = 30, 31
+ENTRIES = 18
+
+OFF_DIAGONAL = [E01, E02, E03, E12, E13, E23]
+
+
+def op(dst, c, first=None, second=None, real=False, clamp_zero=False):
+    # first, second: (a, b, conj_a, conj_b, negate)
+    return ['op', None, dst, c, first, second, real, clamp_zero]
+
+
+def term(a, b, conj_a=False, conj_b=False, negate=False):
+    return (a, b, conj_a, conj_b, negate)
+
+
+def recip_column(d):
+    return [['fix', None, d],
+            op(T, C_ONE, term(d, RT, negate=True), real=True, clamp_zero=True),
+            op(d, RT, term(RT, T), real=True)]
+
+
+def sequence():
+    items = [['load', None]]
+
+    # column 0
+    items += recip_column(D0)
+    items += [op(U01, C_ZERO, term(E01, D0)),
+              op(U02, C_ZERO, term(E02, D0)),
+              op(U03, C_ZERO, term(E03, D0))]
+
+    # column 1
+    items += [op(D1, D1, term(E01, U01, conj_a=True, negate=True), real=True),
+              op(E12, E12, term(E01, U02, conj_a=True, negate=True)),
+              op(E13, E13, term(E01, U03, conj_a=True, negate=True)),
+              op(D2, D2, term(E02, U02, conj_a=True, negate=True), real=True),
+              op(E23, E23, term(E02, U03, conj_a=True, negate=True)),
+              op(D3, D3, term(E03, U03, conj_a=True, negate=True), real=True)]
+    items += recip_column(D1)
+    items += [op(U12, C_ZERO, term(E12, D1)),
+              op(U13, C_ZERO, term(E13, D1))]
+
+    # column 2
+    items += [op(D2, D2, term(E12, U12, conj_a=True, negate=True), real=True),
+              op(E23, E23, term(E12, U13, conj_a=True, negate=True)),
+              op(D3, D3, term(E13, U13, conj_a=True, negate=True), real=True)]
+    items += recip_column(D2)
+    items += [op(U23, C_ZERO, term(E23, D2))]
+
+    # column 3
+    items += [op(D3, D3, term(E23, U23, conj_a=True, negate=True), real=True)]
+    items += recip_column(D3)
+
+    # inverse, rows 2 to 0
+    items += [op(E23, C_ZERO, term(U23, D3, negate=True)),
+              op(E13, C_ZERO, term(U13, D3, negate=True)),
+              op(E03, C_ZERO, term(U03, D3, negate=True)),
+              op(D2, D2, term(U23, E23, conj_b=True, negate=True), real=True),
+              op(E13, E13, term(U12, E23, negate=True)),
+              op(E03, E03, term(U02, E23, negate=True)),
+              op(E12, C_ZERO, term(U12, D2, negate=True), term(U13, E23, conj_b=True, negate=True)),
+              op(E02, C_ZERO, term(U02, D2, negate=True), term(U03, E23, conj_b=True, negate=True)),
+              op(E03, E03, term(U01, E13, negate=True)),
+              op(D1, D1, term(U12, E12, conj_b=True, negate=True),
+                 term(U13, E13, conj_b=True, negate=True), real=True),
+              op(E01, C_ZERO, term(U02, E12, conj_b=True, negate=True),
+                 term(U03, E13, conj_b=True, negate=True)),
+              op(E02, E02, term(U01, E12, negate=True)),
+              op(D0, D0, term(U02, E02, conj_b=True, negate=True),
+                 term(U03, E03, conj_b=True, negate=True), real=True),
+              op(E01, E01, term(U01, D1, negate=True)),
+              op(D0, D0, term(U01, E01, conj_b=True, negate=True), real=True)]
+
+    # output word
+    items += [['scale', None]]
+    items += [['convert', None, entry] for entry in [D0, D1, D2, D3] + OFF_DIAGONAL]
+    return items
+
+
+def reads(item):
+    if item[0] == 'op':
+        _, _, dst, c, first, second, _, _ = item
+        return [c] + [x[0] for x in (first, second) if x] + [x[1] for x in (first, second) if x]
+    if item[0] in ('fix', 'convert'):
+        return [item[2]]
+    if item[0] == 'scale':
+        return [D0, D1, D2, D3]
+    return []
+
+
+def build_program():
+    # each item at the first step where its operands are written and its unit is free
+    ready = {index: 0 for index in range(ENTRIES)}
+    ready[C_ZERO] = ready[C_ONE] = 0
+    busy = set()
+    program = []
+    step = 0
+    for item in sequence():
+        kind = item[0]
+        if kind == 'load':
+            step = 2
+            for index in range(ENTRIES):
+                ready[index] = 3
+        else:
+            step = max([step + (1 if kind in ('op', 'convert') else 0)] + [ready[r] for r in reads(item)])
+            while kind in ('op', 'convert') and step in busy:
+                step += 1
+        item[1] = step
+        if kind == 'op':
+            busy.add(step)
+            ready[item[2]] = step + OP_LATENCY
+        elif kind == 'fix':
+            ready[RT] = step + RECIP_STEPS
+        elif kind == 'convert':
+            busy.add(step)
+        program.append(tuple(item))
+    return program
+
+
+PROGRAM = build_program()
+
+
+def significant_bits(value):
+    return value.bit_length() if value >= 0 else (~value).bit_length()
+
+
+def normalize(real, imaginary, exponent):
+    if real == 0 and imaginary == 0:
+        return ZERO
+    shift = max(significant_bits(real), significant_bits(imaginary)) - (MANTISSA_BITS - 1)
+    if shift > 0:
+        real = sat(rnd(real, shift), MANTISSA_BITS)
+        imaginary = sat(rnd(imaginary, shift), MANTISSA_BITS)
+    else:
+        real <<= -shift
+        imaginary <<= -shift
+    exponent += shift
+    if exponent < EXPONENT_MIN:
+        return ZERO
+    return real, imaginary, min(exponent, EXPONENT_MAX)
+
+
+def product(a, b, conj_a, conj_b):
+    ar, ai, ae = a
+    br, bi, be = b
+    p1, p2, p3, p4 = ar * br, ai * bi, ar * bi, ai * br
+    if conj_a == conj_b:
+        real = p1 - p2
+    else:
+        real = p1 + p2
+    if not conj_a and not conj_b:
+        imaginary = p3 + p4
+    elif conj_b and not conj_a:
+        imaginary = p4 - p3
+    elif conj_a and not conj_b:
+        imaginary = p3 - p4
+    else:
+        imaginary = -(p3 + p4)
+    return real, imaginary, ae + be
+
+
+def fused(c, products, real_only):
+    terms = []
+    cr, ci, ce = c
+    terms.append((cr << C_SHIFT, ci << C_SHIFT, ce - C_SHIFT))
+    terms += products
+    live = [t for t in terms if t[0] != 0 or t[1] != 0]
+    if not live:
+        return ZERO
+    top = max(t[2] for t in live)
+    real = imaginary = 0
+    for tr, ti, te in live:
+        shift = min(top - te, 63)
+        real += tr >> shift
+        imaginary += ti >> shift
+    if real_only:
+        imaginary = 0
+    return normalize(real, imaginary, top)
+
+
+def to_fixed(mantissa, shift, width, unsigned=False):
+    # mantissa * 2^-shift, rounded, saturated
+    if shift > 0:
+        value = rnd(mantissa, min(shift, 31))
+    else:
+        value = mantissa << min(-shift, 20)
+    return usat(value, width) if unsigned else sat(value, width)
+
+
+def load(word):
+    registers = [ZERO] * ENTRIES
+    for index in range(4):
+        value = (word >> (8 + 14 * index)) & 0x3FFF
+        registers[index] = (value, 0, 0) if value else ZERO
+    for index in range(6):
+        real = signed(word >> (64 + 32 * index), 16)
+        imaginary = signed(word >> (80 + 32 * index), 16)
+        registers[E01 + index] = (real, imaginary, 0) if real or imaginary else ZERO
+    return registers
+
+
+def read(registers, index):
+    if index == C_ZERO:
+        return ZERO
+    if index == C_ONE:
+        return ONE
+    return registers[index]
+
+
+def run(word, trace=None):
+    registers = load(word)
+    exponent_in = word & 0xFF
+    clamped = False
+    scale = 0
+    fields = {}
+    for entry in sorted(PROGRAM[1:], key=lambda item: item[1]):
+        kind = entry[0]
+        if kind == 'fix':
+            mantissa, _, exponent = registers[entry[2]]
+            x = to_fixed(mantissa, -(exponent + 16), 40)
+            clamped = x <= 0
+            inverse_mantissa, inverse_exponent = reciprocal(x)
+            registers[RT] = (inverse_mantissa, 0, 1 - inverse_exponent)
+            if trace is not None:
+                trace.append(('fix', entry[2], x))
+        elif kind == 'op':
+            _, step, dst, c, first, second, real_only, clamp_zero = entry
+            products = []
+            for item in (first, second):
+                if item is None:
+                    continue
+                a, b, conj_a, conj_b, negate = item
+                pr, pi, pe = product(read(registers, a), read(registers, b), conj_a, conj_b)
+                if negate:
+                    pr, pi = -pr, -pi
+                products.append((pr, pi, pe))
+            result = fused(read(registers, c), products, real_only)
+            if clamp_zero and clamped:
+                result = ZERO
+            registers[dst] = result
+            if trace is not None:
+                trace.append(('op', step, dst, result))
+        elif kind == 'scale':
+            top = max(registers[index][2] for index in (D0, D1, D2, D3))
+            scale = max(0, min(255, exponent_in + 15 - MANTISSA_BITS - top))
+        elif kind == 'convert':
+            index = entry[2]
+            mantissa_real, mantissa_imaginary, exponent = registers[index]
+            shift = exponent_in - scale - exponent
+            if index < 4:
+                fields[index] = to_fixed(mantissa_real, shift, 14, unsigned=True)
+            else:
+                fields[index] = (to_fixed(mantissa_real, shift, 16), to_fixed(mantissa_imaginary, shift, 16))
+    word_out = scale
+    for index in range(4):
+        word_out |= fields[index] << (8 + 14 * index)
+    for index in range(6):
+        real, imaginary = fields[E01 + index]
+        word_out |= (real & 0xFFFF) << (64 + 32 * index)
+        word_out |= (imaginary & 0xFFFF) << (80 + 32 * index)
+    return word_out
+
+
+def invert(word):
+    return run(word)

@@ -1,0 +1,357 @@
+module ceq_equalizer #(
+    parameter LANES = 2
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         x_valid,
+    output wire         x_ready,
+    input  wire [127:0] x_data,
+    input  wire [3:0]   x_symbol,
+    input  wire [6:0]   x_k,
+    input  wire         x_last,
+    input  wire         x_chunk_last,
+    input  wire         x_bank,
+    input  wire [9:0]   desc_chunk,
+
+    output wire         wgt_req,
+    output wire [7:0]   wgt_addr,
+    input  wire [127:0] wgt_rdata,
+    input  wire         wgt_rvalid,
+    output wire         gain_req,
+    output wire [7:0]   gain_addr,
+    input  wire [27:0]  gain_rdata,
+
+    output wire         ramp_bank,
+    output wire [3:0]   ramp_symbol,
+    input  wire [31:0]  ramp_phasor,
+
+    output wire [63:0]  m_axis_eq_tdata,
+    output wire         m_axis_eq_tvalid,
+    input  wire         m_axis_eq_tready,
+    output wire         m_axis_eq_tlast,
+
+    output reg          eq_chunk_done,
+    output reg          eq_bank,
+    output wire         eq_busy
+);
+
+    // The output FIFO plus the output column hold every beat in flight, so a stalled
+    // output stops new beats at x_ready and never stalls a lane.
+    localparam DEPTH = 4 * LANES;
+    localparam CAPACITY = DEPTH + 1;
+    localparam [4:0] CREDITS = CAPACITY[4:0];
+    localparam [3:0] LAST_ENTRY = DEPTH[3:0] - 4'd1;
+    localparam LANE_W = (LANES > 2) ? 2 : 1;
+    localparam [LANE_W-1:0] LAST_LANE = LANES[LANE_W-1:0] - 1'b1;
+
+    integer l;
+    genvar g;
+
+    // credits and lane issue
+    reg  [4:0]        in_flight;
+    reg               open;
+    reg  [LANE_W-1:0] next_lane;
+    reg  [2:0]        lane_hold [0:LANES-1];
+    wire              handoff;
+    wire              accept = x_valid & x_ready;
+
+    assign x_ready = open && (in_flight < CREDITS) && (lane_hold[next_lane] == 3'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            open <= 1'b0;
+            in_flight <= 5'd0;
+            next_lane <= {LANE_W{1'b0}};
+        end else begin
+            open <= 1'b1;
+            in_flight <= in_flight + {4'd0, accept} - {4'd0, handoff};
+            if (accept)
+                next_lane <= (next_lane == LAST_LANE) ? {LANE_W{1'b0}} : next_lane + 1'b1;
+        end
+    end
+
+
+    // input beat, delayed to meet its weight word and, later, its gain word
+    reg [127:0]       in_y [0:2];
+    reg [6:0]         in_valid;
+    reg [13:0]        in_side [0:8];
+    reg [LANE_W-1:0]  in_lane [0:2];
+
+    always @(posedge clk) begin
+        if (rst)
+            in_valid <= 7'd0;
+        else
+            in_valid <= {in_valid[5:0], accept};
+    end
+
+    always @(posedge clk) begin
+        in_y[0] <= x_data;
+        in_y[1] <= in_y[0];
+        in_y[2] <= in_y[1];
+        in_side[0] <= {x_bank, x_chunk_last, x_last, x_symbol, x_k};
+        for (l = 1; l < 9; l = l + 1)
+            in_side[l] <= in_side[l-1];
+        in_lane[0] <= next_lane;
+        in_lane[1] <= in_lane[0];
+        in_lane[2] <= in_lane[1];
+    end
+
+    // Weights are read as the beat arrives and gains six cycles later, so the gain word
+    // is on the read column when the lane finishes and needs no holding register.
+    assign wgt_req = in_valid[0];
+    assign wgt_addr = {in_side[0][13], in_side[0][6:0]};
+    assign gain_req = in_valid[6];
+    assign gain_addr = {in_side[6][13], in_side[6][6:0]};
+
+    // lanes
+    wire [LANES-1:0]   lane_done;
+    wire signed [35:0] lane_i [0:LANES-1];
+    wire signed [35:0] lane_q [0:LANES-1];
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_lane
+            localparam [LANE_W-1:0] LANE = g[LANE_W-1:0];
+            wire lane_start = in_valid[2] && wgt_rvalid && (in_lane[2] == LANE);
+
+            always @(posedge clk) begin
+                if (rst)
+                    lane_hold[g] <= 3'd0;
+                else if (accept && next_lane == LANE)
+                    lane_hold[g] <= 3'b111;
+                else
+                    lane_hold[g] <= {1'b0, lane_hold[g][2:1]};
+            end
+
+            ceq_eq_lane u_lane (
+                .clk       (clk),
+                .rst       (rst),
+                .start     (lane_start),
+                .y         (in_y[2]),
+                .w         (wgt_rdata),
+                .acc_valid (lane_done[g]),
+                .acc_i     (lane_i[g]),
+                .acc_q     (lane_q[g])
+            );
+        end
+    endgenerate
+
+    reg signed [35:0] done_i;
+    reg signed [35:0] done_q;
+    reg [34:0]        done_side;
+
+    always @(*) begin
+        done_i = 36'sd0;
+        done_q = 36'sd0;
+        for (l = 0; l < LANES; l = l + 1) begin
+            if (lane_done[l]) begin
+                done_i = lane_i[l];
+                done_q = lane_q[l];
+            end
+        end
+        done_side = {in_side[8][13:7], gain_rdata};
+    end
+
+    // rounding bias for the weight shift
+    wire [4:0]  done_shift = done_side[20:16];
+    wire [36:0] half_step = (done_shift == 5'd0) ? 37'd0 : (37'd1 << (done_shift - 5'd1));
+    wire [36:0] bias_i = half_step - {36'd0, done_i[35] & (done_shift != 5'd0)};
+    wire [36:0] bias_q = half_step - {36'd0, done_q[35] & (done_shift != 5'd0)};
+
+    reg               bias_valid;
+    reg signed [36:0] bias_sum_i;
+    reg signed [36:0] bias_sum_q;
+    reg [34:0]        bias_side;
+
+    always @(posedge clk) begin
+        if (rst)
+            bias_valid <= 1'b0;
+        else
+            bias_valid <= |lane_done;
+        bias_sum_i <= {done_i[35], done_i} + $signed(bias_i);
+        bias_sum_q <= {done_q[35], done_q} + $signed(bias_q);
+        bias_side <= done_side;
+    end
+
+    // shift and saturate
+    wire [4:0]         bias_shift = bias_side[20:16];
+    wire signed [36:0] shifted_i = bias_sum_i >>> bias_shift;
+    wire signed [36:0] shifted_q = bias_sum_q >>> bias_shift;
+
+    function [15:0] saturate16;
+        input signed [36:0] value;
+        begin
+            if (value > 37'sd32767)
+                saturate16 = 16'h7FFF;
+            else if (value < -37'sd32768)
+                saturate16 = 16'h8000;
+            else
+                saturate16 = value[15:0];
+        end
+    endfunction
+
+    assign ramp_bank = bias_side[34];
+    assign ramp_symbol = bias_side[31:28];
+
+    reg               x_valid_r;
+    reg signed [15:0] x_i;
+    reg signed [15:0] x_q;
+    reg [31:0]        x_ramp;
+    reg [28:0]        x_side;
+    reg [4:0]         x_chunk;
+
+    always @(posedge clk) begin
+        if (rst)
+            x_valid_r <= 1'b0;
+        else
+            x_valid_r <= bias_valid;
+        x_i <= saturate16(shifted_i);
+        x_q <= saturate16(shifted_q);
+        x_ramp <= ramp_phasor;
+        x_side <= {bias_side[33:21], bias_side[15:0]};
+        x_chunk <= bias_side[34] ? desc_chunk[9:5] : desc_chunk[4:0];
+    end
+
+    // ramp multiply, partial products
+    wire signed [15:0] ramp_cos = x_ramp[15:0];
+    wire signed [15:0] ramp_sin = x_ramp[31:16];
+    wire signed [8:0]  cos_low = {1'b0, ramp_cos[7:0]};
+    wire signed [7:0]  cos_high = ramp_cos[15:8];
+    wire signed [8:0]  sin_low = {1'b0, ramp_sin[7:0]};
+    wire signed [7:0]  sin_high = ramp_sin[15:8];
+
+    reg               pp_valid;
+    reg signed [24:0] pp_ic_low;
+    reg signed [23:0] pp_ic_high;
+    reg signed [24:0] pp_qs_low;
+    reg signed [23:0] pp_qs_high;
+    reg signed [24:0] pp_is_low;
+    reg signed [23:0] pp_is_high;
+    reg signed [24:0] pp_qc_low;
+    reg signed [23:0] pp_qc_high;
+    reg [28:0]        pp_side;
+    reg [4:0]         pp_chunk;
+
+    always @(posedge clk) begin
+        if (rst)
+            pp_valid <= 1'b0;
+        else
+            pp_valid <= x_valid_r;
+        pp_ic_low <= x_i * cos_low;
+        pp_ic_high <= x_i * cos_high;
+        pp_qs_low <= x_q * sin_low;
+        pp_qs_high <= x_q * sin_high;
+        pp_is_low <= x_i * sin_low;
+        pp_is_high <= x_i * sin_high;
+        pp_qc_low <= x_q * cos_low;
+        pp_qc_high <= x_q * cos_high;
+        pp_side <= x_side;
+        pp_chunk <= x_chunk;
+    end
+
+    // ramp multiply, sums
+    wire signed [32:0] ic_term = ({{1{pp_ic_high[23]}}, pp_ic_high, 8'd0}) + {{8{pp_ic_low[24]}}, pp_ic_low};
+    wire signed [32:0] qs_term = ({{1{pp_qs_high[23]}}, pp_qs_high, 8'd0}) + {{8{pp_qs_low[24]}}, pp_qs_low};
+    wire signed [32:0] is_term = ({{1{pp_is_high[23]}}, pp_is_high, 8'd0}) + {{8{pp_is_low[24]}}, pp_is_low};
+    wire signed [32:0] qc_term = ({{1{pp_qc_high[23]}}, pp_qc_high, 8'd0}) + {{8{pp_qc_low[24]}}, pp_qc_low};
+
+    reg               sum_valid;
+    reg signed [32:0] sum_i;
+    reg signed [32:0] sum_q;
+    reg [28:0]        sum_side;
+    reg [4:0]         sum_chunk;
+
+    always @(posedge clk) begin
+        if (rst)
+            sum_valid <= 1'b0;
+        else
+            sum_valid <= pp_valid;
+        sum_i <= ic_term - qs_term;
+        sum_q <= is_term + qc_term;
+        sum_side <= pp_side;
+        sum_chunk <= pp_chunk;
+    end
+
+    // round into the FIFO
+    wire [15:0] out_i;
+    wire [15:0] out_q;
+
+    ceq_round #(.IN_W(33), .SHIFT(15), .OUT_W(16), .SIGNED_OUT(1)) u_round_i (
+        .din  (sum_i),
+        .dout (out_i)
+    );
+
+    ceq_round #(.IN_W(33), .SHIFT(15), .OUT_W(16), .SIGNED_OUT(1)) u_round_q (
+        .din  (sum_q),
+        .dout (out_q)
+    );
+
+    // tag: chunk, unassigned, symbol, user
+    wire [15:0] beat_tag = {sum_chunk, sum_side[22], sum_side[26:23], sum_side[21:16]};
+    wire [65:0] beat = {sum_side[28], sum_side[27], beat_tag, sum_side[15:0], out_q, out_i};
+
+    reg [65:0] fifo [0:DEPTH-1];
+    reg [3:0]  fifo_write;
+    reg [3:0]  fifo_read;
+    reg [3:0]  fifo_count;
+
+    reg        out_col_valid;
+    reg [63:0] out_col_data;
+    reg        out_col_last;
+    reg        out_col_chunk_last;
+
+    assign handoff = out_col_valid & m_axis_eq_tready;
+    wire fifo_pop = (fifo_count != 4'd0) && (!out_col_valid || handoff);
+
+    always @(posedge clk) begin
+        if (sum_valid)
+            fifo[fifo_write] <= beat;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fifo_write <= 4'd0;
+            fifo_read <= 4'd0;
+            fifo_count <= 4'd0;
+        end else begin
+            if (sum_valid)
+                fifo_write <= (fifo_write == LAST_ENTRY) ? 4'd0 : fifo_write + 4'd1;
+            if (fifo_pop)
+                fifo_read <= (fifo_read == LAST_ENTRY) ? 4'd0 : fifo_read + 4'd1;
+            fifo_count <= fifo_count + {3'd0, sum_valid} - {3'd0, fifo_pop};
+        end
+    end
+
+    // output column
+    always @(posedge clk) begin
+        if (rst)
+            out_col_valid <= 1'b0;
+        else if (fifo_pop)
+            out_col_valid <= 1'b1;
+        else if (handoff)
+            out_col_valid <= 1'b0;
+        if (fifo_pop) begin
+            out_col_data <= fifo[fifo_read][63:0];
+            out_col_last <= fifo[fifo_read][64];
+            out_col_chunk_last <= fifo[fifo_read][65];
+        end
+    end
+
+    assign m_axis_eq_tdata = out_col_data;
+    assign m_axis_eq_tvalid = out_col_valid;
+    assign m_axis_eq_tlast = out_col_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            eq_chunk_done <= 1'b0;
+            eq_bank <= 1'b0;
+        end else begin
+            eq_chunk_done <= handoff & out_col_chunk_last;
+            if (handoff & out_col_chunk_last)
+                eq_bank <= ~eq_bank;
+        end
+    end
+
+    assign eq_busy = (in_flight != 5'd0) | eq_chunk_done;
+
+endmodule

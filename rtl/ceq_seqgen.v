@@ -1,0 +1,494 @@
+module ceq_seqgen (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         slot_start,
+    input  wire [6:0]   slot_users,
+
+    input  wire         d_valid,
+    output wire         d_ready,
+    input  wire [127:0] d_data,
+    input  wire         d_symbol,
+    input  wire [6:0]   d_k,
+    input  wire [3:0]   d_prb,
+    input  wire [3:0]   d_sub,
+    input  wire [10:0]  d_slot_prb,
+    input  wire         d_first,
+    input  wire         d_last,
+    input  wire         d_bank,
+    input  wire         d_slot_last,
+
+    output reg          user_req,
+    output reg  [6:0]   user_addr,
+    input  wire         user_gnt,
+    input  wire         user_rvalid,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [63:0]  user_rdata,
+    // verilator lint_on UNUSEDSIGNAL
+
+    output reg          g_valid,
+    output reg  [127:0] g_data,
+    output wire [15:0]  g_cos,
+    output wire [15:0]  g_sin,
+    output reg          g_symbol,
+    output reg  [6:0]   g_k,
+    output reg  [3:0]   g_prb,
+    output reg          g_last,
+    output reg          g_bank,
+    output reg          g_scheduled,
+    output reg  [5:0]   g_user,
+    output reg  [1:0]   g_class,
+    output reg          g_seg_start,
+    output reg          g_seg_end
+);
+
+    // user record: first, end, class, shift, 2 Nzc, 2 q, initial step, word 1, small
+    localparam REC_W = 11 + 12 + 2 + 4 + 15 + 15 + 15 + 48 + 1;
+
+    function [14:0] modular_add;
+        input [14:0] a;
+        input [14:0] b;
+        input [14:0] modulus;
+        reg [15:0] total;
+        begin
+            total = {1'b0, a} + {1'b0, b};
+            modular_add = (total >= {1'b0, modulus}) ? total[14:0] - modulus : total[14:0];
+        end
+    endfunction
+
+    function [3:0] shift_add;
+        input [3:0] a;
+        input [3:0] b;
+        reg [4:0] total;
+        begin
+            total = {1'b0, a} + {1'b0, b};
+            shift_add = (total >= 5'd12) ? total[3:0] - 4'd12 : total[3:0];
+        end
+    endfunction
+
+    // scan state
+    reg  [6:0]        user_count;
+    reg               scan_active;
+    reg  [6:0]        cur_index;
+    reg  [REC_W-1:0]  cur_rec;
+    reg  [6:0]        next_index;
+    reg  [REC_W-1:0]  next_rec;
+    reg               next_valid;
+    reg               prev_scheduled;
+
+    // recursion state of the current user
+    reg  [14:0] rec_phase;
+    reg  [14:0] rec_step;
+    reg  [3:0]  rec_shift;
+    reg  [4:0]  rec_count;
+
+    // chunk start copy for symbol B
+    reg  [6:0]       snap_index;
+    reg  [REC_W-1:0] snap_rec;
+    reg  [14:0]      snap_phase;
+    reg  [14:0]      snap_step;
+    reg  [3:0]       snap_shift;
+    reg  [4:0]       snap_count;
+
+    // record fields
+    `define REC_FIRST(r)  r[10:0]
+    `define REC_END(r)    r[22:11]
+    `define REC_CLASS(r)  r[24:23]
+    `define REC_SHIFT(r)  r[28:25]
+    `define REC_NZC2(r)   r[43:29]
+    `define REC_Q2(r)     r[58:44]
+    `define REC_STEP0(r)  r[73:59]
+    `define REC_WORD1(r)  r[121:74]
+    `define REC_SMALL(r)  r[122]
+
+    // source state: live, or the chunk start copy for symbol B
+    wire             restore   = d_symbol & (d_k == 7'd0);
+    wire [6:0]       src_index = restore ? snap_index : cur_index;
+    wire [REC_W-1:0] src_rec   = restore ? snap_rec   : cur_rec;
+    wire [14:0]      src_phase = restore ? snap_phase : rec_phase;
+    wire [14:0]      src_step  = restore ? snap_step  : rec_step;
+    wire [3:0]       src_shift = restore ? snap_shift : rec_shift;
+    wire [4:0]       src_count = restore ? snap_count : rec_count;
+
+    // user advance at a PRB start
+    wire [11:0] prb_ext    = {1'b0, d_slot_prb};
+    wire [6:0]  src_after  = src_index + 7'd1;
+    wire [6:0]  next_after = next_index + 7'd1;
+    wire advance       = (d_sub == 4'd0) & (prb_ext >= `REC_END(src_rec)) & (src_after < user_count);
+    wire advance_again = (prb_ext >= `REC_END(next_rec)) & (next_after < user_count);
+    wire use_next      = advance & next_valid & ~advance_again;
+    wire skip_next     = d_valid & advance & next_valid & advance_again;
+
+    assign d_ready = ~advance | use_next;
+    wire issue = d_valid & d_ready;
+
+    // state used by this beat
+    wire [6:0]       eff_index = use_next ? next_index : src_index;
+    wire [REC_W-1:0] eff_rec   = use_next ? next_rec   : src_rec;
+    wire [14:0]      eff_phase = use_next ? 15'd0 : src_phase;
+    wire [14:0]      eff_step  = use_next ? `REC_STEP0(next_rec) : src_step;
+    wire [3:0]       eff_shift = use_next ? 4'd0  : src_shift;
+    wire [4:0]       eff_count = use_next ? 5'd0  : src_count;
+
+    wire scheduled = (prb_ext >= {1'b0, `REC_FIRST(eff_rec)}) & (prb_ext < `REC_END(eff_rec));
+    wire seg_start = scheduled & (d_sub == 4'd0) & ((d_prb == 4'd0) | use_next | ~prev_scheduled);
+    wire seg_end   = scheduled & (d_sub == 4'd11) & (d_last | ((prb_ext + 12'd1) == `REC_END(eff_rec)));
+
+    // next recursion state
+    wire [14:0] step_phase = modular_add(eff_phase, eff_step, `REC_NZC2(eff_rec));
+    wire [14:0] step_step  = modular_add(eff_step, `REC_Q2(eff_rec), `REC_NZC2(eff_rec));
+    wire [3:0]  step_shift = shift_add(eff_shift, `REC_SHIFT(eff_rec));
+
+    wire [47:0] eff_word1 = `REC_WORD1(eff_rec);
+    wire [63:0] code_bits = {16'd0, eff_word1};
+    wire [1:0]  code      = code_bits[2*eff_count +: 2];
+
+    // user fetch: word 2u, then word 2u+1
+    localparam FETCH_IDLE  = 2'd0;
+    localparam FETCH_WORD0 = 2'd1;
+    localparam FETCH_WORD1 = 2'd2;
+    localparam FETCH_WAIT  = 2'd3;
+
+    reg  [1:0]  fetch_state;
+    reg  [6:0]  fetch_index;
+    reg         fetch_stale;
+    reg         fetch_second;
+
+    wire [6:0] cur_index_new = skip_next ? next_index : (issue ? eff_index : cur_index);
+    wire [6:0] wanted_index  = cur_index_new + 7'd1;
+    wire       landing       = (fetch_state == FETCH_WAIT) & user_rvalid & fetch_second;
+    wire       land_ok       = landing & ~fetch_stale & (fetch_index == wanted_index);
+
+    // word 0 lands straight in the prefetch record, which is unused until next_valid
+    wire        word0_landing = user_rvalid & ~fetch_second;
+    wire [10:0] land_first    = user_rdata[10:0];
+    wire [10:0] land_count    = user_rdata[21:11];
+    wire [14:0] land_nzc2     = {user_rdata[41:28], 1'b0};
+    wire [14:0] land_q2       = {user_rdata[55:42], 1'b0};
+    wire [73:0] land_fields   = {
+        modular_add(15'd0, land_q2, land_nzc2),
+        land_q2,
+        land_nzc2,
+        user_rdata[27:24],
+        user_rdata[23:22],
+        {1'b0, land_first} + {1'b0, land_count},
+        land_first
+    };
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_state  <= FETCH_IDLE;
+            fetch_index  <= 7'd0;
+            fetch_stale  <= 1'b0;
+            fetch_second <= 1'b0;
+            user_req     <= 1'b0;
+            user_addr    <= 7'd0;
+        end else begin
+            case (fetch_state)
+                FETCH_IDLE: begin
+                    fetch_stale <= 1'b0;
+                    if (scan_active && !slot_start && !next_valid && (wanted_index < user_count)) begin
+                        fetch_state  <= FETCH_WORD0;
+                        fetch_index  <= wanted_index;
+                        fetch_second <= 1'b0;
+                        user_req     <= 1'b1;
+                        user_addr    <= {wanted_index[5:0], 1'b0};
+                    end
+                end
+                FETCH_WORD0: begin
+                    if (user_gnt) begin
+                        fetch_state <= FETCH_WORD1;
+                        user_addr   <= {fetch_index[5:0], 1'b1};
+                    end
+                end
+                FETCH_WORD1: begin
+                    if (user_gnt) begin
+                        fetch_state <= FETCH_WAIT;
+                        user_req    <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (landing) begin
+                        fetch_state <= FETCH_IDLE;
+                    end
+                end
+            endcase
+            if (user_rvalid && !fetch_second) begin
+                fetch_second <= 1'b1;
+            end
+            if (slot_start && fetch_state != FETCH_IDLE) begin
+                fetch_stale <= 1'b1;
+            end
+        end
+    end
+
+    // scan update
+    always @(posedge clk) begin
+        if (rst) begin
+            user_count     <= 7'd0;
+            scan_active    <= 1'b0;
+            cur_index      <= 7'h7F;
+            cur_rec        <= {REC_W{1'b0}};
+            next_index     <= 7'd0;
+            next_rec       <= {REC_W{1'b0}};
+            next_valid     <= 1'b0;
+            prev_scheduled <= 1'b0;
+            rec_phase      <= 15'd0;
+            rec_step       <= 15'd0;
+            rec_shift      <= 4'd0;
+            rec_count      <= 5'd0;
+        end else if (slot_start) begin
+            user_count     <= slot_users;
+            scan_active    <= 1'b1;
+            cur_index      <= 7'h7F;
+            cur_rec        <= {REC_W{1'b0}};
+            next_valid     <= 1'b0;
+            prev_scheduled <= 1'b0;
+        end else begin
+            if (skip_next) begin
+                cur_index  <= next_index;
+                cur_rec    <= next_rec;
+                rec_phase  <= 15'd0;
+                rec_step   <= `REC_STEP0(next_rec);
+                rec_shift  <= 4'd0;
+                rec_count  <= 5'd0;
+            end else if (issue) begin
+                cur_index      <= eff_index;
+                cur_rec        <= eff_rec;
+                prev_scheduled <= scheduled;
+                rec_phase      <= scheduled ? step_phase : eff_phase;
+                rec_step       <= scheduled ? step_step  : eff_step;
+                rec_shift      <= scheduled ? step_shift : eff_shift;
+                rec_count      <= scheduled ? eff_count + 5'd1 : eff_count;
+                if (d_last && d_symbol && d_slot_last) begin
+                    scan_active <= 1'b0;
+                end
+            end
+
+            if (word0_landing) begin
+                `REC_SMALL(next_rec) <= (land_count <= 11'd2);
+                next_rec[73:0]       <= land_fields;
+            end
+
+            if (land_ok) begin
+                next_valid          <= 1'b1;
+                next_index          <= fetch_index;
+                `REC_WORD1(next_rec) <= user_rdata[47:0];
+            end else if (skip_next || (issue && (use_next || (restore && snap_index != cur_index)))) begin
+                next_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue && d_first) begin
+            snap_index <= eff_index;
+            snap_rec   <= eff_rec;
+            snap_phase <= eff_phase;
+            snap_step  <= eff_step;
+            snap_shift <= eff_shift;
+            snap_count <= eff_count;
+        end
+    end
+
+    // beat slots
+    // A beat stays five cycles in the pipeline and beats come at most every second cycle, so two
+    // slots and the output register hold every beat in flight. Slot s is written again in the
+    // cycle its previous beat moves to the output register.
+    localparam META = 1 + 7 + 4 + 1 + 1 + 1 + 6 + 2 + 1 + 1;
+
+    reg [127:0]    slot_data [0:1];
+    reg [META-1:0] slot_meta [0:1];
+    reg            slot_write;
+
+    wire [META-1:0] beat_meta = {
+        d_symbol, d_k, d_prb, d_last, d_bank, scheduled,
+        scheduled ? eff_index[5:0] : 6'd0,
+        scheduled ? `REC_CLASS(eff_rec) : 2'd0,
+        seg_start, seg_end
+    };
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_write <= 1'b0;
+        end else if (issue) begin
+            slot_write <= ~slot_write;
+        end
+        if (issue) begin
+            slot_data[slot_write] <= d_data;
+            slot_meta[slot_write] <= beat_meta;
+        end
+    end
+
+    // stage 1: phase operands
+    reg         r_valid;
+    reg         r_slot;
+    reg [14:0]  r_phase;
+    reg [23:0]  r_rzc;
+    reg         r_small;
+    reg [1:0]   r_code;
+    reg [3:0]   r_shift;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            r_valid <= 1'b0;
+        end else begin
+            r_valid <= issue;
+        end
+        r_slot  <= slot_write;
+        r_phase <= eff_phase;
+        r_rzc   <= eff_word1[23:0];
+        r_small <= `REC_SMALL(eff_rec);
+        r_code  <= code;
+        r_shift <= eff_shift;
+    end
+
+    // stage 2: phase times Rzc, partial products in carry-save form (low 28 bits)
+    localparam MUL_W    = 28;
+    localparam MUL_ROWS = 15;
+
+    function [2*MUL_W-1:0] compress;
+        input [MUL_ROWS*MUL_W-1:0] rows;
+        reg [3*MUL_ROWS*MUL_W-1:0] queue;
+        reg [MUL_W-1:0] a;
+        reg [MUL_W-1:0] b;
+        reg [MUL_W-1:0] c;
+        integer step;
+        begin
+            queue = {(3*MUL_ROWS*MUL_W){1'b0}};
+            queue[MUL_ROWS*MUL_W-1:0] = rows;
+            for (step = 0; step < MUL_ROWS - 2; step = step + 1) begin
+                a = queue[(3*step)*MUL_W +: MUL_W];
+                b = queue[(3*step+1)*MUL_W +: MUL_W];
+                c = queue[(3*step+2)*MUL_W +: MUL_W];
+                queue[(MUL_ROWS+2*step)*MUL_W +: MUL_W]   = a ^ b ^ c;
+                queue[(MUL_ROWS+2*step+1)*MUL_W +: MUL_W] = {(a[MUL_W-2:0] & b[MUL_W-2:0]) | (a[MUL_W-2:0] & c[MUL_W-2:0]) | (b[MUL_W-2:0] & c[MUL_W-2:0]), 1'b0};
+            end
+            compress = {queue[(3*MUL_ROWS-5)*MUL_W +: MUL_W], queue[(3*MUL_ROWS-6)*MUL_W +: MUL_W]};
+        end
+    endfunction
+
+    wire [MUL_ROWS*MUL_W-1:0] product_rows;
+
+    genvar row;
+    generate
+        for (row = 0; row < MUL_ROWS; row = row + 1) begin : g_rows
+            wire [MUL_W-1:0] multiplicand = {4'd0, r_rzc & {24{r_phase[row]}}};
+            assign product_rows[row*MUL_W +: MUL_W] = multiplicand << row;
+        end
+    endgenerate
+
+    wire [2*MUL_W-1:0] product_pair = compress(product_rows);
+
+    reg [11:0] shift_phase;
+    always @(*) begin
+        case (r_shift)
+            4'd0:    shift_phase = 12'd0;
+            4'd1:    shift_phase = 12'd341;
+            4'd2:    shift_phase = 12'd683;
+            4'd3:    shift_phase = 12'd1024;
+            4'd4:    shift_phase = 12'd1365;
+            4'd5:    shift_phase = 12'd1707;
+            4'd6:    shift_phase = 12'd2048;
+            4'd7:    shift_phase = 12'd2389;
+            4'd8:    shift_phase = 12'd2731;
+            4'd9:    shift_phase = 12'd3072;
+            4'd10:   shift_phase = 12'd3413;
+            4'd11:   shift_phase = 12'd3755;
+            4'd12:   shift_phase = 12'd0;
+            4'd13:   shift_phase = 12'd341;
+            4'd14:   shift_phase = 12'd683;
+            default: shift_phase = 12'd1024;
+        endcase
+    end
+
+    reg             m_valid;
+    reg             m_slot;
+    reg [MUL_W-1:0] m_sum;
+    reg [MUL_W-1:0] m_carry;
+    reg [11:0]      m_shift_phase;
+    reg             m_small;
+    reg [1:0]       m_code;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            m_valid <= 1'b0;
+        end else begin
+            m_valid <= r_valid;
+        end
+        m_slot        <= r_slot;
+        m_sum         <= product_pair[MUL_W-1:0];
+        m_carry       <= product_pair[2*MUL_W-1:MUL_W];
+        m_shift_phase <= shift_phase;
+        m_small       <= r_small;
+        m_code        <= r_code;
+    end
+
+    // stage 3: reference phase
+    // only bits 27:16 are used, the low bits feed their carries
+    // verilator lint_off UNUSEDSIGNAL
+    wire [MUL_W-1:0] product = m_sum + m_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [11:0] zc_phase   = product[27:16];
+    reg  [11:0] code_phase;
+    always @(*) begin
+        case (m_code)
+            2'd0:    code_phase = 12'd2560;
+            2'd1:    code_phase = 12'd3584;
+            2'd2:    code_phase = 12'd512;
+            default: code_phase = 12'd1536;
+        endcase
+    end
+    // verilator lint_off UNUSEDSIGNAL
+    wire [11:0] phase = m_small ? (code_phase + m_shift_phase) : (m_shift_phase - zc_phase);
+    // verilator lint_on UNUSEDSIGNAL
+
+    reg       p_valid;
+    reg       p_slot;
+    reg [9:0] p_phase;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            p_valid <= 1'b0;
+        end else begin
+            p_valid <= m_valid;
+        end
+        p_slot  <= m_slot;
+        p_phase <= phase[11:2];
+    end
+
+    // stages 4 and 5: sine table, beat out of its slot
+    ceq_sincos u_sincos (
+        .clk  (clk),
+        .ph10 (p_phase),
+        .cos  (g_cos),
+        .sin  (g_sin)
+    );
+
+    reg t_valid;
+    reg t_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            t_valid <= 1'b0;
+            g_valid <= 1'b0;
+        end else begin
+            t_valid <= p_valid;
+            g_valid <= t_valid;
+        end
+        t_slot <= p_slot;
+        g_data <= slot_data[t_slot];
+        {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end} <= slot_meta[t_slot];
+    end
+
+    `undef REC_FIRST
+    `undef REC_END
+    `undef REC_CLASS
+    `undef REC_SHIFT
+    `undef REC_NZC2
+    `undef REC_Q2
+    `undef REC_STEP0
+    `undef REC_WORD1
+    `undef REC_SMALL
+
+endmodule
