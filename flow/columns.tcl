@@ -8,11 +8,11 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # fixed cells on each row, to keep columns off the tap cells
-set occupied {}
+set ::ceq_occupied {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend ::ceq_occupied [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
 
@@ -28,7 +28,7 @@ proc ceq_row_orient {y} {
 
 # place one register at the first free site from x, moving away from a macro
 proc ceq_place_bit {inst x y step} {
-    upvar #0 ceq_occupied occupied
+    upvar #0 ::ceq_occupied occupied
     set width [[$inst getMaster] getWidth]
     set orient [ceq_row_orient $y]
     if {$orient eq ""} {
@@ -52,7 +52,6 @@ proc ceq_place_bit {inst x y step} {
     $inst setPlacementStatus FIRM
     dict lappend occupied $y [list $x [expr {$x + $width}]]
 }
-set ceq_occupied $occupied
 
 # registers whose name matches, grouped by register with bits in order
 proc ceq_registers {pattern} {
@@ -69,10 +68,11 @@ proc ceq_registers {pattern} {
             dict lappend groups $name [list 0 $inst]
         }
     }
-    dict for {base bits} $groups {
-        dict set groups $base [lsort -integer -index 0 $bits]
+    set sorted {}
+    foreach base [lsort -dictionary [dict keys $groups]] {
+        dict set sorted $base [lsort -integer -index 0 [dict get $groups $base]]
     }
-    return $groups
+    return $sorted
 }
 
 # read columns at the pin edge of each estimate and weight macro
@@ -113,16 +113,18 @@ foreach macro [$block getInsts] {
     utl::info FLW 907 "columns: $count read column bits of $wrapper at the pin edge"
 }
 
-# fill columns bottom up from a corner, one register after another
+# fill columns bottom up from a corner, register after register in bit order;
+# each instance of a unit, such as a lane, starts a column of its own
 proc ceq_fill {groups x0 y0 y1 pitch step} {
     set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-    set x $x0
-    set y $y0
+    set x [expr {$x0 - $step * $pitch}]
+    set y $y1
+    set owner ""
     set placed 0
     dict for {base bits} $groups {
-        if {$y != $y0} {
-            set x [expr {$x + $step * $pitch}]
-            set y $y0
+        if {[file dirname $base] ne $owner} {
+            set owner [file dirname $base]
+            set y $y1
         }
         foreach entry $bits {
             if {$y + $row_height > $y1} {

@@ -10,26 +10,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# top mesh
-# M8 and M9 carry the supply across the block; 1.6 um straps every 21.6 um
-# keep the static drop within 3% with the macros' 10 mW on top of the logic.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays between M6 and M8 and between M8 and M9 break the
-# cut spacing rules, so their cuts are spread out.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+# M6 and M8 both run horizontally, so the mesh lands on the M5 straps through
+# stacked vias, which leaves M7 to the signals. The default cut arrays of the
+# upper vias break the cut spacing rules, so their cuts are spread out.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
-# The SRAM supply pins run across each macro on M4, so M5 straps over the macro
-# pick them up and join the M6 straps of the core grid.
+# The SRAM supply pins run across each macro on M4, and the core M5 straps pass
+# over the macros, whose obstructions end at M4.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64} \
     -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}

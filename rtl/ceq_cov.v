@@ -316,7 +316,10 @@ module ceq_cov (
             wire [FIELD_W-1:0] correction = SUBTRACT ? {{(FIELD_W-16){1'b0}}, y2 ^ 16'h8000} : {FIELD_W{1'b0}};
 
             // partial products compressed to four rows
-            wire [FIELD_W*ROWS*(LEVELS+1)-1:0] tree;
+            // rows past each level's count are zero and unread
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [FIELD_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
+            /* verilator lint_on UNUSEDSIGNAL */
 
             assign tree[FIELD_W*ROWS-1:0] = {CONSTANT, correction, booth_rows(x2_used, y2), booth_rows(x1, y1)};
 
@@ -333,9 +336,8 @@ module ceq_cov (
                     wire [FIELD_W-1:0] a = tree[IN_BASE + FIELD_W*(3*group) +: FIELD_W];
                     wire [FIELD_W-1:0] b = tree[IN_BASE + FIELD_W*(3*group+1) +: FIELD_W];
                     wire [FIELD_W-1:0] d = tree[IN_BASE + FIELD_W*(3*group+2) +: FIELD_W];
-                    wire [FIELD_W-1:0] carry = (a & b) | (a & d) | (b & d);
                     assign tree[OUT_BASE + FIELD_W*(2*group) +: FIELD_W] = a ^ b ^ d;
-                    assign tree[OUT_BASE + FIELD_W*(2*group+1) +: FIELD_W] = {carry[FIELD_W-2:0], 1'b0};
+                    assign tree[OUT_BASE + FIELD_W*(2*group+1) +: FIELD_W] = ((a & b) | (a & d) | (b & d)) << 1;
                 end
 
                 if (IN_ROWS > 3 * GROUPS) begin : g_pass
@@ -362,23 +364,20 @@ module ceq_cov (
             wire [FIELD_W-1:0] row3 = product_rows[3*FIELD_W +: FIELD_W];
 
             wire [FIELD_W-1:0] first_sum = row0 ^ row1 ^ row2;
-            wire [FIELD_W-1:0] first_carry_full = (row0 & row1) | (row0 & row2) | (row1 & row2);
-            wire [FIELD_W-1:0] first_carry = {first_carry_full[FIELD_W-2:0], 1'b0};
+            wire [FIELD_W-1:0] first_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
             wire [FIELD_W-1:0] second_sum = row3 ^ base_sum ^ base_carry;
-            wire [FIELD_W-1:0] second_carry_full = (row3 & base_sum) | (row3 & base_carry) | (base_sum & base_carry);
-            wire [FIELD_W-1:0] second_carry = {second_carry_full[FIELD_W-2:0], 1'b0};
+            wire [FIELD_W-1:0] second_carry = ((row3 & base_sum) | (row3 & base_carry) | (base_sum & base_carry)) << 1;
             wire [FIELD_W-1:0] third_sum = first_sum ^ first_carry ^ second_sum;
-            wire [FIELD_W-1:0] third_carry_full = (first_sum & first_carry) | (first_sum & second_sum) |
-                                                  (first_carry & second_sum);
-            wire [FIELD_W-1:0] third_carry = {third_carry_full[FIELD_W-2:0], 1'b0};
+            wire [FIELD_W-1:0] third_carry = ((first_sum & first_carry) | (first_sum & second_sum) |
+                                              (first_carry & second_sum)) << 1;
             wire [FIELD_W-1:0] last_sum = third_sum ^ third_carry ^ second_carry;
-            wire [FIELD_W-1:0] last_carry_full = (third_sum & third_carry) | (third_sum & second_carry) |
-                                                 (third_carry & second_carry);
+            wire [FIELD_W-1:0] last_carry = ((third_sum & third_carry) | (third_sum & second_carry) |
+                                             (third_carry & second_carry)) << 1;
 
             always @(posedge clk) begin
                 if (product_valid) begin
                     sum_row <= last_sum;
-                    carry_row <= {last_carry_full[FIELD_W-2:0], 1'b0};
+                    carry_row <= last_carry;
                 end
             end
 

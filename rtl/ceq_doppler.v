@@ -29,6 +29,11 @@ module ceq_doppler (
 );
 
     localparam ITERATIONS = 18;
+    localparam PRODUCT_W = 35;
+    localparam ROWS = 22;
+    localparam LEVELS = 5;
+    localparam SUM_ROWS = 16;
+    localparam SUM_LEVELS = 4;
 
     localparam IDLE = 3'd0;
     localparam NORMALIZE = 3'd1;
@@ -83,62 +88,185 @@ module ceq_doppler (
         end
     end
 
-    // b conj(a) per antenna, first stage: a is split into a signed high and an unsigned low byte
+    // radix-4 booth rows of x y with the multiplicand offset to unsigned (x = xo - 2^15), so
+    // that no row needs sign extension; the constant parts are collected in one row per sum
+    function [10*PRODUCT_W-1:0] booth_rows;
+        input [15:0] x;
+        input [15:0] y;
+        reg [15:0] x_offset;
+        reg [16:0] y_extended;
+        reg [16:0] magnitude;
+        reg [PRODUCT_W-1:0] row;
+        reg [PRODUCT_W-1:0] signs;
+        reg one;
+        reg two;
+        reg negative;
+        integer i;
+        begin
+            x_offset = x ^ 16'h8000;
+            y_extended = {y, 1'b0};
+            signs = {PRODUCT_W{1'b0}};
+            booth_rows = {10*PRODUCT_W{1'b0}};
+            for (i = 0; i < 8; i = i + 1) begin
+                negative = y_extended[2*i+2];
+                one = y_extended[2*i+1] ^ y_extended[2*i];
+                two = (negative & ~y_extended[2*i+1] & ~y_extended[2*i]) |
+                      (~negative & y_extended[2*i+1] & y_extended[2*i]);
+                magnitude = one ? {1'b0, x_offset} : (two ? {x_offset, 1'b0} : 17'd0);
+                row = {{(PRODUCT_W-18){1'b0}}, ~negative, magnitude ^ {17{negative}}};
+                booth_rows[PRODUCT_W*i +: PRODUCT_W] = row << (2*i);
+                signs[2*i] = negative;
+            end
+            booth_rows[PRODUCT_W*8 +: PRODUCT_W] = signs;
+            booth_rows[PRODUCT_W*9 +: PRODUCT_W] = {{(PRODUCT_W-31){1'b0}}, y ^ 16'h7FFF, 15'd0};
+        end
+    endfunction
+
+    function integer rows_after;
+        input integer rows;
+        input integer levels;
+        integer level;
+        begin
+            rows_after = rows;
+            for (level = 0; level < levels; level = level + 1) begin
+                rows_after = 2 * (rows_after / 3) + rows_after % 3;
+            end
+        end
+    endfunction
+
+    // b conj(a) per antenna: re = bi ai + bq aq, im = bq ai - bi aq, each compressed to four rows
     wire [127:0] current_b = queue_data[retire_pointer[1:0]];
     reg          product_valid;
-    reg  [8*25-1:0] product_high;
-    reg  [8*26-1:0] product_low;
+    reg  [8*4*PRODUCT_W-1:0] product_rows;
 
-    genvar antenna;
+    genvar part;
+    genvar level;
+    genvar group;
     generate
-        for (antenna = 0; antenna < 4; antenna = antenna + 1) begin : g_antenna
-            wire signed [15:0] b_i = current_b[32*antenna +: 16];
-            wire signed [15:0] b_q = current_b[32*antenna+16 +: 16];
-            wire signed [7:0]  a_i_high = est_rdata[32*antenna+8 +: 8];
-            wire signed [8:0]  a_i_low = {1'b0, est_rdata[32*antenna +: 8]};
-            wire signed [7:0]  a_q_high = est_rdata[32*antenna+24 +: 8];
-            wire signed [8:0]  a_q_low = {1'b0, est_rdata[32*antenna+16 +: 8]};
+        for (part = 0; part < 8; part = part + 1) begin : g_product
+            localparam ANTENNA = part / 2;
+            localparam SUBTRACT = (part % 2 == 1);
+            localparam [PRODUCT_W-1:0] CONSTANT = SUBTRACT ? 35'h62AAC8000 : 35'h62AAD0000;
 
-            wire signed [23:0] bi_ai_high = b_i * a_i_high;
-            wire signed [23:0] bq_aq_high = b_q * a_q_high;
-            wire signed [23:0] bq_ai_high = b_q * a_i_high;
-            wire signed [23:0] bi_aq_high = b_i * a_q_high;
-            wire signed [24:0] bi_ai_low = b_i * a_i_low;
-            wire signed [24:0] bq_aq_low = b_q * a_q_low;
-            wire signed [24:0] bq_ai_low = b_q * a_i_low;
-            wire signed [24:0] bi_aq_low = b_i * a_q_low;
+            wire [15:0] b_i = current_b[32*ANTENNA +: 16];
+            wire [15:0] b_q = current_b[32*ANTENNA+16 +: 16];
+            wire [15:0] a_i = est_rdata[32*ANTENNA +: 16];
+            wire [15:0] a_q = est_rdata[32*ANTENNA+16 +: 16];
+
+            // bq ai - bi aq is taken as bq ai + (~bi) aq + aq
+            wire [15:0] x1 = SUBTRACT ? b_q : b_i;
+            wire [15:0] x2 = SUBTRACT ? ~b_i : b_q;
+            wire [PRODUCT_W-1:0] correction = SUBTRACT ? {{(PRODUCT_W-16){1'b0}}, a_q ^ 16'h8000} : {PRODUCT_W{1'b0}};
+
+            // rows past each level's count are zero and unread
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [PRODUCT_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign tree[PRODUCT_W*ROWS-1:0] = {CONSTANT, correction, booth_rows(x2, a_q), booth_rows(x1, a_i)};
+
+            for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+                localparam IN_ROWS = rows_after(ROWS, level);
+                localparam GROUPS = IN_ROWS / 3;
+                localparam OUT_ROWS = rows_after(ROWS, level + 1);
+                localparam IN_BASE = PRODUCT_W * ROWS * level;
+                localparam OUT_BASE = PRODUCT_W * ROWS * (level + 1);
+
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    wire [PRODUCT_W-1:0] a = tree[IN_BASE + PRODUCT_W*(3*group) +: PRODUCT_W];
+                    wire [PRODUCT_W-1:0] b = tree[IN_BASE + PRODUCT_W*(3*group+1) +: PRODUCT_W];
+                    wire [PRODUCT_W-1:0] d = tree[IN_BASE + PRODUCT_W*(3*group+2) +: PRODUCT_W];
+                    assign tree[OUT_BASE + PRODUCT_W*(2*group) +: PRODUCT_W] = a ^ b ^ d;
+                    assign tree[OUT_BASE + PRODUCT_W*(2*group+1) +: PRODUCT_W] = ((a & b) | (a & d) | (b & d)) << 1;
+                end
+
+                if (IN_ROWS > 3 * GROUPS) begin : g_pass
+                    assign tree[OUT_BASE + PRODUCT_W*2*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)] =
+                           tree[IN_BASE + PRODUCT_W*3*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)];
+                end
+                assign tree[OUT_BASE + PRODUCT_W*OUT_ROWS +: PRODUCT_W*(ROWS-OUT_ROWS)] = {PRODUCT_W*(ROWS-OUT_ROWS){1'b0}};
+            end
 
             always @(posedge clk) begin
-                product_high[50*antenna +: 25] <= {bi_ai_high[23], bi_ai_high} + {bq_aq_high[23], bq_aq_high};
-                product_high[50*antenna+25 +: 25] <= {bq_ai_high[23], bq_ai_high} - {bi_aq_high[23], bi_aq_high};
-                product_low[52*antenna +: 26] <= {bi_ai_low[24], bi_ai_low} + {bq_aq_low[24], bq_aq_low};
-                product_low[52*antenna+26 +: 26] <= {bq_ai_low[24], bq_ai_low} - {bi_aq_low[24], bi_aq_low};
+                product_rows[4*PRODUCT_W*part +: 4*PRODUCT_W] <= tree[PRODUCT_W*ROWS*LEVELS +: 4*PRODUCT_W];
             end
         end
     endgenerate
 
-    // second stage: one beat's sum over the antennas
-    function signed [34:0] part;
-        input [24:0] high;
-        input [25:0] low;
+    // sum over the antennas, again to four rows
+    reg               sum_valid;
+    reg [8*PRODUCT_W-1:0] sum_rows;
+
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : g_antenna_sum
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [PRODUCT_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] tree /* verilator split_var */;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign tree[PRODUCT_W*SUM_ROWS-1:0] = {product_rows[4*PRODUCT_W*(6+part) +: 4*PRODUCT_W],
+                                                   product_rows[4*PRODUCT_W*(4+part) +: 4*PRODUCT_W],
+                                                   product_rows[4*PRODUCT_W*(2+part) +: 4*PRODUCT_W],
+                                                   product_rows[4*PRODUCT_W*part +: 4*PRODUCT_W]};
+
+            for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_level
+                localparam IN_ROWS = rows_after(SUM_ROWS, level);
+                localparam GROUPS = IN_ROWS / 3;
+                localparam OUT_ROWS = rows_after(SUM_ROWS, level + 1);
+                localparam IN_BASE = PRODUCT_W * SUM_ROWS * level;
+                localparam OUT_BASE = PRODUCT_W * SUM_ROWS * (level + 1);
+
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    wire [PRODUCT_W-1:0] a = tree[IN_BASE + PRODUCT_W*(3*group) +: PRODUCT_W];
+                    wire [PRODUCT_W-1:0] b = tree[IN_BASE + PRODUCT_W*(3*group+1) +: PRODUCT_W];
+                    wire [PRODUCT_W-1:0] d = tree[IN_BASE + PRODUCT_W*(3*group+2) +: PRODUCT_W];
+                    assign tree[OUT_BASE + PRODUCT_W*(2*group) +: PRODUCT_W] = a ^ b ^ d;
+                    assign tree[OUT_BASE + PRODUCT_W*(2*group+1) +: PRODUCT_W] = ((a & b) | (a & d) | (b & d)) << 1;
+                end
+
+                if (IN_ROWS > 3 * GROUPS) begin : g_pass
+                    assign tree[OUT_BASE + PRODUCT_W*2*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)] =
+                           tree[IN_BASE + PRODUCT_W*3*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)];
+                end
+                assign tree[OUT_BASE + PRODUCT_W*OUT_ROWS +: PRODUCT_W*(SUM_ROWS-OUT_ROWS)] = {PRODUCT_W*(SUM_ROWS-OUT_ROWS){1'b0}};
+            end
+
+            always @(posedge clk) begin
+                sum_rows[4*PRODUCT_W*part +: 4*PRODUCT_W] <= tree[PRODUCT_W*SUM_ROWS*SUM_LEVELS +: 4*PRODUCT_W];
+            end
+        end
+    endgenerate
+
+    // one beat's value: four rows to two, then a carry-propagate add
+    function [PRODUCT_W-1:0] resolve;
+        input [4*PRODUCT_W-1:0] rows;
+        reg [PRODUCT_W-1:0] first_sum;
+        reg [PRODUCT_W-1:0] first_carry;
+        reg [PRODUCT_W-1:0] second_sum;
+        reg [PRODUCT_W-1:0] second_carry;
+        reg [PRODUCT_W-1:0] row0;
+        reg [PRODUCT_W-1:0] row1;
+        reg [PRODUCT_W-1:0] row2;
+        reg [PRODUCT_W-1:0] row3;
         begin
-            part = {{2{high[24]}}, high, 8'd0} + {{9{low[25]}}, low};
+            row0 = rows[0 +: PRODUCT_W];
+            row1 = rows[PRODUCT_W +: PRODUCT_W];
+            row2 = rows[2*PRODUCT_W +: PRODUCT_W];
+            row3 = rows[3*PRODUCT_W +: PRODUCT_W];
+            first_sum = row0 ^ row1 ^ row2;
+            first_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
+            second_sum = first_sum ^ first_carry ^ row3;
+            second_carry = ((first_sum & first_carry) | (first_sum & row3) | (first_carry & row3)) << 1;
+            resolve = second_sum + second_carry;
         end
     endfunction
 
-    reg               beat_valid;
-    reg signed [34:0] beat_real;
-    reg signed [34:0] beat_imag;
+    reg                       beat_valid;
+    reg signed [PRODUCT_W-1:0] beat_real;
+    reg signed [PRODUCT_W-1:0] beat_imag;
 
     always @(posedge clk) begin
-        beat_real <= part(product_high[0 +: 25], product_low[0 +: 26]) +
-                     part(product_high[50 +: 25], product_low[52 +: 26]) +
-                     part(product_high[100 +: 25], product_low[104 +: 26]) +
-                     part(product_high[150 +: 25], product_low[156 +: 26]);
-        beat_imag <= part(product_high[25 +: 25], product_low[26 +: 26]) +
-                     part(product_high[75 +: 25], product_low[78 +: 26]) +
-                     part(product_high[125 +: 25], product_low[130 +: 26]) +
-                     part(product_high[175 +: 25], product_low[182 +: 26]);
+        beat_real <= resolve(sum_rows[0 +: 4*PRODUCT_W]);
+        beat_imag <= resolve(sum_rows[4*PRODUCT_W +: 4*PRODUCT_W]);
     end
 
     // chunk correlation
@@ -146,19 +274,21 @@ module ceq_doppler (
     reg  signed [40:0] correlation_imag;
     reg  [2:0]         state;
 
-    wire drained = closing && (retire_pointer == write_pointer) && !product_valid && !beat_valid;
+    wire drained = closing && (retire_pointer == write_pointer) && !product_valid && !sum_valid && !beat_valid;
     wire capture = drained && (state == IDLE);
 
     always @(posedge clk) begin
         if (rst) begin
             product_valid <= 1'b0;
+            sum_valid <= 1'b0;
             beat_valid <= 1'b0;
             closing <= 1'b0;
             correlation_real <= 41'd0;
             correlation_imag <= 41'd0;
         end else begin
             product_valid <= est_rvalid;
-            beat_valid <= product_valid;
+            sum_valid <= product_valid;
+            beat_valid <= sum_valid;
             if (capture) begin
                 closing <= 1'b0;
             end
@@ -170,8 +300,8 @@ module ceq_doppler (
                 correlation_real <= 41'd0;
                 correlation_imag <= 41'd0;
             end else if (beat_valid) begin
-                correlation_real <= correlation_real + {{6{beat_real[34]}}, beat_real};
-                correlation_imag <= correlation_imag + {{6{beat_imag[34]}}, beat_imag};
+                correlation_real <= correlation_real + {{(41-PRODUCT_W){beat_real[PRODUCT_W-1]}}, beat_real};
+                correlation_imag <= correlation_imag + {{(41-PRODUCT_W){beat_imag[PRODUCT_W-1]}}, beat_imag};
             end
         end
     end

@@ -38,10 +38,11 @@ module ceq_equalizer #(
 
     // The output FIFO plus the output column hold every beat in flight, so a stalled
     // output stops new beats at x_ready and never stalls a lane.
-    localparam DEPTH = 4 * LANES;
+    localparam DEPTH = 5 * LANES;
     localparam CAPACITY = DEPTH + 1;
     localparam [4:0] CREDITS = CAPACITY[4:0];
-    localparam [3:0] LAST_ENTRY = DEPTH[3:0] - 4'd1;
+    localparam PTR_W = $clog2(DEPTH);
+    localparam [PTR_W-1:0] LAST_ENTRY = DEPTH[PTR_W-1:0] - 1'b1;
     localparam LANE_W = (LANES > 2) ? 2 : 1;
     localparam [LANE_W-1:0] LAST_LANE = LANES[LANE_W-1:0] - 1'b1;
 
@@ -74,15 +75,15 @@ module ceq_equalizer #(
 
     // input beat, delayed to meet its weight word and, later, its gain word
     reg [127:0]       in_y [0:2];
-    reg [6:0]         in_valid;
-    reg [13:0]        in_side [0:8];
+    reg [8:0]         in_valid;
+    reg [13:0]        in_side [0:10];
     reg [LANE_W-1:0]  in_lane [0:2];
 
     always @(posedge clk) begin
         if (rst)
-            in_valid <= 7'd0;
+            in_valid <= 9'd0;
         else
-            in_valid <= {in_valid[5:0], accept};
+            in_valid <= {in_valid[7:0], accept};
     end
 
     always @(posedge clk) begin
@@ -90,19 +91,19 @@ module ceq_equalizer #(
         in_y[1] <= in_y[0];
         in_y[2] <= in_y[1];
         in_side[0] <= {x_bank, x_chunk_last, x_last, x_symbol, x_k};
-        for (l = 1; l < 9; l = l + 1)
+        for (l = 1; l < 11; l = l + 1)
             in_side[l] <= in_side[l-1];
         in_lane[0] <= next_lane;
         in_lane[1] <= in_lane[0];
         in_lane[2] <= in_lane[1];
     end
 
-    // Weights are read as the beat arrives and gains six cycles later, so the gain word
+    // Weights are read as the beat arrives and gains eight cycles later, so the gain word
     // is on the read column when the lane finishes and needs no holding register.
     assign wgt_req = in_valid[0];
     assign wgt_addr = {in_side[0][13], in_side[0][6:0]};
-    assign gain_req = in_valid[6];
-    assign gain_addr = {in_side[6][13], in_side[6][6:0]};
+    assign gain_req = in_valid[8];
+    assign gain_addr = {in_side[8][13], in_side[8][6:0]};
 
     // lanes
     wire [LANES-1:0]   lane_done;
@@ -149,7 +150,7 @@ module ceq_equalizer #(
                 done_q = lane_q[l];
             end
         end
-        done_side = {in_side[8][13:7], gain_rdata};
+        done_side = {in_side[10][13:7], gain_rdata};
     end
 
     // rounding bias for the weight shift
@@ -249,12 +250,29 @@ module ceq_equalizer #(
         pp_chunk <= x_chunk;
     end
 
-    // ramp multiply, sums
-    wire signed [32:0] ic_term = ({{1{pp_ic_high[23]}}, pp_ic_high, 8'd0}) + {{8{pp_ic_low[24]}}, pp_ic_low};
-    wire signed [32:0] qs_term = ({{1{pp_qs_high[23]}}, pp_qs_high, 8'd0}) + {{8{pp_qs_low[24]}}, pp_qs_low};
-    wire signed [32:0] is_term = ({{1{pp_is_high[23]}}, pp_is_high, 8'd0}) + {{8{pp_is_low[24]}}, pp_is_low};
-    wire signed [32:0] qc_term = ({{1{pp_qc_high[23]}}, pp_qc_high, 8'd0}) + {{8{pp_qc_low[24]}}, pp_qc_low};
+    // ramp multiply, products
+    reg               prod_valid;
+    reg signed [32:0] prod_ic;
+    reg signed [32:0] prod_qs;
+    reg signed [32:0] prod_is;
+    reg signed [32:0] prod_qc;
+    reg [28:0]        prod_side;
+    reg [4:0]         prod_chunk;
 
+    always @(posedge clk) begin
+        if (rst)
+            prod_valid <= 1'b0;
+        else
+            prod_valid <= pp_valid;
+        prod_ic <= {{1{pp_ic_high[23]}}, pp_ic_high, 8'd0} + {{8{pp_ic_low[24]}}, pp_ic_low};
+        prod_qs <= {{1{pp_qs_high[23]}}, pp_qs_high, 8'd0} + {{8{pp_qs_low[24]}}, pp_qs_low};
+        prod_is <= {{1{pp_is_high[23]}}, pp_is_high, 8'd0} + {{8{pp_is_low[24]}}, pp_is_low};
+        prod_qc <= {{1{pp_qc_high[23]}}, pp_qc_high, 8'd0} + {{8{pp_qc_low[24]}}, pp_qc_low};
+        prod_side <= pp_side;
+        prod_chunk <= pp_chunk;
+    end
+
+    // ramp multiply, complex sums
     reg               sum_valid;
     reg signed [32:0] sum_i;
     reg signed [32:0] sum_q;
@@ -265,11 +283,11 @@ module ceq_equalizer #(
         if (rst)
             sum_valid <= 1'b0;
         else
-            sum_valid <= pp_valid;
-        sum_i <= ic_term - qs_term;
-        sum_q <= is_term + qc_term;
-        sum_side <= pp_side;
-        sum_chunk <= pp_chunk;
+            sum_valid <= prod_valid;
+        sum_i <= prod_ic - prod_qs;
+        sum_q <= prod_is + prod_qc;
+        sum_side <= prod_side;
+        sum_chunk <= prod_chunk;
     end
 
     // round into the FIFO
@@ -291,8 +309,8 @@ module ceq_equalizer #(
     wire [65:0] beat = {sum_side[28], sum_side[27], beat_tag, sum_side[15:0], out_q, out_i};
 
     reg [65:0] fifo [0:DEPTH-1];
-    reg [3:0]  fifo_write;
-    reg [3:0]  fifo_read;
+    reg [PTR_W-1:0] fifo_write;
+    reg [PTR_W-1:0] fifo_read;
     reg [3:0]  fifo_count;
 
     reg        out_col_valid;
@@ -310,14 +328,14 @@ module ceq_equalizer #(
 
     always @(posedge clk) begin
         if (rst) begin
-            fifo_write <= 4'd0;
-            fifo_read <= 4'd0;
+            fifo_write <= {PTR_W{1'b0}};
+            fifo_read <= {PTR_W{1'b0}};
             fifo_count <= 4'd0;
         end else begin
             if (sum_valid)
-                fifo_write <= (fifo_write == LAST_ENTRY) ? 4'd0 : fifo_write + 4'd1;
+                fifo_write <= (fifo_write == LAST_ENTRY) ? {PTR_W{1'b0}} : fifo_write + 1'b1;
             if (fifo_pop)
-                fifo_read <= (fifo_read == LAST_ENTRY) ? 4'd0 : fifo_read + 4'd1;
+                fifo_read <= (fifo_read == LAST_ENTRY) ? {PTR_W{1'b0}} : fifo_read + 1'b1;
             fifo_count <= fifo_count + {3'd0, sum_valid} - {3'd0, fifo_pop};
         end
     end

@@ -11,7 +11,7 @@ module ceq_inverse #(
     output reg          cov_req,
     output reg          cov_we,
     output reg  [5:0]   cov_addr,
-    output reg  [255:0] cov_wdata,
+    output wire [255:0] cov_wdata,
     input  wire         cov_gnt,
     input  wire [255:0] cov_rdata,
     input  wire         cov_rvalid,
@@ -28,9 +28,8 @@ module ceq_inverse #(
     localparam HALF = MW / 2;
     localparam HW = MW - HALF;
     localparam PW = 2 * MW + 1;
-    localparam SW = PW + 2;
+    localparam SW = PW + 1;
     localparam C_SHIFT = PW - MW;
-    localparam CW = MW + 51;
 
     localparam signed [EW-1:0] EXPONENT_MIN = -(1 << (EW - 1));
     localparam signed [EW-1:0] EXPONENT_MAX = (1 << (EW - 1)) - 1;
@@ -39,6 +38,7 @@ module ceq_inverse #(
     localparam signed [EW+1:0] RESULT_MAX = (1 << (EW - 1)) - 1;
 
     localparam ENTRIES = 18;
+    localparam COMPLEX_ENTRIES = 12;
     localparam [4:0] D0 = 5'd0;
     localparam [4:0] D1 = 5'd1;
     localparam [4:0] D2 = 5'd2;
@@ -62,6 +62,7 @@ module ceq_inverse #(
 
     localparam [8:0] LAST_STEP = 9'd319;
     localparam [8:0] WRITE_STEP = 9'd300;
+    localparam [8:0] SCALE_STEP = 9'd247;
 
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] READ = 2'd1;
@@ -178,16 +179,11 @@ module ceq_inverse #(
     reg       op_valid;
     reg [4:0] op_dst;
     reg [4:0] op_c;
-    reg [4:0] op_a1;
-    reg [4:0] op_b1;
-    reg [4:0] op_a2;
-    reg [4:0] op_b2;
-    reg       op_conj_a1;
-    reg       op_conj_b1;
-    reg       op_negate1;
-    reg       op_conj_a2;
-    reg       op_conj_b2;
-    reg       op_negate2;
+    reg [4:0] op_a;
+    reg [4:0] op_b;
+    reg       op_conj_a;
+    reg       op_conj_b;
+    reg       op_negate;
     reg       op_real;
     reg       op_clamp_zero;
 
@@ -195,158 +191,169 @@ module ceq_inverse #(
         op_valid = 1'b0;
         op_dst = D0;
         op_c = ZERO;
-        op_a1 = ZERO;
-        op_b1 = ZERO;
-        op_a2 = ZERO;
-        op_b2 = ZERO;
-        op_conj_a1 = 1'b0;
-        op_conj_b1 = 1'b0;
-        op_negate1 = 1'b0;
-        op_conj_a2 = 1'b0;
-        op_conj_b2 = 1'b0;
-        op_negate2 = 1'b0;
+        op_a = ZERO;
+        op_b = ZERO;
+        op_conj_a = 1'b0;
+        op_conj_b = 1'b0;
+        op_negate = 1'b0;
         op_real = 1'b0;
         op_clamp_zero = 1'b0;
         case (step)
-            9'd18: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a1 = D0; op_b1 = RT; op_negate1 = 1'b1;
+            9'd17: begin
+                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D0; op_b = RT; op_negate = 1'b1;
                 op_real = 1'b1; op_clamp_zero = 1'b1;
             end
             9'd25: begin
-                op_valid = 1'b1; op_dst = D0; op_c = RT; op_a1 = RT; op_b1 = T; op_real = 1'b1;
-            end
-            9'd32: begin
-                op_valid = 1'b1; op_dst = U01; op_c = ZERO; op_a1 = E01; op_b1 = D0;
+                op_valid = 1'b1; op_dst = D0; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
             end
             9'd33: begin
-                op_valid = 1'b1; op_dst = U02; op_c = ZERO; op_a1 = E02; op_b1 = D0;
+                op_valid = 1'b1; op_dst = U01; op_c = ZERO; op_a = E01; op_b = D0;
             end
-            9'd34: begin
-                op_valid = 1'b1; op_dst = U03; op_c = ZERO; op_a1 = E03; op_b1 = D0;
+            9'd36: begin
+                op_valid = 1'b1; op_dst = U02; op_c = ZERO; op_a = E02; op_b = D0;
             end
             9'd39: begin
-                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a1 = E01; op_b1 = U01; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
-            end
-            9'd40: begin
-                op_valid = 1'b1; op_dst = E12; op_c = E12; op_a1 = E01; op_b1 = U02; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1;
-            end
-            9'd41: begin
-                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a1 = E01; op_b1 = U03; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1;
+                op_valid = 1'b1; op_dst = U03; op_c = ZERO; op_a = E03; op_b = D0;
             end
             9'd42: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a1 = E02; op_b1 = U02; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
+                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = E01; op_b = U01; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
             end
-            9'd43: begin
-                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a1 = E02; op_b1 = U03; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1;
+            9'd45: begin
+                op_valid = 1'b1; op_dst = E12; op_c = E12; op_a = E01; op_b = U02; op_conj_a = 1'b1;
+                op_negate = 1'b1;
             end
-            9'd44: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a1 = E03; op_b1 = U03; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
+            9'd48: begin
+                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a = E01; op_b = U03; op_conj_a = 1'b1;
+                op_negate = 1'b1;
             end
-            9'd61: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a1 = D1; op_b1 = RT; op_negate1 = 1'b1;
+            9'd51: begin
+                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = E02; op_b = U02; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd54: begin
+                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a = E02; op_b = U03; op_conj_a = 1'b1;
+                op_negate = 1'b1;
+            end
+            9'd57: begin
+                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E03; op_b = U03; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd65: begin
+                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D1; op_b = RT; op_negate = 1'b1;
                 op_real = 1'b1; op_clamp_zero = 1'b1;
             end
-            9'd68: begin
-                op_valid = 1'b1; op_dst = D1; op_c = RT; op_a1 = RT; op_b1 = T; op_real = 1'b1;
+            9'd73: begin
+                op_valid = 1'b1; op_dst = D1; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
             end
-            9'd75: begin
-                op_valid = 1'b1; op_dst = U12; op_c = ZERO; op_a1 = E12; op_b1 = D1;
-            end
-            9'd76: begin
-                op_valid = 1'b1; op_dst = U13; op_c = ZERO; op_a1 = E13; op_b1 = D1;
-            end
-            9'd82: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a1 = E12; op_b1 = U12; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
-            end
-            9'd83: begin
-                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a1 = E12; op_b1 = U13; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1;
+            9'd81: begin
+                op_valid = 1'b1; op_dst = U12; op_c = ZERO; op_a = E12; op_b = D1;
             end
             9'd84: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a1 = E13; op_b1 = U13; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
+                op_valid = 1'b1; op_dst = U13; op_c = ZERO; op_a = E13; op_b = D1;
             end
-            9'd104: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a1 = D2; op_b1 = RT; op_negate1 = 1'b1;
+            9'd89: begin
+                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = E12; op_b = U12; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd92: begin
+                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a = E12; op_b = U13; op_conj_a = 1'b1;
+                op_negate = 1'b1;
+            end
+            9'd95: begin
+                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E13; op_b = U13; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd112: begin
+                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D2; op_b = RT; op_negate = 1'b1;
                 op_real = 1'b1; op_clamp_zero = 1'b1;
             end
-            9'd111: begin
-                op_valid = 1'b1; op_dst = D2; op_c = RT; op_a1 = RT; op_b1 = T; op_real = 1'b1;
+            9'd120: begin
+                op_valid = 1'b1; op_dst = D2; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
             end
-            9'd118: begin
-                op_valid = 1'b1; op_dst = U23; op_c = ZERO; op_a1 = E23; op_b1 = D2;
+            9'd128: begin
+                op_valid = 1'b1; op_dst = U23; op_c = ZERO; op_a = E23; op_b = D2;
             end
-            9'd125: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a1 = E23; op_b1 = U23; op_conj_a1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
+            9'd136: begin
+                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E23; op_b = U23; op_conj_a = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
             end
-            9'd147: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a1 = D3; op_b1 = RT; op_negate1 = 1'b1;
+            9'd159: begin
+                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D3; op_b = RT; op_negate = 1'b1;
                 op_real = 1'b1; op_clamp_zero = 1'b1;
             end
-            9'd154: begin
-                op_valid = 1'b1; op_dst = D3; op_c = RT; op_a1 = RT; op_b1 = T; op_real = 1'b1;
-            end
-            9'd161: begin
-                op_valid = 1'b1; op_dst = E23; op_c = ZERO; op_a1 = U23; op_b1 = D3; op_negate1 = 1'b1;
-            end
-            9'd162: begin
-                op_valid = 1'b1; op_dst = E13; op_c = ZERO; op_a1 = U13; op_b1 = D3; op_negate1 = 1'b1;
-            end
-            9'd163: begin
-                op_valid = 1'b1; op_dst = E03; op_c = ZERO; op_a1 = U03; op_b1 = D3; op_negate1 = 1'b1;
-            end
-            9'd168: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a1 = U23; op_b1 = E23; op_conj_b1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
-            end
-            9'd169: begin
-                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a1 = U12; op_b1 = E23; op_negate1 = 1'b1;
-            end
-            9'd170: begin
-                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a1 = U02; op_b1 = E23; op_negate1 = 1'b1;
+            9'd167: begin
+                op_valid = 1'b1; op_dst = D3; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
             end
             9'd175: begin
-                op_valid = 1'b1; op_dst = E12; op_c = ZERO; op_a1 = U12; op_b1 = D2; op_negate1 = 1'b1;
-                op_a2 = U13; op_b2 = E23; op_conj_b2 = 1'b1; op_negate2 = 1'b1;
+                op_valid = 1'b1; op_dst = E23; op_c = ZERO; op_a = U23; op_b = D3; op_negate = 1'b1;
             end
-            9'd176: begin
-                op_valid = 1'b1; op_dst = E02; op_c = ZERO; op_a1 = U02; op_b1 = D2; op_negate1 = 1'b1;
-                op_a2 = U03; op_b2 = E23; op_conj_b2 = 1'b1; op_negate2 = 1'b1;
+            9'd178: begin
+                op_valid = 1'b1; op_dst = E13; op_c = ZERO; op_a = U13; op_b = D3; op_negate = 1'b1;
             end
-            9'd177: begin
-                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a1 = U01; op_b1 = E13; op_negate1 = 1'b1;
-            end
-            9'd182: begin
-                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a1 = U12; op_b1 = E12; op_conj_b1 = 1'b1;
-                op_negate1 = 1'b1; op_a2 = U13; op_b2 = E13; op_conj_b2 = 1'b1; op_negate2 = 1'b1;
-                op_real = 1'b1;
-            end
-            9'd183: begin
-                op_valid = 1'b1; op_dst = E01; op_c = ZERO; op_a1 = U02; op_b1 = E12; op_conj_b1 = 1'b1;
-                op_negate1 = 1'b1; op_a2 = U03; op_b2 = E13; op_conj_b2 = 1'b1; op_negate2 = 1'b1;
+            9'd181: begin
+                op_valid = 1'b1; op_dst = E03; op_c = ZERO; op_a = U03; op_b = D3; op_negate = 1'b1;
             end
             9'd184: begin
-                op_valid = 1'b1; op_dst = E02; op_c = E02; op_a1 = U01; op_b1 = E12; op_negate1 = 1'b1;
+                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = U23; op_b = E23; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
             end
-            9'd191: begin
-                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a1 = U02; op_b1 = E02; op_conj_b1 = 1'b1;
-                op_negate1 = 1'b1; op_a2 = U03; op_b2 = E03; op_conj_b2 = 1'b1; op_negate2 = 1'b1;
-                op_real = 1'b1;
+            9'd187: begin
+                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a = U12; op_b = E23; op_negate = 1'b1;
             end
-            9'd192: begin
-                op_valid = 1'b1; op_dst = E01; op_c = E01; op_a1 = U01; op_b1 = D1; op_negate1 = 1'b1;
+            9'd190: begin
+                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a = U02; op_b = E23; op_negate = 1'b1;
+            end
+            9'd193: begin
+                op_valid = 1'b1; op_dst = E12; op_c = ZERO; op_a = U13; op_b = E23; op_conj_b = 1'b1;
+                op_negate = 1'b1;
+            end
+            9'd196: begin
+                op_valid = 1'b1; op_dst = E02; op_c = ZERO; op_a = U03; op_b = E23; op_conj_b = 1'b1;
+                op_negate = 1'b1;
             end
             9'd199: begin
-                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a1 = U01; op_b1 = E01; op_conj_b1 = 1'b1;
-                op_negate1 = 1'b1; op_real = 1'b1;
+                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a = U01; op_b = E13; op_negate = 1'b1;
+            end
+            9'd202: begin
+                op_valid = 1'b1; op_dst = E12; op_c = E12; op_a = U12; op_b = D2; op_negate = 1'b1;
+            end
+            9'd205: begin
+                op_valid = 1'b1; op_dst = E02; op_c = E02; op_a = U02; op_b = D2; op_negate = 1'b1;
+            end
+            9'd208: begin
+                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = U13; op_b = E13; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd211: begin
+                op_valid = 1'b1; op_dst = E01; op_c = ZERO; op_a = U03; op_b = E13; op_conj_b = 1'b1;
+                op_negate = 1'b1;
+            end
+            9'd214: begin
+                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U03; op_b = E03; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd217: begin
+                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = U12; op_b = E12; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd220: begin
+                op_valid = 1'b1; op_dst = E01; op_c = E01; op_a = U02; op_b = E12; op_conj_b = 1'b1;
+                op_negate = 1'b1;
+            end
+            9'd223: begin
+                op_valid = 1'b1; op_dst = E02; op_c = E02; op_a = U01; op_b = E12; op_negate = 1'b1;
+            end
+            9'd227: begin
+                op_valid = 1'b1; op_dst = E01; op_c = E01; op_a = U01; op_b = D1; op_negate = 1'b1;
+            end
+            9'd231: begin
+                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U02; op_b = E02; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
+            end
+            9'd238: begin
+                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U01; op_b = E01; op_conj_b = 1'b1;
+                op_negate = 1'b1; op_real = 1'b1;
             end
             default: ;
         endcase
@@ -356,15 +363,16 @@ module ceq_inverse #(
     reg [1:0] fix_entry;
     reg       convert_valid;
     reg [3:0] convert_entry;
+    reg       convert_part;
 
     always @(*) begin
         fix_valid = 1'b1;
         fix_entry = 2'd0;
         case (step)
-            9'd3:   fix_entry = 2'd0;
-            9'd46:  fix_entry = 2'd1;
-            9'd89:  fix_entry = 2'd2;
-            9'd132: fix_entry = 2'd3;
+            9'd3: fix_entry = 2'd0;
+            9'd51: fix_entry = 2'd1;
+            9'd98: fix_entry = 2'd2;
+            9'd145: fix_entry = 2'd3;
             default: fix_valid = 1'b0;
         endcase
     end
@@ -372,28 +380,80 @@ module ceq_inverse #(
     always @(*) begin
         convert_valid = 1'b1;
         convert_entry = 4'd0;
+        convert_part = 1'b0;
         case (step)
-            9'd207: convert_entry = 4'd0;
-            9'd208: convert_entry = 4'd1;
-            9'd209: convert_entry = 4'd2;
-            9'd210: convert_entry = 4'd3;
-            9'd211: convert_entry = 4'd4;
-            9'd212: convert_entry = 4'd5;
-            9'd213: convert_entry = 4'd6;
-            9'd214: convert_entry = 4'd7;
-            9'd215: convert_entry = 4'd8;
-            9'd216: convert_entry = 4'd9;
+            9'd248: begin
+                convert_entry = 4'd0; convert_part = 1'b0;
+            end
+            9'd249: begin
+                convert_entry = 4'd1; convert_part = 1'b0;
+            end
+            9'd250: begin
+                convert_entry = 4'd2; convert_part = 1'b0;
+            end
+            9'd251: begin
+                convert_entry = 4'd3; convert_part = 1'b0;
+            end
+            9'd252: begin
+                convert_entry = 4'd4; convert_part = 1'b0;
+            end
+            9'd253: begin
+                convert_entry = 4'd4; convert_part = 1'b1;
+            end
+            9'd254: begin
+                convert_entry = 4'd5; convert_part = 1'b0;
+            end
+            9'd255: begin
+                convert_entry = 4'd5; convert_part = 1'b1;
+            end
+            9'd256: begin
+                convert_entry = 4'd6; convert_part = 1'b0;
+            end
+            9'd257: begin
+                convert_entry = 4'd6; convert_part = 1'b1;
+            end
+            9'd258: begin
+                convert_entry = 4'd7; convert_part = 1'b0;
+            end
+            9'd259: begin
+                convert_entry = 4'd7; convert_part = 1'b1;
+            end
+            9'd260: begin
+                convert_entry = 4'd8; convert_part = 1'b0;
+            end
+            9'd261: begin
+                convert_entry = 4'd8; convert_part = 1'b1;
+            end
+            9'd262: begin
+                convert_entry = 4'd9; convert_part = 1'b0;
+            end
+            9'd263: begin
+                convert_entry = 4'd9; convert_part = 1'b1;
+            end
             default: convert_valid = 1'b0;
         endcase
     end
 
     wire run = (state == RUN);
-    wire scale_step = run && (step == 9'd206);
+    wire scale_step = run && (step == SCALE_STEP);
 
     // register file
+    // d0 to d3, rt and t are always real, so they keep no imaginary part
     reg signed [MW-1:0] file_real [0:ENTRIES-1];
-    reg signed [MW-1:0] file_imag [0:ENTRIES-1];
+    reg signed [MW-1:0] file_imag [0:COMPLEX_ENTRIES-1];
     reg signed [EW-1:0] file_exponent [0:ENTRIES-1];
+
+    function signed [MW-1:0] imaginary_part;
+        input [4:0] index;
+        reg   [3:0] offset;
+        begin
+            offset = index[3:0] - 4'd4;
+            if (index >= E01 && index <= U23)
+                imaginary_part = file_imag[offset];
+            else
+                imaginary_part = {MW{1'b0}};
+        end
+    endfunction
 
     function [2*MW+EW-1:0] read_entry;
         input [4:0] index;
@@ -401,217 +461,195 @@ module ceq_inverse #(
             if (index == ONE)
                 read_entry = {{(MW-17){1'b0}}, 17'h10000, {MW{1'b0}}, ONE_EXPONENT};
             else if (index < ENTRIES)
-                read_entry = {file_real[index], file_imag[index], file_exponent[index]};
+                read_entry = {file_real[index], imaginary_part(index), file_exponent[index]};
             else
                 read_entry = {{(2*MW){1'b0}}, EXPONENT_MIN};
         end
     endfunction
 
-    // operand read
-    wire [2*MW+EW-1:0] read_c = read_entry(op_c);
-    wire [2*MW+EW-1:0] read_a1 = read_entry(op_a1);
-    wire [2*MW+EW-1:0] read_b1 = read_entry(op_b1);
-    wire [2*MW+EW-1:0] read_a2 = read_entry(op_a2);
-    wire [2*MW+EW-1:0] read_b2 = read_entry(op_b2);
+    // operation pipeline
+    // a, b and c come through the one read port in consecutive steps, so operations issue every third step
+    reg       b_valid;
+    reg [4:0] b_index;
+    reg [4:0] b_c_index;
+    reg [4:0] b_dst;
+    reg [4:0] b_flags;
+    reg       c_valid;
+    reg [4:0] c_index;
+    reg [4:0] c_dst;
+    reg [4:0] c_flags;
+    reg       first_valid;
+    reg [4:0] first_dst;
+    reg [4:0] first_flags;
+    reg       second_valid;
+    reg [4:0] second_dst;
+    reg [4:0] second_flags;
 
-    reg                 issue_valid;
-    reg [4:0]           issue_dst;
-    reg                 issue_real;
-    reg                 issue_clamp_zero;
-    reg [2*MW+EW-1:0]   issue_c;
-    reg [4*MW+2*EW-1:0] issue_a;
-    reg [4*MW+2*EW-1:0] issue_b;
-    reg [1:0]           issue_conj_a;
-    reg [1:0]           issue_conj_b;
-    reg [1:0]           issue_negate;
+    wire op_issue = run && op_valid;
 
     always @(posedge clk) begin
-        issue_valid <= run && op_valid && !rst;
-        issue_dst <= op_dst;
-        issue_real <= op_real;
-        issue_clamp_zero <= op_clamp_zero;
-        issue_c <= read_c;
-        issue_a <= {read_a2, read_a1};
-        issue_b <= {read_b2, read_b1};
-        issue_conj_a <= {op_conj_a2, op_conj_a1};
-        issue_conj_b <= {op_conj_b2, op_conj_b1};
-        issue_negate <= {op_negate2, op_negate1};
+        b_valid <= op_issue && !rst;
+        b_index <= op_b;
+        b_c_index <= op_c;
+        b_dst <= op_dst;
+        b_flags <= {op_clamp_zero, op_real, op_negate, op_conj_b, op_conj_a};
+        c_valid <= b_valid && !rst;
+        c_index <= b_c_index;
+        c_dst <= b_dst;
+        c_flags <= b_flags;
+        first_valid <= c_valid && !rst;
+        first_dst <= c_dst;
+        first_flags <= c_flags;
+        second_valid <= first_valid && !rst;
+        second_dst <= first_dst;
+        second_flags <= first_flags;
     end
 
-    // two complex multipliers
-    wire [2*PW-1:0]       product_real;
-    wire [2*PW-1:0]       product_imag;
-    wire [1:0]            product_live;
+    // read port
+    reg [4:0] read_index;
 
-    genvar unit;
+    always @(*) begin
+        if (op_issue)
+            read_index = op_a;
+        else if (b_valid)
+            read_index = b_index;
+        else if (c_valid)
+            read_index = c_index;
+        else
+            read_index = {1'b0, convert_entry};
+    end
 
-    generate
-        for (unit = 0; unit < 2; unit = unit + 1) begin : g_multiplier
-            wire [2*MW+EW-1:0]   a = issue_a[unit*(2*MW+EW) +: 2*MW+EW];
-            wire [2*MW+EW-1:0]   b = issue_b[unit*(2*MW+EW) +: 2*MW+EW];
-            wire signed [MW-1:0] a_real = a[2*MW+EW-1:MW+EW];
-            wire signed [MW-1:0] a_imag = a[MW+EW-1:EW];
-            wire signed [EW-1:0] a_exponent = a[EW-1:0];
-            wire signed [MW-1:0] b_real = b[2*MW+EW-1:MW+EW];
-            wire signed [MW-1:0] b_imag = b[MW+EW-1:EW];
-            wire signed [EW-1:0] b_exponent = b[EW-1:0];
-            wire a_zero = (a_real == {MW{1'b0}}) && (a_imag == {MW{1'b0}});
-            wire b_zero = (b_real == {MW{1'b0}}) && (b_imag == {MW{1'b0}});
+    wire [2*MW+EW-1:0] read_port = read_entry(read_index);
+    wire signed [MW-1:0] port_real = read_port[2*MW+EW-1:MW+EW];
+    wire signed [MW-1:0] port_imag = read_port[MW+EW-1:EW];
+    wire signed [EW-1:0] port_exponent = read_port[EW-1:0];
+    wire                 port_live = (port_real != {MW{1'b0}}) || (port_imag != {MW{1'b0}});
 
-            // partial products, operand b split in halves
-            reg signed [MW+HW-1:0]     real_real_high;
-            reg signed [MW+HALF:0]     real_real_low;
-            reg signed [MW+HW-1:0]     imag_imag_high;
-            reg signed [MW+HALF:0]     imag_imag_low;
-            reg signed [MW+HW-1:0]     real_imag_high;
-            reg signed [MW+HALF:0]     real_imag_low;
-            reg signed [MW+HW-1:0]     imag_real_high;
-            reg signed [MW+HALF:0]     imag_real_low;
-            reg                        partial_live;
-            reg signed [EW:0]          partial_exponent;
-            reg [2:0]                  partial_sign;
+    // operands, held for both multiplier passes
+    reg signed [MW-1:0] a_real;
+    reg signed [MW-1:0] a_imag;
+    reg signed [EW-1:0] a_exponent;
+    reg                 a_live;
+    reg signed [MW-1:0] b_real;
+    reg signed [MW-1:0] b_imag;
+    reg signed [EW-1:0] b_exponent;
+    reg                 b_live;
+    reg signed [MW-1:0] c_real;
+    reg signed [MW-1:0] c_imag;
+    reg signed [EW:0]   c_exponent;
+    reg                 c_live;
 
-            always @(posedge clk) begin
-                real_real_high <= multiply_high(a_real, b_real[MW-1:HALF]);
-                real_real_low <= multiply_low(a_real, b_real[HALF-1:0]);
-                imag_imag_high <= multiply_high(a_imag, b_imag[MW-1:HALF]);
-                imag_imag_low <= multiply_low(a_imag, b_imag[HALF-1:0]);
-                real_imag_high <= multiply_high(a_real, b_imag[MW-1:HALF]);
-                real_imag_low <= multiply_low(a_real, b_imag[HALF-1:0]);
-                imag_real_high <= multiply_high(a_imag, b_real[MW-1:HALF]);
-                imag_real_low <= multiply_low(a_imag, b_real[HALF-1:0]);
-                partial_live <= !a_zero && !b_zero;
-                partial_exponent <= {a_exponent[EW-1], a_exponent} + {b_exponent[EW-1], b_exponent};
-                partial_sign <= {issue_negate[unit], issue_conj_b[unit], issue_conj_a[unit]};
-            end
-
-            // complex product
-            wire signed [2*MW-1:0] real_real = join_halves(real_real_high, real_real_low);
-            wire signed [2*MW-1:0] imag_imag = join_halves(imag_imag_high, imag_imag_low);
-            wire signed [2*MW-1:0] real_imag = join_halves(real_imag_high, real_imag_low);
-            wire signed [2*MW-1:0] imag_real = join_halves(imag_real_high, imag_real_low);
-            wire conj_a = partial_sign[0];
-            wire conj_b = partial_sign[1];
-            wire negate = partial_sign[2];
-            wire signed [PW-1:0] sum_real = (conj_a == conj_b) ? widen(real_real) - widen(imag_imag) :
-                                                                 widen(real_real) + widen(imag_imag);
-            wire signed [PW-1:0] first_imag = conj_b ? -widen(real_imag) : widen(real_imag);
-            wire signed [PW-1:0] second_imag = conj_a ? -widen(imag_real) : widen(imag_real);
-
-            reg signed [PW-1:0] complex_real;
-            reg signed [PW-1:0] complex_imag;
-            reg                 complex_live;
-
-            always @(posedge clk) begin
-                complex_real <= negate ? -sum_real : sum_real;
-                complex_imag <= negate ? -(first_imag + second_imag) : first_imag + second_imag;
-                complex_live <= partial_live;
-            end
-
-            assign product_real[unit*PW +: PW] = complex_real;
-            assign product_imag[unit*PW +: PW] = complex_imag;
-            assign product_live[unit] = complex_live;
+    always @(posedge clk) begin
+        if (op_issue) begin
+            a_real <= port_real;
+            a_imag <= port_imag;
+            a_exponent <= port_exponent;
+            a_live <= port_live;
         end
-    endgenerate
-
-    // addend and control alongside the multipliers
-    wire signed [MW-1:0] c_real = issue_c[2*MW+EW-1:MW+EW];
-    wire signed [MW-1:0] c_imag = issue_c[MW+EW-1:EW];
-    wire signed [EW-1:0] c_exponent = issue_c[EW-1:0];
-
-    reg signed [MW-1:0] partial_c_real;
-    reg signed [MW-1:0] partial_c_imag;
-    reg signed [EW:0]   partial_c_exponent;
-    reg                 partial_c_live;
-    reg                 partial_valid;
-    reg [4:0]           partial_dst;
-    reg                 partial_real;
-    reg                 partial_clamp_zero;
-
-    always @(posedge clk) begin
-        partial_c_real <= c_real;
-        partial_c_imag <= c_imag;
-        partial_c_exponent <= {c_exponent[EW-1], c_exponent} - C_SHIFT;
-        partial_c_live <= (c_real != {MW{1'b0}}) || (c_imag != {MW{1'b0}});
-        partial_valid <= issue_valid && !rst;
-        partial_dst <= issue_dst;
-        partial_real <= issue_real;
-        partial_clamp_zero <= issue_clamp_zero;
+        if (b_valid) begin
+            b_real <= port_real;
+            b_imag <= port_imag;
+            b_exponent <= port_exponent;
+            b_live <= port_live;
+        end
+        if (c_valid) begin
+            c_real <= port_real;
+            c_imag <= port_imag;
+            c_exponent <= {port_exponent[EW-1], port_exponent} - C_SHIFT;
+            c_live <= port_live;
+        end
     end
 
-    // alignment exponent, computed while the products form
-    wire signed [EW:0] first_exponent = g_multiplier[0].partial_exponent;
-    wire signed [EW:0] second_exponent = g_multiplier[1].partial_exponent;
-    wire first_live = g_multiplier[0].partial_live;
-    wire second_live = g_multiplier[1].partial_live;
+    // two real multipliers
+    // real products in the first pass, cross products in the second, second operand in halves
+    wire signed [MW-1:0] first_factor = first_valid ? b_imag : b_real;
+    wire signed [MW-1:0] second_factor = first_valid ? b_real : b_imag;
+
+    reg signed [MW+HW-1:0] first_high;
+    reg signed [MW+HALF:0] first_low;
+    reg signed [MW+HW-1:0] second_high;
+    reg signed [MW+HALF:0] second_low;
+    reg signed [EW:0]      product_exponent;
+    reg                    product_live;
+
+    always @(posedge clk) begin
+        first_high <= multiply_high(a_real, first_factor[MW-1:HALF]);
+        first_low <= multiply_low(a_real, first_factor[HALF-1:0]);
+        second_high <= multiply_high(a_imag, second_factor[MW-1:HALF]);
+        second_low <= multiply_low(a_imag, second_factor[HALF-1:0]);
+        product_exponent <= {a_exponent[EW-1], a_exponent} + {b_exponent[EW-1], b_exponent};
+        product_live <= a_live && b_live;
+    end
+
+    // complex combination
+    wire signed [2*MW-1:0] first_product = join_halves(first_high, first_low);
+    wire signed [2*MW-1:0] second_product = join_halves(second_high, second_low);
+    wire                   imag_pass = second_valid;
+    wire                   pass_conj_a = imag_pass ? second_flags[0] : first_flags[0];
+    wire                   pass_conj_b = imag_pass ? second_flags[1] : first_flags[1];
+    wire                   pass_negate = imag_pass ? second_flags[2] : first_flags[2];
+    wire                   first_minus = pass_negate ^ (imag_pass && pass_conj_b);
+    wire                   second_minus = pass_negate ^ (imag_pass ? pass_conj_a : (pass_conj_a == pass_conj_b));
+    wire signed [PW-1:0]   first_term = first_minus ? -widen(first_product) : widen(first_product);
+    wire signed [PW-1:0]   second_term = second_minus ? -widen(second_product) : widen(second_product);
+
+    reg signed [PW-1:0] product_part;
+
+    always @(posedge clk) begin
+        product_part <= first_term + second_term;
+    end
+
+    // alignment exponent
     wire signed [EW:0] lowest = {1'b1, {EW{1'b0}}};
-    wire signed [EW:0] first_candidate = first_live ? first_exponent : lowest;
-    wire signed [EW:0] second_candidate = second_live ? second_exponent : lowest;
-    wire signed [EW:0] c_candidate = partial_c_live ? partial_c_exponent : lowest;
-    wire signed [EW:0] larger_product = (first_candidate > second_candidate) ? first_candidate : second_candidate;
-    wire signed [EW:0] top_exponent = (larger_product > c_candidate) ? larger_product : c_candidate;
+    wire signed [EW:0] product_candidate = product_live ? product_exponent : lowest;
+    wire signed [EW:0] c_candidate = c_live ? c_exponent : lowest;
+    wire signed [EW:0] top_exponent = (product_candidate > c_candidate) ? product_candidate : c_candidate;
 
-    reg signed [MW-1:0] complex_c_real;
-    reg signed [MW-1:0] complex_c_imag;
-    reg                 complex_c_live;
-    reg [5:0]           complex_c_shift;
-    reg [5:0]           complex_first_shift;
-    reg [5:0]           complex_second_shift;
-    reg signed [EW:0]   complex_top;
-    reg                 complex_valid;
-    reg [4:0]           complex_dst;
-    reg                 complex_real_only;
-    reg                 complex_clamp_zero;
+    reg [5:0]         product_shift;
+    reg [5:0]         c_shift;
+    reg               shift_product_live;
+    reg signed [EW:0] shift_top;
 
     always @(posedge clk) begin
-        complex_c_real <= partial_c_real;
-        complex_c_imag <= partial_c_imag;
-        complex_c_live <= partial_c_live;
-        complex_c_shift <= alignment(top_exponent, partial_c_exponent);
-        complex_first_shift <= alignment(top_exponent, first_exponent);
-        complex_second_shift <= alignment(top_exponent, second_exponent);
-        complex_top <= top_exponent;
-        complex_valid <= partial_valid && !rst;
-        complex_dst <= partial_dst;
-        complex_real_only <= partial_real;
-        complex_clamp_zero <= partial_clamp_zero;
+        if (first_valid) begin
+            product_shift <= alignment(top_exponent, product_exponent);
+            c_shift <= alignment(top_exponent, c_exponent);
+            shift_product_live <= product_live;
+            shift_top <= top_exponent;
+        end
     end
 
-    // align
-    wire signed [PW-1:0] first_real = product_real[PW-1:0];
-    wire signed [PW-1:0] first_imag = product_imag[PW-1:0];
-    wire signed [PW-1:0] second_real = product_real[2*PW-1:PW];
-    wire signed [PW-1:0] second_imag = product_imag[2*PW-1:PW];
-    wire signed [PW-1:0] c_wide_real = {complex_c_real, {C_SHIFT{1'b0}}};
-    wire signed [PW-1:0] c_wide_imag = {complex_c_imag, {C_SHIFT{1'b0}}};
-
-    reg signed [PW-1:0] aligned_first_real;
-    reg signed [PW-1:0] aligned_first_imag;
-    reg signed [PW-1:0] aligned_second_real;
-    reg signed [PW-1:0] aligned_second_imag;
-    reg signed [PW-1:0] aligned_c_real;
-    reg signed [PW-1:0] aligned_c_imag;
-    reg signed [EW:0]   aligned_top;
-    reg                 aligned_valid;
-    reg [4:0]           aligned_dst;
-    reg                 aligned_real_only;
-    reg                 aligned_clamp_zero;
+    // align, real part then imaginary part
+    reg       third_valid;
+    reg [4:0] third_dst;
+    reg [1:0] third_flags;
+    reg       fourth_valid;
+    reg [4:0] fourth_dst;
+    reg [1:0] fourth_flags;
 
     always @(posedge clk) begin
-        aligned_first_real <= product_live[0] ? first_real >>> complex_first_shift : $signed({PW{1'b0}});
-        aligned_first_imag <= product_live[0] ? first_imag >>> complex_first_shift : $signed({PW{1'b0}});
-        aligned_second_real <= product_live[1] ? second_real >>> complex_second_shift : $signed({PW{1'b0}});
-        aligned_second_imag <= product_live[1] ? second_imag >>> complex_second_shift : $signed({PW{1'b0}});
-        aligned_c_real <= complex_c_live ? c_wide_real >>> complex_c_shift : $signed({PW{1'b0}});
-        aligned_c_imag <= complex_c_live ? c_wide_imag >>> complex_c_shift : $signed({PW{1'b0}});
-        aligned_top <= complex_top;
-        aligned_valid <= complex_valid && !rst;
-        aligned_dst <= complex_dst;
-        aligned_real_only <= complex_real_only;
-        aligned_clamp_zero <= complex_clamp_zero;
+        third_valid <= second_valid && !rst;
+        third_dst <= second_dst;
+        third_flags <= second_flags[4:3];
+        fourth_valid <= third_valid && !rst;
+        fourth_dst <= third_dst;
+        fourth_flags <= third_flags;
     end
 
-    // add
+    wire signed [MW-1:0] c_part = second_valid ? c_real : c_imag;
+    wire signed [PW-1:0] c_wide = {c_part, {C_SHIFT{1'b0}}};
+
+    reg signed [PW-1:0] aligned_product;
+    reg signed [PW-1:0] aligned_c;
+
+    always @(posedge clk) begin
+        aligned_product <= shift_product_live ? product_part >>> product_shift : $signed({PW{1'b0}});
+        aligned_c <= c_live ? c_wide >>> c_shift : $signed({PW{1'b0}});
+    end
+
+    // add, real part then imaginary part
+    wire signed [SW-1:0] part_sum = extend(aligned_product) + extend(aligned_c);
+
     reg signed [SW-1:0] sum_real;
     reg signed [SW-1:0] sum_imag;
     reg signed [EW:0]   sum_top;
@@ -620,13 +658,13 @@ module ceq_inverse #(
     reg                 sum_clamp_zero;
 
     always @(posedge clk) begin
-        sum_real <= extend(aligned_first_real) + extend(aligned_second_real) + extend(aligned_c_real);
-        sum_imag <= aligned_real_only ? {SW{1'b0}} :
-                    extend(aligned_first_imag) + extend(aligned_second_imag) + extend(aligned_c_imag);
-        sum_top <= aligned_top;
-        sum_valid <= aligned_valid && !rst;
-        sum_dst <= aligned_dst;
-        sum_clamp_zero <= aligned_clamp_zero;
+        if (third_valid)
+            sum_real <= part_sum;
+        sum_imag <= fourth_flags[0] ? {SW{1'b0}} : part_sum;
+        sum_top <= shift_top;
+        sum_valid <= fourth_valid && !rst;
+        sum_dst <= fourth_dst;
+        sum_clamp_zero <= fourth_flags[1];
     end
 
     // leading digit
@@ -662,11 +700,11 @@ module ceq_inverse #(
     end
 
     // normalize and round
-    wire [5:0]          normalize_shift = SW - 1 - count_significant;
+    wire [5:0]           normalize_shift = SW - 1 - count_significant;
     wire signed [SW-1:0] shifted_real = count_real <<< normalize_shift;
     wire signed [SW-1:0] shifted_imag = count_imag <<< normalize_shift;
-    wire [MW-1:0]       rounded_real;
-    wire [MW-1:0]       rounded_imag;
+    wire [MW-1:0]        rounded_real;
+    wire [MW-1:0]        rounded_imag;
 
     ceq_round #(
         .IN_W       (SW),
@@ -696,65 +734,24 @@ module ceq_inverse #(
                                                    result_exponent[EW-1:0];
     wire                 result_write = count_valid;
 
-    // reciprocal of the pivot
+    // pivot fix and output conversion
     reg                 fix_pending;
-    reg signed [MW-1:0] convert_real;
-    reg signed [MW-1:0] convert_imag;
+    reg signed [MW-1:0] convert_value;
+    reg                 convert_imag_part;
     reg signed [5:0]    convert_shift;
     reg                 convert_pending;
     reg [3:0]           convert_field;
     reg [7:0]           exponent_in;
     reg [7:0]           scale;
 
-    wire signed [CW-1:0] convert_real_wide = {{(CW-MW){convert_real[MW-1]}}, convert_real};
-    wire signed [CW-1:0] convert_imag_wide = {{(CW-MW){convert_imag[MW-1]}}, convert_imag};
-    wire [5:0]           convert_left = 6'd31 - convert_shift;
-    wire signed [CW-1:0] convert_real_aligned = convert_real_wide <<< convert_left;
-    wire signed [CW-1:0] convert_imag_aligned = convert_imag_wide <<< convert_left;
-    wire [38:0]          pivot_fixed;
-    wire [15:0]          field_real;
-    wire [15:0]          field_imag;
-    wire [13:0]          field_diagonal;
+    wire signed [38:0] pivot_fixed = scale_value(convert_value, convert_shift);
 
-    ceq_round #(
-        .IN_W       (CW),
-        .SHIFT      (31),
-        .OUT_W      (39),
-        .SIGNED_OUT (1)
-    ) u_round_pivot (
-        .din  (convert_real_aligned),
-        .dout (pivot_fixed)
-    );
-
-    ceq_round #(
-        .IN_W       (CW),
-        .SHIFT      (31),
-        .OUT_W      (16),
-        .SIGNED_OUT (1)
-    ) u_round_field_real (
-        .din  (convert_real_aligned),
-        .dout (field_real)
-    );
-
-    ceq_round #(
-        .IN_W       (CW),
-        .SHIFT      (31),
-        .OUT_W      (16),
-        .SIGNED_OUT (1)
-    ) u_round_field_imag (
-        .din  (convert_imag_aligned),
-        .dout (field_imag)
-    );
-
-    ceq_round #(
-        .IN_W       (CW),
-        .SHIFT      (31),
-        .OUT_W      (14),
-        .SIGNED_OUT (0)
-    ) u_round_field_diagonal (
-        .din  (convert_real_aligned),
-        .dout (field_diagonal)
-    );
+    // the fields saturate the scaled value
+    wire        field_high = |pivot_fixed[37:15];
+    wire        field_low = ~&pivot_fixed[37:15];
+    wire [15:0] field_pair = pivot_fixed[38] ? (field_low ? 16'h8000 : pivot_fixed[15:0]) :
+                                               (field_high ? 16'h7fff : pivot_fixed[15:0]);
+    wire [13:0] field_diagonal = pivot_fixed[38] ? 14'd0 : (|pivot_fixed[37:14]) ? 14'h3fff : pivot_fixed[13:0];
 
     wire        recip_valid;
     wire [15:0] recip_mant;
@@ -770,12 +767,10 @@ module ceq_inverse #(
         .out_exp   (recip_exp)
     );
 
-    wire [2*MW+EW-1:0]   convert_source = read_entry({1'b0, convert_entry});
     wire signed [EW-1:0] pivot_exponent = file_exponent[{3'd0, fix_entry}];
-    wire signed [EW-1:0] source_exponent = convert_source[EW-1:0];
     wire signed [EW+2:0] pivot_shift = -({{3{pivot_exponent[EW-1]}}, pivot_exponent} + 13'sd16);
     wire signed [EW+2:0] field_shift = $signed({5'd0, exponent_in}) - $signed({5'd0, scale}) -
-                                       {{3{source_exponent[EW-1]}}, source_exponent};
+                                       {{3{port_exponent[EW-1]}}, port_exponent};
 
     // output scale from the largest diagonal exponent
     wire signed [EW-1:0] diagonal_top_01 = (file_exponent[0] > file_exponent[1]) ? file_exponent[0] : file_exponent[1];
@@ -783,64 +778,71 @@ module ceq_inverse #(
     wire signed [EW-1:0] diagonal_top = (diagonal_top_01 > diagonal_top_23) ? diagonal_top_01 : diagonal_top_23;
     wire signed [EW+2:0] scale_raw = $signed({5'd0, exponent_in}) + (15 - MW) - {{3{diagonal_top[EW-1]}}, diagonal_top};
 
-    integer field;
-
     always @(posedge clk) begin
         fix_pending <= run && fix_valid && !rst;
         convert_pending <= run && convert_valid && !rst;
         convert_field <= convert_entry;
+        convert_imag_part <= convert_part;
         if (run && fix_valid) begin
-            convert_real <= file_real[{3'd0, fix_entry}];
-            convert_imag <= {MW{1'b0}};
+            convert_value <= file_real[{3'd0, fix_entry}];
             convert_shift <= limit_shift(pivot_shift);
         end else begin
-            convert_real <= convert_source[2*MW+EW-1:MW+EW];
-            convert_imag <= convert_source[MW+EW-1:EW];
+            convert_value <= convert_part ? port_imag : port_real;
             convert_shift <= limit_shift(field_shift);
         end
         if (fix_pending)
             clamp_flag <= pivot_fixed[38] || (pivot_fixed == 39'd0);
-        if (scale_step) begin
+        if (scale_step)
             scale <= (scale_raw < 0) ? 8'd0 : (scale_raw > 255) ? 8'd255 : scale_raw[7:0];
-            cov_wdata[7:0] <= (scale_raw < 0) ? 8'd0 : (scale_raw > 255) ? 8'd255 : scale_raw[7:0];
-        end
-        if (convert_pending) begin
-            for (field = 0; field < 4; field = field + 1)
-                if ({28'd0, convert_field} == field)
-                    cov_wdata[8 + 14 * field +: 14] <= field_diagonal;
-            for (field = 0; field < 6; field = field + 1)
-                if ({28'd0, convert_field} == field + 4) begin
-                    cov_wdata[64 + 32 * field +: 16] <= field_real;
-                    cov_wdata[80 + 32 * field +: 16] <= field_imag;
-                end
-        end
     end
 
+    // output word
+    // the conversions write the fields back into the file, which drives the port directly
+    genvar field;
+
+    generate
+        for (field = 0; field < 4; field = field + 1) begin : g_diagonal_field
+            assign cov_wdata[8 + 14 * field +: 14] = file_real[field][13:0];
+        end
+        for (field = 0; field < 6; field = field + 1) begin : g_pair_field
+            assign cov_wdata[64 + 32 * field +: 16] = file_real[4 + field][15:0];
+            assign cov_wdata[80 + 32 * field +: 16] = file_imag[field][15:0];
+        end
+    endgenerate
+
+    assign cov_wdata[7:0] = scale;
+
     // file writes
-    integer entry;
+    wire          write_real_valid = result_write || (convert_pending && !convert_imag_part);
+    wire          write_imag_valid = result_write || (convert_pending && convert_imag_part);
+    wire [4:0]    write_index = convert_pending ? {1'b0, convert_field} : count_dst;
+    wire [3:0]    write_imag_index = write_index[3:0] - 4'd4;
+    wire [MW-1:0] converted = (convert_field < 4'd4) ? {{(MW-14){1'b0}}, field_diagonal} : {{(MW-16){1'b0}}, field_pair};
+    wire [MW-1:0] write_real = convert_pending ? converted : result_zero ? {MW{1'b0}} : rounded_real;
+    wire [MW-1:0] write_imag = convert_pending ? converted : result_zero ? {MW{1'b0}} : rounded_imag;
+    integer       entry;
 
     always @(posedge clk) begin
         if (run && cov_rvalid) begin
             exponent_in <= cov_rdata[7:0];
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 file_real[entry] <= {{(MW-14){1'b0}}, cov_rdata[8 + 14 * entry +: 14]};
-                file_imag[entry] <= {MW{1'b0}};
                 file_exponent[entry] <= (cov_rdata[8 + 14 * entry +: 14] == 14'd0) ? EXPONENT_MIN : {EW{1'b0}};
             end
             for (entry = 0; entry < 6; entry = entry + 1) begin
                 file_real[4 + entry] <= {{(MW-16){cov_rdata[64 + 32 * entry + 15]}}, cov_rdata[64 + 32 * entry +: 16]};
-                file_imag[4 + entry] <= {{(MW-16){cov_rdata[80 + 32 * entry + 15]}}, cov_rdata[80 + 32 * entry +: 16]};
+                file_imag[entry] <= {{(MW-16){cov_rdata[80 + 32 * entry + 15]}}, cov_rdata[80 + 32 * entry +: 16]};
                 file_exponent[4 + entry] <= (cov_rdata[64 + 32 * entry +: 32] == 32'd0) ? EXPONENT_MIN : {EW{1'b0}};
             end
         end
-        if (result_write) begin
-            file_real[count_dst] <= result_zero ? {MW{1'b0}} : rounded_real;
-            file_imag[count_dst] <= result_zero ? {MW{1'b0}} : rounded_imag;
+        if (write_real_valid)
+            file_real[write_index] <= write_real;
+        if (write_imag_valid && write_index >= E01 && write_index <= U23)
+            file_imag[write_imag_index] <= write_imag;
+        if (result_write)
             file_exponent[count_dst] <= result_zero ? EXPONENT_MIN : result_exponent_limited;
-        end
         if (recip_valid) begin
             file_real[RT] <= {{(MW-16){1'b0}}, recip_mant};
-            file_imag[RT] <= {MW{1'b0}};
             file_exponent[RT] <= 1 - {{(EW-6){1'b0}}, recip_exp};
         end
     end
@@ -880,7 +882,28 @@ module ceq_inverse #(
     function signed [SW-1:0] extend;
         input signed [PW-1:0] value;
         begin
-            extend = {{2{value[PW-1]}}, value};
+            extend = {value[PW-1], value};
+        end
+    endfunction
+
+    // mantissa * 2^-shift, rounded half away from zero
+    // the right shift stops one bit early and rounds from that bit, so only the mantissa width is shifted
+    function signed [38:0] scale_value;
+        input signed [MW-1:0] mantissa;
+        input signed [5:0]    shift;
+        reg   signed [MW:0]   biased;
+        reg   signed [MW:0]   quotient;
+        reg   signed [MW:0]   rounded;
+        reg   [4:0]           left;
+        begin
+            biased = {mantissa[MW-1], mantissa} - {{MW{1'b0}}, mantissa[MW-1]};
+            quotient = biased >>> (shift - 6'sd1);
+            rounded = (quotient + $signed({{MW{1'b0}}, 1'b1})) >>> 1;
+            left = 5'd0 - shift[4:0];
+            if (shift > 6'sd0)
+                scale_value = {{(38-MW){rounded[MW]}}, rounded};
+            else
+                scale_value = {{(39-MW){mantissa[MW-1]}}, mantissa} <<< left;
         end
     endfunction
 

@@ -8,10 +8,21 @@ module ceq_recip (
     output reg  [5:0]  out_exp
 );
 
-    // clamp and leading one
-    wire [38:0] x_clamped = (in_x[39] || in_x == 40'd0) ? 39'd1 : in_x[38:0];
-    reg  [5:0]  lead_next;
-    integer     bit_index;
+    // clamp
+    reg        clamped_valid;
+    reg [38:0] x_clamped;
+
+    always @(posedge clk) begin
+        clamped_valid <= in_valid && !rst;
+        if (in_x[39] || in_x == 40'd0)
+            x_clamped <= 39'd1;
+        else
+            x_clamped <= in_x[38:0];
+    end
+
+    // leading one
+    reg  [5:0] lead_next;
+    integer    bit_index;
 
     always @(*) begin
         lead_next = 6'd0;
@@ -20,27 +31,20 @@ module ceq_recip (
                 lead_next = bit_index[5:0];
     end
 
-    reg        held_valid;
+    reg        norm_valid;
     reg [38:0] x_held;
     reg [5:0]  lead;
 
     always @(posedge clk) begin
-        held_valid <= in_valid && !rst;
+        norm_valid <= clamped_valid && !rst;
         x_held <= x_clamped;
         lead <= lead_next;
     end
 
-    // normalize to Q1.15
-    reg         norm_valid;
-    reg  [15:0] mantissa_norm;
-    reg  [5:0]  exponent_norm;
+    // normalize to Q1.15, with the seed lookup in the same cycle
     wire [53:0] x_wide = {x_held, 15'd0};
-
-    always @(posedge clk) begin
-        norm_valid <= held_valid && !rst;
-        mantissa_norm <= x_wide[lead +: 16];
-        exponent_norm <= lead;
-    end
+    wire [15:0] mantissa_norm = x_wide[lead +: 16];
+    wire [5:0]  exponent_norm = lead;
 
     // seed table
     reg [17:0] seed_value;

@@ -126,7 +126,7 @@ module ceq_weight (
     wire prb_begin = prb_next && (!info_scheduled || v_clear);
 
     // The estimate buffers are refilled only after the running subcarrier has read them.
-    wire est_clear = ~|at[5:0];
+    wire est_clear = ~|at[3:0];
     wire est_fetch = prb_scheduled && (prb_fetching || prb_loaded);
 
     assign start = prb_loaded && (!prb_scheduled || (a_full && b_full)) && ~|step[7:1];
@@ -376,8 +376,8 @@ module ceq_weight (
         end
     end
 
-    // alignment h = rnd(A P + B conj(P), 16), one part a cycle at steps 1 to 8
-    wire [2:0]  h_part = encode(at[8:1]);
+    // alignment h = rnd(A P + B conj(P), 16), one part a cycle at steps 0 to 7
+    wire [2:0]  h_part = encode(at[7:0]);
     wire [1:0]  h_antenna = h_part[2:1];
     wire signed [15:0] est_a_i = wcol_est_a[32*h_antenna +: 16];
     wire signed [15:0] est_a_q = wcol_est_a[32*h_antenna+16 +: 16];
@@ -394,9 +394,9 @@ module ceq_weight (
         if (rst)
             h_op_valid <= 1'b0;
         else
-            h_op_valid <= |at[8:1];
+            h_op_valid <= |at[7:0];
         h_op_part <= h_part;
-        h_op_bank <= tag0_item[0];
+        h_op_bank <= at[0] ? item[0] : tag0_item[0];
         if (h_part[0]) begin
             wcol_h_sum <= est_a_q + est_b_q;
             wcol_h_diff <= est_a_i - est_b_i;
@@ -430,23 +430,37 @@ module ceq_weight (
         wcol_h_sin_high <= wcol_h_diff * $signed(phase_sin[15:8]);
     end
 
-    wire signed [34:0] h_sum = {{2{wcol_h_cos_high[24]}}, wcol_h_cos_high, 8'd0}
-                             + {{9{wcol_h_cos_low[25]}}, wcol_h_cos_low}
-                             + {{2{wcol_h_sin_high[24]}}, wcol_h_sin_high, 8'd0}
-                             + {{9{wcol_h_sin_low[25]}}, wcol_h_sin_low};
+    reg               h_sum_valid;
+    reg [2:0]         h_sum_part;
+    reg               h_sum_bank;
+    reg signed [34:0] wcol_h_sum_total;
+
+    always @(posedge clk) begin
+        if (rst)
+            h_sum_valid <= 1'b0;
+        else
+            h_sum_valid <= h_pp_valid;
+        h_sum_part <= h_pp_part;
+        h_sum_bank <= h_pp_bank;
+        wcol_h_sum_total <= {{2{wcol_h_cos_high[24]}}, wcol_h_cos_high, 8'd0}
+                          + {{9{wcol_h_cos_low[25]}}, wcol_h_cos_low}
+                          + {{2{wcol_h_sin_high[24]}}, wcol_h_sin_high, 8'd0}
+                          + {{9{wcol_h_sin_low[25]}}, wcol_h_sin_low};
+    end
+
     wire [15:0] h_rounded;
 
     ceq_round #(.IN_W(35), .SHIFT(16), .OUT_W(16), .SIGNED_OUT(1)) u_round_h (
-        .din  (h_sum),
+        .din  (wcol_h_sum_total),
         .dout (h_rounded)
     );
 
-    // h is kept in two banks by subcarrier parity because the s stage reads it 16 cycles later
+    // h is kept in two banks by subcarrier parity because the s stage reads it 14 cycles later
     reg [15:0] wcol_h [0:15];
 
     always @(posedge clk) begin
-        if (h_pp_valid)
-            wcol_h[{h_pp_bank, h_pp_part}] <= h_rounded;
+        if (h_sum_valid)
+            wcol_h[{h_sum_bank, h_sum_part}] <= h_rounded;
     end
 
     // v = M h on two complex multipliers, steps 5 to 12

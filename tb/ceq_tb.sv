@@ -22,7 +22,10 @@ module ceq_tb;
 
     localparam int CORE_RESET_CYCLES = 32;
     localparam int AXIL_RESET_CYCLES = 16;
-    localparam int FIRST_RESET_EDGE = 5;
+    localparam int STREAM_RESET_EDGE = 3;
+    localparam int SLAVE_RESET_EDGE = 3;
+    localparam int CORE_SPACE_RESET_EDGE = 4;
+    localparam int WAITING_ACCESS_CYCLES = 5;
     localparam int REAL_TIME_CYCLES = 5064;
     localparam int PACED_FROM_UNIT = 13;
     localparam int STEADY_FIRST_CHUNK = 2;
@@ -37,8 +40,8 @@ module ceq_tb;
     real period_ns = 0.90422;
     logic clk = 1'b0;
     logic s_axil_aclk = 1'b0;
-    logic rst_n = 1'b0;
-    logic s_axil_aresetn = 1'b0;
+    logic rst_n = 1'b1;
+    logic s_axil_aresetn = 1'b1;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -135,11 +138,13 @@ module ceq_tb;
         $finish;
     endfunction
 
+    // past the first errors the run goes on quietly, so that its other checks and figures still report
     function automatic void fail(string message);
         errors++;
-        $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
-        if (errors >= MAX_ERRORS)
-            finish_run();
+        if (errors <= MAX_ERRORS)
+            $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
+        if (errors == MAX_ERRORS)
+            $display("further errors are counted, not printed");
     endfunction
 
     function automatic void note(string message);
@@ -342,10 +347,12 @@ module ceq_tb;
     // reset windows, seen from the ports
 
     int core_reset_edges = 0;
+    int core_reset_axil_edges = 0;
+    int slave_reset_edges = 0;
     longint core_rise_cycle = -1;
 
     function automatic bit core_reset_active();
-        return core_reset_edges >= FIRST_RESET_EDGE;
+        return core_reset_edges >= STREAM_RESET_EDGE;
     endfunction
 
     // input stream
@@ -474,6 +481,9 @@ module ceq_tb;
     function automatic void check_axil();
         int writes = (aw_count < w_count) ? aw_count : w_count;
         if (!s_axil_aresetn) begin
+            if (slave_reset_edges >= SLAVE_RESET_EDGE
+                    && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+                fail("AXI4-Lite handshake output high during the slave reset");
             aw_count = 0;
             w_count = 0;
             b_count = 0;
@@ -493,7 +503,7 @@ module ceq_tb;
             fail("read response changed before rready");
         if (s_axil_awvalid && s_axil_awready) begin
             aw_count++;
-            if (core_reset_active() && s_axil_awaddr >= ADDR_SLOT)
+            if (core_reset_axil_edges >= CORE_SPACE_RESET_EDGE && s_axil_awaddr >= ADDR_SLOT)
                 fail($sformatf("write to %03h accepted during the core reset", s_axil_awaddr));
         end
         if (s_axil_wvalid && s_axil_wready)
@@ -502,7 +512,7 @@ module ceq_tb;
             b_count++;
         if (s_axil_arvalid && s_axil_arready) begin
             ar_count++;
-            if (core_reset_active() && s_axil_araddr >= ADDR_SLOT)
+            if (core_reset_axil_edges >= CORE_SPACE_RESET_EDGE && s_axil_araddr >= ADDR_SLOT)
                 fail($sformatf("read of %03h accepted during the core reset", s_axil_araddr));
         end
         if (s_axil_rvalid && s_axil_rready)
@@ -526,12 +536,22 @@ module ceq_tb;
             core_reset_edges++;
         else
             core_reset_edges = 0;
-
-        if (s_axis_re_tvalid && s_axis_re_tready) begin
-            progress_cycle = cycle;
-            if (core_reset_active())
-                fail("input beat accepted during the core reset");
+        if (s_axil_aclk) begin
+            if (!rst_n)
+                core_reset_axil_edges++;
+            else
+                core_reset_axil_edges = 0;
+            if (!s_axil_aresetn)
+                slave_reset_edges++;
+            else
+                slave_reset_edges = 0;
         end
+
+        if (core_reset_active() && (s_axis_re_tready || m_axis_eq_tvalid))
+            fail($sformatf("tready %0b tvalid %0b at clk edge %0d of the core reset", s_axis_re_tready,
+                           m_axis_eq_tvalid, core_reset_edges));
+        if (s_axis_re_tvalid && s_axis_re_tready)
+            progress_cycle = cycle;
 
         if (out_was_held && rst_n && rst_n_before
                 && (!m_axis_eq_tvalid || {m_axis_eq_tlast, m_axis_eq_tdata} != held_beat))
@@ -715,6 +735,8 @@ module ceq_tb;
                     if (s_axil_rvalid) begin
                         response = s_axil_rresp;
                         data = s_axil_rdata;
+                        if (response == RESP_SLVERR && data != 0)
+                            fail($sformatf("read of %03h answered SLVERR with data %08h", address, data));
                         break;
                     end
                     if (++waited > AXIL_TIMEOUT) begin
@@ -735,7 +757,7 @@ module ceq_tb;
     logic [63:0] user_word[128];
     bit user_known[128];
     logic [31:0] user_staging = '0;
-    bit staging_known = 1'b0;
+    bit staging_known = 1'b1;
 
     function automatic void track_write(logic [11:0] address, logic [31:0] data);
         int word;
@@ -751,8 +773,9 @@ module ceq_tb;
         end
     endfunction
 
-    function automatic void forget_staging();
-        staging_known = 1'b0;
+    function automatic void clear_staging();
+        user_staging = '0;
+        staging_known = 1'b1;
     endfunction
 
     task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input int expected,
@@ -806,7 +829,6 @@ module ceq_tb;
         s_axil_arvalid = 1'b0;
         s_axil_rready = 1'b0;
         axil_epoch++;
-        forget_staging();
     endtask
 
     // both resets assert at a random point of a clk cycle and last their minimum length
@@ -815,7 +837,7 @@ module ceq_tb;
         #(period_ns * (0.1 + 0.8 * random_range(0, 1000) / 1000.0));
         if (core) begin
             rst_n = 1'b0;
-            forget_staging();
+            clear_staging();
         end
         if (axil)
             axil_reset_assert();
@@ -845,14 +867,15 @@ module ceq_tb;
         do begin
             read_value(ADDR_STATUS, status);
             polls++;
-        end while (status[3:0] != STATUS_IDLE && polls < 200);
-        if (status[3:0] != STATUS_IDLE)
+        end while (status != {28'h0, STATUS_IDLE} && polls < 200);
+        if (status != {28'h0, STATUS_IDLE})
             fail($sformatf("STATUS %08h after reset, expected idle %h", status, STATUS_IDLE));
         @(negedge clk);
     endtask
 
     // power-up from both resets, with an access in the first cycle after them
     task automatic power_up();
+        #(period_ns * 0.1);
         rst_n = 1'b0;
         s_axil_aresetn = 1'b0;
         repeat (CORE_RESET_CYCLES) @(posedge clk);
@@ -867,12 +890,12 @@ module ceq_tb;
 
     task automatic check_reset_values();
         read_expect(ADDR_ID, ID_VALUE);
-        read_expect(ADDR_AXSTAT, 32'h0, 32'h1);
-        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE}, 32'hF);
-        read_expect(ADDR_ERR, 32'h0, 32'h7);
-        read_expect(ADDR_LOAD, LOAD_RESET, 32'h00FF_FFFF);
-        read_expect(ADDR_CHUNKS, 32'h0, 32'hFFFF);
-        read_expect(ADDR_SLOTS, 32'h0, 32'hFFFF);
+        read_expect(ADDR_AXSTAT, 32'h0);
+        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE});
+        read_expect(ADDR_ERR, 32'h0);
+        read_expect(ADDR_LOAD, LOAD_RESET);
+        read_expect(ADDR_CHUNKS, 32'h0);
+        read_expect(ADDR_SLOTS, 32'h0);
     endtask
 
     task automatic check_end(input int chunks, input int slots, input logic [2:0] error_bits = 3'b000);
@@ -881,12 +904,12 @@ module ceq_tb;
         do begin
             read_value(ADDR_STATUS, status);
             polls++;
-        end while (status[3:0] != STATUS_IDLE && polls < 500);
-        if (status[3:0] != STATUS_IDLE)
+        end while (status != {28'h0, STATUS_IDLE} && polls < 500);
+        if (status != {28'h0, STATUS_IDLE})
             fail($sformatf("STATUS %08h at the end, expected idle %h", status, STATUS_IDLE));
-        read_expect(ADDR_ERR, {29'h0, error_bits}, 32'h7);
-        read_expect(ADDR_CHUNKS, chunks, 32'hFFFF);
-        read_expect(ADDR_SLOTS, slots, 32'hFFFF);
+        read_expect(ADDR_ERR, {29'h0, error_bits});
+        read_expect(ADDR_CHUNKS, chunks);
+        read_expect(ADDR_SLOTS, slots);
     endtask
 
     // slots
@@ -903,8 +926,10 @@ module ceq_tb;
                     write_expect(ADDR_SLOT, cfg_data[entry], RESP_OKAY);
                     arming_slot = -1;
                     if (pending_probe) begin
-                        read_expect(ADDR_STATUS, 32'h4, 32'h6);
+                        read_expect(ADDR_STATUS, 32'h4, 32'h7);
                         write_expect(ADDR_SLOT, cfg_data[entry] ^ 32'h1, RESP_SLVERR);
+                        read_expect(ADDR_USER, 32'h0, 32'h0, RESP_SLVERR);
+                        write_expect(ADDR_USER + 12'h3FC, 32'hDEAD_BEEF, RESP_SLVERR);
                         probe_done = 1'b1;
                     end
                 end
@@ -928,7 +953,7 @@ module ceq_tb;
         if (idle_readback) begin
             expect_quiet = 1'b1;
             repeat (2000) @(posedge clk);
-            read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE}, 32'hF);
+            read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE});
             check_user_table();
             expect_quiet = 1'b0;
         end
@@ -1110,9 +1135,9 @@ module ceq_tb;
         // orphans before any slot
         @(negedge clk);
         send_orphans(3);
-        read_expect(ADDR_ERR, 32'h4, 32'h7);
+        read_expect(ADDR_ERR, 32'h4);
         write_expect(ADDR_ERR, 32'h4, RESP_OKAY);
-        read_expect(ADDR_ERR, 32'h0, 32'h7);
+        read_expect(ADDR_ERR, 32'h0);
 
         // missing and extra tlast, stray tuser, then a missing tlast on the last beat
         first = slot_in_first[0];
@@ -1131,14 +1156,14 @@ module ceq_tb;
         beat_flip.delete();
         check_end(slot_chunks[0], 1, 3'b011);
         write_expect(ADDR_ERR, 32'h1, RESP_OKAY);
-        read_expect(ADDR_ERR, 32'h2, 32'h7);
+        read_expect(ADDR_ERR, 32'h2);
         write_expect(ADDR_ERR, 32'h2, RESP_OKAY);
-        read_expect(ADDR_ERR, 32'h0, 32'h7);
+        read_expect(ADDR_ERR, 32'h0);
 
         // orphans after the slot
         @(negedge clk);
         send_orphans(2);
-        read_expect(ADDR_ERR, 32'h4, 32'h7);
+        read_expect(ADDR_ERR, 32'h4);
         write_expect(ADDR_ERR, 32'h7, RESP_OKAY);
 
         // the same slot again, clean
@@ -1161,13 +1186,26 @@ module ceq_tb;
         power_up();
         check_reset_values();
 
+        // a high half with nothing staged since the core reset
+        write_expect(ADDR_USER + 12'h00C, 32'hC0DE_0001, RESP_OKAY);
+        read_expect(ADDR_USER + 12'h008, 32'h0);
+        read_expect(ADDR_USER + 12'h00C, 32'hC0DE_0001);
+
+        // address bits 1:0 are ignored
+        read_expect(ADDR_ID | 12'h3, ID_VALUE);
+        write_expect(ADDR_LOAD | 12'h2, 32'h0000_0777, RESP_OKAY);
+        read_expect(ADDR_LOAD, 32'h0000_0777);
+        write_expect(ADDR_LOAD, 32'hFFFF_FFFF, RESP_OKAY);
+        read_expect(ADDR_LOAD, 32'h00FF_FFFF);
+        read_expect(ADDR_SLOT, 32'h0);
+
         // load register and byte strobes
         load_value = 32'h00AB_CDEF;
         write_expect(ADDR_LOAD, load_value, RESP_OKAY);
-        read_expect(ADDR_LOAD, load_value, 32'h00FF_FFFF);
+        read_expect(ADDR_LOAD, load_value);
         foreach (strobes[index]) begin
             write_expect(ADDR_LOAD, 32'h0012_3456, RESP_SLVERR, strobes[index]);
-            read_expect(ADDR_LOAD, load_value, 32'h00FF_FFFF);
+            read_expect(ADDR_LOAD, load_value);
         end
 
         // unknown and read-only addresses
@@ -1181,7 +1219,7 @@ module ceq_tb;
         end
         check_reset_values_after_writes(load_value);
         write_expect(ADDR_ERR, 32'hFFFF_FFFF, RESP_OKAY);
-        read_expect(ADDR_ERR, 32'h0, 32'h7);
+        read_expect(ADDR_ERR, 32'h0);
 
         // user word halves
         write_expect(ADDR_USER + 12'h050, 32'h1111_1111, RESP_OKAY);
@@ -1204,7 +1242,7 @@ module ceq_tb;
         write_expect(ADDR_SLOT, 32'h0001_0000, RESP_SLVERR);
         write_expect(ADDR_SLOT, 32'h0001_0445, RESP_SLVERR);
         write_expect(ADDR_SLOT, 32'h0041_000A, RESP_SLVERR);
-        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE}, 32'hF);
+        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE});
 
         // a write and a read offered together after a reset of the slave: the write goes first
         reset_pulse(1'b0, 1'b1);
@@ -1231,7 +1269,7 @@ module ceq_tb;
                                write_response, read_response, read_data, previous, load_value));
         end
         axil_jitter = 1'b1;
-        read_expect(ADDR_LOAD, load_value, 32'h00FF_FFFF);
+        read_expect(ADDR_LOAD, load_value);
 
         // a slot, with SLOT written again while pending and the table probed while in use
         in_gap_percent = 10;
@@ -1265,11 +1303,11 @@ module ceq_tb;
 
     task automatic check_reset_values_after_writes(input logic [31:0] load_value);
         read_expect(ADDR_ID, ID_VALUE);
-        read_expect(ADDR_AXSTAT, 32'h0, 32'h1);
-        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE}, 32'hF);
-        read_expect(ADDR_LOAD, load_value, 32'h00FF_FFFF);
-        read_expect(ADDR_CHUNKS, 32'h0, 32'hFFFF);
-        read_expect(ADDR_SLOTS, 32'h0, 32'hFFFF);
+        read_expect(ADDR_AXSTAT, 32'h0);
+        read_expect(ADDR_STATUS, {28'h0, STATUS_IDLE});
+        read_expect(ADDR_LOAD, load_value);
+        read_expect(ADDR_CHUNKS, 32'h0);
+        read_expect(ADDR_SLOTS, 32'h0);
     endtask
 
     // reset while both streams move; no beat may pass from the first reset cycle on
@@ -1301,7 +1339,7 @@ module ceq_tb;
                 begin
                     repeat (8) @(posedge clk);
                     if (!axil) begin
-                        read_expect(ADDR_AXSTAT, 32'h1, 32'h1);
+                        read_expect(ADDR_AXSTAT, 32'h1);
                         read_expect(ADDR_ID, ID_VALUE);
                     end
                 end
@@ -1338,6 +1376,12 @@ module ceq_tb;
         read_value(ADDR_LOAD, after);
         if (!axil && response != RESP_OKAY && response != RESP_SLVERR)
             fail($sformatf("access to LOAD across a core reset: response %0d", response));
+        if (core && !axil && accepted > core_rise_cycle) begin
+            if (response != RESP_OKAY)
+                fail($sformatf("access accepted after the core reset answered %0d", response));
+            if (accepted - core_rise_cycle > 2 * WAITING_ACCESS_CYCLES + 1)
+                fail($sformatf("waiting access accepted %0d clk cycles after rst_n rose", accepted - core_rise_cycle));
+        end
         if (core) begin
             logic [31:0] expected = (write && response == RESP_OKAY && accepted > core_rise_cycle) ? value : LOAD_RESET;
             if (after[23:0] != expected[23:0])
@@ -1351,7 +1395,7 @@ module ceq_tb;
                 fail($sformatf("LOAD %08h after a slave reset during a read, expected %08h", after, previous));
         end
         write_expect(ADDR_LOAD, value ^ 32'h0055_5555, RESP_OKAY);
-        read_expect(ADDR_LOAD, value ^ 32'h0055_5555, 32'h00FF_FFFF);
+        read_expect(ADDR_LOAD, value ^ 32'h0055_5555);
     endtask
 
     task automatic test_resets();
@@ -1371,7 +1415,7 @@ module ceq_tb;
             run_slots(0, slot_count - 1);
             reset_in_traffic(1'b1, 1'b0);
         join
-        read_expect(ADDR_LOAD, LOAD_RESET, 32'h00FF_FFFF);
+        read_expect(ADDR_LOAD, LOAD_RESET);
         wait_core_ready();
         clear_slot_marks();
         in_gap_percent = 5;
@@ -1421,7 +1465,7 @@ module ceq_tb;
         end
         axil_jitter = 1'b1;
         wait_core_ready();
-        read_expect(ADDR_ERR, 32'h0, 32'h7);
+        read_expect(ADDR_ERR, 32'h0);
     endtask
 
     // main

@@ -7,8 +7,10 @@ EXPONENT_MAX = 511
 PRODUCT_BITS = 2 * MANTISSA_BITS + 1
 C_SHIFT = PRODUCT_BITS - MANTISSA_BITS
 
-# op latency: operand read, two multiplier stages, align, add, two normalize stages
-OP_LATENCY = 7
+# operands a, b and c come through one read port in consecutive steps, then two multiplier passes
+# (real, imaginary), align, add and two normalize stages
+OP_LATENCY = 9
+PORT_STEPS = 3
 # fix stage, reciprocal pipeline, write of RT
 RECIP_STEPS = 2 + RECIP_LATENCY
 
@@ -26,18 +28,21 @@ ENTRIES = 18
 OFF_DIAGONAL = [E01, E02, E03, E12, E13, E23]
 
 
-def op(dst, c, first=None, second=None, real=False, clamp_zero=False):
-    # first, second: (a, b, conj_a, conj_b, negate)
-    return ['op', None, dst, c, first, second, real, clamp_zero]
+def op(dst, c, factors, real=False, clamp_zero=False):
+    # dst = c + a b, factors (a, b, conj_a, conj_b, negate)
+    return ['op', None, dst, c, factors, real, clamp_zero]
 
 
 def term(a, b, conj_a=False, conj_b=False, negate=False):
     return (a, b, conj_a, conj_b, negate)
 
 
-def recip_column(d):
-    return [['fix', None, d],
-            op(T, C_ONE, term(d, RT, negate=True), real=True, clamp_zero=True),
+def pivot_fix(d):
+    return [['fix', None, d]]
+
+
+def pivot_inverse(d):
+    return [op(T, C_ONE, term(d, RT, negate=True), real=True, clamp_zero=True),
             op(d, RT, term(RT, T), real=True)]
 
 
@@ -45,32 +50,36 @@ def sequence():
     items = [['load', None]]
 
     # column 0
-    items += recip_column(D0)
+    items += pivot_fix(D0)
+    items += pivot_inverse(D0)
     items += [op(U01, C_ZERO, term(E01, D0)),
               op(U02, C_ZERO, term(E02, D0)),
               op(U03, C_ZERO, term(E03, D0))]
 
     # column 1
-    items += [op(D1, D1, term(E01, U01, conj_a=True, negate=True), real=True),
-              op(E12, E12, term(E01, U02, conj_a=True, negate=True)),
+    items += [op(D1, D1, term(E01, U01, conj_a=True, negate=True), real=True)]
+    items += pivot_fix(D1)
+    items += [op(E12, E12, term(E01, U02, conj_a=True, negate=True)),
               op(E13, E13, term(E01, U03, conj_a=True, negate=True)),
               op(D2, D2, term(E02, U02, conj_a=True, negate=True), real=True),
               op(E23, E23, term(E02, U03, conj_a=True, negate=True)),
               op(D3, D3, term(E03, U03, conj_a=True, negate=True), real=True)]
-    items += recip_column(D1)
+    items += pivot_inverse(D1)
     items += [op(U12, C_ZERO, term(E12, D1)),
               op(U13, C_ZERO, term(E13, D1))]
 
     # column 2
-    items += [op(D2, D2, term(E12, U12, conj_a=True, negate=True), real=True),
-              op(E23, E23, term(E12, U13, conj_a=True, negate=True)),
+    items += [op(D2, D2, term(E12, U12, conj_a=True, negate=True), real=True)]
+    items += pivot_fix(D2)
+    items += [op(E23, E23, term(E12, U13, conj_a=True, negate=True)),
               op(D3, D3, term(E13, U13, conj_a=True, negate=True), real=True)]
-    items += recip_column(D2)
+    items += pivot_inverse(D2)
     items += [op(U23, C_ZERO, term(E23, D2))]
 
     # column 3
     items += [op(D3, D3, term(E23, U23, conj_a=True, negate=True), real=True)]
-    items += recip_column(D3)
+    items += pivot_fix(D3)
+    items += pivot_inverse(D3)
 
     # inverse, rows 2 to 0
     items += [op(E23, C_ZERO, term(U23, D3, negate=True)),
@@ -79,61 +88,66 @@ def sequence():
               op(D2, D2, term(U23, E23, conj_b=True, negate=True), real=True),
               op(E13, E13, term(U12, E23, negate=True)),
               op(E03, E03, term(U02, E23, negate=True)),
-              op(E12, C_ZERO, term(U12, D2, negate=True), term(U13, E23, conj_b=True, negate=True)),
-              op(E02, C_ZERO, term(U02, D2, negate=True), term(U03, E23, conj_b=True, negate=True)),
+              op(E12, C_ZERO, term(U13, E23, conj_b=True, negate=True)),
+              op(E02, C_ZERO, term(U03, E23, conj_b=True, negate=True)),
               op(E03, E03, term(U01, E13, negate=True)),
-              op(D1, D1, term(U12, E12, conj_b=True, negate=True),
-                 term(U13, E13, conj_b=True, negate=True), real=True),
-              op(E01, C_ZERO, term(U02, E12, conj_b=True, negate=True),
-                 term(U03, E13, conj_b=True, negate=True)),
+              op(E12, E12, term(U12, D2, negate=True)),
+              op(E02, E02, term(U02, D2, negate=True)),
+              op(D1, D1, term(U13, E13, conj_b=True, negate=True), real=True),
+              op(E01, C_ZERO, term(U03, E13, conj_b=True, negate=True)),
+              op(D0, D0, term(U03, E03, conj_b=True, negate=True), real=True),
+              op(D1, D1, term(U12, E12, conj_b=True, negate=True), real=True),
+              op(E01, E01, term(U02, E12, conj_b=True, negate=True)),
               op(E02, E02, term(U01, E12, negate=True)),
-              op(D0, D0, term(U02, E02, conj_b=True, negate=True),
-                 term(U03, E03, conj_b=True, negate=True), real=True),
               op(E01, E01, term(U01, D1, negate=True)),
+              op(D0, D0, term(U02, E02, conj_b=True, negate=True), real=True),
               op(D0, D0, term(U01, E01, conj_b=True, negate=True), real=True)]
 
     # output word
     items += [['scale', None]]
-    items += [['convert', None, entry] for entry in [D0, D1, D2, D3] + OFF_DIAGONAL]
+    # one part a step: real parts of the diagonal, then real and imaginary part of each pair
+    items += [['convert', None, entry, 0] for entry in [D0, D1, D2, D3]]
+    items += [['convert', None, entry, part] for entry in OFF_DIAGONAL for part in (0, 1)]
     return items
 
 
-def reads(item):
-    if item[0] == 'op':
-        _, _, dst, c, first, second, _, _ = item
-        return [c] + [x[0] for x in (first, second) if x] + [x[1] for x in (first, second) if x]
-    if item[0] in ('fix', 'convert'):
-        return [item[2]]
-    if item[0] == 'scale':
-        return [D0, D1, D2, D3]
-    return []
-
-
 def build_program():
-    # each item at the first step where its operands are written and its unit is free
+    # each item at the first step where its operands are written and the read port is free;
+    # an operation reads a in its issue step, b one step later and c two steps later
     ready = {index: 0 for index in range(ENTRIES)}
     ready[C_ZERO] = ready[C_ONE] = 0
-    busy = set()
+    port = set()
     program = []
     step = 0
+    fix_step = 0
     for item in sequence():
         kind = item[0]
         if kind == 'load':
             step = 2
             for index in range(ENTRIES):
                 ready[index] = 3
-        else:
-            step = max([step + (1 if kind in ('op', 'convert') else 0)] + [ready[r] for r in reads(item)])
-            while kind in ('op', 'convert') and step in busy:
+        elif kind == 'op':
+            _, _, dst, c, factors, _, _ = item
+            step = max(step + 1, ready[factors[0]], ready[factors[1]] - 1, ready[c] - 2)
+            while any(slot in port for slot in range(step, step + PORT_STEPS)):
                 step += 1
-        item[1] = step
-        if kind == 'op':
-            busy.add(step)
-            ready[item[2]] = step + OP_LATENCY
+            port.update(range(step, step + PORT_STEPS))
+            ready[dst] = step + OP_LATENCY
         elif kind == 'fix':
-            ready[RT] = step + RECIP_STEPS
+            # a fix uses no read port, so it does not hold up the operations behind it
+            fix_step = max(fix_step, ready[item[2]])
+            ready[RT] = fix_step + RECIP_STEPS
+            item[1] = fix_step
+            program.append(tuple(item))
+            continue
+        elif kind == 'scale':
+            step = max([step] + [ready[index] for index in (D0, D1, D2, D3)])
         elif kind == 'convert':
-            busy.add(step)
+            step = max(step + 1, ready[item[2]])
+            while step in port:
+                step += 1
+            port.add(step)
+        item[1] = step
         program.append(tuple(item))
     return program
 
@@ -245,17 +259,12 @@ def run(word, trace=None):
             if trace is not None:
                 trace.append(('fix', entry[2], x))
         elif kind == 'op':
-            _, step, dst, c, first, second, real_only, clamp_zero = entry
-            products = []
-            for item in (first, second):
-                if item is None:
-                    continue
-                a, b, conj_a, conj_b, negate = item
-                pr, pi, pe = product(read(registers, a), read(registers, b), conj_a, conj_b)
-                if negate:
-                    pr, pi = -pr, -pi
-                products.append((pr, pi, pe))
-            result = fused(read(registers, c), products, real_only)
+            _, step, dst, c, factors, real_only, clamp_zero = entry
+            a, b, conj_a, conj_b, negate = factors
+            pr, pi, pe = product(read(registers, a), read(registers, b), conj_a, conj_b)
+            if negate:
+                pr, pi = -pr, -pi
+            result = fused(read(registers, c), [(pr, pi, pe)], real_only)
             if clamp_zero and clamped:
                 result = ZERO
             registers[dst] = result
@@ -265,20 +274,19 @@ def run(word, trace=None):
             top = max(registers[index][2] for index in (D0, D1, D2, D3))
             scale = max(0, min(255, exponent_in + 15 - MANTISSA_BITS - top))
         elif kind == 'convert':
-            index = entry[2]
-            mantissa_real, mantissa_imaginary, exponent = registers[index]
-            shift = exponent_in - scale - exponent
+            index, part = entry[2], entry[3]
+            mantissa = registers[index][part]
+            shift = exponent_in - scale - registers[index][2]
             if index < 4:
-                fields[index] = to_fixed(mantissa_real, shift, 14, unsigned=True)
+                fields[index, part] = to_fixed(mantissa, shift, 14, unsigned=True)
             else:
-                fields[index] = (to_fixed(mantissa_real, shift, 16), to_fixed(mantissa_imaginary, shift, 16))
+                fields[index, part] = to_fixed(mantissa, shift, 16)
     word_out = scale
     for index in range(4):
-        word_out |= fields[index] << (8 + 14 * index)
+        word_out |= fields[index, 0] << (8 + 14 * index)
     for index in range(6):
-        real, imaginary = fields[E01 + index]
-        word_out |= (real & 0xFFFF) << (64 + 32 * index)
-        word_out |= (imaginary & 0xFFFF) << (80 + 32 * index)
+        word_out |= (fields[E01 + index, 0] & 0xFFFF) << (64 + 32 * index)
+        word_out |= (fields[E01 + index, 1] & 0xFFFF) << (80 + 32 * index)
     return word_out
 
 

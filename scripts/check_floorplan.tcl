@@ -1,0 +1,304 @@
+# Holds the placed design and the flow's settings to the floorplan and scan
+# targets. Run by openroad with CHECK_DB (placed database), CHECK_SYNTH_DB
+# (synthesized database) and CHECK_CONFIG (flow settings); CHECK_CHAINS=1 makes
+# unstitched scan chains a failure.
+set results {}
+proc record {item passed figure} {
+    upvar #0 results results
+    lappend results [list $item [expr {$passed ? "pass" : "FAIL"}] $figure]
+}
+
+proc finish {} {
+    upvar #0 results results
+    set failed 0
+    foreach entry $results {
+        lassign $entry item verdict figure
+        puts [format "%-14s %-5s %s" $item $verdict $figure]
+        if {$verdict eq "FAIL"} {
+            incr failed
+        }
+    }
+    if {$failed > 0} {
+        puts "floorplan check: $failed of [llength $results] items failed"
+        exit 1
+    }
+    puts "floorplan check: all [llength $results] items passed"
+    exit 0
+}
+
+foreach variable {CHECK_DB CHECK_SYNTH_DB CHECK_CONFIG} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+        record inputs 0 "$variable names no file"
+        finish
+    }
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {([$core xMax] - [$core xMin]) / $dbu}]
+set core_height [expr {([$core yMax] - [$core yMin]) / $dbu}]
+
+set config [open $::env(CHECK_CONFIG) r]
+set settings {}
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+
+# utilization at start
+# Synthesized cell and macro area over the core, as the floorplan sized it.
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(CHECK_SYNTH_DB)
+set start_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set start_area [expr {$start_area + [$master getWidth] * double([$master getHeight])}]
+}
+set start_area [expr {$start_area / ($dbu * $dbu)}]
+set target [dict get $settings CORE_UTILIZATION_TARGET]
+set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+record utilization [expr {abs($utilization - $target) <= 1.0}] \
+    [format "%.2f%% at start, target %s%% within 1 point" $utilization $target]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
+}
+record placed_area 1 [format "%.2f%% of the core after placement, taps and buffers included" \
+    [expr {100.0 * $placed_area / ($dbu * $dbu) / ($core_width * $core_height)}]]
+
+# threshold flavours
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $master -> flavour]} {
+        incr standard
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+}
+set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
+record slvt [expr {$standard > 0 && $share <= 35.0}] [format "%.1f%% of %d cells, at most 35%%" $share $standard]
+
+# aspect
+set aspect [expr {$core_width / $core_height}]
+record aspect [expr {abs($aspect - 1.25) <= 0.01}] [format "%.3f (%.2f x %.2f um), target 1.25" $aspect $core_width $core_height]
+
+# macro orientation and edges
+set plan {
+    u_est_a/u_macro {MY south}
+    u_est_b/u_macro {R0 south}
+    u_wgt/u_macro {MY south}
+    u_cov/u_macro {MY north}
+    u_gain/u_macro {MY north}
+    u_user/u_macro {MY north}
+}
+set macros {}
+set wrong {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set flush [expr {round(0.1 * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![dict exists $plan $name]} {
+        lappend wrong "$name unplanned"
+        continue
+    }
+    lassign [dict get $plan $name] orient edge
+    if {[$inst getOrient] ne $orient} {
+        lappend wrong "$name [$inst getOrient]"
+    }
+    if {$edge eq "south" && [$box yMin] - [$core yMin] > $flush} {
+        lappend wrong "$name off the south edge"
+    }
+    if {$edge eq "north" && [$core yMax] - [$box yMax] > $flush} {
+        lappend wrong "$name off the north edge"
+    }
+}
+record orientation [expr {[llength $wrong] == 0 && [llength $macros] == 6}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros R0 or MY, flush as planned"}]
+
+# estimate channel
+set est_a [[$block findInst u_est_a/u_macro] getBBox]
+set est_b [[$block findInst u_est_b/u_macro] getBBox]
+set cov [[$block findInst u_cov/u_macro] getBBox]
+set channel [expr {([$est_b xMin] - [$est_a xMax]) / $dbu}]
+set cov_inside [expr {[$cov xMin] >= [$est_a xMax] && [$cov xMax] <= [$est_b xMin]}]
+record channel [expr {$channel >= 38.0 && $cov_inside}] \
+    [format "%.2f um between the estimate macros, at least 38; cov %s" $channel [expr {$cov_inside ? "over the channel" : "over a macro"}]]
+
+# keep-outs
+# Gaps between macros and to the core edge are closed or at least 14 um, and no
+# cell stands within the 2 um halo of a macro.
+set limit [expr {round(14.0 * $dbu)}]
+set gaps {}
+set boxes [list [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach first [lrange $boxes 1 end] {
+    lassign $first name x0 y0 x1 y1
+    foreach second $boxes {
+        lassign $second other u0 v0 u1 v1
+        if {$other eq $name} {
+            continue
+        }
+        set spans {}
+        if {$other eq "core"} {
+            lappend spans [expr {$x0 - $u0}] [expr {$u1 - $x1}] [expr {$y0 - $v0}] [expr {$v1 - $y1}]
+        } else {
+            if {$y0 < $v1 && $v0 < $y1} {
+                lappend spans [expr {$u0 - $x1}]
+            }
+            if {$x0 < $u1 && $u0 < $x1} {
+                lappend spans [expr {$v0 - $y1}]
+            }
+        }
+        foreach gap $spans {
+            if {$gap > $flush && $gap < $limit} {
+                lappend gaps [format "%s to %s %.2f um" $name $other [expr {$gap / $dbu}]]
+            }
+        }
+    }
+}
+set halo [expr {round(2.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] \
+                && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            incr intruders
+            break
+        }
+    }
+}
+record keep-outs [expr {[llength $gaps] == 0 && $intruders == 0}] \
+    [format "%d short gaps%s, %d cells inside a 2 um halo" [llength $gaps] \
+        [expr {[llength $gaps] ? " ([join $gaps {, }])" : ""}] $intruders]
+
+# pin sides
+set sides {
+    s_axis_re_* west
+    m_axis_eq_* east
+    clk north
+    rst_n north
+    s_axil_* north
+    scan_* south
+}
+set misplaced {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_ports
+    set name [$bterm getName]
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    set box [$bterm getBBox]
+    set found ""
+    if {[$box xMin] <= [$die xMin]} {
+        set found west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set found east
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set found north
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set found south
+    }
+    if {$expected eq "" || $found ne $expected} {
+        lappend misplaced "$name on [expr {$found eq {} ? {no edge} : $found}]"
+    }
+}
+record pin-sides [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "$signal_ports ports on their edges"}]
+
+# scan chains
+# A chain runs from scan_in[k] through SI to QN of each scan flop and ends on
+# scan_out[k]. While the scan inputs drive no flop the design is unstitched.
+set chains 0
+set broken {}
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set seen {}
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ni $seen} {
+                set inst [$iterm getInst]
+                lappend seen $inst
+                incr length
+                set next [[$inst findITerm QN] getNet]
+                break
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    if {$length > 0} {
+        incr stitched
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        if {$out ne "NULL" && $net ne "NULL" && [$out getNet] eq $net} {
+            incr chains
+        } else {
+            lappend broken "chain $chain stops after $length flops"
+        }
+    }
+}
+set required [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+if {$stitched == 0} {
+    record scan-chains [expr {!$required}] "unstitched"
+} else {
+    record scan-chains [expr {$chains == 8}] \
+        [expr {[llength $broken] ? "$chains of 8 chains, [join $broken {, }]" : "$chains of 8 chains"}]
+}
+
+# routing layers
+set low [dict get $settings MIN_ROUTING_LAYER]
+set high [dict get $settings MAX_ROUTING_LAYER]
+set above {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level > 7} {
+                lappend above [$bterm getName]
+            }
+        }
+    }
+}
+record routing [expr {$low in {M1 M2} && $high eq "M7" && [llength $above] == 0}] \
+    "signals on $low to $high in the flow settings, [llength $above] ports above M7"
+
+finish
