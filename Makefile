@@ -24,7 +24,7 @@ CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl
 ROUTE_INPUTS :=
 FINISH_INPUTS :=
 
-.PHONY: all synth floorplan place cts route finish ci check-floorplan early signoff clean FORCE
+.PHONY: all synth floorplan place cts route finish ci check-floorplan early signoff eco clean FORCE
 
 all: finish
 
@@ -102,6 +102,11 @@ ci:
 
 signoff: finish
 	signoff run $(CONFIG)
+
+# one ECO round on the final database: make eco ECO_EDITS=eco/NAME.tcl
+eco: finish
+	test -f "$(ECO_EDITS)"
+	echo "source $(CURDIR)/flow/eco.tcl" | ECO_EDITS=$(abspath $(ECO_EDITS)) $(ORFS) command
 
 clean:
 	rm -rf $(FLOW_WORK)

@@ -75,7 +75,7 @@
       "+test=doppler"
     ]
   },
-  "spec": "doc/plan.rst",
+  "spec": "doc/spec.rst",
   "model": "model/ceq/top.py",
   "macros": [
     "fakeram_256x128",

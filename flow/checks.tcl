@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
 }
 
 # supplies
+# Buffers added by timing repair have no supply connection until the rules of
+# the grid are applied again.
+global_connect
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         lappend failures "supply $net: $message"

@@ -61,4 +61,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # reports
-export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final.tcl
+# The stock metrics take several minutes a stage at this size; timing is
+# reported by the project's own scripts instead.
+export SKIP_REPORT_METRICS = 1

@@ -48,8 +48,10 @@ module ceq_cov (
     localparam TOTAL_W = 37;
     localparam INFO_W = 11;
     localparam ROWS = 22;
-    localparam LEVELS = 5;
-    localparam PRODUCT_ROWS = 4;
+    localparam LEVELS = 4;
+    localparam PRODUCT_ROWS = 5;
+    localparam SUM_ROWS = 7;
+    localparam SUM_LEVELS = 4;
 
     // operand selection for the 16 sums: diagonal, then re and im of each pair
     function integer pair_first;
@@ -315,7 +317,7 @@ module ceq_cov (
             wire [15:0] x2_used = SUBTRACT ? ~x2 : x2;
             wire [FIELD_W-1:0] correction = SUBTRACT ? {{(FIELD_W-16){1'b0}}, y2 ^ 16'h8000} : {FIELD_W{1'b0}};
 
-            // partial products compressed to four rows
+            // partial products compressed to five rows
             // rows past each level's count are zero and unread
             /* verilator lint_off UNUSEDSIGNAL */
             wire [FIELD_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
@@ -358,26 +360,39 @@ module ceq_cov (
             reg  [FIELD_W-1:0] carry_row;
             wire [FIELD_W-1:0] base_sum = product_first ? {FIELD_W{1'b0}} : sum_row;
             wire [FIELD_W-1:0] base_carry = product_first ? {FIELD_W{1'b0}} : carry_row;
-            wire [FIELD_W-1:0] row0 = product_rows[0 +: FIELD_W];
-            wire [FIELD_W-1:0] row1 = product_rows[FIELD_W +: FIELD_W];
-            wire [FIELD_W-1:0] row2 = product_rows[2*FIELD_W +: FIELD_W];
-            wire [FIELD_W-1:0] row3 = product_rows[3*FIELD_W +: FIELD_W];
 
-            wire [FIELD_W-1:0] first_sum = row0 ^ row1 ^ row2;
-            wire [FIELD_W-1:0] first_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
-            wire [FIELD_W-1:0] second_sum = row3 ^ base_sum ^ base_carry;
-            wire [FIELD_W-1:0] second_carry = ((row3 & base_sum) | (row3 & base_carry) | (base_sum & base_carry)) << 1;
-            wire [FIELD_W-1:0] third_sum = first_sum ^ first_carry ^ second_sum;
-            wire [FIELD_W-1:0] third_carry = ((first_sum & first_carry) | (first_sum & second_sum) |
-                                              (first_carry & second_sum)) << 1;
-            wire [FIELD_W-1:0] last_sum = third_sum ^ third_carry ^ second_carry;
-            wire [FIELD_W-1:0] last_carry = ((third_sum & third_carry) | (third_sum & second_carry) |
-                                             (third_carry & second_carry)) << 1;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [FIELD_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] sum_tree /* verilator split_var */;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign sum_tree[FIELD_W*SUM_ROWS-1:0] = {base_carry, base_sum, product_rows};
+
+            for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_sum_level
+                localparam IN_ROWS = rows_after(SUM_ROWS, level);
+                localparam GROUPS = IN_ROWS / 3;
+                localparam OUT_ROWS = rows_after(SUM_ROWS, level + 1);
+                localparam IN_BASE = FIELD_W * SUM_ROWS * level;
+                localparam OUT_BASE = FIELD_W * SUM_ROWS * (level + 1);
+
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    wire [FIELD_W-1:0] a = sum_tree[IN_BASE + FIELD_W*(3*group) +: FIELD_W];
+                    wire [FIELD_W-1:0] b = sum_tree[IN_BASE + FIELD_W*(3*group+1) +: FIELD_W];
+                    wire [FIELD_W-1:0] d = sum_tree[IN_BASE + FIELD_W*(3*group+2) +: FIELD_W];
+                    assign sum_tree[OUT_BASE + FIELD_W*(2*group) +: FIELD_W] = a ^ b ^ d;
+                    assign sum_tree[OUT_BASE + FIELD_W*(2*group+1) +: FIELD_W] = ((a & b) | (a & d) | (b & d)) << 1;
+                end
+
+                if (IN_ROWS > 3 * GROUPS) begin : g_pass
+                    assign sum_tree[OUT_BASE + FIELD_W*2*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)] =
+                           sum_tree[IN_BASE + FIELD_W*3*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)];
+                end
+                assign sum_tree[OUT_BASE + FIELD_W*OUT_ROWS +: FIELD_W*(SUM_ROWS-OUT_ROWS)] = {FIELD_W*(SUM_ROWS-OUT_ROWS){1'b0}};
+            end
 
             always @(posedge clk) begin
                 if (product_valid) begin
-                    sum_row <= last_sum;
-                    carry_row <= last_carry;
+                    sum_row <= sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS +: FIELD_W];
+                    carry_row <= sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS+FIELD_W +: FIELD_W];
                 end
             end
 

@@ -31,8 +31,9 @@ module ceq_doppler (
     localparam ITERATIONS = 18;
     localparam PRODUCT_W = 35;
     localparam ROWS = 22;
-    localparam LEVELS = 5;
-    localparam SUM_ROWS = 16;
+    localparam LEVELS = 4;
+    localparam PRODUCT_ROWS = 5;
+    localparam SUM_ROWS = 20;
     localparam SUM_LEVELS = 4;
 
     localparam IDLE = 3'd0;
@@ -134,10 +135,10 @@ module ceq_doppler (
         end
     endfunction
 
-    // b conj(a) per antenna: re = bi ai + bq aq, im = bq ai - bi aq, each compressed to four rows
+    // b conj(a) per antenna: re = bi ai + bq aq, im = bq ai - bi aq, each compressed to five rows
     wire [127:0] current_b = queue_data[retire_pointer[1:0]];
     reg          product_valid;
-    reg  [8*4*PRODUCT_W-1:0] product_rows;
+    reg  [8*PRODUCT_ROWS*PRODUCT_W-1:0] product_rows;
 
     genvar part;
     genvar level;
@@ -188,14 +189,14 @@ module ceq_doppler (
             end
 
             always @(posedge clk) begin
-                product_rows[4*PRODUCT_W*part +: 4*PRODUCT_W] <= tree[PRODUCT_W*ROWS*LEVELS +: 4*PRODUCT_W];
+                product_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W] <= tree[PRODUCT_W*ROWS*LEVELS +: PRODUCT_ROWS*PRODUCT_W];
             end
         end
     endgenerate
 
-    // sum over the antennas, again to four rows
+    // sum over the antennas, again to five rows
     reg               sum_valid;
-    reg [8*PRODUCT_W-1:0] sum_rows;
+    reg [2*PRODUCT_ROWS*PRODUCT_W-1:0] sum_rows;
 
     generate
         for (part = 0; part < 2; part = part + 1) begin : g_antenna_sum
@@ -203,10 +204,10 @@ module ceq_doppler (
             wire [PRODUCT_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] tree /* verilator split_var */;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign tree[PRODUCT_W*SUM_ROWS-1:0] = {product_rows[4*PRODUCT_W*(6+part) +: 4*PRODUCT_W],
-                                                   product_rows[4*PRODUCT_W*(4+part) +: 4*PRODUCT_W],
-                                                   product_rows[4*PRODUCT_W*(2+part) +: 4*PRODUCT_W],
-                                                   product_rows[4*PRODUCT_W*part +: 4*PRODUCT_W]};
+            assign tree[PRODUCT_W*SUM_ROWS-1:0] = {product_rows[PRODUCT_ROWS*PRODUCT_W*(6+part) +: PRODUCT_ROWS*PRODUCT_W],
+                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*(4+part) +: PRODUCT_ROWS*PRODUCT_W],
+                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*(2+part) +: PRODUCT_ROWS*PRODUCT_W],
+                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W]};
 
             for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_level
                 localparam IN_ROWS = rows_after(SUM_ROWS, level);
@@ -231,32 +232,38 @@ module ceq_doppler (
             end
 
             always @(posedge clk) begin
-                sum_rows[4*PRODUCT_W*part +: 4*PRODUCT_W] <= tree[PRODUCT_W*SUM_ROWS*SUM_LEVELS +: 4*PRODUCT_W];
+                sum_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W] <= tree[PRODUCT_W*SUM_ROWS*SUM_LEVELS +: PRODUCT_ROWS*PRODUCT_W];
             end
         end
     endgenerate
 
-    // one beat's value: four rows to two, then a carry-propagate add
+    // one beat's value: five rows to two, then a carry-propagate add
     function [PRODUCT_W-1:0] resolve;
-        input [4*PRODUCT_W-1:0] rows;
-        reg [PRODUCT_W-1:0] first_sum;
-        reg [PRODUCT_W-1:0] first_carry;
-        reg [PRODUCT_W-1:0] second_sum;
-        reg [PRODUCT_W-1:0] second_carry;
+        input [PRODUCT_ROWS*PRODUCT_W-1:0] rows;
         reg [PRODUCT_W-1:0] row0;
         reg [PRODUCT_W-1:0] row1;
         reg [PRODUCT_W-1:0] row2;
         reg [PRODUCT_W-1:0] row3;
+        reg [PRODUCT_W-1:0] row4;
+        reg [PRODUCT_W-1:0] first_sum;
+        reg [PRODUCT_W-1:0] first_carry;
+        reg [PRODUCT_W-1:0] second_sum;
+        reg [PRODUCT_W-1:0] second_carry;
+        reg [PRODUCT_W-1:0] third_sum;
+        reg [PRODUCT_W-1:0] third_carry;
         begin
             row0 = rows[0 +: PRODUCT_W];
             row1 = rows[PRODUCT_W +: PRODUCT_W];
             row2 = rows[2*PRODUCT_W +: PRODUCT_W];
             row3 = rows[3*PRODUCT_W +: PRODUCT_W];
+            row4 = rows[4*PRODUCT_W +: PRODUCT_W];
             first_sum = row0 ^ row1 ^ row2;
             first_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
             second_sum = first_sum ^ first_carry ^ row3;
             second_carry = ((first_sum & first_carry) | (first_sum & row3) | (first_carry & row3)) << 1;
-            resolve = second_sum + second_carry;
+            third_sum = second_sum ^ second_carry ^ row4;
+            third_carry = ((second_sum & second_carry) | (second_sum & row4) | (second_carry & row4)) << 1;
+            resolve = third_sum + third_carry;
         end
     endfunction
 
@@ -265,8 +272,8 @@ module ceq_doppler (
     reg signed [PRODUCT_W-1:0] beat_imag;
 
     always @(posedge clk) begin
-        beat_real <= resolve(sum_rows[0 +: 4*PRODUCT_W]);
-        beat_imag <= resolve(sum_rows[4*PRODUCT_W +: 4*PRODUCT_W]);
+        beat_real <= resolve(sum_rows[0 +: PRODUCT_ROWS*PRODUCT_W]);
+        beat_imag <= resolve(sum_rows[PRODUCT_ROWS*PRODUCT_W +: PRODUCT_ROWS*PRODUCT_W]);
     end
 
     // chunk correlation

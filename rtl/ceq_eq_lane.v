@@ -11,112 +11,120 @@ module ceq_eq_lane (
 
     reg [127:0] lane_y;
     reg [127:0] lane_w;
-    reg [6:0]   lane_phase;
-    reg         lane_valid;
-    reg signed [35:0] lane_acc_i;
-    reg signed [35:0] lane_acc_q;
+    reg [7:0]   lane_phase;
 
-    assign acc_valid = lane_valid;
-    assign acc_i = lane_acc_i;
-    assign acc_q = lane_acc_q;
-
-    // load
+    // antenna a sits at the bottom of the shift registers in the cycle of lane_phase[a]
     always @(posedge clk) begin
-        if (start) begin
-            lane_y <= y;
-            lane_w <= w;
-        end
+        lane_y <= start ? y : {32'd0, lane_y[127:32]};
+        lane_w <= start ? w : {32'd0, lane_w[127:32]};
     end
 
     always @(posedge clk) begin
         if (rst)
-            lane_phase <= 7'd0;
+            lane_phase <= 8'd0;
         else
-            lane_phase <= {lane_phase[5:0], start};
+            lane_phase <= {lane_phase[6:0], start};
     end
 
-    // antenna select
-    reg [31:0] y_sel;
-    reg [31:0] w_sel;
-    integer a;
+    assign acc_valid = lane_phase[7];
 
-    always @(*) begin
-        y_sel = 32'd0;
-        w_sel = 32'd0;
-        for (a = 0; a < 4; a = a + 1) begin
-            if (lane_phase[a]) begin
-                y_sel = lane_y[32*a +: 32];
-                w_sel = lane_w[32*a +: 32];
-            end
-        end
-    end
+    // operand sums for the three-multiply product
+    // conj(W) Y: re = yi (wi - wq) + wq (yi + yq), im = yi (wi - wq) + wi (yq - yi)
+    wire signed [15:0] y_i = lane_y[15:0];
+    wire signed [15:0] y_q = lane_y[31:16];
+    wire signed [15:0] w_i = lane_w[15:0];
+    wire signed [15:0] w_q = lane_w[31:16];
 
-    reg [31:0] lane_y_op;
-    reg [31:0] lane_w_op;
+    reg signed [16:0] lane_w_diff;
+    reg signed [16:0] lane_y_sum;
+    reg signed [16:0] lane_y_diff;
+    reg [15:0]        lane_y_i;
+    reg [15:0]        lane_w_i;
+    reg [15:0]        lane_w_q;
 
     always @(posedge clk) begin
-        lane_y_op <= y_sel;
-        lane_w_op <= w_sel;
+        lane_w_diff <= {w_i[15], w_i} - {w_q[15], w_q};
+        lane_y_sum  <= {y_i[15], y_i} + {y_q[15], y_q};
+        lane_y_diff <= {y_q[15], y_q} - {y_i[15], y_i};
+        lane_y_i <= y_i;
+        lane_w_i <= w_i;
+        lane_w_q <= w_q;
     end
 
-    wire signed [15:0] w_i = lane_w_op[15:0];
-    wire signed [15:0] w_q = lane_w_op[31:16];
-    wire signed [8:0]  y_i_low = {1'b0, lane_y_op[7:0]};
-    wire signed [7:0]  y_i_high = lane_y_op[15:8];
-    wire signed [8:0]  y_q_low = {1'b0, lane_y_op[23:16]};
-    wire signed [7:0]  y_q_high = lane_y_op[31:24];
-
-    // partial products
-    reg signed [24:0] lane_ii_low;
-    reg signed [23:0] lane_ii_high;
-    reg signed [24:0] lane_qq_low;
-    reg signed [23:0] lane_qq_high;
-    reg signed [24:0] lane_iq_low;
-    reg signed [23:0] lane_iq_high;
-    reg signed [24:0] lane_qi_low;
-    reg signed [23:0] lane_qi_high;
+    // partial products, split at bit 8 of the 16-bit operand
+    reg signed [25:0] lane_k1_low;
+    reg signed [24:0] lane_k1_high;
+    reg signed [25:0] lane_k2_low;
+    reg signed [24:0] lane_k2_high;
+    reg signed [25:0] lane_k3_low;
+    reg signed [24:0] lane_k3_high;
 
     always @(posedge clk) begin
-        lane_ii_low  <= w_i * y_i_low;
-        lane_ii_high <= w_i * y_i_high;
-        lane_qq_low  <= w_q * y_q_low;
-        lane_qq_high <= w_q * y_q_high;
-        lane_iq_low  <= w_i * y_q_low;
-        lane_iq_high <= w_i * y_q_high;
-        lane_qi_low  <= w_q * y_i_low;
-        lane_qi_high <= w_q * y_i_high;
+        lane_k1_low  <= lane_w_diff * $signed({1'b0, lane_y_i[7:0]});
+        lane_k1_high <= lane_w_diff * $signed(lane_y_i[15:8]);
+        lane_k2_low  <= lane_y_diff * $signed({1'b0, lane_w_i[7:0]});
+        lane_k2_high <= lane_y_diff * $signed(lane_w_i[15:8]);
+        lane_k3_low  <= lane_y_sum * $signed({1'b0, lane_w_q[7:0]});
+        lane_k3_high <= lane_y_sum * $signed(lane_w_q[15:8]);
     end
 
-    // conj(W) Y of one antenna
-    wire signed [33:0] ii = {{2{lane_ii_high[23]}}, lane_ii_high, 8'd0} + {{9{lane_ii_low[24]}}, lane_ii_low};
-    wire signed [33:0] qq = {{2{lane_qq_high[23]}}, lane_qq_high, 8'd0} + {{9{lane_qq_low[24]}}, lane_qq_low};
-    wire signed [33:0] iq = {{2{lane_iq_high[23]}}, lane_iq_high, 8'd0} + {{9{lane_iq_low[24]}}, lane_iq_low};
-    wire signed [33:0] qi = {{2{lane_qi_high[23]}}, lane_qi_high, 8'd0} + {{9{lane_qi_low[24]}}, lane_qi_low};
+    function [35:0] low36;
+        input signed [25:0] value;
+        low36 = {{10{value[25]}}, value};
+    endfunction
 
-    reg signed [33:0] lane_term_i;
-    reg signed [33:0] lane_term_q;
+    function [35:0] high36;
+        input signed [24:0] value;
+        high36 = {{3{value[24]}}, value, 8'd0};
+    endfunction
+
+    // 3:2 compressor, carries wrap at bit 36 because the exact sum fits
+    function [71:0] csa;
+        input [35:0] a;
+        input [35:0] b;
+        input [35:0] c;
+        csa = {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+    endfunction
+
+    // carry-save accumulation, the carry-propagate add is one stage later
+    reg [35:0] lane_acc_i_sum;
+    reg [35:0] lane_acc_i_carry;
+    reg [35:0] lane_acc_q_sum;
+    reg [35:0] lane_acc_q_carry;
+
+    wire        first = lane_phase[2];
+    wire [35:0] base_i_sum   = first ? 36'd0 : lane_acc_i_sum;
+    wire [35:0] base_i_carry = first ? 36'd0 : lane_acc_i_carry;
+    wire [35:0] base_q_sum   = first ? 36'd0 : lane_acc_q_sum;
+    wire [35:0] base_q_carry = first ? 36'd0 : lane_acc_q_carry;
+
+    wire [71:0] i_level1a = csa(low36(lane_k1_low), high36(lane_k1_high), low36(lane_k3_low));
+    wire [71:0] i_level1b = csa(high36(lane_k3_high), base_i_sum, base_i_carry);
+    wire [71:0] i_level2  = csa(i_level1a[35:0], i_level1a[71:36], i_level1b[35:0]);
+    wire [71:0] i_level3  = csa(i_level2[35:0], i_level2[71:36], i_level1b[71:36]);
+
+    wire [71:0] q_level1a = csa(low36(lane_k1_low), high36(lane_k1_high), low36(lane_k2_low));
+    wire [71:0] q_level1b = csa(high36(lane_k2_high), base_q_sum, base_q_carry);
+    wire [71:0] q_level2  = csa(q_level1a[35:0], q_level1a[71:36], q_level1b[35:0]);
+    wire [71:0] q_level3  = csa(q_level2[35:0], q_level2[71:36], q_level1b[71:36]);
 
     always @(posedge clk) begin
-        lane_term_i <= ii + qq;
-        lane_term_q <= iq - qi;
+        lane_acc_i_sum   <= i_level3[35:0];
+        lane_acc_i_carry <= i_level3[71:36];
+        lane_acc_q_sum   <= q_level3[35:0];
+        lane_acc_q_carry <= q_level3[71:36];
     end
+
+    // resolve, valid with lane_phase[7] only
+    reg [35:0] lane_sum_i;
+    reg [35:0] lane_sum_q;
 
     always @(posedge clk) begin
-        if (rst)
-            lane_valid <= 1'b0;
-        else
-            lane_valid <= lane_phase[6];
+        lane_sum_i <= lane_acc_i_sum + lane_acc_i_carry;
+        lane_sum_q <= lane_acc_q_sum + lane_acc_q_carry;
     end
 
-    // accumulate
-    wire signed [35:0] base_i = lane_phase[3] ? 36'sd0 : lane_acc_i;
-    wire signed [35:0] base_q = lane_phase[3] ? 36'sd0 : lane_acc_q;
-
-    always @(posedge clk) begin
-        if (|lane_phase[6:3]) begin
-            lane_acc_i <= base_i + {{2{lane_term_i[33]}}, lane_term_i};
-            lane_acc_q <= base_q + {{2{lane_term_q[33]}}, lane_term_q};
-        end
-    end
+    assign acc_i = lane_sum_i;
+    assign acc_q = lane_sum_q;
 
 endmodule

@@ -75,15 +75,15 @@ module ceq_equalizer #(
 
     // input beat, delayed to meet its weight word and, later, its gain word
     reg [127:0]       in_y [0:2];
-    reg [8:0]         in_valid;
-    reg [13:0]        in_side [0:10];
+    reg [7:0]         in_valid;
+    reg [13:0]        in_side [0:9];
     reg [LANE_W-1:0]  in_lane [0:2];
 
     always @(posedge clk) begin
         if (rst)
-            in_valid <= 9'd0;
+            in_valid <= 8'd0;
         else
-            in_valid <= {in_valid[7:0], accept};
+            in_valid <= {in_valid[6:0], accept};
     end
 
     always @(posedge clk) begin
@@ -91,19 +91,19 @@ module ceq_equalizer #(
         in_y[1] <= in_y[0];
         in_y[2] <= in_y[1];
         in_side[0] <= {x_bank, x_chunk_last, x_last, x_symbol, x_k};
-        for (l = 1; l < 11; l = l + 1)
+        for (l = 1; l < 10; l = l + 1)
             in_side[l] <= in_side[l-1];
         in_lane[0] <= next_lane;
         in_lane[1] <= in_lane[0];
         in_lane[2] <= in_lane[1];
     end
 
-    // Weights are read as the beat arrives and gains eight cycles later, so the gain word
-    // is on the read column when the lane finishes and needs no holding register.
+    // Weights are read as the beat arrives and gains seven cycles later, so the gain word
+    // is on the read column in the cycle before the lane result.
     assign wgt_req = in_valid[0];
     assign wgt_addr = {in_side[0][13], in_side[0][6:0]};
-    assign gain_req = in_valid[8];
-    assign gain_addr = {in_side[8][13], in_side[8][6:0]};
+    assign gain_req = in_valid[7];
+    assign gain_addr = {in_side[7][13], in_side[7][6:0]};
 
     // lanes
     wire [LANES-1:0]   lane_done;
@@ -137,27 +137,36 @@ module ceq_equalizer #(
         end
     endgenerate
 
+    // gain word and rounding mask of the finishing beat
+    reg [34:0] gain_side;
+    reg [30:0] gain_mask;
+    reg [30:0] gain_half;
+
+    wire [4:0] gain_shift = gain_rdata[20:16];
+
+    always @(posedge clk) begin
+        gain_side <= {in_side[9][13:7], gain_rdata};
+        gain_mask <= (gain_shift == 5'd0) ? 31'd0 : ((31'd1 << (gain_shift - 5'd1)) - 31'd1);
+        gain_half <= (gain_shift == 5'd0) ? 31'd0 : (31'd1 << (gain_shift - 5'd1));
+    end
+
     reg signed [35:0] done_i;
     reg signed [35:0] done_q;
-    reg [34:0]        done_side;
 
     always @(*) begin
         done_i = 36'sd0;
         done_q = 36'sd0;
         for (l = 0; l < LANES; l = l + 1) begin
             if (lane_done[l]) begin
-                done_i = lane_i[l];
-                done_q = lane_q[l];
+                done_i = done_i | lane_i[l];
+                done_q = done_q | lane_q[l];
             end
         end
-        done_side = {in_side[10][13:7], gain_rdata};
     end
 
-    // rounding bias for the weight shift
-    wire [4:0]  done_shift = done_side[20:16];
-    wire [36:0] half_step = (done_shift == 5'd0) ? 37'd0 : (37'd1 << (done_shift - 5'd1));
-    wire [36:0] bias_i = half_step - {36'd0, done_i[35] & (done_shift != 5'd0)};
-    wire [36:0] bias_q = half_step - {36'd0, done_q[35] & (done_shift != 5'd0)};
+    // rounding bias 2^(sh-1), one less for a negative sum
+    wire [30:0] bias_i = done_i[35] ? gain_mask : gain_half;
+    wire [30:0] bias_q = done_q[35] ? gain_mask : gain_half;
 
     reg               bias_valid;
     reg signed [36:0] bias_sum_i;
@@ -169,25 +178,25 @@ module ceq_equalizer #(
             bias_valid <= 1'b0;
         else
             bias_valid <= |lane_done;
-        bias_sum_i <= {done_i[35], done_i} + $signed(bias_i);
-        bias_sum_q <= {done_q[35], done_q} + $signed(bias_q);
-        bias_side <= done_side;
+        bias_sum_i <= {done_i[35], done_i} + {6'd0, bias_i};
+        bias_sum_q <= {done_q[35], done_q} + {6'd0, bias_q};
+        bias_side <= gain_side;
     end
 
-    // shift and saturate
+    // shift and saturate to 18 bits
     wire [4:0]         bias_shift = bias_side[20:16];
     wire signed [36:0] shifted_i = bias_sum_i >>> bias_shift;
     wire signed [36:0] shifted_q = bias_sum_q >>> bias_shift;
 
-    function [15:0] saturate16;
+    function [17:0] saturate18;
         input signed [36:0] value;
         begin
-            if (value > 37'sd32767)
-                saturate16 = 16'h7FFF;
-            else if (value < -37'sd32768)
-                saturate16 = 16'h8000;
+            if (value > 37'sd131071)
+                saturate18 = 18'h1FFFF;
+            else if (value < -37'sd131072)
+                saturate18 = 18'h20000;
             else
-                saturate16 = value[15:0];
+                saturate18 = value[17:0];
         end
     endfunction
 
@@ -195,41 +204,66 @@ module ceq_equalizer #(
     assign ramp_symbol = bias_side[31:28];
 
     reg               x_valid_r;
-    reg signed [15:0] x_i;
-    reg signed [15:0] x_q;
-    reg [31:0]        x_ramp;
+    reg signed [17:0] x_i;
+    reg signed [17:0] x_q;
+    reg signed [15:0] x_cos;
+    reg signed [16:0] x_sin_less_cos;
+    reg signed [16:0] x_cos_plus_sin;
     reg [28:0]        x_side;
     reg [4:0]         x_chunk;
+
+    wire signed [15:0] ramp_cos = ramp_phasor[15:0];
+    wire signed [15:0] ramp_sin = ramp_phasor[31:16];
 
     always @(posedge clk) begin
         if (rst)
             x_valid_r <= 1'b0;
         else
             x_valid_r <= bias_valid;
-        x_i <= saturate16(shifted_i);
-        x_q <= saturate16(shifted_q);
-        x_ramp <= ramp_phasor;
+        x_i <= saturate18(shifted_i);
+        x_q <= saturate18(shifted_q);
+        x_cos <= ramp_cos;
+        x_sin_less_cos <= {ramp_sin[15], ramp_sin} - {ramp_cos[15], ramp_cos};
+        x_cos_plus_sin <= {ramp_cos[15], ramp_cos} + {ramp_sin[15], ramp_sin};
         x_side <= {bias_side[33:21], bias_side[15:0]};
         x_chunk <= bias_side[34] ? desc_chunk[9:5] : desc_chunk[4:0];
     end
 
-    // ramp multiply, partial products
-    wire signed [15:0] ramp_cos = x_ramp[15:0];
-    wire signed [15:0] ramp_sin = x_ramp[31:16];
-    wire signed [8:0]  cos_low = {1'b0, ramp_cos[7:0]};
-    wire signed [7:0]  cos_high = ramp_cos[15:8];
-    wire signed [8:0]  sin_low = {1'b0, ramp_sin[7:0]};
-    wire signed [7:0]  sin_high = ramp_sin[15:8];
+    // ramp multiply with three products:
+    // I = c (Xi + Xq) - Xq (c + s), Q = c (Xi + Xq) + Xi (s - c)
+    reg               op_valid;
+    reg signed [18:0] op_sum;
+    reg signed [17:0] op_i;
+    reg signed [17:0] op_q;
+    reg signed [15:0] op_cos;
+    reg signed [16:0] op_sin_less_cos;
+    reg signed [16:0] op_cos_plus_sin;
+    reg [28:0]        op_side;
+    reg [4:0]         op_chunk;
 
+    always @(posedge clk) begin
+        if (rst)
+            op_valid <= 1'b0;
+        else
+            op_valid <= x_valid_r;
+        op_sum <= {x_i[17], x_i} + {x_q[17], x_q};
+        op_i <= x_i;
+        op_q <= x_q;
+        op_cos <= x_cos;
+        op_sin_less_cos <= x_sin_less_cos;
+        op_cos_plus_sin <= x_cos_plus_sin;
+        op_side <= x_side;
+        op_chunk <= x_chunk;
+    end
+
+    // partial products, split at bit 8 of the ramp operand
     reg               pp_valid;
-    reg signed [24:0] pp_ic_low;
-    reg signed [23:0] pp_ic_high;
-    reg signed [24:0] pp_qs_low;
-    reg signed [23:0] pp_qs_high;
-    reg signed [24:0] pp_is_low;
-    reg signed [23:0] pp_is_high;
-    reg signed [24:0] pp_qc_low;
-    reg signed [23:0] pp_qc_high;
+    reg signed [27:0] pp_k1_low;
+    reg signed [26:0] pp_k1_high;
+    reg signed [26:0] pp_k2_low;
+    reg signed [26:0] pp_k2_high;
+    reg signed [26:0] pp_k3_low;
+    reg signed [26:0] pp_k3_high;
     reg [28:0]        pp_side;
     reg [4:0]         pp_chunk;
 
@@ -237,25 +271,22 @@ module ceq_equalizer #(
         if (rst)
             pp_valid <= 1'b0;
         else
-            pp_valid <= x_valid_r;
-        pp_ic_low <= x_i * cos_low;
-        pp_ic_high <= x_i * cos_high;
-        pp_qs_low <= x_q * sin_low;
-        pp_qs_high <= x_q * sin_high;
-        pp_is_low <= x_i * sin_low;
-        pp_is_high <= x_i * sin_high;
-        pp_qc_low <= x_q * cos_low;
-        pp_qc_high <= x_q * cos_high;
-        pp_side <= x_side;
-        pp_chunk <= x_chunk;
+            pp_valid <= op_valid;
+        pp_k1_low <= op_sum * $signed({1'b0, op_cos[7:0]});
+        pp_k1_high <= op_sum * $signed(op_cos[15:8]);
+        pp_k2_low <= op_i * $signed({1'b0, op_sin_less_cos[7:0]});
+        pp_k2_high <= op_i * $signed(op_sin_less_cos[16:8]);
+        pp_k3_low <= op_q * $signed({1'b0, op_cos_plus_sin[7:0]});
+        pp_k3_high <= op_q * $signed(op_cos_plus_sin[16:8]);
+        pp_side <= op_side;
+        pp_chunk <= op_chunk;
     end
 
-    // ramp multiply, products
+    // products
     reg               prod_valid;
-    reg signed [32:0] prod_ic;
-    reg signed [32:0] prod_qs;
-    reg signed [32:0] prod_is;
-    reg signed [32:0] prod_qc;
+    reg signed [35:0] prod_k1;
+    reg signed [35:0] prod_k2;
+    reg signed [35:0] prod_k3;
     reg [28:0]        prod_side;
     reg [4:0]         prod_chunk;
 
@@ -264,18 +295,17 @@ module ceq_equalizer #(
             prod_valid <= 1'b0;
         else
             prod_valid <= pp_valid;
-        prod_ic <= {{1{pp_ic_high[23]}}, pp_ic_high, 8'd0} + {{8{pp_ic_low[24]}}, pp_ic_low};
-        prod_qs <= {{1{pp_qs_high[23]}}, pp_qs_high, 8'd0} + {{8{pp_qs_low[24]}}, pp_qs_low};
-        prod_is <= {{1{pp_is_high[23]}}, pp_is_high, 8'd0} + {{8{pp_is_low[24]}}, pp_is_low};
-        prod_qc <= {{1{pp_qc_high[23]}}, pp_qc_high, 8'd0} + {{8{pp_qc_low[24]}}, pp_qc_low};
+        prod_k1 <= {{1{pp_k1_high[26]}}, pp_k1_high, 8'd0} + {{8{pp_k1_low[27]}}, pp_k1_low};
+        prod_k2 <= {{1{pp_k2_high[26]}}, pp_k2_high, 8'd0} + {{9{pp_k2_low[26]}}, pp_k2_low};
+        prod_k3 <= {{1{pp_k3_high[26]}}, pp_k3_high, 8'd0} + {{9{pp_k3_low[26]}}, pp_k3_low};
         prod_side <= pp_side;
         prod_chunk <= pp_chunk;
     end
 
-    // ramp multiply, complex sums
+    // complex sums
     reg               sum_valid;
-    reg signed [32:0] sum_i;
-    reg signed [32:0] sum_q;
+    reg signed [35:0] sum_i;
+    reg signed [35:0] sum_q;
     reg [28:0]        sum_side;
     reg [4:0]         sum_chunk;
 
@@ -284,8 +314,8 @@ module ceq_equalizer #(
             sum_valid <= 1'b0;
         else
             sum_valid <= prod_valid;
-        sum_i <= prod_ic - prod_qs;
-        sum_q <= prod_is + prod_qc;
+        sum_i <= prod_k1 - prod_k3;
+        sum_q <= prod_k1 + prod_k2;
         sum_side <= prod_side;
         sum_chunk <= prod_chunk;
     end
@@ -294,12 +324,12 @@ module ceq_equalizer #(
     wire [15:0] out_i;
     wire [15:0] out_q;
 
-    ceq_round #(.IN_W(33), .SHIFT(15), .OUT_W(16), .SIGNED_OUT(1)) u_round_i (
+    ceq_round #(.IN_W(36), .SHIFT(17), .OUT_W(16), .SIGNED_OUT(1)) u_round_i (
         .din  (sum_i),
         .dout (out_i)
     );
 
-    ceq_round #(.IN_W(33), .SHIFT(15), .OUT_W(16), .SIGNED_OUT(1)) u_round_q (
+    ceq_round #(.IN_W(36), .SHIFT(17), .OUT_W(16), .SIGNED_OUT(1)) u_round_q (
         .din  (sum_q),
         .dout (out_q)
     );
@@ -342,17 +372,19 @@ module ceq_equalizer #(
 
     // output column
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             out_col_valid <= 1'b0;
-        else if (fifo_pop)
+            out_col_last <= 1'b0;
+            out_col_chunk_last <= 1'b0;
+        end else if (fifo_pop) begin
             out_col_valid <= 1'b1;
-        else if (handoff)
-            out_col_valid <= 1'b0;
-        if (fifo_pop) begin
-            out_col_data <= fifo[fifo_read][63:0];
             out_col_last <= fifo[fifo_read][64];
             out_col_chunk_last <= fifo[fifo_read][65];
+        end else if (handoff) begin
+            out_col_valid <= 1'b0;
         end
+        if (fifo_pop)
+            out_col_data <= fifo[fifo_read][63:0];
     end
 
     assign m_axis_eq_tdata = out_col_data;

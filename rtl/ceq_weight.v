@@ -31,12 +31,12 @@ module ceq_weight (
     input  wire         estb_rvalid,
 
     output reg          wgt_req,
-    output reg  [7:0]   wgt_addr,
-    output reg  [127:0] wgt_wdata,
+    output wire [7:0]   wgt_addr,
+    output wire [127:0] wgt_wdata,
     input  wire         wgt_gnt,
     output reg          gain_req,
-    output reg  [7:0]   gain_addr,
-    output reg  [31:0]  gain_wdata,
+    output wire [7:0]   gain_addr,
+    output wire [31:0]  gain_wdata,
     input  wire         gain_gnt,
 
     output reg          wgt_done,
@@ -44,10 +44,12 @@ module ceq_weight (
     output wire         wgt_busy
 );
 
-    // Every subcarrier follows one fixed 54-cycle timeline and a new one starts at most
-    // every 8 cycles, so each resource and register is used by one subcarrier at a time.
+    // One complex multiplier (four real 17x17 products) serves every subcarrier on a fixed
+    // schedule. Subcarriers start only at position 0 of a 24-cycle frame, and each product
+    // issue step below is distinct modulo 24, so two subcarriers never claim it together.
     // step[n] marks the subcarrier that is n cycles past its start.
-    localparam LAST = 53;
+    localparam LAST = 87;
+    localparam FRAME = 24;
 
     function [2:0] encode;
         input [7:0] onehot;
@@ -83,15 +85,27 @@ module ceq_weight (
         end
     endfunction
 
+    // ones below bit n-1, the rounding bias 2^(n-1) less the carry in
+    function [48:0] round_mask;
+        input [5:0] n;
+        begin
+            round_mask = (n == 6'd0) ? 49'd0 : ((49'd1 << (n - 6'd1)) - 49'd1);
+        end
+    endfunction
+
     reg  [LAST:1] step;
     wire          start;
     wire [LAST:0] at = {step, start};
+    reg  [4:0]    frame;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             step <= {LAST{1'b0}};
-        else
+            frame <= 5'd0;
+        end else begin
             step <= {step[LAST-1:1], start};
+            frame <= (frame == FRAME - 1) ? 5'd0 : frame + 5'd1;
+        end
     end
 
     // chunk and PRB sequencing
@@ -101,12 +115,11 @@ module ceq_weight (
     reg  [3:0]  prb;
     reg  [3:0]  sub;
     reg  [6:0]  k;
-    reg  [1:0]  item;
-    reg         prb_loaded;
-    reg         prb_fetching;
+    reg         prb_begun;
     reg         prb_scheduled;
     reg  [5:0]  prb_user;
     reg  [15:0] prb_b;
+    reg         inv_loaded;
     reg         cov_wait;
     reg         a_wait;
     reg         a_full;
@@ -119,17 +132,17 @@ module ceq_weight (
     assign info_prb = prb;
     assign half_bank = wgt_bank;
 
-    wire prb_next = !prb_loaded && !prb_fetching && (prb < bank_prbs) && (bank_inverses > prb) && dop_ready[wgt_bank];
+    wire prb_begin = !prb_begun && (prb < bank_prbs) && (bank_inverses > prb) && dop_ready[wgt_bank];
 
-    // The inverse word is replaced only after the previous subcarrier has left the v = M h stage.
-    wire v_clear = ~|step[8:1];
-    wire prb_begin = prb_next && (!info_scheduled || v_clear);
+    // The inverse word is replaced only after the previous subcarrier has left the v = M h slots.
+    wire v_clear = ~|step[19:1];
+    wire inv_fetch = prb_begun && prb_scheduled && !inv_loaded && !cov_req && !cov_wait && v_clear;
 
-    // The estimate buffers are refilled only after the running subcarrier has read them.
+    // The estimate buffers are refilled only after the running subcarrier has aligned them.
     wire est_clear = ~|at[3:0];
-    wire est_fetch = prb_scheduled && (prb_fetching || prb_loaded);
+    wire est_fetch = prb_begun && prb_scheduled;
 
-    assign start = prb_loaded && (!prb_scheduled || (a_full && b_full)) && ~|step[7:1];
+    assign start = prb_begun && (!prb_scheduled || (inv_loaded && a_full && b_full)) && (frame == 5'd0);
     wire last_item = (sub == 4'd11) && (prb == bank_prbs - 4'd1);
 
     reg [31:0]  wcol_phase;
@@ -143,43 +156,38 @@ module ceq_weight (
             prb <= 4'd0;
             sub <= 4'd0;
             k <= 7'd0;
-            item <= 2'd0;
-            prb_loaded <= 1'b0;
-            prb_fetching <= 1'b0;
+            prb_begun <= 1'b0;
+            inv_loaded <= 1'b0;
             cov_req <= 1'b0;
             cov_wait <= 1'b0;
         end else begin
             if (prb_begin) begin
+                prb_begun <= 1'b1;
                 prb_scheduled <= info_scheduled;
                 prb_user <= info_user;
                 prb_b <= info_b;
-                cov_addr <= wgt_bank ? 6'd50 + {2'd0, prb} : 6'd40 + {2'd0, prb};
-                if (info_scheduled) begin
-                    cov_req <= 1'b1;
-                    prb_fetching <= 1'b1;
-                end else begin
-                    prb_loaded <= 1'b1;
-                end
             end
 
-            if (cov_req && cov_gnt) begin
+            if (inv_fetch) begin
+                cov_req <= 1'b1;
+                cov_addr <= wgt_bank ? 6'd50 + {2'd0, prb} : 6'd40 + {2'd0, prb};
+            end else if (cov_req && cov_gnt) begin
                 cov_req <= 1'b0;
                 cov_wait <= 1'b1;
             end
 
             if (cov_wait && cov_rvalid) begin
                 cov_wait <= 1'b0;
-                prb_fetching <= 1'b0;
-                prb_loaded <= 1'b1;
+                inv_loaded <= 1'b1;
             end
 
             if (start) begin
-                item <= item + 2'd1;
                 k <= k + 7'd1;
                 if (sub == 4'd11) begin
                     sub <= 4'd0;
                     prb <= prb + 4'd1;
-                    prb_loaded <= 1'b0;
+                    prb_begun <= 1'b0;
+                    inv_loaded <= 1'b0;
                 end else begin
                     sub <= sub + 4'd1;
                 end
@@ -242,29 +250,32 @@ module ceq_weight (
         end
     end
 
+    // the alignment takes antenna 0 at the bottom and shifts the next one down
     always @(posedge clk) begin
         if (a_wait && esta_rvalid)
             wcol_est_a <= esta_rdata;
+        else if (|at[3:0])
+            wcol_est_a <= {32'd0, wcol_est_a[127:32]};
         if (b_wait && estb_rvalid)
             wcol_est_b <= estb_rdata;
+        else if (|at[3:0])
+            wcol_est_b <= {32'd0, wcol_est_b[127:32]};
     end
 
-    // per-subcarrier tags, each held for the 8 cycles after it is loaded
-    reg [1:0]  tag0_item;
+    // per-subcarrier tags, one set for each 24-step span
     reg [7:0]  tag0_addr;
     reg        tag0_scheduled;
     reg [5:0]  tag0_user;
     reg [15:0] tag0_b;
     reg [7:0]  tag0_exponent;
     reg        tag0_last;
-    reg [1:0]  tag1_item;
     reg [7:0]  tag1_addr;
     reg        tag1_scheduled;
     reg [5:0]  tag1_user;
     reg [15:0] tag1_b;
     reg [7:0]  tag1_exponent;
     reg        tag1_last;
-    reg [1:0]  tag2_item;
+    reg signed [5:0] tag1_v_shift;
     reg [7:0]  tag2_addr;
     reg        tag2_scheduled;
     reg [5:0]  tag2_user;
@@ -272,45 +283,15 @@ module ceq_weight (
     reg [7:0]  tag2_exponent;
     reg        tag2_last;
     reg signed [5:0] tag2_v_shift;
-    reg [1:0]  tag3_item;
     reg [7:0]  tag3_addr;
     reg        tag3_scheduled;
     reg [5:0]  tag3_user;
-    reg [15:0] tag3_b;
-    reg [7:0]  tag3_exponent;
     reg        tag3_last;
-    reg signed [5:0] tag3_v_shift;
-    reg [1:0]  tag4_item;
-    reg [7:0]  tag4_addr;
-    reg        tag4_scheduled;
-    reg [5:0]  tag4_user;
-    reg        tag4_last;
-    reg signed [9:0] tag4_shift_base;
-    reg signed [9:0] tag4_gain_base;
-    reg [15:0] tag4_s_high;
-    reg [1:0]  tag5_item;
-    reg [7:0]  tag5_addr;
-    reg        tag5_scheduled;
-    reg [5:0]  tag5_user;
-    reg        tag5_last;
-    reg signed [9:0] tag5_shift_base;
-    reg signed [9:0] tag5_gain_base;
-    reg [15:0] tag5_s_high;
-    reg [7:0]  tag6_addr;
-    reg        tag6_scheduled;
-    reg [5:0]  tag6_user;
-    reg        tag6_last;
-    reg [4:0]  tag6_shift;
 
-    reg signed [5:0] wcol_v_shift;
-    reg signed [9:0] wcol_shift_base;
-    reg signed [9:0] wcol_gain_base;
-    reg [33:0]       wcol_s_norm;
-    reg [4:0]        wcol_shift;
+    wire signed [5:0] v_shift;
 
     always @(posedge clk) begin
         if (at[0]) begin
-            tag0_item <= item;
             tag0_addr <= {wgt_bank, k};
             tag0_scheduled <= prb_scheduled;
             tag0_user <= prb_user;
@@ -318,163 +299,39 @@ module ceq_weight (
             tag0_exponent <= wcol_inv[7:0];
             tag0_last <= last_item;
         end
-        if (at[8]) begin
-            tag1_item <= tag0_item;
+        if (at[24]) begin
             tag1_addr <= tag0_addr;
             tag1_scheduled <= tag0_scheduled;
             tag1_user <= tag0_user;
             tag1_b <= tag0_b;
             tag1_exponent <= tag0_exponent;
             tag1_last <= tag0_last;
+            tag1_v_shift <= v_shift;
         end
-        if (at[16]) begin
-            tag2_item <= tag1_item;
+        if (at[48]) begin
             tag2_addr <= tag1_addr;
             tag2_scheduled <= tag1_scheduled;
             tag2_user <= tag1_user;
             tag2_b <= tag1_b;
             tag2_exponent <= tag1_exponent;
             tag2_last <= tag1_last;
-            tag2_v_shift <= wcol_v_shift;
+            tag2_v_shift <= tag1_v_shift;
         end
-        if (at[24]) begin
-            tag3_item <= tag2_item;
+        if (at[72]) begin
             tag3_addr <= tag2_addr;
             tag3_scheduled <= tag2_scheduled;
             tag3_user <= tag2_user;
-            tag3_b <= tag2_b;
-            tag3_exponent <= tag2_exponent;
             tag3_last <= tag2_last;
-            tag3_v_shift <= tag2_v_shift;
-        end
-        if (at[32]) begin
-            tag4_item <= tag3_item;
-            tag4_addr <= tag3_addr;
-            tag4_scheduled <= tag3_scheduled;
-            tag4_user <= tag3_user;
-            tag4_last <= tag3_last;
-            tag4_shift_base <= wcol_shift_base;
-            tag4_gain_base <= wcol_gain_base;
-            tag4_s_high <= wcol_s_norm[33:18];
-        end
-        if (at[40]) begin
-            tag5_item <= tag4_item;
-            tag5_addr <= tag4_addr;
-            tag5_scheduled <= tag4_scheduled;
-            tag5_user <= tag4_user;
-            tag5_last <= tag4_last;
-            tag5_shift_base <= tag4_shift_base;
-            tag5_gain_base <= tag4_gain_base;
-            tag5_s_high <= tag4_s_high;
-        end
-        if (at[48]) begin
-            tag6_addr <= tag5_addr;
-            tag6_scheduled <= tag5_scheduled;
-            tag6_user <= tag5_user;
-            tag6_last <= tag5_last;
-            tag6_shift <= wcol_shift;
         end
     end
 
-    // alignment h = rnd(A P + B conj(P), 16), one part a cycle at steps 0 to 7
-    wire [2:0]  h_part = encode(at[7:0]);
-    wire [1:0]  h_antenna = h_part[2:1];
-    wire signed [15:0] est_a_i = wcol_est_a[32*h_antenna +: 16];
-    wire signed [15:0] est_a_q = wcol_est_a[32*h_antenna+16 +: 16];
-    wire signed [15:0] est_b_i = wcol_est_b[32*h_antenna +: 16];
-    wire signed [15:0] est_b_q = wcol_est_b[32*h_antenna+16 +: 16];
-
-    reg               h_op_valid;
-    reg [2:0]         h_op_part;
-    reg               h_op_bank;
-    reg signed [16:0] wcol_h_sum;
-    reg signed [16:0] wcol_h_diff;
-
-    always @(posedge clk) begin
-        if (rst)
-            h_op_valid <= 1'b0;
-        else
-            h_op_valid <= |at[7:0];
-        h_op_part <= h_part;
-        h_op_bank <= at[0] ? item[0] : tag0_item[0];
-        if (h_part[0]) begin
-            wcol_h_sum <= est_a_q + est_b_q;
-            wcol_h_diff <= est_a_i - est_b_i;
-        end else begin
-            wcol_h_sum <= est_a_i + est_b_i;
-            wcol_h_diff <= est_b_q - est_a_q;
-        end
-    end
-
-    wire signed [15:0] phase_cos = wcol_phase[15:0];
-    wire signed [15:0] phase_sin = wcol_phase[31:16];
-
-    reg               h_pp_valid;
-    reg [2:0]         h_pp_part;
-    reg               h_pp_bank;
-    reg signed [25:0] wcol_h_cos_low;
-    reg signed [24:0] wcol_h_cos_high;
-    reg signed [25:0] wcol_h_sin_low;
-    reg signed [24:0] wcol_h_sin_high;
-
-    always @(posedge clk) begin
-        if (rst)
-            h_pp_valid <= 1'b0;
-        else
-            h_pp_valid <= h_op_valid;
-        h_pp_part <= h_op_part;
-        h_pp_bank <= h_op_bank;
-        wcol_h_cos_low <= wcol_h_sum * $signed({1'b0, phase_cos[7:0]});
-        wcol_h_cos_high <= wcol_h_sum * $signed(phase_cos[15:8]);
-        wcol_h_sin_low <= wcol_h_diff * $signed({1'b0, phase_sin[7:0]});
-        wcol_h_sin_high <= wcol_h_diff * $signed(phase_sin[15:8]);
-    end
-
-    reg               h_sum_valid;
-    reg [2:0]         h_sum_part;
-    reg               h_sum_bank;
-    reg signed [34:0] wcol_h_sum_total;
-
-    always @(posedge clk) begin
-        if (rst)
-            h_sum_valid <= 1'b0;
-        else
-            h_sum_valid <= h_pp_valid;
-        h_sum_part <= h_pp_part;
-        h_sum_bank <= h_pp_bank;
-        wcol_h_sum_total <= {{2{wcol_h_cos_high[24]}}, wcol_h_cos_high, 8'd0}
-                          + {{9{wcol_h_cos_low[25]}}, wcol_h_cos_low}
-                          + {{2{wcol_h_sin_high[24]}}, wcol_h_sin_high, 8'd0}
-                          + {{9{wcol_h_sin_low[25]}}, wcol_h_sin_low};
-    end
-
-    wire [15:0] h_rounded;
-
-    ceq_round #(.IN_W(35), .SHIFT(16), .OUT_W(16), .SIGNED_OUT(1)) u_round_h (
-        .din  (wcol_h_sum_total),
-        .dout (h_rounded)
-    );
-
-    // h is kept in two banks by subcarrier parity because the s stage reads it 14 cycles later
-    reg [15:0] wcol_h [0:15];
-
-    always @(posedge clk) begin
-        if (h_sum_valid)
-            wcol_h[{h_sum_bank, h_sum_part}] <= h_rounded;
-    end
-
-    // v = M h on two complex multipliers, steps 5 to 12
-    reg v_bank;
-
-    always @(posedge clk) begin
-        if (at[4])
-            v_bank <= tag0_item[0];
-    end
-
-    wire [2:0] v_index = encode(at[12:5]);
-    wire [1:0] v_column = v_index[2:1];
-    wire signed [15:0] v_h_i = wcol_h[{v_bank, v_column, 1'b0}];
-    wire signed [15:0] v_h_q = wcol_h[{v_bank, v_column, 1'b1}];
+    // h and vn of the newest subcarrier, and copies that the later slots read
+    reg [15:0] wcol_h [0:7];
+    reg [15:0] wcol_h_old [0:7];
+    reg [15:0] wcol_vn [0:7];
+    reg [15:0] wcol_vn_old [0:7];
+    reg [15:0] wcol_mant;
+    reg [33:0] wcol_s_norm;
 
     function [15:0] diagonal;
         input [255:0] word;
@@ -492,227 +349,315 @@ module ceq_weight (
         end
     endfunction
 
-    // entry of M for the row of each multiplier: {conjugate, imaginary, real}
-    reg [32:0] m0_entry;
-    reg [32:0] m1_entry;
+    function [16:0] widen;
+        input [15:0] value;
+        widen = {value[15], value};
+    endfunction
+
+    // operand selection, one issue a step
+    wire signed [15:0] est_a_i = wcol_est_a[15:0];
+    wire signed [15:0] est_a_q = wcol_est_a[31:16];
+    wire signed [15:0] est_b_i = wcol_est_b[15:0];
+    wire signed [15:0] est_b_q = wcol_est_b[31:16];
+
+    // off-diagonal entry of each v slot: {pair, h column}
+    reg  [2:0]  v_pair;
+    reg  [1:0]  v_column;
 
     always @(*) begin
-        case (v_index)
-            3'd0: m0_entry = {1'b0, 16'd0, diagonal(wcol_inv, 2'd0)};
-            3'd1: m0_entry = {1'b1, pair(wcol_inv, 3'd0)};
-            3'd2: m0_entry = {1'b0, pair(wcol_inv, 3'd0)};
-            3'd3: m0_entry = {1'b0, 16'd0, diagonal(wcol_inv, 2'd1)};
-            3'd4: m0_entry = {1'b0, pair(wcol_inv, 3'd1)};
-            3'd5: m0_entry = {1'b0, pair(wcol_inv, 3'd3)};
-            3'd6: m0_entry = {1'b0, pair(wcol_inv, 3'd2)};
-            default: m0_entry = {1'b0, pair(wcol_inv, 3'd4)};
-        endcase
-        case (v_index)
-            3'd0: m1_entry = {1'b1, pair(wcol_inv, 3'd1)};
-            3'd1: m1_entry = {1'b1, pair(wcol_inv, 3'd2)};
-            3'd2: m1_entry = {1'b1, pair(wcol_inv, 3'd3)};
-            3'd3: m1_entry = {1'b1, pair(wcol_inv, 3'd4)};
-            3'd4: m1_entry = {1'b0, 16'd0, diagonal(wcol_inv, 2'd2)};
-            3'd5: m1_entry = {1'b1, pair(wcol_inv, 3'd5)};
-            3'd6: m1_entry = {1'b0, pair(wcol_inv, 3'd5)};
-            default: m1_entry = {1'b0, 16'd0, diagonal(wcol_inv, 2'd3)};
-        endcase
+        v_pair = 3'd0;
+        v_column = 2'd0;
+        if (at[7])  begin v_pair = 3'd0; v_column = 2'd1; end
+        if (at[8])  begin v_pair = 3'd1; v_column = 2'd2; end
+        if (at[9])  begin v_pair = 3'd2; v_column = 2'd3; end
+        if (at[10]) begin v_pair = 3'd0; v_column = 2'd0; end
+        if (at[11]) begin v_pair = 3'd3; v_column = 2'd2; end
+        if (at[12]) begin v_pair = 3'd4; v_column = 2'd3; end
+        if (at[14]) begin v_pair = 3'd1; v_column = 2'd0; end
+        if (at[15]) begin v_pair = 3'd3; v_column = 2'd1; end
+        if (at[16]) begin v_pair = 3'd5; v_column = 2'd3; end
+        if (at[17]) begin v_pair = 3'd2; v_column = 2'd0; end
+        if (at[18]) begin v_pair = 3'd4; v_column = 2'd1; end
+        if (at[19]) begin v_pair = 3'd5; v_column = 2'd2; end
     end
 
-    wire signed [8:0] v_h_i_low = {1'b0, v_h_i[7:0]};
-    wire signed [7:0] v_h_i_high = v_h_i[15:8];
-    wire signed [8:0] v_h_q_low = {1'b0, v_h_q[7:0]};
-    wire signed [7:0] v_h_q_high = v_h_q[15:8];
+    wire [31:0] v_entry = pair(wcol_inv, v_pair);
+    wire        v_conjugate = at[10] | at[14] | at[15] | at[17] | at[18] | at[19];
+    wire [15:0] v_h_i = wcol_h[{v_column, 1'b0}];
+    wire [15:0] v_h_q = wcol_h[{v_column, 1'b1}];
+    wire        diag_low = at[6];
+    wire        s_low = at[44];
+    wire        w_high = at[70];
 
-    reg               v_pp_valid;
-    reg               v_pp_first;
-    reg               v_pp_odd;
-    reg [1:0]         v_pp_conjugate;
-    reg signed [24:0] wcol_v_pp_low [0:7];
-    reg signed [23:0] wcol_v_pp_high [0:7];
+    reg [16:0] op_a [0:3];
+    reg [16:0] op_b [0:3];
+    integer j;
 
-    wire signed [15:0] m0_re = m0_entry[15:0];
-    wire signed [15:0] m0_im = m0_entry[31:16];
-    wire signed [15:0] m1_re = m1_entry[15:0];
-    wire signed [15:0] m1_im = m1_entry[31:16];
-
-    always @(posedge clk) begin
-        if (rst)
-            v_pp_valid <= 1'b0;
-        else
-            v_pp_valid <= |at[12:5];
-        v_pp_first <= (v_column == 2'd0);
-        v_pp_odd <= v_index[0];
-        v_pp_conjugate <= {m1_entry[32], m0_entry[32]};
-
-        // products per multiplier: re*hi, im*hq, re*hq, im*hi
-        wcol_v_pp_low[0] <= m0_re * v_h_i_low;
-        wcol_v_pp_high[0] <= m0_re * v_h_i_high;
-        wcol_v_pp_low[1] <= m0_im * v_h_q_low;
-        wcol_v_pp_high[1] <= m0_im * v_h_q_high;
-        wcol_v_pp_low[2] <= m0_re * v_h_q_low;
-        wcol_v_pp_high[2] <= m0_re * v_h_q_high;
-        wcol_v_pp_low[3] <= m0_im * v_h_i_low;
-        wcol_v_pp_high[3] <= m0_im * v_h_i_high;
-        wcol_v_pp_low[4] <= m1_re * v_h_i_low;
-        wcol_v_pp_high[4] <= m1_re * v_h_i_high;
-        wcol_v_pp_low[5] <= m1_im * v_h_q_low;
-        wcol_v_pp_high[5] <= m1_im * v_h_q_high;
-        wcol_v_pp_low[6] <= m1_re * v_h_q_low;
-        wcol_v_pp_high[6] <= m1_re * v_h_q_high;
-        wcol_v_pp_low[7] <= m1_im * v_h_i_low;
-        wcol_v_pp_high[7] <= m1_im * v_h_i_high;
-    end
-
-    wire signed [35:0] v_product [0:7];
-    genvar g;
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_v_product
-            assign v_product[g] = {{4{wcol_v_pp_high[g][23]}}, wcol_v_pp_high[g], 8'd0}
-                                + {{11{wcol_v_pp_low[g][24]}}, wcol_v_pp_low[g]};
+    always @(*) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            op_a[j] = 17'd0;
+            op_b[j] = 17'd0;
         end
-    endgenerate
-
-    reg signed [35:0] wcol_v_acc [0:7];
-
-    // conj(M) h for entries below the diagonal flips the sign of the imaginary products
-    wire signed [35:0] m0_sum_re = v_pp_conjugate[0] ? v_product[0] + v_product[1] : v_product[0] - v_product[1];
-    wire signed [35:0] m0_sum_im = v_pp_conjugate[0] ? v_product[2] - v_product[3] : v_product[2] + v_product[3];
-    wire signed [35:0] m1_sum_re = v_pp_conjugate[1] ? v_product[4] + v_product[5] : v_product[4] - v_product[5];
-    wire signed [35:0] m1_sum_im = v_pp_conjugate[1] ? v_product[6] - v_product[7] : v_product[6] + v_product[7];
-
-    wire [2:0] row0 = {1'b0, v_pp_odd, 1'b0};
-    wire [2:0] row1 = {1'b1, v_pp_odd, 1'b0};
-
-    always @(posedge clk) begin
-        if (v_pp_valid) begin
-            wcol_v_acc[row0] <= (v_pp_first ? 36'sd0 : wcol_v_acc[row0]) + m0_sum_re;
-            wcol_v_acc[row0 + 3'd1] <= (v_pp_first ? 36'sd0 : wcol_v_acc[row0 + 3'd1]) + m0_sum_im;
-            wcol_v_acc[row1] <= (v_pp_first ? 36'sd0 : wcol_v_acc[row1]) + m1_sum_re;
-            wcol_v_acc[row1 + 3'd1] <= (v_pp_first ? 36'sd0 : wcol_v_acc[row1 + 3'd1]) + m1_sum_im;
+        if (|at[3:0]) begin
+            // h = c (A + B) + s (Bq - Aq) + j (c (Aq + Bq) + s (Ai - Bi))
+            op_a[0] = widen(wcol_phase[15:0]);
+            op_a[1] = widen(wcol_phase[31:16]);
+            op_a[2] = widen(wcol_phase[15:0]);
+            op_a[3] = widen(wcol_phase[31:16]);
+            op_b[0] = widen(est_a_i) + widen(est_b_i);
+            op_b[1] = widen(est_b_q) - widen(est_a_q);
+            op_b[2] = widen(est_a_q) + widen(est_b_q);
+            op_b[3] = widen(est_a_i) - widen(est_b_i);
+        end
+        if (at[6] || at[13]) begin
+            // two diagonal entries, real times complex
+            op_a[0] = widen(diagonal(wcol_inv, {~diag_low, 1'b0}));
+            op_a[1] = widen(diagonal(wcol_inv, {~diag_low, 1'b1}));
+            op_a[2] = op_a[0];
+            op_a[3] = op_a[1];
+            op_b[0] = widen(wcol_h[{~diag_low, 2'b00}]);
+            op_b[1] = widen(wcol_h[{~diag_low, 2'b10}]);
+            op_b[2] = widen(wcol_h[{~diag_low, 2'b01}]);
+            op_b[3] = widen(wcol_h[{~diag_low, 2'b11}]);
+        end
+        if (|at[12:7] || |at[19:14]) begin
+            // mr hr - mi hq and mr hq + mi hr, conjugated below the diagonal
+            op_a[0] = widen(v_entry[15:0]);
+            op_a[1] = widen(v_entry[31:16]);
+            op_a[2] = widen(v_entry[15:0]);
+            op_a[3] = widen(v_entry[31:16]);
+            op_b[0] = widen(v_h_i);
+            op_b[1] = v_conjugate ? widen(v_h_q) : -widen(v_h_q);
+            op_b[2] = widen(v_h_q);
+            op_b[3] = v_conjugate ? -widen(v_h_i) : widen(v_h_i);
+        end
+        if (at[44] || at[45]) begin
+            // hr vr + hq vq for two antennas
+            for (j = 0; j < 4; j = j + 1) begin
+                op_a[j] = widen(wcol_vn[{~s_low, j[1:0]}]);
+                op_b[j] = widen(wcol_h_old[{~s_low, j[1:0]}]);
+            end
+        end
+        if (at[70] || at[77]) begin
+            // weights, antennas 2 and 3 first because their vn is replaced first
+            for (j = 0; j < 4; j = j + 1) begin
+                op_a[j] = {1'b0, wcol_mant};
+                op_b[j] = widen(wcol_vn_old[{w_high, j[1:0]}]);
+            end
+        end
+        if (at[71]) begin
+            op_a[0] = {1'b0, wcol_mant};
+            op_b[0] = {1'b0, wcol_s_norm[33:18]};
         end
     end
 
-    // block exponent of v, step 14
+    reg signed [16:0] wcol_op_a [0:3];
+    reg signed [16:0] wcol_op_b [0:3];
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            wcol_op_a[j] <= op_a[j];
+            wcol_op_b[j] <= op_b[j];
+        end
+    end
+
+    // partial products, split at bit 8 of the b operand
+    reg signed [25:0] wcol_pp_low [0:3];
+    reg signed [25:0] wcol_pp_high [0:3];
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            wcol_pp_low[j] <= wcol_op_a[j] * $signed({1'b0, wcol_op_b[j][7:0]});
+            wcol_pp_high[j] <= wcol_op_a[j] * $signed(wcol_op_b[j][16:8]);
+        end
+    end
+
+    reg signed [33:0] wcol_product [0:3];
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1)
+            wcol_product[j] <= {wcol_pp_high[j], 8'd0} + {{8{wcol_pp_low[j][25]}}, wcol_pp_low[j]};
+    end
+
+    // pair sums
+    reg signed [34:0] wcol_pair_re;
+    reg signed [34:0] wcol_pair_im;
+
+    always @(posedge clk) begin
+        wcol_pair_re <= {wcol_product[0][33], wcol_product[0]} + {wcol_product[1][33], wcol_product[1]};
+        wcol_pair_im <= {wcol_product[2][33], wcol_product[2]} + {wcol_product[3][33], wcol_product[3]};
+    end
+
+    // alignment result, steps 4 to 7
+    wire [15:0] h_re;
+    wire [15:0] h_im;
+
+    ceq_round #(.IN_W(35), .SHIFT(16), .OUT_W(16), .SIGNED_OUT(1)) u_round_h_re (
+        .din  (wcol_pair_re),
+        .dout (h_re)
+    );
+
+    ceq_round #(.IN_W(35), .SHIFT(16), .OUT_W(16), .SIGNED_OUT(1)) u_round_h_im (
+        .din  (wcol_pair_im),
+        .dout (h_im)
+    );
+
+    wire [1:0] h_antenna = {at[7] | at[6], at[7] | at[5]};
+
+    always @(posedge clk) begin
+        if (|at[7:4]) begin
+            wcol_h[{h_antenna, 1'b0}] <= h_re;
+            wcol_h[{h_antenna, 1'b1}] <= h_im;
+        end
+        if (at[24]) begin
+            for (j = 0; j < 8; j = j + 1)
+                wcol_h_old[j] <= wcol_h[j];
+        end
+    end
+
+    // v = M h: rows 0 and 2 run in accumulator A, rows 1 and 3 in B; the diagonal products
+    // load them and the last sum of rows 0 and 1 goes to wcol_v_row0/1.
+    reg signed [35:0] wcol_acc_a_re;
+    reg signed [35:0] wcol_acc_a_im;
+    reg signed [35:0] wcol_acc_b_re;
+    reg signed [35:0] wcol_acc_b_im;
+    reg signed [35:0] wcol_v_row0_re;
+    reg signed [35:0] wcol_v_row0_im;
+    reg signed [35:0] wcol_v_row1_re;
+    reg signed [35:0] wcol_v_row1_im;
+
+    wire signed [35:0] pair_re = {wcol_pair_re[34], wcol_pair_re};
+    wire signed [35:0] pair_im = {wcol_pair_im[34], wcol_pair_im};
+    wire signed [35:0] sum_a_re = wcol_acc_a_re + pair_re;
+    wire signed [35:0] sum_a_im = wcol_acc_a_im + pair_im;
+    wire signed [35:0] sum_b_re = wcol_acc_b_re + pair_re;
+    wire signed [35:0] sum_b_im = wcol_acc_b_im + pair_im;
+
+    always @(posedge clk) begin
+        if (at[9] || at[16]) begin
+            wcol_acc_a_re <= {{2{wcol_product[0][33]}}, wcol_product[0]};
+            wcol_acc_a_im <= {{2{wcol_product[2][33]}}, wcol_product[2]};
+            wcol_acc_b_re <= {{2{wcol_product[1][33]}}, wcol_product[1]};
+            wcol_acc_b_im <= {{2{wcol_product[3][33]}}, wcol_product[3]};
+        end
+        if (at[11] || at[12] || at[18] || at[19] || at[20]) begin
+            wcol_acc_a_re <= sum_a_re;
+            wcol_acc_a_im <= sum_a_im;
+        end
+        if (at[14] || at[15] || at[21] || at[22] || at[23]) begin
+            wcol_acc_b_re <= sum_b_re;
+            wcol_acc_b_im <= sum_b_im;
+        end
+        if (at[13]) begin
+            wcol_v_row0_re <= sum_a_re;
+            wcol_v_row0_im <= sum_a_im;
+        end
+        if (at[16]) begin
+            wcol_v_row1_re <= sum_b_re;
+            wcol_v_row1_im <= sum_b_im;
+        end
+    end
+
+    // block exponent of v, step 24
+    wire signed [35:0] v_part [0:7];
+
+    assign v_part[0] = wcol_v_row0_re;
+    assign v_part[1] = wcol_v_row0_im;
+    assign v_part[2] = wcol_v_row1_re;
+    assign v_part[3] = wcol_v_row1_im;
+    assign v_part[4] = wcol_acc_a_re;
+    assign v_part[5] = wcol_acc_a_im;
+    assign v_part[6] = wcol_acc_b_re;
+    assign v_part[7] = wcol_acc_b_im;
+
     reg [35:0] v_magnitude;
-    integer m;
-    integer c;
 
     always @(*) begin
         v_magnitude = 36'd0;
-        for (m = 0; m < 8; m = m + 1)
-            v_magnitude = v_magnitude | (wcol_v_acc[m] ^ {36{wcol_v_acc[m][35]}});
+        for (j = 0; j < 8; j = j + 1)
+            v_magnitude = v_magnitude | (v_part[j] ^ {36{v_part[j][35]}});
     end
 
-    reg signed [35:0] wcol_v [0:7];
-    reg [1:0]         norm_item;
-    wire [5:0]        v_length = bit_length(v_magnitude);
+    assign v_shift = bit_length(v_magnitude) - 6'd15;
+
+    // normalize v to 16 bits, one part a step: select 25-32, bias 26-33, write 27-34
+    // (rows 2 and 3 first, because the next subcarrier reloads the accumulators at step 33)
+    wire [2:0] n_select = encode(at[32:25]) ^ 3'd4;
+    wire [2:0] n_write = encode(at[34:27]) ^ 3'd4;
+    wire       n_round = tag1_v_shift > 6'sd0;
+    wire [4:0]  n_half = tag1_v_shift[4:0] - 5'd1;
+    wire [20:0] n_mask = (21'd1 << n_half) - 21'd1;
+
+    // bias 2^(nv-1) for positive parts, one less for negative ones
+    reg signed [35:0] wcol_n_value;
+    reg [20:0]        wcol_n_mask;
+    reg [20:0]        wcol_n_half;
+    reg signed [36:0] wcol_n_biased;
 
     always @(posedge clk) begin
-        if (at[14]) begin
-            for (c = 0; c < 8; c = c + 1)
-                wcol_v[c] <= wcol_v_acc[c];
-            wcol_v_shift <= v_length - 6'd15;
-            norm_item <= tag1_item;
+        wcol_n_value <= v_part[n_select];
+        wcol_n_mask <= n_round ? n_mask : 21'd0;
+        wcol_n_half <= n_round ? n_mask + 21'd1 : 21'd0;
+        wcol_n_biased <= {wcol_n_value[35], wcol_n_value}
+                       + {16'd0, wcol_n_value[35] ? wcol_n_mask : wcol_n_half};
+    end
+
+    wire [5:0]  n_right = tag1_v_shift;
+    wire [5:0]  n_left = -tag1_v_shift;
+    wire signed [36:0] n_shifted = wcol_n_biased >>> n_right;
+    wire [15:0] n_widened = wcol_n_biased[15:0] << n_left;
+    wire [15:0] n_result = n_round ? saturate16({{13{n_shifted[36]}}, n_shifted}) : n_widened;
+
+    // The next subcarrier rewrites antennas 2 and 3 from step 51 and 0 and 1 from step 55,
+    // so each half is copied just before and stays until the weight slots have read it.
+    always @(posedge clk) begin
+        if (|at[34:27])
+            wcol_vn[n_write] <= n_result;
+        for (j = 0; j < 4; j = j + 1) begin
+            if (at[50])
+                wcol_vn_old[j + 4] <= wcol_vn[j + 4];
+            if (at[54])
+                wcol_vn_old[j] <= wcol_vn[j];
         end
     end
 
-    // normalize v to 16 bits, one part a cycle at steps 15 to 22
-    wire [2:0]         n_part = encode(at[22:15]);
-    wire signed [35:0] n_value = wcol_v[n_part];
-    wire               n_round = wcol_v_shift > 6'sd0;
-    wire [5:0]         n_half = wcol_v_shift - 6'sd1;
-    wire signed [36:0] n_bias = n_round ? ((37'sd1 <<< n_half) - {36'd0, n_value[35]}) : 37'sd0;
-
-    reg               n_valid;
-    reg [2:0]         n_part_r;
-    reg [1:0]         n_item;
-    reg signed [5:0]  n_shift;
-    reg signed [36:0] wcol_v_biased;
-
-    always @(posedge clk) begin
-        if (rst)
-            n_valid <= 1'b0;
-        else
-            n_valid <= |at[22:15];
-        n_part_r <= n_part;
-        n_item <= norm_item;
-        n_shift <= wcol_v_shift;
-        wcol_v_biased <= {n_value[35], n_value} + n_bias;
-    end
-
-    wire [5:0]  n_right = n_shift;
-    wire [5:0]  n_left = -n_shift;
-    wire signed [36:0] n_shifted = wcol_v_biased >>> n_right;
-    wire [15:0] n_widened = wcol_v_biased[15:0] << n_left;
-    wire [15:0] n_result = (n_shift > 6'sd0) ? saturate16({{13{n_shifted[36]}}, n_shifted}) : n_widened;
-
-    // vn is read by the s stage and again by the weight stage 27 cycles later: four banks
-    reg [15:0] wcol_vn [0:31];
-
-    always @(posedge clk) begin
-        if (n_valid)
-            wcol_vn[{n_item, n_part_r}] <= n_result;
-    end
-
-    // s = Re(h^H vn), steps 17 to 24
-    reg [1:0] s_item;
-
-    always @(posedge clk) begin
-        if (at[16])
-            s_item <= tag1_item;
-    end
-
-    wire [2:0]         s_part = encode(at[24:17]);
-    wire signed [15:0] s_h = wcol_h[{s_item[0], s_part}];
-    wire signed [15:0] s_vn = wcol_vn[{s_item, s_part}];
-
-    reg               s_pp_valid;
-    reg               s_pp_first;
-    reg signed [24:0] wcol_s_pp_low;
-    reg signed [23:0] wcol_s_pp_high;
-
-    always @(posedge clk) begin
-        if (rst)
-            s_pp_valid <= 1'b0;
-        else
-            s_pp_valid <= |at[24:17];
-        s_pp_first <= at[17];
-        wcol_s_pp_low <= s_h * $signed({1'b0, s_vn[7:0]});
-        wcol_s_pp_high <= s_h * $signed(s_vn[15:8]);
-    end
-
+    // s = Re(h^H vn): pair sums at steps 48 and 49, total at 50
+    reg signed [35:0] wcol_s_first;
+    reg signed [35:0] wcol_s_second;
     reg signed [35:0] wcol_s_acc;
 
     always @(posedge clk) begin
-        if (s_pp_valid)
-            wcol_s_acc <= (s_pp_first ? 36'sd0 : wcol_s_acc)
-                        + {{4{wcol_s_pp_high[23]}}, wcol_s_pp_high, 8'd0}
-                        + {{11{wcol_s_pp_low[24]}}, wcol_s_pp_low};
+        if (at[48])
+            wcol_s_first <= pair_re + pair_im;
+        if (at[49])
+            wcol_s_second <= pair_re + pair_im;
+        if (at[50])
+            wcol_s_acc <= wcol_s_first + wcol_s_second;
     end
 
-    // b + s as a 40-bit argument, steps 26 to 29
+    // b + s as a 40-bit argument, steps 51 to 54
     reg [33:0]       wcol_s_clamped;
     reg [5:0]        wcol_s_left;
     reg signed [9:0] wcol_s_exp;
     reg [33:0]       wcol_s_term;
     reg [38:0]       wcol_b_term;
     reg signed [9:0] wcol_frame;
+    reg signed [9:0] wcol_shift_base;
+    reg signed [9:0] wcol_gain_base;
 
     wire s_positive = !wcol_s_acc[35] && (wcol_s_acc != 36'sd0);
 
     always @(posedge clk) begin
-        if (at[26]) begin
+        if (at[51]) begin
             wcol_s_clamped <= s_positive ? wcol_s_acc[33:0] : 34'd0;
             wcol_s_left <= s_positive ? 6'd34 - bit_length(wcol_s_acc) : 6'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (at[27]) begin
+        if (at[52]) begin
             wcol_s_norm <= wcol_s_clamped << wcol_s_left;
-            wcol_s_exp <= {{4{tag3_v_shift[5]}}, tag3_v_shift} - $signed({2'd0, tag3_exponent}) - $signed({4'd0, wcol_s_left});
+            wcol_s_exp <= {{4{tag2_v_shift[5]}}, tag2_v_shift} - $signed({2'd0, tag2_exponent}) - $signed({4'd0, wcol_s_left});
         end
     end
 
@@ -722,21 +667,21 @@ module ceq_weight (
     wire [3:0] b_right = wcol_s_exp[3:0];
 
     always @(posedge clk) begin
-        if (at[28]) begin
+        if (at[53]) begin
             wcol_s_term <= s_small ? ((wcol_s_exp < -10'sd71) ? 34'd0 : wcol_s_norm >> s_drop) : wcol_s_norm;
             if (s_small)
-                wcol_b_term <= {7'd0, tag3_b, 16'd0} << 6;
+                wcol_b_term <= {7'd0, tag2_b, 16'd0} << 6;
             else if (wcol_s_exp <= -10'sd16)
-                wcol_b_term <= {23'd0, tag3_b} << b_left;
+                wcol_b_term <= {23'd0, tag2_b} << b_left;
             else
-                wcol_b_term <= !wcol_s_exp[9] ? 39'd0 : {23'd0, tag3_b} >> b_right;
+                wcol_b_term <= !wcol_s_exp[9] ? 39'd0 : {23'd0, tag2_b} >> b_right;
             wcol_frame <= s_small ? -10'sd38 : wcol_s_exp;
         end
     end
 
     always @(posedge clk) begin
-        if (at[29]) begin
-            wcol_shift_base <= $signed({2'd0, tag3_exponent}) + wcol_frame - {{4{tag3_v_shift[5]}}, tag3_v_shift} - 10'sd15;
+        if (at[54]) begin
+            wcol_shift_base <= $signed({2'd0, tag2_exponent}) + wcol_frame - {{4{tag2_v_shift[5]}}, tag2_v_shift} - 10'sd15;
             wcol_gain_base <= wcol_frame - wcol_s_exp - 10'sd19;
         end
     end
@@ -749,26 +694,24 @@ module ceq_weight (
     ceq_recip u_recip (
         .clk       (clk),
         .rst       (rst),
-        .in_valid  (at[29]),
+        .in_valid  (at[54]),
         .in_x      (recip_x),
         .out_valid (recip_valid),
         .out_mant  (recip_mant),
         .out_exp   (recip_exp)
     );
 
-    // shifts from the reciprocal exponent, step 42
-    wire signed [9:0] shift_raw = tag5_shift_base + $signed({4'd0, recip_exp});
-    wire signed [9:0] gain_raw = tag5_gain_base + $signed({4'd0, recip_exp});
+    // shifts from the reciprocal exponent, step 67
+    wire signed [9:0] shift_raw = wcol_shift_base + $signed({4'd0, recip_exp});
+    wire signed [9:0] gain_raw = wcol_gain_base + $signed({4'd0, recip_exp});
 
-    reg [15:0] wcol_mant;
+    reg [4:0]  wcol_shift;
     reg [5:0]  wcol_w_round;
     reg [5:0]  wcol_g_round;
-    reg [1:0]  w_item;
 
     always @(posedge clk) begin
         if (recip_valid) begin
             wcol_mant <= recip_mant;
-            w_item <= tag5_item;
             if (shift_raw < 10'sd0) begin
                 wcol_shift <= 5'd0;
                 wcol_w_round <= (shift_raw < -10'sd31) ? 6'd0 : shift_raw[5:0] + 6'd31;
@@ -788,79 +731,51 @@ module ceq_weight (
         end
     end
 
-    // weights W = sat(rnd(vn mant 2^16, u)), steps 43 to 50
-    wire [2:0]         w_part = encode(at[50:43]);
-    wire signed [15:0] w_vn = wcol_vn[{w_item, w_part}];
-    wire signed [16:0] w_mant = {1'b0, wcol_mant};
-
-    reg               w_pp_valid;
-    reg [2:0]         w_pp_part;
-    reg               w_pp_negative;
-    reg [5:0]         w_pp_round;
-    reg signed [25:0] wcol_w_pp_low;
-    reg signed [24:0] wcol_w_pp_high;
-
-    always @(posedge clk) begin
-        if (rst)
-            w_pp_valid <= 1'b0;
-        else
-            w_pp_valid <= |at[50:43];
-        w_pp_part <= w_part;
-        w_pp_negative <= w_vn[15];
-        w_pp_round <= wcol_w_round;
-        wcol_w_pp_low <= w_mant * $signed({1'b0, w_vn[7:0]});
-        wcol_w_pp_high <= w_mant * $signed(w_vn[15:8]);
-    end
-
-    wire signed [33:0] w_product = {{1{wcol_w_pp_high[24]}}, wcol_w_pp_high, 8'd0} + {{8{wcol_w_pp_low[25]}}, wcol_w_pp_low};
-    wire [5:0]         w_half = w_pp_round - 6'd1;
-    wire signed [49:0] w_bias = (w_pp_round == 6'd0) ? 50'sd0 : ((50'sd1 <<< w_half) - {49'd0, w_pp_negative});
-
-    reg               w_sum_valid;
-    reg [2:0]         w_sum_part;
-    reg [5:0]         w_sum_round;
+    // weights W = sat(rnd(vn mant 2^16, u)): products buffered at steps 73 and 80, then one
+    // part a step through the rounding (bias 74-77 and 81-84, shift, write 76-79 and 83-86)
+    reg signed [33:0] wcol_w_buffer [0:3];
+    reg [48:0]        wcol_w_mask;
+    reg [48:0]        wcol_w_half;
     reg signed [49:0] wcol_w_sum;
+    reg [127:0]       wcol_w;
 
     always @(posedge clk) begin
-        if (rst)
-            w_sum_valid <= 1'b0;
-        else
-            w_sum_valid <= w_pp_valid;
-        w_sum_part <= w_pp_part;
-        w_sum_round <= w_pp_round;
-        wcol_w_sum <= {w_product, 16'd0} + w_bias;
+        if (at[73] || at[80]) begin
+            for (j = 0; j < 4; j = j + 1)
+                wcol_w_buffer[j] <= wcol_product[j];
+        end else begin
+            for (j = 0; j < 3; j = j + 1)
+                wcol_w_buffer[j] <= wcol_w_buffer[j + 1];
+        end
+        wcol_w_mask <= round_mask(wcol_w_round);
+        wcol_w_half <= (wcol_w_round == 6'd0) ? 49'd0 : round_mask(wcol_w_round) + 49'd1;
+        wcol_w_sum <= {wcol_w_buffer[0], 16'd0}
+                    + {1'b0, wcol_w_buffer[0][33] ? wcol_w_mask : wcol_w_half};
     end
 
-    reg [127:0] wcol_w;
-    wire signed [49:0] w_shifted = wcol_w_sum >>> w_sum_round;
+    reg signed [49:0] wcol_w_shifted;
+    wire [2:0]        w_part = encode({at[79:76], at[86:83]});
 
     always @(posedge clk) begin
-        if (w_sum_valid)
-            wcol_w[16*w_sum_part +: 16] <= saturate16(w_shifted);
+        wcol_w_shifted <= wcol_w_sum >>> wcol_w_round;
+        if (|at[79:76] || |at[86:83])
+            wcol_w[16*w_part +: 16] <= tag3_scheduled ? saturate16(wcol_w_shifted) : 16'd0;
     end
 
-    // gain = usat(rnd(s_high mant, g)), steps 43 to 45
-    reg [23:0] wcol_g_pp_low;
-    reg [23:0] wcol_g_pp_high;
-    reg [5:0]  g_pp_round;
-    reg [32:0] wcol_g_sum;
-    reg [5:0]  g_sum_round;
+    // gain = usat(rnd(s_high mant, g)), steps 74 to 76
+    reg [33:0] wcol_g_half;
+    reg [33:0] wcol_g_sum;
+    reg [33:0] wcol_g_shifted;
     reg [15:0] wcol_gain;
-    wire [32:0] g_shifted = wcol_g_sum >> g_sum_round;
 
     always @(posedge clk) begin
-        if (at[43]) begin
-            wcol_g_pp_low <= wcol_mant * tag5_s_high[7:0];
-            wcol_g_pp_high <= wcol_mant * tag5_s_high[15:8];
-            g_pp_round <= wcol_g_round;
-        end
-        if (at[44]) begin
-            wcol_g_sum <= {1'b0, wcol_g_pp_high, 8'd0} + {9'd0, wcol_g_pp_low}
-                        + ((g_pp_round == 6'd0) ? 33'd0 : (33'd1 << (g_pp_round - 6'd1)));
-            g_sum_round <= g_pp_round;
-        end
-        if (at[45])
-            wcol_gain <= (g_shifted > 33'd65535) ? 16'hFFFF : g_shifted[15:0];
+        wcol_g_half <= (wcol_g_round == 6'd0) ? 34'd0 : (34'd1 << (wcol_g_round - 6'd1));
+        if (at[74])
+            wcol_g_sum <= wcol_product[0] + wcol_g_half;
+        if (at[75])
+            wcol_g_shifted <= wcol_g_sum >> wcol_g_round;
+        if (at[76])
+            wcol_gain <= (wcol_g_shifted > 34'd65535) ? 16'hFFFF : wcol_g_shifted[15:0];
     end
 
     // write WGT and GAIN, second priority
@@ -874,7 +789,7 @@ module ceq_weight (
             if (at[LAST]) begin
                 wgt_req <= 1'b1;
                 gain_req <= 1'b1;
-                done_wait <= tag6_last;
+                done_wait <= tag3_last;
             end else begin
                 if (wgt_gnt)
                     wgt_req <= 1'b0;
@@ -889,16 +804,14 @@ module ceq_weight (
 
     assign finish = done_wait && (!wgt_req || wgt_gnt) && (!gain_req || gain_gnt);
 
-    always @(posedge clk) begin
-        if (at[LAST]) begin
-            wgt_addr <= tag6_addr;
-            gain_addr <= tag6_addr;
-            wgt_wdata <= tag6_scheduled ? wcol_w : 128'd0;
-            gain_wdata <= tag6_scheduled ? {4'd0, 1'b0, tag6_user, tag6_shift, wcol_gain} : 32'h0800_0000;
-        end
-    end
+    // The write data stays in the weight column and tags until the next subcarrier reaches
+    // step 76, at least 12 cycles after the request, and every write is granted within four.
+    assign wgt_addr = tag3_addr;
+    assign gain_addr = tag3_addr;
+    assign wgt_wdata = wcol_w;
+    assign gain_wdata = tag3_scheduled ? {4'd0, 1'b0, tag3_user, wcol_shift, wcol_gain} : 32'h0800_0000;
 
-    assign wgt_busy = |step || prb_loaded || prb_fetching || a_wait || b_wait
+    assign wgt_busy = |step || prb_begun || cov_req || cov_wait || inv_loaded || a_wait || b_wait
                    || wgt_req || gain_req || done_wait || wgt_done;
 
 endmodule

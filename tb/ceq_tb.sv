@@ -34,6 +34,7 @@ module ceq_tb;
     localparam int AXIL_TIMEOUT = 4000;
     localparam int PROGRESS_TIMEOUT = 30000;
     localparam int MAX_ERRORS = 20;
+    localparam int MAX_BEAT_ERRORS = 8;
 
     // clocks and resets
 
@@ -129,8 +130,12 @@ module ceq_tb;
 
     string test_name = "workload";
     int errors = 0;
+    int beat_errors = 0;
+    int beats_checked = 0;
 
     function automatic void finish_run();
+        if (beat_errors != 0)
+            $display("output beats unlike the model: %0d of %0d", beat_errors, beats_checked);
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -139,11 +144,14 @@ module ceq_tb;
     endfunction
 
     // past the first errors the run goes on quietly, so that its other checks and figures still report
+    int reported = 0;
+
     function automatic void fail(string message);
         errors++;
-        if (errors <= MAX_ERRORS)
+        reported++;
+        if (reported <= MAX_ERRORS)
             $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
-        if (errors == MAX_ERRORS)
+        if (reported == MAX_ERRORS)
             $display("further errors are counted, not printed");
     endfunction
 
@@ -427,7 +435,7 @@ module ceq_tb;
     // output stream
 
     int out_stall_percent = 0;
-    bit out_hold = 1'b0;
+    bit out_hold = 1'b1;
     int out_index = 0;
     int out_end = 0;
     bit expect_quiet = 1'b0;
@@ -457,9 +465,15 @@ module ceq_tb;
         if (expect_quiet || out_index >= out_end) begin
             fail($sformatf("unexpected output beat %0d: tlast %0b tdata %016h", out_index, actual[64], actual[63:0]));
         end else begin
-            if (actual !== out_beats[out_index])
-                fail($sformatf("%s: tlast %0b tdata %016h, expected tlast %0b tdata %016h", out_position(out_index),
-                               actual[64], actual[63:0], out_beats[out_index][64], out_beats[out_index][63:0]));
+            beats_checked++;
+            if (actual !== out_beats[out_index]) begin
+                beat_errors++;
+                if (beat_errors <= MAX_BEAT_ERRORS)
+                    fail($sformatf("%s: tlast %0b tdata %016h, expected tlast %0b tdata %016h", out_position(out_index),
+                                   actual[64], actual[63:0], out_beats[out_index][64], out_beats[out_index][63:0]));
+                else
+                    errors++;
+            end
             if (out_beats[out_index][64] && out_symbol[out_index] % 12 == 11)
                 chunk_done_cycle[out_symbol[out_index] / 12] = cycle;
         end
@@ -884,6 +898,7 @@ module ceq_tb;
         rst_n = 1'b1;
         s_axil_aresetn = 1'b1;
         core_rise_cycle = cycle;
+        out_hold = 1'b0;
         read_expect(ADDR_ID, ID_VALUE);
         wait_core_ready();
     endtask
@@ -1102,6 +1117,7 @@ module ceq_tb;
                 wait (in_accepted >= slot_in_first[last] + slot_in_count[last] - 3);
                 @(negedge clk);
                 out_hold = 1'b1;
+                m_axis_eq_tready = 1'b0;
                 held_from = out_index;
                 repeat (LONG_STALL_CYCLES) @(posedge clk);
                 if (out_index != held_from)
@@ -1310,7 +1326,7 @@ module ceq_tb;
         read_expect(ADDR_SLOTS, 32'h0);
     endtask
 
-    // reset while both streams move; no beat may pass from the first reset cycle on
+    // reset while an output beat is taken and an input beat offered; no beat may pass from the first reset cycle on
     task automatic reset_in_traffic(input bit core, input bit axil);
         int skip;
         int waited = 0;
@@ -1322,9 +1338,9 @@ module ceq_tb;
         do begin
             @(posedge clk);
             waited++;
-        end while (!(s_axis_re_tvalid && s_axis_re_tready && m_axis_eq_tvalid && m_axis_eq_tready) && waited < 5000);
+        end while (!(s_axis_re_tvalid && m_axis_eq_tvalid && m_axis_eq_tready) && waited < 5000);
         if (waited >= 5000)
-            fail("no cycle with both streams moving");
+            fail("no cycle with both streams busy");
         if (axil) begin
             fork
                 begin

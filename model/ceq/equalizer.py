@@ -17,12 +17,13 @@ def combine(y_word, w_word):
 def beat(y_word, w_word, gain_word, ramp, symbol, chunk):
     shift = (gain_word >> 16) & 31
     re, im = combine(y_word, w_word)
-    xi = sat(rnd(re, shift), 16)
-    xq = sat(rnd(im, shift), 16)
+    xi = sat(rnd(re, shift), 18)
+    xq = sat(rnd(im, shift), 18)
     cos = signed(ramp, 16)
     sin = signed(ramp >> 16, 16)
-    out_i = sat(rnd(xi * cos - xq * sin, 15), 16)
-    out_q = sat(rnd(xi * sin + xq * cos, 15), 16)
+    # Q2.13 output, headroom for the outer 16QAM points
+    out_i = sat(rnd(xi * cos - xq * sin, 17), 16)
+    out_q = sat(rnd(xi * sin + xq * cos, 17), 16)
     user = (gain_word >> 21) & 63
     unassigned = (gain_word >> 27) & 1
     tag = user | symbol << 6 | unassigned << 10 | (chunk % 32) << 11
