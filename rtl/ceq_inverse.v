@@ -157,21 +157,26 @@ module ceq_inverse #(
         end
     end
 
-`ifndef SYNTHESIS
-    // program length check for simulation
-    integer program_cycles;
+    // program length check: every scheduled PRB takes exactly 320 cycles
+    reg [9:0] program_cycles;
+    reg       program_timed;
 
     always @(posedge clk) begin
-        if (rst)
-            program_cycles <= -1;
-        else if (prb_start)
-            program_cycles <= 1;
-        else if (program_cycles >= 0)
-            program_cycles <= program_cycles + 1;
-        if (!rst && prb_done && program_cycles != 320)
-            $error("ceq_inverse: PRB program took %0d cycles instead of 320", program_cycles);
+        if (rst) begin
+            program_cycles <= 10'd0;
+            program_timed <= 1'b0;
+        end else if (prb_start) begin
+            program_cycles <= 10'd1;
+            program_timed <= 1'b1;
+        end else if (program_timed && program_cycles != 10'h3ff) begin
+            program_cycles <= program_cycles + 10'd1;
+        end
     end
-`endif
+
+    always @(posedge clk) begin
+        if (!rst && prb_done && program_timed)
+            assert (program_cycles == 10'd320);
+    end
 
     // program
     // issue steps are the dependency schedule of PROGRAM in model/ceq/inverse.py, so both change

@@ -13,7 +13,9 @@ module ceq_round #(
     wire [IN_W:0]     extended = {din[IN_W-1], din};
     wire [IN_W:0]     bias;
     wire [IN_W:0]     biased;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [IN_W:0]     shifted;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         if (SHIFT == 0) begin : g_none
