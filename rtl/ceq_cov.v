@@ -50,8 +50,8 @@ module ceq_cov (
     localparam ROWS = 22;
     localparam LEVELS = 4;
     localparam PRODUCT_ROWS = 5;
-    localparam SUM_ROWS = 7;
-    localparam SUM_LEVELS = 4;
+    localparam SUM_ROWS = 6;
+    localparam SUM_LEVELS = 3;
 
     // operand selection for the 16 sums: diagonal, then re and im of each pair
     function integer pair_first;
@@ -142,7 +142,7 @@ module ceq_cov (
         end
     endfunction
 
-    // residual
+    // residual, held for the two cycles of a beat
     wire [6:0] prb_base = {dn_prb, 3'b000} + {1'b0, dn_prb, 2'b00};
     wire [6:0] prb_offset = dn_k - prb_base;
     wire [127:0] error_next;
@@ -161,6 +161,7 @@ module ceq_cov (
 
     reg [127:0] error;
     reg         error_valid;
+    reg         error_second;
     reg         error_symbol;
     reg         error_first;
     reg         error_last;
@@ -176,76 +177,57 @@ module ceq_cov (
     always @(posedge clk) begin
         if (rst) begin
             error_valid <= 1'b0;
+            error_second <= 1'b0;
         end else begin
             error_valid <= dn_valid;
+            error_second <= error_valid;
         end
-        error <= error_next;
-        error_symbol <= dn_symbol;
-        error_first <= (prb_offset == 7'd0);
-        error_last <= (prb_offset == 7'd11);
-        error_chunk_last <= dn_last;
-        error_bank <= dn_bank;
-        error_prb <= dn_prb;
-        error_scheduled <= dn_scheduled;
-        error_user <= dn_user;
-        error_class <= dn_class;
-        error_seg_start <= dn_seg_start;
-        error_seg_end <= dn_seg_end;
+        if (dn_valid) begin
+            error <= error_next;
+            error_symbol <= dn_symbol;
+            error_first <= (prb_offset == 7'd0);
+            error_last <= (prb_offset == 7'd11);
+            error_chunk_last <= dn_last;
+            error_bank <= dn_bank;
+            error_prb <= dn_prb;
+            error_scheduled <= dn_scheduled;
+            error_user <= dn_user;
+            error_class <= dn_class;
+            error_seg_start <= dn_seg_start;
+            error_seg_end <= dn_seg_end;
+        end
     end
 
-    // product stage
+    // product stage: the first cycle of a beat forms sums 0..7, the second sums 8..15
     reg        product_valid;
-    reg        product_symbol;
+    reg        product_phase;
     reg        product_first;
     reg        product_last;
+    reg        product_symbol;
     reg        product_chunk_last;
     reg        product_bank;
     reg [3:0]  product_prb;
-    reg        product_scheduled;
-    reg [5:0]  product_user;
-    reg [1:0]  product_class;
-    reg        product_seg_start;
     reg        product_seg_end;
+    reg        accumulate_done;
 
     always @(posedge clk) begin
         if (rst) begin
             product_valid <= 1'b0;
+            accumulate_done <= 1'b0;
         end else begin
-            product_valid <= error_valid;
+            product_valid <= error_valid || error_second;
+            accumulate_done <= product_valid && product_phase && product_last;
         end
-        product_symbol <= error_symbol;
+        product_phase <= error_second;
         product_first <= error_first;
         product_last <= error_last;
-        product_chunk_last <= error_chunk_last;
-        product_bank <= error_bank;
-        product_prb <= error_prb;
-        product_scheduled <= error_scheduled;
-        product_user <= error_user;
-        product_class <= error_class;
-        product_seg_start <= error_seg_start;
-        product_seg_end <= error_seg_end;
-    end
-
-    reg        accumulate_valid;
-    reg        accumulate_last;
-    reg        accumulate_symbol;
-    reg        accumulate_chunk_last;
-    reg        accumulate_bank;
-    reg [3:0]  accumulate_prb;
-    reg        accumulate_seg_end;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            accumulate_valid <= 1'b0;
-        end else begin
-            accumulate_valid <= product_valid;
+        if (error_second) begin
+            product_symbol <= error_symbol;
+            product_chunk_last <= error_chunk_last;
+            product_bank <= error_bank;
+            product_prb <= error_prb;
+            product_seg_end <= error_seg_end;
         end
-        accumulate_last <= product_last;
-        accumulate_symbol <= product_symbol;
-        accumulate_chunk_last <= product_chunk_last;
-        accumulate_bank <= product_bank;
-        accumulate_prb <= product_prb;
-        accumulate_seg_end <= product_seg_end;
     end
 
     // prb information follows the beats
@@ -255,15 +237,15 @@ module ceq_cov (
     reg        sum_seg_start;
 
     always @(posedge clk) begin
-        if (product_valid && product_first) begin
-            sum_scheduled <= product_scheduled;
-            sum_user <= product_user;
-            sum_class <= product_class;
-            sum_seg_start <= product_seg_start;
+        if (error_second && error_first) begin
+            sum_scheduled <= error_scheduled;
+            sum_user <= error_user;
+            sum_class <= error_class;
+            sum_seg_start <= error_seg_start;
         end
     end
 
-    // hand-over register of a finished prb
+    // hand-over register of a finished prb; in symbol B the partial of symbol A is added in place
     reg                done_full;
     reg                done_symbol;
     reg                done_chunk_last;
@@ -273,49 +255,51 @@ module ceq_cov (
     reg [1:0]          issue_count;
     reg [1:0]          return_count;
 
-    wire done_capture = accumulate_valid && accumulate_last;
+    wire done_capture = accumulate_done;
 
     always @(posedge clk) begin
         if (done_capture) begin
-            done_symbol <= accumulate_symbol;
-            done_chunk_last <= accumulate_chunk_last;
-            done_bank <= accumulate_bank;
-            done_prb <= accumulate_prb;
+            done_symbol <= product_symbol;
+            done_chunk_last <= product_chunk_last;
+            done_bank <= product_bank;
+            done_prb <= product_prb;
             if (sum_scheduled) begin
-                done_info <= {1'b1, sum_user, sum_class, sum_seg_start, accumulate_seg_end};
+                done_info <= {1'b1, sum_user, sum_class, sum_seg_start, product_seg_end};
             end else begin
                 done_info <= {INFO_W{1'b0}};
             end
         end
     end
 
-    wire [16*FIELD_W-1:0] done_fields;
-    wire [16*TOTAL_W-1:0] total_fields;
-    reg  [3:0]            total_prb;
-    reg                   total_bank;
-    reg                   total_chunk_last;
-    reg  [INFO_W-1:0]     total_info;
+    wire [16*FIELD_W-1:0] accumulated;
+    wire [16*TOTAL_W-1:0] done_fields;
 
-    genvar v;
+    genvar t;
+    genvar level;
+    genvar group;
     generate
-        for (v = 0; v < 16; v = v + 1) begin : g_sum
-            localparam X1 = operand(v, 0);
-            localparam Y1 = operand(v, 1);
-            localparam X2 = operand(v, 2);
-            localparam Y2 = operand(v, 3);
-            localparam SUBTRACT = (v >= 4) && ((v - 4) % 2 == 1);
-            localparam integer WORD = v / 7;
-            localparam SLOT = v % 7;
+        for (t = 0; t < 8; t = t + 1) begin : g_tree
+            localparam X1_EARLY = operand(t, 0);
+            localparam Y1_EARLY = operand(t, 1);
+            localparam X2_EARLY = operand(t, 2);
+            localparam Y2_EARLY = operand(t, 3);
+            localparam X1_LATE = operand(t + 8, 0);
+            localparam Y1_LATE = operand(t + 8, 1);
+            localparam X2_LATE = operand(t + 8, 2);
+            localparam Y2_LATE = operand(t + 8, 3);
+            localparam SUBTRACT_EARLY = (t >= 4) && (t % 2 == 1);
+            localparam SUBTRACT_LATE = (t % 2 == 1);
 
-            localparam [FIELD_W-1:0] CONSTANT = SUBTRACT ? 36'hE2AAC8000 : 36'hE2AAD0000;
+            wire subtract = error_second ? SUBTRACT_LATE : SUBTRACT_EARLY;
+            wire [FIELD_W-1:0] constant = subtract ? 36'hE2AAC8000 : 36'hE2AAD0000;
 
             // x1 y1 - x2 y2 is taken as x1 y1 + (~x2) y2 + y2
-            wire [15:0] x1 = error[16*X1 +: 16];
-            wire [15:0] y1 = error[16*Y1 +: 16];
-            wire [15:0] x2 = error[16*X2 +: 16];
-            wire [15:0] y2 = error[16*Y2 +: 16];
-            wire [15:0] x2_used = SUBTRACT ? ~x2 : x2;
-            wire [FIELD_W-1:0] correction = SUBTRACT ? {{(FIELD_W-16){1'b0}}, y2 ^ 16'h8000} : {FIELD_W{1'b0}};
+            wire [15:0] x1 = error_second ? error[16*X1_LATE +: 16] : error[16*X1_EARLY +: 16];
+            wire [15:0] y1 = error_second ? error[16*Y1_LATE +: 16] : error[16*Y1_EARLY +: 16];
+            wire [15:0] x2 = error_second ? error[16*X2_LATE +: 16] : error[16*X2_EARLY +: 16];
+            wire [15:0] y2 = error_second ? error[16*Y2_LATE +: 16] : error[16*Y2_EARLY +: 16];
+            wire [15:0] x2_used = x2 ^ {16{subtract}};
+            wire [FIELD_W-1:0] correction = subtract ? {{(FIELD_W-16){1'b0}}, y2 ^ 16'h8000} : {FIELD_W{1'b0}};
 
             // partial products compressed to five rows
             // rows past each level's count are zero and unread
@@ -323,10 +307,8 @@ module ceq_cov (
             wire [FIELD_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign tree[FIELD_W*ROWS-1:0] = {CONSTANT, correction, booth_rows(x2_used, y2), booth_rows(x1, y1)};
+            assign tree[FIELD_W*ROWS-1:0] = {constant, correction, booth_rows(x2_used, y2), booth_rows(x1, y1)};
 
-            genvar level;
-            genvar group;
             for (level = 0; level < LEVELS; level = level + 1) begin : g_level
                 localparam IN_ROWS = rows_after(ROWS, level);
                 localparam GROUPS = IN_ROWS / 3;
@@ -355,17 +337,17 @@ module ceq_cov (
                 product_rows <= tree[FIELD_W*ROWS*LEVELS +: FIELD_W*PRODUCT_ROWS];
             end
 
-            // carry-save accumulation over the 12 subcarriers of a prb
-            reg  [FIELD_W-1:0] sum_row;
-            reg  [FIELD_W-1:0] carry_row;
-            wire [FIELD_W-1:0] base_sum = product_first ? {FIELD_W{1'b0}} : sum_row;
-            wire [FIELD_W-1:0] base_carry = product_first ? {FIELD_W{1'b0}} : carry_row;
+            // accumulation over the 12 subcarriers of a prb: five rows and the running sum to two,
+            // then one carry-propagate add
+            reg  [FIELD_W-1:0] early_sum;
+            reg  [FIELD_W-1:0] late_sum;
+            wire [FIELD_W-1:0] running = product_first ? {FIELD_W{1'b0}} : (product_phase ? late_sum : early_sum);
 
             /* verilator lint_off UNUSEDSIGNAL */
             wire [FIELD_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] sum_tree /* verilator split_var */;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign sum_tree[FIELD_W*SUM_ROWS-1:0] = {base_carry, base_sum, product_rows};
+            assign sum_tree[FIELD_W*SUM_ROWS-1:0] = {running, product_rows};
 
             for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_sum_level
                 localparam IN_ROWS = rows_after(SUM_ROWS, level);
@@ -389,34 +371,53 @@ module ceq_cov (
                 assign sum_tree[OUT_BASE + FIELD_W*OUT_ROWS +: FIELD_W*(SUM_ROWS-OUT_ROWS)] = {FIELD_W*(SUM_ROWS-OUT_ROWS){1'b0}};
             end
 
+            wire [FIELD_W-1:0] next_sum = sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS +: FIELD_W] +
+                                          sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS+FIELD_W +: FIELD_W];
+
             always @(posedge clk) begin
-                if (product_valid) begin
-                    sum_row <= sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS +: FIELD_W];
-                    carry_row <= sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS+FIELD_W +: FIELD_W];
+                if (product_valid && !product_phase) begin
+                    early_sum <= next_sum;
+                end
+                if (product_valid && product_phase) begin
+                    late_sum <= next_sum;
                 end
             end
 
-            reg signed [FIELD_W-1:0] done;
+            assign accumulated[FIELD_W*t +: FIELD_W] = early_sum;
+            assign accumulated[FIELD_W*(t+8) +: FIELD_W] = late_sum;
+        end
+    endgenerate
+
+    // symbol B: each returning partial word adds its seven fields to the hand-over register
+    wire [7*TOTAL_W-1:0] restored;
+
+    genvar v;
+    generate
+        for (v = 0; v < 7; v = v + 1) begin : g_restore
+            wire [TOTAL_W-1:0] first_word = done_fields[TOTAL_W*v +: TOTAL_W];
+            wire [TOTAL_W-1:0] second_word = done_fields[TOTAL_W*(v+7) +: TOTAL_W];
+            wire [TOTAL_W-1:0] third_word = (v < 2) ? done_fields[TOTAL_W*((v+14)%16) +: TOTAL_W] : {TOTAL_W{1'b0}};
+            wire [TOTAL_W-1:0] own = (return_count == 2'd0) ? first_word :
+                                     ((return_count == 2'd1) ? second_word : third_word);
+            wire [FIELD_W-1:0] partial = cov_rdata[FIELD_W*v +: FIELD_W];
+            assign restored[TOTAL_W*v +: TOTAL_W] = own + {partial[FIELD_W-1], partial};
+        end
+
+        for (v = 0; v < 16; v = v + 1) begin : g_done
+            localparam integer WORD = v / 7;
+            localparam integer SLOT = v % 7;
+
+            reg [TOTAL_W-1:0] done;
 
             always @(posedge clk) begin
                 if (done_capture) begin
-                    done <= sum_row + carry_row;
+                    done <= {accumulated[FIELD_W*v+FIELD_W-1], accumulated[FIELD_W*v +: FIELD_W]};
+                end else if (cov_rvalid && return_count == WORD[1:0]) begin
+                    done <= restored[TOTAL_W*SLOT +: TOTAL_W];
                 end
             end
 
-            assign done_fields[FIELD_W*v +: FIELD_W] = done;
-
-            // symbol B: add the partial of symbol A as it is read back
-            wire signed [FIELD_W-1:0] partial = cov_rdata[FIELD_W*SLOT +: FIELD_W];
-            reg  signed [TOTAL_W-1:0] total;
-
-            always @(posedge clk) begin
-                if (cov_rvalid && return_count == WORD[1:0]) begin
-                    total <= {done[FIELD_W-1], done} + {partial[FIELD_W-1], partial};
-                end
-            end
-
-            assign total_fields[TOTAL_W*v +: TOTAL_W] = total;
+            assign done_fields[TOTAL_W*v +: TOTAL_W] = done;
         end
     endgenerate
 
@@ -437,19 +438,28 @@ module ceq_cov (
     reg [5:0]   partial_addr;
     reg [255:0] partial_word;
 
+    integer field;
+
     always @(*) begin
+        partial_word = 256'd0;
         case (issue_count)
             2'd0: begin
                 partial_addr = {1'b0, done_prb, 1'b0};
-                partial_word = {4'd0, done_fields[7*FIELD_W-1:0]};
+                for (field = 0; field < 7; field = field + 1) begin
+                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*field +: FIELD_W];
+                end
             end
             2'd1: begin
                 partial_addr = {1'b0, done_prb, 1'b1};
-                partial_word = {4'd0, done_fields[14*FIELD_W-1:7*FIELD_W]};
+                for (field = 0; field < 7; field = field + 1) begin
+                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*(field+7) +: FIELD_W];
+                end
             end
             default: begin
                 partial_addr = partial_base;
-                partial_word = {184'd0, done_fields[16*FIELD_W-1:14*FIELD_W]};
+                for (field = 0; field < 2; field = field + 1) begin
+                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*(field+14) +: FIELD_W];
+                end
             end
         endcase
     end
@@ -493,6 +503,11 @@ module ceq_cov (
         end
     end
 
+    reg  [3:0]        total_prb;
+    reg               total_bank;
+    reg               total_chunk_last;
+    reg  [INFO_W-1:0] total_info;
+
     always @(posedge clk) begin
         if (cov_rvalid && return_count == 2'd2) begin
             total_prb <= done_prb;
@@ -503,10 +518,10 @@ module ceq_cov (
     end
 
     // exponent and loading
-    wire [35:0] diagonal0 = total_fields[0*TOTAL_W +: 36];
-    wire [35:0] diagonal1 = total_fields[1*TOTAL_W +: 36];
-    wire [35:0] diagonal2 = total_fields[2*TOTAL_W +: 36];
-    wire [35:0] diagonal3 = total_fields[3*TOTAL_W +: 36];
+    wire [35:0] diagonal0 = done_fields[0*TOTAL_W +: 36];
+    wire [35:0] diagonal1 = done_fields[1*TOTAL_W +: 36];
+    wire [35:0] diagonal2 = done_fields[2*TOTAL_W +: 36];
+    wire [35:0] diagonal3 = done_fields[3*TOTAL_W +: 36];
     wire [35:0] larger01 = (diagonal0 > diagonal1) ? diagonal0 : diagonal1;
     wire [35:0] larger23 = (diagonal2 > diagonal3) ? diagonal2 : diagonal3;
 
@@ -514,7 +529,9 @@ module ceq_cov (
     reg        largest_valid;
 
     always @(posedge clk) begin
-        largest <= (larger01 > larger23) ? larger01 : larger23;
+        if (total_ready) begin
+            largest <= (larger01 > larger23) ? larger01 : larger23;
+        end
     end
 
     wire [36:0] loaded_largest = {1'b0, largest} + {13'd0, load_lambda};
@@ -544,10 +561,10 @@ module ceq_cov (
         end
     end
 
-    // rounding, four values a cycle: the diagonal first, then the off-diagonal pairs
-    reg [1:0] align_step;
+    // rounding, two values a cycle: the diagonal first, then the off-diagonal pairs
+    reg [2:0] align_step;
     reg       align_valid;
-    reg [1:0] round_step;
+    reg [2:0] round_step;
     reg       round_valid;
     reg       round_finish;
     reg       align_finish;
@@ -557,24 +574,24 @@ module ceq_cov (
             largest_valid <= 1'b0;
             shift_valid <= 1'b0;
             align_valid <= 1'b0;
-            align_step <= 2'd0;
+            align_step <= 3'd0;
             align_finish <= 1'b0;
             round_valid <= 1'b0;
-            round_step <= 2'd0;
+            round_step <= 3'd0;
             round_finish <= 1'b0;
         end else begin
             largest_valid <= total_ready;
             shift_valid <= largest_valid;
             if (shift_valid) begin
                 align_valid <= 1'b1;
-                align_step <= 2'd0;
+                align_step <= 3'd0;
             end else if (align_valid) begin
-                align_step <= align_step + 2'd1;
-                if (align_step == 2'd3) begin
+                align_step <= align_step + 3'd1;
+                if (align_step == 3'd7) begin
                     align_valid <= 1'b0;
                 end
             end
-            align_finish <= align_valid && align_step == 2'd3;
+            align_finish <= align_valid && align_step == 3'd7;
             round_valid <= align_valid;
             round_step <= align_step;
             round_finish <= align_finish;
@@ -583,17 +600,10 @@ module ceq_cov (
 
     genvar lane;
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-            reg signed [37:0] value;
-
-            always @(*) begin
-                case (align_step)
-                    2'd0: value = {1'b0, total_fields[TOTAL_W*lane +: TOTAL_W]} + {11'd0, loading};
-                    2'd1: value = {total_fields[TOTAL_W*(4+lane)+TOTAL_W-1], total_fields[TOTAL_W*(4+lane) +: TOTAL_W]};
-                    2'd2: value = {total_fields[TOTAL_W*(8+lane)+TOTAL_W-1], total_fields[TOTAL_W*(8+lane) +: TOTAL_W]};
-                    default: value = {total_fields[TOTAL_W*(12+lane)+TOTAL_W-1], total_fields[TOTAL_W*(12+lane) +: TOTAL_W]};
-                endcase
-            end
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
+            wire [TOTAL_W-1:0] selected = done_fields[TOTAL_W*(2*align_step+lane) +: TOTAL_W];
+            wire signed [37:0] value = (align_step < 3'd2) ? {1'b0, selected} + {11'd0, loading} :
+                                                             {selected[TOTAL_W-1], selected};
 
             // value / 2^(shift-1) truncated, with the bits shifted out kept as a sticky bit, so
             // that a fixed two-bit rounding gives the same result as rounding by shift
@@ -623,12 +633,11 @@ module ceq_cov (
 
             always @(posedge clk) begin
                 if (round_valid) begin
-                    case (round_step)
-                        2'd0: final_word[8+14*lane +: 14] <= diagonal_mantissa;
-                        2'd1: final_word[64+16*lane +: 16] <= offdiagonal_mantissa;
-                        2'd2: final_word[128+16*lane +: 16] <= offdiagonal_mantissa;
-                        default: final_word[192+16*lane +: 16] <= offdiagonal_mantissa;
-                    endcase
+                    if (round_step < 3'd2) begin
+                        final_word[8+14*(2*round_step+lane) +: 14] <= diagonal_mantissa;
+                    end else begin
+                        final_word[64+16*(2*round_step+lane-4) +: 16] <= offdiagonal_mantissa;
+                    end
                 end
             end
         end
@@ -689,25 +698,26 @@ module ceq_cov (
     assign wgt_info_right = wgt_entry[0];
     assign inv_info_scheduled = information[inv_index][10];
 
-    // noise-gain table B[class][left][right], Q0.16, from model/ceq/noise_gain.py
+    // noise-gain table B[class][left][right], Q0.16, for the sixteenth-step taps
+    // generated by python3 model/ceq/noise_gain.py
     always @(*) begin
         case (wgt_entry[3:0])
-            4'b0000: wgt_info_b = 16'h0D57;
-            4'b0001: wgt_info_b = 16'h0EB0;
-            4'b0010: wgt_info_b = 16'h0EB0;
-            4'b0011: wgt_info_b = 16'h1056;
-            4'b0100: wgt_info_b = 16'h172F;
-            4'b0101: wgt_info_b = 16'h1931;
-            4'b0110: wgt_info_b = 16'h1931;
-            4'b0111: wgt_info_b = 16'h1B95;
+            4'b0000: wgt_info_b = 16'h0ED7;
+            4'b0001: wgt_info_b = 16'h1020;
+            4'b0010: wgt_info_b = 16'h1020;
+            4'b0011: wgt_info_b = 16'h11A8;
+            4'b0100: wgt_info_b = 16'h1461;
+            4'b0101: wgt_info_b = 16'h15E7;
+            4'b0110: wgt_info_b = 16'h15E7;
+            4'b0111: wgt_info_b = 16'h17AD;
             4'b1000: wgt_info_b = 16'h1C72;
             4'b1001: wgt_info_b = 16'h1E1E;
             4'b1010: wgt_info_b = 16'h1E1E;
             4'b1011: wgt_info_b = 16'h2000;
-            4'b1100: wgt_info_b = 16'h4F1E;
-            4'b1101: wgt_info_b = 16'h53C5;
-            4'b1110: wgt_info_b = 16'h53C5;
-            default: wgt_info_b = 16'h5901;
+            4'b1100: wgt_info_b = 16'h71C7;
+            4'b1101: wgt_info_b = 16'h7878;
+            4'b1110: wgt_info_b = 16'h7878;
+            default: wgt_info_b = 16'h8000;
         endcase
         if (!wgt_entry[10]) begin
             wgt_info_b = 16'h0000;

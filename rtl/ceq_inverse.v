@@ -178,6 +178,12 @@ module ceq_inverse #(
             assert (program_cycles == 10'd320);
     end
 
+    // every pivot D of the factorization is positive before the reciprocal clamps it
+    always @(posedge clk) begin
+        if (!rst && fix_pending)
+            assert (!pivot_fixed[38] && pivot_fixed != 39'd0);
+    end
+
     // program
     // issue steps are the dependency schedule of PROGRAM in model/ceq/inverse.py, so both change
     // together; an operation must never read an entry whose write is still in the pipeline

@@ -1,11 +1,13 @@
 import sys
 
+# denoiser taps in sixteenths (c0, c1, c2) by window class
 TAPS = (
-    (820, 819, 819),
-    (1638, 819, 410),
-    (2048, 1024, 0),
-    (2868, 614, 0),
+    (4, 4, 2),
+    (6, 4, 1),
+    (8, 4, 0),
+    (12, 2, 0),
 )
+UNITY = 16
 
 
 def subcarrier_gain(window_class, dropped):
@@ -13,7 +15,7 @@ def subcarrier_gain(window_class, dropped):
     neighbours = {-2: c2, -1: c1, 1: c1, 2: c2}
     centre = c0 + sum(neighbours[offset] for offset in dropped)
     kept = sum(weight * weight for offset, weight in neighbours.items() if offset not in dropped)
-    return (4096 - centre) ** 2 + kept
+    return (UNITY - centre) ** 2 + kept
 
 
 def prb_gain(window_class, left, right):
@@ -29,8 +31,8 @@ def prb_gain(window_class, left, right):
 
 
 def table_value(window_class, left, right):
-    # b = 1/G in Q0.16 with G in units of 2^-24, rounded half up
-    numerator = 65536 * 4096 * 4096
+    # b = 1/G in Q0.16 with G in units of 2^-8, rounded half up
+    numerator = 65536 * UNITY * UNITY
     denominator = prb_gain(window_class, left, right)
     return (2 * numerator + denominator) // (2 * denominator)
 

@@ -1,0 +1,2035 @@
+===========================
+Caserta-CEQ specification
+===========================
+
+Caserta-CEQ estimates the uplink channel of one sector from its SC-FDMA DMRS
+symbols and equalizes the data symbols with MMSE-IRC weights. One instance
+serves four receive antennas and up to 1,092 PRBs of 30 kHz carriers in each
+0.5 ms slot. It is a flat ASAP7 macro, the level and top module ``ceq``,
+closed at 1,105.92 MHz at SS (0.63 V, 100 C), and the SoC places three
+copies.
+
+The received-element stream brings one subcarrier of four antennas a beat on
+a 128-bit AXI4-Stream. A sequence generator and an LS estimator form raw
+estimates against the Zadoff-Chu reference, a five-tap delay-domain denoiser
+smooths them, and the residual of the smoothing gives each PRB's 4x4 noise
+and interference covariance. One LDL^H engine inverts each covariance in a
+fixed 320 cycles. The weight engine forms per-subcarrier MMSE-IRC weights
+from the Doppler-aligned mean of the two DMRS estimates, and the equalizer
+combines the antennas, applies the chunk's Doppler phase ramp per symbol and
+sends 16-bit I/Q with a 16-bit gain and a tag on a 64-bit AXI4-Stream. An
+AXI4-Lite slave loads the per-slot user table. What is seen at the ports and
+registers is specified in the Caserta-CEQ interface document. This
+specification defines the arithmetic, the timing inside the block and the
+implementation.
+
+Overview and data flow
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Work
+   * - AXI4-Lite slave
+     - ``ceq_axil``
+     - Register and user-table access on ``s_axil_aclk``, one access in
+       flight.
+   * - Control
+     - ``ceq_ctrl``
+     - Registers, slot arming and start, chunk tracking, root clock-gate
+       enables, reset tree.
+   * - Ingress
+     - ``ceq_ingress``
+     - Input register column, beat counting, DMRS and data routing, framing
+       errors.
+   * - Sequence generator
+     - ``ceq_seqgen``
+     - User scan, Zadoff-Chu phase by modular recursion, cyclic shift, sine
+       table.
+   * - LS estimator
+     - ``ceq_ls``
+     - Four antennas times the conjugate reference.
+   * - Denoiser
+     - ``ceq_denoise``
+     - Symmetric five-tap filter across subcarriers, per user window class.
+   * - Covariance unit
+     - ``ceq_cov``
+     - Residual covariance per PRB over 24 samples, loading, block floating
+       point, PRB information.
+   * - Doppler unit
+     - ``ceq_doppler``
+     - Correlation of symbol B against symbol A, CORDIC angle, half-angle and
+       ramp phasors.
+   * - Inversion engine
+     - ``ceq_inverse``
+     - LDL^H and inverse of one PRB in 320 cycles.
+   * - Reciprocal
+     - ``ceq_recip``
+     - Table seed and two Newton steps. One instance in the inversion engine
+       and one in the weight engine.
+   * - Weight engine
+     - ``ceq_weight``
+     - Aligned estimate, v = R^-1 h, weights and gain, one subcarrier every
+       24 cycles.
+   * - Equalizer
+     - ``ceq_equalizer``, ``ceq_eq_lane`` x ``LANES``
+     - Antenna combining, one resource element every 4 / ``LANES`` cycles,
+       Doppler ramp, output column.
+
+A DMRS beat passes from the ingress through the sequence generator and the
+LS estimator to the denoiser. The denoiser writes the smoothed estimate to
+EST_A (symbol A) or EST_B (symbol B) and hands the LS and smoothed values to
+the covariance unit, and in symbol B also to the Doppler unit, which reads
+symbol A back from EST_A. The covariance unit writes each PRB's covariance to
+COV, where the inversion engine picks it up and writes the inverse back. The
+weight engine reads the inverse, both estimates and the half-angle phasor,
+and writes WGT and GAIN. A data beat passes from the ingress straight to the
+equalizer, which reads WGT, GAIN and the ramp phasor of its symbol.
+
+Chunk schedule and stream order
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - core clock ``clk``
+     - 1,105.92 MHz, period 904.22 ps
+   * - AXI4-Lite clock ``s_axil_aclk``
+     - 552.96 MHz, ``clk`` divided by two, rising edges aligned
+   * - core cycles a slot
+     - 552,960
+   * - beats a full slot
+     - 14 x 13,104 = 183,456 (0.332 a cycle)
+   * - chunk
+     - 10 PRBs, 120 subcarriers, 240 DMRS beats and 1,440 data beats
+   * - chunks a full slot
+     - 109 of 10 PRBs and one of 2
+   * - real-time chunk period
+     - 552,960 / 109.2 = 5,063.7 cycles
+   * - inversion
+     - 320 cycles a PRB, 3,200 a chunk, 349,440 a slot (63%)
+   * - equalizer at ``LANES`` = 2
+     - 2 cycles a resource element, 2,880 a chunk
+
+A slot of *P* PRBs (1 to 1,092) is sent as N = ceil(P/10) chunks. Chunk *c*
+has 10 PRBs except the last, which has P - 10(N - 1), and a chunk of *p* PRBs
+has 12p subcarriers in each symbol. The input order is D(0), D(1), X(0),
+D(2), X(1) and so on to D(N-1), X(N-2), X(N-1), or D(0), X(0) for N = 1. D(c)
+is the chunk's DMRS symbol A (slot symbol 2) followed by symbol B (slot
+symbol 11). X(c) holds the 12 data symbols, slot symbols 0, 1, 3 to 10, 12
+and 13, with data index *s* = 0 to 11. Every symbol is sent in ascending
+subcarrier order, ``tlast`` marks the last beat of every symbol and ``tuser``
+the first beat of D(0). A slot has 168 P input beats and 144 P output beats.
+
+While X(c) is equalized, D(c+1) is estimated and chunk c+1's covariances are
+inverted and turned into weights. Every memory or register set written for
+one chunk and read for another is split into two banks by chunk parity. The
+steps for one chunk are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Step
+     - Unit
+     - Runs while
+   * - reference and LS estimate
+     - sequence generator, LS estimator
+     - D(c) is accepted, one DMRS beat every second cycle
+   * - smoothing
+     - denoiser
+     - two subcarriers behind the LS output
+   * - residual covariance
+     - covariance unit
+     - symbol A leaves a partial sum a PRB, symbol B completes it
+   * - Doppler correlation
+     - Doppler unit
+     - symbol B, against symbol A read back from EST_A
+   * - inversion
+     - inversion engine
+     - from the first PRB complete in symbol B, 320 cycles a PRB
+   * - weights and gains
+     - weight engine
+     - 12 subcarriers after each inverse, 24 cycles each
+   * - equalization
+     - equalizer
+     - X(c), once the chunk's weights are complete
+
+The throughput goal is a 10-PRB chunk in at most 5,000 cycles in steady
+state. The figure ``chunk_cycles`` is the longest interval between the last
+output beats of X(c) and X(c+1), over eight steady-state chunks, while the
+stream is offered back to back. The design's pace is set by the inversion
+engine, 3,200 cycles for a chunk of 10 scheduled PRBs.
+
+Number formats and word layouts
+===============================
+
+Every sample is a two's complement integer. Real values follow from the
+integers by the scale given with each unit. A complex word puts antenna *a*
+at [32a+31:32a], with I in the low half.
+
+Input beat
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [32a+15:32a]
+     - I of antenna *a* (0 to 3), 16 bits signed
+   * - [32a+31:32a+16]
+     - Q of antenna *a*, 16 bits signed
+
+Covariance and inverse words
+----------------------------
+
+The final covariance word of a PRB holds one shared exponent, the four
+diagonal values as unsigned mantissas and the upper triangle as signed real
+and imaginary parts. The inverse word has the same layout with [7:0] holding
+G in place of E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - E, the covariance exponent (value = mantissa x 2^E), or G in the
+       inverse word (R^-1 = mantissa x 2^-G)
+   * - [21:8], [35:22], [49:36], [63:50]
+     - diagonal R00, R11, R22, R33, 14 bits unsigned
+   * - [79:64], [95:80]
+     - re, im of R01, 16 bits signed
+   * - [111:96], [127:112]
+     - re, im of R02
+   * - [143:128], [159:144]
+     - re, im of R03
+   * - [175:160], [191:176]
+     - re, im of R12
+   * - [207:192], [223:208]
+     - re, im of R13
+   * - [239:224], [255:240]
+     - re, im of R23
+
+Rab (a < b) is the sum of e_a conj(e_b). Both words are in the units of the
+covariance accumulator, in which a residual e is counted in LSB of the
+16-bit estimate.
+
+WGT and GAIN words
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Word
+     - Bits
+     - Field
+   * - WGT
+     - [32a+15:32a], [32a+31:32a+16]
+     - I and Q of the weight W_a, 16 bits signed. The weight is W x 2^-sh.
+   * - GAIN
+     - [15:0]
+     - gain s / (b + s), unsigned Q0.16
+   * - GAIN
+     - [20:16]
+     - weight shift sh, 0 to 31
+   * - GAIN
+     - [26:21]
+     - user index, 0 when unassigned
+   * - GAIN
+     - [27]
+     - unassigned
+   * - GAIN
+     - [31:28]
+     - 0
+
+User table
+----------
+
+USER holds two 64-bit words for each of 64 users, word 2u + w for user *u*.
+Software writes each word as two 32-bit halves, and the high half commits the
+word, as the interface document describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [10:0]
+     - first PRB of the user
+   * - 0
+     - [21:11]
+     - PRB count n, at least 1
+   * - 0
+     - [23:22]
+     - window class of the denoiser
+   * - 0
+     - [27:24]
+     - cyclic shift cs, 0 to 11
+   * - 0
+     - [41:28]
+     - Zadoff-Chu length N\ :sub:`zc`
+   * - 0
+     - [55:42]
+     - Zadoff-Chu root q
+   * - 0
+     - [63:56]
+     - unused
+   * - 1, n <= 2
+     - [47:0]
+     - base phases, 2 bits a subcarrier, subcarrier i at [2i+1:2i]. Codes 0
+       to 3 mean a phase of -3, -1, +1 and +3 times pi/4.
+   * - 1, n >= 3
+     - [23:0]
+     - R\ :sub:`zc` = round(2^28 / (2 N\ :sub:`zc`))
+
+Users 0 to U-1 are scanned in order. The scan holds a current user, and at
+the first subcarrier of every PRB it advances while the PRB is at or past
+first + n of the current user and a further user exists. A PRB belongs to the
+current user when first <= PRB < first + n, and is unscheduled otherwise.
+Software gives the users sorted and disjoint, and any other table still gives
+the result of this rule.
+
+Output beat
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - I, 16 bits signed, Q2.13 (a unit-power constellation point is 8,192)
+   * - [31:16]
+     - Q, same format
+   * - [47:32]
+     - gain s / (b + s), unsigned Q0.16
+   * - [53:48]
+     - user index, 0 when unassigned
+   * - [57:54]
+     - data symbol index *s*, 0 to 11
+   * - [58]
+     - unassigned, the subcarrier belongs to no scheduled user
+   * - [63:59]
+     - chunk index within the slot, modulo 32
+
+A subcarrier of an unscheduled PRB has zero weights and gain, so its beats
+carry I = Q = 0, gain 0, user 0 and the unassigned bit.
+
+Rounding
+========
+
+Every rounding in the block is to nearest with ties away from zero, followed
+by saturation. With S >= 1,
+
+``rnd(x, S) = (x + 2^(S-1) - (x < 0)) >>> S``
+
+and rnd(x, 0) = x. ``sat(x, N)`` clamps to the signed N-bit range and
+``usat(x, N)`` to 0 to 2^N - 1. One module, ``ceq_round`` (parameters
+``IN_W``, ``SHIFT``, ``OUT_W``, ``SIGNED_OUT``), does the rounding and then the
+saturation, and every unit uses it. The model has the same three functions.
+Where a unit rounds by a variable amount, it shifts first and keeps the bits
+shifted out as a sticky bit, so that ``ceq_round`` still gives exactly
+``rnd(x, S)``.
+
+Ingress
+=======
+
+The ingress runs on the ungated clock. Port data is captured in the input
+column (``in_col_*``) with only an enable in front of the flops, and one skid
+entry behind it holds a beat that the head could not pass on.
+``s_axis_re_tready`` comes from a flop that is high when at most one of the
+two entries will be occupied in the next cycle, so a stream offered back to
+back is accepted without gaps.
+
+That flop is ANDed with two terms at the port. The registered core reset
+drops ``tready`` in the first reset cycle. While no slot runs at the port,
+``tready`` is also ANDed with ``~s_axis_re_tuser``, so that a slot's first
+beat is held at the port until a slot has been armed and started. This is the
+only combinational path from an input pin to an output pin, and it is
+constrained as such.
+
+The head classifies every beat from its own counters, never from ``tlast``
+or ``tuser``. It spends one setup cycle at a slot start and one before every
+D or X, in which it loads the PRB count, chunk index and bank. It keeps two
+bank bits, one for D and one for X, cleared by reset and never at a slot
+start, so a chunk's D and X use the same bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat
+     - Passed on when
+   * - first beat of D(c)
+     - ``bank_free`` of the bank and ``d_ready``, one cycle after the
+       previous D beat. ``chunk_start`` is pulsed.
+   * - other D(c) beats
+     - ``d_ready`` and no D beat passed on in the previous cycle
+   * - X(c) beats
+     - ``wgt_ready`` of the bank and ``x_ready`` of the equalizer
+   * - orphan
+     - dropped at once
+
+DMRS beats are therefore never passed on in two consecutive cycles, and a
+D(c) of p PRBs takes 48p - 1 cycles at the head. The estimation units rely on
+this spacing and do not check it. ``user_release`` is pulsed with the last
+beat of the slot's last D, after which the sequence generator makes no USER
+read for that slot.
+
+Framing errors are pulses to the control, which keeps them sticky in ERR.
+The beat itself is processed as the count says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pulse
+     - Cause
+   * - ``err_tlast``
+     - ``tlast`` of a beat differs from the count
+   * - ``err_tuser``
+     - ``tuser`` set on a beat that did not start a slot
+   * - ``err_orphan``
+     - beat dropped because no slot ran when it was accepted
+
+Sequence generator
+==================
+
+The scan of the user table follows the rule in the section User table. At
+``slot_start`` the scan is cleared to no current user and U is taken from
+SLOT. The next user is always prefetched through the USER port, two reads of
+one word each, so a sorted, disjoint table never stalls the stream. The
+stream waits only at a slot's first beat until user 0 has arrived, and at a
+PRB that needs two advances, which only an unsorted or overlapping table
+causes.
+
+A segment is a run of subcarriers of one user inside one chunk. A PRB's
+first subcarrier starts a segment when it is the chunk's first PRB, when the
+scan advanced at this PRB or when the previous PRB was unscheduled. Its last
+subcarrier ends a segment when it is the symbol's last or the next PRB is at
+the user's end.
+
+Reference phase
+---------------
+
+Subcarrier j of PRB prb has the sequence index n = 12 (prb - first) + j. For
+users of three or more PRBs the phase comes from the modular recursion
+
+``p(m+1) = p(m) + d(m),  d(m+1) = d(m) + 2q  (mod 2 Nzc)``
+
+with p(0) = 0 and d(0) = 2q mod 2 N\ :sub:`zc`. For odd N\ :sub:`zc` and
+q < N\ :sub:`zc` this equals p = q m (m + 1) mod 2 N\ :sub:`zc` with
+m = n mod N\ :sub:`zc`. Each step is one add and one conditional subtraction
+on 15-bit values. The recursion starts when the scan reaches the user and
+steps once for every subcarrier of that user. Then
+
+``zc12 = floor(p Rzc / 2^16) mod 4096``
+
+``ph12 = (CS[(cs n) mod 12] - zc12) mod 4096``
+
+with CS[k] = round(4096 k / 12). Users of one or two PRBs take code c of
+subcarrier n from word 1, and ph12 = (512 c' + CS[(cs n) mod 12]) mod 4096
+with c' = -3, -1, +1, +3 for codes 0 to 3. The reference r = cos + j sin is
+the sine table at ph10 = ph12 >> 2.
+
+The scan and recursion state is copied at the first beat of each chunk and
+restored at the first beat of symbol B, so symbol B repeats symbol A's
+references, and the state after symbol B carries into the next chunk. For
+any table other than a sorted, disjoint one with odd N\ :sub:`zc` and
+q < N\ :sub:`zc`, the model runs the same recursion, so outputs still match.
+
+Sine table
+----------
+
+``ceq_sincos`` holds T[i] = round(32767 sin(2 pi (i + 0.5) / 1024)) for i = 0
+to 255. It looks up T[i] and T[255 - i] in one cycle and applies the quadrant
+signs in the next, with qd = ph10[9:8] and i = ph10[7:0]. No output reaches
+-32,768. The Doppler unit has its own instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - qd
+     - cos
+     - sin
+   * - 0
+     - T[255 - i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[255 - i]
+   * - 2
+     - -T[255 - i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[255 - i]
+
+A beat is resolved in the cycle it is passed on, p R\ :sub:`zc` takes the
+next cycle, ph12 the third and the sine table two more. The input word and
+its flags wait in one of two beat slots, used alternately, and rejoin the
+reference in the fifth cycle.
+
+LS estimator
+============
+
+Each antenna is multiplied by the conjugate reference:
+
+``hI = sat(rnd(yI cr + yQ ci, 15), 16)``
+
+``hQ = sat(rnd(yQ cr - yI ci, 15), 16)``
+
+Unscheduled subcarriers give 0. Eight 16x16 multipliers serve two antennas a
+cycle, antennas 0 and 1 in the cycle of ``g_valid`` and antennas 2 and 3 in
+the next. The reference is recoded into eight radix-4 Booth digits shared by
+both antennas. The first stage compresses the Booth rows of each component
+to two rows, the second adds them in 33 bits, and the third rounds and
+saturates.
+
+Denoiser
+========
+
+The smoothed value of subcarrier k of a segment is
+
+``sm = sat(rnd(c0' h[k] + c1 (h[k-1] + h[k+1]) + c2 (h[k-2] + h[k+2]), 4), 16)``
+
+in which a neighbour outside the segment counts as 0 and its coefficient is
+added to c0, giving c0'. The coefficients are sixteenths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Window class
+     - c0
+     - c1
+     - c2
+   * - 0
+     - 4
+     - 4
+     - 2
+   * - 1
+     - 6
+     - 4
+     - 1
+   * - 2
+     - 8
+     - 4
+     - 0
+   * - 3
+     - 12
+     - 2
+     - 0
+
+Because c0 + 2 c1 + 2 c2 = 16 in every class, the edge rule is the same as
+replacing each neighbour outside the segment by h[k]. The denoiser computes
+``16 h[k] + c1 (x[k-1] + x[k+1] - 2 h[k]) + c2 (x[k-2] + x[k+2] - 2 h[k])``
+with that replacement, where every term is a shift and the sum fits 22 bits.
+A segment is at least 12 subcarriers long, so at most one side of the window
+is cut. Unscheduled subcarriers give 0.
+
+LS beats enter a five-entry window that moves only on an LS beat. An output
+is started in a cycle without an LS beat and not in the cycle after another
+start, and takes antennas 0 and 1, then 2 and 3. The centre entry is started
+first. The last two subcarriers of a segment are started from entries 1 and
+0 in idle cycles, so a symbol's end never waits for the next symbol. The
+output leaves three cycles after its start on ``dn_valid``, and in the same
+cycle the smoothed word is written to EST_A or EST_B at 128 bank + k.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - sine table, phase to cos and sin
+     - 2
+   * - sequence generator, beat passed on to ``g_valid``
+     - 5
+   * - LS estimator, ``g_valid`` to ``l_valid``
+     - 4
+   * - denoiser, start of an entry to ``dn_valid``
+     - 3
+   * - D beat passed on to its ``dn_valid``, steady D stream
+     - 17
+
+Covariance unit
+===============
+
+For every antenna component the residual is ``e = sat(ls - sm, 16)``.
+Unscheduled subcarriers have ls = sm = 0 and add nothing. Each beat adds 16
+real products to the sums of its PRB, exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Index
+     - Sum
+     - Width
+   * - 0 to 3
+     - S\ :sub:`aa` = sum of eI\ :sub:`a`\ :sup:`2` + eQ\ :sub:`a`\ :sup:`2`
+     - 36
+   * - 4 to 15
+     - re and im of S\ :sub:`ab` = sum of e\ :sub:`a` conj(e\ :sub:`b`), for
+       (a, b) = 01, 02, 03, 12, 13, 23
+     - 36
+
+The real part of S\ :sub:`ab` is eI\ :sub:`a` eI\ :sub:`b` + eQ\ :sub:`a`
+eQ\ :sub:`b`, and the imaginary part eQ\ :sub:`a` eI\ :sub:`b` - eI\ :sub:`a`
+eQ\ :sub:`b`. Over 12 samples a sum stays within 12 x 2^31, and both symbols
+together need 37 bits. Each value is a sum of two 16x16 products in radix-4
+Booth form, compressed by carry-save adders, and the accumulator is kept in
+carry-save form, so the only carry-propagate add is made once a PRB.
+
+Symbol A writes the 16 sums of PRB p as a partial in three COV words, and
+symbol B reads them back, adds its own 12 samples and writes the final word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Address
+     - Bits
+     - Contents
+   * - 2p
+     - [36i+35:36i], i = 0 to 6
+     - sums 0 to 6
+   * - 2p + 1
+     - [36i+35:36i], i = 0 to 6
+     - sums 7 to 13
+   * - 20 + 10 bank + p
+     - [71:0]
+     - sums 14 and 15
+
+The third partial word uses the PRB's own final address, which is free while
+symbol A is accepted and is overwritten by the final word.
+
+Exponent and loading
+--------------------
+
+With the totals S of the PRB and L from the LOAD register (reset 0x000100),
+the unit takes D = max S\ :sub:`aa` and the smallest E >= 0 with
+D + L < 2^(E+13). The loading term is lam = max(L, 2^(E+2)), never less than
+4 LSB of the stored mantissa, and it is added to the diagonal in the 37-bit
+totals before any rounding. The stored values are
+
+``R_aa = usat(rnd(S_aa + lam, E), 14)``, ``re, im R_ab = sat(rnd(x, E), 16)``
+
+and [7:0] holds E. A diagonal mantissa is then at most 8,192 + 4 and every
+off-diagonal mantissa fits 16 bits, so neither saturation is reached and the
+loading survives. Rounding moves an eigenvalue of the stored matrix by at
+most about 2.6 LSB, so the 4 LSB floor keeps the stored matrix positive
+definite for covariances of rank one or two. One interferer equal on all
+antennas at full scale, for example, gives E = 23, diagonal mantissas of
+6,148 and off-diagonal mantissas of 6,144, whose smallest eigenvalue is 4.
+
+PRB information
+---------------
+
+The unit keeps a register file of two banks of 10 entries, written when the
+final word is granted, with one read port for the weight engine and one for
+the inversion engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Width
+     - Meaning
+   * - scheduled
+     - 1
+     - the PRB belongs to a user
+   * - user
+     - 6
+     - user index, 0 when unscheduled
+   * - class
+     - 2
+     - window class, 0 when unscheduled
+   * - left
+     - 1
+     - the PRB's first subcarrier starts a segment
+   * - right
+     - 1
+     - the PRB's last subcarrier ends a segment
+   * - b
+     - 16
+     - B[class][left][right], Q0.16, 0 when unscheduled
+
+The weight engine needs b = 1/G, where G is the noise gain of the PRB's 24
+residual samples. With the window weights w = c/16 of the user's class,
+subcarrier k contributes g\ :sub:`k` = (1 - w\ :sub:`0`')^2 + the sum of
+w\ :sub:`j`\ :sup:`2` over its kept taps, G = 2 times the sum of g\ :sub:`k`
+over the 12 subcarriers, and B = round(65536 / G), ties rounded up. A
+truncated left edge drops taps k-1 and k-2 of subcarrier 0 and tap k-2 of
+subcarrier 1, and a truncated right edge does the same for subcarriers 11
+and 10. The table is generated by ``python3 model/ceq/noise_gain.py`` and
+typed into ``ceq_cov`` as a case table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Class
+     - left 0, right 0
+     - one edge truncated
+     - both truncated
+   * - 0
+     - 0x0ED7
+     - 0x1020
+     - 0x11A8
+   * - 1
+     - 0x1461
+     - 0x15E7
+     - 0x17AD
+   * - 2
+     - 0x1C72
+     - 0x1E1E
+     - 0x2000
+   * - 3
+     - 0x71C7
+     - 0x7878
+     - 0x8000
+
+Every PRB of a chunk gets a final word, an information entry and a
+``cov_prb_done`` pulse, in PRB order, whether scheduled or not.
+``cov_chunk_done`` follows one cycle after the last one. The final word of a
+PRB is granted 18 cycles after its last beat (19 when it meets the previous
+PRB's final write).
+
+Doppler unit
+============
+
+During symbol B, each scheduled subcarrier k reads word 128 bank + k of EST_A
+and accumulates
+
+``C += sum over a of B_a conj(A_a)``
+
+with exact products in 41-bit accumulators for each part, using the Booth
+and carry-save structure of the covariance unit. A beat whose read is
+refused waits in a queue of four, and since the denoiser never writes EST_A
+during symbol B, no read is refused in the design.
+
+Angle
+-----
+
+C = 0 gives theta16 = 0. Otherwise a vectoring CORDIC runs on a normalized
+copy of C, one step a cycle:
+
+#. While either part does not fit 24 bits, both are shifted right by one.
+   While both fit 23 bits, both are shifted left by one.
+#. If x < 0, both parts are negated and the angle z starts at 2^19, half a
+   turn in units of 2^-20 turn, otherwise at 0.
+#. For i = 0 to 17 on 27-bit x and y and a 20-bit z: if y >= 0, x += y >> i,
+   y -= x >> i, z += A[i], otherwise the opposite, both from the old x and y.
+#. theta16 = sat(rnd(z, 4), 16), a signed angle in units of 2^-16 turn.
+
+A[i] = round(atan(2^-i) / 2 pi x 2^20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - A[i]
+     - 0x20000
+     - 0x12E40
+     - 0x09FB4
+     - 0x05111
+     - 0x028B1
+     - 0x0145D
+     - 0x00A2F
+     - 0x00518
+     - 0x0028C
+   * - i
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - A[i]
+     - 0x00146
+     - 0x000A3
+     - 0x00051
+     - 0x00029
+     - 0x00014
+     - 0x0000A
+     - 0x00005
+     - 0x00003
+     - 0x00001
+
+Phasors and ramp
+----------------
+
+The half-angle phasor is P = sincos(theta16 >> 1), and the ramp of data
+symbol s at slot symbol l(s) is
+
+``ramp(s) = sincos(rnd(-theta16 (2 l - 13) 3641, 16) mod 65536)``
+
+with 3641 = round(65536 / 18). ``sincos(a16)`` is the sine table at
+ph10 = a16 >> 6, and a phasor is stored as {sin[31:16], cos[15:0]}. The unit
+computes m = 3641 theta16 once and steps the angle from 13m down by 2m a
+symbol. Each bank holds 13 phasors, ramp(0) to ramp(11) and P in entry 12,
+read combinationally by the weight engine (P) and the equalizer (ramp).
+
+The unit writes a bank only while ``eq_bank_free`` of that bank is set, so
+the phasors of chunk c+1 never overwrite those that X(c-1) still uses.
+``dop_done`` pulses one cycle after the last phasor is written, 23 cycles
+after the last beat when symbol B has no scheduled subcarrier, 28 when C = 0
+and at most 69 otherwise.
+
+Inversion engine
+================
+
+``ceq_inverse`` holds one PRB's covariance at a time. It factors the
+Hermitian matrix as R = U^H D U, with U unit upper triangular and D real,
+forms the inverse from the factors and writes the inverse word back to COV.
+Every scheduled PRB takes exactly 320 cycles, whatever its data. The
+datapath is a register file of 18 entries with one read port, two real
+multipliers that form a complex product in two passes, one adder with its
+normalizer, one shifter and one ``ceq_recip``, driven by a fixed program
+indexed by the step counter.
+
+PRB i of the engine's bank is taken once i < ``cov_count``. An unscheduled
+PRB costs one cycle, is neither read nor written and still pulses
+``inv_prb_done``. A scheduled PRB runs the program.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Event
+   * - before 0
+     - read request at COV address 20 + 10 bank + i, held until granted
+   * - 0
+     - read granted
+   * - 1
+     - ``prb_start``
+   * - 2
+     - read data loaded into the register file
+   * - 3 to 264
+     - program
+   * - 300
+     - write request at COV address 40 + 10 bank + i, held until granted.
+       ``inv_prb_done`` pulses in the cycle after the grant.
+   * - 320
+     - step 0 of the next PRB when one is ready
+   * - 321
+     - ``prb_done``, 320 cycles after ``prb_start``
+
+A write still refused in step 319 holds the program there, and the 320-cycle
+assertion in the engine then fails. The covariance unit uses at most four
+COV cycles in twelve, so the 20-cycle write window is ample.
+
+Internal format
+---------------
+
+An internal value is complex, with 18-bit real and imaginary mantissas that
+share a 10-bit signed exponent e. A result is normalized so that the larger
+mantissa needs exactly 18 signed bits, and zero is (0, 0, -512). Each
+operation computes ``dst = c +/- a b``, where either factor may be
+conjugated. The product is exact in 37 bits, the addend is placed as c 2^19,
+the smaller term is shifted right (truncated) to the larger exponent, the
+terms are added in 38 bits, and the sum is rounded to 18 bits and
+normalized. A real result has its imaginary part forced to zero.
+
+Operation latency
+-----------------
+
+The read port is shared, so an operation issued in step s reads a in s, b in
+s + 1 and c in s + 2, and the next operation can issue in s + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Stage
+   * - s
+     - read a
+   * - s + 1
+     - read b
+   * - s + 2
+     - read c, real products, product exponent
+   * - s + 3
+     - cross products, real part joined, alignment shifts
+   * - s + 4
+     - imaginary part joined, real parts aligned
+   * - s + 5
+     - imaginary parts aligned, real parts added
+   * - s + 6
+     - imaginary parts added
+   * - s + 7
+     - significant-bit count
+   * - s + 8
+     - normalization with rounding, write
+
+A result can be read from step s + 9, so an operation may issue one step
+before its b operand is written and two steps before its c operand.
+
+Factorization and inverse
+-------------------------
+
+Column j of the factorization is
+
+``D_j = R_jj - sum over k < j of conj(V_kj) U_kj``
+
+``V_ji = R_ji - sum over k < j of conj(V_kj) U_ki``, for i > j
+
+``U_ji = V_ji r_j``, with r_j = 1 / D_j
+
+where V = D U overwrites R. The reciprocal of a pivot is taken as
+x = rnd(D_j 2^16) through ``ceq_recip``, whose result rt is refined by one
+Newton step in the engine, r_j = rt + rt (1 - D_j rt), because ``ceq_recip``
+truncates its argument to 16 bits. When x <= 0 the correction is forced to
+zero, so r_j = 2^16 is the reciprocal of the clamped pivot. The inverse
+follows row by row from the bottom, with Inv_33 = r_3:
+
+``Inv_jk = - sum over m > j of U_jm Inv_mk``, for k > j
+
+``Inv_jj = r_j - Re(sum over m > j of U_jm conj(Inv_jm))``
+
+where Inv_mk for m > k is conj(Inv_km). Each sum is accumulated one term an
+operation. The output exponent is G = E + 15 - 18 - e_top, limited to 0 to
+255, with e_top the largest exponent of the four diagonal results, so that
+the largest diagonal mantissa lies in [8192, 16383]. Each mantissa becomes
+rnd(m 2^(e + G - E)), saturated to 14 bits unsigned on the diagonal and to
+16 bits signed elsewhere. Right shifts above 31 are taken as 31 and left
+shifts above 20 as 20.
+
+Program
+-------
+
+Entries are d0 to d3, e01 to e23, u01 to u23, rt (reciprocal) and t
+(correction). A reciprocal step reads the pivot, converts it in the next
+step and writes rt 13 cycles later, 15 steps in all.
+
+=======  ==========  ====================================================  =====
+Step     Unit        Operation                                             Ready
+=======  ==========  ====================================================  =====
+2        load        d0..d3, e01..e23 := covariance word                   3
+3        reciprocal  rt := 1/d0                                            18
+17       op          t := 1 - d0 rt (real, 0 if clamped)                   26
+25       op          d0 := rt + rt t (real)                                34
+33       op          u01 := e01 d0                                         42
+36       op          u02 := e02 d0                                         45
+39       op          u03 := e03 d0                                         48
+42       op          d1 := d1 - conj(e01) u01 (real)                       51
+45       op          e12 := e12 - conj(e01) u02                            54
+48       op          e13 := e13 - conj(e01) u03                            57
+51       reciprocal  rt := 1/d1                                            66
+51       op          d2 := d2 - conj(e02) u02 (real)                       60
+54       op          e23 := e23 - conj(e02) u03                            63
+57       op          d3 := d3 - conj(e03) u03 (real)                       66
+65       op          t := 1 - d1 rt (real, 0 if clamped)                   74
+73       op          d1 := rt + rt t (real)                                82
+81       op          u12 := e12 d1                                         90
+84       op          u13 := e13 d1                                         93
+89       op          d2 := d2 - conj(e12) u12 (real)                       98
+92       op          e23 := e23 - conj(e12) u13                            101
+95       op          d3 := d3 - conj(e13) u13 (real)                       104
+98       reciprocal  rt := 1/d2                                            113
+112      op          t := 1 - d2 rt (real, 0 if clamped)                   121
+120      op          d2 := rt + rt t (real)                                129
+128      op          u23 := e23 d2                                         137
+136      op          d3 := d3 - conj(e23) u23 (real)                       145
+145      reciprocal  rt := 1/d3                                            160
+159      op          t := 1 - d3 rt (real, 0 if clamped)                   168
+167      op          d3 := rt + rt t (real)                                176
+175      op          e23 := - u23 d3                                       184
+178      op          e13 := - u13 d3                                       187
+181      op          e03 := - u03 d3                                       190
+184      op          d2 := d2 - u23 conj(e23) (real)                       193
+187      op          e13 := e13 - u12 e23                                  196
+190      op          e03 := e03 - u02 e23                                  199
+193      op          e12 := - u13 conj(e23)                                202
+196      op          e02 := - u03 conj(e23)                                205
+199      op          e03 := e03 - u01 e13                                  208
+202      op          e12 := e12 - u12 d2                                   211
+205      op          e02 := e02 - u02 d2                                   214
+208      op          d1 := d1 - u13 conj(e13) (real)                       217
+211      op          e01 := - u03 conj(e13)                                220
+214      op          d0 := d0 - u03 conj(e03) (real)                       223
+217      op          d1 := d1 - u12 conj(e12) (real)                       226
+220      op          e01 := e01 - u02 conj(e12)                            229
+223      op          e02 := e02 - u01 e12                                  232
+227      op          e01 := e01 - u01 d1                                   236
+231      op          d0 := d0 - u02 conj(e02) (real)                       240
+238      op          d0 := d0 - u01 conj(e01) (real)                       247
+247      scale       G from the exponents of d0..d3                        248
+248-263  convert     d0..d3, then re and im of e01..e23                    265
+=======  ==========  ====================================================  =====
+
+The program issues 44 operations, four reciprocals, one scale step and 16
+conversions. The read port is busy in 148 of the 320 steps and the
+multipliers in 88. The length is set by the dependent chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Part of the chain
+     - Steps
+   * - load
+     - 3
+   * - four pivots, each a reciprocal (15) and two Newton operations whose
+       chained operand is read one step after issue (8 each)
+     - 124
+   * - U entry and update of the next pivot after each of the first three
+       pivots (17, 16 and 16)
+     - 49
+   * - inverse rows, 22 operations from step 175, the last ready in step 247
+     - 71
+   * - scale
+     - 1
+   * - 16 conversions and the write of the last
+     - 17
+   * - inverse word complete
+     - 265
+
+Steps 265 to 299 are idle, the write takes at most steps 300 to 319 and the
+next PRB starts at step 320. The write step is fixed, so the PRB period stays
+320 cycles for any multiplier depth that fits. Each multiplier stage beyond
+the two that the timing budget sets adds one step to every operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Multiplier stages
+     - Operation latency
+     - Inverse word complete
+     - Margin to step 300
+   * - 2 (as built)
+     - 9
+     - 265
+     - 35
+   * - 3
+     - 10
+     - 281
+     - 19
+   * - 4
+     - 11
+     - 299
+     - 1
+
+Against a float64 inverse of the matrix that the covariance word holds, the
+engine's relative Frobenius error stays below 2^-14 kappa, where kappa is the
+2-norm condition number of that matrix. This is 30 to 100 times less than
+the error that the rounding of the covariance word itself causes.
+
+Reciprocal
+==========
+
+``ceq_recip`` returns ``out_mant`` (Q1.15) and ``out_exp`` with
+1/x ~ out_mant 2^-(15 + out_exp), for a 40-bit signed x. Its latency is 13
+cycles, and arguments must be at least four cycles apart.
+
+#. x <= 0 is taken as x = 1.
+#. e is the position of the leading one of x.
+#. m is x shifted so that its leading one is bit 15 (Q1.15), truncated.
+#. The seed is y0 = SEED[m[14:9]] in Q1.17, with
+   SEED[i] = round(2^32 / (32768 + 512 i + 256)), 130,056 for i = 0 down to
+   65,793 for i = 63.
+#. Two Newton steps, each err = 2^32 - m y and then
+   y = y + floor(y floor(err / 2^9) / 2^23).
+#. out_mant = usat(rnd(y2, 2), 16) and out_exp = e.
+
+The four products of the two Newton steps share one 17x18 multiplier, which
+an argument uses every second cycle. An argument that would meet the one
+before it waits a cycle and then skips the output delay, so the latency does
+not change. Over every m the result is within 0.502 LSB of 2^30/m, and with
+the truncation of x the relative error of out_mant 2^-(15 + out_exp) x is
+below 4.6e-5.
+
+Weight engine
+=============
+
+The weight engine works through the PRBs of its bank in order. PRB i is
+taken once ``inv_count`` of the bank exceeds i and ``dop_ready`` of the bank
+is set. An unscheduled PRB gets 12 zero WGT words and 12 GAIN words of
+0x0800_0000 and reads neither COV nor the estimates. ``wgt_done`` pulses once
+every word of the chunk has been granted.
+
+The MMSE-IRC weight is w = v / (b + s) and the gain s / (b + s), with
+v = R^-1 h and s = h^H R^-1 h, where R is the residual covariance summed over
+the PRB's 24 samples and b = 1/G. Because E[R] = G Rn, this equals
+Rn^-1 h / (1 + h^H Rn^-1 h). h and y are taken as Q15, the inverse as
+M 2^-G with M the inverse word's mantissas, and b as B 2^-16.
+
+Subcarrier arithmetic
+---------------------
+
+Each step is exact unless it names a rounding.
+
+#. Alignment with P = (c, s): h = sat(rnd(A P + B conj(P), 16), 16) per
+   antenna, that is c (A + B) + s (Bq - Aq) for I and
+   c (Aq + Bq) + s (Ai - Bi) for Q.
+#. v = M h with the full Hermitian M. The parts of v are at most 36 bits.
+#. Block exponent: L is the bit length of the OR of ``|part|`` over the eight
+   parts, with ``|x|`` = x for x >= 0 and ~x otherwise, and nv = L - 15. For
+   nv > 0, vn = sat(rnd(v, nv), 16), otherwise vn = v 2^-nv.
+#. S = max(0, Re(h^H vn)), normalized to Sn = S 2^ls with its top bit at bit
+   33 (ls = 0 for S = 0), and esn = nv - G - ls.
+#. The b scaling. In the frame ex = max(esn, -38) the reciprocal argument is
+   x = (Sn >> (ex - esn)) + B 2^(-16 - ex), where a negative power of two is
+   a truncating right shift, and ``ceq_recip`` returns mant and e.
+#. Weights: sh_raw = G + e + ex - nv - 15, sh = min(max(sh_raw, 0), 31) and
+   u = 15 + sh_raw - sh, capped at 32. W = sat(rnd(vn mant, u), 16) for
+   u >= 0, otherwise sat(vn mant 2^-u, 16).
+#. Gain: usat(rnd((Sn >> 18) mant, g), 16) with g = e + ex - esn - 19,
+   limited to 0 to 32.
+
+Against a floating-point solution from the same inverse word the weights
+agree to a relative error of 1.2e-4 and the gain to 2 LSB.
+
+Schedule
+--------
+
+The engine holds one complex multiplier, four real 17x17 products each split
+into two registered partial products. A subcarrier starts only at position 0
+of a free-running 24-cycle frame, and every issue step below is distinct
+modulo 24, so consecutive subcarriers overlap without meeting at the
+multiplier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Step
+     - Multiplier issue
+     - Result
+   * - 0 to 3
+     - alignment, antennas 0 to 3
+     - h at steps 4 to 7
+   * - 6
+     - M00 h0 and M11 h1
+     - accumulators loaded at step 9
+   * - 7 to 9
+     - row 0, M01 h1, M02 h2, M03 h3
+     - row 0 at step 13
+   * - 10 to 12
+     - row 1, M10 h0, M12 h2, M13 h3
+     - row 1 at step 16
+   * - 13
+     - M22 h2 and M33 h3
+     - accumulators loaded at step 16
+   * - 14 to 16
+     - row 2, M20 h0, M21 h1, M23 h3
+     - row 2 at step 20
+   * - 17 to 19
+     - row 3, M30 h0, M31 h1, M32 h2
+     - row 3 at step 23
+   * - 24 to 34
+     -
+     - block exponent, normalization one part a step
+   * - 44, 45
+     - S, antennas 0 and 1, then 2 and 3
+     - S at step 50
+   * - 51 to 54
+     -
+     - Sn, esn, frame, x, reciprocal started
+   * - 67
+     -
+     - reciprocal result, sh and shifts
+   * - 70, 71, 77
+     - W of antennas 2 and 3, gain, W of antennas 0 and 1
+     - rounded one part a step to step 86
+   * - 87
+     -
+     - WGT and GAIN write requests
+
+A PRB takes 12 frames, 288 cycles against the 320-cycle inversion pace, a
+margin of 10%. With inverses every 320 cycles and no refusal, ``wgt_done``
+follows the last PRB's ``inv_count`` increment by 353 to 376 cycles. A
+subcarrier starts at a frame only with its inverse and both estimate words in
+hand, so a late read costs a whole frame.
+
+Equalizer
+=========
+
+The equalizer contains ``LANES`` copies of ``ceq_eq_lane``. Resource element
+i of a symbol goes to lane i mod ``LANES``, and since every symbol of a
+chunk has 12p elements, one round-robin pointer from lane 0 gives this
+assignment. ``x_ready`` is high when the next lane has been free for 4
+cycles and fewer than 5 ``LANES`` + 1 beats are in the unit.
+
+A lane runs one complex MAC a cycle over the four antennas,
+acc = sum over a of conj(W_a) Y_a, with three products
+(re = yi (wi - wq) + wq (yi + yq), im = yi (wi - wq) + wi (yq - yi)). The sum
+is kept in carry-save form and resolved one cycle after the last antenna.
+Then, with ramp(s) = (c, s) in Q15,
+
+``X = sat(rnd(acc, sh), 18)`` per part (sh = 0 gives sat(acc, 18))
+
+``I = sat(rnd(Xi c - Xq s, 17), 16)``, ``Q = sat(rnd(Xi s + Xq c, 17), 16)``
+
+The output is Q2.13, which leaves headroom for 16QAM corners with noise and
+Doppler. The ramp product also uses three multiplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle after acceptance
+     - Work
+   * - 1
+     - WGT read at 128 bank + k
+   * - 3
+     - lane start
+   * - 4 to 10
+     - antennas through the lane, partial products, carry-save sum, final add
+   * - 8
+     - GAIN read for the same beat
+   * - 11, 12
+     - rounding by sh, ramp(s) read
+   * - 13 to 17
+     - ramp product, rounding into the output FIFO
+   * - 18
+     - FIFO to the output column ``out_col_*``
+   * - 19
+     - ``m_axis_eq_tvalid`` at the earliest
+
+The output FIFO holds 5 ``LANES`` beats and the output column one more. An
+accepted beat already owns a place in them, so a stalled output only stops
+``x_ready`` and never a lane. With ``m_axis_eq_tready`` high the unit takes a
+beat every 4 / ``LANES`` cycles. ``eq_chunk_done`` pulses in the cycle after
+a chunk's last beat is accepted, and ``eq_busy`` is high while any accepted
+beat is still inside.
+
+Memories, banks and priorities
+==============================
+
+Every macro has a single port and stands behind a wrapper ``ceq_sram_*``,
+with the macro instance named ``u_macro``. A requester drives ``req``,
+``we``, address and data from flops. The grant is combinational, with fixed
+priority, in the same cycle. The macro registers read data at the edge that
+ends the granted cycle and the wrapper captures it in its read column
+``rd_col`` at the next, so ``rvalid`` comes two cycles after the grant. A
+refused request is repeated by its unit, so the priority decides the order
+and never the data. The behavioural models write the addressed word exactly
+and hold ``rd_out`` while the macro is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 26 14 32
+
+   * - Memory
+     - Macro
+     - Contents and addresses
+     - Clock
+     - Requesters, first priority first
+   * - EST_A
+     - fakeram_256x128
+     - smoothed symbol A, 128 bank + k
+     - ``gclk_est``
+     - denoiser write, Doppler read, weight read
+   * - EST_B
+     - fakeram_256x128
+     - smoothed symbol B, 128 bank + k
+     - ``gclk_est``
+     - denoiser write, weight read
+   * - WGT
+     - fakeram_256x128
+     - weights, 128 bank + k
+     - ``gclk_eq``
+     - equalizer read, weight write
+   * - GAIN
+     - fakeram7_256x32
+     - GAIN words, 128 bank + k
+     - ``gclk_eq``
+     - equalizer read, weight write
+   * - COV
+     - fakeram7_64x256
+     - partials 0 to 19, covariances 20 + 10 bank + p, inverses
+       40 + 10 bank + p
+     - ``gclk_inv``
+     - covariance unit, inversion engine, weight read
+   * - USER
+     - fakeram7_128x64
+     - user words 2u + w
+     - ``clk``
+     - AXI4-Lite access, sequence generator read
+
+In steady state the weight engine reads one EST bank while the denoiser
+writes and the Doppler unit reads the other, and the weight read waits. The
+denoiser never writes EST_A in symbol B, so the Doppler read is never
+refused. The covariance unit is never delayed on COV. On WGT and GAIN the
+equalizer reads in at most three cycles of four, so a weight write is
+granted within four cycles.
+
+Chunk tracking
+--------------
+
+Every unit keeps its own bank bit, cleared by reset and toggled by its
+chunk-done pulse. ``ceq_ctrl`` keeps a copy of each and applies the units'
+bankless pulses to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - State of bank b
+     - Set by
+     - Cleared by
+   * - ``bank_free``
+     - ``eq_chunk_done`` (reset 1)
+     - ``chunk_start`` into b
+   * - ``desc_prbs``, ``desc_chunk``, last flag
+     - ``chunk_start`` into b
+     - the next ``chunk_start`` into b
+   * - ``cov_count``
+     - ``cov_prb_done``, one a PRB
+     - ``inv_chunk_done``
+   * - ``inv_count``
+     - ``inv_prb_done``, one a PRB
+     - ``wgt_done``
+   * - ``dop_ready``
+     - ``dop_done``
+     - ``wgt_done``
+   * - ``wgt_ready``
+     - ``wgt_done``
+     - ``eq_chunk_done``
+   * - ``eq_bank_free``
+     - ``eq_chunk_done`` (reset 1)
+     - ``wgt_done``
+
+Chunk c enters a bank only after the output has taken the last beat of chunk
+c - 2. Each count is cleared by the unit that consumes it when that unit
+finishes the chunk, so a unit that moves to its other bank while that bank's
+previous chunk is still at the output never finds stale counts.
+
+Clocking and resets
+===================
+
+``s_axil_aclk`` is ``clk`` divided by two in the SoC, rising edges aligned,
+so every path between the domains is an ordinary timed path with no
+synchronizer, designed for one ``clk`` period. The SoC's divider makes
+``s_axil_aclk`` arrive 35 to 50 ps after ``clk`` at FF, about 75 to 110 ps
+at SS, and the functional constraints give it a source latency of 35 to 110
+ps. Hold between the domains is checked against the early bound and setup
+against the late one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Mode
+     - ``clk``
+     - ``s_axil_aclk``
+     - ``scan_mode``
+     - ``scan_en``
+   * - func
+     - 904.22 ps
+     - 1,808.44 ps
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+   * - capture
+     - 10 ns
+     - 10 ns
+     - 1
+     - 0
+
+Root clock gating
+-----------------
+
+The core clock has one ungated branch and four root gates, each a
+``ceq_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its test enable on
+``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Branch
+     - Gate
+     - Loads
+   * - ``clk``
+     - none
+     - ``ceq_ctrl``, ``ceq_ingress``, USER, the gate-enable flops, the core
+       reset synchronizer
+   * - ``gclk_est``
+     - ``u_gate_est``
+     - sequence generator, LS estimator, denoiser, covariance unit, Doppler
+       unit, EST_A, EST_B
+   * - ``gclk_inv``
+     - ``u_gate_inv``
+     - inversion engine with its reciprocal, COV
+   * - ``gclk_wgt``
+     - ``u_gate_wgt``
+     - weight engine with its reciprocal
+   * - ``gclk_eq``
+     - ``u_gate_eq``
+     - equalizer, lanes, WGT, GAIN
+
+Each enable is a flop in ``ceq_ctrl`` on the ungated clock, next to its gate,
+so the gating check has one cycle less the early clock arrival at the gate.
+The enable is
+
+``reset hold | slot pending | slot active | unit busy``
+
+with the busy flag of the ingress for ``gclk_est`` and of the inversion
+engine, the weight engine and the equalizer for the others. A slot is active
+from its start until its last output beat has been taken, and the equalizer
+stays busy until then, so a stalled output at the end of a slot keeps its
+clock. The gates open when SLOT is written, before the slot's first beat can
+be accepted. USER is on the ungated branch so that the table can be loaded
+with the gates closed. With no slot pending or active and every unit idle,
+only the ungated branch, the AXI4-Lite slave and the clock tree above the
+gates toggle.
+
+Slot start and enable tree
+--------------------------
+
+A SLOT write that passes its checks sets ``slot_pending``. The ingress raises
+``slot_request`` when a beat with ``tuser`` = 1 waits at the input and every
+beat of the previous slot has been accepted. The slot starts in the cycle in
+which both are high, and the start pulse passes a tree of three register
+levels, the third having one flop for each leaf (``slot_start_ingress``,
+``slot_start_seqgen``). The ingress accepts the first beat only after its
+pulse, so the input stays stalled until the tree has settled. A start lock
+holds off another start until ``slot_request`` has fallen and the tree is
+empty. Only the ingress and the sequence generator take the start. Every
+later unit is driven by the beats themselves, which carry bank, symbol and
+index.
+
+One slot can be pending while another runs, and at most two are active, the
+tail of one at the output and the head of the next at the input. USER is in
+use from the accepted SLOT write until ``user_release``, which leaves X(N-2)
+and X(N-1), more than 5,000 cycles, for the next table.
+
+Resets
+------
+
+Each reset enters a ``ceq_reset_sync`` of its own domain, two flops with an
+asynchronous clear and synchronous release followed by two plain flops, so
+no asynchronous clear reaches the logic. The output rises at the second clock
+edge after the input falls and falls at the fourth edge after it rises.
+Every other flop has a synchronous reset, because ASAP7 has no scan flop
+with an asynchronous one.
+
+The core reset drops ``s_axis_re_tready``, ``m_axis_eq_tvalid`` and the
+acceptance of core-space accesses directly in its first cycle. ``ceq_ctrl``
+passes it through a registered tree of two levels (``reset_level1``, then one
+flop for each group of units) to the units. The root gates are held open
+from the core reset until four cycles after it ends, so every gated flop
+sees clock edges while its reset is high, both at power-up and in mid-slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Effect
+     - Core reset (``rst_n``)
+     - Slave reset (``s_axil_aresetn``)
+   * - minimum length
+     - 32 ``clk`` cycles
+     - 16 ``s_axil_aclk`` cycles
+   * - ports
+     - stream handshakes low, core-space accesses refused, ID and AXSTAT
+       served
+     - AXI4-Lite handshakes low
+   * - registers, slot pending, slots active, counters, ERR, staging
+     - reset values
+     - kept
+   * - chunk banks and units
+     - cleared, beats in flight lost
+     - kept
+   * - user table
+     - kept
+     - kept
+   * - outstanding access
+     - answered SLVERR or served after the reset
+     - dropped without a response
+
+The longest need of the core reset, counted in ``clk`` edges from the fall of
+``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Edge
+   * - synchronizer and the two plain flops
+     - 2
+     - 2
+   * - gate-enable flop takes the reset hold
+     - 1
+     - 3
+   * - gate latch opens, first forced gated edge
+     - 1
+     - 4
+   * - reset tree, second level high
+     - 0
+     - 4
+   * - gated units take their synchronous reset
+     - 1
+     - 5
+   * - slave samples the core reset and withdraws its request
+     - 2
+     - 7
+
+Every pipeline, FIFO and state machine clears in one edge of its reset, so 7
+edges clear the core from any state, well inside the 32-cycle minimum. For
+the slave reset, the synchronizer output rises at the second
+``s_axil_aclk`` edge and the slave takes its reset at the third, dropping
+``core_req``. The core finishes a USER access it had begun (at most four
+``clk`` cycles, two ``s_axil_aclk`` cycles) and withdraws ``core_ack`` within
+three more, 8 ``s_axil_aclk`` cycles in all against a minimum of 16.
+
+Scan
+====
+
+After floorplanning every ``DFFHQNx*`` is swapped for the ``SDFHx*`` of the
+same drive and threshold flavour, and the scan enable of every swapped flop
+is on ``scan_en``. Synthesis may not use ``DFFHQx4``, which has no scan
+twin. The chains are stitched into eight, from ``scan_in[k]`` to
+``scan_out[k]``, and shift at 100 MHz. Until they are stitched, each scan
+input is tied to its own flop's output and ``scan_out`` stays low. The flops
+of the two reset synchronizers keep their asynchronous clear and stay off the
+chains. In both test modes ``scan_mode`` opens every root gate.
+
+Floorplan
+=========
+
+The core is a rectangle 1.25 times as wide as it is tall, at a starting
+utilization of 53%. Its area is the synthesized standard-cell area plus the
+macro area (6,481.8 um\ :sup:`2`), divided by 0.53, and the floorplan script
+takes both areas from the netlist, so the outline follows every synthesis.
+The height is rounded up to a whole row (0.27 um), the width to a whole site
+(0.054 um), and the die adds a margin of 2.16 um on each side, the least
+common multiple of the row height and the M4 pitch (0.048 um), so macros
+flush with the south edge have their pins on tracks.
+
+The core must be at least 134.8 um tall, the estimate macros (84 um) flush
+south plus COV (46.8 um) flush north plus a 2 um halo on each. The script
+raises a smaller height to this value, and the floorplan check then fails on
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells
+     - 32,438 um\ :sup:`2`
+     - run ``place_run1``, 263,271 cells, before the size cuts
+   * - macros
+     - 6,481.8 um\ :sup:`2`
+     - 3 x 16.72 x 84 + 33.25 x 46.8 + 8.36 x 42 + 16.72 x 21.6
+   * - core
+     - 303.10 x 242.46 um
+     - (32,438 + 6,482) / 0.53 = 73,434 um\ :sup:`2`, 898 rows
+   * - utilization
+     - 52.96%
+     - after rounding to rows and sites
+   * - die
+     - 307.42 x 246.78 um
+     - core plus 2.16 um on each side
+
+Macros and bands
+----------------
+
+Data flows from west to east. The west band holds the ingress, sequence
+generator, LS estimator, denoiser, covariance unit and the control beside
+USER. EST_A and EST_B stand flush south with their pin edges facing across
+the estimate channel, which holds the weight engine, the Doppler unit, the
+inversion engine and both read columns. WGT stands back to back with EST_B,
+and the lane channel east of it holds the equalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 46
+
+   * - Macro
+     - Master
+     - Orient
+     - Edge
+     - Position
+   * - EST_A
+     - fakeram_256x128
+     - MY
+     - south
+     - pins east, west side of the estimate channel
+   * - EST_B
+     - fakeram_256x128
+     - R0
+     - south
+     - pins west, facing EST_A
+   * - WGT
+     - fakeram_256x128
+     - MY
+     - south
+     - back to back with EST_B, pins east into the lane channel
+   * - COV
+     - fakeram7_64x256
+     - MY
+     - north
+     - centred over the estimate channel, pins east to the inversion engine
+   * - GAIN
+     - fakeram7_256x32
+     - MY
+     - north
+     - pin edge at the middle of the lane channel
+   * - USER
+     - fakeram7_128x64
+     - MY
+     - north
+     - north-west corner, pins east to the control
+
+Macro pins and supply pins are on M4 on one edge, so macros are only
+mirrored about the vertical axis, never rotated. Each band is as wide as its
+logic needs at the block's average density d:
+
+``w_band = A_units / (d H) + A_macro / H``, ``d = A_cells / (W H - A_macros)``
+
+The estimate channel takes what remains. It must be at least 38 um, COV's
+33.25 um with its halos, so that COV never stands above an estimate macro. A
+narrower channel takes the difference from the west band and the lane
+channel in proportion to their widths. A gap between facing macros, or
+between a macro and the core edge, is either closed (under 0.1 um) or at
+least 14 um, because a shorter row gets no tap cell. Rows end 2 um from every
+macro, which is also the placement and power-grid halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Band
+     - Width
+     - Run ``place_run1``
+   * - west band
+     - 119.2 um
+     - EST_A at x = 121.38 um
+   * - estimate channel
+     - 93.7 um
+     - EST_A east edge to EST_B west edge
+   * - EST_B and WGT
+     - 33.4 um
+     - abutted
+   * - lane channel
+     - 40.0 um
+     - WGT east edge to the core's east edge
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Segment
+   * - ``s_axis_re_*``
+     - west
+     - M4
+     - from 4 um above the lower edge to 4 um below USER
+   * - ``m_axis_eq_*``
+     - east
+     - M4
+     - the whole edge less 4 um at each end
+   * - ``s_axil_*``
+     - north
+     - M5
+     - from 4 um east of USER to 4 um west of COV
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - midway between COV and GAIN
+   * - ``scan_*``
+     - south
+     - M5
+     - from 4 um east of the west edge to 4 um west of EST_A
+
+Register columns
+----------------
+
+Before global placement the datapath registers are placed in bit-ordered
+columns and fixed. Each ``rd_col`` of EST_A, EST_B and WGT is one column 2 um
+from its macro's pin edge, bit i in the row of the macro's ``rd_out[i]``. The
+weight engine's ``wcol_*`` registers stand in the estimate channel east of
+EST_A's read column, and each lane's ``lane_*`` registers in the lane
+channel east of WGT's read column. Columns are three flop widths apart.
+After the final ECO every column register must lie within 2 um of its site.
+
+Power grid and routing
+----------------------
+
+Signals use M1 to M7. The supply grid uses the M1 and M2 rails, vertical M5
+straps (0.12 um at 5.4 um) that also cross the macros and meet their M4
+supply pins, horizontal M6 straps (0.288 um at 5.4 um) and a top mesh of M8
+and M9 (1.6 um at 21.6 um) that carries the block's supply pins. The grid is
+sized for a static drop of 3% per rail (21 mV at 0.70 V) with 2.5 mW for
+each 256x128 macro and 1.5 mW for each smaller one, 12 mW in all. The
+measured drop is to be measured on a routed run.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at SS
+   * - SRAM clock to read column
+     - 240 ps on the typical view, 264 ps with the 10% derate, to a flop at
+       the pin edge
+   * - RE input to the input column
+     - 904.22 - 360 - 27 = 517 ps
+   * - output column to ``m_axis_eq_*``
+     - 904.22 - 405 - 27 = 472 ps
+   * - AXI4-Lite ports
+     - 1,808.44 - 900 - 27 = 881 ps, registered at the pins
+   * - root clock-gate enables
+     - one cycle less the gate's early clock arrival
+   * - slot-start enable
+     - one cycle a level of the register tree
+   * - 16x16 multipliers
+     - two stages, partial products compressed in the first
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, with 5%
+OCV on cells and nets and 10% on the macros, which have only a typical view.
+Figures that rest on that view are estimates.
+
+Size and LANES
+==============
+
+The first full synthesis (Yosys, generic mapping to ASAP7, per module)
+counted about 243,000 cells. The design was then cut where the function
+allows it: DMRS at one beat every second cycle, sixteenth-step denoiser taps,
+Booth multipliers, one shared multiplier in the reciprocal, one complex
+multiplier in the weight engine and three-multiply lanes. The second column
+below is each module synthesized alone with ``synth -booth`` and
+``abc -D 904`` against the ASAP7 RVT SS libraries. The two runs map
+differently, so the columns compare only roughly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Module
+     - First synthesis
+     - After the cuts
+   * - covariance unit
+     - 59,000
+     - being reduced
+   * - weight engine, with reciprocal
+     - 37,000
+     - 24,572
+   * - Doppler unit
+     - 34,000
+     - being reduced
+   * - inversion engine, with reciprocal
+     - 32,000
+     - 15,452
+   * - LS estimator
+     - 14,000
+     - 9,651
+   * - equalizer, 2 lanes
+     - 11,000
+     - 24,362
+   * - denoiser
+     - 7,700
+     - 7,652
+   * - sequence generator
+     - 6,300
+     - 7,356
+   * - ingress
+     - 2,100
+     - 2,040
+   * - control
+     - 1,300
+     -
+   * - AXI4-Lite slave
+     - 500
+     -
+   * - wrappers
+     - 3,900
+     -
+   * - total
+     - about 243,000
+     -
+
+The modules already measured after the cuts come to about 91,000 cells
+without the covariance and Doppler units, so the design is above the planned
+55,000 cells. The reason is the multiplier count. Each 16x16 multiplier
+costs about 1,000 to 1,900 cells in this kit and flow, and the estimation
+units still need about forty of them at one DMRS beat every second cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Cells
+   * - one 16x16 multiplier
+     - 1,000 to 1,900
+   * - forty multipliers of the estimation units
+     - 40,000 to 76,000
+   * - planned size of the whole design
+     - 55,000
+   * - measured modules after the cuts, without covariance and Doppler
+     - about 91,000
+   * - a third lane (32,309 - 24,362)
+     - 7,947
+
+``LANES`` is 2, the smallest value allowed, because every other count is
+already above the plan. At ``LANES`` = 2 the equalizer takes 2,880 cycles a
+chunk, inside the inversion engine's 3,200. The function is neither padded
+nor cut to reach a size.
+
+Verification
+============
+
+Reference model
+---------------
+
+The reference model (``model/ceq``) computes every output beat bit for bit
+from the register writes and the input stream, in Python integers, one module
+a unit, following the sections above. A SLOT write arms a slot with the PRB
+count, the user table and LOAD as they stand at that write. The model has no
+notion of time. It does not model backpressure, resets, framing errors,
+status registers or memory order, since none changes an output value, and
+the testbench checks those against the interface document.
+
+Vectors
+-------
+
+``python3 model/gen_vectors.py`` writes ``tests/cases/<case>.cfg``, ``.in``
+and ``.out``. The first line of each is a comment naming that command, and
+every number is hexadecimal without a prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - File
+     - Line
+     - Fields
+   * - ``.cfg``
+     - ``slot N``
+     - starts block N
+   * - ``.cfg``
+     - ``W AAA DDDDDDDD``
+     - AXI4-Lite write of D to byte address A, all strobes, answered OKAY
+   * - ``.in``
+     - ``U L DATA``
+     - ``tuser[0]``, ``tlast``, ``s_axis_re_tdata`` (32 digits)
+   * - ``.out``
+     - ``L DATA``
+     - ``tlast``, ``m_axis_eq_tdata`` (16 digits)
+
+A block holds an optional LOAD write, the user-table writes (low half, then
+high half, word 0 before word 1) and the SLOT write. Block 0 is applied
+before the first beat. A later block follows at once when the previous one
+has no SLOT write, and otherwise after the first beat of the previous slot
+has been accepted and STATUS shows ``user_free``. LOAD is written in block 0
+only.
+
+The inputs come from a channel model. Every user has up to three delay taps
+within 300 ns, independent Rayleigh fading on each antenna and one frequency
+offset. The DMRS symbols carry the user's exact reference sequence, the data
+symbols random QPSK or 16QAM, an interferer sends random QPSK through its own
+channel, and white noise is added. Unit amplitude is 4,096 LSB.
+
+Float check and its bound
+-------------------------
+
+``python3 model/check_float.py`` compares every scheduled resource element of
+the model with a double-precision MMSE-IRC solution and exits non-zero when
+a bound is missed. The arithmetic reference starts from the block's own
+stored covariance, aligned estimate and table value b, so it checks the
+inversion engine, the reciprocal, the weight engine and the equalizer. The
+unquantized reference uses the residual sum before rounding with the same
+loading, the exact Doppler angle and b = 1/G, and measures the SINR that the
+block's weights reach against the best SINR on that covariance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Bound
+   * - weights
+     - norm(w - w_f) <= eps norm(w_f), eps = 2^-11 + 2^-13 kappa
+   * - gain
+     - abs(g - g_f) <= eps + 2^-15
+   * - output, each I/Q pair
+     - abs(X - X_f) <= eps norm(w_f) norm(y) 2^15 + 2 LSB
+   * - SINR loss against the unquantized reference
+     - 0.25 dB
+   * - mean gain, one user, norm(h)^2 = 1, noise 0.01 per antenna, class 1
+     - 100/101 +/- 0.005
+
+kappa is the 2-norm condition number of the stored covariance. A 4x4 solve
+in 18-bit mantissas loses about log2 kappa bits plus a few bits of growth,
+hence 2^-13 kappa. The floor 2^-11 covers the 16-bit weights, the reciprocal
+and the rounding of h. The check runs the gain example (50 PRBs), 40 random
+slots of 10 to 30 PRBs with up to two interferers, and the slots of the
+doppler and extremes cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - REs
+     - Weight margin
+     - Gain margin
+     - Output margin
+     - SINR loss (dB)
+   * - example
+     - 600
+     - 0.251
+     - 0.047
+     - 0.147
+     - 0.000
+   * - random
+     - 8,100
+     - 0.241
+     - 0.052
+     - 0.138
+     - 0.132
+   * - doppler
+     - 720
+     - 0.210
+     - 0.051
+     - 0.156
+     - 0.000
+   * - extremes
+     - 768
+     - 0.445
+     - 0.042
+     - 0.175
+     - 0.217
+
+A margin is the largest ratio of an error to its bound. The example's mean
+gain is 0.9922 against the closed form 0.9901, slightly higher because the
+inverse of a covariance estimated from 24 samples is biased upwards.
+
+Test plan
+---------
+
+The testbench ``ceq_tb`` places the block once and checks it only at its
+ports, from the interface document and the vector formats. Verilator builds
+it, and each run is selected with ``+test=NAME`` (``+seed=N`` sets the
+stall patterns and reset phases). It drives inputs at the falling edge of
+``clk`` and samples outputs at the rising edge. Every run compares each
+output beat with the ``.out`` file, holds ``tvalid`` beats stable under
+backpressure, checks the handshakes during each reset at the edge counts of
+the interface document, the AXI4-Lite response order and the end state
+(STATUS 0x9, ERR 0, CHUNKS and SLOTS equal to what was sent), and stops on a
+watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Vectors
+     - Content
+   * - workload
+     - workload
+     - 222 PRBs, every PRB scheduled. Units 0 to 12 back to back, which
+       prints ``FIGURE chunk_cycles`` over c = 2 to 9, then one unit every
+       5,064 cycles, with ``FIGURE power_start_ns`` and
+       ``FIGURE power_end_ns`` around nine real-time periods.
+   * - idle
+     - idle
+     - 64-user table loaded and read back with no slot and the gates
+       closed, the first beat held, then a slot.
+   * - resets
+     - idle
+     - core reset of 32 cycles in mid-traffic, slave reset of 16 cycles with
+       a read in flight, both together, and each kind started at every
+       cycle of a write and a read, followed by an access in the first cycle
+       after the reset.
+   * - regs
+     - small
+     - reset values, staging, partial strobes, unknown addresses, invalid
+       SLOT, SLOT while pending, USER while in use, read and write offered
+       together.
+   * - small
+     - small
+     - users of 1 and 2 PRBs, users across chunk edges, gaps, 2-PRB last
+       chunk, 15% input gaps, 20% output stalls.
+   * - many
+     - many
+     - 64 users with gaps.
+   * - empty
+     - empty
+     - a slot with no users, then a slot with one.
+   * - b2b
+     - b2b
+     - four slots back to back, each table written during the previous
+       slot, every write OKAY.
+   * - backpressure
+     - doppler
+     - 30% input gaps, 40% output stalls, a 10,000-cycle output stall at the
+       end of the slot with an exact beat count afterwards.
+   * - framing
+     - small
+     - orphans, missing and extra ``tlast``, stray ``tuser``, then the same
+       slot clean.
+   * - extremes
+     - extremes
+     - LOAD = 0, rank-one and rank-two covariances at full scale, a strong
+       interferer, full-scale, zero and all -32,768 inputs.
+   * - doppler
+     - doppler
+     - frequency offset changing sign from chunk to chunk, including D(0),
+       D(1), X(0).
+
+The bench cannot see the 320-cycle program, the memory priorities or the
+collision count. The inversion engine asserts that every PRB ends exactly
+320 cycles after its start. Four-state simulation (Icarus) checks that no
+control output is unknown after reset, and random starting states are left
+to the gate-level runs of sign-off. The
+project's own scripts measure utilization, aspect ratio, pin sides, the SLVT
+share, idle power, clock skew and insertion delay, the register column sites
+and the scan shift through every chain.
