@@ -24,12 +24,86 @@ dict for {name original} $::ceq_sram_clocks {
     utl::info FLW 912 "clock: $name on [$leaf getName]"
 }
 
+# the register that drives a pin, through buffers and inverters
+proc ceq_source_register {iterm} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            return $driver
+        }
+        if {![regexp {^(INV|BUF)} $master]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+
+# gate enables clocked with their gates
+# Each root gate's enable flop is moved to the net that clocks its gate, so that
+# the gating check sees a whole cycle less the gate's early arrival, not the
+# arrival at the leaves.
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set enable [ceq_source_register [$gate findITerm ENA]]
+    if {$enable eq ""} {
+        utl::warn FLW 913 "clock: no enable register found for [$gate getName]"
+        continue
+    }
+    set gate_clock [[$gate findITerm CLK] getNet]
+    set pin [$enable findITerm CLK]
+    $pin disconnect
+    $pin connect $gate_clock
+    utl::info FLW 914 "clock: [$enable getName] on [$gate_clock getName] with [$gate getName]"
+}
+
 # port budgets against the built tree
 # The constraints are read again now that the tree exists, so that the port
 # delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(CEQ_SDC)
 estimate_parasitics -placement
+
+# axi4-lite root delay
+# The s_axil_aclk tree is far smaller than the clk tree, so buffers are added at
+# its root until its mean arrival at SS, the middle of the divider's source
+# latency included, reaches that of clk. Hold between the domains then sees at
+# most half the divider's range.
+set port [$block findBTerm s_axil_aclk]
+set root [$port getNet]
+set root_x [expr {[[$port getBBox] xMin] / 1000.0}]
+set root_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 2.0}]
+set ::ceq_root_buffers 0
+set target [mean_clock_arrival clk slow]
+set start [mean_clock_arrival s_axil_aclk slow]
+proc ceq_root_delay {net count x y} {
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list $x $y] \
+            -buffer_name axil_root_delay_[incr ::ceq_root_buffers]
+    }
+    estimate_parasitics -placement
+}
+ceq_root_delay [$root getName] 1 $root_x $root_y
+set step [expr {max([mean_clock_arrival s_axil_aclk slow] - $start, 1.0)}]
+set count [expr {int(floor(($target - $start) / $step))}]
+ceq_root_delay [$root getName] [expr {$count - 1}] $root_x $root_y
+utl::info FLW 915 [format "clock: %d buffers of %.1f ps at the s_axil_aclk root, mean arrival %.1f ps against %.1f ps for clk" \
+    $count $step [mean_clock_arrival s_axil_aclk slow] $target]
 
 repair_timing_helper
 detailed_placement

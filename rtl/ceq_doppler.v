@@ -29,12 +29,6 @@ module ceq_doppler (
 );
 
     localparam ITERATIONS = 18;
-    localparam PRODUCT_W = 35;
-    localparam ROWS = 22;
-    localparam LEVELS = 4;
-    localparam PRODUCT_ROWS = 5;
-    localparam SUM_ROWS = 20;
-    localparam SUM_LEVELS = 4;
 
     localparam IDLE = 3'd0;
     localparam NORMALIZE = 3'd1;
@@ -45,8 +39,26 @@ module ceq_doppler (
     localparam PHASE = 3'd6;
     localparam FLUSH = 3'd7;
 
+    // correlation operands: every component rounded to 8 bits
+    wire [63:0] b_rounded;
+    wire [63:0] a_rounded;
+
+    genvar part;
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : g_operand
+            ceq_round #(.IN_W(16), .SHIFT(8), .OUT_W(8), .SIGNED_OUT(1)) u_b (
+                .din(dn_smoothed[16*part +: 16]),
+                .dout(b_rounded[8*part +: 8])
+            );
+            ceq_round #(.IN_W(16), .SHIFT(8), .OUT_W(8), .SIGNED_OUT(1)) u_a (
+                .din(est_rdata[16*part +: 16]),
+                .dout(a_rounded[8*part +: 8])
+            );
+        end
+    endgenerate
+
     // symbol B beats wait here for their EST_A word
-    reg [127:0] queue_data [0:3];
+    reg [63:0]  queue_data [0:3];
     reg [6:0]   queue_k [0:3];
     reg [2:0]   write_pointer;
     reg [2:0]   issue_pointer;
@@ -54,18 +66,21 @@ module ceq_doppler (
     reg         queue_bank;
     reg         closing;
     reg         closing_bank;
+    reg         granted;
+    reg         second;
 
     wire push = dn_valid && dn_symbol && dn_scheduled;
 
-    // a beat that finds the queue empty asks for its word in the same cycle
+    // a beat that finds the queue empty asks for its word in the same cycle; a beat takes two
+    // cycles of the products, so requests are kept one cycle apart
     wire waiting = (issue_pointer != write_pointer);
 
-    assign est_req = waiting || push;
+    assign est_req = !granted && (waiting || push);
     assign est_addr = waiting ? {queue_bank, queue_k[issue_pointer[1:0]]} : {dn_bank, dn_k};
 
     always @(posedge clk) begin
         if (push) begin
-            queue_data[write_pointer[1:0]] <= dn_smoothed;
+            queue_data[write_pointer[1:0]] <= b_rounded;
             queue_k[write_pointer[1:0]] <= dn_k;
             queue_bank <= dn_bank;
         end
@@ -76,226 +91,73 @@ module ceq_doppler (
             write_pointer <= 3'd0;
             issue_pointer <= 3'd0;
             retire_pointer <= 3'd0;
+            granted <= 1'b0;
+            second <= 1'b0;
         end else begin
+            granted <= est_req && est_gnt;
+            second <= est_rvalid;
             if (push) begin
                 write_pointer <= write_pointer + 3'd1;
             end
             if (est_req && est_gnt) begin
                 issue_pointer <= issue_pointer + 3'd1;
             end
-            if (est_rvalid) begin
+            if (second) begin
                 retire_pointer <= retire_pointer + 3'd1;
             end
         end
     end
 
-    // radix-4 booth rows of x y with the multiplicand offset to unsigned (x = xo - 2^15), so
-    // that no row needs sign extension; the constant parts are collected in one row per sum
-    function [10*PRODUCT_W-1:0] booth_rows;
-        input [15:0] x;
-        input [15:0] y;
-        reg [15:0] x_offset;
-        reg [16:0] y_extended;
-        reg [16:0] magnitude;
-        reg [PRODUCT_W-1:0] row;
-        reg [PRODUCT_W-1:0] signs;
-        reg one;
-        reg two;
-        reg negative;
-        integer i;
-        begin
-            x_offset = x ^ 16'h8000;
-            y_extended = {y, 1'b0};
-            signs = {PRODUCT_W{1'b0}};
-            booth_rows = {10*PRODUCT_W{1'b0}};
-            for (i = 0; i < 8; i = i + 1) begin
-                negative = y_extended[2*i+2];
-                one = y_extended[2*i+1] ^ y_extended[2*i];
-                two = (negative & ~y_extended[2*i+1] & ~y_extended[2*i]) |
-                      (~negative & y_extended[2*i+1] & y_extended[2*i]);
-                magnitude = one ? {1'b0, x_offset} : (two ? {x_offset, 1'b0} : 17'd0);
-                row = {{(PRODUCT_W-18){1'b0}}, ~negative, magnitude ^ {17{negative}}};
-                booth_rows[PRODUCT_W*i +: PRODUCT_W] = row << (2*i);
-                signs[2*i] = negative;
-            end
-            booth_rows[PRODUCT_W*8 +: PRODUCT_W] = signs;
-            booth_rows[PRODUCT_W*9 +: PRODUCT_W] = {{(PRODUCT_W-31){1'b0}}, y ^ 16'h7FFF, 15'd0};
-        end
-    endfunction
-
-    function integer rows_after;
-        input integer rows;
-        input integer levels;
-        integer level;
-        begin
-            rows_after = rows;
-            for (level = 0; level < levels; level = level + 1) begin
-                rows_after = 2 * (rows_after / 3) + rows_after % 3;
-            end
-        end
-    endfunction
-
-    // b conj(a) per antenna: re = bi ai + bq aq, im = bq ai - bi aq, each compressed to five rows
-    wire [127:0] current_b = queue_data[retire_pointer[1:0]];
-    reg          product_valid;
-    reg  [8*PRODUCT_ROWS*PRODUCT_W-1:0] product_rows;
-
-    genvar part;
-    genvar level;
-    genvar group;
-    generate
-        for (part = 0; part < 8; part = part + 1) begin : g_product
-            localparam ANTENNA = part / 2;
-            localparam SUBTRACT = (part % 2 == 1);
-            localparam [PRODUCT_W-1:0] CONSTANT = SUBTRACT ? 35'h62AAC8000 : 35'h62AAD0000;
-
-            wire [15:0] b_i = current_b[32*ANTENNA +: 16];
-            wire [15:0] b_q = current_b[32*ANTENNA+16 +: 16];
-            wire [15:0] a_i = est_rdata[32*ANTENNA +: 16];
-            wire [15:0] a_q = est_rdata[32*ANTENNA+16 +: 16];
-
-            // bq ai - bi aq is taken as bq ai + (~bi) aq + aq
-            wire [15:0] x1 = SUBTRACT ? b_q : b_i;
-            wire [15:0] x2 = SUBTRACT ? ~b_i : b_q;
-            wire [PRODUCT_W-1:0] correction = SUBTRACT ? {{(PRODUCT_W-16){1'b0}}, a_q ^ 16'h8000} : {PRODUCT_W{1'b0}};
-
-            // rows past each level's count are zero and unread
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [PRODUCT_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            assign tree[PRODUCT_W*ROWS-1:0] = {CONSTANT, correction, booth_rows(x2, a_q), booth_rows(x1, a_i)};
-
-            for (level = 0; level < LEVELS; level = level + 1) begin : g_level
-                localparam IN_ROWS = rows_after(ROWS, level);
-                localparam GROUPS = IN_ROWS / 3;
-                localparam OUT_ROWS = rows_after(ROWS, level + 1);
-                localparam IN_BASE = PRODUCT_W * ROWS * level;
-                localparam OUT_BASE = PRODUCT_W * ROWS * (level + 1);
-
-                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-                    wire [PRODUCT_W-1:0] a = tree[IN_BASE + PRODUCT_W*(3*group) +: PRODUCT_W];
-                    wire [PRODUCT_W-1:0] b = tree[IN_BASE + PRODUCT_W*(3*group+1) +: PRODUCT_W];
-                    wire [PRODUCT_W-1:0] d = tree[IN_BASE + PRODUCT_W*(3*group+2) +: PRODUCT_W];
-                    assign tree[OUT_BASE + PRODUCT_W*(2*group) +: PRODUCT_W] = a ^ b ^ d;
-                    assign tree[OUT_BASE + PRODUCT_W*(2*group+1) +: PRODUCT_W] = ((a & b) | (a & d) | (b & d)) << 1;
-                end
-
-                if (IN_ROWS > 3 * GROUPS) begin : g_pass
-                    assign tree[OUT_BASE + PRODUCT_W*2*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)] =
-                           tree[IN_BASE + PRODUCT_W*3*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)];
-                end
-                assign tree[OUT_BASE + PRODUCT_W*OUT_ROWS +: PRODUCT_W*(ROWS-OUT_ROWS)] = {PRODUCT_W*(ROWS-OUT_ROWS){1'b0}};
-            end
-
-            always @(posedge clk) begin
-                product_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W] <= tree[PRODUCT_W*ROWS*LEVELS +: PRODUCT_ROWS*PRODUCT_W];
-            end
-        end
-    endgenerate
-
-    // sum over the antennas, again to five rows
-    reg               sum_valid;
-    reg [2*PRODUCT_ROWS*PRODUCT_W-1:0] sum_rows;
-
-    generate
-        for (part = 0; part < 2; part = part + 1) begin : g_antenna_sum
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [PRODUCT_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] tree /* verilator split_var */;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            assign tree[PRODUCT_W*SUM_ROWS-1:0] = {product_rows[PRODUCT_ROWS*PRODUCT_W*(6+part) +: PRODUCT_ROWS*PRODUCT_W],
-                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*(4+part) +: PRODUCT_ROWS*PRODUCT_W],
-                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*(2+part) +: PRODUCT_ROWS*PRODUCT_W],
-                                                   product_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W]};
-
-            for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_level
-                localparam IN_ROWS = rows_after(SUM_ROWS, level);
-                localparam GROUPS = IN_ROWS / 3;
-                localparam OUT_ROWS = rows_after(SUM_ROWS, level + 1);
-                localparam IN_BASE = PRODUCT_W * SUM_ROWS * level;
-                localparam OUT_BASE = PRODUCT_W * SUM_ROWS * (level + 1);
-
-                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-                    wire [PRODUCT_W-1:0] a = tree[IN_BASE + PRODUCT_W*(3*group) +: PRODUCT_W];
-                    wire [PRODUCT_W-1:0] b = tree[IN_BASE + PRODUCT_W*(3*group+1) +: PRODUCT_W];
-                    wire [PRODUCT_W-1:0] d = tree[IN_BASE + PRODUCT_W*(3*group+2) +: PRODUCT_W];
-                    assign tree[OUT_BASE + PRODUCT_W*(2*group) +: PRODUCT_W] = a ^ b ^ d;
-                    assign tree[OUT_BASE + PRODUCT_W*(2*group+1) +: PRODUCT_W] = ((a & b) | (a & d) | (b & d)) << 1;
-                end
-
-                if (IN_ROWS > 3 * GROUPS) begin : g_pass
-                    assign tree[OUT_BASE + PRODUCT_W*2*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)] =
-                           tree[IN_BASE + PRODUCT_W*3*GROUPS +: PRODUCT_W*(IN_ROWS-3*GROUPS)];
-                end
-                assign tree[OUT_BASE + PRODUCT_W*OUT_ROWS +: PRODUCT_W*(SUM_ROWS-OUT_ROWS)] = {PRODUCT_W*(SUM_ROWS-OUT_ROWS){1'b0}};
-            end
-
-            always @(posedge clk) begin
-                sum_rows[PRODUCT_ROWS*PRODUCT_W*part +: PRODUCT_ROWS*PRODUCT_W] <= tree[PRODUCT_W*SUM_ROWS*SUM_LEVELS +: PRODUCT_ROWS*PRODUCT_W];
-            end
-        end
-    endgenerate
-
-    // one beat's value: five rows to two, then a carry-propagate add
-    function [PRODUCT_W-1:0] resolve;
-        input [PRODUCT_ROWS*PRODUCT_W-1:0] rows;
-        reg [PRODUCT_W-1:0] row0;
-        reg [PRODUCT_W-1:0] row1;
-        reg [PRODUCT_W-1:0] row2;
-        reg [PRODUCT_W-1:0] row3;
-        reg [PRODUCT_W-1:0] row4;
-        reg [PRODUCT_W-1:0] first_sum;
-        reg [PRODUCT_W-1:0] first_carry;
-        reg [PRODUCT_W-1:0] second_sum;
-        reg [PRODUCT_W-1:0] second_carry;
-        reg [PRODUCT_W-1:0] third_sum;
-        reg [PRODUCT_W-1:0] third_carry;
-        begin
-            row0 = rows[0 +: PRODUCT_W];
-            row1 = rows[PRODUCT_W +: PRODUCT_W];
-            row2 = rows[2*PRODUCT_W +: PRODUCT_W];
-            row3 = rows[3*PRODUCT_W +: PRODUCT_W];
-            row4 = rows[4*PRODUCT_W +: PRODUCT_W];
-            first_sum = row0 ^ row1 ^ row2;
-            first_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
-            second_sum = first_sum ^ first_carry ^ row3;
-            second_carry = ((first_sum & first_carry) | (first_sum & row3) | (first_carry & row3)) << 1;
-            third_sum = second_sum ^ second_carry ^ row4;
-            third_carry = ((second_sum & second_carry) | (second_sum & row4) | (second_carry & row4)) << 1;
-            resolve = third_sum + third_carry;
-        end
-    endfunction
-
-    reg                       beat_valid;
-    reg signed [PRODUCT_W-1:0] beat_real;
-    reg signed [PRODUCT_W-1:0] beat_imag;
+    // b conj(a), antennas 0 and 1 when the word arrives, 2 and 3 in the next cycle
+    reg  [31:0] held_a;
 
     always @(posedge clk) begin
-        beat_real <= resolve(sum_rows[0 +: PRODUCT_ROWS*PRODUCT_W]);
-        beat_imag <= resolve(sum_rows[PRODUCT_ROWS*PRODUCT_W +: PRODUCT_ROWS*PRODUCT_W]);
+        if (est_rvalid) begin
+            held_a <= a_rounded[63:32];
+        end
     end
 
-    // chunk correlation
-    reg  signed [40:0] correlation_real;
-    reg  signed [40:0] correlation_imag;
+    wire [63:0] current_b = queue_data[retire_pointer[1:0]];
+    wire [31:0] pair_a = second ? held_a : a_rounded[31:0];
+    wire [31:0] pair_b = second ? current_b[63:32] : current_b[31:0];
+
+    wire signed [7:0] a0_i = pair_a[7:0];
+    wire signed [7:0] a0_q = pair_a[15:8];
+    wire signed [7:0] a1_i = pair_a[23:16];
+    wire signed [7:0] a1_q = pair_a[31:24];
+    wire signed [7:0] b0_i = pair_b[7:0];
+    wire signed [7:0] b0_q = pair_b[15:8];
+    wire signed [7:0] b1_i = pair_b[23:16];
+    wire signed [7:0] b1_q = pair_b[31:24];
+
+    wire signed [17:0] pair_real = b0_i * a0_i + b0_q * a0_q + b1_i * a1_i + b1_q * a1_q;
+    wire signed [17:0] pair_imag = b0_q * a0_i - b0_i * a0_q + b1_q * a1_i - b1_i * a1_q;
+
+    reg               beat_valid;
+    reg signed [17:0] beat_real;
+    reg signed [17:0] beat_imag;
+
+    always @(posedge clk) begin
+        beat_real <= pair_real;
+        beat_imag <= pair_imag;
+    end
+
+    // chunk correlation, below 2^24 in magnitude for 120 subcarriers
+    reg  signed [24:0] correlation_real;
+    reg  signed [24:0] correlation_imag;
     reg  [2:0]         state;
 
-    wire drained = closing && (retire_pointer == write_pointer) && !product_valid && !sum_valid && !beat_valid;
+    wire drained = closing && (retire_pointer == write_pointer) && !second && !beat_valid;
     wire capture = drained && (state == IDLE);
 
     always @(posedge clk) begin
         if (rst) begin
-            product_valid <= 1'b0;
-            sum_valid <= 1'b0;
             beat_valid <= 1'b0;
             closing <= 1'b0;
-            correlation_real <= 41'd0;
-            correlation_imag <= 41'd0;
+            correlation_real <= 25'd0;
+            correlation_imag <= 25'd0;
         end else begin
-            product_valid <= est_rvalid;
-            sum_valid <= product_valid;
-            beat_valid <= sum_valid;
+            beat_valid <= est_rvalid || second;
             if (capture) begin
                 closing <= 1'b0;
             end
@@ -304,31 +166,26 @@ module ceq_doppler (
                 closing_bank <= dn_bank;
             end
             if (capture) begin
-                correlation_real <= 41'd0;
-                correlation_imag <= 41'd0;
+                correlation_real <= 25'd0;
+                correlation_imag <= 25'd0;
             end else if (beat_valid) begin
-                correlation_real <= correlation_real + {{(41-PRODUCT_W){beat_real[PRODUCT_W-1]}}, beat_real};
-                correlation_imag <= correlation_imag + {{(41-PRODUCT_W){beat_imag[PRODUCT_W-1]}}, beat_imag};
+                correlation_real <= correlation_real + {{7{beat_real[17]}}, beat_real};
+                correlation_imag <= correlation_imag + {{7{beat_imag[17]}}, beat_imag};
             end
         end
     end
 
-    // angle: normalize to 24 bits, move to the right half-plane, then vectoring cordic
-    reg signed [40:0] norm_x;
-    reg signed [40:0] norm_y;
+    // angle: normalize to 24 bits in place, move to the right half-plane, then vectoring cordic
     reg signed [26:0] cordic_x;
     reg signed [26:0] cordic_y;
     reg [19:0]        angle;
     reg [4:0]         iteration;
     reg               result_bank;
 
-    wire x_fits24 = (norm_x[40:23] == {18{1'b0}}) || (norm_x[40:23] == {18{1'b1}});
-    wire y_fits24 = (norm_y[40:23] == {18{1'b0}}) || (norm_y[40:23] == {18{1'b1}});
-    wire x_fits23 = (norm_x[40:22] == {19{1'b0}}) || (norm_x[40:22] == {19{1'b1}});
-    wire y_fits23 = (norm_y[40:22] == {19{1'b0}}) || (norm_y[40:22] == {19{1'b1}});
-
-    wire signed [26:0] start_x = {{3{norm_x[23]}}, norm_x[23:0]};
-    wire signed [26:0] start_y = {{3{norm_y[23]}}, norm_y[23:0]};
+    wire x_fits24 = (cordic_x[26:23] == {4{1'b0}}) || (cordic_x[26:23] == {4{1'b1}});
+    wire y_fits24 = (cordic_y[26:23] == {4{1'b0}}) || (cordic_y[26:23] == {4{1'b1}});
+    wire x_fits23 = (cordic_x[26:22] == {5{1'b0}}) || (cordic_x[26:22] == {5{1'b1}});
+    wire y_fits23 = (cordic_y[26:22] == {5{1'b0}}) || (cordic_y[26:22] == {5{1'b1}});
 
     reg [19:0] arctangent;
 
@@ -398,10 +255,10 @@ module ceq_doppler (
             case (state)
                 IDLE: begin
                     if (capture) begin
-                        norm_x <= correlation_real;
-                        norm_y <= correlation_imag;
+                        cordic_x <= {{2{correlation_real[24]}}, correlation_real};
+                        cordic_y <= {{2{correlation_imag[24]}}, correlation_imag};
                         result_bank <= closing_bank;
-                        if (correlation_real == 41'd0 && correlation_imag == 41'd0) begin
+                        if (correlation_real == 25'd0 && correlation_imag == 25'd0) begin
                             angle <= 20'd0;
                             state <= THETA;
                         end else begin
@@ -412,19 +269,17 @@ module ceq_doppler (
 
                 NORMALIZE: begin
                     if (!(x_fits24 && y_fits24)) begin
-                        norm_x <= norm_x >>> 1;
-                        norm_y <= norm_y >>> 1;
+                        cordic_x <= cordic_x >>> 1;
+                        cordic_y <= cordic_y >>> 1;
                     end else if (x_fits23 && y_fits23) begin
-                        norm_x <= norm_x <<< 1;
-                        norm_y <= norm_y <<< 1;
+                        cordic_x <= cordic_x <<< 1;
+                        cordic_y <= cordic_y <<< 1;
                     end else begin
-                        if (norm_x[40]) begin
-                            cordic_x <= -start_x;
-                            cordic_y <= -start_y;
+                        if (cordic_x[26]) begin
+                            cordic_x <= -cordic_x;
+                            cordic_y <= -cordic_y;
                             angle <= 20'h80000;
                         end else begin
-                            cordic_x <= start_x;
-                            cordic_y <= start_y;
                             angle <= 20'd0;
                         end
                         iteration <= 5'd0;

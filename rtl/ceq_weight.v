@@ -758,8 +758,9 @@ module ceq_weight (
 
     always @(posedge clk) begin
         wcol_w_shifted <= wcol_w_sum >>> wcol_w_round;
-        if (|at[79:76] || |at[86:83])
-            wcol_w[16*w_part +: 16] <= tag3_scheduled ? saturate16(wcol_w_shifted) : 16'd0;
+        for (j = 0; j < 8; j = j + 1)
+            if ((|at[79:76] || |at[86:83]) && w_part == j[2:0])
+                wcol_w[16*j +: 16] <= tag3_scheduled ? saturate16(wcol_w_shifted) : 16'd0;
     end
 
     // gain = usat(rnd(s_high mant, g)), steps 74 to 76

@@ -11,6 +11,15 @@ ATAN = [int(round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_BITS))) for
 SLOT_SYMBOLS = (0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 12, 13)
 RAMP_STEP = 3641
 
+# correlation operands: each 16-bit component rounded to 8 bits
+OPERAND_SHIFT = 8
+OPERAND_BITS = 8
+
+
+def operands(word):
+    return [(sat(rnd(i, OPERAND_SHIFT), OPERAND_BITS), sat(rnd(q, OPERAND_SHIFT), OPERAND_BITS))
+            for i, q in components(word)]
+
 
 def correlation(symbol_a, symbol_b):
     real = 0
@@ -18,8 +27,8 @@ def correlation(symbol_a, symbol_b):
     for record_a, record_b in zip(symbol_a, symbol_b):
         if not record_b["scheduled"]:
             continue
-        a_parts = components(record_a["smoothed"])
-        b_parts = components(record_b["smoothed"])
+        a_parts = operands(record_a["smoothed"])
+        b_parts = operands(record_b["smoothed"])
         for (a_i, a_q), (b_i, b_q) in zip(a_parts, b_parts):
             real += b_i * a_i + b_q * a_q
             imag += b_q * a_i - b_i * a_q
