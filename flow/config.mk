@@ -29,7 +29,6 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 904
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 53
@@ -61,6 +60,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # reports
-# The stock metrics take several minutes a stage at this size; timing is
-# reported by the project's own scripts instead.
+# The stock metrics take several minutes a stage at this size, so they are
+# left out.
 export SKIP_REPORT_METRICS = 1

@@ -99,11 +99,15 @@ proc ceq_root_delay {net count x y} {
     estimate_parasitics -placement
 }
 ceq_root_delay [$root getName] 1 $root_x $root_y
-set step [expr {max([mean_clock_arrival s_axil_aclk slow] - $start, 1.0)}]
-set count [expr {int(floor(($target - $start) / $step))}]
-ceq_root_delay [$root getName] [expr {$count - 1}] $root_x $root_y
-utl::info FLW 915 [format "clock: %d buffers of %.1f ps at the s_axil_aclk root, mean arrival %.1f ps against %.1f ps for clk" \
-    $count $step [mean_clock_arrival s_axil_aclk slow] $target]
+set arrival [mean_clock_arrival s_axil_aclk slow]
+set step [expr {max($arrival - $start, 1.0)}]
+while {$target - $arrival > $step} {
+    set count [expr {max(1, int(0.7 * ($target - $arrival) / $step))}]
+    ceq_root_delay [$root getName] $count $root_x $root_y
+    set arrival [mean_clock_arrival s_axil_aclk slow]
+}
+utl::info FLW 915 [format "clock: %d buffers at the s_axil_aclk root, mean arrival %.1f ps against %.1f ps for clk" \
+    $::ceq_root_buffers $arrival $target]
 
 repair_timing_helper
 detailed_placement

@@ -598,6 +598,9 @@ module ceq_cov (
         end
     end
 
+    wire [27:0] lane_diagonal;
+    wire [31:0] lane_offdiagonal;
+
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
@@ -631,19 +634,24 @@ module ceq_cov (
                 .dout(offdiagonal_mantissa)
             );
 
-            always @(posedge clk) begin
-                if (round_valid) begin
-                    if (round_step < 3'd2) begin
-                        final_word[8+14*(2*round_step+lane) +: 14] <= diagonal_mantissa;
-                    end else begin
-                        final_word[64+16*(2*round_step+lane-4) +: 16] <= offdiagonal_mantissa;
-                    end
-                end
-            end
+            assign lane_diagonal[14*lane +: 14] = diagonal_mantissa;
+            assign lane_offdiagonal[16*lane +: 16] = offdiagonal_mantissa;
         end
     endgenerate
 
+    // one writer for the whole word: each field compares its own index, so no
+    // part-select position depends on a signal
+    integer word_field;
+
     always @(posedge clk) begin
+        if (round_valid) begin
+            for (word_field = 0; word_field < 4; word_field = word_field + 1)
+                if (round_step < 3'd2 && {round_step, 1'b0} == word_field[3:0] - word_field[0])
+                    final_word[8+14*word_field +: 14] <= lane_diagonal[14*word_field[0] +: 14];
+            for (word_field = 0; word_field < 12; word_field = word_field + 1)
+                if (round_step >= 3'd2 && {round_step, 1'b0} - 4'd4 == word_field[3:0] - word_field[0])
+                    final_word[64+16*word_field +: 16] <= lane_offdiagonal[16*word_field[0] +: 16];
+        end
         if (shift_valid) begin
             final_word[7:0] <= {3'd0, shift};
         end
