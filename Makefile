@@ -24,7 +24,7 @@ CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl
 ROUTE_INPUTS :=
 FINISH_INPUTS :=
 
-.PHONY: all synth floorplan place cts route finish ci check-floorplan early signoff eco clean FORCE
+.PHONY: all synth floorplan place gplace cts route finish ci check-floorplan early signoff eco clean FORCE
 
 all: finish
 
@@ -67,6 +67,11 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	touch $@
 
+# global placement alone, for CI: no resizing or timing repair
+$(STAMPS)/gplace.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
@@ -82,6 +87,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+gplace: $(STAMPS)/gplace.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
@@ -95,10 +101,11 @@ early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) gplace
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 signoff: finish
 	signoff run $(CONFIG)

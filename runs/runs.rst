@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at SS with the
+func-mode constraints unless a column says otherwise. Placement figures come
+from OpenROAD's own timer with ideal clocks and estimated parasitics, not
+from sign-off. Blank cells were not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth_generic``
+     - ea7a6c1
+     - synthesis, each module alone
+     - 242,851
+     -
+     -
+     -
+     -
+     -
+     - 25,798 um2 of cells
+   * - ``place_run1``
+     - ea7a6c1
+     - placement with resizing
+     - 263,196 synthesized, 300,646 placed
+     - -539
+     - -539
+     - not run
+     - not routed
+     - not routed
+     - core 303.10 x 242.46 um, 52.96% at start
+   * - ``bench_rtl``
+     - fd4a768
+     - RTL bench, 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``chunk_cycles`` 3,384
+
+The record of each run is in ``runs/place_run1.rst``. The picture
+``runs/layout_placed.png`` is from ``place_run1``.
