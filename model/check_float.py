@@ -171,13 +171,16 @@ def check_chunk(slot, c, state, data, produced, stats):
             for symbol in range(top.DATA_SYMBOLS):
                 index = symbol * width + k
                 y = complex_parts(data[index])
+                # the combined value is held to 18 bits at the Q15 scale, and the
+                # output is Q2.13
                 combined = numpy.vdot(weight, y) * 32768.0
-                expected = clip(clip(combined) * ramps[symbol])
-                if clip(combined) != combined:
+                held = clip(combined / 4.0) * 4.0
+                expected = clip(held * ramps[symbol] / 4.0)
+                if held != combined or clip(combined * ramps[symbol] / 4.0) != combined * ramps[symbol] / 4.0:
                     stats.clipped += 1
                 word = produced[index][1]
                 got = complex(signed(word, 16), signed(word >> 16, 16))
-                allowed = bound * norm * numpy.linalg.norm(y) * 32768.0 + OUTPUT_LSB
+                allowed = bound * norm * numpy.linalg.norm(y) * 8192.0 + OUTPUT_LSB
                 error = abs(got - expected)
                 stats.outputs += 1
                 stats.output = max(stats.output, error / allowed)

@@ -39,6 +39,16 @@ from sign-off. Blank cells were not measured in that run.
      - not routed
      - not routed
      - core 303.10 x 242.46 um, 52.96% at start
+   * - ``place_run2``
+     - RTL between 774866d and fd4a768
+     - placement with resizing
+     - 300,434 placed
+     -
+     -
+     - not run
+     - not routed
+     - not routed
+     - 52.96% at start, 59.23% placed; SLVT 13.2%; floorplan check 10 of 10
    * - ``bench_rtl``
      - fd4a768
      - RTL bench, 12 runs

@@ -18,19 +18,19 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | not measured | | |
+| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -539 ps placed, ideal clocks, before the size cuts | `place_run1` | ea7a6c1 |
 | hold at FF | WNS >= 0 | not measured | | |
 | scan shift, eight chains | 100 MHz | not measured | | |
-| placed standard cells | about 55,000 | | | |
-| starting utilization | 53% | | | |
-| aspect ratio | 1.25:1 | | | |
-| pin sides | RE west, output east, AXI4-Lite and clock north | | | |
+| placed standard cells | about 55,000 | 300,646 before the size cuts | `place_run1` | ea7a6c1 |
+| starting utilization | 53% | 52.96% | `place_run1` | ea7a6c1 |
+| aspect ratio | 1.25:1 | 303.10 x 242.46 um, 1.250 | `place_run1` | ea7a6c1 |
+| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check) | `place_run2` | RTL between 774866d and fd4a768 |
 | signal layers | M1 to M7 | not measured | | |
 | static IR drop | 3% per rail | not measured | | |
-| SLVT share of cells | at most 35% | | | |
+| SLVT share of cells | at most 35% | 13.2% of 300,434 placed cells | `place_run2` | RTL between 774866d and fd4a768 |
 | idle standard-cell power | at most 15% of full load | not measured | | |
 | scripted registers after the final ECO | within 2 um of their sites | not measured | | |
-| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | | | |
+| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,384 | `bench_rtl` | fd4a768 |
 | DRC and LVS | no class beyond a stock block's | not measured | | |
 
 ## Open
