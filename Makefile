@@ -103,8 +103,10 @@ early: place
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) gplace
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb
-	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
+	PLACE_IN=$(RESULTS)/3_3_place_gp.odb PLACE_OUT=$(RESULTS)/3_3_place_legal.odb \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/legalize.tcl
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_legal.odb
+	CHECK_DB=$(RESULTS)/3_3_place_legal.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 signoff: finish

@@ -1757,13 +1757,13 @@ differently, so the columns compare only roughly.
      - After the cuts
    * - covariance unit
      - 59,000
-     - being reduced
+     - 46,590 (flow synthesis, run ``ci_trial``)
    * - weight engine, with reciprocal
      - 37,000
      - 24,572
    * - Doppler unit
      - 34,000
-     - being reduced
+     - 14,806 (flow synthesis, run ``ci_trial``)
    * - inversion engine, with reciprocal
      - 32,000
      - 15,452
@@ -1793,11 +1793,12 @@ differently, so the columns compare only roughly.
      -
    * - total
      - about 243,000
-     -
+     - 188,051 (flow synthesis, run ``ci_trial``, buffers included)
 
-The modules already measured after the cuts come to about 91,000 cells
-without the covariance and Doppler units, so the design is above the planned
-55,000 cells. The reason is the multiplier count. Each 16x16 multiplier
+The flow's synthesis of the whole design after the cuts counts 188,051
+cells, buffers included (run ``ci_trial``), so the design is above the planned
+55,000 cells by a factor of about 3.4 and above the synthesized-cell ceiling
+of 165,000. The reason is the multiplier count. Each 16x16 multiplier
 costs about 1,000 to 1,900 cells in this kit and flow, and the estimation
 units still need about forty of them at one DMRS beat every second cycle.
 

@@ -1,5 +1,5 @@
-# The placed design stops the flow on an unconstrained endpoint, a constraint
-# that names nothing, an illegal macro or an unconnected supply.
+# After global placement the flow stops on an unconstrained endpoint, a
+# constraint that names nothing, an illegal macro or an unconnected supply.
 set block [ord::get_db_block]
 set failures {}
 
@@ -59,10 +59,11 @@ foreach inst [$block getInsts] {
 
 # supplies
 # Buffers added by timing repair have no supply connection until the rules of
-# the grid are applied again.
+# the grid are applied again. The cells are not yet on their rows, so the grid
+# is checked as a floorplan: every shape must reach the block's supply pins.
 global_connect
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "supply $net: $message"
     }
 }
