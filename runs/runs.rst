@@ -49,6 +49,26 @@ from sign-off. Blank cells were not measured in that run.
      - not routed
      - not routed
      - 52.96% at start, 59.23% placed; SLVT 13.2%; floorplan check 10 of 10
+   * - ``ci_trial``
+     - 9c49743
+     - synthesis and floorplan of the cut netlist
+     - 188,051 synthesized, buffers included
+     - about -130 (floorplan repair, no wires)
+     -
+     - not run
+     -
+     -
+     - 29,600 um2 with macros
+   * - ``so_mut``
+     - 9c49743
+     - ``signoff run --only lock,design,bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16, mutants 2 of 2 (6 survivors), chunk_cycles 3,390
    * - ``bench_rtl``
      - fd4a768
      - RTL bench, 12 runs

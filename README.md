@@ -39,6 +39,8 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 - The design is above the planned 55,000 cells at `LANES` = 2. The covariance and Doppler units are being reduced, and the specification, section Size and LANES, gives the figures.
 - The weight engine and the equalizer miss 904 ps by 111 ps and 186 ps in an unplaced estimate of each module alone.
 - The scan chains are not stitched, and `scan_out` is tied low.
+- `signoff run --only lock,design,bench,mutants` passes (run `so_mut`, commit 9c49743), with six surviving mutants that still need better tests: two constant bits in the inversion engine's output saturation and flag pipeline, one bit of the weight engine's normalization magnitude, the covariance unit's return counter, the weight engine's final-write condition and the control's user-space staging condition.
+- The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`.
 
 ## Repository
 
