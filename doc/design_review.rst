@@ -33,8 +33,8 @@ is listed in ``tb/pending`` or ``signoff/pending``.
      - serious
      - Every root gate is held open while the core reset is asserted and for
        the reset tree's depth after it. The minimum reset length counts this.
-     - four-state Icarus run after reset; gate-level runs from random and
-       all-ones starts; run ``resets``
+     - run ``resets``; the four-state Icarus run after reset and the
+       gate-level runs from random and all-ones starts are not written yet
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
@@ -83,7 +83,8 @@ is listed in ``tb/pending`` or ``signoff/pending``.
        chosen, with a floor of 4 LSB of the stored mantissa; the reciprocal
        clamps arguments of zero or less.
      - run ``extremes``; the inversion engine's assertion that every D is
-       positive; the model's floating-point comparison
+       positive; the model's floating-point comparison, which misses its
+       0.25 dB bound in the extremes run (0.275 dB, listed)
    * - DR-9
      - ``s_axil_aclk`` reaches its port after ``clk`` because the SoC divides
        in a flop, so paths between the domains hold-fixed with ideal arrivals
@@ -91,8 +92,9 @@ is listed in ``tb/pending`` or ``signoff/pending``.
      - serious
      - The functional SDC gives ``s_axil_aclk`` the divider's delay range as
        source latency; the integration notes bound it.
-     - sign-off timing in ``func`` at SS and FF; listing of the paths between
-       the clocks with their hold slack at FF
+     - sign-off timing in ``func`` at SS and FF, and a listing of the paths
+       between the clocks with their hold slack at FF; not run yet, since
+       no routed database exists
    * - DR-10
      - One-beat-a-cycle estimation needs about 74 real multipliers, which
        alone exceed the 5,000 um2 of cells first assumed.
@@ -110,13 +112,14 @@ is listed in ``tb/pending`` or ``signoff/pending``.
      - minor
      - Fixed priority in each wrapper: denoiser write, then Doppler read,
        then weight-engine read.
-     - run ``workload`` (back-to-back phase, where the collisions occur)
+     - run ``workload`` (back-to-back phase, where the collisions occur);
+       the bench sees only the ports, so the collision count is not measured
    * - DR-13
      - The plan routed the estimate writes over EST_A on M5 and M7, which run
        vertically.
      - minor
      - The plan names M6.
-     - routing report of the layout run
+     - routing report of the layout run; not run yet
    * - DR-14
      - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
      - minor
