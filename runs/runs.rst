@@ -59,6 +59,16 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - 29,600 um2 with macros
+   * - ``ci_place``
+     - 4c76842
+     - global placement, legalized (the CI flow)
+     - 217,227 placed
+     -
+     -
+     - not run
+     - 4.35% of tiles at the last placer report (estimate)
+     - not routed
+     - core 264.92 x 211.95 um, 52.95% at start, 59.35% placed; SLVT 15.2%; early sign-off PARTIAL with 5 of 5 groups passed; floorplan check 10 of 10
    * - ``so_mut``
      - 9c49743
      - ``signoff run --only lock,design,bench,mutants``

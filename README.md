@@ -4,6 +4,8 @@ Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of on
 
 ![Placed layout](runs/layout_placed.png)
 
+Placement of the first full netlist, before the size cuts (run `place_run1`): the six macros and the register columns stand as the floorplan plans them.
+
 ## Running
 
 ```
@@ -21,13 +23,13 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 | setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -539 ps placed, ideal clocks, before the size cuts | `place_run1` | ea7a6c1 |
 | hold at FF | WNS >= 0 | not measured | | |
 | scan shift, eight chains | 100 MHz | not measured | | |
-| placed standard cells | about 55,000 | 300,646 before the size cuts | `place_run1` | ea7a6c1 |
-| starting utilization | 53% | 52.96% | `place_run1` | ea7a6c1 |
-| aspect ratio | 1.25:1 | 303.10 x 242.46 um, 1.250 | `place_run1` | ea7a6c1 |
-| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check) | `place_run2` | RTL between 774866d and fd4a768 |
+| placed standard cells | about 55,000 | 217,227 after the size cuts (300,646 before) | `ci_place` (`place_run1`) | 4c76842 (ea7a6c1) |
+| starting utilization | 53% | 52.95% | `ci_place` | 4c76842 |
+| aspect ratio | 1.25:1 | 264.92 x 211.95 um, 1.250 | `ci_place` | 4c76842 |
+| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check) | `ci_place` | 4c76842 |
 | signal layers | M1 to M7 | not measured | | |
 | static IR drop | 3% per rail | not measured | | |
-| SLVT share of cells | at most 35% | 13.2% of 300,434 placed cells | `place_run2` | RTL between 774866d and fd4a768 |
+| SLVT share of cells | at most 35% | 15.2% of 217,227 placed cells | `ci_place` | 4c76842 |
 | idle standard-cell power | at most 15% of full load | not measured | | |
 | scripted registers after the final ECO | within 2 um of their sites | not measured | | |
 | `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,384 | `bench_rtl` | fd4a768 |
