@@ -45,7 +45,7 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/columns.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree

@@ -238,47 +238,82 @@ record pin-sides [expr {[llength $misplaced] == 0}] \
 
 # scan chains
 # A chain runs from scan_in[k] through SI to QN of each scan flop and ends on
-# scan_out[k]. While the scan inputs drive no flop the design is unstitched.
+# scan_out[k]. It may pass a lockup latch (D to Q) and buffers that repair
+# added (A to Y). While the scan inputs drive no flop the design is unstitched.
 set chains 0
 set broken {}
 set stitched 0
+set chain_lengths {}
+set lockups 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
-    set seen {}
-    while {$net ne "NULL"} {
+    set seen [dict create]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    while {$net ne "NULL" && $net ne $out_net} {
         set next "NULL"
+        set through "NULL"
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ni $seen} {
-                set inst [$iterm getInst]
-                lappend seen $inst
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $seen $inst]} {
+                continue
+            }
+            if {$pin eq "SI" && [string match SDF* $master]} {
                 incr length
                 set next [[$inst findITerm QN] getNet]
-                break
+            } elseif {$pin eq "D" && [string match DLL* $master]} {
+                incr lockups
+                set next [[$inst findITerm Q] getNet]
+            } elseif {$pin eq "A" && [string match BUF* $master]} {
+                set through $inst
+                continue
+            } else {
+                continue
             }
+            dict set seen $inst 1
+            break
+        }
+        if {$next eq "NULL" && $through ne "NULL"} {
+            dict set seen $through 1
+            set next [[$through findITerm Y] getNet]
         }
         if {$next eq "NULL"} {
             break
         }
         set net $next
     }
+    lappend chain_lengths $length
     if {$length > 0} {
         incr stitched
-        set out [$block findBTerm "scan_out\[$chain\]"]
-        if {$out ne "NULL" && $net ne "NULL" && [$out getNet] eq $net} {
+        if {$out_net ne "NULL" && $net eq $out_net} {
             incr chains
         } else {
             lappend broken "chain $chain stops after $length flops"
         }
     }
 }
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained [tcl::mathop::+ {*}$chain_lengths]
+set sorted_lengths [lsort -integer $chain_lengths]
+set spread [expr {[lindex $sorted_lengths end] - [lindex $sorted_lengths 0]}]
 set required [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
 if {$stitched == 0} {
     record scan-chains [expr {!$required}] "unstitched"
 } else {
-    record scan-chains [expr {$chains == 8}] \
-        [expr {[llength $broken] ? "$chains of 8 chains, [join $broken {, }]" : "$chains of 8 chains"}]
+    set figure "$chains of 8 chains, $chained of $scan_flops scan flops, lengths [join $chain_lengths {, }], $lockups lockup latches"
+    if {[llength $broken]} {
+        append figure ", [join $broken {, }]"
+    }
+    record scan-chains [expr {$chains == 8 && $chained == $scan_flops && $spread <= 1 && $lockups >= 1}] $figure
 }
 
 # routing layers

@@ -1,0 +1,2 @@
+source $::env(PROJECT)/flow/stitch.tcl
+source $::env(PROJECT)/flow/checks.tcl
