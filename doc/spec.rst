@@ -116,6 +116,8 @@ Chunk schedule and stream order
      - 320 cycles a PRB, 3,200 a chunk, 349,440 a slot (63%)
    * - equalizer at ``LANES`` = 2
      - 2 cycles a resource element, 2,880 a chunk
+   * - DMRS pace
+     - one beat every fourth cycle, 957 cycles for a D(c) of 10 PRBs
 
 A slot of *P* PRBs (1 to 1,092) is sent as N = ceil(P/10) chunks. Chunk *c*
 has 10 PRBs except the last, which has P - 10(N - 1), and a chunk of *p* PRBs
@@ -141,7 +143,7 @@ steps for one chunk are:
      - Runs while
    * - reference and LS estimate
      - sequence generator, LS estimator
-     - D(c) is accepted, one DMRS beat every second cycle
+     - D(c) is accepted, one DMRS beat every fourth cycle
    * - smoothing
      - denoiser
      - two subcarriers behind the LS output
@@ -164,8 +166,10 @@ steps for one chunk are:
 The throughput goal is a 10-PRB chunk in at most 5,000 cycles in steady
 state. The figure ``chunk_cycles`` is the longest interval between the last
 output beats of X(c) and X(c+1), over eight steady-state chunks, while the
-stream is offered back to back. The design's pace is set by the inversion
-engine, 3,200 cycles for a chunk of 10 scheduled PRBs.
+stream is offered back to back. In steady state the ingress passes D(c+1)
+in 957 cycles and then X(c) in 2,880 cycles at the equalizer's pace, so the
+input stream sets the pace at about 3,850 cycles a chunk, above the 3,200
+cycles of the inversion engine.
 
 Number formats and word layouts
 ===============================
@@ -376,18 +380,22 @@ start, so a chunk's D and X use the same bank.
    * - Beat
      - Passed on when
    * - first beat of D(c)
-     - ``bank_free`` of the bank and ``d_ready``, one cycle after the
-       previous D beat. ``chunk_start`` is pulsed.
+     - ``bank_free`` of the bank, ``d_ready`` and ``d_spacing`` at 0.
+       ``chunk_start`` is pulsed.
    * - other D(c) beats
-     - ``d_ready`` and no D beat passed on in the previous cycle
+     - ``d_ready`` and ``d_spacing`` at 0
    * - X(c) beats
      - ``wgt_ready`` of the bank and ``x_ready`` of the equalizer
    * - orphan
      - dropped at once
 
-DMRS beats are therefore never passed on in two consecutive cycles, and a
-D(c) of p PRBs takes 48p - 1 cycles at the head. The estimation units rely on
-this spacing and do not check it. ``user_release`` is pulsed with the last
+``d_spacing`` is a two-bit counter that is loaded with 3 when a D beat is
+passed on and counts down to 0, so DMRS beats are at least four cycles
+apart. A D(c) of p PRBs takes 96p - 3 cycles at the head when the sequence
+generator does not hold the stream, 957 cycles for 10 PRBs. The estimation
+units rely on this spacing. Assertions in the sine table, the LS estimator,
+the denoiser and the Doppler unit check it in simulation.
+``user_release`` is pulsed with the last
 beat of the slot's last D, after which the sequence generator makes no USER
 read for that slot.
 
@@ -457,8 +465,12 @@ Sine table
 ----------
 
 ``ceq_sincos`` holds T[i] = round(32767 sin(2 pi (i + 0.5) / 1024)) for i = 0
-to 255. It looks up T[i] and T[255 - i] in one cycle and applies the quadrant
-signs in the next, with qd = ph10[9:8] and i = ph10[7:0]. No output reaches
+to 255 in one table, which is read once a cycle through one register. A
+lookup is started by ``start`` with ph10, where qd = ph10[9:8] and
+i = ph10[7:0]. T[i] is read in the start cycle and T[255 - i] in the next,
+and each value takes its quadrant sign as it leaves the register. cos and sin
+are registered three cycles after ``start`` and hold until the next lookup
+completes, so lookups must be at least two cycles apart. No output reaches
 -32,768. The Doppler unit has its own instance.
 
 .. list-table::
@@ -482,9 +494,11 @@ signs in the next, with qd = ph10[9:8] and i = ph10[7:0]. No output reaches
      - -T[255 - i]
 
 A beat is resolved in the cycle it is passed on, p R\ :sub:`zc` takes the
-next cycle, ph12 the third and the sine table two more. The input word and
+next cycle, ph12 the third and the sine table three more. The input word and
 its flags wait in one of two beat slots, used alternately, and rejoin the
-reference in the fifth cycle.
+reference on ``g_valid`` in the sixth cycle. A slot is written again only by
+the beat after next, so ``g_data``, the flags, ``g_cos`` and ``g_sin`` hold
+for four cycles from ``g_valid``, which the LS estimator relies on.
 
 LS estimator
 ============
@@ -495,12 +509,15 @@ Each antenna is multiplied by the conjugate reference:
 
 ``hQ = sat(rnd(yQ cr - yI ci, 15), 16)``
 
-Unscheduled subcarriers give 0. Eight 16x16 multipliers serve two antennas a
-cycle, antennas 0 and 1 in the cycle of ``g_valid`` and antennas 2 and 3 in
-the next. The reference is recoded into eight radix-4 Booth digits shared by
-both antennas. The first stage compresses the Booth rows of each component
-to two rows, the second adds them in 33 bits, and the third rounds and
-saturates.
+Unscheduled subcarriers give 0. Four 16x16 multipliers, one complex
+product, serve one antenna a cycle straight from the held outputs of the
+sequence generator, antenna 0 in the cycle of ``g_valid`` and antennas 1 to 3
+in the three cycles after. The reference is recoded into eight radix-4 Booth
+digits. The first stage compresses the Booth rows of each component to two
+rows, the second adds them in 33 bits, and the third rounds and saturates.
+``l_ls`` shifts by one antenna every cycle, so the four antennas line up on
+``l_valid``, six cycles after ``g_valid``, and only in that cycle. The flags
+of the beat are taken in its last antenna cycle.
 
 Denoiser
 ========
@@ -541,16 +558,27 @@ Because c0 + 2 c1 + 2 c2 = 16 in every class, the edge rule is the same as
 replacing each neighbour outside the segment by h[k]. The denoiser computes
 ``16 h[k] + c1 (x[k-1] + x[k+1] - 2 h[k]) + c2 (x[k-2] + x[k+2] - 2 h[k])``
 with that replacement, where every term is a shift and the sum fits 22 bits.
-A segment is at least 12 subcarriers long, so at most one side of the window
-is cut. Unscheduled subcarriers give 0.
+The sum is formed as six shifted rows, with c0' split in two, compressed to
+two rows and added. A segment is at least 12 subcarriers long, so at most
+one side of the window is cut. Unscheduled subcarriers give 0.
 
 LS beats enter a five-entry window that moves only on an LS beat. An output
-is started in a cycle without an LS beat and not in the cycle after another
-start, and takes antennas 0 and 1, then 2 and 3. The centre entry is started
-first. The last two subcarriers of a segment are started from entries 1 and
-0 in idle cycles, so a symbol's end never waits for the next symbol. The
-output leaves three cycles after its start on ``dn_valid``, and in the same
-cycle the smoothed word is written to EST_A or EST_B at 128 bank + k.
+is started in a cycle without an LS beat and without another output in
+progress. It filters the I and Q parts of antenna 0 in its start cycle and
+those of antennas 1 to 3 in the three cycles after. The centre entry is
+started first. The last two subcarriers of a segment are started from
+entries 1 and 0 in idle cycles, so a symbol's end never waits for the next
+symbol. An LS beat that arrives under such an early output moves the window
+by one entry, and the output follows its entry. Because LS beats are at
+least four cycles apart, a centre entry is always started in the cycle after
+it arrives and the window moves at most once under an output. Assertions
+check both.
+
+``dn_ls`` and ``dn_smoothed`` shift by one antenna every cycle. An output
+leaves five cycles after its start on ``dn_valid``, the only cycle in which
+both words and the flags are valid, and in the same cycle the smoothed word
+is written to EST_A or EST_B at 128 bank + k. Outputs are at least four
+cycles apart.
 
 Latency
 -------
@@ -561,16 +589,16 @@ Latency
 
    * - Step
      - Cycles
-   * - sine table, phase to cos and sin
-     - 2
-   * - sequence generator, beat passed on to ``g_valid``
-     - 5
-   * - LS estimator, ``g_valid`` to ``l_valid``
-     - 4
-   * - denoiser, start of an entry to ``dn_valid``
+   * - sine table, ``start`` to cos and sin
      - 3
+   * - sequence generator, beat passed on to ``g_valid``
+     - 6
+   * - LS estimator, ``g_valid`` to ``l_valid``
+     - 6
+   * - denoiser, start of an entry to ``dn_valid``
+     - 5
    * - D beat passed on to its ``dn_valid``, steady D stream
-     - 17
+     - 26
 
 Covariance unit
 ===============
@@ -597,32 +625,126 @@ real products to the sums of its PRB, exactly:
 The real part of S\ :sub:`ab` is eI\ :sub:`a` eI\ :sub:`b` + eQ\ :sub:`a`
 eQ\ :sub:`b`, and the imaginary part eQ\ :sub:`a` eI\ :sub:`b` - eI\ :sub:`a`
 eQ\ :sub:`b`. Over 12 samples a sum stays within 12 x 2^31, and both symbols
-together need 37 bits. Each value is a sum of two 16x16 products in radix-4
-Booth form, compressed by carry-save adders, and the accumulator is kept in
-carry-save form, so the only carry-propagate add is made once a PRB.
+together need 37 bits.
 
-Symbol A writes the 16 sums of PRB p as a partial in three COV words, and
-symbol B reads them back, adds its own 12 samples and writes the final word.
+Beat schedule
+-------------
+
+The unit takes a ``dn_valid`` beat at most once every four cycles, which is
+the pace of the DMRS beats at the ingress, and an assertion in the RTL checks
+the spacing. Cycles below are counted from the cycle of the beat. The
+residual is registered in that cycle and is then turned by one antenna a
+cycle, so in phase j (cycle 1 + j, j = 0 to 3) antenna position a holds
+antenna (a + j) mod 4. Four trees read fixed positions, and each forms one
+sum in every phase.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 10 30 15 15 15 15
 
-   * - Address
-     - Bits
-     - Contents
-   * - 2p
-     - [36i+35:36i], i = 0 to 6
-     - sums 0 to 6
-   * - 2p + 1
-     - [36i+35:36i], i = 0 to 6
-     - sums 7 to 13
-   * - 20 + 10 bank + p
-     - [71:0]
-     - sums 14 and 15
+   * - Tree
+     - Value
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - 0
+     - \|e\ :sub:`0`\|\ :sup:`2`
+     - S\ :sub:`00`
+     - S\ :sub:`11`
+     - S\ :sub:`22`
+     - S\ :sub:`33`
+   * - 1
+     - re e\ :sub:`0` conj(e\ :sub:`1`)
+     - re S\ :sub:`01`
+     - re S\ :sub:`12`
+     - re S\ :sub:`23`
+     - re S\ :sub:`03`
+   * - 2
+     - im e\ :sub:`0` conj(e\ :sub:`1`)
+     - im S\ :sub:`01`
+     - im S\ :sub:`12`
+     - im S\ :sub:`23`
+     - im S\ :sub:`03`
+   * - 3
+     - e\ :sub:`0` conj(e\ :sub:`2`)
+     - re S\ :sub:`02`
+     - re S\ :sub:`13`
+     - im S\ :sub:`02`
+     - im S\ :sub:`13`
 
-The third partial word uses the PRB's own final address, which is free while
-symbol A is accepted and is overwritten by the final word.
+Positions are indexed after the turn. Tree 0 is a folded squarer of the I
+and Q parts. Trees 1 to 3 each form two 16x16 products in radix-4 Booth form,
+with position 0 as the recoded operand. A product is negated by inverting
+the signs of its Booth digits. This forms the imaginary parts, and it keeps
+the orientation of S\ :sub:`ab` where the positions hold the pair in reverse
+order (tree 2 in phase 3, tree 3 in phases 2 and 3).
+
+Each tree keeps four 37-bit binary accumulators, one for each phase, and a
+sum takes three cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Work
+   * - 1 + j
+     - partial products and the running sum reduced to two rows by six
+       carry-save levels
+   * - 2 + j
+     - one 37-bit carry-propagate add
+   * - 3 + j
+     - accumulator write, and on the last beat of a PRB the load of the
+       hand-over ring
+
+The running sum is zero on the first beat of a PRB in symbol A and is the
+accumulator otherwise. An accumulator written in cycle 3 + j is read again
+in cycle 5 + j of the next beat at the earliest, so no bypass is needed.
+
+Partial sums
+------------
+
+Symbol A leaves the sums of PRB p in four COV words, one for each phase,
+with the sum of tree t at [36t+35:36t] in two's complement and zeros above
+bit 143. The words
+are written in cycles 7 to 10 after the PRB's last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Phase
+     - Address
+     - Trees 0 to 3
+   * - 0
+     - 2p
+     - S\ :sub:`00`, re S\ :sub:`01`, im S\ :sub:`01`, re S\ :sub:`02`
+   * - 1
+     - 2p + 1
+     - S\ :sub:`11`, re S\ :sub:`12`, im S\ :sub:`12`, re S\ :sub:`13`
+   * - 2
+     - 20 + 10 bank + p
+     - S\ :sub:`22`, re S\ :sub:`23`, im S\ :sub:`23`, im S\ :sub:`02`
+   * - 3
+     - 40 + 10 bank + p
+     - S\ :sub:`33`, re S\ :sub:`03`, im S\ :sub:`03`, im S\ :sub:`13`
+
+The third and fourth words use the PRB's own covariance and inverse
+addresses. Both are free from the start of the chunk until the PRB's final
+word is written, because a chunk enters its bank only after the chunk two
+before it has left the output, and the inversion engine takes PRB p only
+after its final word. The final word and the inverse overwrite them later.
+
+In symbol B the accumulators are preloaded instead of cleared. After the last
+beat of a PRB the unit reads the four words of the PRB that comes next in
+symbol B, one in each of cycles 1 to 4. Each word returns in cycle 3 + j and
+replaces the accumulator write of phase j, while the beat's own sums go only
+to the hand-over ring. The last beat of symbol A preloads PRB 0, and the last
+beat of PRB p in symbol B preloads PRB p + 1. Nothing is read after the last
+beat of a chunk, nor after symbol A of a chunk of one PRB, whose accumulators
+already hold the symbol A sums of PRB 0. The unit takes the end of each
+symbol from ``dn_last``.
 
 Exponent and loading
 --------------------
@@ -642,6 +764,54 @@ most about 2.6 LSB, so the 4 LSB floor keeps the stored matrix positive
 definite for covariances of rank one or two. One interferer equal on all
 antennas at full scale, for example, gives E = 23, diagonal mantissas of
 6,148 and off-diagonal mantissas of 6,144, whose smallest eigenvalue is 4.
+
+Normalization
+-------------
+
+The last beat of a PRB also loads its 16 sums into a ring of 16 registers of
+37 bits, and when the load is complete the sum of tree t in phase j stands at
+position 4t + j. The ring shifts by one position every cycle and a serial
+datapath reads position 0, so the sums pass in the order of trees 0, 1, 2
+and 3, after which the diagonals come round again. Odd positions hold the
+inverted value, because the ASAP7 flops have only an inverted output and a
+plain shift would need an inverter a bit. In symbol B the datapath runs
+steps 0 to 22, step k in cycle 7 + k after the PRB's last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Work
+   * - 0 to 3
+     - S\ :sub:`aa` + L for a = 0 to 3
+   * - 1 to 4
+     - leading one of each, E kept as the largest
+   * - 5
+     - lam = max(L, 2^(E+2))
+   * - 4 to 19
+     - the twelve off-diagonal sums, then S\ :sub:`aa` + lam
+   * - 6 to 21
+     - each mantissa written back into the ring at position 13
+   * - 22
+     - final word written to 20 + 10 bank + p
+
+A value of steps 4 to 19 passes three registers: the add, the doubled value
+shifted right by E with a sticky bit, and ``ceq_round`` by two places to a
+16-bit signed mantissa. One adder, one shifter and one rounder serve the whole PRB. A
+diagonal takes the low 14 bits of the signed mantissa. This equals
+usat(rnd(S\ :sub:`aa` + lam, E), 14) because the loaded diagonal rounds to 0
+to 8,196, and an assertion checks the range. The mantissa of step k replaces
+its own value, so in step 22 it stands at ring position k - 6 modulo 16, from
+where it is wired to its field of the word.
+
+The final word is granted 29 cycles after the PRB's last beat, and
+``cov_prb_done`` follows one cycle later. The next PRB's last beat comes at
+least 48 cycles later, so the ring, the datapath and the COV requests of two
+PRBs never overlap. The requests come from flops and have the first priority
+on COV, so each is granted in the cycle it is made. The RTL asserts that a
+returning preload word is valid, that the ring is never loaded during the
+datapath's steps and that every request is granted.
 
 PRB information
 ---------------
@@ -713,9 +883,7 @@ typed into ``ceq_cov`` as a case table.
 
 Every PRB of a chunk gets a final word, an information entry and a
 ``cov_prb_done`` pulse, in PRB order, whether scheduled or not.
-``cov_chunk_done`` follows one cycle after the last one. The final word of a
-PRB is granted 18 cycles after its last beat (19 when it meets the previous
-PRB's final write).
+``cov_chunk_done`` follows one cycle after the last one.
 
 Doppler unit
 ============
@@ -725,10 +893,16 @@ and accumulates
 
 ``C += sum over a of B_a conj(A_a)``
 
-with exact products in 41-bit accumulators for each part, using the Booth
-and carry-save structure of the covariance unit. A beat whose read is
-refused waits in a queue of four, and since the denoiser never writes EST_A
-during symbol B, no read is refused in the design.
+in which every component of both words is first rounded to 8 bits,
+sat(rnd(x, 8), 8). The products are exact, and each part is accumulated in 25
+bits, because neither part of C reaches 2^24 in magnitude for 120
+subcarriers.
+
+The read is requested in the cycle of the beat's ``dn_valid``. The denoiser
+writes EST_A only with symbol A beats, never in that cycle, so the read is
+always granted, and an assertion checks the grant. The rounded B word waits
+for the A word, and both then pass one antenna a cycle through two sums of
+two radix-4 Booth products of 8 by 8 bits, one for each part of C.
 
 Angle
 -----
@@ -801,14 +975,16 @@ symbol s at slot symbol l(s) is
 with 3641 = round(65536 / 18). ``sincos(a16)`` is the sine table at
 ph10 = a16 >> 6, and a phasor is stored as {sin[31:16], cos[15:0]}. The unit
 computes m = 3641 theta16 once and steps the angle from 13m down by 2m a
-symbol. Each bank holds 13 phasors, ramp(0) to ramp(11) and P in entry 12,
-read combinationally by the weight engine (P) and the equalizer (ramp).
+symbol, with one sine-table lookup every second cycle. Each bank holds 13
+phasors, ramp(0) to ramp(11) and P in entry 12, read combinationally by the
+weight engine (P) and the equalizer (ramp).
 
 The unit writes a bank only while ``eq_bank_free`` of that bank is set, so
 the phasors of chunk c+1 never overwrite those that X(c-1) still uses.
-``dop_done`` pulses one cycle after the last phasor is written, 23 cycles
-after the last beat when symbol B has no scheduled subcarrier, 28 when C = 0
-and at most 69 otherwise.
+``dop_done`` pulses one cycle after the last phasor is written. Counted from
+the ``dn_valid`` of the last beat of symbol B, it comes 36 cycles later when
+symbol B has no scheduled subcarrier, 43 when C = 0 and at most 85
+otherwise.
 
 Inversion engine
 ================

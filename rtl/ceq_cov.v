@@ -44,89 +44,73 @@ module ceq_cov (
     output reg          cov_bank
 );
 
-    localparam FIELD_W = 36;
-    localparam TOTAL_W = 37;
+    localparam WIDTH = 37;
+    localparam PARTIAL_W = 36;
+    localparam LEVELS = 6;
     localparam INFO_W = 11;
-    localparam ROWS = 22;
-    localparam LEVELS = 4;
-    localparam PRODUCT_ROWS = 5;
-    localparam SUM_ROWS = 6;
-    localparam SUM_LEVELS = 3;
 
-    // operand selection for the 16 sums: diagonal, then re and im of each pair
-    function integer pair_first;
-        input integer pair;
-        begin
-            pair_first = (pair < 3) ? 0 : ((pair < 5) ? 1 : 2);
-        end
-    endfunction
+    // -2^17 x 21845 modulo 2^37: the sign-extension constants of both products
+    localparam [WIDTH-1:0] BOOTH_CONSTANT = 37'h1F55560000;
 
-    function integer pair_second;
-        input integer pair;
-        begin
-            case (pair)
-                0: pair_second = 1;
-                1: pair_second = 2;
-                3: pair_second = 2;
-                default: pair_second = 3;
-            endcase
-        end
-    endfunction
+    // -2 (2^31 - 2^16) modulo 2^37: the sign terms of two squares
+    localparam [WIDTH-1:0] SQUARE_CONSTANT = 37'h1F00020000;
 
-    function integer operand;
-        input integer value;
-        input integer position;
-        integer a;
-        integer b;
-        integer imag;
-        begin
-            if (value < 4) begin
-                operand = (position < 2) ? 2 * value : 2 * value + 1;
-            end else begin
-                a = pair_first((value - 4) / 2);
-                b = pair_second((value - 4) / 2);
-                imag = (value - 4) % 2;
-                case (position)
-                    0: operand = (imag == 1) ? 2 * a + 1 : 2 * a;
-                    1: operand = 2 * b;
-                    2: operand = (imag == 1) ? 2 * a : 2 * a + 1;
-                    default: operand = 2 * b + 1;
-                endcase
-            end
-        end
-    endfunction
-
-    // radix-4 booth rows of x y with the multiplicand offset to unsigned (x = xo - 2^15), so
-    // that no row needs sign extension; the constant parts are collected in one row per sum
-    function [10*FIELD_W-1:0] booth_rows;
+    // radix-4 booth rows of x y, or of -x y when negate is set; each row carries the
+    // negation bit of the row below it
+    function [8*WIDTH-1:0] product_rows;
         input [15:0] x;
         input [15:0] y;
-        reg [15:0] x_offset;
-        reg [16:0] y_extended;
-        reg [16:0] magnitude;
-        reg [FIELD_W-1:0] row;
-        reg [FIELD_W-1:0] signs;
-        reg one;
-        reg two;
-        reg negative;
+        input        negate;
+        reg [16:0]      y_extended;
+        reg [16:0]      magnitude;
+        reg [16:0]      pattern;
+        reg [WIDTH-1:0] row;
+        reg             negative;
+        reg             previous;
+        reg             one;
+        reg             two;
         integer i;
         begin
-            x_offset = x ^ 16'h8000;
             y_extended = {y, 1'b0};
-            signs = {FIELD_W{1'b0}};
-            booth_rows = {10*FIELD_W{1'b0}};
+            previous = 1'b0;
+            product_rows = {8*WIDTH{1'b0}};
             for (i = 0; i < 8; i = i + 1) begin
-                negative = y_extended[2*i+2];
+                negative = y_extended[2*i+2] ^ negate;
                 one = y_extended[2*i+1] ^ y_extended[2*i];
-                two = (negative & ~y_extended[2*i+1] & ~y_extended[2*i]) |
-                      (~negative & y_extended[2*i+1] & y_extended[2*i]);
-                magnitude = one ? {1'b0, x_offset} : (two ? {x_offset, 1'b0} : 17'd0);
-                row = {{(FIELD_W-18){1'b0}}, ~negative, magnitude ^ {17{negative}}};
-                booth_rows[FIELD_W*i +: FIELD_W] = row << (2*i);
-                signs[2*i] = negative;
+                two = (y_extended[2*i+2] & ~y_extended[2*i+1] & ~y_extended[2*i]) |
+                      (~y_extended[2*i+2] & y_extended[2*i+1] & y_extended[2*i]);
+                magnitude = one ? {x[15], x} : (two ? {x, 1'b0} : 17'd0);
+                pattern = magnitude ^ {17{negative}};
+                row = {{(WIDTH-17){1'b0}}, ~pattern[16], pattern[15:0]} << (2*i);
+                if (i > 0) begin
+                    row = row | ({{(WIDTH-1){1'b0}}, previous} << (2*i-2));
+                end
+                product_rows[WIDTH*i +: WIDTH] = row;
+                previous = negative;
             end
-            booth_rows[FIELD_W*8 +: FIELD_W] = signs;
-            booth_rows[FIELD_W*9 +: FIELD_W] = {{(FIELD_W-31){1'b0}}, y ^ 16'h7FFF, 15'd0};
+        end
+    endfunction
+
+    // folded square of a signed value: x_i x_j (i < j < 15) at i + j + 1, x_i at 2i, and the
+    // sign terms -x_15 x_i at i + 16 as inverted bits; rows i and i + 9 share one row
+    function [9*WIDTH-1:0] square_rows;
+        input [15:0] x;
+        reg [WIDTH-1:0] row;
+        integer i;
+        integer j;
+        begin
+            square_rows = {9*WIDTH{1'b0}};
+            for (i = 0; i < 15; i = i + 1) begin
+                row = {{(WIDTH-1){1'b0}}, x[i]} << (2*i);
+                for (j = i + 1; j < 15; j = j + 1) begin
+                    row = row | ({{(WIDTH-1){1'b0}}, x[i] & x[j]} << (i+j+1));
+                end
+                row = row | ({{(WIDTH-1){1'b0}}, ~(x[15] & x[i])} << (i+16));
+                if (i == 13) begin
+                    row = row | ({{(WIDTH-1){1'b0}}, x[15]} << 30);
+                end
+                square_rows[WIDTH*(i%9) +: WIDTH] = square_rows[WIDTH*(i%9) +: WIDTH] | row;
+            end
         end
     endfunction
 
@@ -142,9 +126,47 @@ module ceq_cov (
         end
     endfunction
 
-    // residual, held for the two cycles of a beat
+    // tail step, less 4, in which off-diagonal sum 4 + index is rounded
+    function integer sum_slot;
+        input integer index;
+        begin
+            case (index)
+                0: sum_slot = 0;
+                1: sum_slot = 4;
+                2: sum_slot = 8;
+                3: sum_slot = 10;
+                4: sum_slot = 3;
+                5: sum_slot = 7;
+                6: sum_slot = 1;
+                7: sum_slot = 5;
+                8: sum_slot = 9;
+                9: sum_slot = 11;
+                10: sum_slot = 2;
+                default: sum_slot = 6;
+            endcase
+        end
+    endfunction
+
+    function [5:0] word_address;
+        input [1:0] word;
+        input [3:0] prb;
+        input       bank;
+        begin
+            case (word)
+                2'd0: word_address = {1'b0, prb, 1'b0};
+                2'd1: word_address = {1'b0, prb, 1'b1};
+                2'd2: word_address = {2'b00, prb} + (bank ? 6'd30 : 6'd20);
+                default: word_address = {2'b00, prb} + (bank ? 6'd50 : 6'd40);
+            endcase
+        end
+    endfunction
+
+    // residual and beat flags
     wire [6:0] prb_base = {dn_prb, 3'b000} + {1'b0, dn_prb, 2'b00};
     wire [6:0] prb_offset = dn_k - prb_base;
+    wire       beat_first = (prb_offset == 7'd0);
+    wire       beat_last = (prb_offset == 7'd11);
+    wire       preload_wanted = dn_symbol ? !dn_last : (dn_last && dn_prb != 4'd0);
     wire [127:0] error_next;
 
     genvar c;
@@ -159,518 +181,441 @@ module ceq_cov (
         end
     endgenerate
 
+    // The residual turns by one antenna a cycle, so each tree sees a fixed pair of
+    // antenna positions and covers four sums in the four phases of a beat.
     reg [127:0] error;
-    reg         error_valid;
-    reg         error_second;
-    reg         error_symbol;
     reg         error_first;
     reg         error_last;
-    reg         error_chunk_last;
-    reg         error_bank;
-    reg [3:0]   error_prb;
-    reg         error_scheduled;
-    reg [5:0]   error_user;
-    reg [1:0]   error_class;
-    reg         error_seg_start;
-    reg         error_seg_end;
+    reg         error_symbol;
+    reg         error_preload;
 
     always @(posedge clk) begin
-        if (rst) begin
-            error_valid <= 1'b0;
-            error_second <= 1'b0;
-        end else begin
-            error_valid <= dn_valid;
-            error_second <= error_valid;
-        end
         if (dn_valid) begin
             error <= error_next;
+            error_first <= beat_first;
+            error_last <= beat_last;
             error_symbol <= dn_symbol;
-            error_first <= (prb_offset == 7'd0);
-            error_last <= (prb_offset == 7'd11);
-            error_chunk_last <= dn_last;
-            error_bank <= dn_bank;
-            error_prb <= dn_prb;
-            error_scheduled <= dn_scheduled;
-            error_user <= dn_user;
-            error_class <= dn_class;
-            error_seg_start <= dn_seg_start;
-            error_seg_end <= dn_seg_end;
+            error_preload <= beat_last && preload_wanted;
+        end else begin
+            error <= {error[31:0], error[127:32]};
         end
     end
 
-    // product stage: the first cycle of a beat forms sums 0..7, the second sums 8..15
-    reg        product_valid;
-    reg        product_phase;
-    reg        product_first;
-    reg        product_last;
-    reg        product_symbol;
-    reg        product_chunk_last;
-    reg        product_bank;
-    reg [3:0]  product_prb;
-    reg        product_seg_end;
-    reg        accumulate_done;
+    // phase pipeline
+    reg [3:0] p0_phase;
+    reg [3:0] p1_phase;
+    reg [3:0] p2_phase;
+    reg       p1_last;
+    reg       p1_symbol;
+    reg       p1_preload;
+    reg       p2_last;
+    reg       p2_symbol;
+    reg       p2_preload;
 
     always @(posedge clk) begin
         if (rst) begin
-            product_valid <= 1'b0;
-            accumulate_done <= 1'b0;
+            p0_phase <= 4'd0;
+            p1_phase <= 4'd0;
+            p2_phase <= 4'd0;
         end else begin
-            product_valid <= error_valid || error_second;
-            accumulate_done <= product_valid && product_phase && product_last;
+            p0_phase <= {p0_phase[2:0], dn_valid};
+            p1_phase <= p0_phase;
+            p2_phase <= p1_phase;
         end
-        product_phase <= error_second;
-        product_first <= error_first;
-        product_last <= error_last;
-        if (error_second) begin
-            product_symbol <= error_symbol;
-            product_chunk_last <= error_chunk_last;
-            product_bank <= error_bank;
-            product_prb <= error_prb;
-            product_seg_end <= error_seg_end;
-        end
+        p1_last <= error_last;
+        p1_symbol <= error_symbol;
+        p1_preload <= error_preload;
+        p2_last <= p1_last;
+        p2_symbol <= p1_symbol;
+        p2_preload <= p1_preload;
     end
 
-    // prb information follows the beats
-    reg        sum_scheduled;
-    reg [5:0]  sum_user;
-    reg [1:0]  sum_class;
-    reg        sum_seg_start;
+    wire clear = error_first && !error_symbol;
+    wire p2_active = |p2_phase;
+    wire capture = p2_active && p2_last;
 
-    always @(posedge clk) begin
-        if (error_second && error_first) begin
-            sum_scheduled <= error_scheduled;
-            sum_user <= error_user;
-            sum_class <= error_class;
-            sum_seg_start <= error_seg_start;
-        end
-    end
+    // antenna positions 0, 1 and 2 of the turning residual
+    wire [15:0] i0 = error[15:0];
+    wire [15:0] q0 = error[31:16];
+    wire [15:0] i1 = error[47:32];
+    wire [15:0] q1 = error[63:48];
+    wire [15:0] i2 = error[79:64];
+    wire [15:0] q2 = error[95:80];
 
-    // hand-over register of a finished prb; in symbol B the partial of symbol A is added in place
-    reg                done_full;
-    reg                done_symbol;
-    reg                done_chunk_last;
-    reg                done_bank;
-    reg [3:0]          done_prb;
-    reg [INFO_W-1:0]   done_info;
-    reg [1:0]          issue_count;
-    reg [1:0]          return_count;
+    wire late = p0_phase[2] || p0_phase[3];
 
-    wire done_capture = accumulate_done;
-
-    always @(posedge clk) begin
-        if (done_capture) begin
-            done_symbol <= product_symbol;
-            done_chunk_last <= product_chunk_last;
-            done_bank <= product_bank;
-            done_prb <= product_prb;
-            if (sum_scheduled) begin
-                done_info <= {1'b1, sum_user, sum_class, sum_seg_start, product_seg_end};
-            end else begin
-                done_info <= {INFO_W{1'b0}};
-            end
-        end
-    end
-
-    wire [16*FIELD_W-1:0] accumulated;
-    wire [16*TOTAL_W-1:0] done_fields;
+    wire [4*WIDTH-1:0] totals;
 
     genvar t;
     genvar level;
     genvar group;
     generate
-        for (t = 0; t < 8; t = t + 1) begin : g_tree
-            localparam X1_EARLY = operand(t, 0);
-            localparam Y1_EARLY = operand(t, 1);
-            localparam X2_EARLY = operand(t, 2);
-            localparam Y2_EARLY = operand(t, 3);
-            localparam X1_LATE = operand(t + 8, 0);
-            localparam Y1_LATE = operand(t + 8, 1);
-            localparam X2_LATE = operand(t + 8, 2);
-            localparam Y2_LATE = operand(t + 8, 3);
-            localparam SUBTRACT_EARLY = (t >= 4) && (t % 2 == 1);
-            localparam SUBTRACT_LATE = (t % 2 == 1);
+        for (t = 0; t < 4; t = t + 1) begin : g_tree
+            // running sum of the phase: zero on the first beat of a prb in symbol A, else the
+            // accumulator, which symbol B has preloaded with the prb's symbol A partial
+            reg  [4*WIDTH-1:0] accumulator;
+            wire [WIDTH-1:0]   running = ({WIDTH{p0_phase[0]}} & accumulator[0 +: WIDTH]) |
+                                         ({WIDTH{p0_phase[1]}} & accumulator[WIDTH +: WIDTH]) |
+                                         ({WIDTH{p0_phase[2]}} & accumulator[2*WIDTH +: WIDTH]) |
+                                         ({WIDTH{p0_phase[3]}} & accumulator[3*WIDTH +: WIDTH]);
+            wire [WIDTH-1:0]   running_used = clear ? {WIDTH{1'b0}} : running;
 
-            wire subtract = error_second ? SUBTRACT_LATE : SUBTRACT_EARLY;
-            wire [FIELD_W-1:0] constant = subtract ? 36'hE2AAC8000 : 36'hE2AAD0000;
+            localparam ROWS = (t == 0) ? 19 : 18;
 
-            // x1 y1 - x2 y2 is taken as x1 y1 + (~x2) y2 + y2
-            wire [15:0] x1 = error_second ? error[16*X1_LATE +: 16] : error[16*X1_EARLY +: 16];
-            wire [15:0] y1 = error_second ? error[16*Y1_LATE +: 16] : error[16*Y1_EARLY +: 16];
-            wire [15:0] x2 = error_second ? error[16*X2_LATE +: 16] : error[16*X2_EARLY +: 16];
-            wire [15:0] y2 = error_second ? error[16*Y2_LATE +: 16] : error[16*Y2_EARLY +: 16];
-            wire [15:0] x2_used = x2 ^ {16{subtract}};
-            wire [FIELD_W-1:0] correction = subtract ? {{(FIELD_W-16){1'b0}}, y2 ^ 16'h8000} : {FIELD_W{1'b0}};
-
-            // partial products compressed to five rows
             // rows past each level's count are zero and unread
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [FIELD_W*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
+            wire [WIDTH*ROWS*(LEVELS+1)-1:0] tree /* verilator split_var */;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            assign tree[FIELD_W*ROWS-1:0] = {constant, correction, booth_rows(x2_used, y2), booth_rows(x1, y1)};
+            // tree 0: S00 S11 S22 S33, tree 1: re 01 12 23 03, tree 2: im 01 12 23 03,
+            // tree 3: re 02 13, im 02 13
+            if (t == 0) begin : g_square
+                wire [9*WIDTH-1:0] first_rows = square_rows(i0);
+                wire [9*WIDTH-1:0] second_rows = square_rows(q0);
+
+                assign tree[WIDTH*ROWS-1:0] = {running_used, second_rows,
+                                               first_rows[9*WIDTH-1:WIDTH], first_rows[WIDTH-1:0] | SQUARE_CONSTANT};
+            end else begin : g_booth
+                wire [15:0] x1;
+                wire [15:0] y1;
+                wire [15:0] x2;
+                wire [15:0] y2;
+                wire        negate1;
+                wire        negate2;
+
+                // Position 0 is booth-recoded and positions 1 and 2 are the multiplicands,
+                // which keeps the fanout of every residual bit near 40.
+                if (t == 1) begin : g_real
+                    assign x1 = i1;
+                    assign y1 = i0;
+                    assign x2 = q1;
+                    assign y2 = q0;
+                    assign negate1 = 1'b0;
+                    assign negate2 = 1'b0;
+                end else if (t == 2) begin : g_imaginary
+                    assign x1 = i1;
+                    assign y1 = q0;
+                    assign x2 = q1;
+                    assign y2 = i0;
+                    assign negate1 = p0_phase[3];
+                    assign negate2 = !p0_phase[3];
+                end else begin : g_across
+                    assign x1 = i2;
+                    assign y1 = late ? q0 : i0;
+                    assign x2 = q2;
+                    assign y2 = late ? i0 : q0;
+                    assign negate1 = late;
+                    assign negate2 = 1'b0;
+                end
+
+                wire [8*WIDTH-1:0] first_rows = product_rows(x1, y1, negate1);
+                wire [8*WIDTH-1:0] second_rows = product_rows(x2, y2, negate2);
+                wire first_sign = y1[15] ^ negate1;
+                wire second_sign = y2[15] ^ negate2;
+                wire [WIDTH-1:0] sign_row = {{(WIDTH-16){1'b0}}, first_sign & second_sign, first_sign ^ second_sign, 14'd0};
+
+                assign tree[WIDTH*ROWS-1:0] = {running_used, sign_row, second_rows,
+                                               first_rows[8*WIDTH-1:WIDTH], first_rows[WIDTH-1:0] | BOOTH_CONSTANT};
+            end
 
             for (level = 0; level < LEVELS; level = level + 1) begin : g_level
                 localparam IN_ROWS = rows_after(ROWS, level);
                 localparam GROUPS = IN_ROWS / 3;
                 localparam OUT_ROWS = rows_after(ROWS, level + 1);
-                localparam IN_BASE = FIELD_W * ROWS * level;
-                localparam OUT_BASE = FIELD_W * ROWS * (level + 1);
+                localparam IN_BASE = WIDTH * ROWS * level;
+                localparam OUT_BASE = WIDTH * ROWS * (level + 1);
 
                 for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-                    wire [FIELD_W-1:0] a = tree[IN_BASE + FIELD_W*(3*group) +: FIELD_W];
-                    wire [FIELD_W-1:0] b = tree[IN_BASE + FIELD_W*(3*group+1) +: FIELD_W];
-                    wire [FIELD_W-1:0] d = tree[IN_BASE + FIELD_W*(3*group+2) +: FIELD_W];
-                    assign tree[OUT_BASE + FIELD_W*(2*group) +: FIELD_W] = a ^ b ^ d;
-                    assign tree[OUT_BASE + FIELD_W*(2*group+1) +: FIELD_W] = ((a & b) | (a & d) | (b & d)) << 1;
+                    wire [WIDTH-1:0] a = tree[IN_BASE + WIDTH*(3*group) +: WIDTH];
+                    wire [WIDTH-1:0] b = tree[IN_BASE + WIDTH*(3*group+1) +: WIDTH];
+                    wire [WIDTH-1:0] d = tree[IN_BASE + WIDTH*(3*group+2) +: WIDTH];
+                    assign tree[OUT_BASE + WIDTH*(2*group) +: WIDTH] = a ^ b ^ d;
+                    assign tree[OUT_BASE + WIDTH*(2*group+1) +: WIDTH] = ((a & b) | (a & d) | (b & d)) << 1;
                 end
 
                 if (IN_ROWS > 3 * GROUPS) begin : g_pass
-                    assign tree[OUT_BASE + FIELD_W*2*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)] =
-                           tree[IN_BASE + FIELD_W*3*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)];
+                    assign tree[OUT_BASE + WIDTH*2*GROUPS +: WIDTH*(IN_ROWS-3*GROUPS)] =
+                           tree[IN_BASE + WIDTH*3*GROUPS +: WIDTH*(IN_ROWS-3*GROUPS)];
                 end
-                assign tree[OUT_BASE + FIELD_W*OUT_ROWS +: FIELD_W*(ROWS-OUT_ROWS)] = {FIELD_W*(ROWS-OUT_ROWS){1'b0}};
+                assign tree[OUT_BASE + WIDTH*OUT_ROWS +: WIDTH*(ROWS-OUT_ROWS)] = {WIDTH*(ROWS-OUT_ROWS){1'b0}};
             end
 
-            reg [FIELD_W*PRODUCT_ROWS-1:0] product_rows;
+            reg [WIDTH-1:0] sum_row;
+            reg [WIDTH-1:0] carry_row;
 
             always @(posedge clk) begin
-                product_rows <= tree[FIELD_W*ROWS*LEVELS +: FIELD_W*PRODUCT_ROWS];
+                sum_row <= tree[WIDTH*ROWS*LEVELS +: WIDTH];
+                carry_row <= tree[WIDTH*ROWS*LEVELS+WIDTH +: WIDTH];
             end
 
-            // accumulation over the 12 subcarriers of a prb: five rows and the running sum to two,
-            // then one carry-propagate add
-            reg  [FIELD_W-1:0] early_sum;
-            reg  [FIELD_W-1:0] late_sum;
-            wire [FIELD_W-1:0] running = product_first ? {FIELD_W{1'b0}} : (product_phase ? late_sum : early_sum);
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [FIELD_W*SUM_ROWS*(SUM_LEVELS+1)-1:0] sum_tree /* verilator split_var */;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            assign sum_tree[FIELD_W*SUM_ROWS-1:0] = {running, product_rows};
-
-            for (level = 0; level < SUM_LEVELS; level = level + 1) begin : g_sum_level
-                localparam IN_ROWS = rows_after(SUM_ROWS, level);
-                localparam GROUPS = IN_ROWS / 3;
-                localparam OUT_ROWS = rows_after(SUM_ROWS, level + 1);
-                localparam IN_BASE = FIELD_W * SUM_ROWS * level;
-                localparam OUT_BASE = FIELD_W * SUM_ROWS * (level + 1);
-
-                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-                    wire [FIELD_W-1:0] a = sum_tree[IN_BASE + FIELD_W*(3*group) +: FIELD_W];
-                    wire [FIELD_W-1:0] b = sum_tree[IN_BASE + FIELD_W*(3*group+1) +: FIELD_W];
-                    wire [FIELD_W-1:0] d = sum_tree[IN_BASE + FIELD_W*(3*group+2) +: FIELD_W];
-                    assign sum_tree[OUT_BASE + FIELD_W*(2*group) +: FIELD_W] = a ^ b ^ d;
-                    assign sum_tree[OUT_BASE + FIELD_W*(2*group+1) +: FIELD_W] = ((a & b) | (a & d) | (b & d)) << 1;
-                end
-
-                if (IN_ROWS > 3 * GROUPS) begin : g_pass
-                    assign sum_tree[OUT_BASE + FIELD_W*2*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)] =
-                           sum_tree[IN_BASE + FIELD_W*3*GROUPS +: FIELD_W*(IN_ROWS-3*GROUPS)];
-                end
-                assign sum_tree[OUT_BASE + FIELD_W*OUT_ROWS +: FIELD_W*(SUM_ROWS-OUT_ROWS)] = {FIELD_W*(SUM_ROWS-OUT_ROWS){1'b0}};
-            end
-
-            wire [FIELD_W-1:0] next_sum = sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS +: FIELD_W] +
-                                          sum_tree[FIELD_W*SUM_ROWS*SUM_LEVELS+FIELD_W +: FIELD_W];
+            // one carry-propagate add a sum, registered before the accumulator so that a
+            // preload read issued from flops after the last beat returns in time to replace it
+            reg [WIDTH-1:0] total;
 
             always @(posedge clk) begin
-                if (product_valid && !product_phase) begin
-                    early_sum <= next_sum;
-                end
-                if (product_valid && product_phase) begin
-                    late_sum <= next_sum;
+                total <= sum_row + carry_row;
+            end
+
+            wire [WIDTH-1:0] partial = {cov_rdata[PARTIAL_W*t+PARTIAL_W-1], cov_rdata[PARTIAL_W*t +: PARTIAL_W]};
+            wire [WIDTH-1:0] accumulator_next = p2_preload ? partial : total;
+
+            integer phase;
+
+            always @(posedge clk) begin
+                for (phase = 0; phase < 4; phase = phase + 1) begin
+                    if (p2_phase[phase]) begin
+                        accumulator[WIDTH*phase +: WIDTH] <= accumulator_next;
+                    end
                 end
             end
 
-            assign accumulated[FIELD_W*t +: FIELD_W] = early_sum;
-            assign accumulated[FIELD_W*(t+8) +: FIELD_W] = late_sum;
+            assign totals[WIDTH*t +: WIDTH] = total;
         end
     endgenerate
 
-    // symbol B: each returning partial word adds its seven fields to the hand-over register
-    wire [7*TOTAL_W-1:0] restored;
+    // Hand-over ring of 16 sums, shifting every cycle. The last beat of a prb loads tree t's
+    // four sums at position 4t + 3 in its four phases, and the ring then turns them past
+    // position 0: the diagonals first, then trees 1, 2 and 3, then the diagonals again.
+    // Odd positions hold the value inverted, because the ASAP7 flops have only an inverted
+    // output and a plain shift would cost an inverter a bit.
+    reg [16*WIDTH-1:0] ring;
+    wire [15:0]        mantissa;
+    wire               mantissa_valid;
+    integer position;
 
-    genvar v;
-    generate
-        for (v = 0; v < 7; v = v + 1) begin : g_restore
-            wire [TOTAL_W-1:0] first_word = done_fields[TOTAL_W*v +: TOTAL_W];
-            wire [TOTAL_W-1:0] second_word = done_fields[TOTAL_W*(v+7) +: TOTAL_W];
-            wire [TOTAL_W-1:0] third_word = (v < 2) ? done_fields[TOTAL_W*((v+14)%16) +: TOTAL_W] : {TOTAL_W{1'b0}};
-            wire [TOTAL_W-1:0] own = (return_count == 2'd0) ? first_word :
-                                     ((return_count == 2'd1) ? second_word : third_word);
-            wire [FIELD_W-1:0] partial = cov_rdata[FIELD_W*v +: FIELD_W];
-            assign restored[TOTAL_W*v +: TOTAL_W] = own + {partial[FIELD_W-1], partial};
+    always @(posedge clk) begin
+        for (position = 0; position < 16; position = position + 1) begin
+            if (position % 4 == 3 && capture) begin
+                ring[WIDTH*position +: WIDTH] <= ~totals[WIDTH*(position/4) +: WIDTH];
+            end else if (position == 13 && mantissa_valid) begin
+                ring[WIDTH*position +: WIDTH] <= ~{ring[WIDTH*14+16 +: WIDTH-16], mantissa};
+            end else begin
+                ring[WIDTH*position +: WIDTH] <= ~ring[WIDTH*((position+1)%16) +: WIDTH];
+            end
         end
-
-        for (v = 0; v < 16; v = v + 1) begin : g_done
-            localparam integer WORD = v / 7;
-            localparam integer SLOT = v % 7;
-
-            reg [TOTAL_W-1:0] done;
-
-            always @(posedge clk) begin
-                if (done_capture) begin
-                    done <= {accumulated[FIELD_W*v+FIELD_W-1], accumulated[FIELD_W*v +: FIELD_W]};
-                end else if (cov_rvalid && return_count == WORD[1:0]) begin
-                    done <= restored[TOTAL_W*SLOT +: TOTAL_W];
-                end
-            end
-
-            assign done_fields[TOTAL_W*v +: TOTAL_W] = done;
-        end
-    endgenerate
-
-    // cov port: the final write goes first, the partial traffic waits
-    reg          final_full;
-    reg  [255:0] final_word;
-    reg  [3:0]   final_prb;
-    reg          final_bank;
-    reg          final_chunk_last;
-    reg  [INFO_W-1:0] final_info;
-
-    wire       sequence_req = done_full && (issue_count != 2'd3);
-    wire       sequence_gnt = cov_gnt && sequence_req && !final_full;
-    wire       final_gnt = cov_gnt && final_full;
-    wire [5:0] partial_base = {2'b00, done_prb} + (done_bank ? 6'd30 : 6'd20);
-    wire [5:0] final_base = {2'b00, final_prb} + (final_bank ? 6'd30 : 6'd20);
-
-    reg [5:0]   partial_addr;
-    reg [255:0] partial_word;
-
-    integer field;
-
-    always @(*) begin
-        partial_word = 256'd0;
-        case (issue_count)
-            2'd0: begin
-                partial_addr = {1'b0, done_prb, 1'b0};
-                for (field = 0; field < 7; field = field + 1) begin
-                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*field +: FIELD_W];
-                end
-            end
-            2'd1: begin
-                partial_addr = {1'b0, done_prb, 1'b1};
-                for (field = 0; field < 7; field = field + 1) begin
-                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*(field+7) +: FIELD_W];
-                end
-            end
-            default: begin
-                partial_addr = partial_base;
-                for (field = 0; field < 2; field = field + 1) begin
-                    partial_word[FIELD_W*field +: FIELD_W] = done_fields[TOTAL_W*(field+14) +: FIELD_W];
-                end
-            end
-        endcase
     end
 
-    assign cov_req = sequence_req || final_full;
-    assign cov_we = final_full || !done_symbol;
-    assign cov_addr = final_full ? final_base : partial_addr;
-    assign cov_wdata = final_full ? final_word : partial_word;
+    wire [WIDTH-1:0] head = ring[0 +: WIDTH];
 
-    reg total_ready;
+    // prb information and hand-over state
+    reg        first_scheduled;
+    reg [5:0]  first_user;
+    reg [1:0]  first_class;
+    reg        first_seg_start;
+
+    always @(posedge clk) begin
+        if (dn_valid && beat_first) begin
+            first_scheduled <= dn_scheduled;
+            first_user <= dn_user;
+            first_class <= dn_class;
+            first_seg_start <= dn_seg_start;
+        end
+    end
+
+    reg [3:0]        tail_prb;
+    reg              tail_bank;
+    reg              tail_chunk_last;
+    reg [INFO_W-1:0] tail_info;
+
+    always @(posedge clk) begin
+        if (dn_valid && beat_last) begin
+            tail_prb <= dn_prb;
+            tail_bank <= dn_bank;
+            tail_chunk_last <= dn_last;
+            if (first_scheduled) begin
+                tail_info <= {1'b1, first_user, first_class, first_seg_start, dn_seg_end};
+            end else begin
+                tail_info <= {INFO_W{1'b0}};
+            end
+        end
+    end
+
+    // symbol B tail: step k reads ring position 0 while the ring turns
+    reg       tail_active;
+    reg [4:0] tail_step;
 
     always @(posedge clk) begin
         if (rst) begin
-            done_full <= 1'b0;
-            issue_count <= 2'd0;
-            return_count <= 2'd0;
-            total_ready <= 1'b0;
+            tail_active <= 1'b0;
+            tail_step <= 5'd0;
         end else begin
-            total_ready <= 1'b0;
-            if (done_capture) begin
-                done_full <= 1'b1;
-            end
-            if (sequence_gnt) begin
-                if (!done_symbol && issue_count == 2'd2) begin
-                    done_full <= 1'b0;
-                    issue_count <= 2'd0;
-                end else begin
-                    issue_count <= issue_count + 2'd1;
-                end
-            end
-            if (cov_rvalid) begin
-                if (return_count == 2'd2) begin
-                    done_full <= 1'b0;
-                    issue_count <= 2'd0;
-                    return_count <= 2'd0;
-                    total_ready <= 1'b1;
-                end else begin
-                    return_count <= return_count + 2'd1;
+            if (p2_phase[3] && p2_last && p2_symbol) begin
+                tail_active <= 1'b1;
+                tail_step <= 5'd0;
+            end else if (tail_active) begin
+                tail_step <= tail_step + 5'd1;
+                if (tail_step == 5'd22) begin
+                    tail_active <= 1'b0;
                 end
             end
         end
     end
 
-    reg  [3:0]        total_prb;
-    reg               total_bank;
-    reg               total_chunk_last;
-    reg  [INFO_W-1:0] total_info;
+    // steps 0 to 3 add L to the diagonals for the exponent, steps 16 to 19 add the loading
+    reg  [26:0] loading;
+    wire        diagonal_first = (tail_step < 5'd4);
+    wire        diagonal_again = (tail_step >= 5'd16) && (tail_step < 5'd20);
+    wire [26:0] addend = diagonal_first ? {3'd0, load_lambda} : (diagonal_again ? loading : 27'd0);
+
+    reg [WIDTH:0] loaded;
 
     always @(posedge clk) begin
-        if (cov_rvalid && return_count == 2'd2) begin
-            total_prb <= done_prb;
-            total_bank <= done_bank;
-            total_chunk_last <= done_chunk_last;
-            total_info <= done_info;
-        end
+        loaded <= {head[WIDTH-1], head} + {{(WIDTH-26){1'b0}}, addend};
     end
 
-    // exponent and loading
-    wire [35:0] diagonal0 = done_fields[0*TOTAL_W +: 36];
-    wire [35:0] diagonal1 = done_fields[1*TOTAL_W +: 36];
-    wire [35:0] diagonal2 = done_fields[2*TOTAL_W +: 36];
-    wire [35:0] diagonal3 = done_fields[3*TOTAL_W +: 36];
-    wire [35:0] larger01 = (diagonal0 > diagonal1) ? diagonal0 : diagonal1;
-    wire [35:0] larger23 = (diagonal2 > diagonal3) ? diagonal2 : diagonal3;
-
-    reg [35:0] largest;
-    reg        largest_valid;
-
-    always @(posedge clk) begin
-        if (total_ready) begin
-            largest <= (larger01 > larger23) ? larger01 : larger23;
-        end
-    end
-
-    wire [36:0] loaded_largest = {1'b0, largest} + {13'd0, load_lambda};
-
+    // exponent from the four loaded diagonals in steps 1 to 4, loading in step 5
     reg [4:0] top_bit;
-    reg [5:0] position;
+    integer   bit_index;
 
     always @(*) begin
         top_bit = 5'd0;
-        for (position = 6'd13; position < 6'd37; position = position + 6'd1) begin
-            if (loaded_largest[position]) begin
-                top_bit = position[4:0] - 5'd12;
+        for (bit_index = 13; bit_index < 37; bit_index = bit_index + 1) begin
+            if (loaded[bit_index]) begin
+                top_bit = bit_index[4:0] - 5'd12;
             end
         end
     end
 
-    reg [4:0]  shift;
-    reg [26:0] loading;
-    reg        shift_valid;
+    reg [4:0] exponent;
 
-    wire [26:0] loading_floor = 27'd4 << top_bit;
+    wire [26:0] loading_floor = 27'd4 << exponent;
 
     always @(posedge clk) begin
-        if (largest_valid) begin
-            shift <= top_bit;
+        if (tail_active && tail_step == 5'd1) begin
+            exponent <= top_bit;
+        end else if (tail_active && tail_step >= 5'd2 && tail_step < 5'd5 && top_bit > exponent) begin
+            exponent <= top_bit;
+        end
+        if (tail_active && tail_step == 5'd5) begin
             loading <= (loading_floor > {3'd0, load_lambda}) ? loading_floor : {3'd0, load_lambda};
         end
     end
 
-    // rounding, two values a cycle: the diagonal first, then the off-diagonal pairs
-    reg [2:0] align_step;
-    reg       align_valid;
-    reg [2:0] round_step;
-    reg       round_valid;
-    reg       round_finish;
-    reg       align_finish;
+    // value / 2^(exponent-1) truncated, with the bits shifted out kept as a sticky bit, so
+    // that a fixed two-bit rounding gives the same result as rounding by the exponent
+    wire signed [WIDTH+1:0] doubled = {loaded, 1'b0};
+    wire signed [WIDTH+1:0] aligned = doubled >>> exponent;
+    wire [WIDTH+1:0]        dropped_mask = ~({(WIDTH+2){1'b1}} << exponent);
+    wire                    sticky = |(doubled & dropped_mask);
+
+    reg [WIDTH+2:0] round_input;
 
     always @(posedge clk) begin
-        if (rst) begin
-            largest_valid <= 1'b0;
-            shift_valid <= 1'b0;
-            align_valid <= 1'b0;
-            align_step <= 3'd0;
-            align_finish <= 1'b0;
-            round_valid <= 1'b0;
-            round_step <= 3'd0;
-            round_finish <= 1'b0;
-        end else begin
-            largest_valid <= total_ready;
-            shift_valid <= largest_valid;
-            if (shift_valid) begin
-                align_valid <= 1'b1;
-                align_step <= 3'd0;
-            end else if (align_valid) begin
-                align_step <= align_step + 3'd1;
-                if (align_step == 3'd7) begin
-                    align_valid <= 1'b0;
-                end
-            end
-            align_finish <= align_valid && align_step == 3'd7;
-            round_valid <= align_valid;
-            round_step <= align_step;
-            round_finish <= align_finish;
-        end
+        round_input <= {aligned, sticky};
     end
 
-    wire [27:0] lane_diagonal;
-    wire [31:0] lane_offdiagonal;
+    // One signed rounder serves the diagonals too. A loaded diagonal is below
+    // 2^(E+13) + 2^(E+2), so its mantissa lies in 0 to 8,196 and usat(., 14) never acts.
+    ceq_round #(.IN_W(WIDTH+3), .SHIFT(2), .OUT_W(16), .SIGNED_OUT(1)) u_round (
+        .din(round_input),
+        .dout(mantissa)
+    );
 
-    genvar lane;
+    // The mantissa of the value read in step k replaces it two steps later at position 13,
+    // so in step 22 the mantissa of step k stands at position k - 6 modulo 16.
+    assign mantissa_valid = tail_active && tail_step >= 5'd6 && tail_step < 5'd22;
+
+    wire [255:0] final_word;
+
+    assign final_word[7:0] = {3'd0, exponent};
+
+    genvar field;
     generate
-        for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
-            wire [TOTAL_W-1:0] selected = done_fields[TOTAL_W*(2*align_step+lane) +: TOTAL_W];
-            wire signed [37:0] value = (align_step < 3'd2) ? {1'b0, selected} + {11'd0, loading} :
-                                                             {selected[TOTAL_W-1], selected};
-
-            // value / 2^(shift-1) truncated, with the bits shifted out kept as a sticky bit, so
-            // that a fixed two-bit rounding gives the same result as rounding by shift
-            wire signed [38:0] doubled = {value, 1'b0};
-            wire signed [38:0] aligned = doubled >>> shift;
-            wire [38:0] dropped_mask = ~({39{1'b1}} << shift);
-            wire sticky = |(doubled & dropped_mask);
-
-            reg [39:0] round_input;
-
-            always @(posedge clk) begin
-                round_input <= {aligned, sticky};
-            end
-
-            wire [13:0] diagonal_mantissa;
-            wire [15:0] offdiagonal_mantissa;
-
-            ceq_round #(.IN_W(40), .SHIFT(2), .OUT_W(14), .SIGNED_OUT(0)) u_diagonal (
-                .din(round_input),
-                .dout(diagonal_mantissa)
-            );
-
-            ceq_round #(.IN_W(40), .SHIFT(2), .OUT_W(16), .SIGNED_OUT(1)) u_offdiagonal (
-                .din(round_input),
-                .dout(offdiagonal_mantissa)
-            );
-
-            assign lane_diagonal[14*lane +: 14] = diagonal_mantissa;
-            assign lane_offdiagonal[16*lane +: 16] = offdiagonal_mantissa;
+        for (field = 0; field < 4; field = field + 1) begin : g_diagonal_field
+            localparam integer SLOT = (field + 10) % 16;
+            wire [13:0] stored = ring[WIDTH*SLOT +: 14];
+            assign final_word[8+14*field +: 14] = (SLOT % 2 == 1) ? ~stored : stored;
+        end
+        for (field = 0; field < 12; field = field + 1) begin : g_offdiagonal_field
+            localparam integer SLOT = (sum_slot(field) + 14) % 16;
+            wire [15:0] stored = ring[WIDTH*SLOT +: 16];
+            assign final_word[64+16*field +: 16] = (SLOT % 2 == 1) ? ~stored : stored;
         end
     endgenerate
 
-    // one writer for the whole word: each field compares its own index, so no
-    // part-select position depends on a signal
-    integer word_field;
+    // cov port: four preload reads after the last beat, four partial writes after the
+    // symbol A hand-over, one final write in step 22
+    reg        port_req;
+    reg        port_we;
+    reg        port_final;
+    reg [1:0]  port_word;
+    reg [3:0]  port_prb;
+    reg        port_bank;
+
+    wire preload_start = dn_valid && beat_last && preload_wanted;
+    wire partial_start = p2_phase[3] && p2_last && !p2_symbol;
+    wire final_start = tail_active && tail_step == 5'd21;
+    wire port_continue = port_req && !port_final && port_word != 2'd3;
 
     always @(posedge clk) begin
-        if (round_valid) begin
-            for (word_field = 0; word_field < 4; word_field = word_field + 1)
-                if (round_step < 3'd2 && {round_step, 1'b0} == word_field[3:0] - word_field[0])
-                    final_word[8+14*word_field +: 14] <= lane_diagonal[14*word_field[0] +: 14];
-            for (word_field = 0; word_field < 12; word_field = word_field + 1)
-                if (round_step >= 3'd2 && {round_step, 1'b0} - 4'd4 == word_field[3:0] - word_field[0])
-                    final_word[64+16*word_field +: 16] <= lane_offdiagonal[16*word_field[0] +: 16];
-        end
-        if (shift_valid) begin
-            final_word[7:0] <= {3'd0, shift};
-        end
-        if (round_finish) begin
-            final_prb <= total_prb;
-            final_bank <= total_bank;
-            final_chunk_last <= total_chunk_last;
-            final_info <= total_info;
+        if (rst) begin
+            port_req <= 1'b0;
+            port_we <= 1'b0;
+            port_final <= 1'b0;
+        end else if (preload_start) begin
+            port_req <= 1'b1;
+            port_we <= 1'b0;
+            port_final <= 1'b0;
+        end else if (partial_start) begin
+            port_req <= 1'b1;
+            port_we <= 1'b1;
+            port_final <= 1'b0;
+        end else if (final_start) begin
+            port_req <= 1'b1;
+            port_we <= 1'b1;
+            port_final <= 1'b1;
+        end else if (!port_continue) begin
+            port_req <= 1'b0;
         end
     end
 
-    // final write, prb information and done pulses
+    always @(posedge clk) begin
+        if (preload_start) begin
+            port_word <= 2'd0;
+            port_prb <= dn_symbol ? dn_prb + 4'd1 : 4'd0;
+            port_bank <= dn_bank;
+        end else if (partial_start) begin
+            port_word <= 2'd0;
+            port_prb <= tail_prb;
+            port_bank <= tail_bank;
+        end else if (final_start) begin
+            port_word <= 2'd2;
+            port_prb <= tail_prb;
+            port_bank <= tail_bank;
+        end else if (port_continue) begin
+            port_word <= port_word + 2'd1;
+        end
+    end
+
+    wire [255:0] partial_word = {112'd0, ring[12*WIDTH +: PARTIAL_W], ring[8*WIDTH +: PARTIAL_W],
+                                 ring[4*WIDTH +: PARTIAL_W], head[PARTIAL_W-1:0]};
+
+    assign cov_req = port_req;
+    assign cov_we = port_we;
+    assign cov_addr = word_address(port_word, port_prb, port_bank);
+    assign cov_wdata = port_final ? final_word : partial_word;
+
+    wire final_gnt = port_req && port_final && cov_gnt;
+
+    // checks of the schedule that the spacing of dn beats guarantees
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(dn_valid && (p0_phase[0] || p0_phase[1] || p0_phase[2])));
+            assert (!(p2_active && p2_preload && !cov_rvalid));
+            assert (!(capture && tail_active));
+            assert (!((preload_start || partial_start || final_start) && port_continue));
+            assert (!cov_req || cov_gnt);
+            assert (!(tail_active && tail_step >= 5'd18 && tail_step < 5'd22 && mantissa[15:14] != 2'b00));
+        end
+    end
+
+    // prb information register file and done pulses
     reg [INFO_W-1:0] information [0:19];
-    wire [4:0] final_entry = {1'b0, final_prb} + (final_bank ? 5'd10 : 5'd0);
+    wire [4:0] final_entry = {1'b0, tail_prb} + (tail_bank ? 5'd10 : 5'd0);
     integer entry;
 
     always @(posedge clk) begin
         if (rst) begin
-            final_full <= 1'b0;
             cov_prb_done <= 1'b0;
             cov_chunk_done <= 1'b0;
             cov_bank <= 1'b0;
@@ -679,17 +624,12 @@ module ceq_cov (
             end
         end else begin
             cov_prb_done <= final_gnt;
-            cov_chunk_done <= cov_prb_done && final_chunk_last;
+            cov_chunk_done <= cov_prb_done && tail_chunk_last;
             if (cov_chunk_done) begin
                 cov_bank <= !cov_bank;
             end
-            if (round_finish) begin
-                final_full <= 1'b1;
-            end else if (final_gnt) begin
-                final_full <= 1'b0;
-            end
             if (final_gnt) begin
-                information[final_entry] <= final_info;
+                information[final_entry] <= tail_info;
             end
         end
     end

@@ -57,89 +57,148 @@ module ceq_doppler (
         end
     endgenerate
 
-    // symbol B beats wait here for their EST_A word
-    reg [63:0]  queue_data [0:3];
-    reg [6:0]   queue_k [0:3];
-    reg [2:0]   write_pointer;
-    reg [2:0]   issue_pointer;
-    reg [2:0]   retire_pointer;
-    reg         queue_bank;
-    reg         closing;
-    reg         closing_bank;
-    reg         granted;
-    reg         second;
+    reg       closing;
+    reg       closing_bank;
+    reg [4:1] product_step;
 
+    // EST_A read
+    // A symbol B beat asks for its symbol A word in its own dn_valid cycle. The denoiser writes
+    // EST_A only with symbol A beats, which never share that cycle, so the read is always granted.
     wire push = dn_valid && dn_symbol && dn_scheduled;
 
-    // a beat that finds the queue empty asks for its word in the same cycle; a beat takes two
-    // cycles of the products, so requests are kept one cycle apart
-    wire waiting = (issue_pointer != write_pointer);
+    assign est_req  = push;
+    assign est_addr = {dn_bank, dn_k};
 
-    assign est_req = !granted && (waiting || push);
-    assign est_addr = waiting ? {queue_bank, queue_k[issue_pointer[1:0]]} : {dn_bank, dn_k};
+    always @(posedge clk) begin
+        if (!rst && est_req)
+            assert (est_gnt);
+        if (!rst && est_rvalid)
+            assert (product_step[3:1] == 3'd0);
+    end
+
+    // B waits for its word, then both words are shifted out one antenna a cycle
+    reg [63:0] b_waiting;
+    reg [63:0] b_work;
+    reg [63:0] a_work;
+    reg        read_waiting;
 
     always @(posedge clk) begin
         if (push) begin
-            queue_data[write_pointer[1:0]] <= b_rounded;
-            queue_k[write_pointer[1:0]] <= dn_k;
-            queue_bank <= dn_bank;
+            b_waiting <= b_rounded;
+        end
+        if (est_rvalid) begin
+            b_work <= b_waiting;
+            a_work <= a_rounded;
+        end else begin
+            b_work <= {16'd0, b_work[63:16]};
+            a_work <= {16'd0, a_work[63:16]};
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 3'd0;
-            issue_pointer <= 3'd0;
-            retire_pointer <= 3'd0;
-            granted <= 1'b0;
-            second <= 1'b0;
+            read_waiting <= 1'b0;
+            product_step <= 4'd0;
         end else begin
-            granted <= est_req && est_gnt;
-            second <= est_rvalid;
-            if (push) begin
-                write_pointer <= write_pointer + 3'd1;
-            end
-            if (est_req && est_gnt) begin
-                issue_pointer <= issue_pointer + 3'd1;
-            end
-            if (second) begin
-                retire_pointer <= retire_pointer + 3'd1;
-            end
+            read_waiting <= push;
+            product_step <= {product_step[3:1], est_rvalid};
         end
     end
 
-    // b conj(a), antennas 0 and 1 when the word arrives, 2 and 3 in the next cycle
-    reg  [31:0] held_a;
+    // b conj(a) of one antenna as two sums of radix-4 Booth products of A's parts, compressed
+    // to two rows and added; W bits hold every sum exactly
+    localparam W    = 17;
+    localparam ROWS = 11;
 
-    always @(posedge clk) begin
-        if (est_rvalid) begin
-            held_a <= a_rounded[63:32];
+    function [11:0] booth_digits;
+        input [7:0] m;
+        reg   [8:0] padded;
+        reg         b2;
+        reg         b1;
+        reg         b0;
+        integer j;
+        begin
+            padded = {m, 1'b0};
+            for (j = 0; j < 4; j = j + 1) begin
+                b0 = padded[2*j];
+                b1 = padded[2*j+1];
+                b2 = padded[2*j+2];
+                booth_digits[3*j]   = b1 ^ b0;
+                booth_digits[3*j+1] = (b2 & ~b1 & ~b0) | (~b2 & b1 & b0);
+                booth_digits[3*j+2] = b2 & ~(b1 & b0);
+            end
         end
-    end
+    endfunction
 
-    wire [63:0] current_b = queue_data[retire_pointer[1:0]];
-    wire [31:0] pair_a = second ? held_a : a_rounded[31:0];
-    wire [31:0] pair_b = second ? current_b[63:32] : current_b[31:0];
+    // four rows of x times the digits, each as {~sign, low 8 bits} with its offset in the constant
+    // row, and the row of the negate bits; flip negates the digits
+    function [5*W-1:0] booth_rows;
+        input [7:0]  x;
+        input [11:0] digits;
+        input        flip;
+        reg   [8:0]   magnitude;
+        reg   [8:0]   term;
+        reg           negate;
+        reg   [W-1:0] row;
+        reg   [W-1:0] negates;
+        integer j;
+        begin
+            negates = {W{1'b0}};
+            for (j = 0; j < 4; j = j + 1) begin
+                magnitude = ({9{digits[3*j]}} & {x[7], x}) | ({9{digits[3*j+1]}} & {x, 1'b0});
+                negate    = flip ? ((digits[3*j] | digits[3*j+1]) & ~digits[3*j+2]) : digits[3*j+2];
+                term      = magnitude ^ {9{negate}};
+                row       = {{(W-9){1'b0}}, ~term[8], term[7:0]};
+                booth_rows[j*W +: W] = row << (2*j);
+                negates[2*j] = negate;
+            end
+            booth_rows[4*W +: W] = negates;
+        end
+    endfunction
 
-    wire signed [7:0] a0_i = pair_a[7:0];
-    wire signed [7:0] a0_q = pair_a[15:8];
-    wire signed [7:0] a1_i = pair_a[23:16];
-    wire signed [7:0] a1_q = pair_a[31:24];
-    wire signed [7:0] b0_i = pair_b[7:0];
-    wire signed [7:0] b0_q = pair_b[15:8];
-    wire signed [7:0] b1_i = pair_b[23:16];
-    wire signed [7:0] b1_q = pair_b[31:24];
+    function [2*W-1:0] compress;
+        input [ROWS*W-1:0] rows;
+        reg [3*ROWS*W-1:0] queue;
+        reg [W-1:0] a;
+        reg [W-1:0] b;
+        reg [W-1:0] c;
+        integer step;
+        begin
+            queue = {(3*ROWS*W){1'b0}};
+            queue[ROWS*W-1:0] = rows;
+            for (step = 0; step < ROWS - 2; step = step + 1) begin
+                a = queue[(3*step)*W +: W];
+                b = queue[(3*step+1)*W +: W];
+                c = queue[(3*step+2)*W +: W];
+                queue[(ROWS+2*step)*W +: W]   = a ^ b ^ c;
+                queue[(ROWS+2*step+1)*W +: W] = {(a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*W +: W], queue[(3*ROWS-6)*W +: W]};
+        end
+    endfunction
 
-    wire signed [17:0] pair_real = b0_i * a0_i + b0_q * a0_q + b1_i * a1_i + b1_q * a1_q;
-    wire signed [17:0] pair_imag = b0_q * a0_i - b0_i * a0_q + b1_q * a1_i - b1_i * a1_q;
+    // the sign offsets of two products, -2 (2^8 + 2^10 + 2^12 + 2^14) modulo 2^17
+    localparam [W-1:0] OFFSET = {W{1'b0}} - 17'h0AA00;
+
+    wire [11:0] a_i_digits = booth_digits(a_work[7:0]);
+    wire [11:0] a_q_digits = booth_digits(a_work[15:8]);
+    wire [7:0]  b_i        = b_work[7:0];
+    wire [7:0]  b_q        = b_work[15:8];
+
+    // real bI aI + bQ aQ, imaginary bQ aI - bI aQ
+    wire [ROWS*W-1:0] rows_real = {OFFSET, booth_rows(b_q, a_q_digits, 1'b0), booth_rows(b_i, a_i_digits, 1'b0)};
+    wire [ROWS*W-1:0] rows_imag = {OFFSET, booth_rows(b_i, a_q_digits, 1'b1), booth_rows(b_q, a_i_digits, 1'b0)};
+
+    wire [2*W-1:0] pair_real = compress(rows_real);
+    wire [2*W-1:0] pair_imag = compress(rows_imag);
 
     reg               beat_valid;
-    reg signed [17:0] beat_real;
-    reg signed [17:0] beat_imag;
+    reg signed [16:0] beat_real;
+    reg signed [16:0] beat_imag;
 
     always @(posedge clk) begin
-        beat_real <= pair_real;
-        beat_imag <= pair_imag;
+        beat_real <= pair_real[W-1:0] + pair_real[2*W-1:W];
+        beat_imag <= pair_imag[W-1:0] + pair_imag[2*W-1:W];
     end
 
     // chunk correlation, below 2^24 in magnitude for 120 subcarriers
@@ -147,7 +206,7 @@ module ceq_doppler (
     reg  signed [24:0] correlation_imag;
     reg  [2:0]         state;
 
-    wire drained = closing && (retire_pointer == write_pointer) && !second && !beat_valid;
+    wire drained = closing && !read_waiting && !est_rvalid && (product_step == 4'd0) && !beat_valid;
     wire capture = drained && (state == IDLE);
 
     always @(posedge clk) begin
@@ -157,7 +216,7 @@ module ceq_doppler (
             correlation_real <= 25'd0;
             correlation_imag <= 25'd0;
         end else begin
-            beat_valid <= est_rvalid || second;
+            beat_valid <= (product_step != 4'd0);
             if (capture) begin
                 closing <= 1'b0;
             end
@@ -169,8 +228,8 @@ module ceq_doppler (
                 correlation_real <= 25'd0;
                 correlation_imag <= 25'd0;
             end else if (beat_valid) begin
-                correlation_real <= correlation_real + {{7{beat_real[17]}}, beat_real};
-                correlation_imag <= correlation_imag + {{7{beat_imag[17]}}, beat_imag};
+                correlation_real <= correlation_real + {{8{beat_real[16]}}, beat_real};
+                correlation_imag <= correlation_imag + {{8{beat_imag[16]}}, beat_imag};
             end
         end
     end
@@ -327,76 +386,75 @@ module ceq_doppler (
                     end
                 end
 
-                // slot symbols 2 and 11 carry the DMRS and get no ramp
+                // slot symbols 2 and 11 carry the DMRS and get no ramp; the sine table takes a
+                // lookup every second cycle
                 PHASE: begin
-                    ramp_angle <= ramp_angle - {{3{ramp_step[27]}}, ramp_step, 1'b0};
-                    symbol <= symbol + 4'd1;
-                    if (symbol != 4'd2 && symbol != 4'd11) begin
-                        lookup_valid <= 1'b1;
-                        lookup_bank <= result_bank;
-                        lookup_entry <= entry;
-                        lookup_phase <= ramp_phase[15:6];
-                        entry <= entry + 4'd1;
-                    end
-                    if (symbol == 4'd13) begin
-                        state <= FLUSH;
+                    if (!lookup_valid) begin
+                        ramp_angle <= ramp_angle - {{3{ramp_step[27]}}, ramp_step, 1'b0};
+                        symbol <= symbol + 4'd1;
+                        if (symbol != 4'd2 && symbol != 4'd11) begin
+                            lookup_valid <= 1'b1;
+                            lookup_bank <= result_bank;
+                            lookup_entry <= entry;
+                            lookup_phase <= ramp_phase[15:6];
+                            entry <= entry + 4'd1;
+                        end
+                        if (symbol == 4'd13) begin
+                            state <= FLUSH;
+                        end
                     end
                 end
 
                 default: begin
-                    lookup_valid <= 1'b1;
-                    lookup_last <= 1'b1;
-                    lookup_bank <= result_bank;
-                    lookup_entry <= 4'd12;
-                    lookup_phase <= {theta[15], theta[15:7]};
-                    state <= IDLE;
+                    if (!lookup_valid) begin
+                        lookup_valid <= 1'b1;
+                        lookup_last <= 1'b1;
+                        lookup_bank <= result_bank;
+                        lookup_entry <= 4'd12;
+                        lookup_phase <= {theta[15], theta[15:7]};
+                        state <= IDLE;
+                    end
                 end
             endcase
         end
     end
 
-    // sine table, two cycles
+    // sine table, three cycles
     wire [15:0] table_cos;
     wire [15:0] table_sin;
 
     ceq_sincos u_sincos (
         .clk(clk),
+        .rst(rst),
+        .start(lookup_valid),
         .ph10(lookup_phase),
         .cos(table_cos),
         .sin(table_sin)
     );
 
-    reg       write_valid_early;
-    reg       write_valid;
-    reg       write_last_early;
-    reg       write_last;
-    reg [3:0] write_entry_early;
-    reg [3:0] write_entry;
-    reg       write_bank_early;
-    reg       write_bank;
+    reg [2:0] write_valid;
+    reg [2:0] write_last;
+    reg [3:0] write_entry [0:2];
+    reg [2:0] write_bank;
 
     always @(posedge clk) begin
         if (rst) begin
-            write_valid_early <= 1'b0;
-            write_valid <= 1'b0;
-            write_last_early <= 1'b0;
-            write_last <= 1'b0;
+            write_valid <= 3'd0;
+            write_last <= 3'd0;
             dop_done <= 1'b0;
             dop_bank <= 1'b0;
         end else begin
-            write_valid_early <= lookup_valid;
-            write_valid <= write_valid_early;
-            write_last_early <= lookup_last;
-            write_last <= write_last_early;
-            dop_done <= write_last;
+            write_valid <= {write_valid[1:0], lookup_valid};
+            write_last <= {write_last[1:0], lookup_last};
+            dop_done <= write_last[2];
             if (dop_done) begin
                 dop_bank <= !dop_bank;
             end
         end
-        write_entry_early <= lookup_entry;
-        write_entry <= write_entry_early;
-        write_bank_early <= lookup_bank;
-        write_bank <= write_bank_early;
+        write_entry[0] <= lookup_entry;
+        write_entry[1] <= write_entry[0];
+        write_entry[2] <= write_entry[1];
+        write_bank <= {write_bank[1:0], lookup_bank};
     end
 
     // phasor banks: entries 0 to 11 are the ramps of data symbols 0 to 11, entry 12 the half angle
@@ -404,11 +462,11 @@ module ceq_doppler (
     reg [31:0] phasor_odd [0:12];
 
     always @(posedge clk) begin
-        if (write_valid && !write_bank) begin
-            phasor_even[write_entry] <= {table_sin, table_cos};
+        if (write_valid[2] && !write_bank[2]) begin
+            phasor_even[write_entry[2]] <= {table_sin, table_cos};
         end
-        if (write_valid && write_bank) begin
-            phasor_odd[write_entry] <= {table_sin, table_cos};
+        if (write_valid[2] && write_bank[2]) begin
+            phasor_odd[write_entry[2]] <= {table_sin, table_cos};
         end
     end
 

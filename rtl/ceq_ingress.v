@@ -195,10 +195,10 @@ module ceq_ingress (
     wire unit_done   = at_last_k & (unit_d ? (symbol == 4'd1) : (symbol == 4'd11));
     wire in_unit     = (head_state == HEAD_UNIT);
 
-    // DMRS beats leave at most every second cycle, the pace of the estimation units
-    reg d_spacing;
+    // DMRS beats leave at most every fourth cycle, the pace of the estimation units
+    reg [1:0] d_spacing;
 
-    assign d_valid = in_unit & unit_d & head_valid & ~d_spacing & (~chunk_edge | bank_free[unit_bank]);
+    assign d_valid = in_unit & unit_d & head_valid & (d_spacing == 2'd0) & (~chunk_edge | bank_free[unit_bank]);
     assign x_valid = in_unit & ~unit_d & head_valid & wgt_ready[unit_bank];
 
     wire issue   = (d_valid & d_ready) | (x_valid & x_ready);
@@ -207,9 +207,11 @@ module ceq_ingress (
 
     always @(posedge clk) begin
         if (rst) begin
-            d_spacing <= 1'b0;
-        end else begin
-            d_spacing <= d_valid & d_ready;
+            d_spacing <= 2'd0;
+        end else if (d_valid && d_ready) begin
+            d_spacing <= 2'd3;
+        end else if (d_spacing != 2'd0) begin
+            d_spacing <= d_spacing - 2'd1;
         end
     end
 

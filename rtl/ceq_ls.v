@@ -31,36 +31,29 @@ module ceq_ls (
     output reg          l_seg_end
 );
 
-    localparam META = 1 + 7 + 4 + 1 + 1 + 1 + 6 + 2 + 1 + 1;
-
-    // antennas 2 and 3 wait one cycle, the multipliers serve antennas 0 and 1 first
-    reg [63:0]     held_data;
-    reg [15:0]     held_cos;
-    reg [15:0]     held_sin;
-    reg            second;
-    reg [META-1:0] held_meta;
-
-    wire [META-1:0] in_meta = {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end};
+    // The sequence generator holds the beat and its reference for four cycles from g_valid, so
+    // one antenna is taken a cycle straight from its outputs.
+    reg [3:1] antenna_step;
 
     always @(posedge clk) begin
         if (rst) begin
-            second <= 1'b0;
+            antenna_step <= 3'd0;
         end else begin
-            second <= g_valid;
-        end
-        if (g_valid) begin
-            held_data <= g_data[127:64];
-            held_cos  <= g_cos;
-            held_sin  <= g_sin;
-            held_meta <= in_meta;
+            antenna_step <= {antenna_step[2:1], g_valid};
         end
     end
 
-    wire [63:0] pair_data = second ? held_data : g_data[63:0];
-    wire [15:0] ref_cos   = second ? held_cos  : g_cos;
-    wire [15:0] ref_sin   = second ? held_sin  : g_sin;
+    always @(posedge clk) begin
+        if (!rst && g_valid)
+            assert (antenna_step == 3'd0);
+    end
 
-    // radix-4 Booth digits of the reference, shared by both antennas
+    wire [31:0] antenna_data = ({32{g_valid}}         & g_data[31:0])  |
+                               ({32{antenna_step[1]}} & g_data[63:32]) |
+                               ({32{antenna_step[2]}} & g_data[95:64]) |
+                               ({32{antenna_step[3]}} & g_data[127:96]);
+
+    // radix-4 Booth digits of the reference
     // digit j = -2 m[2j+1] + m[2j] + m[2j-1], as one, two and negate selects
     localparam W    = 33;
     localparam ROWS = 19;
@@ -135,93 +128,95 @@ module ceq_ls (
     // the sign offsets of two products, -2 (2^16 + 2^18 + ... + 2^30) modulo 2^33
     localparam [W-1:0] OFFSET = {W{1'b0}} - 33'h0AAAA0000;
 
-    wire [23:0] cos_digits = booth_digits(ref_cos);
-    wire [23:0] sin_digits = booth_digits(ref_sin);
+    wire [23:0] cos_digits = booth_digits(g_cos);
+    wire [23:0] sin_digits = booth_digits(g_sin);
 
     // stage 1: hI = yI cr + yQ ci and hQ = yQ cr - yI ci, compressed to two rows
-    reg [W-1:0] p_sum   [0:3];
-    reg [W-1:0] p_carry [0:3];
-    reg         p_second;
-    reg         p_valid;
+    wire [15:0] y_i = antenna_data[15:0];
+    wire [15:0] y_q = antenna_data[31:16];
 
-    genvar antenna;
-    generate
-        for (antenna = 0; antenna < 2; antenna = antenna + 1) begin : g_antenna
-            wire [15:0] y_i = pair_data[32*antenna +: 16];
-            wire [15:0] y_q = pair_data[32*antenna+16 +: 16];
+    wire [ROWS*W-1:0] rows_i = {OFFSET, booth_rows(y_q, sin_digits, 1'b0), booth_rows(y_i, cos_digits, 1'b0)};
+    wire [ROWS*W-1:0] rows_q = {OFFSET, booth_rows(y_i, sin_digits, 1'b1), booth_rows(y_q, cos_digits, 1'b0)};
 
-            wire [ROWS*W-1:0] rows_i = {OFFSET, booth_rows(y_q, sin_digits, 1'b0), booth_rows(y_i, cos_digits, 1'b0)};
-            wire [ROWS*W-1:0] rows_q = {OFFSET, booth_rows(y_i, sin_digits, 1'b1), booth_rows(y_q, cos_digits, 1'b0)};
+    wire [2*W-1:0] pair_i = compress(rows_i);
+    wire [2*W-1:0] pair_q = compress(rows_q);
 
-            wire [2*W-1:0] pair_i = compress(rows_i);
-            wire [2*W-1:0] pair_q = compress(rows_q);
-
-            always @(posedge clk) begin
-                p_sum[2*antenna]     <= pair_i[W-1:0];
-                p_carry[2*antenna]   <= pair_i[2*W-1:W];
-                p_sum[2*antenna+1]   <= pair_q[W-1:0];
-                p_carry[2*antenna+1] <= pair_q[2*W-1:W];
-            end
-        end
-    endgenerate
+    reg [W-1:0] p_sum_i;
+    reg [W-1:0] p_carry_i;
+    reg [W-1:0] p_sum_q;
+    reg [W-1:0] p_carry_q;
+    reg         p_last;
+    reg         p_scheduled;
 
     always @(posedge clk) begin
         if (rst) begin
-            p_valid <= 1'b0;
+            p_last <= 1'b0;
         end else begin
-            p_valid <= second;
+            p_last <= antenna_step[3];
         end
-        p_second <= second;
+        p_sum_i     <= pair_i[W-1:0];
+        p_carry_i   <= pair_i[2*W-1:W];
+        p_sum_q     <= pair_q[W-1:0];
+        p_carry_q   <= pair_q[2*W-1:W];
+        p_scheduled <= g_scheduled;
     end
 
     // stage 2: final add
-    reg [W-1:0] s_total [0:3];
-    reg         s_second;
-    reg         s_valid;
+    reg [W-1:0] s_total_i;
+    reg [W-1:0] s_total_q;
+    reg         s_last;
+    reg         s_scheduled;
 
-    integer component;
     always @(posedge clk) begin
-        for (component = 0; component < 4; component = component + 1) begin
-            s_total[component] <= p_sum[component] + p_carry[component];
-        end
         if (rst) begin
-            s_valid <= 1'b0;
+            s_last <= 1'b0;
         end else begin
-            s_valid <= p_valid;
+            s_last <= p_last;
         end
-        s_second <= p_second;
+        s_total_i   <= p_sum_i + p_carry_i;
+        s_total_q   <= p_sum_q + p_carry_q;
+        s_scheduled <= p_scheduled;
     end
 
-    // stage 3: rounding into the low or high half of the output
-    wire [63:0] rounded;
+    // stage 3: rounding
+    wire [15:0] rounded_i;
+    wire [15:0] rounded_q;
 
-    genvar part;
-    generate
-        for (part = 0; part < 4; part = part + 1) begin : g_round
-            ceq_round #(
-                .IN_W       (W),
-                .SHIFT      (15),
-                .OUT_W      (16),
-                .SIGNED_OUT (1)
-            ) u_round (
-                .din  (s_total[part]),
-                .dout (rounded[16*part +: 16])
-            );
-        end
-    endgenerate
+    ceq_round #(
+        .IN_W       (W),
+        .SHIFT      (15),
+        .OUT_W      (16),
+        .SIGNED_OUT (1)
+    ) u_round_i (
+        .din  (s_total_i),
+        .dout (rounded_i)
+    );
 
-    // the metadata of the beat is still held while its first half rounds
+    ceq_round #(
+        .IN_W       (W),
+        .SHIFT      (15),
+        .OUT_W      (16),
+        .SIGNED_OUT (1)
+    ) u_round_q (
+        .din  (s_total_q),
+        .dout (rounded_q)
+    );
+
+    wire [31:0] result = s_scheduled ? {rounded_q, rounded_i} : 32'd0;
+
+    // The output shifts by an antenna every cycle, so the four antennas of a beat, which come in
+    // consecutive cycles, line up in the cycle of l_valid and only then. The fields of the beat are
+    // taken in its last antenna cycle, after the previous l_valid.
     always @(posedge clk) begin
         if (rst) begin
             l_valid <= 1'b0;
         end else begin
-            l_valid <= s_valid;
+            l_valid <= s_last;
         end
-        if (s_second) begin
-            l_ls[127:64] <= l_scheduled ? rounded : 64'd0;
-        end else begin
-            l_ls[63:0] <= held_meta[10] ? rounded : 64'd0;
-            {l_symbol, l_k, l_prb, l_last, l_bank, l_scheduled, l_user, l_class, l_seg_start, l_seg_end} <= held_meta;
+        l_ls <= {result, l_ls[127:32]};
+        if (antenna_step[3]) begin
+            {l_symbol, l_k, l_prb, l_last, l_bank, l_scheduled, l_user, l_class, l_seg_start, l_seg_end} <=
+                {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end};
         end
     end
 

@@ -292,9 +292,10 @@ module ceq_seqgen (
     end
 
     // beat slots
-    // A beat stays five cycles in the pipeline and beats come at most every second cycle, so two
-    // slots and the output register hold every beat in flight. Slot s is written again in the
-    // cycle its previous beat moves to the output register.
+    // A beat stays six cycles in the pipeline and beats come at most every fourth cycle, so two
+    // slots hold every beat in flight. The output register follows the beat's slot from its last
+    // table cycle, and only the beat after next writes that slot again, so g_data and the flags
+    // hold for the four cycles from g_valid in which the LS estimator reads them.
     localparam META = 1 + 7 + 4 + 1 + 1 + 1 + 6 + 2 + 1 + 1;
 
     reg [127:0]    slot_data [0:1];
@@ -457,28 +458,37 @@ module ceq_seqgen (
         p_phase <= phase[11:2];
     end
 
-    // stages 4 and 5: sine table, beat out of its slot
+    // stages 4 to 6: sine table, beat out of its slot
     ceq_sincos u_sincos (
-        .clk  (clk),
-        .ph10 (p_phase),
-        .cos  (g_cos),
-        .sin  (g_sin)
+        .clk   (clk),
+        .rst   (rst),
+        .start (p_valid),
+        .ph10  (p_phase),
+        .cos   (g_cos),
+        .sin   (g_sin)
     );
 
-    reg t_valid;
-    reg t_slot;
+    reg near_valid;
+    reg near_slot;
+    reg far_valid;
+    reg far_slot;
 
     always @(posedge clk) begin
         if (rst) begin
-            t_valid <= 1'b0;
-            g_valid <= 1'b0;
+            near_valid <= 1'b0;
+            far_valid  <= 1'b0;
+            g_valid    <= 1'b0;
         end else begin
-            t_valid <= p_valid;
-            g_valid <= t_valid;
+            near_valid <= p_valid;
+            far_valid  <= near_valid;
+            g_valid    <= far_valid;
         end
-        t_slot <= p_slot;
-        g_data <= slot_data[t_slot];
-        {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end} <= slot_meta[t_slot];
+        near_slot <= p_slot;
+        if (near_valid) begin
+            far_slot <= near_slot;
+        end
+        g_data <= slot_data[far_slot];
+        {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end} <= slot_meta[far_slot];
     end
 
     `undef REC_FIRST

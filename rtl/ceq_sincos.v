@@ -1,5 +1,7 @@
 module ceq_sincos (
     input  wire        clk,
+    input  wire        rst,
+    input  wire        start,
     input  wire [9:0]  ph10,
     output reg  [15:0] cos,
     output reg  [15:0] sin
@@ -16,44 +18,50 @@ module ceq_sincos (
         end
     endgenerate
 
-    // table lookup
-    wire [7:0] near_index = ph10[7:0];
-    wire [7:0] far_index  = ~ph10[7:0];
-    reg  [1:0]  quadrant;
-    reg  [14:0] near;
-    reg  [14:0] far;
+    // one table read a cycle, T[i] with start and T[255 - i] in the next cycle; every read goes
+    // through the one register lookup, which keeps a single read port on the table in synthesis
+    reg        second;
+    reg        third;
+    reg [7:0]  far_address;
+    reg [1:0]  quadrant;
+    reg [14:0] lookup;
+    reg [15:0] near;
+
+    wire [7:0] address = second ? far_address : ph10[7:0];
+
+    // quadrant signs: T[i] is negated in quadrants 1 and 2, T[255 - i] in 2 and 3
+    wire        negate = second ? (quadrant[0] ^ quadrant[1]) : quadrant[1];
+    wire [15:0] signed_value = negate ? -{1'b0, lookup} : {1'b0, lookup};
 
     always @(posedge clk) begin
-        quadrant <= ph10[9:8];
-        near     <= table_bits[15*near_index +: 15];
-        far      <= table_bits[15*far_index +: 15];
+        if (rst) begin
+            second <= 1'b0;
+            third  <= 1'b0;
+        end else begin
+            second <= start;
+            third  <= second;
+        end
+        lookup <= table_bits[15*address +: 15];
+        if (start) begin
+            far_address <= ~ph10[7:0];
+            quadrant    <= ph10[9:8];
+        end
+        if (second) begin
+            near <= signed_value;
+        end
     end
 
-    // quadrant signs
-    wire [15:0] near_pos = {1'b0, near};
-    wire [15:0] far_pos  = {1'b0, far};
-    wire [15:0] near_neg = -near_pos;
-    wire [15:0] far_neg  = -far_pos;
-
     always @(posedge clk) begin
-        case (quadrant)
-            2'd0: begin
-                cos <= far_pos;
-                sin <= near_pos;
-            end
-            2'd1: begin
-                cos <= near_neg;
-                sin <= far_pos;
-            end
-            2'd2: begin
-                cos <= far_neg;
-                sin <= near_neg;
-            end
-            default: begin
-                cos <= near_pos;
-                sin <= far_neg;
-            end
-        endcase
+        if (!rst && second)
+            assert (!start);
+    end
+
+    // odd quadrants swap the two, held until the next lookup completes
+    always @(posedge clk) begin
+        if (third) begin
+            cos <= quadrant[0] ? near : signed_value;
+            sin <= quadrant[0] ? signed_value : near;
+        end
     end
 
 endmodule
