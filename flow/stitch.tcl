@@ -1,6 +1,9 @@
 # Stitch the scan flops into eight chains after global placement. Each chain
 # covers one region of the core in a serpentine, so SI wires stay short, and
-# the chains differ in length by one flop at most. The AXI4-Lite flops form
+# the chains differ in length by one flop at most. Inside a region the flops
+# of each clock branch (a root gate or the ungated clock) are taken together,
+# because the branches' trees are balanced only coarsely and every step
+# between them needs hold buffers in shift. The AXI4-Lite flops form
 # the head of the chain nearest to them, followed by a lockup latch on
 # s_axil_aclk, so that the shift from that clock into clk has half a cycle of
 # hold margin.
@@ -9,12 +12,13 @@ set db [ord::get_db]
 set chain_count 8
 set strip [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
 
-# clock root of a pin, through clock gates and buffers
+# clock port and branch of a pin, through clock gates and buffers
 proc scan_clock_root {iterm} {
     set net [$iterm getNet]
+    set branch ""
     for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $branch]
         }
         set driver "NULL"
         foreach candidate [$net getITerms] {
@@ -23,19 +27,22 @@ proc scan_clock_root {iterm} {
             }
         }
         if {$driver eq "NULL"} {
-            return ""
+            return {}
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$branch eq ""} {
+                set branch [$inst getName]
+            }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[string match BUF* $master] || [string match INV* $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
-            return ""
+            return {}
         }
     }
-    return ""
+    return {}
 }
 
 # scan flops by clock
@@ -45,14 +52,14 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [scan_clock_root [$inst findITerm CLK]]
+    lassign [scan_clock_root [$inst findITerm CLK]] root branch
     lassign [$inst getLocation] x y
     switch -- $root {
         clk {
-            lappend core_flops [list $inst $x $y]
+            lappend core_flops [list $inst $x $y $branch]
         }
         s_axil_aclk {
-            lappend axil_flops [list $inst $x $y]
+            lappend axil_flops [list $inst $x $y $branch]
         }
         default {
             utl::error FLW 920 "scan: [$inst getName] has no clock from a clock port"
@@ -85,17 +92,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # regions: left and right halves by x, four bands by y in each
+# A region's serpentine visits one clock branch after another.
 proc scan_serpentine {flops strip} {
-    set keyed {}
-    foreach flop $flops {
-        lassign $flop inst x y
-        set band [expr {$y / $strip}]
-        set key [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $inst $band $key]
-    }
     set order {}
-    foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $entry 0]
+    set branches [lsort -unique [lmap flop $flops {lindex $flop 3}]]
+    foreach branch $branches {
+        set keyed {}
+        foreach flop $flops {
+            lassign $flop inst x y flop_branch
+            if {$flop_branch ne $branch} {
+                continue
+            }
+            set band [expr {$y / $strip}]
+            set key [expr {$band % 2 ? -$x : $x}]
+            lappend keyed [list $inst $band $key]
+        }
+        foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {
+            lappend order [lindex $entry 0]
+        }
     }
     return $order
 }
