@@ -6,7 +6,8 @@ requirements. The table keeps every finding that held for the plan, with its
 failing case, its severity, the fix now in the design, and the test or run
 that covers it. Bench runs are named as in the test plan of the
 specification (``+test=NAME``). A finding whose covering run has not passed
-is listed in ``tb/pending`` or ``signoff/pending``.
+is listed in ``signoff/pending``. Rows R3 come from the review of the change
+to one DMRS beat every fourth cycle, made after the trial placement.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,17 @@ is listed in ``tb/pending`` or ``signoff/pending``.
      - A slot is armed by a write of SLOT after the table is loaded, with room
        for one pending slot; the first beat of a slot waits for it.
      - run ``b2b`` (first beat held until SLOT is written)
+   * - R3-1
+     - At one DMRS beat every second cycle the flow synthesized 188,051
+       cells (run ``ci_trial``), above the ceiling of 165,000 that the
+       specification's limits allow.
+     - serious
+     - DMRS beats at most one every fourth cycle, with the LS estimator,
+       denoiser and Doppler unit working one antenna a cycle and the
+       covariance unit on four trees. A 10-PRB D(c) then takes 957 cycles and
+       a chunk 957 + 2,880 = 3,837 at the input, against the goal of 5,000
+       and the real-time period of 5,063.7. The inversion of chunk c + 1
+       starts in its symbol B and still has about 4,200 cycles before X(c + 1)
+       needs its weights, against 3,200 for its ten PRBs.
+     - flow synthesis of run ``place_s3`` (143,726 cells); run ``workload``
+       (``FIGURE chunk_cycles`` 3,856)

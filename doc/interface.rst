@@ -156,7 +156,9 @@ recorded in the ERR register and have no other effect.
      - Held (``tready`` low) until a slot is pending in SLOT. The pending slot
        is then started and the beat accepted a few cycles later.
 
-``s_axis_re_tready`` is also low while D(c) waits for its bank (the chunk two
+The block passes DMRS beats on at most one every fourth cycle, so once its
+two input entries are full, D(c) is accepted at that pace. ``s_axis_re_tready``
+is also low while D(c) waits for its bank (the chunk two
 before it is still being sent at the output), while X(c) waits for the
 chunk's weights, while the equalizer's lanes are full, and while the core is
 in reset. A slot's beats after its first belong to it, 168 P beats in all,

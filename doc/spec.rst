@@ -1451,7 +1451,8 @@ and hold ``rd_out`` while the macro is idle.
    * - COV
      - fakeram7_64x256
      - partials 0 to 19, covariances 20 + 10 bank + p, inverses
-       40 + 10 bank + p
+       40 + 10 bank + p; in symbol A the last two also hold a PRB's third
+       and fourth partial words until its final word is written
      - ``gclk_inv``
      - covariance unit, inversion engine, weight read
    * - USER
