@@ -4,10 +4,14 @@ design = "design.json"
 # the two clocks share the core clock's rising edges: s_axil_aclk is clk divided by two
 related_clocks = [["clk", "s_axil_aclk"]]
 
+# the flow's work folder, as make's FLOW_WORK: signoff run ... -D flow=build/other
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/ceq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ceq/base/6_final.odb"
-gds = "build/flow/results/asap7/ceq/base/6_final.gds"
+synth = "$flow/results/asap7/ceq/base/1_2_yosys.v"
+odb = "$flow/results/asap7/ceq/base/6_final.odb"
+gds = "$flow/results/asap7/ceq/base/6_final.gds"
 
 [[mode]]
 name = "func"
