@@ -109,13 +109,14 @@ class Interferer:
 
 class SlotPlan:
 
-    def __init__(self, prbs, users, interferers=(), noise=0.01, load=None, mode='signal'):
+    def __init__(self, prbs, users, interferers=(), noise=0.01, load=None, mode='signal', seed=None):
         self.prbs = prbs
         self.users = users
         self.interferers = list(interferers)
         self.noise = noise
         self.load = load
         self.mode = mode
+        self.seed = seed
 
     def writes(self):
         writes = []
@@ -126,6 +127,9 @@ class SlotPlan:
         return writes
 
     def beats(self, rng):
+        # a slot with its own seed draws the same samples whatever came before it
+        if self.seed is not None:
+            rng = random.Random(self.seed)
         chunks = top.chunk_prbs(self.prbs)
         owner = [None] * self.prbs
         for user in self.users:
@@ -184,6 +188,22 @@ def allocate(rng, prbs, sizes, gaps=False):
         users.append((first, size))
         first += size
     return users
+
+
+def single_prb_plan(seed):
+    # ten users of one PRB each under random interference, drawn from their own seed
+    rng = random.Random(seed)
+    users = [User(rng, prb, 1, power=rng.uniform(0.2, 3.0)) for prb in range(10)]
+    interferers = [Interferer(rng, 0, 10, rng.uniform(0.05, 2.0)) for _ in range(rng.randrange(4))]
+    return SlotPlan(10, users, interferers, noise=rng.choice((0.0, 0.0001, 0.001, 0.01)), seed=rng.randrange(1 << 30))
+
+
+def weak_user_plan(seed, amplitude):
+    # one user received at a few LSB on every antenna, without noise
+    rng = random.Random(seed)
+    gain = amplitude / SCALE
+    user = User(rng, 0, 10, flat=[gain, 1j * gain, -gain, -1j * gain])
+    return SlotPlan(10, [user], noise=0.0, seed=rng.randrange(1 << 30))
 
 
 def case_workload(rng):
@@ -255,7 +275,13 @@ def case_extremes(rng):
     full = SlotPlan(10, [User(rng, 0, 6), User(rng, 6, 4)], mode='full')
     zero = SlotPlan(10, [User(rng, 0, 10)], mode='zero')
     negative = SlotPlan(2, [User(rng, 0, 2)], mode='negative')
-    return [rank_one, rank_two, strong, full, zero, negative]
+    # v below 15 bits, so its block exponent is negative
+    weak = weak_user_plan(2, 2.5)
+    # seed found by search: a PRB whose largest inverse diagonal rounds past 14 bits, and a PRB
+    # in which the imaginary part that a real operation of the inversion drops would change
+    # the inverse word if it were kept
+    corner = single_prb_plan(9572)
+    return [rank_one, rank_two, strong, full, zero, negative, weak, corner]
 
 
 CASES = {

@@ -1254,6 +1254,16 @@ module ceq_tb;
         write_expect(ADDR_USER + 12'h3FC, 32'h9999_9999, RESP_OKAY);
         check_user_table();
 
+        // register writes between the halves leave the staging register alone
+        write_expect(ADDR_USER + 12'h060, 32'h1234_5678, RESP_OKAY);
+        write_expect(ADDR_ERR, 32'h0000_0000, RESP_OKAY);
+        write_expect(12'h008, 32'hFFFF_FFFF, RESP_OKAY);
+        write_expect(ADDR_CHUNKS, 32'h5A5A_A5A5, RESP_OKAY);
+        write_expect(ADDR_SLOT, 32'h0000_0000, RESP_SLVERR);
+        write_expect(ADDR_USER + 12'h064, 32'h9ABC_DEF0, RESP_OKAY);
+        read_expect(ADDR_USER + 12'h060, 32'h1234_5678);
+        read_expect(ADDR_USER + 12'h064, 32'h9ABC_DEF0);
+
         // invalid SLOT values arm nothing
         write_expect(ADDR_SLOT, 32'h0001_0000, RESP_SLVERR);
         write_expect(ADDR_SLOT, 32'h0001_0445, RESP_SLVERR);

@@ -1,0 +1,214 @@
+`timescale 1ns/1ps
+
+module ceq_xcheck;
+
+    localparam real    PERIOD_NS = 0.90422;
+    localparam integer CORE_RESET_CYCLES = 32;
+    localparam integer AXIL_RESET_CYCLES = 16;
+    localparam integer HANDSHAKE_LOW_EDGE = 3;
+    localparam integer IDLE_CYCLES = 200;
+    localparam integer READ_TIMEOUT = 100;
+    localparam [11:0]  ADDR_ID = 12'h000;
+    localparam [11:0]  ADDR_STATUS = 12'h014;
+    localparam [31:0]  ID_VALUE = 32'h4345_5101;
+    localparam [31:0]  STATUS_IDLE = 32'h0000_0009;
+
+    // clocks, s_axil_aclk is clk divided by two with rising edges aligned
+    reg clk = 1'b0;
+    reg s_axil_aclk = 1'b0;
+
+    always begin
+        #(PERIOD_NS / 2.0);
+        clk = 1'b1;
+        s_axil_aclk = ~s_axil_aclk;
+        #(PERIOD_NS / 2.0);
+        clk = 1'b0;
+    end
+
+    reg        rst_n = 1'b1;
+    reg        s_axil_aresetn = 1'b1;
+    reg [11:0] s_axil_araddr = 12'h000;
+    reg        s_axil_arvalid = 1'b0;
+    reg        s_axil_rready = 1'b0;
+
+    wire        s_axis_re_tready;
+    wire [63:0] m_axis_eq_tdata;
+    wire        m_axis_eq_tvalid;
+    wire        m_axis_eq_tlast;
+    wire        s_axil_awready;
+    wire        s_axil_wready;
+    wire [1:0]  s_axil_bresp;
+    wire        s_axil_bvalid;
+    wire        s_axil_arready;
+    wire [31:0] s_axil_rdata;
+    wire [1:0]  s_axil_rresp;
+    wire        s_axil_rvalid;
+    wire [7:0]  scan_out;
+
+    ceq dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .s_axil_aclk      (s_axil_aclk),
+        .s_axil_aresetn   (s_axil_aresetn),
+        .s_axis_re_tdata  (128'd0),
+        .s_axis_re_tvalid (1'b0),
+        .s_axis_re_tready (s_axis_re_tready),
+        .s_axis_re_tlast  (1'b0),
+        .s_axis_re_tuser  (1'b0),
+        .m_axis_eq_tdata  (m_axis_eq_tdata),
+        .m_axis_eq_tvalid (m_axis_eq_tvalid),
+        .m_axis_eq_tready (1'b1),
+        .m_axis_eq_tlast  (m_axis_eq_tlast),
+        .s_axil_awaddr    (12'h000),
+        .s_axil_awvalid   (1'b0),
+        .s_axil_awready   (s_axil_awready),
+        .s_axil_wdata     (32'd0),
+        .s_axil_wstrb     (4'h0),
+        .s_axil_wvalid    (1'b0),
+        .s_axil_wready    (s_axil_wready),
+        .s_axil_bresp     (s_axil_bresp),
+        .s_axil_bvalid    (s_axil_bvalid),
+        .s_axil_bready    (1'b0),
+        .s_axil_araddr    (s_axil_araddr),
+        .s_axil_arvalid   (s_axil_arvalid),
+        .s_axil_arready   (s_axil_arready),
+        .s_axil_rdata     (s_axil_rdata),
+        .s_axil_rresp     (s_axil_rresp),
+        .s_axil_rvalid    (s_axil_rvalid),
+        .s_axil_rready    (s_axil_rready),
+        .scan_en          (1'b0),
+        .scan_mode        (1'b0),
+        .scan_in          (8'd0),
+        .scan_out         (scan_out)
+    );
+
+    // every output port except the two data buses
+    wire [19:0] control = {s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
+                           s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid, scan_out};
+
+    integer failures = 0;
+    integer checked_cycles = 0;
+    reg     check_known = 1'b0;
+
+    task fail;
+        input [8*64-1:0] message;
+        begin
+            failures = failures + 1;
+            if (failures <= 10)
+                $display("ERROR at %0.3f ns: %0s", $realtime, message);
+        end
+    endtask
+
+    // outputs are sampled in the middle of the clk cycle, when the logic has settled
+    always @(negedge clk) begin
+        if (check_known) begin
+            checked_cycles = checked_cycles + 1;
+            if (^control === 1'bx) begin
+                fail("control output unknown");
+                if (failures <= 10)
+                    $display("  tready %b tvalid %b tlast %b awready %b wready %b bresp %b bvalid %b arready %b rresp %b rvalid %b scan_out %b",
+                             s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
+                             s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid, scan_out);
+            end
+        end
+    end
+
+    // handshakes are low from the third edge of each reset
+    integer core_reset_edges = 0;
+    integer axil_reset_edges = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            core_reset_edges = core_reset_edges + 1;
+        else
+            core_reset_edges = 0;
+    end
+
+    always @(posedge s_axil_aclk) begin
+        if (!s_axil_aresetn)
+            axil_reset_edges = axil_reset_edges + 1;
+        else
+            axil_reset_edges = 0;
+    end
+
+    always @(negedge clk) begin
+        if (!rst_n && core_reset_edges + 1 >= HANDSHAKE_LOW_EDGE
+                && (s_axis_re_tready !== 1'b0 || m_axis_eq_tvalid !== 1'b0))
+            fail("stream handshake not low in the core reset");
+        if (!s_axil_aresetn && axil_reset_edges + 1 >= HANDSHAKE_LOW_EDGE && s_axil_aclk
+                && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
+                    || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+            fail("AXI4-Lite handshake not low in the slave reset");
+    end
+
+    // one read, driven at falling clk edges in the high phase of s_axil_aclk
+    task axil_read;
+        input  [11:0] address;
+        output [31:0] data;
+        integer waited;
+        begin
+            @(posedge s_axil_aclk);
+            @(negedge clk);
+            s_axil_araddr = address;
+            s_axil_arvalid = 1'b1;
+            waited = 0;
+            @(posedge s_axil_aclk);
+            while (s_axil_arready !== 1'b1 && waited < READ_TIMEOUT) begin
+                waited = waited + 1;
+                @(posedge s_axil_aclk);
+            end
+            @(negedge clk);
+            s_axil_arvalid = 1'b0;
+            s_axil_rready = 1'b1;
+            @(posedge s_axil_aclk);
+            while (s_axil_rvalid !== 1'b1 && waited < READ_TIMEOUT) begin
+                waited = waited + 1;
+                @(posedge s_axil_aclk);
+            end
+            data = s_axil_rdata;
+            if (waited >= READ_TIMEOUT)
+                fail("read not answered");
+            else if (s_axil_rresp !== 2'b00)
+                fail("read not answered OKAY");
+            @(negedge clk);
+            s_axil_rready = 1'b0;
+        end
+    endtask
+
+    reg [31:0] read_data;
+
+    initial begin
+        // every register starts unknown, and both resets fall before the first clock edge
+        #(PERIOD_NS * 0.2);
+        if (^control !== 1'bx)
+            fail("every control output known before the reset, so the start was not unknown");
+        rst_n = 1'b0;
+        s_axil_aresetn = 1'b0;
+
+        // both resets at their minimum length, the slave released in the low phase of s_axil_aclk
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        if (axil_reset_edges < AXIL_RESET_CYCLES)
+            fail("slave reset shorter than its minimum");
+        if (s_axil_aclk)
+            @(negedge s_axil_aclk);
+        #(PERIOD_NS * 0.25);
+        rst_n = 1'b1;
+        s_axil_aresetn = 1'b1;
+        check_known = 1'b1;
+
+        repeat (IDLE_CYCLES) @(posedge clk);
+        axil_read(ADDR_ID, read_data);
+        if (read_data !== ID_VALUE)
+            fail("ID read back wrong");
+        axil_read(ADDR_STATUS, read_data);
+        if (read_data !== STATUS_IDLE)
+            fail("STATUS not idle after the reset");
+        repeat (IDLE_CYCLES) @(posedge clk);
+
+        if (failures != 0)
+            $fatal(1, "XCHECK FAIL: %0d errors", failures);
+        $display("XCHECK PASS: %0d cycles after reset, no control output unknown", checked_cycles);
+        $finish;
+    end
+
+endmodule
