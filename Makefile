@@ -17,22 +17,23 @@ RESULTS := $(FLOW_WORK)/results/asap7/ceq/base
 STAMPS := $(FLOW_WORK)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_INPUTS := Makefile design.json $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/columns.tcl flow/checks.tcl
+PLACE_INPUTS := flow/columns.tcl flow/post_place.tcl flow/stitch.tcl flow/checks.tcl
 CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl
 ROUTE_INPUTS :=
 FINISH_INPUTS :=
 
-.PHONY: all synth floorplan place gplace cts route finish ci check-floorplan early signoff eco clean FORCE
+.PHONY: all synth floorplan place gplace cts route finish ci check-floorplan early xcheck signoff eco clean picture FORCE
 
 all: finish
 
 # Each stage reruns only when the hash of its inputs, which includes the hash of
-# the stage before it, differs from the one recorded at its last run.
+# the stage before it and the cells barred from use, differs from the one
+# recorded at its last run.
 define stage_hash
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) | sha256sum | cut -d ' ' -f 1 > $@.new
+	@{ sha256sum $(1); echo '$(DONT_USE)'; } | sha256sum | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -109,8 +110,99 @@ ci:
 	CHECK_DB=$(RESULTS)/3_3_place_legal.odb CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# hand-off views and the project's own checks on the final database
+# The check targets build nothing of the flow: they read FINAL_DB, or the
+# database named on the command line, and fail if it is missing.
+.PHONY: views check-sites check-clock check-power
+VIEWS := build/views
+CHECKS := build/checks
+FINAL_DB ?= $(RESULTS)/6_final.odb
+CHECK_SPEF ?=
+CHECK_ENV = PROJECT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+# a variable of the flow, such as the Liberty files of a corner (WC, TC, BC)
+flow_var = $(shell $(ORFS) $(addprefix print-,$(1)) | sed -n 's/^[A-Z_]*: //p')
+liberty = $(call flow_var,$(1)_NLDM_LIB_FILES ADDITIONAL_LIBS)
+
+WRITE_VIEW = $(CHECK_ENV) VIEW_DB=$(FINAL_DB) VIEW_SDC=constraints/func.sdc VIEW_SPEF=$(VIEWS)/ceq.spef $(OPENROAD) scripts/write_view.tcl
+
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ceq.gds
+	VIEW=lef VIEW_OUT=$(VIEWS)/ceq.lef $(WRITE_VIEW)
+	VIEW=spef VIEW_OUT=$(VIEWS)/ceq.spef VIEW_RULES=$(call flow_var,RCX_RULES) $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=SS VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq_SS.lib $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=TT VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq_TT.lib $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=FF VIEW_LIBS="$(call liberty,BC)" VIEW_OUT=$(VIEWS)/ceq_FF.lib $(WRITE_VIEW)
+	VIEW=netlist VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq.v $(WRITE_VIEW)
+	VIEW=sdc VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq.sdc $(WRITE_VIEW)
+	VIEW=placement VIEW_SITES=$(RESULTS)/columns.sites VIEW_OUT=$(VIEWS)/ceq_placement.tcl $(WRITE_VIEW)
+
+check-sites:
+	CHECK_DB=$(FINAL_DB) CHECK_SITES=$(RESULTS)/columns.sites $(OPENROAD) scripts/check_sites.tcl
+
+# one corner a session
+CLOCK_CHECK = $(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc $(OPENROAD) scripts/check_clock.tcl
+
+check-clock:
+	status=0; \
+	CHECK_CORNER=SS CHECK_LIBS="$(call liberty,WC)" $(CLOCK_CHECK) || status=1; \
+	CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_CHECK) || status=1; \
+	exit $$status
+
+# activity of the RTL bench: each run once in full, which must pass, then
+# again with a SAIF trace over its power window
+POWER := $(CHECKS)/power
+POWER_MODEL := $(POWER)/model/ceq_power
+POWER_SOURCES := scripts/power/icg.v $(wildcard sim/*.v) $(RTL) tb/ceq_tb.sv scripts/power/window.sv
+
+$(POWER_MODEL): $(POWER_SOURCES)
+	mkdir -p $(POWER)/model
+	verilator --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+		--top-module ceq_power_window -j $(NUM_CORES) --Mdir $(POWER)/model -o ceq_power $(POWER_SOURCES)
+
+$(POWER)/activity.done: $(POWER_MODEL) $(wildcard tests/cases/idle.* tests/cases/workload.*)
+	$(POWER_MODEL) +test=workload > $(POWER)/workload.bench.log
+	$(POWER_MODEL) +test=workload +window=figures +saif=$(abspath $(POWER))/workload.saif \
+		+start_ns=$$(sed -n 's/^FIGURE power_start_ns //p' $(POWER)/workload.bench.log) \
+		+end_ns=$$(sed -n 's/^FIGURE power_end_ns //p' $(POWER)/workload.bench.log) > $(POWER)/workload.window.log
+	$(POWER_MODEL) +test=idle > $(POWER)/idle.bench.log
+	$(POWER_MODEL) +test=idle +window=quiet +saif=$(abspath $(POWER))/idle.saif > $(POWER)/idle.window.log
+	touch $@
+
+check-power: $(POWER)/activity.done
+	$(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(call liberty,TC)" CHECK_CORNER=TT \
+		CHECK_SDC=constraints/func.sdc CHECK_ACTIVITY=$(POWER) $(OPENROAD) scripts/check_power.tcl
+
+# Every step runs, failed or not; its log and exit status stay in
+# build/checks/signoff, and runs/signoff.csv is written from them.
+SIGNOFF_LOGS := $(CHECKS)/signoff
+
+define signoff_step
+	{ $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log
+endef
+
+define optional_target
+	if grep -q '^$(1):' Makefile; then $(MAKE) --no-print-directory $(1); else echo "no make target $(1)"; false; fi
+endef
+
+# four-state reset check in Icarus, on the RTL or with NETLIST=path on a netlist
+xcheck:
+	scripts/xcheck.sh $(NETLIST)
+
 signoff: finish
-	signoff run $(CONFIG)
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	$(call signoff_step,signoff,signoff run $(CONFIG) -D flow=$(FLOW_WORK))
+	$(call signoff_step,floorplan,CHECK_CHAINS=1 CHECK_DB=$(FINAL_DB) CHECK_SYNTH_DB=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call signoff_step,sites,$(MAKE) --no-print-directory check-sites)
+	$(call signoff_step,clock,$(MAKE) --no-print-directory check-clock CHECK_SPEF=$(VIEWS)/ceq.spef)
+	$(call signoff_step,power,$(MAKE) --no-print-directory check-power CHECK_SPEF=$(VIEWS)/ceq.spef)
+	$(call signoff_step,xcheck,$(call optional_target,xcheck))
+	$(call signoff_step,scan-shift,$(call optional_target,scan-shift))
+	python3 scripts/signoff_table.py $(SIGNOFF_LOGS) build/signoff/ceq/report.json > runs/signoff.csv
+	if grep -qv '^0$$' $(SIGNOFF_LOGS)/*.status; then echo "make signoff: a step failed, see runs/signoff.csv"; exit 1; fi
 
 # one ECO round on the final database: make eco ECO_EDITS=eco/NAME.tcl
 eco: finish
@@ -123,3 +215,10 @@ clean:
 # any step of the underlying flow, for example make flow-do-3_3_place_gp
 flow-%:
 	$(ORFS) $*
+
+# layout picture of a database: make picture PICTURE_DB=... PICTURE_PNG=runs/NAME.png
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+PICTURE_PNG ?= runs/layout_placed.png
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+		openroad -no_init -exit scripts/layout_picture.tcl

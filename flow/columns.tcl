@@ -9,6 +9,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # fixed cells on each row, to keep columns off the tap cells
 set ::ceq_occupied {}
+set ::ceq_sites {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -51,6 +52,7 @@ proc ceq_place_bit {inst x y step} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     dict lappend occupied $y [list $x [expr {$x + $width}]]
+    lappend ::ceq_sites [list [$inst getName] $x $y]
 }
 
 # registers whose name matches, grouped by register with bits in order
@@ -163,3 +165,12 @@ if {[dict size $lanes] > 0} {
     set placed [ceq_fill $lanes $x [$core yMin] $top $pitch 1]
     utl::info FLW 909 "columns: $placed lane bits in [dict size $lanes] registers"
 }
+
+# sites for the check after the final ECO
+set sites [open [file join $::env(RESULTS_DIR) columns.sites] w]
+foreach site $::ceq_sites {
+    lassign $site name x y
+    puts $sites [format "%s %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $sites
+utl::info FLW 916 "columns: [llength $::ceq_sites] sites written to columns.sites"

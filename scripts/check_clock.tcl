@@ -1,0 +1,187 @@
+# Insertion delay and skew of clk and s_axil_aclk after the tree, one corner
+# a session. Run by openroad with CHECK_DB, CHECK_LIBS and CHECK_CORNER (the
+# libraries of one corner and its name), CHECK_SDC, and CHECK_SPEF for
+# extracted parasitics; without it they are estimated from placement.
+#
+# Offset bound. The SoC's divider delays s_axil_aclk by 35 to 110 ps at its
+# port, and the constraints time the paths between the domains against that
+# whole range. The s_axil_aclk tree is built so that its mean arrival, with
+# the middle of the range (72.5 ps), equals that of clk. Hold between the
+# domains then sees 110 - 72.5 = 37.5 ps of late capture in one direction and
+# 72.5 - 35 = 37.5 ps of early launch in the other, which is the margin those
+# paths are built for. The two means may therefore differ by at most 37.5 ps,
+# which keeps the clk tree's arrival inside the 35 to 110 ps window of
+# s_axil_aclk arrivals at each corner. The divider's own ranges, 35 to 50 ps
+# at FF and 75 to 110 ps at SS, lie inside that window.
+#
+# Skew bound. Placed timing with ideal clocks is closed to within about 5% of
+# the period, and the tree may take no more than that from any path, so the
+# skew between the launching and capturing registers of a timed path is held
+# to 5% of the clk period, 45.2 ps, in both domains.
+set clocks {clk s_axil_aclk}
+
+proc fail {message} {
+    puts "clock tree: FAIL $message"
+    exit 1
+}
+
+foreach variable {CHECK_DB CHECK_SDC} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+        fail "$variable names no file"
+    }
+}
+if {![info exists ::env(CHECK_LIBS)] || [llength $::env(CHECK_LIBS)] == 0} {
+    fail "CHECK_LIBS names no library"
+}
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "corner"}]
+
+read_db $::env(CHECK_DB)
+foreach library $::env(CHECK_LIBS) {
+    read_liberty $library
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
+} else {
+    source $::env(PROJECT)/flow/setup.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+set ::clock_tree_built 1
+source $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_text {command} {
+    sta::redirect_string_begin
+    eval $command
+    return [sta::redirect_string_end]
+}
+
+# source latency of each clock, early and late
+set latency_report [report_text report_clock_latency]
+set source {}
+set range {}
+foreach clock $clocks {
+    if {![regexp "Clock $clock\\s*\\nrise -> rise\\s*\\n\\s*min\\s+max\\s*\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+) source latency" \
+            $latency_report -> early late]} {
+        fail "no source latency of $clock in report_clock_latency"
+    }
+    dict set source $clock [expr {($early + $late) / 2.0}]
+    dict set range $clock [expr {$late - $early}]
+}
+set offset_limit [expr {[dict get $range s_axil_aclk] / 2.0}]
+set skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+if {$offset_limit <= 0.0} {
+    fail "the constraints give s_axil_aclk no source latency range"
+}
+
+# enable flops of the root gates
+# Each is clocked from its gate's own clock net, ahead of the tree below the
+# gate, so that the gating check gets a whole cycle. They are off the balanced
+# tree by design and are reported apart.
+set enable_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set enable_pins [[$iterm getInst] getName]/CLK $iterm
+        }
+    }
+}
+
+# insertion delay at the flops, from the clock port: the mean of the early and
+# late arrival, which cancels the derates, less the middle of the source latency
+set means {}
+set failures {}
+foreach clock $clocks {
+    set pins [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]]
+    if {[llength $pins] == 0} {
+        fail "no register is clocked by $clock"
+    }
+    set values {}
+    set unclocked 0
+    foreach pin $pins {
+        if {[dict exists $enable_pins [get_full_name $pin]]} {
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            puts [format "%-12s %s enable flop %s, insertion %.1f ps, with its gate" $clock $corner \
+                [get_full_name $pin] [expr {($early + $late) / 2.0 - [dict get $source $clock]}]]
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+            incr unclocked
+            continue
+        }
+        lappend values [list [expr {($early + $late) / 2.0 - [dict get $source $clock]}] [get_full_name $pin]]
+    }
+    if {$unclocked > 0} {
+        lappend failures "$unclocked clock pins of $clock have no arrival"
+    }
+    if {[llength $values] == 0} {
+        fail "no arrival at any register of $clock"
+    }
+    set sorted [lsort -real -index 0 $values]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    set sum 0.0
+    foreach entry $values {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    set mean [expr {$sum / [llength $values]}]
+    dict set means $clock $mean
+    puts [format "%-12s %s %6d sinks  insertion min %6.1f  max %6.1f  mean %6.1f ps  spread %5.1f ps" \
+        $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+    puts "             earliest $low_pin, latest $high_pin"
+    puts [format "figure clock_%s_%s_min_ps %.1f" $corner $clock $low]
+    puts [format "figure clock_%s_%s_max_ps %.1f" $corner $clock $high]
+    puts [format "figure clock_%s_%s_mean_ps %.1f" $corner $clock $mean]
+}
+
+# skew between the registers of timed paths, as the timer finds it, with the
+# derates, the uncertainty and the source latency range taken out so that only
+# the tree is measured
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+foreach clock $clocks {
+    set_clock_latency -source [dict get $source $clock] [get_clocks $clock]
+}
+
+# The enable flops are taken off their clock net in this session only, so that
+# the paths into them, early by design, are not counted as tree skew.
+dict for {name iterm} $enable_pins {
+    $iterm disconnect
+}
+foreach check {setup hold} {
+    set text [report_text "report_clock_skew -$check"]
+    foreach clock $clocks {
+        set pattern "Clock $clock\\s*\\n\\s*\\S+ source latency (\\S+) \[^\\n\]*\\n\\s*\\S+ target latency (\\S+) (?:(?!Clock )\[^\\n\]*\\n)*?\\s*(-?\[0-9.\]+) $check skew"
+        if {![regexp $pattern $text -> launch capture skew]} {
+            fail "no $check skew of $clock in report_clock_skew"
+        }
+        puts [format "%-12s %s %s skew %6.1f ps between registers of a path, limit %.1f ps" $clock $corner $check $skew $skew_limit]
+        puts "             from $launch to $capture"
+        puts [format "figure clock_%s_%s_%s_skew_ps %.1f" $corner $clock $check $skew]
+        if {abs($skew) > $skew_limit} {
+            lappend failures [format "%s %s skew %.1f ps beyond %.1f ps" $clock $check $skew $skew_limit]
+        }
+    }
+}
+
+# the two trees' means, with the middle of the divider's range
+set offset [expr {[dict get $means s_axil_aclk] + [dict get $source s_axil_aclk] - [dict get $means clk]}]
+puts [format "offset       %s s_axil_aclk mean + %.1f ps source - clk mean = %.1f ps, limit %.1f ps" \
+    $corner [dict get $source s_axil_aclk] $offset $offset_limit]
+puts [format "figure clock_%s_offset_ps %.1f" $corner $offset]
+if {abs($offset) > $offset_limit} {
+    lappend failures [format "the means differ by %.1f ps beyond %.1f ps" $offset $offset_limit]
+}
+puts "parasitics   $parasitics"
+
+if {[llength $failures] > 0} {
+    fail "$corner: [join $failures {; }]"
+}
+puts "clock tree: pass at $corner"

@@ -1,0 +1,289 @@
+# Idle standard-cell power, clocks running and no slot scheduled, must be at
+# most 15% of the full-load standard-cell power on the workload. Run by
+# openroad with CHECK_DB, CHECK_LIBS (one corner), CHECK_SDC, CHECK_ACTIVITY
+# (the folder of the power simulation) and optionally CHECK_SPEF.
+set limit_pct 15.0
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "ceq_power_window/bench/dut"}]
+
+proc fail {message} {
+    puts "idle power: FAIL $message"
+    exit 1
+}
+
+foreach variable {CHECK_DB CHECK_SDC CHECK_ACTIVITY} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+        fail "$variable names no file"
+    }
+}
+if {![info exists ::env(CHECK_LIBS)] || [llength $::env(CHECK_LIBS)] == 0} {
+    fail "CHECK_LIBS names no library"
+}
+set runs {workload idle}
+foreach run $runs {
+    foreach file [list $run.saif $run.window.log $run.bench.log] {
+        if {![file exists [file join $::env(CHECK_ACTIVITY) $file]]} {
+            fail "no $file in $::env(CHECK_ACTIVITY)"
+        }
+    }
+}
+
+# the bench must pass each run in full, and the traced run must report its window
+proc read_window {run} {
+    set folder $::env(CHECK_ACTIVITY)
+    set file [open [file join $folder $run.bench.log] r]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^BENCH PASS$} $text]} {
+        fail "the $run run of the bench did not pass"
+    }
+    set file [open [file join $folder $run.window.log] r]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^POWER WINDOW START (\d+) ps$} $text -> start]
+            || ![regexp -line {^POWER WINDOW END (\d+) ps$} $text -> end]} {
+        fail "$run.window.log reports no window"
+    }
+    if {$end <= $start} {
+        fail "the $run window is empty"
+    }
+    return [list $start $end]
+}
+
+# Verilator's SAIF of the RTL, opened at the window start: T1 and TC count
+# from the opening, so each is divided by the window, not by DURATION. A bit
+# that is 1 at the opening gets one toggle too many, at most one a window.
+proc read_activity {run scope} {
+    set path [file join $::env(CHECK_ACTIVITY) $run.saif]
+    set file [open $path r]
+    set stack {}
+    set table {}
+    set line_number 0
+    while {[gets $file line] >= 0} {
+        incr line_number
+        set line [string trim $line]
+        if {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+            lappend stack [string map {\\ {}} $name]
+        } elseif {$line eq "(NET"} {
+            lappend stack ""
+        } elseif {$line eq ")"} {
+            set stack [lrange $stack 0 end-1]
+        } elseif {[regexp {^\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)$} $line -> net high toggles]} {
+            set where [join [lrange $stack 0 end-1] /]
+            if {$where eq $scope} {
+                dict set table [string map {\\ {}} $net] [list $high $toggles]
+            } elseif {[string first "$scope/" $where] == 0} {
+                dict set table [string range $where [string length $scope]+1 end]/[string map {\\ {}} $net] [list $high $toggles]
+            }
+        } elseif {[regexp {^(//.*|\(SAIFILE|\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|TIMESCALE|DURATION) .*\))$} $line]} {
+            continue
+        } elseif {$line ne ""} {
+            close $file
+            fail "line $line_number of $path is not read: $line"
+        }
+    }
+    close $file
+    if {[dict size $table] == 0} {
+        fail "$path holds no net below $scope"
+    }
+    return $table
+}
+
+read_db $::env(CHECK_DB)
+foreach library $::env(CHECK_LIBS) {
+    read_liberty $library
+}
+
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
+} else {
+    source $::env(PROJECT)/flow/setup.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+set ::clock_tree_built 1
+source $::env(CHECK_SDC)
+set scene [sta::cmd_scene]
+
+# flops, found by their RTL names, and the other cells
+set registers {}
+set register_names {}
+foreach inst [all_registers -cells -edge_triggered] {
+    if {[$inst find_pin Q] ne "NULL" || [$inst find_pin QN] ne "NULL"} {
+        lappend registers $inst
+        dict set register_names [get_full_name $inst] 1
+    }
+}
+set others {}
+foreach inst [get_cells -hierarchical *] {
+    set name [get_full_name $inst]
+    if {![dict exists $register_names $name]} {
+        lappend others [list [string map {. /} $name] $inst]
+    }
+}
+# A register with a bit that the RTL lacks was re-encoded by synthesis (an FSM
+# made one-hot), or is declared with a low index other than 0, which the SAIF
+# does not keep, so none of its bits takes the RTL's activity.
+set groups {}
+foreach register $registers {
+    set rtl [string map {. /} [regsub {\$_[A-Z0-9_]+_$} [get_full_name $register] {}]]
+    dict lappend groups [regsub {\[\d+\]$} $rtl {}] [list $register $rtl]
+}
+
+set inputs {}
+foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        lappend inputs $port
+    }
+}
+
+set results {}
+set annotated {}
+foreach run $runs {
+    lassign [read_window $run] start end
+    set window_ps [expr {double($end - $start)}]
+    set table [read_activity $run $scope]
+    foreach pin $annotated {
+        sta::unset_power_pin_activity $pin
+    }
+    set annotated {}
+
+    # the simulated clock must be the constraints' clock
+    if {![dict exists $table clk]} {
+        fail "the $run activity has no clk"
+    }
+    set simulated [expr {2.0 * $window_ps / [lindex [dict get $table clk] 1]}]
+    set period [get_property [get_clocks clk] period]
+    if {abs($simulated - $period) > 0.01 * $period} {
+        fail [format "the $run run clocks clk at %.2f ps, the constraints at %.2f ps" $simulated $period]
+    }
+
+    # register outputs; SDFH and DFFHQN drive QN, the inverse of the RTL register
+    set matched 0
+    set unmatched {}
+    dict for {group bits} $groups {
+        set complete 1
+        foreach bit $bits {
+            if {![dict exists $table [lindex $bit 1]]} {
+                set complete 0
+            }
+        }
+        if {!$complete} {
+            foreach bit $bits {
+                lappend unmatched [get_full_name [lindex $bit 0]]
+            }
+            continue
+        }
+        foreach bit $bits {
+            lassign $bit register rtl
+            lassign [dict get $table $rtl] high toggles
+            set density [expr {$toggles / ($window_ps * 1e-12)}]
+            set duty [expr {min(1.0, $high / $window_ps)}]
+            foreach port {Q QN} {
+                set pin [$register find_pin $port]
+                if {$pin eq "NULL"} {
+                    continue
+                }
+                sta::set_power_pin_activity $pin $density [expr {$port eq "QN" ? 1.0 - $duty : $duty}]
+                lappend annotated $pin
+            }
+            incr matched
+        }
+    }
+
+    # outputs of macros and clock gates that the RTL instantiates by name
+    set scopes {}
+    foreach key [dict keys $table] {
+        dict set scopes [file dirname $key] 1
+    }
+    set cells 0
+    foreach entry $others {
+        lassign $entry name inst
+        if {![dict exists $scopes $name]} {
+            continue
+        }
+        set found 0
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set key $name/[get_property $pin lib_pin_name]
+            if {[dict exists $table $key]} {
+                lassign [dict get $table $key] high toggles
+                sta::set_power_pin_activity $pin [expr {$toggles / ($window_ps * 1e-12)}] [expr {min(1.0, $high / $window_ps)}]
+                lappend annotated $pin
+                set found 1
+            }
+        }
+        incr cells $found
+    }
+
+    # data inputs
+    set ports 0
+    foreach port $inputs {
+        set name [get_full_name $port]
+        if {[dict exists $table $name]} {
+            lassign [dict get $table $name] high toggles
+            set pin [sta::get_port_pin $port]
+            sta::set_power_pin_activity $pin [expr {$toggles / ($window_ps * 1e-12)}] [expr {min(1.0, $high / $window_ps)}]
+            lappend annotated $pin
+            incr ports
+        }
+    }
+
+    # share of annotated pins, as the timer counts them
+    sta::redirect_string_begin
+    sta::report_activity_annotation
+    set report [sta::redirect_string_end]
+    if {![regexp -line {^unannotated\s+(\d+)$} $report -> unannotated]} {
+        fail "no annotation count in: $report"
+    }
+    set set_pins [llength $annotated]
+    set share [expr {100.0 * $set_pins / ($set_pins + $unannotated)}]
+    set register_share [expr {100.0 * $matched / [llength $registers]}]
+
+    # design_power gives internal, switching, leakage and total for the design,
+    # then for the sequential, combinational, clock, macro and pad groups
+    set power [sta::design_power $scene]
+    if {[llength $power] != 24} {
+        fail "design_power gave [llength $power] figures, not 24"
+    }
+    lassign [lrange $power 0 3] internal switching leakage total
+    set sequential [lindex $power 7]
+    set combinational [lindex $power 11]
+    set clock [lindex $power 15]
+    set macro [lindex $power 19]
+    set pad [lindex $power 23]
+    set standard [expr {$total - $macro - $pad}]
+    dict set results $run [list $standard $clock $macro]
+
+    puts [format "%-9s window %.3f us (%d cycles of clk)" $run [expr {$window_ps / 1e6}] [expr {round($window_ps / $period)}]]
+    puts [format "%-9s registers %d of %d annotated (%.2f%%), %d macro and gate cells, %d inputs" \
+        $run $matched [llength $registers] $register_share $cells $ports]
+    puts [format "%-9s pins %d annotated of %d (%.2f%%), the rest propagated" $run $set_pins [expr {$set_pins + $unannotated}] $share]
+    puts [format "%-9s standard cells %.3f mW: sequential %.3f, combinational %.3f, clock network %.3f" \
+        $run [expr {$standard * 1e3}] [expr {$sequential * 1e3}] [expr {$combinational * 1e3}] [expr {$clock * 1e3}]]
+    puts [format "%-9s macros %.3f mW, left out; leakage of all cells %.3f mW" $run [expr {$macro * 1e3}] [expr {$leakage * 1e3}]]
+    foreach name [lrange $unmatched 0 9] {
+        puts "$run register without RTL activity: $name"
+    }
+    puts [format "figure power_%s_mw %.4f" $run [expr {$standard * 1e3}]]
+    puts [format "figure power_%s_registers_pct %.2f" $run $register_share]
+    if {$register_share < 95.0} {
+        fail [format "only %.1f%% of the registers have activity from the %s run" $register_share $run]
+    }
+}
+
+set idle [lindex [dict get $results idle] 0]
+set full [lindex [dict get $results workload] 0]
+if {$full <= 0.0} {
+    fail "no full-load power"
+}
+set ratio [expr {100.0 * $idle / $full}]
+puts "parasitics      $parasitics"
+puts "corner          [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : {as given by CHECK_LIBS}}]"
+puts "estimate        register, macro-output and input activity from the RTL bench over each window;"
+puts "                every other pin propagated by the timer without glitches; macros left out"
+puts [format "figure power_idle_pct %.2f" $ratio]
+if {$ratio > $limit_pct} {
+    fail [format "idle %.3f mW is %.2f%% of full load %.3f mW, limit %.0f%%" [expr {$idle * 1e3}] $ratio [expr {$full * 1e3}] $limit_pct]
+}
+puts [format "idle power: pass, idle %.3f mW is %.2f%% of full load %.3f mW, limit %.0f%%" [expr {$idle * 1e3}] $ratio [expr {$full * 1e3}] $limit_pct]
