@@ -57,14 +57,9 @@ reason = "the synchronizer flops have an asynchronous clear and no scan flop has
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after synthesis and the chains are stitched after placement"
+reason = "the flops are swapped for scan flops after synthesis and stitched into eight chains after global placement; in func mode scan_en is held at 0"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs stay tied low until the chains are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs are read only once the chains are stitched"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of the scan chain that passes from the s_axil_aclk flops to the clk flops; transparent while s_axil_aclk is low, so the shift into clk gets half a cycle of hold margin"
