@@ -144,15 +144,29 @@ proc ceq_fill {groups x0 y0 y1 pitch step} {
 set pitch [expr {3 * $widest}]
 
 # weight engine between the two estimate read columns
+# The engine is the largest unit of the channel, so its columns run from the
+# south edge up to the covariance macro and are spread across the channel.
+# Packed at the flops' own pitch against EST_A they drew the whole engine into
+# the channel's south end, where global routing overflowed (run route_s3).
 set est_a [$block findInst u_est_a/u_macro]
 set est_b [$block findInst u_est_b/u_macro]
+set cov [$block findInst u_cov/u_macro]
 set weight [ceq_registers */wcol_*]
 if {[dict size $weight] > 0} {
     set west_edge [expr {[lindex [dict get $read_columns u_est_a] 0] + $widest + $pitch}]
+    set east_edge [expr {[lindex [dict get $read_columns u_est_b] 0] - $pitch}]
     set x [expr {[$core xMin] + (($west_edge - [$core xMin]) / $site) * $site}]
-    set top [[$est_a getBBox] yMax]
-    set placed [ceq_fill $weight $x [$core yMin] $top $pitch 1]
-    utl::info FLW 908 "columns: $placed weight engine bits in [dict size $weight] registers"
+    set top [expr {[[$cov getBBox] yMin] - $halo - $row_height}]
+    set rows [expr {($top - [$core yMin]) / $row_height}]
+    set bits 0
+    dict for {base entries} $weight {
+        incr bits [llength $entries]
+    }
+    set columns [expr {($bits + $rows - 1) / $rows}]
+    set spread [expr {$columns > 1 ? ($east_edge - $west_edge) / ($columns - 1) : $pitch}]
+    set spread [expr {max($pitch, ($spread / $site) * $site)}]
+    set placed [ceq_fill $weight $x [$core yMin] $top $spread 1]
+    utl::info FLW 908 "columns: $placed weight engine bits in [dict size $weight] registers, [expr {$spread / double($dbu)}] um apart"
 }
 
 # equalizer lanes east of the weight read column

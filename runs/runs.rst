@@ -69,6 +69,46 @@ from sign-off. Blank cells were not measured in that run.
      - 4.35% of tiles at the last placer report (estimate)
      - not routed
      - core 264.92 x 211.95 um, 52.95% at start, 59.35% placed; SLVT 15.2%; early sign-off PARTIAL with 5 of 5 groups passed; floorplan check 10 of 10
+   * - ``place_s2``
+     - 00f268c (RTL of 05210bc)
+     - placement with stitched chains, no setup repair
+     - 188,051 synthesized, 217,269 placed
+     - -318
+     - -403
+     - not run
+     - not routed
+     - not routed
+     - core 264.92 x 211.95 um, 52.95% at start
+   * - ``route_s2``
+     - 00f268c (RTL of 05210bc)
+     - clock tree with hold repair, then global routing, stopped
+     - 226,000 after 8,849 hold buffers
+     - setup repair left out
+     -
+     - met with 10 ps margin (flow timer, both corners)
+     - 5,938 at the 5th extra pass, 954 at the 15th of the second round, stopped unfinished
+     - not routed
+     - overflow in the weight engine's region between EST_A and EST_B
+   * - ``place_s3``
+     - 161a790
+     - placement of the fourth-cycle netlist, no setup repair
+     - 143,726 synthesized, 157,486 placed
+     - -316
+     - -188
+     - not run
+     - not routed
+     - not routed
+     - core 241.33 x 193.05 um, 52.96% at start; size check passes
+   * - ``cts_s3``
+     - 161a790
+     - clock tree with hold repair
+     - 5,650 hold buffers
+     - setup repair left out
+     -
+     - met with 10 ps margin (flow timer)
+     -
+     -
+     - clk mean insertion 416 ps at SS, s_axil_aclk 397 ps after 9 root buffers
    * - ``so_mut``
      - 9c49743
      - ``signoff run --only lock,design,bench,mutants``
@@ -90,5 +130,10 @@ from sign-off. Blank cells were not measured in that run.
      -
      - ``chunk_cycles`` 3,384
 
-The record of each run is in ``runs/place_run1.rst``. The picture
-``runs/layout_placed.png`` is from ``place_run1``.
+The runs that have a record of their own are ``place_run1``
+(``runs/place_run1.rst``) and ``place_s2`` (``runs/place_s2.rst``). The
+picture ``runs/layout_placed.png`` is from ``place_s3``, drawn by
+``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
+``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
+command line, so that the flow skipped setup repair of paths that only an RTL
+change could fix.
