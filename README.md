@@ -1,10 +1,10 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. The design is not signed off.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, to be closed at 1,105.92 MHz at SS. The design is not signed off.
 
 ![Placed layout](runs/layout_placed.png)
 
-Placement of the first full netlist, before the size cuts (run `place_run1`): the six macros and the register columns stand as the floorplan plans them.
+Placement of the current netlist (run `place_s3`): the six macros, the register columns beside EST_A and WGT, and the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south).
 
 ## Running
 
@@ -12,7 +12,7 @@ Placement of the first full netlist, before the size cuts (run `place_run1`): th
 make ci
 ```
 
-CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS and runs the full sign-off, which takes hours and runs outside CI. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
+CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks, and writes `runs/signoff.csv`; it takes hours and runs outside CI. `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
 
 The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Verilator, Icarus Verilog, Python 3 with numpy for the float check, and the `signoff` command. Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
@@ -20,29 +20,30 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -539 ps placed, ideal clocks, before the size cuts | `place_run1` | ea7a6c1 |
-| hold at FF | WNS >= 0 | not measured | | |
-| scan shift, eight chains | 100 MHz | not measured | | |
-| placed standard cells | about 55,000 | 217,227 after the size cuts (300,646 before) | `ci_place` (`place_run1`) | 4c76842 (ea7a6c1) |
-| starting utilization | 53% | 52.95% | `ci_place` | 4c76842 |
-| aspect ratio | 1.25:1 | 264.92 x 211.95 um, 1.250 | `ci_place` | 4c76842 |
-| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check) | `ci_place` | 4c76842 |
-| signal layers | M1 to M7 | not measured | | |
+| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -316 ps placed, ideal clocks, no setup repair | `place_s3` | 161a790 |
+| hold at FF | WNS >= 0 | met by the flow's timer after the tree, 10 ps margin; not signed off | `cts_s3` | 161a790 |
+| scan shift, eight chains | 100 MHz | 8 chains of 2,133 or 2,134 flops, one lockup latch; no shift simulation yet | `place_s3` | 161a790 |
+| synthesized cells | at most 165,000 (1.5 x 110,000) | 143,726, sign-off size check passes | `place_s3` | 161a790 |
+| placed standard cells | about 55,000 | 157,486 | `place_s3` | 161a790 |
+| starting utilization | 53% | 52.96% | `place_s3` | 161a790 |
+| aspect ratio | 1.25:1 | 241.33 x 193.05 um | `place_s3` | 161a790 |
+| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check, 10 of 10 items) | `place_s3` | 161a790 |
+| signal layers | M1 to M7 | M2 to M7 in the flow; not routed yet | | |
 | static IR drop | 3% per rail | not measured | | |
-| SLVT share of cells | at most 35% | 15.2% of 217,227 placed cells | `ci_place` | 4c76842 |
-| idle standard-cell power | at most 15% of full load | not measured | | |
-| scripted registers after the final ECO | within 2 um of their sites | not measured | | |
-| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,384 | `bench_rtl` | fd4a768 |
+| SLVT share of cells | at most 35% | 17.7% of 157,480 placed cells | `place_s3` | 161a790 |
+| idle standard-cell power | at most 15% of full load | 2.8% (3.71 mW against 132.7 mW at TT, placement parasitics, on the clock-tree database of the netlist before the fourth-cycle change) | `route_s2` | 00f268c |
+| scripted registers after the final ECO | within 2 um of their sites | 0.000 um after the tree (no ECO yet) | `route_s2` | 00f268c |
+| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,856 | bench | 3b03ed9 |
 | DRC and LVS | no class beyond a stock block's | not measured | | |
 
 ## Open
 
-- No routed run exists yet, so timing, IR drop, power, DRC and LVS are unmeasured. Misses stand in `signoff/pending` and `tb/pending`.
-- The design is above the planned 55,000 cells at `LANES` = 2. The covariance and Doppler units are being reduced, and the specification, section Size and LANES, gives the figures.
-- The weight engine and the equalizer miss 904 ps by 111 ps and 186 ps in an unplaced estimate of each module alone.
-- The scan chains are not stitched, and `scan_out` is tied low.
-- `signoff run --only lock,design,bench,mutants` passes (run `so_mut`, commit 9c49743), with six surviving mutants that still need better tests: two constant bits in the inversion engine's output saturation and flag pipeline, one bit of the weight engine's normalization magnitude, the covariance unit's return counter, the weight engine's final-write condition and the control's user-space staging condition.
-- The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`.
+- No run has been routed yet. Global routing of the old netlist (`route_s2`) and of the current one (`route_s3`) overflowed in the weight engine's corner of the channel between EST_A and EST_B; the weight columns are now spread over the channel. Timing, IR drop, DRC and LVS are therefore unmeasured, and the whole sign-off has not run. Misses stand in `signoff/pending`.
+- Placed setup timing misses by 316 ps in the weight engine and by up to 173 ps in the inversion engine, sequence generator and equalizer (`place_s3`).
+- The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
+- The clock check measures 82 ps of path skew at SS against the 45 ps that the project's own script allows.
+- `signoff run --only bench,mutants` passes with 29 of 30 and 19 of 20 mutants caught. Two survivors cannot change any output: the weight engine's final-write condition moves `wgt_done` by up to two cycles before data that the equalizer reads much later, and a constant in the inversion engine's pivot clamp acts only on a non-positive pivot, which the engine's assertion rules out.
+- The model's floating-point check misses its 0.25 dB SINR bound in the extremes run, listed in `signoff/pending`.
 
 ## Repository
 
@@ -50,12 +51,12 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 |---|---|
 | `rtl/` | Verilog, one module per file, top `ceq` |
 | `sim/` | behavioural models of the SRAM macros |
-| `tb/` | self-checking testbench `ceq_tb` |
+| `tb/` | self-checking testbench `ceq_tb`, four-state reset check |
 | `model/` | bit-exact reference model, vector generator, float check |
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | flow settings and Tcl for each stage |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | floorplan, register-site, clock and power checks, views, layout picture |
 | `signoff/` | sign-off configuration, limits and pending misses |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
