@@ -1917,89 +1917,81 @@ Size and LANES
 ==============
 
 The first full synthesis (Yosys, generic mapping to ASAP7, per module)
-counted about 243,000 cells. The design was then cut where the function
-allows it: DMRS at one beat every second cycle, sixteenth-step denoiser taps,
-Booth multipliers, one shared multiplier in the reciprocal, one complex
-multiplier in the weight engine and three-multiply lanes. The second column
-below is each module synthesized alone with ``synth -booth`` and
-``abc -D 904`` against the ASAP7 RVT SS libraries. The two runs map
-differently, so the columns compare only roughly.
+counted about 243,000 cells. The design was then reduced where the function
+allows it, in two steps. The first took DMRS beats every second cycle,
+sixteenth-step denoiser taps, Booth multipliers, one shared multiplier in the
+reciprocal, one complex multiplier in the weight engine and three-multiply
+lanes (188,051 cells in the flow, run ``ci_trial``). The second takes DMRS
+beats every fourth cycle, so that the LS estimator, denoiser and Doppler unit
+work one antenna a cycle and the covariance unit needs four product trees and
+one normalizer. The table gives the flow's own synthesis, buffers included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
-   * - Module
-     - First synthesis
-     - After the cuts
+   * - Module (its own cells, without the modules it instantiates)
+     - Second-cycle DMRS (``ci_trial``)
+     - Fourth-cycle DMRS (``place_s3``)
    * - covariance unit
-     - 59,000
-     - 46,590 (flow synthesis, run ``ci_trial``)
-   * - weight engine, with reciprocal
-     - 37,000
-     - 24,572
+     - 46,590
+     - 18,897
+   * - weight engine
+     - 25,559
+     - 25,204
+   * - reciprocal, one in the weight engine and one in the inversion engine
+     - 2 x 4,026
+     - 2 x 4,026
+   * - inversion engine
+     - 18,164
+     - 16,568
+   * - equalizer, shared part
+     - 14,189
+     - 14,628
+   * - equalizer lanes
+     - 2 x 8,125
+     - 2 x 8,125
    * - Doppler unit
-     - 34,000
-     - 14,806 (flow synthesis, run ``ci_trial``)
-   * - inversion engine, with reciprocal
-     - 32,000
-     - 15,452
+     - 14,806
+     - 11,056
    * - LS estimator
-     - 14,000
-     - 9,651
-   * - equalizer, 2 lanes
-     - 11,000
-     - 24,362
+     - 11,294
+     - 5,867
    * - denoiser
-     - 7,700
-     - 7,652
+     - 10,153
+     - 6,375
    * - sequence generator
-     - 6,300
-     - 7,356
+     - 7,300
+     - 7,417
+   * - sine table, one in the sequence generator and one in the Doppler unit
+     - 2 x 1,732
+     - 2 x 1,140
    * - ingress
-     - 2,100
-     - 2,040
-   * - control
-     - 1,300
-     -
-   * - AXI4-Lite slave
-     - 500
-     -
-   * - wrappers
-     - 3,900
-     -
+     - 2,508
+     - 2,450
+   * - control and AXI4-Lite slave
+     - 2,244
+     - 2,244
+   * - SRAM wrappers, rounding units and the rest
+     - 7,478
+     - 6,438
    * - total
-     - about 243,000
-     - 188,051 (flow synthesis, run ``ci_trial``, buffers included)
+     - 188,051
+     - 143,726
 
-The flow's synthesis of the whole design after the cuts counts 188,051
-cells, buffers included (run ``ci_trial``), so the design is above the planned
-55,000 cells by a factor of about 3.4 and above the synthesized-cell ceiling
-of 165,000. The reason is the multiplier count. Each 16x16 multiplier
-costs about 1,000 to 1,900 cells in this kit and flow, and the estimation
-units still need about forty of them at one DMRS beat every second cycle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Cells
-   * - one 16x16 multiplier
-     - 1,000 to 1,900
-   * - forty multipliers of the estimation units
-     - 40,000 to 76,000
-   * - planned size of the whole design
-     - 55,000
-   * - measured modules after the cuts, without covariance and Doppler
-     - about 91,000
-   * - a third lane (32,309 - 24,362)
-     - 7,947
+The design is thus above the planned 55,000 cells by a factor of about 2.6,
+and inside the synthesized-cell ceiling of 165,000 that the specification's
+limits allow. Placement adds tap cells and repair buffers (157,486 placed
+cells in ``place_s3``), and the clock tree and hold repair about 6,000 more.
+The reason for the excess is the multiplier count. Each 16x16 multiplier
+costs about 1,000 to 1,900 cells in this kit and flow, and the design holds
+the equivalent of some forty of them: the lanes, the weight engine, the
+inversion engine and its reciprocal, and the estimation units.
 
 ``LANES`` is 2, the smallest value allowed, because every other count is
-already above the plan. At ``LANES`` = 2 the equalizer takes 2,880 cycles a
-chunk, inside the inversion engine's 3,200. The function is neither padded
-nor cut to reach a size.
+already above the plan. A third lane would add about 8,000 cells. At
+``LANES`` = 2 the equalizer takes 2,880 cycles a chunk and the input stream
+3,837. The function is neither padded nor cut to reach a size.
 
 Verification
 ============
