@@ -358,14 +358,16 @@ column (``in_col_*``) with only an enable in front of the flops, and one skid
 entry behind it holds a beat that the head could not pass on.
 ``s_axis_re_tready`` comes from a flop that is high when at most one of the
 two entries will be occupied in the next cycle, so a stream offered back to
-back is accepted without gaps.
+back is accepted without gaps. At the port the flop is ANDed only with the
+registered core reset, which drops ``tready`` in the first reset cycle. No
+input pin reaches an output pin.
 
-That flop is ANDed with two terms at the port. The registered core reset
-drops ``tready`` in the first reset cycle. While no slot runs at the port,
-``tready`` is also ANDed with ``~s_axis_re_tuser``, so that a slot's first
-beat is held at the port until a slot has been armed and started. This is the
-only combinational path from an input pin to an output pin, and it is
-constrained as such.
+While no slot runs at the port, the flop is also held low unless a slot has
+been started or a beat with ``tuser`` = 0 was refused in the cycle before.
+A slot's first beat is therefore held at the port until its slot has
+started, and a beat outside a slot is accepted one cycle after it is first
+offered and then discarded. A beat accepted while no slot has started is an
+orphan whatever its ``tuser``.
 
 The head classifies every beat from its own counters, never from ``tlast``
 or ``tuser``. It spends one setup cycle at a slot start and one before every
@@ -493,12 +495,22 @@ completes, so lookups must be at least two cycles apart. No output reaches
      - T[i]
      - -T[255 - i]
 
-A beat is resolved in the cycle it is passed on, p R\ :sub:`zc` takes the
-next cycle, ph12 the third and the sine table three more. The input word and
-its flags wait in one of two beat slots, used alternately, and rejoin the
-reference on ``g_valid`` in the sixth cycle. A slot is written again only by
-the beat after next, so ``g_data``, the flags, ``g_cos`` and ``g_sin`` hold
-for four cycles from ``g_valid``, which the LS estimator relies on.
+``d_ready`` is a flop. A beat that is passed on is held in the sequence
+generator and ``d_ready`` falls. The beat is resolved against the user scan
+in the next cycle, or later while it waits for a user record. In the cycle
+after the resolve the recursion state is stepped and p R\ :sub:`zc` is
+formed in carry-save form, ph12 takes one more cycle and the sine table
+three, so ``g_valid`` comes seven cycles after a beat that is resolved at
+once. ``d_ready`` rises again three cycles after the resolve, so resolves
+are at least four cycles apart even after a wait. A user record that lands
+in the cycle in which a resolve moves the scan is dropped and fetched again.
+
+The input word waits in one of two beat slots, used alternately, from the
+cycle it is passed on, and its flags join it in the step cycle. The output
+register takes both in the cycle before ``g_valid``. The flags, ``g_cos``
+and ``g_sin`` then hold until the next ``g_valid``, and ``g_data`` moves down
+by one antenna a cycle, so antenna a is in ``g_data[31:0]`` a cycles after
+``g_valid``.
 
 LS estimator
 ============
@@ -510,9 +522,9 @@ Each antenna is multiplied by the conjugate reference:
 ``hQ = sat(rnd(yQ cr - yI ci, 15), 16)``
 
 Unscheduled subcarriers give 0. Four 16x16 multipliers, one complex
-product, serve one antenna a cycle straight from the held outputs of the
-sequence generator, antenna 0 in the cycle of ``g_valid`` and antennas 1 to 3
-in the three cycles after. The reference is recoded into eight radix-4 Booth
+product, serve one antenna a cycle straight from ``g_data[31:0]`` and the
+held reference, antenna 0 in the cycle of ``g_valid`` and antennas 1 to 3 in
+the three cycles after. The reference is recoded into eight radix-4 Booth
 digits. The first stage compresses the Booth rows of each component to two
 rows, the second adds them in 33 bits, and the third rounds and saturates.
 ``l_ls`` shifts by one antenna every cycle, so the four antennas line up on
@@ -558,8 +570,10 @@ Because c0 + 2 c1 + 2 c2 = 16 in every class, the edge rule is the same as
 replacing each neighbour outside the segment by h[k]. The denoiser computes
 ``16 h[k] + c1 (x[k-1] + x[k+1] - 2 h[k]) + c2 (x[k-2] + x[k+2] - 2 h[k])``
 with that replacement, where every term is a shift and the sum fits 22 bits.
-The sum is formed as six shifted rows, with c0' split in two, compressed to
-two rows and added. A segment is at least 12 subcarriers long, so at most
+The taps of an antenna, with the edge rule applied, are registered in the
+cycle in which they are selected. In the next cycle the sum is formed as six
+shifted rows, with c0' split in two, compressed to two rows and added. A
+segment is at least 12 subcarriers long, so at most
 one side of the window is cut. Unscheduled subcarriers give 0.
 
 LS beats enter a five-entry window that moves only on an LS beat. An output
@@ -575,7 +589,7 @@ it arrives and the window moves at most once under an output. Assertions
 check both.
 
 ``dn_ls`` and ``dn_smoothed`` shift by one antenna every cycle. An output
-leaves five cycles after its start on ``dn_valid``, the only cycle in which
+leaves six cycles after its start on ``dn_valid``, the only cycle in which
 both words and the flags are valid, and in the same cycle the smoothed word
 is written to EST_A or EST_B at 128 bank + k. Outputs are at least four
 cycles apart.
@@ -591,14 +605,14 @@ Latency
      - Cycles
    * - sine table, ``start`` to cos and sin
      - 3
-   * - sequence generator, beat passed on to ``g_valid``
-     - 6
+   * - sequence generator, beat passed on to ``g_valid``, resolved at once
+     - 7
    * - LS estimator, ``g_valid`` to ``l_valid``
      - 6
    * - denoiser, start of an entry to ``dn_valid``
-     - 5
+     - 6
    * - D beat passed on to its ``dn_valid``, steady D stream
-     - 26
+     - 28
 
 Covariance unit
 ===============
@@ -902,13 +916,15 @@ The read is requested in the cycle of the beat's ``dn_valid``. The denoiser
 writes EST_A only with symbol A beats, never in that cycle, so the read is
 always granted, and an assertion checks the grant. The rounded B word waits
 for the A word, and both then pass one antenna a cycle through two sums of
-two radix-4 Booth products of 8 by 8 bits, one for each part of C.
+two radix-4 Booth products of 8 by 8 bits, one for each part of C. Each sum
+is registered in carry-save form and added in the next cycle.
 
 Angle
 -----
 
 C = 0 gives theta16 = 0. Otherwise a vectoring CORDIC runs on a normalized
-copy of C, one step a cycle:
+copy of C. A normalizing shift takes one cycle and a rotation two, because
+the shifted operands and A[i] are registered before they are added:
 
 #. While either part does not fit 24 bits, both are shifted right by one.
    While both fit 23 bits, both are shifted left by one.
@@ -983,7 +999,7 @@ The unit writes a bank only while ``eq_bank_free`` of that bank is set, so
 the phasors of chunk c+1 never overwrite those that X(c-1) still uses.
 ``dop_done`` pulses one cycle after the last phasor is written. Counted from
 the ``dn_valid`` of the last beat of symbol B, it comes 36 cycles later when
-symbol B has no scheduled subcarrier, 43 when C = 0 and at most 85
+symbol B has no scheduled subcarrier, 44 when C = 0 and at most 104
 otherwise.
 
 Inversion engine

@@ -191,7 +191,36 @@ module ceq_denoise (
     wire keep_left2   = ~start_centre & ~start_before;
     wire keep_right1  = ~end_centre;
     wire keep_right2  = ~end_centre & ~end_after;
-    wire [1:0] window_class = centre_meta[3:2];
+
+    // tap stage
+    reg [31:0]     x_centre;
+    reg [31:0]     x_left1;
+    reg [31:0]     x_left2;
+    reg [31:0]     x_right1;
+    reg [31:0]     x_right2;
+    reg [1:0]      x_class;
+    reg            x_start;
+    reg            x_last;
+    reg [META-1:0] x_meta;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            x_start <= 1'b0;
+            x_last  <= 1'b0;
+        end else begin
+            x_start <= start;
+            x_last  <= quarter_step[3];
+        end
+        x_centre <= tap_centre;
+        x_left1  <= keep_left1  ? tap_left1  : tap_centre;
+        x_left2  <= keep_left2  ? tap_left2  : tap_centre;
+        x_right1 <= keep_right1 ? tap_right1 : tap_centre;
+        x_right2 <= keep_right2 ? tap_right2 : tap_centre;
+        x_class  <= centre_meta[3:2];
+        if (start) begin
+            x_meta <= centre_meta;
+        end
+    end
 
     reg [W-1:0]    t_total [0:1];
     reg [31:0]     t_ls;
@@ -223,11 +252,11 @@ module ceq_denoise (
     genvar part;
     generate
         for (part = 0; part < 2; part = part + 1) begin : g_filter
-            wire [15:0] centre = tap_centre[16*part +: 16];
-            wire [15:0] left1  = keep_left1  ? tap_left1[16*part +: 16]  : centre;
-            wire [15:0] left2  = keep_left2  ? tap_left2[16*part +: 16]  : centre;
-            wire [15:0] right1 = keep_right1 ? tap_right1[16*part +: 16] : centre;
-            wire [15:0] right2 = keep_right2 ? tap_right2[16*part +: 16] : centre;
+            wire [15:0] centre = x_centre[16*part +: 16];
+            wire [15:0] left1  = x_left1[16*part +: 16];
+            wire [15:0] left2  = x_left2[16*part +: 16];
+            wire [15:0] right1 = x_right1[16*part +: 16];
+            wire [15:0] right2 = x_right2[16*part +: 16];
 
             wire [W-1:0] centre_wide = {{(W-16){centre[15]}}, centre};
             wire [W-1:0] left1_wide  = {{(W-16){left1[15]}}, left1};
@@ -244,10 +273,10 @@ module ceq_denoise (
             reg [W-1:0] right2_row;
 
             always @(*) begin
-                centre_row = window_class[1] ? centre_wide << 3 : centre_wide << 2;
-                left1_row  = (window_class == 2'd3) ? left1_wide << 1 : left1_wide << 2;
-                right1_row = (window_class == 2'd3) ? right1_wide << 1 : right1_wide << 2;
-                case (window_class)
+                centre_row = x_class[1] ? centre_wide << 3 : centre_wide << 2;
+                left1_row  = (x_class == 2'd3) ? left1_wide << 1 : left1_wide << 2;
+                right1_row = (x_class == 2'd3) ? right1_wide << 1 : right1_wide << 2;
+                case (x_class)
                     2'd0: begin
                         extra_row  = {W{1'b0}};
                         left2_row  = left2_wide << 1;
@@ -283,11 +312,11 @@ module ceq_denoise (
         if (rst) begin
             t_last <= 1'b0;
         end else begin
-            t_last <= quarter_step[3];
+            t_last <= x_last;
         end
-        t_ls      <= tap_centre;
-        if (start) begin
-            t_meta <= centre_meta;
+        t_ls <= x_centre;
+        if (x_start) begin
+            t_meta <= x_meta;
         end
     end
 

@@ -192,13 +192,23 @@ module ceq_doppler (
     wire [2*W-1:0] pair_real = compress(rows_real);
     wire [2*W-1:0] pair_imag = compress(rows_imag);
 
+    // products in carry-save form, then added
+    reg               pair_valid;
+    reg [W-1:0]       pair_real_sum;
+    reg [W-1:0]       pair_real_carry;
+    reg [W-1:0]       pair_imag_sum;
+    reg [W-1:0]       pair_imag_carry;
     reg               beat_valid;
     reg signed [16:0] beat_real;
     reg signed [16:0] beat_imag;
 
     always @(posedge clk) begin
-        beat_real <= pair_real[W-1:0] + pair_real[2*W-1:W];
-        beat_imag <= pair_imag[W-1:0] + pair_imag[2*W-1:W];
+        pair_real_sum   <= pair_real[W-1:0];
+        pair_real_carry <= pair_real[2*W-1:W];
+        pair_imag_sum   <= pair_imag[W-1:0];
+        pair_imag_carry <= pair_imag[2*W-1:W];
+        beat_real       <= pair_real_sum + pair_real_carry;
+        beat_imag       <= pair_imag_sum + pair_imag_carry;
     end
 
     // chunk correlation, below 2^24 in magnitude for 120 subcarriers
@@ -206,17 +216,19 @@ module ceq_doppler (
     reg  signed [24:0] correlation_imag;
     reg  [2:0]         state;
 
-    wire drained = closing && !read_waiting && !est_rvalid && (product_step == 4'd0) && !beat_valid;
+    wire drained = closing && !read_waiting && !est_rvalid && (product_step == 4'd0) && !pair_valid && !beat_valid;
     wire capture = drained && (state == IDLE);
 
     always @(posedge clk) begin
         if (rst) begin
+            pair_valid <= 1'b0;
             beat_valid <= 1'b0;
             closing <= 1'b0;
             correlation_real <= 25'd0;
             correlation_imag <= 25'd0;
         end else begin
-            beat_valid <= (product_step != 4'd0);
+            pair_valid <= (product_step != 4'd0);
+            beat_valid <= pair_valid;
             if (capture) begin
                 closing <= 1'b0;
             end
@@ -239,6 +251,10 @@ module ceq_doppler (
     reg signed [26:0] cordic_y;
     reg [19:0]        angle;
     reg [4:0]         iteration;
+    reg               iteration_add;
+    reg signed [26:0] step_x;
+    reg signed [26:0] step_y;
+    reg [19:0]        step_angle;
     reg               result_bank;
 
     wire x_fits24 = (cordic_x[26:23] == {4{1'b0}}) || (cordic_x[26:23] == {4{1'b1}});
@@ -294,6 +310,14 @@ module ceq_doppler (
     reg                lookup_bank;
 
     wire signed [27:0] theta_wide = {{12{theta[15]}}, theta};
+
+    // 13 m as 8 m + 4 m + m, in carry-save form for one adder
+    wire [31:0] ramp_wide        = {{4{ramp_step[27]}}, ramp_step};
+    wire [31:0] ramp_eight       = {ramp_wide[28:0], 3'd0};
+    wire [31:0] ramp_four        = {ramp_wide[29:0], 2'd0};
+    wire [31:0] ramp_start_sum   = ramp_eight ^ ramp_four ^ ramp_wide;
+    wire [31:0] ramp_start_carry = {(ramp_eight[30:0] & ramp_four[30:0]) | (ramp_eight[30:0] & ramp_wide[30:0]) |
+                                    (ramp_four[30:0] & ramp_wide[30:0]), 1'b0};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] ramp_phase;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -342,23 +366,33 @@ module ceq_doppler (
                             angle <= 20'd0;
                         end
                         iteration <= 5'd0;
+                        iteration_add <= 1'b0;
                         state <= ROTATE;
                     end
                 end
 
+                // two cycles a step: the shifted operands and the step angle are registered, then
+                // added, so the shifter and the adders are never in one path
                 ROTATE: begin
-                    if (!cordic_y[26]) begin
-                        cordic_x <= cordic_x + shifted_y;
-                        cordic_y <= cordic_y - shifted_x;
-                        angle <= angle + arctangent;
+                    iteration_add <= !iteration_add;
+                    if (!iteration_add) begin
+                        step_x <= shifted_x;
+                        step_y <= shifted_y;
+                        step_angle <= arctangent;
                     end else begin
-                        cordic_x <= cordic_x - shifted_y;
-                        cordic_y <= cordic_y + shifted_x;
-                        angle <= angle - arctangent;
-                    end
-                    iteration <= iteration + 5'd1;
-                    if (iteration == ITERATIONS - 1) begin
-                        state <= THETA;
+                        if (!cordic_y[26]) begin
+                            cordic_x <= cordic_x + step_y;
+                            cordic_y <= cordic_y - step_x;
+                            angle <= angle + step_angle;
+                        end else begin
+                            cordic_x <= cordic_x - step_y;
+                            cordic_y <= cordic_y + step_x;
+                            angle <= angle - step_angle;
+                        end
+                        iteration <= iteration + 5'd1;
+                        if (iteration == ITERATIONS - 1) begin
+                            state <= THETA;
+                        end
                     end
                 end
 
@@ -376,9 +410,7 @@ module ceq_doppler (
 
                 // hold the result until the equalizer has left the bank
                 WAIT: begin
-                    ramp_angle <= ({{4{ramp_step[27]}}, ramp_step} <<< 3) +
-                                  ({{4{ramp_step[27]}}, ramp_step} <<< 2) +
-                                  {{4{ramp_step[27]}}, ramp_step};
+                    ramp_angle <= ramp_start_sum + ramp_start_carry;
                     symbol <= 4'd0;
                     entry <= 4'd0;
                     if (eq_bank_free[result_bank]) begin

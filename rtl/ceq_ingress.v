@@ -59,16 +59,23 @@ module ceq_ingress (
     localparam HEAD_UNIT  = 2'd2;
 
     // slot framing at the port
+    // tready is a flop and the registered core reset, with no path from an input. While no slot
+    // runs at the port, tready rises only for a started slot or for a waiting beat without tuser,
+    // so a slot's first beat is held at the port until its slot has started.
     reg        tready_reg;
     reg        port_idle;
     reg [17:0] port_left;
     reg [17:0] slot_beats;
     reg        slot_go;
 
-    wire hold_first = s_axis_re_tuser & port_idle & ~slot_go;
-    wire accept     = s_axis_re_tvalid & tready_reg & ~port_rst & ~hold_first;
+    wire accept      = s_axis_re_tvalid & tready_reg & ~port_rst;
+    wire first_beat  = port_idle & s_axis_re_tuser & slot_go;
+    wire last_beat   = (port_left == 18'd1);
+    wire idle_next   = port_idle ? ~(accept & first_beat) : (accept & last_beat);
+    wire go_next     = slot_start | (slot_go & ~(accept & first_beat));
+    wire orphan_wait = s_axis_re_tvalid & ~s_axis_re_tuser & ~accept;
 
-    assign s_axis_re_tready = tready_reg & ~port_rst & ~hold_first;
+    assign s_axis_re_tready = tready_reg & ~port_rst;
 
     always @(posedge clk) begin
         slot_beats <= {slot_prbs, 7'd0} + {2'd0, slot_prbs, 5'd0} + {4'd0, slot_prbs, 3'd0};
@@ -81,11 +88,7 @@ module ceq_ingress (
             slot_go      <= 1'b0;
             slot_request <= 1'b0;
         end else begin
-            if (slot_start) begin
-                slot_go <= 1'b1;
-            end else if (accept && port_idle && s_axis_re_tuser) begin
-                slot_go <= 1'b0;
-            end
+            slot_go <= go_next;
 
             if (slot_start) begin
                 slot_request <= 1'b0;
@@ -93,15 +96,14 @@ module ceq_ingress (
                 slot_request <= 1'b1;
             end
 
+            port_idle <= idle_next;
             if (accept) begin
                 if (port_idle) begin
-                    if (s_axis_re_tuser) begin
+                    if (first_beat) begin
                         port_left <= slot_beats - 18'd1;
-                        port_idle <= 1'b0;
                     end
                 end else begin
                     port_left <= port_left - 18'd1;
-                    port_idle <= (port_left == 18'd1);
                 end
             end
         end
@@ -141,8 +143,8 @@ module ceq_ingress (
             in_col_data   <= s_axis_re_tdata;
             in_col_last   <= s_axis_re_tlast;
             in_col_user   <= s_axis_re_tuser;
-            in_col_first  <= port_idle & s_axis_re_tuser;
-            in_col_orphan <= port_idle & ~s_axis_re_tuser;
+            in_col_first  <= first_beat;
+            in_col_orphan <= port_idle & ~first_beat;
         end
         if (accept && in_col_kept) begin
             skid_data   <= in_col_data;
@@ -161,7 +163,7 @@ module ceq_ingress (
         end else begin
             in_col_valid <= in_col_next;
             skid_valid   <= skid_next;
-            tready_reg   <= ~(in_col_next & skid_next);
+            tready_reg   <= ~(in_col_next & skid_next) & (~idle_next | go_next | orphan_wait);
         end
     end
 

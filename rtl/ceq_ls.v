@@ -3,7 +3,9 @@ module ceq_ls (
     input  wire         rst,
 
     input  wire         g_valid,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [127:0] g_data,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [15:0]  g_cos,
     input  wire [15:0]  g_sin,
     input  wire         g_symbol,
@@ -31,8 +33,8 @@ module ceq_ls (
     output reg          l_seg_end
 );
 
-    // The sequence generator holds the beat and its reference for four cycles from g_valid, so
-    // one antenna is taken a cycle straight from its outputs.
+    // The sequence generator holds the reference and the flags for four cycles from g_valid and
+    // moves g_data down by one antenna a cycle, so antenna a is in bits 31:0 in cycle a.
     reg [3:1] antenna_step;
 
     always @(posedge clk) begin
@@ -48,10 +50,7 @@ module ceq_ls (
             assert (antenna_step == 3'd0);
     end
 
-    wire [31:0] antenna_data = ({32{g_valid}}         & g_data[31:0])  |
-                               ({32{antenna_step[1]}} & g_data[63:32]) |
-                               ({32{antenna_step[2]}} & g_data[95:64]) |
-                               ({32{antenna_step[3]}} & g_data[127:96]);
+    wire [31:0] antenna_data = g_data[31:0];
 
     // radix-4 Booth digits of the reference
     // digit j = -2 m[2j+1] + m[2j] + m[2j-1], as one, two and negate selects

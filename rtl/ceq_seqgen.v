@@ -6,7 +6,7 @@ module ceq_seqgen (
     input  wire [6:0]   slot_users,
 
     input  wire         d_valid,
-    output wire         d_ready,
+    output reg          d_ready,
     input  wire [127:0] d_data,
     input  wire         d_symbol,
     input  wire [6:0]   d_k,
@@ -45,14 +45,25 @@ module ceq_seqgen (
     // user record: first, end, class, shift, 2 Nzc, 2 q, initial step, word 1, small
     localparam REC_W = 11 + 12 + 2 + 4 + 15 + 15 + 15 + 48 + 1;
 
+    // a + b - modulus and a + b side by side, one carry-save row and one adder for the difference
     function [14:0] modular_add;
         input [14:0] a;
         input [14:0] b;
         input [14:0] modulus;
-        reg [15:0] total;
+        reg [16:0] x;
+        reg [16:0] y;
+        reg [16:0] z;
+        reg [14:0] total;
+        // verilator lint_off UNUSEDSIGNAL
+        reg [16:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
         begin
-            total = {1'b0, a} + {1'b0, b};
-            modular_add = (total >= {1'b0, modulus}) ? total[14:0] - modulus : total[14:0];
+            x          = {2'b00, a};
+            y          = {2'b00, b};
+            z          = {2'b11, ~modulus};
+            total      = a + b;
+            difference = (x ^ y ^ z) + {(x[15:0] & y[15:0]) | (x[15:0] & z[15:0]) | (y[15:0] & z[15:0]), 1'b1};
+            modular_add = difference[16] ? total : difference[14:0];
         end
     endfunction
 
@@ -101,28 +112,65 @@ module ceq_seqgen (
     `define REC_WORD1(r)  r[121:74]
     `define REC_SMALL(r)  r[122]
 
-    // source state: live, or the chunk start copy for symbol B
-    wire             restore   = d_symbol & (d_k == 7'd0);
-    wire [6:0]       src_index = restore ? snap_index : cur_index;
-    wire [REC_W-1:0] src_rec   = restore ? snap_rec   : cur_rec;
-    wire [14:0]      src_phase = restore ? snap_phase : rec_phase;
-    wire [14:0]      src_step  = restore ? snap_step  : rec_step;
-    wire [3:0]       src_shift = restore ? snap_shift : rec_shift;
-    wire [4:0]       src_count = restore ? snap_count : rec_count;
+    // beat taken from the ingress
+    // A beat is taken into the held fields and its word into a beat slot, resolved against the
+    // user scan in the next cycle or later, and stepped in the cycle after it is resolved.
+    // d_ready is registered and rises three cycles after the resolve, so resolves are at least
+    // four cycles apart even after a stall.
+    reg        held;
+    reg        held_symbol;
+    reg [6:0]  held_k;
+    reg [3:0]  held_prb;
+    reg        held_prb_start;
+    reg        held_prb_end;
+    reg [10:0] held_slot_prb;
+    reg        held_first;
+    reg        held_last;
+    reg        held_bank;
+    reg        held_restore;
+    reg        held_slot;
+    reg        stepping;
+    reg        stepped_next;
+    reg        slot_write;
 
-    // user advance at a PRB start
-    wire [11:0] prb_ext    = {1'b0, d_slot_prb};
-    wire [6:0]  src_after  = src_index + 7'd1;
+    wire capture = d_valid & d_ready;
+
+    always @(posedge clk) begin
+        if (capture) begin
+            held_symbol    <= d_symbol;
+            held_k         <= d_k;
+            held_prb       <= d_prb;
+            held_prb_start <= (d_sub == 4'd0);
+            held_prb_end   <= (d_sub == 4'd11);
+            held_slot_prb  <= d_slot_prb;
+            held_first     <= d_first;
+            held_last      <= d_last;
+            held_bank      <= d_bank;
+            held_restore   <= d_symbol & (d_k == 7'd0);
+            held_slot      <= slot_write;
+        end
+    end
+
+    // resolve: user advance at a PRB start, from the live state or the chunk start copy
+    wire [11:0] prb_ext   = {1'b0, held_slot_prb};
+    wire [6:0]  cur_after  = cur_index + 7'd1;
+    wire [6:0]  snap_after = snap_index + 7'd1;
     wire [6:0]  next_after = next_index + 7'd1;
-    wire advance       = (d_sub == 4'd0) & (prb_ext >= `REC_END(src_rec)) & (src_after < user_count);
+    wire past_cur      = (prb_ext >= `REC_END(cur_rec)) & (cur_after < user_count);
+    wire past_snap     = (prb_ext >= `REC_END(snap_rec)) & (snap_after < user_count);
+    wire advance       = held_prb_start & (held_restore ? past_snap : past_cur);
     wire advance_again = (prb_ext >= `REC_END(next_rec)) & (next_after < user_count);
     wire use_next      = advance & next_valid & ~advance_again;
-    wire skip_next     = d_valid & advance & next_valid & advance_again;
+    wire skip_next     = held & advance & next_valid & advance_again;
+    wire go            = held & (~advance | use_next);
 
-    assign d_ready = ~advance | use_next;
-    wire issue = d_valid & d_ready;
+    wire [6:0]       src_index = held_restore ? snap_index : cur_index;
+    wire [REC_W-1:0] src_rec   = held_restore ? snap_rec   : cur_rec;
+    wire [14:0]      src_phase = held_restore ? snap_phase : rec_phase;
+    wire [14:0]      src_step  = held_restore ? snap_step  : rec_step;
+    wire [3:0]       src_shift = held_restore ? snap_shift : rec_shift;
+    wire [4:0]       src_count = held_restore ? snap_count : rec_count;
 
-    // state used by this beat
     wire [6:0]       eff_index = use_next ? next_index : src_index;
     wire [REC_W-1:0] eff_rec   = use_next ? next_rec   : src_rec;
     wire [14:0]      eff_phase = use_next ? 15'd0 : src_phase;
@@ -130,18 +178,42 @@ module ceq_seqgen (
     wire [3:0]       eff_shift = use_next ? 4'd0  : src_shift;
     wire [4:0]       eff_count = use_next ? 5'd0  : src_count;
 
-    wire scheduled = (prb_ext >= {1'b0, `REC_FIRST(eff_rec)}) & (prb_ext < `REC_END(eff_rec));
-    wire seg_start = scheduled & (d_sub == 4'd0) & ((d_prb == 4'd0) | use_next | ~prev_scheduled);
-    wire seg_end   = scheduled & (d_sub == 4'd11) & (d_last | ((prb_ext + 12'd1) == `REC_END(eff_rec)));
+    // step: the resolved state is in cur_rec and rec_*, the held fields still name the beat
+    wire scheduled = (prb_ext >= {1'b0, `REC_FIRST(cur_rec)}) & (prb_ext < `REC_END(cur_rec));
+    wire seg_start = scheduled & held_prb_start & ((held_prb == 4'd0) | stepped_next | ~prev_scheduled);
+    wire seg_end   = scheduled & held_prb_end & (held_last | ((prb_ext + 12'd1) == `REC_END(cur_rec)));
 
-    // next recursion state
-    wire [14:0] step_phase = modular_add(eff_phase, eff_step, `REC_NZC2(eff_rec));
-    wire [14:0] step_step  = modular_add(eff_step, `REC_Q2(eff_rec), `REC_NZC2(eff_rec));
-    wire [3:0]  step_shift = shift_add(eff_shift, `REC_SHIFT(eff_rec));
+    wire [14:0] step_phase = modular_add(rec_phase, rec_step, `REC_NZC2(cur_rec));
+    wire [14:0] step_step  = modular_add(rec_step, `REC_Q2(cur_rec), `REC_NZC2(cur_rec));
+    wire [3:0]  step_shift = shift_add(rec_shift, `REC_SHIFT(cur_rec));
 
-    wire [47:0] eff_word1 = `REC_WORD1(eff_rec);
-    wire [63:0] code_bits = {16'd0, eff_word1};
-    wire [1:0]  code      = code_bits[2*eff_count +: 2];
+    wire [47:0] cur_word1 = `REC_WORD1(cur_rec);
+    wire [63:0] code_bits = {16'd0, cur_word1};
+    wire [1:0]  code      = code_bits[2*rec_count +: 2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held     <= 1'b0;
+            stepping <= 1'b0;
+            d_ready  <= 1'b0;
+        end else begin
+            if (capture) begin
+                held <= 1'b1;
+            end else if (go) begin
+                held <= 1'b0;
+            end
+            stepping <= go;
+            d_ready  <= ~capture & ~held & ~stepping;
+        end
+        if (go) begin
+            stepped_next <= use_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(held && stepping));
+    end
 
     // user fetch: word 2u, then word 2u+1
     localparam FETCH_IDLE  = 2'd0;
@@ -154,10 +226,12 @@ module ceq_seqgen (
     reg         fetch_stale;
     reg         fetch_second;
 
-    wire [6:0] cur_index_new = skip_next ? next_index : (issue ? eff_index : cur_index);
-    wire [6:0] wanted_index  = cur_index_new + 7'd1;
-    wire       landing       = (fetch_state == FETCH_WAIT) & user_rvalid & fetch_second;
-    wire       land_ok       = landing & ~fetch_stale & (fetch_index == wanted_index);
+    // A record that lands in the cycle a resolve moves the scan is dropped and fetched again,
+    // because it was asked for the old position.
+    wire [6:0] wanted_index = cur_after;
+    wire       landing      = (fetch_state == FETCH_WAIT) & user_rvalid & fetch_second;
+    wire       land_ok      = landing & ~fetch_stale & (fetch_index == wanted_index);
+    wire       drop_next    = skip_next | (go & (use_next | (held_restore & (snap_index != cur_index))));
 
     // word 0 lands straight in the prefetch record, which is unused until next_valid
     wire        word0_landing = user_rvalid & ~fetch_second;
@@ -252,17 +326,26 @@ module ceq_seqgen (
                 rec_step   <= `REC_STEP0(next_rec);
                 rec_shift  <= 4'd0;
                 rec_count  <= 5'd0;
-            end else if (issue) begin
-                cur_index      <= eff_index;
-                cur_rec        <= eff_rec;
+            end else if (go) begin
+                cur_index  <= eff_index;
+                cur_rec    <= eff_rec;
+                rec_phase  <= eff_phase;
+                rec_step   <= eff_step;
+                rec_shift  <= eff_shift;
+                rec_count  <= eff_count;
+            end else if (stepping) begin
                 prev_scheduled <= scheduled;
-                rec_phase      <= scheduled ? step_phase : eff_phase;
-                rec_step       <= scheduled ? step_step  : eff_step;
-                rec_shift      <= scheduled ? step_shift : eff_shift;
-                rec_count      <= scheduled ? eff_count + 5'd1 : eff_count;
-                if (d_last && d_symbol && d_slot_last) begin
-                    scan_active <= 1'b0;
+                if (scheduled) begin
+                    rec_phase <= step_phase;
+                    rec_step  <= step_step;
+                    rec_shift <= step_shift;
+                    rec_count <= rec_count + 5'd1;
                 end
+            end
+
+            // the last D beat of the slot ends the prefetch as soon as it is taken
+            if (capture && d_last && d_symbol && d_slot_last) begin
+                scan_active <= 1'b0;
             end
 
             if (word0_landing) begin
@@ -270,18 +353,18 @@ module ceq_seqgen (
                 next_rec[73:0]       <= land_fields;
             end
 
-            if (land_ok) begin
-                next_valid          <= 1'b1;
-                next_index          <= fetch_index;
-                `REC_WORD1(next_rec) <= user_rdata[47:0];
-            end else if (skip_next || (issue && (use_next || (restore && snap_index != cur_index)))) begin
+            if (drop_next) begin
                 next_valid <= 1'b0;
+            end else if (land_ok) begin
+                next_valid           <= 1'b1;
+                next_index           <= fetch_index;
+                `REC_WORD1(next_rec) <= user_rdata[47:0];
             end
         end
     end
 
     always @(posedge clk) begin
-        if (issue && d_first) begin
+        if (go && held_first) begin
             snap_index <= eff_index;
             snap_rec   <= eff_rec;
             snap_phase <= eff_phase;
@@ -292,59 +375,35 @@ module ceq_seqgen (
     end
 
     // beat slots
-    // A beat stays six cycles in the pipeline and beats come at most every fourth cycle, so two
-    // slots hold every beat in flight. The output register follows the beat's slot from its last
-    // table cycle, and only the beat after next writes that slot again, so g_data and the flags
-    // hold for the four cycles from g_valid in which the LS estimator reads them.
+    // The word waits in one of two slots, used alternately, from its capture until the output
+    // register loads it, and the flags join it in the step cycle.
     localparam META = 1 + 7 + 4 + 1 + 1 + 1 + 6 + 2 + 1 + 1;
 
     reg [127:0]    slot_data [0:1];
     reg [META-1:0] slot_meta [0:1];
-    reg            slot_write;
 
     wire [META-1:0] beat_meta = {
-        d_symbol, d_k, d_prb, d_last, d_bank, scheduled,
-        scheduled ? eff_index[5:0] : 6'd0,
-        scheduled ? `REC_CLASS(eff_rec) : 2'd0,
+        held_symbol, held_k, held_prb, held_last, held_bank, scheduled,
+        scheduled ? cur_index[5:0] : 6'd0,
+        scheduled ? `REC_CLASS(cur_rec) : 2'd0,
         seg_start, seg_end
     };
 
     always @(posedge clk) begin
         if (rst) begin
             slot_write <= 1'b0;
-        end else if (issue) begin
+        end else if (capture) begin
             slot_write <= ~slot_write;
         end
-        if (issue) begin
+        if (capture) begin
             slot_data[slot_write] <= d_data;
-            slot_meta[slot_write] <= beat_meta;
+        end
+        if (stepping) begin
+            slot_meta[held_slot] <= beat_meta;
         end
     end
 
-    // stage 1: phase operands
-    reg         r_valid;
-    reg         r_slot;
-    reg [14:0]  r_phase;
-    reg [23:0]  r_rzc;
-    reg         r_small;
-    reg [1:0]   r_code;
-    reg [3:0]   r_shift;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            r_valid <= 1'b0;
-        end else begin
-            r_valid <= issue;
-        end
-        r_slot  <= slot_write;
-        r_phase <= eff_phase;
-        r_rzc   <= eff_word1[23:0];
-        r_small <= `REC_SMALL(eff_rec);
-        r_code  <= code;
-        r_shift <= eff_shift;
-    end
-
-    // stage 2: phase times Rzc, partial products in carry-save form (low 28 bits)
+    // step cycle: phase times Rzc, partial products in carry-save form (low 28 bits)
     localparam MUL_W    = 28;
     localparam MUL_ROWS = 15;
 
@@ -374,32 +433,33 @@ module ceq_seqgen (
     genvar row;
     generate
         for (row = 0; row < MUL_ROWS; row = row + 1) begin : g_rows
-            wire [MUL_W-1:0] multiplicand = {4'd0, r_rzc & {24{r_phase[row]}}};
+            wire [MUL_W-1:0] multiplicand = {4'd0, cur_word1[23:0] & {24{rec_phase[row]}}};
             assign product_rows[row*MUL_W +: MUL_W] = multiplicand << row;
         end
     endgenerate
 
     wire [2*MUL_W-1:0] product_pair = compress(product_rows);
 
-    reg [11:0] shift_phase;
+    // cyclic shift phase plus one, CS[k] + 1
+    reg [11:0] shift_phase_inc;
     always @(*) begin
-        case (r_shift)
-            4'd0:    shift_phase = 12'd0;
-            4'd1:    shift_phase = 12'd341;
-            4'd2:    shift_phase = 12'd683;
-            4'd3:    shift_phase = 12'd1024;
-            4'd4:    shift_phase = 12'd1365;
-            4'd5:    shift_phase = 12'd1707;
-            4'd6:    shift_phase = 12'd2048;
-            4'd7:    shift_phase = 12'd2389;
-            4'd8:    shift_phase = 12'd2731;
-            4'd9:    shift_phase = 12'd3072;
-            4'd10:   shift_phase = 12'd3413;
-            4'd11:   shift_phase = 12'd3755;
-            4'd12:   shift_phase = 12'd0;
-            4'd13:   shift_phase = 12'd341;
-            4'd14:   shift_phase = 12'd683;
-            default: shift_phase = 12'd1024;
+        case (rec_shift)
+            4'd0:    shift_phase_inc = 12'd1;
+            4'd1:    shift_phase_inc = 12'd342;
+            4'd2:    shift_phase_inc = 12'd684;
+            4'd3:    shift_phase_inc = 12'd1025;
+            4'd4:    shift_phase_inc = 12'd1366;
+            4'd5:    shift_phase_inc = 12'd1708;
+            4'd6:    shift_phase_inc = 12'd2049;
+            4'd7:    shift_phase_inc = 12'd2390;
+            4'd8:    shift_phase_inc = 12'd2732;
+            4'd9:    shift_phase_inc = 12'd3073;
+            4'd10:   shift_phase_inc = 12'd3414;
+            4'd11:   shift_phase_inc = 12'd3756;
+            4'd12:   shift_phase_inc = 12'd1;
+            4'd13:   shift_phase_inc = 12'd342;
+            4'd14:   shift_phase_inc = 12'd684;
+            default: shift_phase_inc = 12'd1025;
         endcase
     end
 
@@ -407,7 +467,7 @@ module ceq_seqgen (
     reg             m_slot;
     reg [MUL_W-1:0] m_sum;
     reg [MUL_W-1:0] m_carry;
-    reg [11:0]      m_shift_phase;
+    reg [11:0]      m_shift_phase_inc;
     reg             m_small;
     reg [1:0]       m_code;
 
@@ -415,33 +475,41 @@ module ceq_seqgen (
         if (rst) begin
             m_valid <= 1'b0;
         end else begin
-            m_valid <= r_valid;
+            m_valid <= stepping;
         end
-        m_slot        <= r_slot;
-        m_sum         <= product_pair[MUL_W-1:0];
-        m_carry       <= product_pair[2*MUL_W-1:MUL_W];
-        m_shift_phase <= shift_phase;
-        m_small       <= r_small;
-        m_code        <= r_code;
+        m_slot            <= held_slot;
+        m_sum             <= product_pair[MUL_W-1:0];
+        m_carry           <= product_pair[2*MUL_W-1:MUL_W];
+        m_shift_phase_inc <= shift_phase_inc;
+        m_small           <= `REC_SMALL(cur_rec);
+        m_code            <= code;
     end
 
     // stage 3: reference phase
-    // only bits 27:16 are used, the low bits feed their carries
+    // CS - floor(p Rzc / 2^16) is taken as bits 27:16 of (CS + 1) 2^16 + 1 + ~sum + ~carry,
+    // which folds the subtraction into the product's final add
+    wire [MUL_W-1:0] phase_row = {m_shift_phase_inc, 16'h0001};
+    wire [MUL_W-1:0] phase_sum = phase_row ^ ~m_sum ^ ~m_carry;
+    wire [MUL_W-1:0] phase_carry = {(phase_row[MUL_W-2:0] & ~m_sum[MUL_W-2:0]) |
+                                    (phase_row[MUL_W-2:0] & ~m_carry[MUL_W-2:0]) |
+                                    (~m_sum[MUL_W-2:0] & ~m_carry[MUL_W-2:0]), 1'b0};
     // verilator lint_off UNUSEDSIGNAL
-    wire [MUL_W-1:0] product = m_sum + m_carry;
+    wire [MUL_W-1:0] zc_total = phase_sum + phase_carry;
     // verilator lint_on UNUSEDSIGNAL
-    wire [11:0] zc_phase   = product[27:16];
-    reg  [11:0] code_phase;
+
+    // code phase less one, CODE[c] - 1
+    reg  [11:0] code_phase_dec;
     always @(*) begin
         case (m_code)
-            2'd0:    code_phase = 12'd2560;
-            2'd1:    code_phase = 12'd3584;
-            2'd2:    code_phase = 12'd512;
-            default: code_phase = 12'd1536;
+            2'd0:    code_phase_dec = 12'd2559;
+            2'd1:    code_phase_dec = 12'd3583;
+            2'd2:    code_phase_dec = 12'd511;
+            default: code_phase_dec = 12'd1535;
         endcase
     end
+    wire [11:0] small_phase = code_phase_dec + m_shift_phase_inc;
     // verilator lint_off UNUSEDSIGNAL
-    wire [11:0] phase = m_small ? (code_phase + m_shift_phase) : (m_shift_phase - zc_phase);
+    wire [11:0] phase = m_small ? small_phase : zc_total[27:16];
     // verilator lint_on UNUSEDSIGNAL
 
     reg       p_valid;
@@ -473,6 +541,8 @@ module ceq_seqgen (
     reg far_valid;
     reg far_slot;
 
+    // g_data moves down by one antenna a cycle after g_valid, so the LS estimator always takes
+    // bits 31:0
     always @(posedge clk) begin
         if (rst) begin
             near_valid <= 1'b0;
@@ -484,11 +554,13 @@ module ceq_seqgen (
             g_valid    <= far_valid;
         end
         near_slot <= p_slot;
-        if (near_valid) begin
-            far_slot <= near_slot;
+        far_slot  <= near_slot;
+        if (far_valid) begin
+            g_data <= slot_data[far_slot];
+            {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end} <= slot_meta[far_slot];
+        end else begin
+            g_data <= {32'd0, g_data[127:32]};
         end
-        g_data <= slot_data[far_slot];
-        {g_symbol, g_k, g_prb, g_last, g_bank, g_scheduled, g_user, g_class, g_seg_start, g_seg_end} <= slot_meta[far_slot];
     end
 
     `undef REC_FIRST
