@@ -1012,7 +1012,9 @@ Every scheduled PRB takes exactly 320 cycles, whatever its data. The
 datapath is a register file of 18 entries with one read port, two real
 multipliers that form a complex product in two passes, one adder with its
 normalizer, one shifter and one ``ceq_recip``, driven by a fixed program
-indexed by the step counter.
+indexed by the step counter. The program is decoded from the next step and
+registered, which is exact because the step only counts up by one while the
+program runs and steps 0 to 2 and 320 hold no entry.
 
 PRB i of the engine's bank is taken once i < ``cov_count``. An unscheduled
 PRB costs one cycle, is neither read nor written and still pulses
@@ -1032,7 +1034,7 @@ PRB costs one cycle, is neither read nor written and still pulses
      - ``prb_start``
    * - 2
      - read data loaded into the register file
-   * - 3 to 264
+   * - 3 to 265
      - program
    * - 300
      - write request at COV address 40 + 10 bank + i, held until granted.
@@ -1085,12 +1087,19 @@ s + 1 and c in s + 2, and the next operation can issue in s + 3.
    * - s + 6
      - imaginary parts added
    * - s + 7
-     - significant-bit count
+     - significant-bit count, normalizing shift
    * - s + 8
-     - normalization with rounding, write
+     - rounding, write
 
 A result can be read from step s + 9, so an operation may issue one step
 before its b operand is written and two steps before its c operand.
+
+Each real multiplier forms its product as radix-4 Booth rows, compressed to a
+sum row and a carry row in the step that names the product. The factors are
+registered in the step before, so no pass select stands in front of the
+multipliers. The join takes the four rows of both products, each inverted
+where its term is subtracted, with the correction of the inversions in a
+fifth row, through a carry-save stage and one carry-propagate adder.
 
 Factorization and inverse
 -------------------------
@@ -1127,7 +1136,9 @@ Program
 
 Entries are d0 to d3, e01 to e23, u01 to u23, rt (reciprocal) and t
 (correction). A reciprocal step reads the pivot, converts it in the next
-step and writes rt 13 cycles later, 15 steps in all.
+step and writes rt 13 cycles later, 15 steps in all. A conversion reads its
+entry, scales it in the next step and writes the saturated field back into
+the file in the step after that.
 
 =======  ==========  ====================================================  =====
 Step     Unit        Operation                                             Ready
@@ -1182,7 +1193,7 @@ Step     Unit        Operation                                             Ready
 231      op          d0 := d0 - u02 conj(e02) (real)                       240
 238      op          d0 := d0 - u01 conj(e01) (real)                       247
 247      scale       G from the exponents of d0..d3                        248
-248-263  convert     d0..d3, then re and im of e01..e23                    265
+248-263  convert     d0..d3, then re and im of e01..e23                    266
 =======  ==========  ====================================================  =====
 
 The program issues 44 operations, four reciprocals, one scale step and 16
@@ -1208,11 +1219,11 @@ multipliers in 88. The length is set by the dependent chain:
    * - scale
      - 1
    * - 16 conversions and the write of the last
-     - 17
+     - 18
    * - inverse word complete
-     - 265
+     - 266
 
-Steps 265 to 299 are idle, the write takes at most steps 300 to 319 and the
+Steps 266 to 299 are idle, the write takes at most steps 300 to 319 and the
 next PRB starts at step 320. The write step is fixed, so the PRB period stays
 320 cycles for any multiplier depth that fits. Each multiplier stage beyond
 the two that the timing budget sets adds one step to every operation:
@@ -1227,16 +1238,16 @@ the two that the timing budget sets adds one step to every operation:
      - Margin to step 300
    * - 2 (as built)
      - 9
-     - 265
-     - 35
+     - 266
+     - 34
    * - 3
      - 10
-     - 281
-     - 19
+     - 282
+     - 18
    * - 4
      - 11
-     - 299
-     - 1
+     - 300
+     - 0
 
 Against a float64 inverse of the matrix that the covariance word holds, the
 engine's relative Frobenius error stays below 2^-14 kappa, where kappa is the
@@ -1260,19 +1271,24 @@ cycles, and arguments must be at least four cycles apart.
    y = y + floor(y floor(err / 2^9) / 2^23).
 #. out_mant = usat(rnd(y2, 2), 16) and out_exp = e.
 
-The four products of the two Newton steps share one 17x18 multiplier, which
-an argument uses every second cycle. An argument that would meet the one
-before it waits a cycle and then skips the output delay, so the latency does
-not change. Over every m the result is within 0.502 LSB of 2^30/m, and with
-the truncation of x the relative error of out_mant 2^-(15 + out_exp) x is
-below 4.6e-5.
+The argument is registered as it arrives and clamped in the next cycle, so a
+user may form it with an adder in the cycle before it is passed. The four
+products of the two Newton steps share one 17x18 multiplier, which an
+argument uses every second cycle. The multiplier registers its product as the
+sum and carry rows of its radix-4 Booth form, and the next cycle adds them.
+An argument that would meet the one before it waits a cycle and then skips
+the output delay, so the latency does not change. Over every m the result is
+within 0.502 LSB of 2^30/m, and with the truncation of x the relative error
+of out_mant 2^-(15 + out_exp) x is below 4.6e-5.
 
 Weight engine
 =============
 
 The weight engine works through the PRBs of its bank in order. PRB i is
 taken once ``inv_count`` of the bank exceeds i and ``dop_ready`` of the bank
-is set. An unscheduled PRB gets 12 zero WGT words and 12 GAIN words of
+is set, and no earlier than the second cycle after the engine moves to it,
+because its information entry from the covariance unit is registered on the
+way in. An unscheduled PRB gets 12 zero WGT words and 12 GAIN words of
 0x0800_0000 and reads neither COV nor the estimates. ``wgt_done`` pulses once
 every word of the chunk has been granted.
 
@@ -1311,11 +1327,11 @@ agree to a relative error of 1.2e-4 and the gain to 2 LSB.
 Schedule
 --------
 
-The engine holds one complex multiplier, four real 17x17 products each split
-into two registered partial products. A subcarrier starts only at position 0
-of a free-running 24-cycle frame, and every issue step below is distinct
-modulo 24, so consecutive subcarriers overlap without meeting at the
-multiplier.
+The engine holds one complex multiplier, four real 17x17 products, each
+registered as the sum and carry rows of its radix-4 Booth form and added in
+the next cycle. A subcarrier starts only at position 0 of a free-running
+24-cycle frame, and every issue step below is distinct modulo 24, so
+consecutive subcarriers overlap without meeting at the multiplier.
 
 .. list-table::
    :header-rows: 1
@@ -1383,6 +1399,8 @@ A lane runs one complex MAC a cycle over the four antennas,
 acc = sum over a of conj(W_a) Y_a, with three products
 (re = yi (wi - wq) + wq (yi + yq), im = yi (wi - wq) + wi (yq - yi)). The sum
 is kept in carry-save form and resolved one cycle after the last antenna.
+Each product leaves its multiplier as the sum and carry rows of its radix-4
+Booth form, which enter the carry-save sum directly.
 Then, with ramp(s) = (c, s) in Q15,
 
 ``X = sat(rnd(acc, sh), 18)`` per part (sh = 0 gives sat(acc, 18))
@@ -1390,7 +1408,10 @@ Then, with ramp(s) = (c, s) in Q15,
 ``I = sat(rnd(Xi c - Xq s, 17), 16)``, ``Q = sat(rnd(Xi s + Xq c, 17), 16)``
 
 The output is Q2.13, which leaves headroom for 16QAM corners with noise and
-Doppler. The ramp product also uses three multiplies.
+Doppler. The ramp product also uses three multiplies, each registered as
+Booth sum and carry rows and added in the next cycle. The ramp phasor is read
+from the Doppler unit a cycle before the rounding by sh ends and is
+registered, because the phasor banks are read through a wide multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -1407,7 +1428,7 @@ Doppler. The ramp product also uses three multiplies.
    * - 8
      - GAIN read for the same beat
    * - 11, 12
-     - rounding by sh, ramp(s) read
+     - rounding by sh, ramp(s) read in 11 and registered
    * - 13 to 17
      - ramp product, rounding into the output FIFO
    * - 18

@@ -51,32 +51,74 @@ module ceq_eq_lane (
         lane_w_q <= w_q;
     end
 
-    // partial products, split at bit 8 of the 16-bit operand
-    reg signed [25:0] lane_k1_low;
-    reg signed [24:0] lane_k1_high;
-    reg signed [25:0] lane_k2_low;
-    reg signed [24:0] lane_k2_high;
-    reg signed [25:0] lane_k3_low;
-    reg signed [24:0] lane_k3_high;
+    // radix-4 Booth product as sum and carry rows, exact modulo 2^36
+    // Each digit row carries its sign bit inverted, and one constant row takes back the
+    // offset that this adds.
+    localparam ROWS = 10;
+    localparam [35:0] SIGN_OFFSET = 36'd0 - 36'hAAAA0000;
+
+    function [71:0] compress;
+        input [ROWS*36-1:0] rows;
+        reg   [3*ROWS*36-1:0] queue;
+        reg   [35:0] a;
+        reg   [35:0] b;
+        reg   [35:0] c;
+        integer n;
+        begin
+            queue = {(3*ROWS*36){1'b0}};
+            queue[ROWS*36-1:0] = rows;
+            for (n = 0; n < ROWS - 2; n = n + 1) begin
+                a = queue[(3*n)*36 +: 36];
+                b = queue[(3*n+1)*36 +: 36];
+                c = queue[(3*n+2)*36 +: 36];
+                queue[(ROWS+2*n)*36 +: 36] = a ^ b ^ c;
+                queue[(ROWS+2*n+1)*36 +: 36] = {(a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*36 +: 36], queue[(3*ROWS-6)*36 +: 36]};
+        end
+    endfunction
+
+    function [71:0] booth_product;
+        input [16:0] multiplicand;
+        input [15:0] multiplier;
+        reg   [16:0] padded;
+        reg          one;
+        reg          two;
+        reg          negate;
+        reg   [17:0] term;
+        reg   [35:0] negates;
+        reg   [ROWS*36-1:0] rows;
+        integer n;
+        begin
+            padded = {multiplier, 1'b0};
+            negates = 36'd0;
+            for (n = 0; n < 8; n = n + 1) begin
+                one = padded[2*n+1] ^ padded[2*n];
+                two = (padded[2*n+2] & ~padded[2*n+1] & ~padded[2*n]) | (~padded[2*n+2] & padded[2*n+1] & padded[2*n]);
+                negate = padded[2*n+2] & ~(padded[2*n+1] & padded[2*n]);
+                term = (({18{one}} & {multiplicand[16], multiplicand}) | ({18{two}} & {multiplicand, 1'b0})) ^ {18{negate}};
+                rows[n*36 +: 36] = {18'd0, ~term[17], term[16:0]} << (2*n);
+                negates[2*n] = negate;
+            end
+            rows[8*36 +: 36] = negates;
+            rows[9*36 +: 36] = SIGN_OFFSET;
+            booth_product = compress(rows);
+        end
+    endfunction
+
+    // products as sum and carry rows
+    reg [35:0] lane_k1_sum;
+    reg [35:0] lane_k1_carry;
+    reg [35:0] lane_k2_sum;
+    reg [35:0] lane_k2_carry;
+    reg [35:0] lane_k3_sum;
+    reg [35:0] lane_k3_carry;
 
     always @(posedge clk) begin
-        lane_k1_low  <= lane_w_diff * $signed({1'b0, lane_y_i[7:0]});
-        lane_k1_high <= lane_w_diff * $signed(lane_y_i[15:8]);
-        lane_k2_low  <= lane_y_diff * $signed({1'b0, lane_w_i[7:0]});
-        lane_k2_high <= lane_y_diff * $signed(lane_w_i[15:8]);
-        lane_k3_low  <= lane_y_sum * $signed({1'b0, lane_w_q[7:0]});
-        lane_k3_high <= lane_y_sum * $signed(lane_w_q[15:8]);
+        {lane_k1_carry, lane_k1_sum} <= booth_product(lane_w_diff, lane_y_i);
+        {lane_k2_carry, lane_k2_sum} <= booth_product(lane_y_diff, lane_w_i);
+        {lane_k3_carry, lane_k3_sum} <= booth_product(lane_y_sum, lane_w_q);
     end
-
-    function [35:0] low36;
-        input signed [25:0] value;
-        low36 = {{10{value[25]}}, value};
-    endfunction
-
-    function [35:0] high36;
-        input signed [24:0] value;
-        high36 = {{3{value[24]}}, value, 8'd0};
-    endfunction
 
     // 3:2 compressor, carries wrap at bit 36 because the exact sum fits
     function [71:0] csa;
@@ -98,13 +140,13 @@ module ceq_eq_lane (
     wire [35:0] base_q_sum   = first ? 36'd0 : lane_acc_q_sum;
     wire [35:0] base_q_carry = first ? 36'd0 : lane_acc_q_carry;
 
-    wire [71:0] i_level1a = csa(low36(lane_k1_low), high36(lane_k1_high), low36(lane_k3_low));
-    wire [71:0] i_level1b = csa(high36(lane_k3_high), base_i_sum, base_i_carry);
+    wire [71:0] i_level1a = csa(lane_k1_sum, lane_k1_carry, lane_k3_sum);
+    wire [71:0] i_level1b = csa(lane_k3_carry, base_i_sum, base_i_carry);
     wire [71:0] i_level2  = csa(i_level1a[35:0], i_level1a[71:36], i_level1b[35:0]);
     wire [71:0] i_level3  = csa(i_level2[35:0], i_level2[71:36], i_level1b[71:36]);
 
-    wire [71:0] q_level1a = csa(low36(lane_k1_low), high36(lane_k1_high), low36(lane_k2_low));
-    wire [71:0] q_level1b = csa(high36(lane_k2_high), base_q_sum, base_q_carry);
+    wire [71:0] q_level1a = csa(lane_k1_sum, lane_k1_carry, lane_k2_sum);
+    wire [71:0] q_level1b = csa(lane_k2_carry, base_q_sum, base_q_carry);
     wire [71:0] q_level2  = csa(q_level1a[35:0], q_level1a[71:36], q_level1b[35:0]);
     wire [71:0] q_level3  = csa(q_level2[35:0], q_level2[71:36], q_level1b[71:36]);
 

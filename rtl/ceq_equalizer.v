@@ -49,6 +49,61 @@ module ceq_equalizer #(
     integer l;
     genvar g;
 
+    // radix-4 Booth product as sum and carry rows, exact modulo 2^36
+    // Each digit row carries its sign bit inverted, and one constant row takes back the
+    // offset that this adds.
+    localparam ROWS = 11;
+    localparam [35:0] SIGN_OFFSET = 36'd0 - 36'hAAAA80000;
+
+    function [71:0] compress;
+        input [ROWS*36-1:0] rows;
+        reg   [3*ROWS*36-1:0] queue;
+        reg   [35:0] a;
+        reg   [35:0] b;
+        reg   [35:0] c;
+        integer n;
+        begin
+            queue = {(3*ROWS*36){1'b0}};
+            queue[ROWS*36-1:0] = rows;
+            for (n = 0; n < ROWS - 2; n = n + 1) begin
+                a = queue[(3*n)*36 +: 36];
+                b = queue[(3*n+1)*36 +: 36];
+                c = queue[(3*n+2)*36 +: 36];
+                queue[(ROWS+2*n)*36 +: 36] = a ^ b ^ c;
+                queue[(ROWS+2*n+1)*36 +: 36] = {(a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*36 +: 36], queue[(3*ROWS-6)*36 +: 36]};
+        end
+    endfunction
+
+    function [71:0] booth_product;
+        input [18:0] multiplicand;
+        input [17:0] multiplier;
+        reg   [18:0] padded;
+        reg          one;
+        reg          two;
+        reg          negate;
+        reg   [19:0] term;
+        reg   [35:0] negates;
+        reg   [ROWS*36-1:0] rows;
+        integer n;
+        begin
+            padded = {multiplier, 1'b0};
+            negates = 36'd0;
+            for (n = 0; n < 9; n = n + 1) begin
+                one = padded[2*n+1] ^ padded[2*n];
+                two = (padded[2*n+2] & ~padded[2*n+1] & ~padded[2*n]) | (~padded[2*n+2] & padded[2*n+1] & padded[2*n]);
+                negate = padded[2*n+2] & ~(padded[2*n+1] & padded[2*n]);
+                term = (({20{one}} & {multiplicand[18], multiplicand}) | ({20{two}} & {multiplicand, 1'b0})) ^ {20{negate}};
+                rows[n*36 +: 36] = {16'd0, ~term[19], term[18:0]} << (2*n);
+                negates[2*n] = negate;
+            end
+            rows[9*36 +: 36] = negates;
+            rows[10*36 +: 36] = SIGN_OFFSET;
+            booth_product = compress(rows);
+        end
+    endfunction
+
     // credits and lane issue
     reg  [4:0]        in_flight;
     reg               open;
@@ -172,6 +227,12 @@ module ceq_equalizer #(
     reg signed [36:0] bias_sum_i;
     reg signed [36:0] bias_sum_q;
     reg [34:0]        bias_side;
+    reg [31:0]        bias_phasor;
+
+    // The ramp phasor is read a cycle ahead and registered, because the phasor banks of the
+    // Doppler unit are read through a wide multiplexer.
+    assign ramp_bank = gain_side[34];
+    assign ramp_symbol = gain_side[31:28];
 
     always @(posedge clk) begin
         if (rst)
@@ -181,6 +242,7 @@ module ceq_equalizer #(
         bias_sum_i <= {done_i[35], done_i} + {6'd0, bias_i};
         bias_sum_q <= {done_q[35], done_q} + {6'd0, bias_q};
         bias_side <= gain_side;
+        bias_phasor <= ramp_phasor;
     end
 
     // shift and saturate to 18 bits
@@ -200,9 +262,6 @@ module ceq_equalizer #(
         end
     endfunction
 
-    assign ramp_bank = bias_side[34];
-    assign ramp_symbol = bias_side[31:28];
-
     reg               x_valid_r;
     reg signed [17:0] x_i;
     reg signed [17:0] x_q;
@@ -212,8 +271,8 @@ module ceq_equalizer #(
     reg [28:0]        x_side;
     reg [4:0]         x_chunk;
 
-    wire signed [15:0] ramp_cos = ramp_phasor[15:0];
-    wire signed [15:0] ramp_sin = ramp_phasor[31:16];
+    wire signed [15:0] ramp_cos = bias_phasor[15:0];
+    wire signed [15:0] ramp_sin = bias_phasor[31:16];
 
     always @(posedge clk) begin
         if (rst)
@@ -256,14 +315,14 @@ module ceq_equalizer #(
         op_chunk <= x_chunk;
     end
 
-    // partial products, split at bit 8 of the ramp operand
+    // partial products as sum and carry rows
     reg               pp_valid;
-    reg signed [27:0] pp_k1_low;
-    reg signed [26:0] pp_k1_high;
-    reg signed [26:0] pp_k2_low;
-    reg signed [26:0] pp_k2_high;
-    reg signed [26:0] pp_k3_low;
-    reg signed [26:0] pp_k3_high;
+    reg [35:0]        pp_k1_sum;
+    reg [35:0]        pp_k1_carry;
+    reg [35:0]        pp_k2_sum;
+    reg [35:0]        pp_k2_carry;
+    reg [35:0]        pp_k3_sum;
+    reg [35:0]        pp_k3_carry;
     reg [28:0]        pp_side;
     reg [4:0]         pp_chunk;
 
@@ -272,12 +331,9 @@ module ceq_equalizer #(
             pp_valid <= 1'b0;
         else
             pp_valid <= op_valid;
-        pp_k1_low <= op_sum * $signed({1'b0, op_cos[7:0]});
-        pp_k1_high <= op_sum * $signed(op_cos[15:8]);
-        pp_k2_low <= op_i * $signed({1'b0, op_sin_less_cos[7:0]});
-        pp_k2_high <= op_i * $signed(op_sin_less_cos[16:8]);
-        pp_k3_low <= op_q * $signed({1'b0, op_cos_plus_sin[7:0]});
-        pp_k3_high <= op_q * $signed(op_cos_plus_sin[16:8]);
+        {pp_k1_carry, pp_k1_sum} <= booth_product(op_sum, {{2{op_cos[15]}}, op_cos});
+        {pp_k2_carry, pp_k2_sum} <= booth_product({op_i[17], op_i}, {op_sin_less_cos[16], op_sin_less_cos});
+        {pp_k3_carry, pp_k3_sum} <= booth_product({op_q[17], op_q}, {op_cos_plus_sin[16], op_cos_plus_sin});
         pp_side <= op_side;
         pp_chunk <= op_chunk;
     end
@@ -295,9 +351,9 @@ module ceq_equalizer #(
             prod_valid <= 1'b0;
         else
             prod_valid <= pp_valid;
-        prod_k1 <= {{1{pp_k1_high[26]}}, pp_k1_high, 8'd0} + {{8{pp_k1_low[27]}}, pp_k1_low};
-        prod_k2 <= {{1{pp_k2_high[26]}}, pp_k2_high, 8'd0} + {{9{pp_k2_low[26]}}, pp_k2_low};
-        prod_k3 <= {{1{pp_k3_high[26]}}, pp_k3_high, 8'd0} + {{9{pp_k3_low[26]}}, pp_k3_low};
+        prod_k1 <= pp_k1_sum + pp_k1_carry;
+        prod_k2 <= pp_k2_sum + pp_k2_carry;
+        prod_k3 <= pp_k3_sum + pp_k3_carry;
         prod_side <= pp_side;
         prod_chunk <= pp_chunk;
     end

@@ -25,8 +25,6 @@ module ceq_inverse #(
 
     localparam MW = MANTISSA_BITS;
     localparam EW = 10;
-    localparam HALF = MW / 2;
-    localparam HW = MW - HALF;
     localparam PW = 2 * MW + 1;
     localparam SW = PW + 1;
     localparam C_SHIFT = PW - MW;
@@ -178,15 +176,272 @@ module ceq_inverse #(
             assert (program_cycles == 10'd320);
     end
 
-    // every pivot D of the factorization is positive before the reciprocal clamps it
-    always @(posedge clk) begin
-        if (!rst && fix_pending)
-            assert (!pivot_fixed[38] && pivot_fixed != 39'd0);
-    end
-
     // program
     // issue steps are the dependency schedule of PROGRAM in model/ceq/inverse.py, so both change
     // together; an operation must never read an entry whose write is still in the pipeline
+    // The table is decoded from the next step and registered. The step only counts up by one
+    // in a run, and steps 0 to 2 and 320 hold no entry, so the registered decode always
+    // matches the step.
+    wire [8:0] step_ahead = step + 9'd1;
+
+    reg       decode_valid;
+    reg [4:0] decode_dst;
+    reg [4:0] decode_c;
+    reg [4:0] decode_a;
+    reg [4:0] decode_b;
+    reg       decode_conj_a;
+    reg       decode_conj_b;
+    reg       decode_negate;
+    reg       decode_real;
+    reg       decode_clamp_zero;
+
+    always @(*) begin
+        decode_valid = 1'b0;
+        decode_dst = D0;
+        decode_c = ZERO;
+        decode_a = ZERO;
+        decode_b = ZERO;
+        decode_conj_a = 1'b0;
+        decode_conj_b = 1'b0;
+        decode_negate = 1'b0;
+        decode_real = 1'b0;
+        decode_clamp_zero = 1'b0;
+        case (step_ahead)
+            9'd17: begin
+                decode_valid = 1'b1; decode_dst = T; decode_c = ONE; decode_a = D0; decode_b = RT; decode_negate = 1'b1;
+                decode_real = 1'b1; decode_clamp_zero = 1'b1;
+            end
+            9'd25: begin
+                decode_valid = 1'b1; decode_dst = D0; decode_c = RT; decode_a = RT; decode_b = T; decode_real = 1'b1;
+            end
+            9'd33: begin
+                decode_valid = 1'b1; decode_dst = U01; decode_c = ZERO; decode_a = E01; decode_b = D0;
+            end
+            9'd36: begin
+                decode_valid = 1'b1; decode_dst = U02; decode_c = ZERO; decode_a = E02; decode_b = D0;
+            end
+            9'd39: begin
+                decode_valid = 1'b1; decode_dst = U03; decode_c = ZERO; decode_a = E03; decode_b = D0;
+            end
+            9'd42: begin
+                decode_valid = 1'b1; decode_dst = D1; decode_c = D1; decode_a = E01; decode_b = U01; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd45: begin
+                decode_valid = 1'b1; decode_dst = E12; decode_c = E12; decode_a = E01; decode_b = U02; decode_conj_a = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd48: begin
+                decode_valid = 1'b1; decode_dst = E13; decode_c = E13; decode_a = E01; decode_b = U03; decode_conj_a = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd51: begin
+                decode_valid = 1'b1; decode_dst = D2; decode_c = D2; decode_a = E02; decode_b = U02; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd54: begin
+                decode_valid = 1'b1; decode_dst = E23; decode_c = E23; decode_a = E02; decode_b = U03; decode_conj_a = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd57: begin
+                decode_valid = 1'b1; decode_dst = D3; decode_c = D3; decode_a = E03; decode_b = U03; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd65: begin
+                decode_valid = 1'b1; decode_dst = T; decode_c = ONE; decode_a = D1; decode_b = RT; decode_negate = 1'b1;
+                decode_real = 1'b1; decode_clamp_zero = 1'b1;
+            end
+            9'd73: begin
+                decode_valid = 1'b1; decode_dst = D1; decode_c = RT; decode_a = RT; decode_b = T; decode_real = 1'b1;
+            end
+            9'd81: begin
+                decode_valid = 1'b1; decode_dst = U12; decode_c = ZERO; decode_a = E12; decode_b = D1;
+            end
+            9'd84: begin
+                decode_valid = 1'b1; decode_dst = U13; decode_c = ZERO; decode_a = E13; decode_b = D1;
+            end
+            9'd89: begin
+                decode_valid = 1'b1; decode_dst = D2; decode_c = D2; decode_a = E12; decode_b = U12; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd92: begin
+                decode_valid = 1'b1; decode_dst = E23; decode_c = E23; decode_a = E12; decode_b = U13; decode_conj_a = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd95: begin
+                decode_valid = 1'b1; decode_dst = D3; decode_c = D3; decode_a = E13; decode_b = U13; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd112: begin
+                decode_valid = 1'b1; decode_dst = T; decode_c = ONE; decode_a = D2; decode_b = RT; decode_negate = 1'b1;
+                decode_real = 1'b1; decode_clamp_zero = 1'b1;
+            end
+            9'd120: begin
+                decode_valid = 1'b1; decode_dst = D2; decode_c = RT; decode_a = RT; decode_b = T; decode_real = 1'b1;
+            end
+            9'd128: begin
+                decode_valid = 1'b1; decode_dst = U23; decode_c = ZERO; decode_a = E23; decode_b = D2;
+            end
+            9'd136: begin
+                decode_valid = 1'b1; decode_dst = D3; decode_c = D3; decode_a = E23; decode_b = U23; decode_conj_a = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd159: begin
+                decode_valid = 1'b1; decode_dst = T; decode_c = ONE; decode_a = D3; decode_b = RT; decode_negate = 1'b1;
+                decode_real = 1'b1; decode_clamp_zero = 1'b1;
+            end
+            9'd167: begin
+                decode_valid = 1'b1; decode_dst = D3; decode_c = RT; decode_a = RT; decode_b = T; decode_real = 1'b1;
+            end
+            9'd175: begin
+                decode_valid = 1'b1; decode_dst = E23; decode_c = ZERO; decode_a = U23; decode_b = D3; decode_negate = 1'b1;
+            end
+            9'd178: begin
+                decode_valid = 1'b1; decode_dst = E13; decode_c = ZERO; decode_a = U13; decode_b = D3; decode_negate = 1'b1;
+            end
+            9'd181: begin
+                decode_valid = 1'b1; decode_dst = E03; decode_c = ZERO; decode_a = U03; decode_b = D3; decode_negate = 1'b1;
+            end
+            9'd184: begin
+                decode_valid = 1'b1; decode_dst = D2; decode_c = D2; decode_a = U23; decode_b = E23; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd187: begin
+                decode_valid = 1'b1; decode_dst = E13; decode_c = E13; decode_a = U12; decode_b = E23; decode_negate = 1'b1;
+            end
+            9'd190: begin
+                decode_valid = 1'b1; decode_dst = E03; decode_c = E03; decode_a = U02; decode_b = E23; decode_negate = 1'b1;
+            end
+            9'd193: begin
+                decode_valid = 1'b1; decode_dst = E12; decode_c = ZERO; decode_a = U13; decode_b = E23; decode_conj_b = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd196: begin
+                decode_valid = 1'b1; decode_dst = E02; decode_c = ZERO; decode_a = U03; decode_b = E23; decode_conj_b = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd199: begin
+                decode_valid = 1'b1; decode_dst = E03; decode_c = E03; decode_a = U01; decode_b = E13; decode_negate = 1'b1;
+            end
+            9'd202: begin
+                decode_valid = 1'b1; decode_dst = E12; decode_c = E12; decode_a = U12; decode_b = D2; decode_negate = 1'b1;
+            end
+            9'd205: begin
+                decode_valid = 1'b1; decode_dst = E02; decode_c = E02; decode_a = U02; decode_b = D2; decode_negate = 1'b1;
+            end
+            9'd208: begin
+                decode_valid = 1'b1; decode_dst = D1; decode_c = D1; decode_a = U13; decode_b = E13; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd211: begin
+                decode_valid = 1'b1; decode_dst = E01; decode_c = ZERO; decode_a = U03; decode_b = E13; decode_conj_b = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd214: begin
+                decode_valid = 1'b1; decode_dst = D0; decode_c = D0; decode_a = U03; decode_b = E03; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd217: begin
+                decode_valid = 1'b1; decode_dst = D1; decode_c = D1; decode_a = U12; decode_b = E12; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd220: begin
+                decode_valid = 1'b1; decode_dst = E01; decode_c = E01; decode_a = U02; decode_b = E12; decode_conj_b = 1'b1;
+                decode_negate = 1'b1;
+            end
+            9'd223: begin
+                decode_valid = 1'b1; decode_dst = E02; decode_c = E02; decode_a = U01; decode_b = E12; decode_negate = 1'b1;
+            end
+            9'd227: begin
+                decode_valid = 1'b1; decode_dst = E01; decode_c = E01; decode_a = U01; decode_b = D1; decode_negate = 1'b1;
+            end
+            9'd231: begin
+                decode_valid = 1'b1; decode_dst = D0; decode_c = D0; decode_a = U02; decode_b = E02; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            9'd238: begin
+                decode_valid = 1'b1; decode_dst = D0; decode_c = D0; decode_a = U01; decode_b = E01; decode_conj_b = 1'b1;
+                decode_negate = 1'b1; decode_real = 1'b1;
+            end
+            default: ;
+        endcase
+    end
+
+    reg       decode_fix_valid;
+    reg [1:0] decode_fix_entry;
+    reg       decode_convert_valid;
+    reg [3:0] decode_convert_entry;
+    reg       decode_convert_part;
+
+    always @(*) begin
+        decode_fix_valid = 1'b1;
+        decode_fix_entry = 2'd0;
+        case (step_ahead)
+            9'd3: decode_fix_entry = 2'd0;
+            9'd51: decode_fix_entry = 2'd1;
+            9'd98: decode_fix_entry = 2'd2;
+            9'd145: decode_fix_entry = 2'd3;
+            default: decode_fix_valid = 1'b0;
+        endcase
+    end
+
+    always @(*) begin
+        decode_convert_valid = 1'b1;
+        decode_convert_entry = 4'd0;
+        decode_convert_part = 1'b0;
+        case (step_ahead)
+            9'd248: begin
+                decode_convert_entry = 4'd0; decode_convert_part = 1'b0;
+            end
+            9'd249: begin
+                decode_convert_entry = 4'd1; decode_convert_part = 1'b0;
+            end
+            9'd250: begin
+                decode_convert_entry = 4'd2; decode_convert_part = 1'b0;
+            end
+            9'd251: begin
+                decode_convert_entry = 4'd3; decode_convert_part = 1'b0;
+            end
+            9'd252: begin
+                decode_convert_entry = 4'd4; decode_convert_part = 1'b0;
+            end
+            9'd253: begin
+                decode_convert_entry = 4'd4; decode_convert_part = 1'b1;
+            end
+            9'd254: begin
+                decode_convert_entry = 4'd5; decode_convert_part = 1'b0;
+            end
+            9'd255: begin
+                decode_convert_entry = 4'd5; decode_convert_part = 1'b1;
+            end
+            9'd256: begin
+                decode_convert_entry = 4'd6; decode_convert_part = 1'b0;
+            end
+            9'd257: begin
+                decode_convert_entry = 4'd6; decode_convert_part = 1'b1;
+            end
+            9'd258: begin
+                decode_convert_entry = 4'd7; decode_convert_part = 1'b0;
+            end
+            9'd259: begin
+                decode_convert_entry = 4'd7; decode_convert_part = 1'b1;
+            end
+            9'd260: begin
+                decode_convert_entry = 4'd8; decode_convert_part = 1'b0;
+            end
+            9'd261: begin
+                decode_convert_entry = 4'd8; decode_convert_part = 1'b1;
+            end
+            9'd262: begin
+                decode_convert_entry = 4'd9; decode_convert_part = 1'b0;
+            end
+            9'd263: begin
+                decode_convert_entry = 4'd9; decode_convert_part = 1'b1;
+            end
+            default: decode_convert_valid = 1'b0;
+        endcase
+    end
+
     reg       op_valid;
     reg [4:0] op_dst;
     reg [4:0] op_c;
@@ -197,252 +452,28 @@ module ceq_inverse #(
     reg       op_negate;
     reg       op_real;
     reg       op_clamp_zero;
-
-    always @(*) begin
-        op_valid = 1'b0;
-        op_dst = D0;
-        op_c = ZERO;
-        op_a = ZERO;
-        op_b = ZERO;
-        op_conj_a = 1'b0;
-        op_conj_b = 1'b0;
-        op_negate = 1'b0;
-        op_real = 1'b0;
-        op_clamp_zero = 1'b0;
-        case (step)
-            9'd17: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D0; op_b = RT; op_negate = 1'b1;
-                op_real = 1'b1; op_clamp_zero = 1'b1;
-            end
-            9'd25: begin
-                op_valid = 1'b1; op_dst = D0; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
-            end
-            9'd33: begin
-                op_valid = 1'b1; op_dst = U01; op_c = ZERO; op_a = E01; op_b = D0;
-            end
-            9'd36: begin
-                op_valid = 1'b1; op_dst = U02; op_c = ZERO; op_a = E02; op_b = D0;
-            end
-            9'd39: begin
-                op_valid = 1'b1; op_dst = U03; op_c = ZERO; op_a = E03; op_b = D0;
-            end
-            9'd42: begin
-                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = E01; op_b = U01; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd45: begin
-                op_valid = 1'b1; op_dst = E12; op_c = E12; op_a = E01; op_b = U02; op_conj_a = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd48: begin
-                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a = E01; op_b = U03; op_conj_a = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd51: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = E02; op_b = U02; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd54: begin
-                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a = E02; op_b = U03; op_conj_a = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd57: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E03; op_b = U03; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd65: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D1; op_b = RT; op_negate = 1'b1;
-                op_real = 1'b1; op_clamp_zero = 1'b1;
-            end
-            9'd73: begin
-                op_valid = 1'b1; op_dst = D1; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
-            end
-            9'd81: begin
-                op_valid = 1'b1; op_dst = U12; op_c = ZERO; op_a = E12; op_b = D1;
-            end
-            9'd84: begin
-                op_valid = 1'b1; op_dst = U13; op_c = ZERO; op_a = E13; op_b = D1;
-            end
-            9'd89: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = E12; op_b = U12; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd92: begin
-                op_valid = 1'b1; op_dst = E23; op_c = E23; op_a = E12; op_b = U13; op_conj_a = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd95: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E13; op_b = U13; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd112: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D2; op_b = RT; op_negate = 1'b1;
-                op_real = 1'b1; op_clamp_zero = 1'b1;
-            end
-            9'd120: begin
-                op_valid = 1'b1; op_dst = D2; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
-            end
-            9'd128: begin
-                op_valid = 1'b1; op_dst = U23; op_c = ZERO; op_a = E23; op_b = D2;
-            end
-            9'd136: begin
-                op_valid = 1'b1; op_dst = D3; op_c = D3; op_a = E23; op_b = U23; op_conj_a = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd159: begin
-                op_valid = 1'b1; op_dst = T; op_c = ONE; op_a = D3; op_b = RT; op_negate = 1'b1;
-                op_real = 1'b1; op_clamp_zero = 1'b1;
-            end
-            9'd167: begin
-                op_valid = 1'b1; op_dst = D3; op_c = RT; op_a = RT; op_b = T; op_real = 1'b1;
-            end
-            9'd175: begin
-                op_valid = 1'b1; op_dst = E23; op_c = ZERO; op_a = U23; op_b = D3; op_negate = 1'b1;
-            end
-            9'd178: begin
-                op_valid = 1'b1; op_dst = E13; op_c = ZERO; op_a = U13; op_b = D3; op_negate = 1'b1;
-            end
-            9'd181: begin
-                op_valid = 1'b1; op_dst = E03; op_c = ZERO; op_a = U03; op_b = D3; op_negate = 1'b1;
-            end
-            9'd184: begin
-                op_valid = 1'b1; op_dst = D2; op_c = D2; op_a = U23; op_b = E23; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd187: begin
-                op_valid = 1'b1; op_dst = E13; op_c = E13; op_a = U12; op_b = E23; op_negate = 1'b1;
-            end
-            9'd190: begin
-                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a = U02; op_b = E23; op_negate = 1'b1;
-            end
-            9'd193: begin
-                op_valid = 1'b1; op_dst = E12; op_c = ZERO; op_a = U13; op_b = E23; op_conj_b = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd196: begin
-                op_valid = 1'b1; op_dst = E02; op_c = ZERO; op_a = U03; op_b = E23; op_conj_b = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd199: begin
-                op_valid = 1'b1; op_dst = E03; op_c = E03; op_a = U01; op_b = E13; op_negate = 1'b1;
-            end
-            9'd202: begin
-                op_valid = 1'b1; op_dst = E12; op_c = E12; op_a = U12; op_b = D2; op_negate = 1'b1;
-            end
-            9'd205: begin
-                op_valid = 1'b1; op_dst = E02; op_c = E02; op_a = U02; op_b = D2; op_negate = 1'b1;
-            end
-            9'd208: begin
-                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = U13; op_b = E13; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd211: begin
-                op_valid = 1'b1; op_dst = E01; op_c = ZERO; op_a = U03; op_b = E13; op_conj_b = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd214: begin
-                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U03; op_b = E03; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd217: begin
-                op_valid = 1'b1; op_dst = D1; op_c = D1; op_a = U12; op_b = E12; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd220: begin
-                op_valid = 1'b1; op_dst = E01; op_c = E01; op_a = U02; op_b = E12; op_conj_b = 1'b1;
-                op_negate = 1'b1;
-            end
-            9'd223: begin
-                op_valid = 1'b1; op_dst = E02; op_c = E02; op_a = U01; op_b = E12; op_negate = 1'b1;
-            end
-            9'd227: begin
-                op_valid = 1'b1; op_dst = E01; op_c = E01; op_a = U01; op_b = D1; op_negate = 1'b1;
-            end
-            9'd231: begin
-                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U02; op_b = E02; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            9'd238: begin
-                op_valid = 1'b1; op_dst = D0; op_c = D0; op_a = U01; op_b = E01; op_conj_b = 1'b1;
-                op_negate = 1'b1; op_real = 1'b1;
-            end
-            default: ;
-        endcase
-    end
-
     reg       fix_valid;
     reg [1:0] fix_entry;
     reg       convert_valid;
     reg [3:0] convert_entry;
     reg       convert_part;
 
-    always @(*) begin
-        fix_valid = 1'b1;
-        fix_entry = 2'd0;
-        case (step)
-            9'd3: fix_entry = 2'd0;
-            9'd51: fix_entry = 2'd1;
-            9'd98: fix_entry = 2'd2;
-            9'd145: fix_entry = 2'd3;
-            default: fix_valid = 1'b0;
-        endcase
-    end
-
-    always @(*) begin
-        convert_valid = 1'b1;
-        convert_entry = 4'd0;
-        convert_part = 1'b0;
-        case (step)
-            9'd248: begin
-                convert_entry = 4'd0; convert_part = 1'b0;
-            end
-            9'd249: begin
-                convert_entry = 4'd1; convert_part = 1'b0;
-            end
-            9'd250: begin
-                convert_entry = 4'd2; convert_part = 1'b0;
-            end
-            9'd251: begin
-                convert_entry = 4'd3; convert_part = 1'b0;
-            end
-            9'd252: begin
-                convert_entry = 4'd4; convert_part = 1'b0;
-            end
-            9'd253: begin
-                convert_entry = 4'd4; convert_part = 1'b1;
-            end
-            9'd254: begin
-                convert_entry = 4'd5; convert_part = 1'b0;
-            end
-            9'd255: begin
-                convert_entry = 4'd5; convert_part = 1'b1;
-            end
-            9'd256: begin
-                convert_entry = 4'd6; convert_part = 1'b0;
-            end
-            9'd257: begin
-                convert_entry = 4'd6; convert_part = 1'b1;
-            end
-            9'd258: begin
-                convert_entry = 4'd7; convert_part = 1'b0;
-            end
-            9'd259: begin
-                convert_entry = 4'd7; convert_part = 1'b1;
-            end
-            9'd260: begin
-                convert_entry = 4'd8; convert_part = 1'b0;
-            end
-            9'd261: begin
-                convert_entry = 4'd8; convert_part = 1'b1;
-            end
-            9'd262: begin
-                convert_entry = 4'd9; convert_part = 1'b0;
-            end
-            9'd263: begin
-                convert_entry = 4'd9; convert_part = 1'b1;
-            end
-            default: convert_valid = 1'b0;
-        endcase
+    always @(posedge clk) begin
+        op_valid <= decode_valid;
+        op_dst <= decode_dst;
+        op_c <= decode_c;
+        op_a <= decode_a;
+        op_b <= decode_b;
+        op_conj_a <= decode_conj_a;
+        op_conj_b <= decode_conj_b;
+        op_negate <= decode_negate;
+        op_real <= decode_real;
+        op_clamp_zero <= decode_clamp_zero;
+        fix_valid <= decode_fix_valid;
+        fix_entry <= decode_fix_entry;
+        convert_valid <= decode_convert_valid;
+        convert_entry <= decode_convert_entry;
+        convert_part <= decode_convert_part;
     end
 
     wire run = (state == RUN);
@@ -494,7 +525,7 @@ module ceq_inverse #(
     reg [4:0] first_flags;
     reg       second_valid;
     reg [4:0] second_dst;
-    reg [4:0] second_flags;
+    reg [1:0] second_flags;
 
     wire op_issue = run && op_valid;
 
@@ -513,7 +544,7 @@ module ceq_inverse #(
         first_flags <= c_flags;
         second_valid <= first_valid && !rst;
         second_dst <= first_dst;
-        second_flags <= first_flags;
+        second_flags <= first_flags[4:3];
     end
 
     // read port
@@ -571,50 +602,70 @@ module ceq_inverse #(
         end
     end
 
-    // two real multipliers
-    // real products in the first pass, cross products in the second, second operand in halves
-    wire signed [MW-1:0] first_factor = first_valid ? b_imag : b_real;
-    wire signed [MW-1:0] second_factor = first_valid ? b_real : b_imag;
-
-    reg signed [MW+HW-1:0] first_high;
-    reg signed [MW+HALF:0] first_low;
-    reg signed [MW+HW-1:0] second_high;
-    reg signed [MW+HALF:0] second_low;
-    reg signed [EW:0]      product_exponent;
-    reg                    product_live;
+    // two real multipliers, real products in the first pass and cross products in the second
+    // The factors are registered, so that no pass select stands in front of the multipliers.
+    reg signed [MW-1:0] first_factor;
+    reg signed [MW-1:0] second_factor;
 
     always @(posedge clk) begin
-        first_high <= multiply_high(a_real, first_factor[MW-1:HALF]);
-        first_low <= multiply_low(a_real, first_factor[HALF-1:0]);
-        second_high <= multiply_high(a_imag, second_factor[MW-1:HALF]);
-        second_low <= multiply_low(a_imag, second_factor[HALF-1:0]);
+        if (b_valid) begin
+            first_factor <= port_real;
+            second_factor <= port_imag;
+        end else begin
+            first_factor <= b_imag;
+            second_factor <= b_real;
+        end
+    end
+
+    reg [PW-1:0]      first_sum;
+    reg [PW-1:0]      first_carry;
+    reg [PW-1:0]      second_sum;
+    reg [PW-1:0]      second_carry;
+    reg signed [EW:0] product_exponent;
+    reg               product_live;
+
+    always @(posedge clk) begin
+        {first_carry, first_sum} <= booth_product(a_real, first_factor);
+        {second_carry, second_sum} <= booth_product(a_imag, second_factor);
         product_exponent <= {a_exponent[EW-1], a_exponent} + {b_exponent[EW-1], b_exponent};
         product_live <= a_live && b_live;
     end
 
-    // complex combination
-    wire signed [2*MW-1:0] first_product = join_halves(first_high, first_low);
-    wire signed [2*MW-1:0] second_product = join_halves(second_high, second_low);
-    wire                   imag_pass = second_valid;
-    wire                   pass_conj_a = imag_pass ? second_flags[0] : first_flags[0];
-    wire                   pass_conj_b = imag_pass ? second_flags[1] : first_flags[1];
-    wire                   pass_negate = imag_pass ? second_flags[2] : first_flags[2];
-    wire                   first_minus = pass_negate ^ (imag_pass && pass_conj_b);
-    wire                   second_minus = pass_negate ^ (imag_pass ? pass_conj_a : (pass_conj_a == pass_conj_b));
-    wire signed [PW-1:0]   first_term = first_minus ? -widen(first_product) : widen(first_product);
-    wire signed [PW-1:0]   second_term = second_minus ? -widen(second_product) : widen(second_product);
+    // complex combination, negated terms as inverted rows plus two
+    // the signs of the two terms are formed a cycle ahead, for the pass that follows
+    wire       next_imag_pass = first_valid;
+    wire [2:0] next_flags = first_valid ? first_flags[2:0] : c_flags[2:0];
+    reg        first_minus;
+    reg        second_minus;
+
+    always @(posedge clk) begin
+        first_minus <= next_flags[2] ^ (next_imag_pass && next_flags[1]);
+        second_minus <= next_flags[2] ^ (next_imag_pass ? next_flags[0] : (next_flags[0] == next_flags[1]));
+    end
+
+    wire [PW-1:0]        first_mask = {PW{first_minus}};
+    wire [PW-1:0]        second_mask = {PW{second_minus}};
+    wire [PW-1:0]        negate_row = {{(PW-3){1'b0}}, first_minus & second_minus, first_minus ^ second_minus, 1'b0};
+    wire [5*PW-1:0]      term_rows = {negate_row, second_carry ^ second_mask, second_sum ^ second_mask,
+                                      first_carry ^ first_mask, first_sum ^ first_mask};
+    wire [2*PW-1:0]      term_pair = compress5(term_rows);
 
     reg signed [PW-1:0] product_part;
 
     always @(posedge clk) begin
-        product_part <= first_term + second_term;
+        product_part <= term_pair[PW-1:0] + term_pair[2*PW-1:PW];
     end
 
     // alignment exponent
-    wire signed [EW:0] lowest = {1'b1, {EW{1'b0}}};
-    wire signed [EW:0] product_candidate = product_live ? product_exponent : lowest;
-    wire signed [EW:0] c_candidate = c_live ? c_exponent : lowest;
-    wire signed [EW:0] top_exponent = (product_candidate > c_candidate) ? product_candidate : c_candidate;
+    // Both differences are formed at once and the larger exponent selects one. A shift that
+    // belongs to a zero term is not used, since that term is aligned to zero.
+    wire signed [EW:0]   lowest = {1'b1, {EW{1'b0}}};
+    wire signed [EW:0]   product_candidate = product_live ? product_exponent : lowest;
+    wire signed [EW:0]   c_candidate = c_live ? c_exponent : lowest;
+    wire signed [EW+1:0] product_lead = {product_candidate[EW], product_candidate} - {c_candidate[EW], c_candidate};
+    wire signed [EW+1:0] c_lead = {c_candidate[EW], c_candidate} - {product_candidate[EW], product_candidate};
+    wire                 product_above = product_lead > 0;
+    wire signed [EW:0]   top_exponent = product_above ? product_candidate : c_candidate;
 
     reg [5:0]         product_shift;
     reg [5:0]         c_shift;
@@ -623,8 +674,8 @@ module ceq_inverse #(
 
     always @(posedge clk) begin
         if (first_valid) begin
-            product_shift <= alignment(top_exponent, product_exponent);
-            c_shift <= alignment(top_exponent, c_exponent);
+            product_shift <= product_above ? 6'd0 : alignment(c_lead);
+            c_shift <= product_above ? alignment(product_lead) : 6'd0;
             shift_product_live <= product_live;
             shift_top <= top_exponent;
         end
@@ -641,7 +692,7 @@ module ceq_inverse #(
     always @(posedge clk) begin
         third_valid <= second_valid && !rst;
         third_dst <= second_dst;
-        third_flags <= second_flags[4:3];
+        third_flags <= second_flags;
         fourth_valid <= third_valid && !rst;
         fourth_dst <= third_dst;
         fourth_flags <= third_flags;
@@ -678,20 +729,26 @@ module ceq_inverse #(
         sum_clamp_zero <= fourth_flags[1];
     end
 
-    // leading digit
+    // leading digit and normalizing shift
     wire [SW-1:0] magnitude_bits = (sum_real ^ {SW{sum_real[SW-1]}}) | (sum_imag ^ {SW{sum_imag[SW-1]}});
     reg  [5:0]    significant_next;
+    reg  [5:0]    shift_next;
     integer       bit_index;
+
+    localparam [5:0] SHIFT_TOP = SW - 1;
 
     always @(*) begin
         significant_next = 6'd0;
+        shift_next = SHIFT_TOP;
         for (bit_index = 0; bit_index < SW; bit_index = bit_index + 1)
-            if (magnitude_bits[bit_index])
+            if (magnitude_bits[bit_index]) begin
                 significant_next = bit_index[5:0] + 6'd1;
+                shift_next = SHIFT_TOP - 6'd1 - bit_index[5:0];
+            end
     end
 
-    reg signed [SW-1:0] count_real;
-    reg signed [SW-1:0] count_imag;
+    reg signed [SW-1:0] normal_real;
+    reg signed [SW-1:0] normal_imag;
     reg [5:0]           count_significant;
     reg                 count_zero;
     reg signed [EW:0]   count_top;
@@ -700,8 +757,8 @@ module ceq_inverse #(
     reg                 count_clamp_zero;
 
     always @(posedge clk) begin
-        count_real <= sum_real;
-        count_imag <= sum_imag;
+        normal_real <= sum_real <<< shift_next;
+        normal_imag <= sum_imag <<< shift_next;
         count_significant <= significant_next;
         count_zero <= (sum_real == {SW{1'b0}}) && (sum_imag == {SW{1'b0}});
         count_top <= sum_top;
@@ -710,10 +767,7 @@ module ceq_inverse #(
         count_clamp_zero <= sum_clamp_zero;
     end
 
-    // normalize and round
-    wire [5:0]           normalize_shift = SW - 1 - count_significant;
-    wire signed [SW-1:0] shifted_real = count_real <<< normalize_shift;
-    wire signed [SW-1:0] shifted_imag = count_imag <<< normalize_shift;
+    // round
     wire [MW-1:0]        rounded_real;
     wire [MW-1:0]        rounded_imag;
 
@@ -723,7 +777,7 @@ module ceq_inverse #(
         .OUT_W      (MW),
         .SIGNED_OUT (1)
     ) u_round_real (
-        .din  (shifted_real),
+        .din  (normal_real),
         .dout (rounded_real)
     );
 
@@ -733,7 +787,7 @@ module ceq_inverse #(
         .OUT_W      (MW),
         .SIGNED_OUT (1)
     ) u_round_imag (
-        .din  (shifted_imag),
+        .din  (normal_imag),
         .dout (rounded_imag)
     );
 
@@ -757,12 +811,30 @@ module ceq_inverse #(
 
     wire signed [38:0] pivot_fixed = scale_value(convert_value, convert_shift);
 
-    // the fields saturate the scaled value
-    wire        field_high = |pivot_fixed[37:15];
-    wire        field_low = ~&pivot_fixed[37:15];
-    wire [15:0] field_pair = pivot_fixed[38] ? (field_low ? 16'h8000 : pivot_fixed[15:0]) :
-                                               (field_high ? 16'h7fff : pivot_fixed[15:0]);
-    wire [13:0] field_diagonal = pivot_fixed[38] ? 14'd0 : (|pivot_fixed[37:14]) ? 14'h3fff : pivot_fixed[13:0];
+    // every pivot D of the factorization is positive before the reciprocal clamps it
+    always @(posedge clk) begin
+        if (!rst && fix_pending)
+            assert (!pivot_fixed[38] && pivot_fixed != 39'd0);
+    end
+
+    // scaled field, saturated and written back a step later
+    reg               fixed_pending;
+    reg [3:0]         fixed_field;
+    reg               fixed_imag_part;
+    reg signed [38:0] fixed_value;
+
+    always @(posedge clk) begin
+        fixed_pending <= convert_pending && !rst;
+        fixed_field <= convert_field;
+        fixed_imag_part <= convert_imag_part;
+        fixed_value <= pivot_fixed;
+    end
+
+    wire        field_high = |fixed_value[37:15];
+    wire        field_low = ~&fixed_value[37:15];
+    wire [15:0] field_pair = fixed_value[38] ? (field_low ? 16'h8000 : fixed_value[15:0]) :
+                                               (field_high ? 16'h7fff : fixed_value[15:0]);
+    wire [13:0] field_diagonal = fixed_value[38] ? 14'd0 : (|fixed_value[37:14]) ? 14'h3fff : fixed_value[13:0];
 
     wire        recip_valid;
     wire [15:0] recip_mant;
@@ -780,14 +852,23 @@ module ceq_inverse #(
 
     wire signed [EW-1:0] pivot_exponent = file_exponent[{3'd0, fix_entry}];
     wire signed [EW+2:0] pivot_shift = -({{3{pivot_exponent[EW-1]}}, pivot_exponent} + 13'sd16);
-    wire signed [EW+2:0] field_shift = $signed({5'd0, exponent_in}) - $signed({5'd0, scale}) -
-                                       {{3{port_exponent[EW-1]}}, port_exponent};
+    reg signed [EW+2:0]  field_base;
+    wire signed [EW+2:0] field_shift = field_base - {{3{port_exponent[EW-1]}}, port_exponent};
 
     // output scale from the largest diagonal exponent
-    wire signed [EW-1:0] diagonal_top_01 = (file_exponent[0] > file_exponent[1]) ? file_exponent[0] : file_exponent[1];
-    wire signed [EW-1:0] diagonal_top_23 = (file_exponent[2] > file_exponent[3]) ? file_exponent[2] : file_exponent[3];
-    wire signed [EW-1:0] diagonal_top = (diagonal_top_01 > diagonal_top_23) ? diagonal_top_01 : diagonal_top_23;
+    // d1 to d3 are final before the scale step, so their largest exponent is registered
+    // ahead and only d0 is compared in that step. field_base is exponent_in - scale.
+    reg signed [EW-1:0]  diagonal_rest;
+    wire signed [EW-1:0] diagonal_top_12 = (file_exponent[1] > file_exponent[2]) ? file_exponent[1] : file_exponent[2];
+    wire signed [EW-1:0] diagonal_top = (file_exponent[0] > diagonal_rest) ? file_exponent[0] : diagonal_rest;
     wire signed [EW+2:0] scale_raw = $signed({5'd0, exponent_in}) + (15 - MW) - {{3{diagonal_top[EW-1]}}, diagonal_top};
+    wire signed [EW+2:0] base_in = $signed({5'd0, exponent_in});
+    wire signed [EW+2:0] base_low = $signed({5'd0, exponent_in}) - 13'sd255;
+    wire signed [EW+2:0] base_top = {{3{diagonal_top[EW-1]}}, diagonal_top} + (MW - 15);
+
+    always @(posedge clk) begin
+        diagonal_rest <= (diagonal_top_12 > file_exponent[3]) ? diagonal_top_12 : file_exponent[3];
+    end
 
     always @(posedge clk) begin
         fix_pending <= run && fix_valid && !rst;
@@ -803,8 +884,10 @@ module ceq_inverse #(
         end
         if (fix_pending)
             clamp_flag <= pivot_fixed[38] || (pivot_fixed == 39'd0);
-        if (scale_step)
+        if (scale_step) begin
             scale <= (scale_raw < 0) ? 8'd0 : (scale_raw > 255) ? 8'd255 : scale_raw[7:0];
+            field_base <= (scale_raw < 0) ? base_in : (scale_raw > 255) ? base_low : base_top;
+        end
     end
 
     // output word
@@ -824,13 +907,13 @@ module ceq_inverse #(
     assign cov_wdata[7:0] = scale;
 
     // file writes
-    wire          write_real_valid = result_write || (convert_pending && !convert_imag_part);
-    wire          write_imag_valid = result_write || (convert_pending && convert_imag_part);
-    wire [4:0]    write_index = convert_pending ? {1'b0, convert_field} : count_dst;
+    wire          write_real_valid = result_write || (fixed_pending && !fixed_imag_part);
+    wire          write_imag_valid = result_write || (fixed_pending && fixed_imag_part);
+    wire [4:0]    write_index = fixed_pending ? {1'b0, fixed_field} : count_dst;
     wire [3:0]    write_imag_index = write_index[3:0] - 4'd4;
-    wire [MW-1:0] converted = (convert_field < 4'd4) ? {{(MW-14){1'b0}}, field_diagonal} : {{(MW-16){1'b0}}, field_pair};
-    wire [MW-1:0] write_real = convert_pending ? converted : result_zero ? {MW{1'b0}} : rounded_real;
-    wire [MW-1:0] write_imag = convert_pending ? converted : result_zero ? {MW{1'b0}} : rounded_imag;
+    wire [MW-1:0] converted = (fixed_field < 4'd4) ? {{(MW-14){1'b0}}, field_diagonal} : {{(MW-16){1'b0}}, field_pair};
+    wire [MW-1:0] write_real = fixed_pending ? converted : result_zero ? {MW{1'b0}} : rounded_real;
+    wire [MW-1:0] write_imag = fixed_pending ? converted : result_zero ? {MW{1'b0}} : rounded_imag;
     integer       entry;
 
     always @(posedge clk) begin
@@ -859,34 +942,79 @@ module ceq_inverse #(
     end
 
     // arithmetic helpers
-    function signed [MW+HW-1:0] multiply_high;
-        input signed [MW-1:0] x;
-        input signed [HW-1:0] y;
+    // radix-4 Booth product as sum and carry rows, exact modulo 2^37
+    // Each digit row carries its sign bit inverted, and one constant row takes back the
+    // offset that this adds.
+    localparam ROWS = MW / 2 + 2;
+    localparam [PW-1:0] SIGN_OFFSET = {PW{1'b0}} - ({{(PW-MW){1'b0}}, {(MW/2){2'b01}}} << MW);
+
+    function [2*PW-1:0] compress;
+        input [ROWS*PW-1:0] rows;
+        reg   [3*ROWS*PW-1:0] queue;
+        reg   [PW-1:0] a;
+        reg   [PW-1:0] b;
+        reg   [PW-1:0] c;
+        integer n;
         begin
-            multiply_high = {{HW{x[MW-1]}}, x} * {{MW{y[HW-1]}}, y};
+            queue = {(3*ROWS*PW){1'b0}};
+            queue[ROWS*PW-1:0] = rows;
+            for (n = 0; n < ROWS - 2; n = n + 1) begin
+                a = queue[(3*n)*PW +: PW];
+                b = queue[(3*n+1)*PW +: PW];
+                c = queue[(3*n+2)*PW +: PW];
+                queue[(ROWS+2*n)*PW +: PW] = a ^ b ^ c;
+                queue[(ROWS+2*n+1)*PW +: PW] = {(a[PW-2:0] & b[PW-2:0]) | (a[PW-2:0] & c[PW-2:0]) | (b[PW-2:0] & c[PW-2:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*PW +: PW], queue[(3*ROWS-6)*PW +: PW]};
         end
     endfunction
 
-    function signed [MW+HALF:0] multiply_low;
-        input signed [MW-1:0] x;
-        input [HALF-1:0]      y;
+    function [2*PW-1:0] compress5;
+        input [5*PW-1:0] rows;
+        reg   [15*PW-1:0] queue;
+        reg   [PW-1:0] a;
+        reg   [PW-1:0] b;
+        reg   [PW-1:0] c;
+        integer n;
         begin
-            multiply_low = {{(HALF+1){x[MW-1]}}, x} * {{(MW+1){1'b0}}, y};
+            queue = {(15*PW){1'b0}};
+            queue[5*PW-1:0] = rows;
+            for (n = 0; n < 3; n = n + 1) begin
+                a = queue[(3*n)*PW +: PW];
+                b = queue[(3*n+1)*PW +: PW];
+                c = queue[(3*n+2)*PW +: PW];
+                queue[(5+2*n)*PW +: PW] = a ^ b ^ c;
+                queue[(5+2*n+1)*PW +: PW] = {(a[PW-2:0] & b[PW-2:0]) | (a[PW-2:0] & c[PW-2:0]) | (b[PW-2:0] & c[PW-2:0]), 1'b0};
+            end
+            compress5 = {queue[10*PW +: PW], queue[9*PW +: PW]};
         end
     endfunction
 
-    function signed [2*MW-1:0] join_halves;
-        input signed [MW+HW-1:0] high;
-        input signed [MW+HALF:0] low;
+    function [2*PW-1:0] booth_product;
+        input [MW-1:0] multiplicand;
+        input [MW-1:0] multiplier;
+        reg   [MW:0]   padded;
+        reg            one;
+        reg            two;
+        reg            negate;
+        reg   [MW:0]   term;
+        reg   [PW-1:0] negates;
+        reg   [ROWS*PW-1:0] rows;
+        integer n;
         begin
-            join_halves = {high, {HALF{1'b0}}} + {{(HW-1){low[MW+HALF]}}, low};
-        end
-    endfunction
-
-    function signed [PW-1:0] widen;
-        input signed [2*MW-1:0] value;
-        begin
-            widen = {value[2*MW-1], value};
+            padded = {multiplier, 1'b0};
+            negates = {PW{1'b0}};
+            for (n = 0; n < MW / 2; n = n + 1) begin
+                one = padded[2*n+1] ^ padded[2*n];
+                two = (padded[2*n+2] & ~padded[2*n+1] & ~padded[2*n]) | (~padded[2*n+2] & padded[2*n+1] & padded[2*n]);
+                negate = padded[2*n+2] & ~(padded[2*n+1] & padded[2*n]);
+                term = (({(MW+1){one}} & {multiplicand[MW-1], multiplicand}) | ({(MW+1){two}} & {multiplicand, 1'b0})) ^ {(MW+1){negate}};
+                rows[n*PW +: PW] = {{(PW-MW-1){1'b0}}, ~term[MW], term[MW-1:0]} << (2*n);
+                negates[2*n] = negate;
+            end
+            rows[(MW/2)*PW +: PW] = negates;
+            rows[(MW/2+1)*PW +: PW] = SIGN_OFFSET;
+            booth_product = compress(rows);
         end
     endfunction
 
@@ -898,18 +1026,23 @@ module ceq_inverse #(
     endfunction
 
     // mantissa * 2^-shift, rounded half away from zero
-    // the right shift stops one bit early and rounds from that bit, so only the mantissa width is shifted
+    // The right shift stops one bit early and rounds from that bit. A negative mantissa is
+    // taken one lower only when the bits shifted out are all zero, so one increment remains.
     function signed [38:0] scale_value;
         input signed [MW-1:0] mantissa;
         input signed [5:0]    shift;
-        reg   signed [MW:0]   biased;
+        reg   signed [MW:0]   wide;
+        reg   [4:0]           right;
         reg   signed [MW:0]   quotient;
+        reg                   exact;
         reg   signed [MW:0]   rounded;
         reg   [4:0]           left;
         begin
-            biased = {mantissa[MW-1], mantissa} - {{MW{1'b0}}, mantissa[MW-1]};
-            quotient = biased >>> (shift - 6'sd1);
-            rounded = (quotient + $signed({{MW{1'b0}}, 1'b1})) >>> 1;
+            wide = {mantissa[MW-1], mantissa};
+            right = shift[4:0] - 5'd1;
+            quotient = wide >>> right;
+            exact = (wide & ((({{MW{1'b0}}, 1'b1}) << right) - 1'b1)) == {(MW+1){1'b0}};
+            rounded = (quotient + $signed({{MW{1'b0}}, !(mantissa[MW-1] && exact)})) >>> 1;
             left = 5'd0 - shift[4:0];
             if (shift > 6'sd0)
                 scale_value = {{(38-MW){rounded[MW]}}, rounded};
@@ -919,11 +1052,8 @@ module ceq_inverse #(
     endfunction
 
     function [5:0] alignment;
-        input signed [EW:0] top;
-        input signed [EW:0] exponent;
-        reg   signed [EW+1:0] difference;
+        input signed [EW+1:0] difference;
         begin
-            difference = {top[EW], top} - {exponent[EW], exponent};
             alignment = (difference > 63) ? 6'd63 : difference[5:0];
         end
     endfunction

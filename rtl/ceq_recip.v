@@ -8,27 +8,30 @@ module ceq_recip (
     output reg  [5:0]  out_exp
 );
 
-    // clamp
-    reg        clamped_valid;
-    reg [38:0] x_clamped;
+    // argument
+    // Both users form the argument with an adder in the cycle before, so it is registered
+    // as it arrives and clamped together with the leading-one search.
+    reg        in_held_valid;
+    reg [39:0] x_in;
 
     always @(posedge clk) begin
-        clamped_valid <= in_valid && !rst;
-        if (in_x[39] || in_x == 40'd0)
-            x_clamped <= 39'd1;
-        else
-            x_clamped <= in_x[38:0];
+        in_held_valid <= in_valid && !rst;
+        x_in <= in_x;
     end
 
-    // leading one
-    reg  [5:0] lead_next;
-    integer    bit_index;
+    // clamp and leading one
+    wire        clamp = x_in[39] || (x_in == 40'd0);
+    wire [38:0] x_clamped = clamp ? 39'd1 : x_in[38:0];
+    reg  [5:0]  lead_next;
+    integer     bit_index;
 
     always @(*) begin
         lead_next = 6'd0;
         for (bit_index = 0; bit_index < 39; bit_index = bit_index + 1)
-            if (x_clamped[bit_index])
+            if (x_in[bit_index])
                 lead_next = bit_index[5:0];
+        if (clamp)
+            lead_next = 6'd0;
     end
 
     reg        norm_valid;
@@ -36,7 +39,7 @@ module ceq_recip (
     reg [5:0]  lead;
 
     always @(posedge clk) begin
-        norm_valid <= clamped_valid && !rst;
+        norm_valid <= in_held_valid && !rst;
         x_held <= x_clamped;
         lead <= lead_next;
     end
@@ -118,6 +121,61 @@ module ceq_recip (
         endcase
     end
 
+    // radix-4 Booth product as sum and carry rows, exact modulo 2^36
+    // Each digit row carries its sign bit inverted, and one constant row takes back the
+    // offset that this adds.
+    localparam ROWS = 11;
+    localparam [35:0] SIGN_OFFSET = 36'd0 - 36'h555540000;
+
+    function [71:0] compress;
+        input [ROWS*36-1:0] rows;
+        reg   [3*ROWS*36-1:0] queue;
+        reg   [35:0] a;
+        reg   [35:0] b;
+        reg   [35:0] c;
+        integer n;
+        begin
+            queue = {(3*ROWS*36){1'b0}};
+            queue[ROWS*36-1:0] = rows;
+            for (n = 0; n < ROWS - 2; n = n + 1) begin
+                a = queue[(3*n)*36 +: 36];
+                b = queue[(3*n+1)*36 +: 36];
+                c = queue[(3*n+2)*36 +: 36];
+                queue[(ROWS+2*n)*36 +: 36] = a ^ b ^ c;
+                queue[(ROWS+2*n+1)*36 +: 36] = {(a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*36 +: 36], queue[(3*ROWS-6)*36 +: 36]};
+        end
+    endfunction
+
+    function [71:0] booth_product;
+        input [17:0] multiplicand;
+        input [17:0] multiplier;
+        reg   [18:0] padded;
+        reg          one;
+        reg          two;
+        reg          negate;
+        reg   [18:0] term;
+        reg   [35:0] negates;
+        reg   [ROWS*36-1:0] rows;
+        integer n;
+        begin
+            padded = {multiplier, 1'b0};
+            negates = 36'd0;
+            for (n = 0; n < 9; n = n + 1) begin
+                one = padded[2*n+1] ^ padded[2*n];
+                two = (padded[2*n+2] & ~padded[2*n+1] & ~padded[2*n]) | (~padded[2*n+2] & padded[2*n+1] & padded[2*n]);
+                negate = padded[2*n+2] & ~(padded[2*n+1] & padded[2*n]);
+                term = (({19{one}} & {multiplicand[17], multiplicand}) | ({19{two}} & {multiplicand, 1'b0})) ^ {19{negate}};
+                rows[n*36 +: 36] = {17'd0, ~term[18], term[17:0]} << (2*n);
+                negates[2*n] = negate;
+            end
+            rows[9*36 +: 36] = negates;
+            rows[10*36 +: 36] = SIGN_OFFSET;
+            booth_product = compress(rows);
+        end
+    endfunction
+
     // newton loop
     // the multiplier is used every second cycle by one argument; an argument that would meet the
     // previous one in the multiplier waits one cycle and skips the output delay, so the latency stays 13
@@ -140,12 +198,12 @@ module ceq_recip (
     reg [15:0]          product_mantissa;
     reg [17:0]          product_estimate;
     reg [5:0]           product_exponent;
-    reg signed [26:0]   product_high;
-    reg [25:0]          product_low;
+    reg [35:0]          product_sum;
+    reg [35:0]          product_carry;
 
     wire late_start = product_valid && (product_stage != 2'd3);
 
-    // one multiplier, second operand in halves
+    // one multiplier, its product as a sum row and a carry row
     wire        update_step = loop_stage[0];
     wire [16:0] operand_a = update_step ? loop_estimate[16:0] : {1'b0, loop_mantissa};
     wire [17:0] operand_b = update_step ? loop_error : loop_estimate;
@@ -157,12 +215,11 @@ module ceq_recip (
         product_mantissa <= loop_mantissa;
         product_estimate <= loop_estimate;
         product_exponent <= loop_exponent;
-        product_high <= $signed({1'b0, operand_a}) * $signed(operand_b[17:9]);
-        product_low <= operand_a * operand_b[8:0];
+        {product_carry, product_sum} <= booth_product({1'b0, operand_a}, operand_b);
     end
 
     // join, error or update
-    wire signed [35:0] product_full = {product_high, 9'd0} + $signed({10'd0, product_low});
+    wire signed [35:0] product_full = product_sum + product_carry;
     // verilator lint_off UNUSEDSIGNAL
     wire [34:0]        error_full = 35'h1_0000_0000 - product_full[34:0];
     wire signed [35:0] correction = product_full >>> 23;

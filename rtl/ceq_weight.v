@@ -85,6 +85,61 @@ module ceq_weight (
         end
     endfunction
 
+    // radix-4 Booth product as sum and carry rows, exact modulo 2^34
+    // Each digit row carries its sign bit inverted, and one constant row takes back the
+    // offset that this adds.
+    localparam ROWS = 11;
+    localparam [33:0] SIGN_OFFSET = 34'd0 - 34'h2AAAA0000;
+
+    function [67:0] compress;
+        input [ROWS*34-1:0] rows;
+        reg   [3*ROWS*34-1:0] queue;
+        reg   [33:0] a;
+        reg   [33:0] b;
+        reg   [33:0] c;
+        integer n;
+        begin
+            queue = {(3*ROWS*34){1'b0}};
+            queue[ROWS*34-1:0] = rows;
+            for (n = 0; n < ROWS - 2; n = n + 1) begin
+                a = queue[(3*n)*34 +: 34];
+                b = queue[(3*n+1)*34 +: 34];
+                c = queue[(3*n+2)*34 +: 34];
+                queue[(ROWS+2*n)*34 +: 34] = a ^ b ^ c;
+                queue[(ROWS+2*n+1)*34 +: 34] = {(a[32:0] & b[32:0]) | (a[32:0] & c[32:0]) | (b[32:0] & c[32:0]), 1'b0};
+            end
+            compress = {queue[(3*ROWS-5)*34 +: 34], queue[(3*ROWS-6)*34 +: 34]};
+        end
+    endfunction
+
+    function [67:0] booth_product;
+        input [16:0] multiplicand;
+        input [17:0] multiplier;
+        reg   [18:0] padded;
+        reg          one;
+        reg          two;
+        reg          negate;
+        reg   [17:0] term;
+        reg   [33:0] negates;
+        reg   [ROWS*34-1:0] rows;
+        integer n;
+        begin
+            padded = {multiplier, 1'b0};
+            negates = 34'd0;
+            for (n = 0; n < 9; n = n + 1) begin
+                one = padded[2*n+1] ^ padded[2*n];
+                two = (padded[2*n+2] & ~padded[2*n+1] & ~padded[2*n]) | (~padded[2*n+2] & padded[2*n+1] & padded[2*n]);
+                negate = padded[2*n+2] & ~(padded[2*n+1] & padded[2*n]);
+                term = (({18{one}} & {multiplicand[16], multiplicand}) | ({18{two}} & {multiplicand, 1'b0})) ^ {18{negate}};
+                rows[n*34 +: 34] = {16'd0, ~term[17], term[16:0]} << (2*n);
+                negates[2*n] = negate;
+            end
+            rows[9*34 +: 34] = negates;
+            rows[10*34 +: 34] = SIGN_OFFSET;
+            booth_product = compress(rows);
+        end
+    endfunction
+
     // ones below bit n-1, the rounding bias 2^(n-1) less the carry in
     function [48:0] round_mask;
         input [5:0] n;
@@ -132,7 +187,21 @@ module ceq_weight (
     assign info_prb = prb;
     assign half_bank = wgt_bank;
 
-    wire prb_begin = !prb_begun && (prb < bank_prbs) && (bank_inverses > prb) && dop_ready[wgt_bank];
+    // The PRB information from the covariance unit is registered on its way in, so a PRB is
+    // taken only once its entry has been on the read port for a cycle.
+    reg        info_settled;
+    reg        info_held_scheduled;
+    reg [5:0]  info_held_user;
+    reg [15:0] info_held_b;
+
+    always @(posedge clk) begin
+        info_settled <= !rst && !(start && sub == 4'd11) && !finish;
+        info_held_scheduled <= info_scheduled;
+        info_held_user <= info_user;
+        info_held_b <= info_b;
+    end
+
+    wire prb_begin = info_settled && !prb_begun && (prb < bank_prbs) && (bank_inverses > prb) && dop_ready[wgt_bank];
 
     // The inverse word is replaced only after the previous subcarrier has left the v = M h slots.
     wire v_clear = ~|step[19:1];
@@ -163,9 +232,9 @@ module ceq_weight (
         end else begin
             if (prb_begin) begin
                 prb_begun <= 1'b1;
-                prb_scheduled <= info_scheduled;
-                prb_user <= info_user;
-                prb_b <= info_b;
+                prb_scheduled <= info_held_scheduled;
+                prb_user <= info_held_user;
+                prb_b <= info_held_b;
             end
 
             if (inv_fetch) begin
@@ -461,22 +530,20 @@ module ceq_weight (
         end
     end
 
-    // partial products, split at bit 8 of the b operand
-    reg signed [25:0] wcol_pp_low [0:3];
-    reg signed [25:0] wcol_pp_high [0:3];
+    // products as sum and carry rows, then added
+    reg [33:0] wcol_pp_sum [0:3];
+    reg [33:0] wcol_pp_carry [0:3];
 
     always @(posedge clk) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            wcol_pp_low[j] <= wcol_op_a[j] * $signed({1'b0, wcol_op_b[j][7:0]});
-            wcol_pp_high[j] <= wcol_op_a[j] * $signed(wcol_op_b[j][16:8]);
-        end
+        for (j = 0; j < 4; j = j + 1)
+            {wcol_pp_carry[j], wcol_pp_sum[j]} <= booth_product(wcol_op_a[j], {wcol_op_b[j][16], wcol_op_b[j]});
     end
 
     reg signed [33:0] wcol_product [0:3];
 
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1)
-            wcol_product[j] <= {wcol_pp_high[j], 8'd0} + {{8{wcol_pp_low[j][25]}}, wcol_pp_low[j]};
+            wcol_product[j] <= wcol_pp_sum[j] + wcol_pp_carry[j];
     end
 
     // pair sums
