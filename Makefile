@@ -191,6 +191,13 @@ endef
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
 
+# Scan shift in Icarus through the eight chains of the hand-off netlist, or of
+# NETLIST=path, against the chains traced in FINAL_DB. The netlist must be
+# written from that database.
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh $(or $(NETLIST),$(VIEWS)/ceq.v) $(FINAL_DB)
+
 signoff: finish
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,views,$(MAKE) --no-print-directory views)

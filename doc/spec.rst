@@ -1967,7 +1967,7 @@ one normalizer. The table gives the flow's own synthesis, buffers included.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Module (its own cells, without the modules it instantiates)
+   * - Module, as the synthesis report's hierarchy lists it
      - Second-cycle DMRS (``ci_trial``)
      - Fourth-cycle DMRS (``place_s3``)
    * - covariance unit
