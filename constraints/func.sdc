@@ -24,6 +24,11 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_mode]
     # functional mode: scan flops take their functional input
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # flow only: scan_en is free here so that hold is repaired on the shift paths.
+    # Its setup to every scan flop belongs to shift mode at 100 MHz, so the flow's
+    # setup repair is kept off its 17,000-flop fan-out.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

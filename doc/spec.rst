@@ -1614,9 +1614,11 @@ The core clock has one ungated branch and four root gates, each a
      - ``u_gate_eq``
      - equalizer, lanes, WGT, GAIN
 
-Each enable is a flop in ``ceq_ctrl`` on the ungated clock, next to its gate,
-so the gating check has one cycle less the early clock arrival at the gate.
-The enable is
+Each enable is a flop in ``ceq_ctrl`` on a leaf of the ungated clock tree.
+The gating check then has one cycle plus the gate's clock arrival less the
+leaf's, about 450 ps at SS (run ``cts_s5``). An enable flop clocked at the
+gate's own clock net, as first planned, left its data path from the units'
+busy flags 250 ps of the cycle short (-93 ps in ``cts_s5``). The enable is
 
 ``reset hold | slot pending | slot active | unit busy``
 
@@ -1940,7 +1942,7 @@ Timing budget
    * - AXI4-Lite ports
      - 1,808.44 - 900 - 27 = 881 ps, registered at the pins
    * - root clock-gate enables
-     - one cycle less the gate's early clock arrival
+     - one cycle plus the gate's clock arrival less the enable flop's
    * - slot-start enable
      - one cycle a level of the register tree
    * - 16x16 multipliers

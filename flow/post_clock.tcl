@@ -24,54 +24,6 @@ dict for {name original} $::ceq_sram_clocks {
     utl::info FLW 912 "clock: $name on [$leaf getName]"
 }
 
-# the register that drives a pin, through buffers and inverters
-proc ceq_source_register {iterm} {
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set master [[$driver getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-            return $driver
-        }
-        if {![regexp {^(INV|BUF)} $master]} {
-            return ""
-        }
-        set iterm [$driver findITerm A]
-    }
-    return ""
-}
-
-# gate enables clocked with their gates
-# Each root gate's enable flop is moved to the net that clocks its gate, so that
-# the gating check sees a whole cycle less the gate's early arrival, not the
-# arrival at the leaves.
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set enable [ceq_source_register [$gate findITerm ENA]]
-    if {$enable eq ""} {
-        utl::warn FLW 913 "clock: no enable register found for [$gate getName]"
-        continue
-    }
-    set gate_clock [[$gate findITerm CLK] getNet]
-    set pin [$enable findITerm CLK]
-    $pin disconnect
-    $pin connect $gate_clock
-    utl::info FLW 914 "clock: [$enable getName] on [$gate_clock getName] with [$gate getName]"
-}
-
 # port budgets against the built tree
 # The constraints are read again now that the tree exists, so that the port
 # delays count from the registers' mean clock arrival.

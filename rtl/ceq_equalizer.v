@@ -105,25 +105,45 @@ module ceq_equalizer #(
     endfunction
 
     // credits and lane issue
+    // x_ready crosses the die to the ingress, so it leaves a flop. The flop takes
+    // the condition on the next state of the credit count and the lanes, which
+    // gives the same value in every cycle as the condition on the present state.
     reg  [4:0]        in_flight;
-    reg               open;
     reg  [LANE_W-1:0] next_lane;
     reg  [2:0]        lane_hold [0:LANES-1];
+    reg               ready;
     wire              handoff;
-    wire              accept = x_valid & x_ready;
+    wire              accept = x_valid & ready;
 
-    assign x_ready = open && (in_flight < CREDITS) && (lane_hold[next_lane] == 3'd0);
+    assign x_ready = ready;
+
+    wire [4:0]        in_flight_next = in_flight + {4'd0, accept} - {4'd0, handoff};
+    wire [LANE_W-1:0] lane_after = (next_lane == LAST_LANE) ? {LANE_W{1'b0}} : next_lane + 1'b1;
+    wire [LANE_W-1:0] next_lane_next = accept ? lane_after : next_lane;
+
+    integer lane_index;
+    reg [2:0] hold_next;
+    always @(*) begin
+        hold_next = 3'd0;
+        for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+            if (next_lane_next == lane_index[LANE_W-1:0]) begin
+                if (accept && next_lane == lane_index[LANE_W-1:0])
+                    hold_next = 3'b111;
+                else
+                    hold_next = {1'b0, lane_hold[lane_index][2:1]};
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
-            open <= 1'b0;
+            ready <= 1'b0;
             in_flight <= 5'd0;
             next_lane <= {LANE_W{1'b0}};
         end else begin
-            open <= 1'b1;
-            in_flight <= in_flight + {4'd0, accept} - {4'd0, handoff};
-            if (accept)
-                next_lane <= (next_lane == LAST_LANE) ? {LANE_W{1'b0}} : next_lane + 1'b1;
+            ready <= (in_flight_next < CREDITS) && (hold_next == 3'd0);
+            in_flight <= in_flight_next;
+            next_lane <= next_lane_next;
         end
     end
 
