@@ -65,6 +65,22 @@ in ``route_s4``, against -187 ps at the floorplan stage of ``place_s3``. The
 RTL of these runs predates the weight engine's timing changes (ec98826),
 which register the reciprocal's argument.
 
+Detailed routing
+----------------
+
+The run went on into detailed routing on 8 threads, at a lower priority
+than the runs beside it. The router's first pass reached 80% with 22,133
+violations in 20 minutes, with its memory rising to 42 GB, and the process
+was then killed for lack of memory (48 GB on the machine, with other runs
+beside it)::
+
+   Completing 80% with 22133 violations.
+   elapsed time = 00:19:50, memory = 42136.04 (MB).
+   Command terminated by signal 9
+   Elapsed time: 31:10.33[h:]min:sec. ... Peak memory: 43811216KB.
+
+Detailed routing of this size needs the machine to itself, or fewer threads.
+
 Not checked
 -----------
 
