@@ -109,6 +109,46 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - clk mean insertion 416 ps at SS, s_axil_aclk 397 ps after 9 root buffers
+   * - ``route_s4``
+     - fd8bb73
+     - global routing without overflow; detailed routing killed for memory at 80% of its first pass
+     - 143,726 synthesized
+     - setup repair left out
+     -
+     - met with 10 ps margin (flow timer, 713 hold buffers at global routing)
+     - 0
+     - 22,133 at 80% of the first pass
+     - weight columns spread across the channel
+   * - ``place_s5``
+     - ec98826
+     - placement
+     - 135,716 synthesized, 137,694 placed
+     - -140
+     - -10.3
+     - not run
+     - not routed
+     - not routed
+     - core 238.30 x 190.62 um, 52.86% at start, 55.65% placed; SLVT 17.1%; floorplan check 10 of 10
+   * - ``cts_s5``
+     - ec98826
+     - clock tree with setup and hold repair
+     - 6,646 hold buffers
+     - -104 (func mode, propagated clocks)
+     - -16.2
+     - met with 10 ps margin (flow timer)
+     -
+     -
+     - clk mean insertion 414.5 ps at SS, s_axil_aclk 398.1 ps
+   * - ``route_s5``
+     - ec98826
+     - global routing, stopped before detailed routing
+     -
+     - -157 (flow timer, scan_en free)
+     -
+     -
+     - 0 after 4 extra passes
+     - not routed
+     -
    * - ``so_mut``
      - 9c49743
      - ``signoff run --only lock,design,bench,mutants``
@@ -130,8 +170,8 @@ from sign-off. Blank cells were not measured in that run.
      -
      - ``chunk_cycles`` 3,384
 
-The runs that have a record of their own are ``place_run1``
-(``runs/place_run1.rst``) and ``place_s2`` (``runs/place_s2.rst``). The
+The runs that have a record of their own are ``place_run1``, ``place_s2``,
+``route_s4`` and ``place_s5`` (``runs/NAME.rst``). The
 picture ``runs/layout_placed.png`` is from ``place_s3``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
