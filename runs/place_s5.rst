@@ -69,6 +69,25 @@ Fixes that followed (commit 6491796)
 * The flow's copy of the functional constraints sets no setup check from
   ``scan_en``.
 
+After the fixes
+---------------
+
+The same flow on commit 6491796 (``place_s6`` and ``cts_s6``, in
+``build/flow5``):
+
+================ ================= ===================================
+figure           ``place_s6``      ``cts_s6``
+================ ================= ===================================
+WNS              -75.6 ps          -16.2 ps
+TNS              -1.39 ns          -0.19 ns
+worst endpoint   ``u_weight/wcol_product[3][33]``  ``u_weight/wcol_product[0][33]``
+================ ================= ===================================
+
+The worst paths left are the weight engine's 35-bit carry-propagate adds of
+its Booth sums, the RE input column (-15.9 ps) and the equalizer's new
+``ready`` flop (-8.1 ps). The flow's repair after the tree inserted 6,001
+hold buffers and left hold met with its 10 ps margin.
+
 Not checked
 -----------
 

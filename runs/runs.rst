@@ -149,6 +149,26 @@ from sign-off. Blank cells were not measured in that run.
      - 0 after 4 extra passes
      - not routed
      -
+   * - ``place_s6``
+     - 6491796
+     - placement
+     - 135,715 synthesized, 137,935 placed
+     - -75.6
+     - -1.39
+     - not run
+     - not routed
+     - not routed
+     - core 238.30 x 190.62 um, 52.85% at start
+   * - ``cts_s6``
+     - 6491796
+     - clock tree with setup and hold repair
+     - 6,001 hold buffers
+     - -16.2 (func mode, propagated clocks)
+     - -0.19
+     - met with 10 ps margin (flow timer)
+     -
+     -
+     - clk mean insertion 397.3 ps at SS, s_axil_aclk 397.8 ps
    * - ``so_mut``
      - 9c49743
      - ``signoff run --only lock,design,bench,mutants``

@@ -4,7 +4,7 @@ Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of on
 
 ![Placed layout](runs/layout_placed.png)
 
-Placement of the current netlist (run `place_s3`): the six macros, the register columns beside EST_A and WGT, and the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south).
+Placement of the fourth-cycle netlist (run `place_s3`): the six macros, the register columns beside EST_A and WGT, and the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south).
 
 ## Running
 
@@ -20,29 +20,30 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -316 ps placed, ideal clocks, no setup repair | `place_s3` | 161a790 |
-| hold at FF | WNS >= 0 | met by the flow's timer after the tree, 10 ps margin; not signed off | `cts_s3` | 161a790 |
-| scan shift, eight chains | 100 MHz | 8 chains of 2,133 or 2,134 flops, one lockup latch; no shift simulation yet | `place_s3` | 161a790 |
-| synthesized cells | at most 165,000 (1.5 x 110,000) | 143,726, sign-off size check passes | `place_s3` | 161a790 |
-| placed standard cells | about 55,000 | 157,486 | `place_s3` | 161a790 |
-| starting utilization | 53% | 52.96% | `place_s3` | 161a790 |
-| aspect ratio | 1.25:1 | 241.33 x 193.05 um | `place_s3` | 161a790 |
-| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check, 10 of 10 items) | `place_s3` | 161a790 |
-| signal layers | M1 to M7 | M2 to M7 in the flow; not routed yet | | |
+| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | -16.2 ps, TNS -0.19 ns, after the clock tree and its repair, estimated parasitics (placed: -75.6 ps with ideal clocks) | `cts_s6` (`place_s6`) | 6491796 |
+| hold at FF | WNS >= 0 | met by the flow's timer after the tree with its 10 ps margin (6,001 hold buffers); not signed off | `cts_s6` | 6491796 |
+| scan shift, eight chains | 100 MHz | 8 chains of 2,212 or 2,213 flops and one lockup latch; the shift simulation passed on the clock-tree netlist of `route_s3` (chains of 2,133 or 2,134) | `place_s6`, `route_s3` | 6491796, e11ed00 |
+| synthesized cells | at most 165,000 (1.5 x 110,000) | 135,715 (sign-off size check passed at 143,726 on `place_s3`) | `place_s6` | 6491796 |
+| placed standard cells | about 55,000 | 137,935 | `place_s6` | 6491796 |
+| starting utilization | 53% | 52.85% | `place_s6` | 6491796 |
+| aspect ratio | 1.25:1 | 238.30 x 190.62 um | `place_s6` | 6491796 |
+| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check, 10 of 10 items) | `place_s5` | ec98826 |
+| signal layers | M1 to M7 | M2 to M7 in the flow; global routing without overflow | `route_s5` | ec98826 |
 | static IR drop | 3% per rail | not measured | | |
-| SLVT share of cells | at most 35% | 17.7% of 157,480 placed cells | `place_s3` | 161a790 |
+| SLVT share of cells | at most 35% | 17.1% of 137,694 placed cells | `place_s5` | ec98826 |
 | idle standard-cell power | at most 15% of full load | 2.8% (3.71 mW against 132.7 mW at TT, placement parasitics, on the clock-tree database of the netlist before the fourth-cycle change) | `route_s2` | 00f268c |
 | scripted registers after the final ECO | within 2 um of their sites | 0.000 um after the tree (no ECO yet) | `route_s2` | 00f268c |
-| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,856 | bench | 3b03ed9 |
+| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,856 | bench | 6491796 |
 | DRC and LVS | no class beyond a stock block's | not measured | | |
 
 ## Open
 
-- No run has been routed yet. Global routing of the old netlist (`route_s2`) and of the current one (`route_s3`) overflowed in the weight engine's corner of the channel between EST_A and EST_B; the weight columns are now spread over the channel. Timing, IR drop, DRC and LVS are therefore unmeasured, and the whole sign-off has not run. Misses stand in `signoff/pending`.
-- Placed setup timing misses by 316 ps in the weight engine and by up to 173 ps in the inversion engine, sequence generator and equalizer (`place_s3`).
-- The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
-- The clock check measures 82 ps of path skew at SS against the 45 ps that the project's own script allows.
-- `signoff run --only bench,mutants` passes with 29 of 30 and 19 of 20 mutants caught. Two survivors cannot change any output: the weight engine's final-write condition moves `wgt_done` by up to two cycles before data that the equalizer reads much later, and a constant in the inversion engine's pivot clamp acts only on a non-positive pivot, which the engine's assertion rules out.
+- No run has been routed in detail. Global routing passes without overflow since the weight columns were spread over the channel (`route_s4`, `route_s5`); the only detailed routing so far (`route_s4`, 8 threads) was killed for lack of memory at 42 GB in its first pass. Timing with extracted parasitics, IR drop, DRC and LVS are therefore unmeasured, and the whole sign-off (`make signoff`) has not run. Misses stand in `signoff/pending`.
+- Setup after the clock tree misses by 16.2 ps, on the weight engine's 35-bit adds, the RE input column and the equalizer's ready flop (`cts_s6`).
+- The design is 2.5 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
+- The clock check measures 82 ps of path skew at SS against the 45 ps that the project's own script allows (on the tree of `route_s2`).
+- `signoff run --only lock,design,bench,mutants` passes (commit 6491796), with one control mutant surviving out of 20 and none of 30 in the general draw: the weight engine's final-write condition, which moves `wgt_done` by up to two cycles before data that the equalizer reads much later, so no output can show it. Coverage was 98.4% of lines and 96.7% of branches on the RTL of 161a790 and has not been run in CI yet, since the RTL is not frozen.
+- The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run, listed in `signoff/pending`.
 
 ## Repository
