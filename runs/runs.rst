@@ -192,7 +192,7 @@ from sign-off. Blank cells were not measured in that run.
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
 ``route_s4`` and ``place_s5`` (``runs/NAME.rst``). The
-picture ``runs/layout_placed.png`` is from ``place_s3``, drawn by
+picture ``runs/layout_placed.png`` is from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL

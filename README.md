@@ -4,7 +4,7 @@ Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of on
 
 ![Placed layout](runs/layout_placed.png)
 
-Placement of the fourth-cycle netlist (run `place_s3`): the six macros, the register columns beside EST_A and WGT, and the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south).
+Placement of commit 6491796 (run `place_s6`): the six macros, the weight engine's register columns across the channel between EST_A and EST_B up to COV, the lane columns east of WGT, and the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south).
 
 ## Running
 
