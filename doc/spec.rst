@@ -2200,8 +2200,9 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
        after the reset.
    * - regs
      - small
-     - reset values, staging, partial strobes, unknown addresses, invalid
-       SLOT, SLOT while pending, USER while in use, read and write offered
+     - reset values, staging, core register writes between the two halves
+       of a user word, partial strobes, unknown addresses, invalid SLOT,
+       SLOT while pending, USER while in use, read and write offered
        together.
    * - small
      - small
@@ -2228,7 +2229,9 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
    * - extremes
      - extremes
      - LOAD = 0, rank-one and rank-two covariances at full scale, a strong
-       interferer, full-scale, zero and all -32,768 inputs.
+       interferer, full-scale, zero and all -32,768 inputs, a user received
+       at about 2.5 LSB without noise, and ten 1-PRB users of which one has
+       an inverse diagonal that saturates.
    * - doppler
      - doppler
      - frequency offset changing sign from chunk to chunk, including D(0),

@@ -43,4 +43,4 @@ The writes of block 0 are applied before the first input beat is offered. Block 
 | empty | 2 | 20, 12 | 0, 1 | 5,376 | 4,608 | a slot without users, then one with a user |
 | b2b | 4 | 24, 30, 12, 41 | 4, 4, 2, 6 | 17,976 | 15,408 | back-to-back slots, each with a new table |
 | doppler | 1 | 60 | 6 | 10,080 | 8,640 | a frequency offset of alternating sign from chunk to chunk, up to 1,400 Hz |
-| extremes | 6 | 20, 12, 10, 10, 10, 2 | 2, 1, 1, 2, 1, 1 | 10,752 | 9,216 | LOAD = 0, rank-one and rank-two covariances, full-scale, zero and all -32,768 inputs |
+| extremes | 8 | 20, 12, 10, 10, 10, 2, 10, 10 | 2, 1, 1, 2, 1, 1, 1, 10 | 14,112 | 12,096 | LOAD = 0, rank-one and rank-two covariances, full-scale, zero and all -32,768 inputs, a user received at about 2.5 LSB without noise, ten 1-PRB users whose inverses saturate |
