@@ -2120,7 +2120,8 @@ in 18-bit mantissas loses about log2 kappa bits plus a few bits of growth,
 hence 2^-13 kappa. The floor 2^-11 covers the 16-bit weights, the reciprocal
 and the rounding of h. The check runs the gain example (50 PRBs), 40 random
 slots of 10 to 30 PRBs with up to two interferers, and the slots of the
-doppler and extremes cases.
+doppler and extremes cases. The figures below are from ``python3
+model/check_float.py`` on commit b36aaf3.
 
 .. list-table::
    :header-rows: 1
@@ -2133,31 +2134,31 @@ doppler and extremes cases.
      - SINR loss (dB)
    * - example
      - 600
-     - 0.251
-     - 0.047
-     - 0.147
+     - 0.248
+     - 0.046
+     - 0.170
      - 0.000
    * - random
      - 8,100
-     - 0.241
-     - 0.052
-     - 0.138
-     - 0.132
+     - 0.279
+     - 0.058
+     - 0.169
+     - 0.080
    * - doppler
      - 720
-     - 0.210
-     - 0.051
-     - 0.156
+     - 0.168
+     - 0.054
+     - 0.158
      - 0.000
    * - extremes
-     - 768
-     - 0.445
-     - 0.042
-     - 0.175
-     - 0.217
+     - 1,008
+     - 0.507
+     - 0.102
+     - 0.454
+     - 0.275, above the 0.25 dB bound
 
 A margin is the largest ratio of an error to its bound. The example's mean
-gain is 0.9922 against the closed form 0.9901, slightly higher because the
+gain is 0.9923 against the closed form 0.9901, slightly higher because the
 inverse of a covariance estimated from 24 samples is biased upwards.
 
 Test plan
