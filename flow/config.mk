@@ -48,6 +48,13 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/columns.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/post_place.tcl
 export PLACE_DENSITY = 0.60
 
+# repair
+# The library's 320 ps slew limit is also the sign-off limit, and placement and
+# global-route estimates read the slew of long nets low, so repair_design
+# works to 90% of it.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # clock tree
 export PRE_CTS_TCL = $(PROJECT)/flow/clock.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/post_clock.tcl
