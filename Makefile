@@ -5,7 +5,9 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 6
 # repair round on the routed database (flow/eco_repair.tcl): slack margins in
 # ps, slew and capacitance margin in percent of the limits, input port buffer
-ECO_SETUP_MARGIN ?= 5
+# The setup margin overfixes, since the round estimates the nets that it
+# touches from the placement, which read up to 30 ps better than extraction.
+ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L

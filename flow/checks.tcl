@@ -1,5 +1,3 @@
-# After global placement the flow stops on an unconstrained endpoint, a
-# constraint that names nothing, an illegal macro or an unconnected supply.
 set block [ord::get_db_block]
 set failures {}
 

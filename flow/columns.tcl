@@ -1,5 +1,3 @@
-# Datapath registers placed in bit-ordered columns ahead of global placement.
-# They are set FIRM, so the placers and legalizer leave them on their sites.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -50,6 +48,8 @@ proc ceq_place_bit {inst x y step} {
     }
     $inst setOrient $orient
     $inst setLocation $x $y
+
+    # FIRM keeps the placers and the legalizer off the scripted sites
     $inst setPlacementStatus FIRM
     dict lappend occupied $y [list $x [expr {$x + $width}]]
     lappend ::ceq_sites [list [$inst getName] $x $y]

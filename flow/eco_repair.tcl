@@ -1,7 +1,3 @@
-# Repair round on the routed and filled database (5_3_fillcell.odb), timed on
-# the wires extracted from it (ECO_SPEF), which writes 5_4_repaired.odb. Nets that the round changes lose their wires and are routed
-# again, incrementally; every other wire stays as the detailed router left it,
-# patches included, since this session extracts nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -118,7 +114,12 @@ foreach port [all_inputs] {
 }
 
 # slew and capacitance on the extracted wires, with a margin to the limits
+# Under case analysis scan_mode's net has no slew in this session, so
+# repair_design would leave it, while sign-off checks the slew at its clock
+# gates. It is released for this repair alone.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
 report_slack "after design repair"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -204,6 +205,9 @@ puts "eco: $moved cells new, moved or resized; [dict size $rerouted] nets to rou
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Only the nets that lost their wires are routed. Every other wire stays as the
+# detailed router left it, patches included, since this session extracts
+# nothing.
 set drt_args {}
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args OR_SEED -or_seed 1

@@ -1,15 +1,3 @@
-# Threshold-flavour swaps on the setup paths that still miss after the repair
-# round, timed on the wires extracted from its database (ECO_SPEF). In this
-# library the flavours of a cell share their footprint and pin shapes, which
-# is checked for each swap, so no wire changes and nothing is routed again.
-# The resizer is not used here: it estimates every net that it touches from
-# the placement, which read up to 30 ps better than the extracted wires on the
-# repair round's own paths.
-#
-# A swap is kept only when it improves its path's slack, leaves the worst
-# setup slack no worse and the worst hold slack at or above the smaller of
-# ECO_HOLD_MARGIN ps and its value before the swap. Hold buffers keep their
-# flavour. ECO_MAX_SWAPS and ECO_MAX_MINUTES bound the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_repaired.odb 5_4_repaired.sdc
 
@@ -100,6 +88,9 @@ proc faster_cells {lib_cell} {
 }
 
 # same footprint: width, height and the shapes of every pin
+# In this library the flavours of a cell share their footprint, which is
+# checked for each swap all the same, so no wire changes and nothing is routed
+# again.
 set ::db [ord::get_db]
 proc pin_shapes {master} {
     set shapes {}
@@ -127,6 +118,9 @@ proc same_footprint {from to} {
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 report_slack before
 
+# Only flavours are swapped, not sizes: the resizer estimates every net that it
+# touches from the placement, which read up to 30 ps better than the extracted
+# wires on the repair round's own paths.
 set margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set max_swaps $::env(ECO_MAX_SWAPS)
@@ -170,6 +164,9 @@ for {set pass 1} {$pass <= 4 && $swaps < $max_swaps} {incr pass} {
                 }
                 replace_cell $inst $cell
                 set end [endpoint_slack $endpoint]
+
+                # kept only if its path gains, worst setup holds and worst hold
+                # stays at or above the smaller of the margin and its value before
                 if {$end > $best_end + 0.2 && [worst_slack max] >= $base_setup - 0.01
                     && [worst_slack min] >= $hold_floor} {
                     set best $cell

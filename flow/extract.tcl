@@ -1,7 +1,3 @@
-# Extraction of a routed database for timing: reads EXTRACT_DB, writes
-# EXTRACT_SPEF and reports slack and slew for the corners of CORNERS. The
-# database is never written here, since extract_parasitics drops the detailed
-# router's patches from it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EXTRACT_DB) 5_1_grt.sdc
 
@@ -9,6 +5,8 @@ set ::clock_tree_built 1
 source $::env(CEQ_SDC)
 set_propagated_clock [all_clocks]
 
+# The database is never written in this session, since extract_parasitics
+# drops the detailed router's patches from it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)

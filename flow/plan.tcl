@@ -1,6 +1,3 @@
-# Macro sites in microns from the core outline and the synthesized area of each
-# unit. The floorplan, pin and macro scripts take their geometry from here.
-
 # standard cell area of each unit, by its instance name in the top
 proc ceq_unit_areas {} {
     set block [ord::get_db_block]

@@ -1,16 +1,14 @@
-# Swap every DFFHQN for the SDFH of the same drive and flavour. SDFH has only
-# QN, like DFFHQN, so the logic is unchanged; the chains are stitched after
-# placement. Until then each flop shifts its own output, which keeps every scan
-# input driven without a tie cell per flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan enable
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create $block scan_en]
     [$block findBTerm scan_en] connect $scan_enable
 }
 
+# DFFHQN to the SDFH of the same drive and flavour, both with QN only
 set swapped 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
@@ -31,6 +29,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_inst findITerm SE] connect $scan_enable
+
+    # Each flop shifts its own output until the chains are stitched after
+    # placement, which keeps every scan input driven without a tie cell.
     if {[dict get $nets QN] ne "NULL"} {
         [$scan_inst findITerm SI] connect [dict get $nets QN]
     } else {

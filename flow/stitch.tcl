@@ -1,12 +1,3 @@
-# Stitch the scan flops into eight chains after global placement. Each chain
-# covers one region of the core in a serpentine, so SI wires stay short, and
-# the chains differ in length by one flop at most. Inside a region the flops
-# of each clock branch (a root gate or the ungated clock) are taken together,
-# because the branches' trees are balanced only coarsely and every step
-# between them needs hold buffers in shift. The AXI4-Lite flops form
-# the head of the chain nearest to them, followed by a lockup latch on
-# s_axil_aclk, so that the shift from that clock into clk has half a cycle of
-# hold margin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -92,7 +83,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # regions: left and right halves by x, four bands by y in each
-# A region's serpentine visits one clock branch after another.
+# A region's serpentine visits one clock branch after another, because the
+# branches' trees are balanced only coarsely and every step between them
+# needs hold buffers in shift.
 proc scan_serpentine {flops strip} {
     set order {}
     set branches [lsort -unique [lmap flop $flops {lindex $flop 3}]]
@@ -192,6 +185,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $si connect $previous
             set previous [scan_output_net $inst]
         }
+
+        # A lockup latch on s_axil_aclk after the AXI4-Lite flops gives the
+        # shift from that clock into clk half a cycle of hold margin.
         set last_axil [lindex $head end]
         set flavour [regsub {^.*_ASAP7_75t_} [[$last_axil getMaster] getName] {}]
         set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_$chain"]
