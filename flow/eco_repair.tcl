@@ -103,7 +103,6 @@ foreach port [all_inputs] {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
-    # a constant test input such as scan_mode fans out across the die
     set buffer_cell [expr {[llength $loads] > 1 ? $::env(ECO_PORT_FANOUT_BUFFER) : $::env(ECO_PORT_BUFFER)}]
     lassign [$bterm getFirstPinLocation] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -111,15 +110,33 @@ foreach port [all_inputs] {
     insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $buffer_cell \
         -location $location -buffer_name input_buffer_$stem
     puts "eco: $buffer_cell on input [get_full_name $port], [llength $loads] loads"
+
+    # A static test input such as scan_mode reaches the root clock gates in the
+    # middle of the die, 80 to 160 um from its port. Extracted, that net gave
+    # 330 ps of slew at SS from one buffer at the port, so a second buffer
+    # drives the loads from their centre.
+    if {[llength $loads] > 1} {
+        set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        set fanout_net [[$port_buffer findITerm Y] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$fanout_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        set centre [list [ord::dbu_to_microns [expr {round($sum_x / [llength $loads])}]] \
+            [ord::dbu_to_microns [expr {round($sum_y / [llength $loads])}]]]
+        insert_buffer -net [sta::find_net [$fanout_net getName]] -buffer_cell $buffer_cell \
+            -location $centre -buffer_name fanout_buffer_$stem
+        puts "eco: $buffer_cell for input [get_full_name $port] at $centre"
+    }
 }
 
 # slew and capacitance on the extracted wires, with a margin to the limits
-# Under case analysis scan_mode's net has no slew in this session, so
-# repair_design would leave it, while sign-off checks the slew at its clock
-# gates. It is released for this repair alone.
-unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_mode]
 report_slack "after design repair"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
