@@ -343,12 +343,28 @@ by saturation. With S >= 1,
 ``rnd(x, S) = (x + 2^(S-1) - (x < 0)) >>> S``
 
 and rnd(x, 0) = x. ``sat(x, N)`` clamps to the signed N-bit range and
-``usat(x, N)`` to 0 to 2^N - 1. One module, ``ceq_round`` (parameters
-``IN_W``, ``SHIFT``, ``OUT_W``, ``SIGNED_OUT``), does the rounding and then the
-saturation, and every unit uses it. The model has the same three functions.
-Where a unit rounds by a variable amount, it shifts first and keeps the bits
-shifted out as a sticky bit, so that ``ceq_round`` still gives exactly
-``rnd(x, S)``.
+``usat(x, N)`` to 0 to 2^N - 1. The model has the same three functions.
+
+Every rounding by a fixed amount goes through ``ceq_round`` (parameters
+``IN_W``, ``SHIFT``, ``OUT_W``, ``SIGNED_OUT``), which rounds and then
+saturates. A rounding by a variable amount is built in one of three ways,
+each of which gives exactly ``rnd(x, S)``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Method
+   * - covariance unit, by E
+     - four times the value shifted right by E, with the bits shifted out
+       kept as a sticky bit, then ``ceq_round`` by two places
+   * - weight engine (vn, W, gain), equalizer (by sh)
+     - add 2^(S-1), or 2^(S-1) - 1 for a negative value, shift right
+       arithmetically, then saturate in the unit
+   * - inversion engine, output mantissas
+     - shift right by S - 1, add 1 unless the value is negative and the bits
+       shifted out are all zero, then shift right by one
 
 Ingress
 =======
@@ -630,16 +646,17 @@ real products to the sums of its PRB, exactly:
      - Width
    * - 0 to 3
      - S\ :sub:`aa` = sum of eI\ :sub:`a`\ :sup:`2` + eQ\ :sub:`a`\ :sup:`2`
-     - 36
+     - 36 over one symbol, 37 over the PRB
    * - 4 to 15
      - re and im of S\ :sub:`ab` = sum of e\ :sub:`a` conj(e\ :sub:`b`), for
        (a, b) = 01, 02, 03, 12, 13, 23
-     - 36
+     - 36 over one symbol, 37 over the PRB
 
 The real part of S\ :sub:`ab` is eI\ :sub:`a` eI\ :sub:`b` + eQ\ :sub:`a`
 eQ\ :sub:`b`, and the imaginary part eQ\ :sub:`a` eI\ :sub:`b` - eI\ :sub:`a`
-eQ\ :sub:`b`. Over 12 samples a sum stays within 12 x 2^31, and both symbols
-together need 37 bits.
+eQ\ :sub:`b`. Over the 12 samples of one symbol a sum stays within
+12 x 2^31, which the 36-bit fields of the partial words hold, and over both
+symbols it needs the 37 bits of the accumulators.
 
 Beat schedule
 -------------
@@ -766,12 +783,14 @@ Exponent and loading
 With the totals S of the PRB and L from the LOAD register (reset 0x000100),
 the unit takes D = max S\ :sub:`aa` and the smallest E >= 0 with
 D + L < 2^(E+13). The loading term is lam = max(L, 2^(E+2)), never less than
-4 LSB of the stored mantissa, and it is added to the diagonal in the 37-bit
-totals before any rounding. The stored values are
+4 LSB of the stored mantissa, and it is added to each 37-bit diagonal total
+in a 38-bit sum before any rounding. The stored values are
 
 ``R_aa = usat(rnd(S_aa + lam, E), 14)``, ``re, im R_ab = sat(rnd(x, E), 16)``
 
-and [7:0] holds E. A diagonal mantissa is then at most 8,192 + 4 and every
+and [7:0] holds E. S\ :sub:`aa` is at most 24 x 2^31 and L is below 2^24, so
+D + L stays below 2^36, E is at most 23 and is kept in five bits, and [7:5]
+are zero. A diagonal mantissa is then at most 8,192 + 4 and every
 off-diagonal mantissa fits 16 bits, so neither saturation is reached and the
 loading survives. Rounding moves an eigenvalue of the stored matrix by at
 most about 2.6 LSB, so the 4 LSB floor keeps the stored matrix positive
@@ -812,12 +831,13 @@ steps 0 to 22, step k in cycle 7 + k after the PRB's last beat.
 
 A value of steps 4 to 19 passes three registers: the add, the doubled value
 shifted right by E with a sticky bit, and ``ceq_round`` by two places to a
-16-bit signed mantissa. One adder, one shifter and one rounder serve the whole PRB. A
-diagonal takes the low 14 bits of the signed mantissa. This equals
-usat(rnd(S\ :sub:`aa` + lam, E), 14) because the loaded diagonal rounds to 0
-to 8,196, and an assertion checks the range. The mantissa of step k replaces
-its own value, so in step 22 it stands at ring position k - 6 modulo 16, from
-where it is wired to its field of the word.
+16-bit signed mantissa. One adder, one shifter and one rounder serve the
+whole PRB. A diagonal takes the low 14 bits of the signed mantissa. This
+equals usat(rnd(S\ :sub:`aa` + lam, E), 14) because the loaded diagonal
+rounds to 0 to 8,196, and an assertion checks that each diagonal mantissa
+stays below 2^14. The mantissa of step k replaces its own value, so in step
+22 it stands at ring position k - 6 modulo 16, from where it is wired to its
+field of the word.
 
 The final word is granted 29 cycles after the PRB's last beat, and
 ``cov_prb_done`` follows one cycle later. The next PRB's last beat comes at
@@ -908,8 +928,9 @@ and accumulates
 ``C += sum over a of B_a conj(A_a)``
 
 in which every component of both words is first rounded to 8 bits,
-sat(rnd(x, 8), 8). The products are exact, and each part is accumulated in 25
-bits, because neither part of C reaches 2^24 in magnitude for 120
+sat(rnd(x, 8), 8). The products are exact. One antenna adds at most 2^15 to
+each part, which its 17-bit sum holds, and each part of C is accumulated in
+25 bits, because neither part reaches 2^24 in magnitude for 120
 subcarriers.
 
 The read is requested in the cycle of the beat's ``dn_valid``. The denoiser
@@ -928,8 +949,9 @@ the shifted operands and A[i] are registered before they are added:
 
 #. While either part does not fit 24 bits, both are shifted right by one.
    While both fit 23 bits, both are shifted left by one.
-#. If x < 0, both parts are negated and the angle z starts at 2^19, half a
-   turn in units of 2^-20 turn, otherwise at 0.
+#. If x < 0, both parts are negated and the angle z starts at 0x80000, half
+   a turn in units of 2^-20 turn, otherwise at 0. z wraps modulo 2^20, one
+   turn.
 #. For i = 0 to 17 on 27-bit x and y and a 20-bit z: if y >= 0, x += y >> i,
    y -= x >> i, z += A[i], otherwise the opposite, both from the old x and y.
 #. theta16 = sat(rnd(z, 4), 16), a signed angle in units of 2^-16 turn.
@@ -986,17 +1008,20 @@ Phasors and ramp
 The half-angle phasor is P = sincos(theta16 >> 1), and the ramp of data
 symbol s at slot symbol l(s) is
 
-``ramp(s) = sincos(rnd(-theta16 (2 l - 13) 3641, 16) mod 65536)``
+``ramp(s) = sincos(sat(rnd(-theta16 (2 l - 13) 3641, 16), 16))``
 
-with 3641 = round(65536 / 18). ``sincos(a16)`` is the sine table at
-ph10 = a16 >> 6, and a phasor is stored as {sin[31:16], cos[15:0]}. The unit
-computes m = 3641 theta16 once and steps the angle from 13m down by 2m a
-symbol, with one sine-table lookup every second cycle. Each bank holds 13
-phasors, ramp(0) to ramp(11) and P in entry 12, read combinationally by the
-weight engine (P) and the equalizer (ramp).
+with 3641 = round(65536 / 18). The rounded angle lies within +/-23,667, so
+the saturation never acts and the 16-bit result is the angle modulo 65536.
+``sincos(a16)`` is the sine table at ph10 = a16 >> 6, and a phasor is stored
+as {sin[31:16], cos[15:0]}. The unit computes m = 3641 theta16 once in 28
+bits and steps a 32-bit angle from 13m down by 2m a symbol, with one
+sine-table lookup every second cycle. Each bank holds 13 phasors, ramp(0) to
+ramp(11) and P in entry 12, read combinationally by the weight engine (P) and
+the equalizer (ramp).
 
-The unit writes a bank only while ``eq_bank_free`` of that bank is set, so
-the phasors of chunk c+1 never overwrite those that X(c-1) still uses.
+The unit waits with its result until ``eq_bank_free`` of the bank is set and
+only then writes the bank's phasors, so the phasors of chunk c+1 never
+overwrite those that X(c-1) still uses.
 ``dop_done`` pulses one cycle after the last phasor is written. Counted from
 the ``dn_valid`` of the last beat of symbol B, it comes 36 cycles later when
 symbol B has no scheduled subcarrier, 44 when C = 0 and at most 104
@@ -1306,7 +1331,8 @@ Each step is exact unless it names a rounding.
 #. Alignment with P = (c, s): h = sat(rnd(A P + B conj(P), 16), 16) per
    antenna, that is c (A + B) + s (Bq - Aq) for I and
    c (Aq + Bq) + s (Ai - Bi) for Q.
-#. v = M h with the full Hermitian M. The parts of v are at most 36 bits.
+#. v = M h with the full Hermitian M. Each part of v is summed in a 36-bit
+   accumulator and stays below 2^33 in magnitude.
 #. Block exponent: L is the bit length of the OR of ``|part|`` over the eight
    parts, with ``|x|`` = x for x >= 0 and ~x otherwise, and nv = L - 15. For
    nv > 0, vn = sat(rnd(v, nv), 16), otherwise vn = v 2^-nv.
@@ -1398,7 +1424,8 @@ cycles and fewer than 5 ``LANES`` + 1 beats are in the unit.
 A lane runs one complex MAC a cycle over the four antennas,
 acc = sum over a of conj(W_a) Y_a, with three products
 (re = yi (wi - wq) + wq (yi + yq), im = yi (wi - wq) + wi (yq - yi)). The sum
-is kept in carry-save form and resolved one cycle after the last antenna.
+is kept in carry-save form in 36 bits, which hold it exactly because it
+is at most 2^33 in magnitude, and resolved one cycle after the last antenna.
 Each product leaves its multiplier as the sum and carry rows of its radix-4
 Booth form, which enter the carry-save sum directly.
 Then, with ramp(s) = (c, s) in Q15,
