@@ -5,9 +5,13 @@ The plan was reviewed twice by reading and arithmetic, against the
 requirements. The table keeps every finding that held for the plan, with its
 failing case, its severity, the fix now in the design, and the test or run
 that covers it. Bench runs are named as in the test plan of the
-specification (``+test=NAME``). A finding whose covering run has not passed
-is listed in ``signoff/pending``. Rows R3 come from the review of the change
-to one DMRS beat every fourth cycle, made after the trial placement.
+specification (``+test=NAME``). Every bench run passed in the sign-off of
+layout run ``route_s8`` (bench group, 16 of 16 items), and the sign-off's
+gate-level group ran each of them on the synthesized and the final netlist
+of that run from three random starts and from all ones (24 of 24 items). A
+finding whose covering run failed is listed in ``signoff/pending``, and a row
+that nothing covers says so. Rows R3 come from the review of the change to
+one DMRS beat every fourth cycle, made after the trial placement.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,9 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - ``chunk_cycles`` is the longest steady-state interval between the
        last output beats of X(c) and X(c+1) with the input offered back to
        back. A second, paced phase gives the power window.
-     - run ``workload`` (``FIGURE chunk_cycles``); goal ``bench_chunk_cycles``
+     - run ``workload``, ``FIGURE chunk_cycles`` 3,856 against the goal
+       ``bench_chunk_cycles`` of 5,000 (sign-off of ``route_s8``, goals
+       group passed)
    * - DR-2
      - At power-up the root-gate enables reset to closed, so the gated flops,
        which have synchronous resets, never saw a clock edge in reset and
@@ -34,8 +40,15 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - Every root gate is held open while the core reset is asserted and for
        the reset tree's depth after it. The minimum reset length counts this.
-     - run ``resets``; the four-state Icarus run after reset and the
-       gate-level runs from random and all-ones starts are not written yet
+     - run ``resets`` (core reset of 32 cycles in mid-slot); the four-state
+       Icarus run ``make xcheck`` (``tb/ceq_xcheck.v``), which starts every
+       register unknown with no slot scheduled, holds both resets at their
+       minimum length and finds no control output unknown afterwards, passed
+       on the RTL as a step of ``make signoff`` on ``route_s8``; every bench
+       run on the synthesized and final netlists from three random starts
+       and from all ones (sign-off gatesim group, ``route_s8``). The
+       four-state run on a netlist (``make xcheck NETLIST=...``) has no
+       record.
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
@@ -43,7 +56,10 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - The registered output of the reset synchronizer drops both handshakes
        and the acceptance of core accesses in the first reset cycle.
-     - run ``resets`` (no handshake from the first reset cycle on)
+     - run ``resets`` (no handshake from the first reset cycle on); the
+       four-state run checks that both stream handshakes and the AXI4-Lite
+       handshakes are low from the third edge of each reset (``make xcheck``
+       in ``make signoff`` on ``route_s8``)
    * - DR-4
      - Chunk c+1's Doppler phasors were written while X(c) was still being
        equalized, so the end symbols of X(c) were rotated by the next chunk's
@@ -51,7 +67,8 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - The half-angle phasor and the ramp are banked by chunk parity under
        the bank ownership rules.
-     - run ``doppler`` (sign change from chunk to chunk, beat by beat)
+     - run ``doppler`` (sign change from chunk to chunk, beat by beat,
+       including D(0), D(1), X(0))
    * - DR-5
      - USER held one table and refused writes during a slot, leaving about
        220 AXI4-Lite cycles for 768 between full-load slots.
@@ -67,14 +84,17 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - The EST channel is at least 38 um wide with COV above it, GAIN stands
        flush north above the lane channel, and the arrangement holds for any
        core from 130 um tall.
-     - CI floorplan check on the placed database
+     - floorplan check, in CI on the legalized global placement and in
+       ``make signoff`` on the final database of ``route_s8`` (10 of 10
+       items, 73.65 um between the estimate macros, no cell inside a halo)
    * - DR-7
      - With a long output stall at the end of a slot, the gates closed and
        froze the output register with tvalid high.
      - serious
      - Each enable is the slot state or the unit's busy flag; the equalizer
        is busy until its last beat is accepted.
-     - run ``backpressure`` (10,000-cycle stall, exact beat count, no repeated tag)
+     - run ``backpressure`` (10,000-cycle stall, exact beat count, no
+       repeated tag)
    * - DR-8
      - A rank-one covariance at full-scale mantissas lost its diagonal
        loading to saturation, and rounding could hand a negative D to the
@@ -83,9 +103,10 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - Loading is added in the wide accumulator before the exponent is
        chosen, with a floor of 4 LSB of the stored mantissa; the reciprocal
        clamps arguments of zero or less.
-     - run ``extremes``; the inversion engine's assertion that every D is
-       positive; the model's floating-point comparison, which misses its
-       0.25 dB bound in the extremes run (0.275 dB, listed)
+     - run ``extremes``, in which the inversion engine's assertion that
+       every pivot D is positive holds; the model's floating-point check
+       (``model/check_float.py``), which misses its 0.25 dB bound in the
+       extremes run with 0.275 dB and is listed in ``signoff/pending``
    * - DR-9
      - ``s_axil_aclk`` reaches its port after ``clk`` because the SoC divides
        in a flop, so paths between the domains hold-fixed with ideal arrivals
@@ -93,44 +114,52 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - The functional SDC gives ``s_axil_aclk`` the divider's delay range as
        source latency; the integration notes bound it.
-     - sign-off timing in ``func`` at SS and FF, run on the routed database
-       of ``route_s8``, where hold at FF passes with +6.0 ps in every mode
-       (the miss of ``route_s7`` from the port scan_in[3] was repaired by the
-       ECO stage); the listing of the paths between the clocks with their
-       hold slack at FF is not made yet
+     - sign-off timing with the 35 to 110 ps range on ``route_s8``: hold at
+       FF +6.0 ps in every mode, setup at SS -12.7 ps on two endpoints, the
+       worst inside the weight engine, listed in ``signoff/pending``; the clock
+       check on ``route_s8`` puts the mean arrivals of the two trees 13.6 ps
+       apart at SS and 33.0 ps at FF against its bound of 37.5 ps. No listing
+       of the paths between the two clocks with their hold slack at FF has
+       been made.
    * - DR-10
      - One-beat-a-cycle estimation needs about 74 real multipliers, which
        alone exceed the 5,000 um2 of cells first assumed.
      - serious
      - The core is derived from the first synthesis by module.
-     - first synthesis report by module; placed-cell count against 55,000
+     - synthesis by module in the specification, section Size and LANES
+       (runs ``ci_trial`` and ``place_s3``); 142,593 placed cells in
+       ``route_s8`` against the planned 55,000, which the same section
+       explains
    * - DR-11
      - USER on a gated clock could not be loaded while idle.
      - minor
      - USER and its wrapper are on the ungated branch.
-     - run ``idle`` (table loaded and read back with the gates closed, then a slot)
+     - run ``idle`` (table loaded and read back with the gates closed, then
+       a slot)
    * - DR-12
      - The single-port EST macros see a weight-engine read together with a
        denoiser write or a Doppler read in steady state.
      - minor
      - Fixed priority in each wrapper: denoiser write, then Doppler read,
        then weight-engine read.
-     - run ``workload`` (back-to-back phase, where the collisions occur);
-       the bench sees only the ports, so the collision count is not measured
+     - run ``workload`` (back-to-back phase, where the collisions occur) and
+       its outputs against the model. Nothing counts the collisions, because
+       the bench sees only the ports.
    * - DR-13
      - The plan routed the estimate writes over EST_A on M5 and M7, which run
        vertically.
      - minor
      - The plan names M6.
-     - the layout run ``route_s7`` is routed; a report of the layers that
-       those nets use is not made yet
+     - nothing covers it. ``route_s8`` is routed, but no report of the
+       layers that the estimate write nets use has been made.
    * - DR-14
      - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
      - minor
      - Not adopted: the limit is a ceiling of twice the estimate. The
        55,000-cell target is held by the placed-cell figure and the ``LANES``
        choice.
-     - placed-cell count in the run table
+     - 135,709 synthesized cells, the sign-off size check passed, and
+       142,593 placed cells (``route_s8``)
    * - R2-1
      - The residual covariance was never scaled to the noise covariance, so
        with taps 0.4, 0.2, 0.1 and s = 100 the gain came out 0.90 in place of
@@ -139,8 +168,9 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - w = v / (b + s) and gain s / (b + s), where b is the reciprocal of the
        PRB's summed residual noise gain, from a table by window class and
        edge truncation.
-     - the model's floating-point comparison (review example); runs
-       ``workload`` and ``small`` against the model
+     - the model's floating-point check, example run with a mean gain of
+       0.9923 against 100/101 +/- 0.005 (float check on commit b36aaf3,
+       specification, section Verification); runs ``workload`` and ``small`` against the model
    * - R2-2
      - An asynchronous reset assertion reached port gating and access
        acceptance unsynchronized, so an AXI4-Lite access could be accepted by
@@ -148,7 +178,8 @@ to one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - Each synchronizer output passes through two plain flops, and the port
        gating, access acceptance and reset tree use only that result.
-     - run ``resets`` (reset in each cycle of a transfer)
+     - run ``resets`` (each reset started in every cycle of a write and a
+       read, then an access in the first cycle after it)
    * - R2-3
      - Unscheduled PRBs inside a chunk were equalized with stale weights and
        another user's tag.
@@ -175,5 +206,7 @@ to one DMRS beat every fourth cycle, made after the trial placement.
        and the real-time period of 5,063.7. The inversion of chunk c + 1
        starts in its symbol B and still has about 4,200 cycles before X(c + 1)
        needs its weights, against 3,200 for its ten PRBs.
-     - flow synthesis of run ``place_s3`` (143,726 cells); run ``workload``
-       (``FIGURE chunk_cycles`` 3,856)
+     - flow synthesis of run ``place_s3`` (143,726 cells) and of
+       ``route_s8`` (135,709 cells, sign-off size check passed); run
+       ``workload`` (``FIGURE chunk_cycles`` 3,856, sign-off of
+       ``route_s8``)
