@@ -71,6 +71,6 @@ The project's own checks ran as steps of `make signoff` on `route_s8` (`runs/che
 | `flow/` | flow settings and Tcl for each stage |
 | `scripts/` | floorplan, register-site, clock and power checks, views, layout picture |
 | `signoff/` | sign-off configuration, limits and pending misses |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `design.json` | file lists, clocks, resets and bench runs |
