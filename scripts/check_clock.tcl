@@ -1,18 +1,3 @@
-# Insertion delay and skew of clk and s_axil_aclk after the tree, one corner
-# a session. Run by openroad with CHECK_DB, CHECK_LIBS and CHECK_CORNER (the
-# libraries of one corner and its name), CHECK_SDC, and CHECK_SPEF for
-# extracted parasitics; without it they are estimated from placement.
-#
-# Offset bound. The SoC's divider delays s_axil_aclk by 35 to 110 ps at its
-# port, and the constraints time the paths between the domains against that
-# whole range. The s_axil_aclk tree is built so that its mean arrival, with
-# the middle of the range (72.5 ps), equals that of clk. Hold between the
-# domains then sees 110 - 72.5 = 37.5 ps of late capture in one direction and
-# 72.5 - 35 = 37.5 ps of early launch in the other, which is the margin those
-# paths are built for. The two means may therefore differ by at most 37.5 ps,
-# which keeps the clk tree's arrival inside the 35 to 110 ps window of
-# s_axil_aclk arrivals at each corner. The divider's own ranges, 35 to 50 ps
-# at FF and 75 to 110 ps at SS, lie inside that window.
 set clocks {clk s_axil_aclk}
 
 proc fail {message} {
@@ -64,6 +49,15 @@ foreach clock $clocks {
     dict set source $clock [expr {($early + $late) / 2.0}]
     dict set range $clock [expr {$late - $early}]
 }
+
+# The s_axil_aclk tree is built so that its mean arrival, with the middle of
+# the 35 to 110 ps source range (72.5 ps), equals that of clk. Hold between the
+# domains then sees 110 - 72.5 = 37.5 ps of late capture in one direction and
+# 72.5 - 35 = 37.5 ps of early launch in the other, which is the margin those
+# paths are built for. The two means may therefore differ by at most half the
+# range, which keeps the clk tree's arrival inside the window of s_axil_aclk
+# arrivals at each corner. The divider's own ranges, 35 to 50 ps at FF and 75
+# to 110 ps at SS, lie inside that window.
 set offset_limit [expr {[dict get $range s_axil_aclk] / 2.0}]
 # skew bound, 5% of the clk period in both domains
 set skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
@@ -74,11 +68,10 @@ if {$offset_limit <= 0.0} {
 # root clock gates
 # Each root gate's enable comes from a flop on an ungated leaf of the tree,
 # and the gate stands near the root, so the gating check sees a whole cycle
-# less the early clock arrival at the gate (Caserta-CEQ specification,
-# Clocking and resets). That check
-# is timed by sign-off; it is not skew between registers, so the gates'
-# enable and test-enable pins are cut in this session only, before the skew
-# is measured, and each gate's own clock arrival is reported apart.
+# less the early clock arrival at the gate. That check is timed by sign-off
+# and is not skew between registers, so the gates' enable and test-enable
+# pins are cut in this session only, before the skew is measured, and each
+# gate's own clock arrival is reported apart.
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -1,7 +1,3 @@
-# Holds the placed design and the flow's settings to the floorplan and scan
-# targets. Run by openroad with CHECK_DB (placed database), CHECK_SYNTH_DB
-# (synthesized database) and CHECK_CONFIG (flow settings); CHECK_CHAINS=1 makes
-# unstitched scan chains a failure.
 set results {}
 proc record {item passed figure} {
     upvar #0 results results
@@ -316,6 +312,9 @@ foreach inst [$block getInsts] {
 set chained [tcl::mathop::+ {*}$chain_lengths]
 set sorted_lengths [lsort -integer $chain_lengths]
 set spread [expr {[lindex $sorted_lengths end] - [lindex $sorted_lengths 0]}]
+
+# Unstitched chains fail only with CHECK_CHAINS=1, which make signoff sets for
+# the final database.
 set required [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
 if {$stitched == 0} {
     record scan-chains [expr {!$required}] "unstitched"

@@ -1,6 +1,3 @@
-# Every register that flow/columns.tcl placed must lie within 2 um of its
-# scripted site in the database CHECK_DB. CHECK_SITES names the sites file
-# that the placement step wrote (instance, x and y in um).
 set limit 2.0
 
 proc fail {message} {

@@ -1,7 +1,3 @@
-# Traces the eight scan chains of the database SCAN_DB and writes one line a
-# chain to SCAN_CHAINS: chain, flops, inversions and lockup latches. Between two
-# chain pins a net may pass buffers and inverters that repair added, and the
-# same buffers may also feed functional logic, so every branch is searched.
 proc fail {message} {
     puts "scan chains: FAIL $message"
     exit 1
@@ -20,7 +16,8 @@ set block [ord::get_db_block]
 
 # Chain pins reachable from a net through buffers and inverters, each as
 # {kind object inversions}: a scan input (SI), a lockup latch input (D) or
-# the chain's own scan_out port.
+# the chain's own scan_out port. Buffers that repair added may also feed
+# functional logic, so every branch is searched.
 proc chain_loads {net port inversions depth} {
     set found {}
     foreach bterm [$net getBTerms] {

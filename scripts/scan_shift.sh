@@ -1,7 +1,4 @@
 #!/bin/bash
-# usage: scripts/scan_shift.sh NETLIST DATABASE
-# The chains are traced in DATABASE, which must be the database that NETLIST
-# was written from, and the netlist is then shifted in Icarus.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,6 +7,9 @@ fail() {
     exit 1
 }
 
+# usage: scripts/scan_shift.sh NETLIST DATABASE
+# The chains are traced in DATABASE, so it must be the database that NETLIST
+# was written from.
 netlist=${1:-}
 database=${2:-}
 work=${SCAN_WORK:-build/checks/scan-shift}

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the main figures of a make signoff run as CSV on standard output."""
-
 import csv
 import json
 import re

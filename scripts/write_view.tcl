@@ -1,6 +1,3 @@
-# One hand-off view of the final database, each in a session of its own.
-# VIEW is lef, spef, liberty, sdc, netlist or placement; VIEW_DB names the
-# database and VIEW_OUT the file to write.
 proc fail {message} {
     puts "view $::env(VIEW): FAIL $message"
     exit 1

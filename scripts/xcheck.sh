@@ -1,8 +1,8 @@
 #!/bin/bash
-# usage: scripts/xcheck.sh [NETLIST]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# usage: scripts/xcheck.sh [NETLIST]
 netlist=${1:-}
 work=${XCHECK_WORK:-build/xcheck}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
