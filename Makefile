@@ -158,7 +158,7 @@ ci:
 # hand-off views and the project's own checks on the final database
 # The check targets build nothing of the flow: they read FINAL_DB, or the
 # database named on the command line, and fail if it is missing.
-.PHONY: views check-sites check-clock check-power
+.PHONY: views check-sites check-clock check-power check-views
 VIEWS := build/views
 CHECKS := build/checks
 FINAL_DB ?= $(RESULTS)/6_final.odb
@@ -186,6 +186,11 @@ views: finish
 
 check-sites:
 	CHECK_DB=$(FINAL_DB) CHECK_SITES=$(RESULTS)/columns.sites $(OPENROAD) scripts/check_sites.tcl
+
+# The views against FINAL_DB and against the port timing of the sign-off run
+# beside SIGNOFF_REPORT, which must have timed the same database.
+check-views:
+	CHECK_DB=$(FINAL_DB) CHECK_VIEWS=$(VIEWS) CHECK_SIGNOFF=$(dir $(SIGNOFF_REPORT)) $(OPENROAD) scripts/check_views.tcl
 
 # one corner a session
 CLOCK_CHECK = $(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc $(OPENROAD) scripts/check_clock.tcl
