@@ -804,7 +804,7 @@ foreach corner $corners {
         }
     }
     dict for {group values} $residuals {
-        item note "liberty $corner $group" [format "%d arcs compared, view optimistic by %.1f to %.1f ps, mean %.1f ps" \
+        item note "liberty $corner $group" [format "%d arcs compared, residual %.1f to %.1f ps, mean %.1f ps, positive where the view is optimistic" \
             [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
             [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     }
