@@ -289,6 +289,16 @@ from sign-off. Blank cells were not measured in that run.
      - 0
      - no class beyond a stock block's; lvs 7 of 7
      - see ``runs/signoff_route_s8.rst``
+   * - ``views_s8``
+     - 49c2ee5 (views written by 14011a6) on the database of ``route_s8``
+     - ``make views`` and ``make check-views``: check FAIL, 30 of 2,319 items, 397 not compared
+     - 142,593
+     -
+     -
+     - views' clock to output 217.5 ps optimistic for hold at SS (``s_axis_re_tready``)
+     -
+     -
+     - LEF 242.622 x 194.94 um, 327 of 327 signal pins alike
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -311,7 +321,7 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8`` and ``signoff_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8`` and ``views_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_routed.png`` is from ``route_s8`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's

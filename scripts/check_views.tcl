@@ -136,7 +136,7 @@ proc box_text {box} {
 }
 
 # abstract
-# Each PIN keeps its shapes as {layer box}; OBS keeps its boxes by layer.
+# shapes of each PIN as {layer box}, and OBS boxes by layer
 set lef_pins {}
 set lef_obstructions {}
 set lef_size {}
@@ -343,23 +343,18 @@ foreach layer $supply_layers {
 }
 
 # liberty views
-# One time model per corner, with the sign-off's port timing of that corner.
-# The sign-off's slack is converted to the arc value that would give the same
-# slack under the sign-off's own budget, in the view's frame: no source
-# latency and an ideal driver at every port. What the views leave out is
-# added back explicitly:
-#   source latency: the sign-off launches at the late and captures at the
-#     early source latency of each clock (s_axil_aclk 35 to 110 ps)
-#   driving cell: the clock port's driver delay is read from the sign-off's
-#     path reports, and a data port's is scaled from it by pin capacitance
-#   derates: the time model is written without the on-chip variation
-#     derates, so their share of the sign-off's slack is estimated as the
-#     derate times the launch and capture delays
-# The residual limit is 10% of the clock's mean register arrival at that
-# corner. The sign-off reports that arrival only as the mean of early and
-# late, and its early and late delays spread by 2 to 3% beyond the derates
-# (minimum and maximum pin capacitance and slew) on both the launch and the
-# capture path, each about as long as the arrival.
+# Each sign-off slack is turned into the arc value that gives the same slack
+# under the sign-off's own budget, with no source latency and an ideal driver
+# at every port, as in the views. The sign-off launches at the late and
+# captures at the early source latency (s_axil_aclk 35 and 110 ps), and those
+# terms are kept. The clock ports' driver delay is read from its path reports,
+# and a data port's is scaled from it by pin capacitance. The time model is
+# written without the derates, so their share of each slack is estimated as
+# the derate times the launch and capture delays and taken off.
+# The residual limit is 10% of the clock's mean register arrival at the
+# corner. The sign-off gives that arrival only as the mean of early and late,
+# and its early and late delays spread 2 to 3% beyond the derates on both the
+# launch and the capture path, each about as long as the arrival.
 set residual_share 0.10
 
 proc table_value {table load} {
