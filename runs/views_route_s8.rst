@@ -1,7 +1,7 @@
 Hand-off views of route_s8
 ==========================
 
-The hand-off views were written from the final database of ``route_s8`` and checked against that database and against the sign-off's port timing of the same run (``signoff_s8``). The views come from ``scripts/write_view.tcl`` as of commit 14011a6, unchanged since aedff95, and the check is ``scripts/check_views.tcl`` (``make check-views``) as of 49c2ee5. The check fails with 30 items. Three of its findings are faults of the views, and two more differences were found by hand and are described below. The final views will come from a later database, so no view is committed and none is named in ``signoff/ceq.toml``.
+The hand-off views were written from the final database of ``route_s8`` and checked against that database and against the sign-off's port timing of the same run (``signoff_s8``). The views come from ``scripts/write_view.tcl`` as of commit 14011a6, unchanged since aedff95, and the check is ``scripts/check_views.tcl`` (``make check-views``), whose items are those of commit 49c2ee5. The check fails with 30 items. Three of its findings are faults of the views, and two more differences were found by hand and are described below. The final views will come from a later database, so no view is committed and none is named in ``signoff/ceq.toml``.
 
 What was run
 ------------
