@@ -196,6 +196,27 @@ check-clock:
 	CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_CHECK) || status=1; \
 	exit $$status
 
+# Paths between the two clocks, hold at FF and setup at SS, one corner a
+# session; the SS session joins the FF listing into one table.
+REPORTS := build/reports
+SLOW_SPEF ?= $(RESULTS)/5_5_slow.spef
+FAST_SPEF ?= $(RESULTS)/5_5_fast.spef
+DOMAIN_REPORT = $(CHECK_ENV) REPORT_DB=$(FINAL_DB) REPORT_SDC=constraints/func.sdc $(OPENROAD) scripts/report_domains.tcl
+
+.PHONY: report-domains report-layers
+report-domains:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/domains_FF.txt $(REPORTS)/domains_SS.txt $(REPORTS)/domains.txt
+	REPORT_CORNER=FF REPORT_SPEF=$(FAST_SPEF) REPORT_LIBS="$(call liberty,BC)" REPORT_OUT=$(REPORTS)/domains_FF.txt \
+		$(DOMAIN_REPORT)
+	REPORT_CORNER=SS REPORT_SPEF=$(SLOW_SPEF) REPORT_LIBS="$(call liberty,WC)" REPORT_OUT=$(REPORTS)/domains_SS.txt \
+		REPORT_JOIN=$(REPORTS)/domains_FF.txt REPORT_TABLE=$(REPORTS)/domains.txt $(DOMAIN_REPORT)
+
+# routed layers of the estimate macros' write-data and address nets
+report-layers:
+	mkdir -p $(REPORTS)
+	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(REPORTS)/layers.txt $(OPENROAD) scripts/report_layers.tcl
+
 # activity of the RTL bench: the idle run once in full, which must pass, then
 # again with a SAIF trace over its first quiet interval
 POWER := $(CHECKS)/power
