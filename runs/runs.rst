@@ -289,6 +289,26 @@ from sign-off. Blank cells were not measured in that run.
      - 0
      - no class beyond a stock block's; lvs 7 of 7
      - see ``runs/signoff_route_s8.rst``
+   * - ``domains_route_s8``
+     - fbf77ef on the final database of ``route_s8``
+     - ``make report-domains``: paths between ``clk`` and ``s_axil_aclk``, func mode, extracted, one corner a session
+     - 232 endpoints (42 to ``s_axil_aclk``, 190 to ``clk``)
+     - +88.4 (worst between the clocks, from ``scan_in[3]``)
+     -
+     - +10.3 at FF (between the clocks)
+     -
+     -
+     - see ``runs/domains_route_s8.rst``
+   * - ``layers_route_s8``
+     - fbf77ef on the final database of ``route_s8``
+     - ``make report-layers``: write-data and address nets of EST_A and EST_B
+     - 250 nets, 22 of them shared
+     -
+     -
+     -
+     -
+     -
+     - over EST_A's interior 748.4 um on M6, 67.2 um on M5, 0 on M7
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -311,7 +331,7 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8`` and ``signoff_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``domains_route_s8`` and ``layers_route_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_routed.png`` is from ``route_s8`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
