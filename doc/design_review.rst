@@ -118,9 +118,12 @@ one DMRS beat every fourth cycle, made after the trial placement.
        FF +6.0 ps in every mode, setup at SS -12.7 ps on two endpoints, the
        worst inside the weight engine, listed in ``signoff/pending``; the clock
        check on ``route_s8`` puts the mean arrivals of the two trees 13.6 ps
-       apart at SS and 33.0 ps at FF against its bound of 37.5 ps. No listing
-       of the paths between the two clocks with their hold slack at FF has
-       been made.
+       apart at SS and 33.0 ps at FF against its bound of 37.5 ps. The
+       listing of every endpoint between the two clocks (``make
+       report-domains``, run ``domains_route_s8`` on ``route_s8``) has 42
+       endpoints on ``s_axil_aclk`` and 190 on ``clk``. Their worst hold at
+       FF is +10.3 ps (``u_axil/rdata_q[5]``) and +16.6 ps, and their worst
+       setup at SS +88.4 ps (from ``scan_in[3]``) and +180.9 ps.
    * - DR-10
      - One-beat-a-cycle estimation needs about 74 real multipliers, which
        alone exceed the 5,000 um2 of cells first assumed.
@@ -150,8 +153,11 @@ one DMRS beat every fourth cycle, made after the trial placement.
        vertically.
      - minor
      - The plan names M6.
-     - nothing covers it. ``route_s8`` is routed, but no report of the
-       layers that the estimate write nets use has been made.
+     - ``make report-layers`` on ``route_s8`` (run ``layers_route_s8``):
+       the write-data and address nets of EST_A and EST_B lie over EST_A's
+       interior for 748.4 um on M6, 67.2 um on M5 and none on M7. Another
+       193.4 um of M5 and 56.1 um of M7 run inside the 1 um band along its
+       pin edge, where they reach the M4 pins.
    * - DR-14
      - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
      - minor
