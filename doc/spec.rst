@@ -1912,25 +1912,77 @@ between a macro and the core edge, is either closed (under 0.1 um) or at
 least 14 um, because a shorter row gets no tap cell. Rows end 2 um from every
 macro, which is also the placement and power-grid halo.
 
+The bands below were measured on the final database of run ``route_s8``,
+whose core is the frozen one of the flow settings (x from 2.160 to 240.462
+um, y from 2.160 to 192.780 um). The macro outlines are those that
+``make report-layers`` prints.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 20 45
+   :widths: 24 26 14 36
 
    * - Band
-     - Width
-     - Run ``place_run1``
+     - x (um)
+     - Width (um)
+     - Bounded by
    * - west band
-     - 119.2 um
-     - EST_A at x = 121.38 um
+     - 2.160 to 73.632
+     - 71.472
+     - core west edge, EST_A
+   * - EST_A
+     - 73.632 to 90.352
+     - 16.720
+     -
    * - estimate channel
-     - 93.7 um
-     - EST_A east edge to EST_B west edge
+     - 90.352 to 164.000
+     - 73.648
+     - pin edges of EST_A and EST_B
    * - EST_B and WGT
-     - 33.4 um
+     - 164.000 to 197.440
+     - 33.440
      - abutted
    * - lane channel
-     - 40.0 um
-     - WGT east edge to the core's east edge
+     - 197.440 to 240.462
+     - 43.022
+     - pin edge of WGT, core east edge
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 24 40
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Clearance in ``route_s8``
+   * - EST_A
+     - 73.632 to 90.352
+     - 2.160 to 86.160
+     - flush south
+   * - EST_B
+     - 164.000 to 180.720
+     - 2.160 to 86.160
+     - flush south
+   * - WGT
+     - 180.720 to 197.440
+     - 2.160 to 86.160
+     - flush south, abutted with EST_B
+   * - COV
+     - 110.551 to 143.801
+     - 145.968 to 192.768
+     - centred over the estimate channel, 20.199 um from each estimate
+       macro across and 59.808 um above them
+   * - GAIN
+     - 210.591 to 218.951
+     - 150.768 to 192.768
+     - pin edge at the middle of the lane channel, 21.511 um from the core
+       east edge
+   * - USER
+     - 2.160 to 18.880
+     - 171.168 to 192.768
+     - flush west and north
+
+The north macros stand 0.012 um below the core's top edge, because their
+origins lie on the M4 track grid. That gap counts as closed.
 
 Pins
 ----
@@ -1978,13 +2030,73 @@ After the final ECO every column register must lie within 2 um of its site.
 Power grid and routing
 ----------------------
 
-Signals use M1 to M7. The supply grid uses the M1 and M2 rails, vertical M5
-straps (0.12 um at 5.4 um) that also cross the macros and meet their M4
-supply pins, horizontal M6 straps (0.288 um at 5.4 um) and a top mesh of M8
-and M9 (1.6 um at 21.6 um) that carries the block's supply pins. The grid is
-sized for a static drop of 3% per rail (21 mV at 0.70 V) with 2.5 mW for
-each 256x128 macro and 1.5 mW for each smaller one, 12 mW in all. The
-measured drop is to be measured on a routed run.
+Signals are routed on M2 to M7, within the specification's M1 to M7. The
+supply grid has one net each for ``VDD`` and ``VSS``. Its layers are as
+follows, each a VDD and VSS pair at the pitch given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 16 14 26
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pair spacing (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - straps, also over the macros to their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 21.6
+     - joins M6 to M8, which both run horizontally
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - top mesh and supply pins
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - top mesh and supply pins
+
+Vias join M1 to M2, M2 to M5 and each strap layer to the next. Above M6 their
+cuts are spread to a pitch of 0.078 um (V6) and 0.114 um (V7, V8), because
+the default cut arrays break the cut spacing rules there. The straps from M5
+up also run over the macros, whose obstructions end at M4, and the M5 straps
+meet the macros' M4 supply pins.
+
+The grid is sized for a static drop of 3% per rail (21 mV at 0.70 V) with
+2.5 mW for each 256x128 macro and 1.5 mW for each smaller one, 12 mW in all.
+The sign-off's static IR check of run ``route_s8`` passed, 2 of 2 items,
+one for each supply net. It fed each net over its 11 pin shapes on M9 as
+ideal sources, at the workload's power at TT (104.2 mW), and measured a drop
+of 1.68% (11.79 mV). The run's record keeps that one figure and not one for
+each rail. The drop is an estimate, because the SRAM power in it rests on
+the macros' typical Liberty and the 12 mW assumed above. In the SoC this drop
+adds to that of the SoC grid up to the block's pins, which leaves 1.32% to
+the SoC.
 
 Idle power
 ----------
