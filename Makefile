@@ -197,7 +197,7 @@ check-clock:
 	exit $$status
 
 # Paths between the two clocks, hold at FF and setup at SS, one corner a
-# session; the SS session joins the FF listing into one table.
+# session. The SS session joins the FF listing into one table.
 REPORTS := build/reports
 SLOW_SPEF ?= $(RESULTS)/5_5_slow.spef
 FAST_SPEF ?= $(RESULTS)/5_5_fast.spef
