@@ -16,11 +16,13 @@ proc read_libraries {} {
     }
 }
 
-# The driving cell of the constraints is left out of the timing model on
-# request, because write_timing_model would count it into every arc.
-proc read_constraints {drivers} {
-    if {!$drivers} {
+# The driving cell and the output load of the constraints are left out of the
+# timing model on request, because write_timing_model would count them into
+# every arc, and the load a second time on top of its own load axis.
+proc read_constraints {boundary} {
+    if {!$boundary} {
         proc ::set_driving_cell {args} {}
+        proc ::set_load {args} {}
     }
     set ::clock_tree_built 1
     source [need VIEW_SDC]
