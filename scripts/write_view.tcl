@@ -40,6 +40,49 @@ set block [ord::get_db_block]
 
 switch -- $view {
     lef {
+        # Every shape on a layer makes write_abstract_lef obstruct that whole
+        # layer, and on M8 and M9 the stripes and their vias lie within the
+        # supply pins. They are taken out of this session's copy, so the
+        # abstract leaves those layers open around the pins. Any other shape
+        # on M8 or M9 still obstructs its layer.
+        set pin_layers {M8 M9}
+        set pin_boxes {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    dict lappend pin_boxes "[[$bterm getNet] getName] [[$box getTechLayer] getName]" \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} {
+                        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    } else {
+                        set layers [list [[$sbox getTechLayer] getName]]
+                    }
+                    set within 0
+                    foreach layer $layers {
+                        set key "[$net getName] $layer"
+                        if {$layer ni $pin_layers || ![dict exists $pin_boxes $key]} {
+                            continue
+                        }
+                        foreach box [dict get $pin_boxes $key] {
+                            lassign $box x0 y0 x1 y1
+                            if {[$sbox xMin] >= $x0 && [$sbox yMin] >= $y0 && [$sbox xMax] <= $x1 && [$sbox yMax] <= $y1} {
+                                set within 1
+                            }
+                        }
+                    }
+                    if {$within} {
+                        odb::dbSBox_destroy $sbox
+                    }
+                }
+            }
+        }
         write_abstract_lef -bloat_occupied_layers $out
     }
     spef {
