@@ -180,6 +180,7 @@ views: finish
 	VIEW=liberty VIEW_CORNER=SS VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq_SS.lib $(WRITE_VIEW)
 	VIEW=liberty VIEW_CORNER=TT VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq_TT.lib $(WRITE_VIEW)
 	VIEW=liberty VIEW_CORNER=FF VIEW_LIBS="$(call liberty,BC)" VIEW_OUT=$(VIEWS)/ceq_FF.lib $(WRITE_VIEW)
+	for corner in SS TT FF; do tclsh scripts/liberty_supplies.tcl $(VIEWS)/ceq_$$corner.lib VDD VSS || exit 1; done
 	VIEW=netlist VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq.v $(WRITE_VIEW)
 	VIEW=sdc VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq.sdc $(WRITE_VIEW)
 	VIEW=placement VIEW_SITES=$(RESULTS)/columns.sites VIEW_OUT=$(VIEWS)/ceq_placement.tcl $(WRITE_VIEW)
