@@ -177,9 +177,9 @@ views: finish
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ceq.gds
 	VIEW=lef VIEW_OUT=$(VIEWS)/ceq.lef $(WRITE_VIEW)
 	VIEW=spef VIEW_OUT=$(VIEWS)/ceq.spef VIEW_RULES=$(call flow_var,RCX_RULES) $(WRITE_VIEW)
-	VIEW=liberty VIEW_CORNER=SS VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq_SS.lib $(WRITE_VIEW)
-	VIEW=liberty VIEW_CORNER=TT VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq_TT.lib $(WRITE_VIEW)
-	VIEW=liberty VIEW_CORNER=FF VIEW_LIBS="$(call liberty,BC)" VIEW_OUT=$(VIEWS)/ceq_FF.lib $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=SS VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq_SS.lib VIEW_MIN_OUT=$(VIEWS)/ceq_SS_output_min.csv $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=TT VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq_TT.lib VIEW_MIN_OUT=$(VIEWS)/ceq_TT_output_min.csv $(WRITE_VIEW)
+	VIEW=liberty VIEW_CORNER=FF VIEW_LIBS="$(call liberty,BC)" VIEW_OUT=$(VIEWS)/ceq_FF.lib VIEW_MIN_OUT=$(VIEWS)/ceq_FF_output_min.csv $(WRITE_VIEW)
 	for corner in SS TT FF; do tclsh scripts/liberty_supplies.tcl $(VIEWS)/ceq_$$corner.lib VDD VSS || exit 1; done
 	VIEW=netlist VIEW_LIBS="$(call liberty,TC)" VIEW_OUT=$(VIEWS)/ceq.v $(WRITE_VIEW)
 	VIEW=sdc VIEW_LIBS="$(call liberty,WC)" VIEW_OUT=$(VIEWS)/ceq.sdc $(WRITE_VIEW)

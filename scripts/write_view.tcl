@@ -98,6 +98,21 @@ switch -- $view {
         # the source latency of s_axil_aclk lies outside the block
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ceq_[need VIEW_CORNER] -cell_name [$block getName] $out
+
+        # The timing model gives every output its latest arrival only. The
+        # earliest, for hold at the receiving side, is written beside it with
+        # the early derates of the constraints, which the model sets aside, and
+        # with no external load, which can only add delay.
+        set min_file [open [need VIEW_MIN_OUT] w]
+        puts $min_file "port,clock,rise_ps,fall_ps"
+        foreach port [all_outputs] {
+            set pin [sta::get_port_pin $port]
+            set clocks [lmap clock [get_property $pin clock_domains] { get_name $clock }]
+            lappend lines [format "%s,%s,%.2f,%.2f" [get_name $port] [join $clocks " "] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+        }
+        puts $min_file [join [lsort -dictionary $lines] \n]
+        close $min_file
     }
     sdc {
         read_libraries
