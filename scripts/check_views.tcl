@@ -22,7 +22,7 @@ set signoff $::env(CHECK_SIGNOFF)
 set timing [file join $signoff timing $mode]
 set required [list [file join $signoff report.json] [file join $views $design.lef]]
 foreach corner $corners {
-    lappend required [file join $views ${design}_$corner.lib]
+    lappend required [file join $views ${design}_$corner.lib] [file join $views ${design}_${corner}_output_min.csv]
     foreach file {sta.tsv sta.tcl effective.sdc setup.rpt hold.rpt} {
         lappend required [file join $timing $corner $file]
     }
@@ -59,7 +59,8 @@ proc read_text {path} {
 
 # hand-off files
 foreach name [list $design.gds $design.lef $design.v $design.spef $design.sdc ${design}_placement.tcl \
-        {*}[lmap corner $corners { string cat ${design}_$corner.lib }]] {
+        {*}[lmap corner $corners { string cat ${design}_$corner.lib }] \
+        {*}[lmap corner $corners { string cat ${design}_${corner}_output_min.csv }]] {
     set path [file join $views $name]
     if {[file exists $path] && [file size $path] > 0} {
         item pass "file $name" "[file size $path] bytes"
@@ -313,9 +314,92 @@ foreach layer $signal_layers {
     item [expr {$share >= 100.0 ? "pass" : "FAIL"}] "lef obstruction $layer" [format "%.1f%% of the die" $share]
 }
 
+# shapes on the supply layers that are not within a pin of their own net
+proc inside {box outer} {
+    lassign $box x0 y0 x1 y1
+    lassign $outer ox0 oy0 ox1 oy1
+    expr {$x0 >= $ox0 - $::dbu_tolerance && $y0 >= $oy0 - $::dbu_tolerance \
+        && $x1 <= $ox1 + $::dbu_tolerance && $y1 <= $oy1 + $::dbu_tolerance}
+}
+
+set db_pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend db_pin_boxes "[[$bterm getNet] getName] [[$box getTechLayer] getName]" \
+                [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        }
+    }
+}
+set foreign_shapes {}
+set pin_shapes {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$sbox getTechLayer] getName]]
+            }
+            set box [list [expr {[$sbox xMin] / $dbu}] [expr {[$sbox yMin] / $dbu}] [expr {[$sbox xMax] / $dbu}] [expr {[$sbox yMax] / $dbu}]]
+            foreach layer $layers {
+                if {$layer ni $supply_layers} {
+                    continue
+                }
+                set within 0
+                set key "[$net getName] $layer"
+                if {[dict exists $db_pin_boxes $key]} {
+                    foreach pin_box [dict get $db_pin_boxes $key] {
+                        if {[inside $box $pin_box]} {
+                            set within 1
+                            break
+                        }
+                    }
+                }
+                if {$within} {
+                    dict incr pin_shapes $layer
+                } else {
+                    dict lappend foreign_shapes $layer $box
+                }
+            }
+        }
+    }
+}
+
+# Signal wires are read from each net's wire encoding, because the database
+# keeps no list of the layers that a net uses.
+set routing_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set decoder [odb::dbWireDecoder]
+set routed_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $routing_opcodes && [[$decoder getLayer] getName] in $supply_layers} {
+            dict lappend routed_nets [[$decoder getLayer] getName] [$net getName]
+            break
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        set layer [[$obstruction getTechLayer] getName]
+        if {$layer in $supply_layers} {
+            set box [$inst getBBox]
+            dict lappend foreign_shapes $layer [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        }
+    }
+}
+
 # An obstruction over a supply pin on the pin's own layer hides the pin from
 # the chip's router and grid, so a supply layer may be obstructed only away
-# from its pins.
+# from its pins, and must be obstructed over every other shape that it holds.
 foreach layer $supply_layers {
     set boxes [expr {[dict exists $lef_obstructions $layer] ? [dict get $lef_obstructions $layer] : {}}]
     set hidden 0
@@ -338,8 +422,24 @@ foreach layer $supply_layers {
             }
         }
     }
-    item [expr {$hidden == 0 ? "pass" : "FAIL"}] "lef obstruction $layer" \
-        [format "%.1f%% of the die, over %d of its %d supply pin shapes" [covered $boxes] $hidden $pins]
+    set shapes [expr {[dict exists $foreign_shapes $layer] ? [dict get $foreign_shapes $layer] : {}}]
+    set open 0
+    foreach shape $shapes {
+        set hit 0
+        foreach box $boxes {
+            if {[inside $shape $box]} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            incr open
+        }
+    }
+    set nets [expr {[dict exists $routed_nets $layer] ? [dict get $routed_nets $layer] : {}}]
+    item [expr {$hidden == 0 && $open == 0 && ![llength $nets] ? "pass" : "FAIL"}] "lef obstruction $layer" \
+        [format "%.1f%% of the die, over %d of its %d supply pin shapes; %d supply shapes of the database within the pins, %d other shapes, %d of them not obstructed; %d signal nets on the layer%s" \
+            [covered $boxes] $hidden $pins [expr {[dict exists $pin_shapes $layer] ? [dict get $pin_shapes $layer] : 0}] [llength $shapes] $open [llength $nets] [expr {[llength $nets] ? " ([lrange $nets 0 4])" : ""}]]
 }
 
 # liberty views
@@ -350,7 +450,9 @@ foreach layer $supply_layers {
 # terms are kept. The clock ports' driver delay is read from its path reports,
 # and a data port's is scaled from it by pin capacitance. The time model is
 # written without the derates, so their share of each slack is estimated as
-# the derate times the launch and capture delays and taken off.
+# the derate times the launch and capture delays and taken off. An output's
+# hold is compared from the minimum table beside each view, not from its arc,
+# because the time model keeps only the latest arrival.
 # The residual limit is 10% of the clock's mean register arrival at the
 # corner. The sign-off gives that arrival only as the mean of early and late,
 # and its early and late delays spread 2 to 3% beyond the derates on both the
@@ -373,6 +475,15 @@ proc table_value {table load} {
     expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
 }
 
+# the delay that a load adds to an arc, from its table
+proc load_term {tables kind load} {
+    if {![dict exists $tables $kind]} {
+        fail "an arc has no $kind table"
+    }
+    set table [dict get $tables $kind]
+    expr {[table_value $table $load] - [table_value $table 0.0]}
+}
+
 # the larger of the rise and fall tables
 proc arc_value {tables kinds load} {
     set values {}
@@ -392,6 +503,7 @@ proc read_view {path} {
     set library {}
     set pins {}
     set pin ""
+    set supply ""
     set arc ""
     set kind ""
     set line_number 0
@@ -404,18 +516,26 @@ proc read_view {path} {
             dict set library $key $value
         } elseif {[regexp {^capacitive_load_unit \(([0-9.]+),(\S+)\);$} $line -> scale unit]} {
             dict set library capacitive_load_unit "$scale $unit"
+        } elseif {[regexp {^voltage_map \((\S+), ([-0-9.]+)\);$} $line -> name value]} {
+            dict set library voltage_map $name $value
         } elseif {[regexp {^cell \("?([^")]+)"?\) \{$} $line -> name]} {
             dict set library cell $name
-        } elseif {[regexp {^(pin|bus)\("([^"]+)"\) \{$} $line -> group name]} {
+        } elseif {[regexp {^(pin|bus|pg_pin)\s*\("?([^")]+)"?\) \{$} $line -> group name]} {
             if {$pin ne "" && $arc ne ""} {
                 dict with pins $pin { lappend arcs $arc }
             }
             set arc ""
             set pin ""
+            set supply ""
             if {$group eq "pin"} {
                 set pin $name
                 dict set pins $pin {direction "" capacitance 0 clock 0 arcs {}}
+            } elseif {$group eq "pg_pin"} {
+                set supply $name
+                dict set library pg_pins $supply {voltage_name "" pg_type ""}
             }
+        } elseif {$supply ne "" && [regexp {^(voltage_name|pg_type)\s*:\s*"?([^";]+)"?;$} $line -> key value]} {
+            dict set library pg_pins $supply $key $value
         } elseif {$pin ne "" && [regexp {^direction : (\S+);$} $line -> value]} {
             dict set pins $pin direction $value
         } elseif {$pin ne "" && [regexp {^capacitance : ([-0-9.]+);$} $line -> value]} {
@@ -537,6 +657,44 @@ foreach corner $corners {
             || ![dict exists $library capacitive_load_unit] || [dict get $library capacitive_load_unit] ne "1 fF"} {
         fail "${design}_$corner.lib is not in ps and fF"
     }
+
+    # supply pins, each a pg_pin of its type at the nominal voltage or at 0 V
+    set supply_text {}
+    set status pass
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set type [dict get {POWER primary_power GROUND primary_ground} [$bterm getSigType]]
+        set name [$bterm getName]
+        set voltage [expr {$type eq "primary_power" ? [dict get $conditions nom_voltage] : 0.0}]
+        if {![dict exists $library pg_pins $name]} {
+            set status FAIL
+            lappend supply_text "$name no pg_pin"
+            continue
+        }
+        set pg_type [dict get $library pg_pins $name pg_type]
+        set voltage_name [dict get $library pg_pins $name voltage_name]
+        set mapped [expr {[dict exists $library voltage_map $voltage_name] ? [dict get $library voltage_map $voltage_name] : "none"}]
+        if {$pg_type ne $type || $mapped eq "none" || abs($mapped - $voltage) > 1e-6 || [dict exists $pins $name]} {
+            set status FAIL
+        }
+        lappend supply_text "$name $pg_type at $mapped V"
+    }
+    if {[dict exists $library pg_pins]} {
+        dict for {name entry} [dict get $library pg_pins] {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getSigType] ni {POWER GROUND}} {
+                set status FAIL
+                lappend supply_text "$name is no supply port of the database"
+            }
+        }
+    }
+    if {![llength $supply_text]} {
+        set status FAIL
+        lappend supply_text "the database has no supply ports"
+    }
+    item $status "liberty $corner supplies" [join $supply_text "; "]
 
     # sign-off constraints as read
     set periods {}
@@ -690,6 +848,32 @@ foreach corner $corners {
     }
     item note "liberty $corner accounted" "[join $source_text {; }]; derates [format %.2f/%.2f $early_derate $late_derate]; data port driver [format %.2f $driver_per_ff] ps/fF"
 
+    # earliest clock to output, which the timing model leaves out
+    set minimum {}
+    set file [open [file join $views ${design}_${corner}_output_min.csv] r]
+    set header [gets $file]
+    if {$header ne "port,clock,rise_ps,fall_ps"} {
+        fail "${design}_${corner}_output_min.csv begins with \"$header\""
+    }
+    while {[gets $file line] >= 0} {
+        # an output that no clocked path reaches has no clock and no arrival
+        if {![regexp {^([^,]+),([^,]+),([-0-9.]+),([-0-9.]+)$} $line -> port clocks rise fall]
+                && ![regexp {^([^,]+),(),(inf),(inf)$} $line -> port clocks rise fall]} {
+            fail "${design}_${corner}_output_min.csv: unparsed line \"$line\""
+        }
+        dict set minimum $port [list $clocks $rise $fall]
+    }
+    close $file
+    set outputs [lsort [dict keys [dict filter $signal_ports value OUTPUT]]]
+    set differ {}
+    foreach port [lsort -unique [concat $outputs [dict keys $minimum]]] {
+        if {$port ni $outputs || ![dict exists $minimum $port]} {
+            lappend differ $port
+        }
+    }
+    item [expr {[llength $differ] ? "FAIL" : "pass"}] "liberty $corner minimum table" \
+        "[dict size $minimum] ports, [llength $outputs] outputs in the database[expr {[llength $differ] ? ", differ: [lrange $differ 0 9]" : ""}]"
+
     # the arcs against the sign-off's slack
     set residuals {}
     foreach port [lsort -dictionary [dict keys $pins]] {
@@ -734,6 +918,19 @@ foreach corner $corners {
                 item skip $name "not compared: no endpoint's worst path in the sign-off starts at this port"
                 continue
             }
+            set from_table [expr {$direction eq "output" && $check eq "hold"}]
+            if {$from_table} {
+                set arc_clocks [lsort -unique [lmap arc $arcs { dict get $arc related }]]
+                if {![dict exists $minimum $port]} {
+                    item FAIL $name "not in the minimum table"
+                    continue
+                }
+                lassign [dict get $minimum $port] table_clocks minimum_rise minimum_fall
+                if {[lsort -unique $table_clocks] ne $arc_clocks} {
+                    item FAIL $name "the minimum table gives clocks $table_clocks, the view's arcs $arc_clocks"
+                    continue
+                }
+            }
             set slack [dict get $slacks [list $port $side]]
             lassign [dict get $port_delays $port $side] port_delay port_clock
             set port_driver [expr {$direction eq "input" ? [dict get $entry capacitance] * $driver_per_ff : 0.0}]
@@ -751,6 +948,15 @@ foreach corner $corners {
                     set value [arc_value $tables {cell_rise cell_fall} $load]
                     lassign [relations [dict get $periods $arc_clock] [dict get $periods $port_clock]] setup_relation hold_relation
                     set ocv [expr {$derate * ($value + [dict get $clock_driver $arc_clock] - [dict get $tree $port_clock])}]
+                    if {$from_table} {
+                        # The table is at no external load and carries the
+                        # launch's early derate, so the load is added from
+                        # the view's own arc and only the capture's derate
+                        # and the driver's remain.
+                        set value [expr {min($minimum_rise + [load_term $tables cell_rise $load], \
+                            $minimum_fall + [load_term $tables cell_fall $load])}]
+                        set ocv [expr {$derate * ([dict get $clock_driver $arc_clock] - [dict get $tree $port_clock])}]
+                    }
                     if {$check eq "setup"} {
                         set base [expr {$setup_relation + [dict get $early_source $port_clock] + [dict get $view_arrival $port_clock] \
                             - $port_delay - [dict get $setup_uncertainty $port_clock] - [dict get $late_source $arc_clock]}]
@@ -788,12 +994,12 @@ foreach corner $corners {
             }
             lassign $best view_slack arc_clock value signoff_value ocv residual
             set limit [expr {$residual_share * [dict get $tree $port_clock]}]
-            set kind [expr {$direction eq "output" ? "clock to output" : "$check constraint"}]
-            set sign [expr {$direction eq "output" && $check eq "hold" ? "+" : "-"}]
+            set kind [expr {$direction eq "output" ? ($from_table ? "minimum clock to output" : "clock to output") : "$check constraint"}]
+            set added [expr {$direction eq "output" && $check eq "hold" ? $ocv : -$ocv}]
             item [expr {abs($residual) <= $limit ? "pass" : "FAIL"}] $name [format \
                 "%s %s: view %.1f ps, sign-off %.1f ps %s %.1f ps of derates = %.1f ps, view %s by %.1f ps (limit %.1f)" \
-                $kind $arc_clock $value $signoff_value $sign $ocv \
-                [expr {$sign eq "+" ? $signoff_value + $ocv : $signoff_value - $ocv}] \
+                $kind $arc_clock $value $signoff_value [expr {$added >= 0 ? "+" : "-"}] [expr {abs($added)}] \
+                [expr {$signoff_value + $added}] \
                 [expr {$residual >= 0 ? "optimistic" : "pessimistic"}] [expr {abs($residual)}] $limit]
             dict lappend residuals "$direction $check" $residual
         }
