@@ -339,12 +339,16 @@ Outline and keep-out
 
 The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s8``), with the
 core inset 2.16 um on each side. That ring holds no cells, and the ports
-stand on its outer edge. The LEF view is written with every layer that the
-block uses obstructed over the whole outline, M1 to M9, so the SoC cannot
-route across the block and reaches it only at its pins. The block needs no
-keep-out outside its die. SoC rows that end against the block should leave a
-gap of either nothing or at least 14 um, the rule that the block applies to
-its own macros, because a shorter row gets no tap cell.
+stand on its outer edge. The LEF view obstructs M1 to M7 over the whole
+outline, so the SoC cannot route across the block on those layers and
+reaches its signals only at their pins. M8 and M9 hold nothing in the block
+but the supply stripes, which are its supply pins, so the LEF leaves them
+unobstructed. The SoC grid can reach the stripes anywhere along their length,
+and SoC wires on M8 and M9 can cross the block between them at the layers'
+spacing rules. The block needs no keep-out outside its die. SoC rows that
+end against the block should leave a gap of either nothing or at least
+14 um, the rule that the block applies to its own macros, because a shorter
+row gets no tap cell.
 
 Scan
 ----
@@ -427,8 +431,9 @@ Hand-off views
 
 ``make views`` writes the views from the final database into ``build/views``,
 each in an OpenROAD session of its own (``scripts/write_view.tcl``). They are
-not kept in the repository. The views of ``route_s8`` were written as a step
-of its ``make signoff``.
+not kept in the repository. The views of ``route_s8`` were written again
+from its final database after the fixes recorded in
+``runs/views_route_s8.rst``, and ``make check-views`` passes on them.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +446,18 @@ of its ``make signoff``.
        as references only, and the sign-off's DRC and LVS took them as their
        LEF pins.
    * - ``ceq.lef``
-     - abstract with the pins and every used layer obstructed
+     - abstract with the pins, M1 to M7 obstructed over the die and M8 and
+       M9 open around the supply pins
    * - ``ceq.spef``
      - parasitics extracted with the kit's one set of RC rules
    * - ``ceq_SS.lib``, ``ceq_TT.lib``, ``ceq_FF.lib``
      - timing models of the block, one corner each, from the corner's
-       libraries, ``ceq.spef`` and the functional constraints
+       libraries, ``ceq.spef`` and the functional constraints, with ``VDD``
+       and ``VSS`` as primary power and ground pins at the corner's voltage
+   * - ``ceq_SS_output_min.csv``, ``ceq_TT_output_min.csv``,
+       ``ceq_FF_output_min.csv``
+     - earliest arrival at each output for hold, one corner each, described
+       below
    * - ``ceq.v``
      - netlist without tap, filler and decap cells
    * - ``ceq.sdc``
@@ -467,9 +478,20 @@ The timing views carry these caveats:
   the lag of ``s_axil_aclk`` lies outside the block. The SDC view keeps the
   35 to 110 ps range.
 - Each corner is written in a session of its own, and without the
-  constraints' driving cell, which the timing model would otherwise add to
-  every arc. The arcs therefore follow the slew that the SoC gives each
-  input. The SDC view keeps the driving cell.
+  constraints' driving cell and output load, which the timing model would
+  otherwise add to every arc, the load a second time on top of its load
+  axis. The arcs therefore follow the slew that the SoC gives each input and
+  the load that it puts on each output. The SDC view keeps both.
+- The models carry no on-chip variation. The timing model sets the
+  constraints' derates aside, so its arcs and constraints rest on nominal
+  delays, and a derate that the SoC sets scales the block's delay arcs but
+  not its setup and hold constraints. At SS this alone makes the input
+  constraints 42 to 59 ps optimistic against the sign-off (``route_s8``).
+  The SoC must add that margin to the paths into the block.
+- A model has one clock-to-output arc per output, with the latest arrival,
+  and a timer uses that arc for hold as well. The hold check of a path from
+  a block output must therefore start from the output's figure in
+  ``ceq_<corner>_output_min.csv``, never from the arc.
 - The hold margin of the block is small. Its worst hold slack is +6.0 ps at
   FF in every mode (``route_s8``), closed with 8 ps of hold uncertainty and
   the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
@@ -480,6 +502,37 @@ The timing views carry these caveats:
   ``constraints/capture.sdc``.
 - All three models read the one extraction in ``ceq.spef``, because the kit
   has one set of RC rules, so they differ in the cells only.
+
+Earliest output arrival
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line of ``ceq_<corner>_output_min.csv`` gives an output, the clock
+whose registers drive it, and its earliest rising and falling arrival in ps
+after that clock's edge at the block's clock pin. The figures are timed in
+the session that writes the corner's model, on the same extraction, with
+the constraints' early derates (0.95 on cells and nets, 0.90 on the SRAM
+macros) and with no load outside the block. A load only adds delay, so each
+figure is a lower bound for any load. The delay that a load adds can be
+taken from the Liberty arc of the same output, as its value at that load
+less its value at no load. ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are
+constant, and are listed with no clock and an arrival of ``inf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``s_axis_re_tready`` at 5 fF, run ``route_s8``
+     - SS
+     - TT
+     - FF
+   * - Liberty arc, latest arrival
+     - 724.1 ps
+     - 544.2 ps
+     - 440.1 ps
+   * - earliest arrival, from the table
+     - 477.3 ps
+     - 351.3 ps
+     - 279.5 ps
 
 Placement script
 ~~~~~~~~~~~~~~~~
