@@ -299,6 +299,16 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - LEF 242.622 x 194.94 um, 327 of 327 signal pins alike
+   * - ``views2_s8``
+     - b1e6359 (views written by bf202c4) on the database of ``route_s8``
+     - ``make views`` and ``make check-views``: check PASS, 1,919 items, 397 not compared
+     - 142,593
+     -
+     -
+     - output hold from the minimum tables, residual -19.9 to 2.1 ps over the three corners
+     -
+     -
+     - LEF M8 and M9 open around the 40 supply pin shapes, M1 to M7 obstructed
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -321,7 +331,7 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8`` and ``views_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8`` and ``views2_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_routed.png`` is from ``route_s8`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
