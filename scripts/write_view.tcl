@@ -16,11 +16,13 @@ proc read_libraries {} {
     }
 }
 
-# The driving cell of the constraints is left out of the timing model on
-# request, because write_timing_model would count it into every arc.
-proc read_constraints {drivers} {
-    if {!$drivers} {
+# The driving cell and the output load of the constraints are left out of the
+# timing model on request, because write_timing_model would count them into
+# every arc, and the load a second time on top of its own load axis.
+proc read_constraints {boundary} {
+    if {!$boundary} {
         proc ::set_driving_cell {args} {}
+        proc ::set_load {args} {}
     }
     set ::clock_tree_built 1
     source [need VIEW_SDC]
@@ -38,6 +40,49 @@ set block [ord::get_db_block]
 
 switch -- $view {
     lef {
+        # Every shape on a layer makes write_abstract_lef obstruct that whole
+        # layer, and on M8 and M9 the stripes and their vias lie within the
+        # supply pins. They are taken out of this session's copy, so the
+        # abstract leaves those layers open around the pins. Any other shape
+        # on M8 or M9 still obstructs its layer.
+        set pin_layers {M8 M9}
+        set pin_boxes {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    dict lappend pin_boxes "[[$bterm getNet] getName] [[$box getTechLayer] getName]" \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} {
+                        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    } else {
+                        set layers [list [[$sbox getTechLayer] getName]]
+                    }
+                    set within 0
+                    foreach layer $layers {
+                        set key "[$net getName] $layer"
+                        if {$layer ni $pin_layers || ![dict exists $pin_boxes $key]} {
+                            continue
+                        }
+                        foreach box [dict get $pin_boxes $key] {
+                            lassign $box x0 y0 x1 y1
+                            if {[$sbox xMin] >= $x0 && [$sbox yMin] >= $y0 && [$sbox xMax] <= $x1 && [$sbox yMax] <= $y1} {
+                                set within 1
+                            }
+                        }
+                    }
+                    if {$within} {
+                        odb::dbSBox_destroy $sbox
+                    }
+                }
+            }
+        }
         write_abstract_lef -bloat_occupied_layers $out
     }
     spef {
@@ -53,6 +98,21 @@ switch -- $view {
         # the source latency of s_axil_aclk lies outside the block
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ceq_[need VIEW_CORNER] -cell_name [$block getName] $out
+
+        # The timing model gives every output its latest arrival only. The
+        # earliest, for hold at the receiving side, is written beside it with
+        # the early derates of the constraints, which the model sets aside, and
+        # with no external load, which can only add delay.
+        set min_file [open [need VIEW_MIN_OUT] w]
+        puts $min_file "port,clock,rise_ps,fall_ps"
+        foreach port [all_outputs] {
+            set pin [sta::get_port_pin $port]
+            set clocks [lmap clock [get_property $pin clock_domains] { get_name $clock }]
+            lappend lines [format "%s,%s,%.2f,%.2f" [get_name $port] [join $clocks " "] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+        }
+        puts $min_file [join [lsort -dictionary $lines] \n]
+        close $min_file
     }
     sdc {
         read_libraries
