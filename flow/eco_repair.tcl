@@ -180,6 +180,7 @@ check_placement -verbose
 # of one footprint keeps them.
 set rerouted [dict create]
 set moved 0
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -194,6 +195,7 @@ foreach inst [$block getInsts] {
         }
     }
     incr moved
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -210,6 +212,54 @@ foreach net [$block getNets] {
         dict set rerouted $name 1
     }
 }
+# neighbours of the changed cells
+# The detailed router stopped with DRT-1231 (no access point) on an untouched
+# neighbour's pin in route_s9, so the nets of every cell that abuts a changed
+# one, in its row or the rows above and below, are routed again as well.
+# Clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.5 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach offset [list [expr {-$row_height}] 0 $row_height] {
+        set y [expr {[$box yMin] + $offset}]
+        if {![dict exists $by_row $y]} {
+            continue
+        }
+        set margin [expr {$offset == 0 ? $reach : 0}]
+        foreach entry [dict get $by_row $y] {
+            lassign $entry x0 x1 other
+            if {$x1 + $margin >= [$box xMin] && $x0 - $margin <= [$box xMax] && $other ne $inst} {
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+set neighbour_nets 0
+foreach other [dict values $neighbours] {
+    foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {![dict exists $rerouted [$net getName]]} {
+            dict set rerouted [$net getName] 1
+            incr neighbour_nets
+        }
+    }
+}
+puts "eco: [dict size $neighbours] neighbouring cells add $neighbour_nets nets"
+
 set destroyed 0
 foreach name [dict keys $rerouted] {
     set wire [[$block findNet $name] getWire]
@@ -233,8 +283,42 @@ append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -verbose 1 {*}$drt_args
+
+# DRT-1231 names a pin with no access point on a net that kept its wires.
+# That net loses its wires too, and the router runs again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+    set log_start [file size $log_file]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$drt_args} message]} {
+        break
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+        error "eco: detailed_route failed: $message"
+    }
+    after 2000
+    set file [open $log_file r]
+    seek $file $log_start
+    set text [read $file]
+    close $file
+    set freed 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+            puts "eco: [$net getName] loses its wires for $pin"
+        }
+    }
+    if {$freed == 0} {
+        error "eco: detailed_route failed with DRT-1231 and no net to free"
+    }
+}
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
