@@ -329,6 +329,16 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - over EST_A's interior 748.4 um on M6, 67.2 um on M5, 0 on M7
+   * - ``route_s9``
+     - 922a15c (synthesis), 57f29bb (to detailed routing), 1648a68 (ECO)
+     - whole layout from synthesis; the ECO stage's incremental detailed route stopped with DRT-1231
+     - 143,543 instances at detailed routing, taps included
+     - +0.029 at global routing; -23.1 extracted before the ECO, +9.7 on the repair round's estimates
+     -
+     - -2.6 extracted before the ECO (flow timer, both corners)
+     - 0
+     - router's check 0 after 8 passes
+     - 52.56% at start; 4,210 hold buffers at the tree, 565 at global routing
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -351,7 +361,7 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8`` and ``layers_route_s8`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8`` and ``route_s9`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_routed.png`` is from ``route_s8`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
