@@ -62,7 +62,7 @@ for flavour in R L SL; do
 done
 libraries+=(-l "$cells/empty.v")
 
-iverilog -g2012 -o "$work/scan_shift.vvp" -s ceq_scan_shift -P ceq_scan_shift.CYCLES=$cycles \
+iverilog -g2012 -I tb -o "$work/scan_shift.vvp" -s ceq_scan_shift -P ceq_scan_shift.CYCLES=$cycles \
     "${libraries[@]}" sim/*.v "$netlist" tb/ceq_scan_shift.v > "$work/compile.log" 2>&1 \
     || { grep -v "sorry: ifnone" "$work/compile.log" | head -20; fail "compile, see $work/compile.log"; }
 

@@ -35,7 +35,7 @@ else
     libraries+=(-l "$cells/empty.v")
 fi
 
-iverilog -g2012 -o "$work/xcheck.vvp" -s ceq_xcheck "${libraries[@]}" sim/*.v $design tb/ceq_xcheck.v \
+iverilog -g2012 -I tb -o "$work/xcheck.vvp" -s ceq_xcheck "${libraries[@]}" sim/*.v $design tb/ceq_xcheck.v \
     > "$work/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$work/compile.log"; echo "XCHECK FAIL: compile"; exit 1; }
 
 status=0

@@ -13,10 +13,17 @@ module ceq_xcheck;
     localparam [31:0]  ID_VALUE = 32'h4345_5101;
     localparam [31:0]  STATUS_IDLE = 32'h0000_0009;
 
-    // clocks, s_axil_aclk is clk divided by two with rising edges aligned
-    reg clk = 1'b0;
-    reg s_axil_aclk = 1'b0;
+    // functional mode, reads driven by the bench
+    reg  [11:0] s_axil_araddr = 12'h000;
+    reg         s_axil_arvalid = 1'b0;
+    reg         s_axil_rready = 1'b0;
+    wire        scan_en = 1'b0;
+    wire        scan_mode = 1'b0;
+    wire [7:0]  scan_in = 8'd0;
 
+`include "ceq_dut.vh"
+
+    // clocks, s_axil_aclk is clk divided by two with rising edges aligned
     always begin
         #(PERIOD_NS / 2.0);
         clk = 1'b1;
@@ -24,63 +31,6 @@ module ceq_xcheck;
         #(PERIOD_NS / 2.0);
         clk = 1'b0;
     end
-
-    reg        rst_n = 1'b1;
-    reg        s_axil_aresetn = 1'b1;
-    reg [11:0] s_axil_araddr = 12'h000;
-    reg        s_axil_arvalid = 1'b0;
-    reg        s_axil_rready = 1'b0;
-
-    wire        s_axis_re_tready;
-    wire [63:0] m_axis_eq_tdata;
-    wire        m_axis_eq_tvalid;
-    wire        m_axis_eq_tlast;
-    wire        s_axil_awready;
-    wire        s_axil_wready;
-    wire [1:0]  s_axil_bresp;
-    wire        s_axil_bvalid;
-    wire        s_axil_arready;
-    wire [31:0] s_axil_rdata;
-    wire [1:0]  s_axil_rresp;
-    wire        s_axil_rvalid;
-    wire [7:0]  scan_out;
-
-    ceq dut (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .s_axil_aclk      (s_axil_aclk),
-        .s_axil_aresetn   (s_axil_aresetn),
-        .s_axis_re_tdata  (128'd0),
-        .s_axis_re_tvalid (1'b0),
-        .s_axis_re_tready (s_axis_re_tready),
-        .s_axis_re_tlast  (1'b0),
-        .s_axis_re_tuser  (1'b0),
-        .m_axis_eq_tdata  (m_axis_eq_tdata),
-        .m_axis_eq_tvalid (m_axis_eq_tvalid),
-        .m_axis_eq_tready (1'b1),
-        .m_axis_eq_tlast  (m_axis_eq_tlast),
-        .s_axil_awaddr    (12'h000),
-        .s_axil_awvalid   (1'b0),
-        .s_axil_awready   (s_axil_awready),
-        .s_axil_wdata     (32'd0),
-        .s_axil_wstrb     (4'h0),
-        .s_axil_wvalid    (1'b0),
-        .s_axil_wready    (s_axil_wready),
-        .s_axil_bresp     (s_axil_bresp),
-        .s_axil_bvalid    (s_axil_bvalid),
-        .s_axil_bready    (1'b0),
-        .s_axil_araddr    (s_axil_araddr),
-        .s_axil_arvalid   (s_axil_arvalid),
-        .s_axil_arready   (s_axil_arready),
-        .s_axil_rdata     (s_axil_rdata),
-        .s_axil_rresp     (s_axil_rresp),
-        .s_axil_rvalid    (s_axil_rvalid),
-        .s_axil_rready    (s_axil_rready),
-        .scan_en          (1'b0),
-        .scan_mode        (1'b0),
-        .scan_in          (8'd0),
-        .scan_out         (scan_out)
-    );
 
     // every output port except the two data buses
     wire [19:0] control = {s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
