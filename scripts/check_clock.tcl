@@ -4,38 +4,16 @@ proc fail {message} {
     puts "clock tree: FAIL $message"
     exit 1
 }
+source [file join [file dirname [info script]] common.tcl]
 
-foreach variable {CHECK_DB CHECK_SDC} {
-    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-        fail "$variable names no file"
-    }
-}
-if {![info exists ::env(CHECK_LIBS)] || [llength $::env(CHECK_LIBS)] == 0} {
-    fail "CHECK_LIBS names no library"
-}
+need_files {CHECK_DB CHECK_SDC}
+need_libraries CHECK_LIBS
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "corner"}]
 
-read_db $::env(CHECK_DB)
-foreach library $::env(CHECK_LIBS) {
-    read_liberty $library
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} else {
-    source $::env(PROJECT)/flow/setup.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
-set ::clock_tree_built 1
-source $::env(CHECK_SDC)
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set parasitics [read_design $::env(CHECK_DB) $::env(CHECK_LIBS) $spef]
+source_constraints $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-
-proc report_text {command} {
-    sta::redirect_string_begin
-    eval $command
-    return [sta::redirect_string_end]
-}
 
 # source latency of each clock, early and late
 set latency_report [report_text report_clock_latency]

@@ -8,15 +8,10 @@ proc fail {message} {
     puts "idle power: FAIL $message"
     exit 1
 }
+source [file join [file dirname [info script]] common.tcl]
 
-foreach variable {CHECK_DB CHECK_SDC CHECK_ACTIVITY CHECK_REPORT} {
-    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-        fail "$variable names no file"
-    }
-}
-if {![info exists ::env(CHECK_LIBS)] || [llength $::env(CHECK_LIBS)] == 0} {
-    fail "CHECK_LIBS names no library"
-}
+need_files {CHECK_DB CHECK_SDC CHECK_ACTIVITY CHECK_REPORT}
+need_libraries CHECK_LIBS
 if {$corner eq ""} {
     fail "CHECK_CORNER names no corner"
 }
@@ -125,22 +120,9 @@ if {[dict size $table] == 0} {
     fail "$path holds no net below $scope"
 }
 
-read_db $::env(CHECK_DB)
-foreach library $::env(CHECK_LIBS) {
-    read_liberty $library
-}
-
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
-} else {
-    source $::env(PROJECT)/flow/setup.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
-
-set ::clock_tree_built 1
-source $::env(CHECK_SDC)
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set parasitics [read_design $::env(CHECK_DB) $::env(CHECK_LIBS) $spef]
+source_constraints $::env(CHECK_SDC)
 set scene [sta::cmd_scene]
 
 # flops, found by their RTL names, and the other cells
@@ -257,9 +239,7 @@ foreach port $inputs {
 }
 
 # share of annotated pins, as the timer counts them
-sta::redirect_string_begin
-sta::report_activity_annotation
-set annotation [sta::redirect_string_end]
+set annotation [report_text sta::report_activity_annotation]
 if {![regexp -line {^unannotated\s+(\d+)$} $annotation -> unannotated]} {
     fail "no annotation count in: $annotation"
 }

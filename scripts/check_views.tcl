@@ -11,12 +11,9 @@ proc fail {message} {
     puts "check views: FAIL $message"
     exit 1
 }
+source [file join [file dirname [info script]] common.tcl]
 
-foreach variable {CHECK_DB CHECK_VIEWS CHECK_SIGNOFF} {
-    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-        fail "$variable names no file"
-    }
-}
+need_files {CHECK_DB CHECK_VIEWS CHECK_SIGNOFF}
 set views $::env(CHECK_VIEWS)
 set signoff $::env(CHECK_SIGNOFF)
 set timing [file join $signoff timing $mode]
@@ -336,12 +333,7 @@ set pin_shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox isVia]} {
-                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$sbox getTechLayer] getName]]
-            }
+            set layers [shape_layers $sbox]
             set box [list [expr {[$sbox xMin] / $dbu}] [expr {[$sbox yMin] / $dbu}] [expr {[$sbox xMax] / $dbu}] [expr {[$sbox yMax] / $dbu}]]
             foreach layer $layers {
                 if {$layer ni $supply_layers} {

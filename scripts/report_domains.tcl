@@ -4,15 +4,10 @@ proc fail {message} {
     puts "domains: FAIL $message"
     exit 1
 }
+source [file join [file dirname [info script]] common.tcl]
 
-foreach variable {REPORT_DB REPORT_SPEF REPORT_SDC} {
-    if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
-        fail "$variable names no file"
-    }
-}
-if {![info exists ::env(REPORT_LIBS)] || [llength $::env(REPORT_LIBS)] == 0} {
-    fail "REPORT_LIBS names no library"
-}
+need_files {REPORT_DB REPORT_SPEF REPORT_SDC} isfile
+need_libraries REPORT_LIBS
 foreach library $::env(REPORT_LIBS) {
     if {![file isfile $library]} {
         fail "no library $library"
@@ -45,20 +40,9 @@ switch -- $corner {
     }
 }
 
-read_db $::env(REPORT_DB)
-foreach library $::env(REPORT_LIBS) {
-    read_liberty $library
-}
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
-source $::env(REPORT_SDC)
+read_design $::env(REPORT_DB) $::env(REPORT_LIBS) $::env(REPORT_SPEF)
+source_constraints $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-
-proc report_text {command} {
-    sta::redirect_string_begin
-    eval $command
-    return [sta::redirect_string_end]
-}
 
 # A SPEF of another database leaves drivers without parasitics, which would
 # read as short wires and good hold. Drivers that reach no load, such as the

@@ -2,6 +2,7 @@ proc fail {message} {
     puts "view $::env(VIEW): FAIL $message"
     exit 1
 }
+source [file join [file dirname [info script]] common.tcl]
 
 proc need {variable} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -58,14 +59,8 @@ switch -- $view {
         foreach net [$block getNets] {
             foreach swire [$net getSWires] {
                 foreach sbox [$swire getWires] {
-                    if {[$sbox isVia]} {
-                        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-                        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-                    } else {
-                        set layers [list [[$sbox getTechLayer] getName]]
-                    }
                     set within 0
-                    foreach layer $layers {
+                    foreach layer [shape_layers $sbox] {
                         set key "[$net getName] $layer"
                         if {$layer ni $pin_layers || ![dict exists $pin_boxes $key]} {
                             continue
