@@ -64,7 +64,7 @@ The project's own checks ran as steps of `make signoff` on `route_s8` (`runs/che
 |---|---|
 | `rtl/` | Verilog, one module per file, top `ceq` |
 | `sim/` | behavioural models of the SRAM macros |
-| `tb/` | self-checking testbench `ceq_tb`, four-state reset check |
+| `tb/` | self-checking testbench `ceq_tb`, four-state reset check, scan shift bench, and the `ceq` instance that the last two include |
 | `model/` | bit-exact reference model, vector generator, float check |
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC for the func, shift and capture modes |
