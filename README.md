@@ -57,6 +57,7 @@ The project's own checks ran as steps of `make signoff` on `route_s8` (`runs/che
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run, listed in `signoff/pending`.
+- `make xcheck NETLIST=...` on the hand-off netlist of `route_s8` fails: 423 errors, with `scan_out` bits unknown after reset, because the scan flops have no reset. The four-state check of `make signoff` runs on the RTL only, where it passes; whether `scan_out` counts as a control output for this check is not settled.
 - One control mutant survives (the weight engine's final-write condition, which moves `wgt_done` by up to two cycles before data that the equalizer reads much later, so no output can show it).
 
 ## Repository
