@@ -102,15 +102,39 @@ found ``u_doppler/b_work[7]`` and its net by the names that the error gives.
 Second attempt
 --------------
 
-``make signoff`` was started again at f9873e9; only the ECO stage and what
-follows it run again. Its repair round repeats the first one's changes, since
-the thread count is pinned. Its result is not in this record.
+``make signoff`` was started again at f9873e9, which ran only the ECO stage
+and what follows it. Its repair round repeated the first one's changes, since
+the thread count is pinned, and the neighbour rule added nets::
+
+    eco: 1323 neighbouring cells add 2957 nets
+    eco: 328 cells new, moved or resized; 3667 nets to route, 3360 of them lose their wires
+
+The router's first two passes left 11,952 and 769 violations (22:01 and
+23:32, peak 47.2 GB). At the start of the third pass it stopped again, on
+another untouched pin, and the retry freed that net and started the router
+again from pin access::
+
+    [ERROR DRT-1231] Pin u_weight/wcol_pp_sum\[0\]\[5\]$_DFF_P_/D does not have access point
+    eco: u_weight/_00087_ loses its wires for u_weight/wcol_pp_sum\[0\]\[5\]$_DFF_P_/D
+
+That restart would have needed another 70 minutes or more, so it was stopped
+after its pin access, and the attempt has no result. Both stops came at the
+start of the third pass, on pins of nets that neither the round nor the
+neighbour rule had touched. A reading of the two stops, not checked on the
+database: the router's repair passes rip up wires of nets near the
+violations, and a net ripped up in this way has no access points at its
+other pins, wherever those lie, so a rule by distance from the changed cells
+cannot cover every such net. The next attempt should either compute the
+access of every pin, or destroy every wire and route again on the kept
+guides, as ``signoff help closing`` (section asap7 at 20,000 cells and more)
+describes, which here would take about as long as the full detailed route, or
+leave out the repair round and keep only changes that need no new wire.
 
 Not run
 -------
 
 The final stage, the views, the sign-off and the project's checks on this
-run's database did not run in this session. The rtl group on the new
+run's database did not run. The rtl group on the new
 synthesis, the clocks group on the new tree and the clock check on extracted
 parasitics are therefore still open. Timing figures above are the flow's
 timer with the flow SDC (scan_en free), not sign-off.

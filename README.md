@@ -50,7 +50,7 @@ The project's own checks ran as steps of `make signoff` on `route_s8` (`runs/che
 
 - The design is not signed off. The whole sign-off on `route_s8` ended in SIGNOFF FAIL with 22 groups passing. Its real misses are setup at SS (-12.7 ps on 2 endpoints), one data pin over the 320 ps slew limit (the SE pin of a root clock gate on the net of `scan_mode`, 330.1 ps), the clocks group (one port register 48.8 ps from the mean against 45.2 ps, two clock pins over 60 ps at TT), and the rtl group (the final netlist is not proved against the RTL by register names). The routing, drc and record groups failed only on pending rows that no longer cover a miss, and those rows were removed after the run. Every remaining miss stands in `signoff/pending` with its figure and cause.
 - Synthesis now keeps every register of the RTL under its own name (`flow/synth.tcl`, run `synth_names`, `runs/synth_names.rst`), and the rtl check passes on its netlist. `route_s8` predates that change, so its final netlist still fails the rtl check.
-- Run `route_s9` (`runs/route_s9.rst`) laid out that synthesis with the new clock tree stage from scratch: global routing without overflow at +0.029 ps on its estimates, detailed routing clean in 8 passes, -23.1 ps of setup and -2.6 ps of hold once extracted. Its ECO stage's incremental detailed routing stopped with DRT-1231 on the pin of a net that the round had not changed, so the run has no final database and no sign-off yet. The ECO stage now also reroutes the nets of the cells next to every changed cell and retries on DRT-1231 (commit f9873e9).
+- Run `route_s9` (`runs/route_s9.rst`) laid out that synthesis with the new clock tree stage from scratch: global routing without overflow at +0.029 ps on its estimates, detailed routing clean in 8 passes, -23.1 ps of setup and -2.6 ps of hold once extracted. Its ECO stage's incremental detailed routing stopped with DRT-1231 on the pin of a net that the round had not changed, so the run has no final database and no sign-off yet. A second attempt with the nets of the cells next to every changed cell rerouted too and a retry on DRT-1231 (commit f9873e9) stopped in the same pass on another untouched pin; its retry was stopped unfinished. The repair round on the routed database therefore still needs a way to route its changes that covers every net the router rips up.
 - The clock tree stage now gives each SRAM clock pin a buffer of its own, puts a repeater before leaf buffers over 40 um from their branch buffer, and moves registers that the tree builder hung on branch nets to leaves (`flow/post_clock.tcl`, run record `runs/cts_balance.rst`). These were judged at the tree stage on placement parasitics: clk path skew at SS went from 78.5 and -109.8 ps to 59.9 and -70.9 ps (`cts_balance`), and to 71.4 and -83.3 ps on the new synthesis (`route_s9`), still beyond the 45.2 ps bound that the specification's clock tree section derives. `route_s8` keeps the tree of `route_s7`.
 - The repair round on the routed database times the nets that it changes on placement estimates. Those read up to 30 ps better than their extraction on the worst path, so setup went from -28.4 ps to only -24.4 ps in that round, and the flavour swaps that follow took it to -12.7 ps.
 - The clock check measures 99.0 ps of setup path skew and -122.0 ps of hold path skew at SS against the 45.2 ps that the project's own script allows (`route_s8`). The tree of `route_s7` was not built again.
