@@ -12,12 +12,15 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_PORT_FANOUT_BUFFER ?= BUFx12f_ASAP7_75t_L
+# all: the router routes every net again on the kept guides (changed: only the
+# nets of changed cells, which stopped twice with DRT-1231 in route_s9)
+ECO_ROUTE ?= all
 # bounds on the flavour swaps that follow it (flow/eco_swap.tcl)
 ECO_MAX_SWAPS ?= 5000
 ECO_MAX_MINUTES ?= 20
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_FANOUT_BUFFER=$(ECO_PORT_FANOUT_BUFFER) \
-	ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) ECO_MAX_MINUTES=$(ECO_MAX_MINUTES)
+	ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) ECO_MAX_MINUTES=$(ECO_MAX_MINUTES) ECO_ROUTE=$(ECO_ROUTE)
 FLOW_WORK ?= build/flow
 CONFIG := signoff/ceq.toml
 
@@ -41,7 +44,7 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/pins.tc
 PLACE_INPUTS := flow/columns.tcl flow/post_place.tcl flow/stitch.tcl flow/checks.tcl
 CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/extract.tcl flow/eco_repair.tcl flow/eco_swap.tcl
+ECO_INPUTS := flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl
 FINISH_INPUTS := flow/final.tcl
 
 .PHONY: all synth floorplan place gplace cts route eco finish ci check-floorplan early xcheck signoff clean picture FORCE
@@ -113,8 +116,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 		EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=$(abspath $(RESULTS))/5_4_routed.spef
-	$(call orfs_cores,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SPEF=$(abspath $(RESULTS))/5_4_routed.spef $(ECO_SETTINGS)
+	$(call orfs_cores,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_repaired \
 		EXTRACT_DB=5_4_repaired.odb EXTRACT_SPEF=$(abspath $(RESULTS))/5_4_repaired.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap \

@@ -217,48 +217,50 @@ foreach net [$block getNets] {
 # neighbour's pin in route_s9, so the nets of every cell that abuts a changed
 # one, in its row or the rows above and below, are routed again as well.
 # Clock nets keep their wires.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(0.5 * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach offset [list [expr {-$row_height}] 0 $row_height] {
-        set y [expr {[$box yMin] + $offset}]
-        if {![dict exists $by_row $y]} {
+if {$::env(ECO_ROUTE) eq "changed"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.5 * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set by_row [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set margin [expr {$offset == 0 ? $reach : 0}]
-        foreach entry [dict get $by_row $y] {
-            lassign $entry x0 x1 other
-            if {$x1 + $margin >= [$box xMin] && $x0 - $margin <= [$box xMax] && $other ne $inst} {
-                dict set neighbours [$other getName] $other
+        set box [$inst getBBox]
+        dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        foreach offset [list [expr {-$row_height}] 0 $row_height] {
+            set y [expr {[$box yMin] + $offset}]
+            if {![dict exists $by_row $y]} {
+                continue
+            }
+            set margin [expr {$offset == 0 ? $reach : 0}]
+            foreach entry [dict get $by_row $y] {
+                lassign $entry x0 x1 other
+                if {$x1 + $margin >= [$box xMin] && $x0 - $margin <= [$box xMax] && $other ne $inst} {
+                    dict set neighbours [$other getName] $other
+                }
             }
         }
     }
-}
-set neighbour_nets 0
-foreach other [dict values $neighbours] {
-    foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-            continue
-        }
-        if {![dict exists $rerouted [$net getName]]} {
-            dict set rerouted [$net getName] 1
-            incr neighbour_nets
+    set neighbour_nets 0
+    foreach other [dict values $neighbours] {
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            if {![dict exists $rerouted [$net getName]]} {
+                dict set rerouted [$net getName] 1
+                incr neighbour_nets
+            }
         }
     }
+    puts "eco: [dict size $neighbours] neighbouring cells add $neighbour_nets nets"
 }
-puts "eco: [dict size $neighbours] neighbouring cells add $neighbour_nets nets"
 
 set destroyed 0
 foreach name [dict keys $rerouted] {
@@ -272,60 +274,27 @@ puts "eco: $moved cells new, moved or resized; [dict size $rerouted] nets to rou
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Only the nets that lost their wires are routed. Every other wire stays as the
-# detailed router left it, patches included, since this session extracts
-# nothing.
-set drt_args {}
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-
-# DRT-1231 names a pin with no access point on a net that kept its wires.
-# That net loses its wires too, and the router runs again.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-    set log_start [file size $log_file]
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$drt_args} message]} {
-        break
-    }
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-        error "eco: detailed_route failed: $message"
-    }
-    after 2000
-    set file [open $log_file r]
-    seek $file $log_start
-    set text [read $file]
-    close $file
-    set freed 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# With ECO_ROUTE = all, every remaining wire goes too, and the detailed router
+# routes the whole block again on the global router's guides, which stay. In
+# route_s9 the router stopped twice with DRT-1231 when only the changed nets
+# had lost their wires: the named pins were on nets that kept them, and the
+# access points that its new pin-access pass found on those pins did not
+# include the points where their old wires land, so no choice of extra nets
+# covered every case. A block routed from its guides alone has no old wire.
+if {$::env(ECO_ROUTE) eq "all"} {
+    set remaining 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr freed
-            puts "eco: [$net getName] loses its wires for $pin"
+            incr remaining
         }
     }
-    if {$freed == 0} {
-        error "eco: detailed_route failed with DRT-1231 and no net to free"
-    }
-}
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+    puts "eco: every signal net loses its wires, $remaining more"
+} elseif {$::env(ECO_ROUTE) ne "changed"} {
+    error "eco: ECO_ROUTE is $::env(ECO_ROUTE), not all or changed"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_repaired.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repaired.sdc
+# The detailed router runs in a session of its own (flow/eco_route.tcl), which
+# holds no parasitics.
+orfs_write_db $::env(RESULTS_DIR)/5_4_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_placed.sdc
