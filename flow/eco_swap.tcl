@@ -127,20 +127,28 @@ set max_swaps $::env(ECO_MAX_SWAPS)
 set deadline [expr {[clock seconds] + 60 * $::env(ECO_MAX_MINUTES)}]
 set swaps 0
 set tried [dict create]
-for {set pass 1} {$pass <= 4 && $swaps < $max_swaps} {incr pass} {
+# Each pass tries cells that earlier passes left alone. Four passes left route_s9
+# at -6.0 ps with swaps still gaining, so the passes end only when one finds no
+# cell left to try, or at the bounds on swaps and minutes.
+for {set pass 1} {$swaps < $max_swaps} {incr pass} {
     # endpoints and stages are read before any change, since a change of the
     # netlist ends the path objects
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 \
                           -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-        lappend paths [list [get_full_name [get_property $path_end endpoint]] [lrange [path_stages $path_end] 0 7]]
+        lappend paths [list [get_full_name [get_property $path_end endpoint]] [path_stages $path_end]]
     }
     puts "eco pass $pass: [llength $paths] endpoints below $margin ps, worst setup [format %.1f [worst_slack max]] ps"
     set pass_swaps 0
+    set pass_tries 0
     foreach path $paths {
         set endpoint [endpoint_object [lindex $path 0]]
+
+        # the eight slowest stages of the path that no pass has tried yet
+        set attempts 0
         foreach name [lindex $path 1] {
-            if {[dict exists $tried $name] || $swaps >= $max_swaps || [clock seconds] > $deadline} {
+            if {[dict exists $tried $name] || $swaps >= $max_swaps || [clock seconds] > $deadline
+                || $attempts >= 8} {
                 continue
             }
             set base_end [endpoint_slack $endpoint]
@@ -152,6 +160,8 @@ for {set pass 1} {$pass <= 4 && $swaps < $max_swaps} {incr pass} {
                 continue
             }
             dict set tried $name 1
+            incr attempts
+            incr pass_tries
             set inst [get_cells $name]
             set master [get_lib_cells -of_objects $inst]
             set base_setup [worst_slack max]
@@ -183,8 +193,8 @@ for {set pass 1} {$pass <= 4 && $swaps < $max_swaps} {incr pass} {
             }
         }
     }
-    puts "eco pass $pass: $pass_swaps cells swapped"
-    if {$pass_swaps == 0 || [clock seconds] > $deadline} {
+    puts "eco pass $pass: $pass_swaps of $pass_tries cells swapped"
+    if {$pass_tries == 0 || [clock seconds] > $deadline} {
         break
     }
 }
