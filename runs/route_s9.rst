@@ -120,15 +120,67 @@ again from pin access::
 That restart would have needed another 70 minutes or more, so it was stopped
 after its pin access, and the attempt has no result. Both stops came at the
 start of the third pass, on pins of nets that neither the round nor the
-neighbour rule had touched. A reading of the two stops, not checked on the
-database: the router's repair passes rip up wires of nets near the
-violations, and a net ripped up in this way has no access points at its
-other pins, wherever those lie, so a rule by distance from the changed cells
-cannot cover every such net. The next attempt should either compute the
-access of every pin, or destroy every wire and route again on the kept
-guides, as ``signoff help closing`` (section asap7 at 20,000 cells and more)
-describes, which here would take about as long as the full detailed route, or
-leave out the repair round and keep only changes that need no new wire.
+neighbour rule had touched. Both stops came at the start of the third pass, on pins of nets that
+neither the round nor the neighbour rule had touched.
+
+In the router's worker set-up (``FlexDRWorker::initNet_term_helper`` in the
+OpenROAD source), DRT-1231 is raised when none of a pin's access points lies
+inside the worker's box, and a pin joins a worker through an end of its
+net's existing wire that lies on the pin inside that box. So the error needs
+an old wire that lands on a pin away from every access point that the ECO's
+own pin-access pass found. That pass gave 725 unique instances and 17,106
+via access points, against 723 and 16,998 in the route stage. This reading
+is not checked on the database, but it explains why no choice of extra nets
+by distance from the changed cells could cover every case.
+
+Third attempt
+-------------
+
+The stage now writes the repaired database and routes it in a session of
+its own (``flow/eco_route.tcl``, commit 5c9aaa3), which holds no parasitics.
+With ``ECO_ROUTE = all``, the new default, every signal net loses its wires
+after the incremental global route, and the router routes the whole block
+again on the kept guides, so no old wire remains. The repair round repeated
+the changes of the first two attempts::
+
+    eco: 328 cells new, moved or resized; 710 nets to route, 403 of them lose their wires
+    eco: every signal net loses its wires, 137416 more
+
+Detailed routing took 7:54 for pin access and 1:35:54 for 9 passes
+(40,915, 5,530, 3,729, 95, 11, 10, 9, 9, 0 violations), peak 43.0 GB on 6
+threads, 1,015,908 um and 1,479,373 vias, so the full reroute took less
+time than the route stage (2:12:29).
+
+Extracted again, the repaired database read worse than before the round::
+
+    extracted, corners slow fast:
+    worst slack max -30.7
+    worst slack min 4.1
+    u_inverse/b_live$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1258.8 1289.6  -30.7 (VIOLATED)
+
+The worst path runs from ``u_inverse/c_valid`` through a chain of placement
+buffers into ``wire24018`` (BUFx16f, 33 loads, 48.9 fF), whose far load
+``clone23358/A`` sees 266 ps of slew and 88 ps of wire delay at SS. The
+round had timed that net on its placement estimate.
+
+The flavour swaps of ``flow/eco_swap.tcl`` then took setup from -30.7 to
+-6.0 ps in four passes and stopped at their pass limit with swaps still
+gaining. Commit fc85138 lets the passes go on until no untried cell is left
+on a failing path. The swap step and the extractions after it were run again
+by hand at that commit on the same repaired database, since nothing before
+the swap step changed::
+
+    eco pass 1: 79 endpoints below 15 ps, worst setup -30.7 ps
+    eco pass 1: 32 of 79 cells swapped
+    eco pass 2: 6 endpoints below 15 ps, worst setup 3.4 ps
+    ...
+    eco pass 11: 0 endpoints below 15 ps, worst setup 15.3 ps
+    eco: 43 cells swapped in 0 min
+    worst slack max 15.3
+    worst slack min 4.1
+
+The largest single gain of pass 1 came from ``wire24018`` itself, from R to
+SL (-28.1 to -11.5 ps on its path).
 
 Not run
 -------

@@ -70,10 +70,16 @@ record placed_area 1 [format "%.2f%% of the core after placement, taps and buffe
     [expr {100.0 * $placed_area / ($dbu * $dbu) / ($core_width * $core_height)}]]
 
 # threshold flavours
+# Fill and tap cells come in every flavour too but hold no logic, so they are
+# left out of the count. Counted with them, the final database of route_s9
+# read 17.0% against 18.1% of its logic cells.
 set standard 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        continue
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $master -> flavour]} {
         incr standard
         if {$flavour eq "SL"} {
@@ -82,7 +88,7 @@ foreach inst [$block getInsts] {
     }
 }
 set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
-record slvt [expr {$standard > 0 && $share <= 35.0}] [format "%.1f%% of %d cells, at most 35%%" $share $standard]
+record slvt [expr {$standard > 0 && $share <= 35.0}] [format "%.1f%% of %d cells, fill and taps left out, at most 35%%" $share $standard]
 
 # aspect
 set aspect [expr {$core_width / $core_height}]
