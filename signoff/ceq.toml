@@ -13,6 +13,15 @@ synth = "$flow/results/asap7/ceq/base/1_2_yosys.v"
 odb = "$flow/results/asap7/ceq/base/6_final.odb"
 gds = "$flow/results/asap7/ceq/base/6_final.gds"
 
+# hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/ceq.lef"
+built = "build/views/ceq.lef"
+
+[[rebuilt]]
+committed = "views/ceq_*.lib"
+built = "build/views/ceq_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
