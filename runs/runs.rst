@@ -330,15 +330,55 @@ from sign-off. Blank cells were not measured in that run.
      -
      - over EST_A's interior 748.4 um on M6, 67.2 um on M5, 0 on M7
    * - ``route_s9``
-     - 922a15c (synthesis), 57f29bb (to detailed routing), 1648a68 (ECO)
-     - whole layout from synthesis; the ECO stage's incremental detailed route stopped with DRT-1231
-     - 143,543 instances at detailed routing, taps included
-     - +0.029 at global routing; -23.1 extracted before the ECO, +9.7 on the repair round's estimates
+     - 922a15c (synthesis), 57f29bb (to detailed routing), 5c9aaa3 (ECO repair and full reroute), fc85138 (flavour swaps)
+     - whole layout from synthesis; two ECO attempts with incremental routing (1648a68, f9873e9) stopped with DRT-1231, the third routed every net again
+     - 138,908 standard cells, fill and taps left out
+     - +0.029 at global routing; -23.1 extracted before the ECO, -30.7 after the repair round and full reroute, +15.3 after 43 flavour swaps
      -
-     - -2.6 extracted before the ECO (flow timer, both corners)
+     - +4.1 (flow timer, both corners)
      - 0
-     - router's check 0 after 8 passes
-     - 52.56% at start; 4,210 hold buffers at the tree, 565 at global routing
+     - router's check 0 after 8 passes in the route stage and 9 in the ECO stage
+     - 52.56% at start; 4,210 hold buffers at the tree, 565 at global routing, 205 in the ECO stage
+   * - ``signoff_s9``
+     - fc85138 on the final database of ``route_s9``
+     - ``make signoff``: SIGNOFF FAIL, 24 groups passed, failed only on five pending rows that covered no miss
+     - 138,908
+     - +15.3 (sign-off, every mode, SS, extracted)
+     -
+     - +4.1 at FF, worst over the modes
+     - 0
+     - no class beyond a stock block's; lvs 7 of 7
+     - see ``runs/signoff_route_s9.rst``
+   * - ``signoff2_s9``
+     - ac09082 on the final database of ``route_s9``, pending rows removed, views under ``[[rebuilt]]``
+     - ``signoff run signoff/ceq.toml --record``: SIGNOFF PASS, 29 groups passed
+     - 138,908
+     - +15.3
+     -
+     - +4.1
+     - 0
+     - no class beyond a stock block's; lvs 7 of 7
+     - see ``runs/signoff_route_s9.rst``
+   * - ``views_s9``
+     - ac09082 (views written at fc85138) on the database of ``route_s9``
+     - ``make views`` and ``make check-views``: check PASS, 1,919 items, 397 not compared
+     - 138,908
+     -
+     -
+     - output hold residual -18.5 to 1.4 ps over the three corners
+     -
+     -
+     - LEF 242.622 x 194.94 um, 327 of 327 signal pins alike; committed under ``views/``
+   * - ``reports_route_s9``
+     - c23a376 on the final database of ``route_s9``
+     - ``make report-domains`` and ``make report-layers``
+     - 232 endpoints between the clocks
+     - +107.3 (worst between the clocks)
+     -
+     - +10.8 at FF (between the clocks)
+     -
+     -
+     - see ``runs/reports_route_s9.rst``
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -361,8 +401,8 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8`` and ``route_s9`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, otherwise ``runs/NAME.rst``). The
-picture ``runs/layout_routed.png`` is from ``route_s8`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``views_s9`` and ``reports_route_s9`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for both sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, otherwise ``runs/NAME.rst``). The
+picture ``runs/layout_routed.png`` is from ``route_s9`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL
