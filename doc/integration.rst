@@ -10,11 +10,15 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The hand-off views come from layout run ``route_s8`` (RTL of commit 6491796,
-ECO stage of commit c19d7db), which is the best routed database. That run is
-not signed off, and the section Open items lists what it misses. Every
-measured figure below names the run that made it. Constraint values are
-those of the constraint files and are not measurements.
+The hand-off views come from layout run ``route_s9``, the best routed
+database. It laid out the RTL of commit 6491796 with synthesis at commit
+922a15c and the stages to detailed routing at 57f29bb. Its ECO stage ran at
+5c9aaa3, a repair round followed by a new route of every net on the kept
+guides, with the threshold-flavour swaps of fc85138. The whole sign-off of
+that run ends in SIGNOFF PASS, but the design is not signed off, because
+some of the project's own checks still miss. The section Open items lists
+them. Every measured figure below names the run that made it. Constraint
+values are those of the constraint files and are not measurements.
 
 Clocks
 ------
@@ -57,30 +61,30 @@ measured as the difference of the arrivals at the two pins.
 
 Inside the block the ``s_axil_aclk`` tree is built so that its mean arrival,
 plus the middle of the window (72.5 ps), equals the mean arrival of ``clk``.
-The project's clock check measured the trees of ``route_s8`` on the extracted
+The project's clock check measured the trees of ``route_s9`` on the extracted
 wires, from each clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run ``route_s8``)
+   * - Figure (run ``route_s9``)
      - Corner
      - ``clk``
      - ``s_axil_aclk``
    * - insertion, min / mean / max
      - SS
-     - 349.9 / 379.0 / 452.3 ps
-     - 317.4 / 320.1 / 322.6 ps
+     - 351.0 / 377.0 / 426.3 ps
+     - 316.5 / 318.9 / 321.4 ps
    * - insertion, min / mean / max
      - FF
-     - 206.3 / 226.7 / 291.8 ps
-     - 185.4 / 187.2 / 189.1 ps
+     - 206.9 / 224.4 / 265.0 ps
+     - 184.6 / 186.3 / 188.1 ps
 
 With 72.5 ps of source latency added, the mean arrival of ``s_axil_aclk``
-lies 13.6 ps after that of ``clk`` at SS and 33.0 ps after it at FF, inside
+lies 14.4 ps after that of ``clk`` at SS and 34.5 ps after it at FF, inside
 the check's bound of 37.5 ps, half the width of the window (run
-``route_s8``).
+``route_s9``).
 
 The clock gating of the block is its own. Four root clock gates stop the
 estimation units, the inversion engine, the weight engine and the equalizer
@@ -140,9 +144,10 @@ Each input and output delay below is the share of the cycle that lies
 outside the block. The block uses the rest, less the uncertainty. Every
 budget counts from the mean clock arrival at the block's registers of its
 clock, and not from the clock pin, and the constraints name the register
-nearest that mean as the reference pin. For ``clk`` that mean lies 379.0 ps
-after the pin at SS and 226.7 ps at FF (run ``route_s8``). A neighbour whose registers are clocked with the
-same insertion delay sees the budgets as written. Every input is driven by a
+nearest that mean as the reference pin. For ``clk`` that mean lies 377.0 ps
+after the pin at SS and 224.4 ps at FF (run ``route_s9``). A neighbour whose
+registers are clocked with the same insertion delay sees the budgets as
+written. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in the constraints.
 
 .. list-table::
@@ -197,7 +202,7 @@ end of a west or east segment and the west end of a north or south segment.
 Pin shapes are 0.204 by 0.024 um on M4 on the west and east edges, and 0.024
 by 0.204 um on M5 on the north and south edges. The segments follow from the
 macro positions of the floorplan (``flow/plan.tcl``, ``flow/pins.tcl``). The
-LEF view gives every pin's exact place. The floorplan check of ``route_s8``
+LEF view gives every pin's exact place. The floorplan check of ``route_s9``
 found all 327 ports on their edges and none above M7.
 
 .. list-table::
@@ -337,7 +342,7 @@ typical Liberty and on the specification's assumption of 2.5 mW for each
 Outline and keep-out
 --------------------
 
-The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s8``), with the
+The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s9``), with the
 core inset 2.16 um on each side. That ring holds no cells, and the ports
 stand on its outer edge. The LEF view obstructs M1 to M7 over the whole
 outline, so the SoC cannot route across the block on those layers and
