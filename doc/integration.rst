@@ -303,7 +303,7 @@ the M5 straps pass over them and meet those pins (``flow/pdn.tcl``).
      - 21.6
      - 5.4
 
-The SoC grid connects to the M9 stripes. The sign-off of ``route_s8`` fed
+The SoC grid connects to the M9 stripes. The sign-off of ``route_s9`` fed
 each net over its 11 pin shapes on M9 as ideal sources, which is how the
 block's own drop below was measured.
 
@@ -325,15 +325,18 @@ to the SoC's grid up to the block's pins.
    * - limit per rail, SoC and block together
      - 3%, 21 mV
      - specification
-   * - the block's static drop, ideal supplies at its M9 pins
-     - 1.68%, 11.79 mV
-     - ``route_s8``
-   * - left to the SoC grid for each copy, up to the block's pins
-     - 1.32%, 9.2 mV
-     - ``route_s8``
+   * - the block's static drop on VDD, ideal supplies at its M9 pins
+     - 1.68%, 11.74 mV
+     - ``route_s9``
+   * - the block's static drop on VSS, ideal supplies at its M9 pins
+     - 1.27%, 8.86 mV
+     - ``route_s9``
+   * - left to the SoC grid for each copy on VDD, up to the block's pins
+     - 1.32%, 9.3 mV
+     - ``route_s9``
    * - power behind the drop, workload at TT
-     - 104.2 mW, 73.7 mW of it in standard cells
-     - ``route_s8``
+     - 103.0 mW, 72.5 mW of it in standard cells
+     - ``route_s9``
 
 The drop is an estimate, because the SRAM power in it rests on the macros'
 typical Liberty and on the specification's assumption of 2.5 mW for each
