@@ -369,8 +369,8 @@ latch on ``s_axil_aclk`` that is transparent while that clock is low, so the
 shift from ``s_axil_aclk`` into ``clk`` flops gets half a cycle of hold
 margin (``flow/stitch.tcl``). The script puts them on chain 3 when their mean
 position lies west of the median ``clk`` flop, as the floorplan's west band
-places the AXI4-Lite slave, and on chain 7 otherwise. Which chain it is in
-``route_s8`` was not read from the database for this document.
+places the AXI4-Lite slave, and on chain 7 otherwise. In ``route_s9`` they
+are on chain 3, the one chain whose trace holds the lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -415,17 +415,17 @@ of ``s_axil_aclk`` behind ``clk``, so the SoC must bring the tester clock to
      - Value
      - Run
    * - scan flops on the chains
-     - 17,703 of 17,703
-     - ``route_s8``
+     - 17,542 of 17,542
+     - ``route_s9``
    * - chain lengths, chains 0 to 7
-     - 2,213 each for chains 0 to 6, 2,212 for chain 7
-     - ``route_s8``
+     - 2,193 each for chains 0 to 5, 2,192 for chains 6 and 7
+     - ``route_s9``
    * - lockup latches
-     - 1
-     - ``route_s8``
+     - 1, on chain 3
+     - ``route_s9``
    * - shift simulation of the hand-off netlist in Icarus
-     - passed, 4,682 shift cycles through every chain
-     - ``route_s8``
+     - passed, 4,642 shift cycles through every chain
+     - ``route_s9``
 
 ASAP7 scan flops have an inverted output only, and each flop shifts in the
 inverted output of the one before it. The data therefore inverts at every
