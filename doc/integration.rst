@@ -438,10 +438,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into ``build/views``,
-each in an OpenROAD session of its own (``scripts/write_view.tcl``). They are
-not kept in the repository. The views of ``route_s8`` were written again
-from its final database after the fixes recorded in
-``runs/views_route_s8.rst``, and ``make check-views`` passes on them.
+each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
+and the three Liberty views of ``route_s9`` are also kept in ``views/``, and
+the sign-off's ``rebuilt`` group compares the views of every ``make signoff``
+with them (4 of 4 items passed on ``route_s9``). The other files stay in the
+build. ``make check-views`` compares the views with the final database and
+with the sign-off's port timing, and it passed on the views of ``route_s9``
+with 1,919 items, 397 of them not compared.
 
 .. list-table::
    :header-rows: 1
@@ -494,15 +497,16 @@ The timing views carry these caveats:
   constraints' derates aside, so its arcs and constraints rest on nominal
   delays, and a derate that the SoC sets scales the block's delay arcs but
   not its setup and hold constraints. At SS this alone makes the input
-  constraints 42 to 59 ps optimistic against the sign-off (``route_s8``).
+  constraints 42.5 to 58.9 ps optimistic against the sign-off (views check
+  of ``route_s9``).
   The SoC must add that margin to the paths into the block.
 - A model has one clock-to-output arc per output, with the latest arrival,
   and a timer uses that arc for hold as well. The hold check of a path from
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
-- The hold margin of the block is small. Its worst hold slack is +6.0 ps at
-  FF in every mode (``route_s8``), closed with 8 ps of hold uncertainty and
-  the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
+- The hold margin of the block is small. Its worst hold slack is +4.1 ps at
+  FF in every mode (``route_s9``), on a path into the write data of EST_B,
+  closed with 8 ps of hold uncertainty and the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
   on the paths to and from the block's ports. Whether the models fold the
   block's uncertainty into their arcs was not checked.
 - The SDC view holds the functional mode only, with ``scan_mode`` and
@@ -529,18 +533,18 @@ constant, and are listed with no clock and an arrival of ``inf``.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - ``s_axis_re_tready`` at 5 fF, run ``route_s8``
+   * - ``s_axis_re_tready`` at 5 fF, run ``route_s9``
      - SS
      - TT
      - FF
    * - Liberty arc, latest arrival
-     - 724.1 ps
-     - 544.2 ps
-     - 440.1 ps
-   * - earliest arrival, from the table
-     - 477.3 ps
-     - 351.3 ps
-     - 279.5 ps
+     - 638.2 ps
+     - 487.5 ps
+     - 399.6 ps
+   * - earliest arrival, from the table, with the arc's load term at 5 fF
+     - 500.0 ps
+     - 370.5 ps
+     - 296.7 ps
 
 Placement script
 ~~~~~~~~~~~~~~~~
@@ -549,7 +553,7 @@ Placement script
 each of the six SRAM macros and for each datapath register that the flow
 placed in a bit-ordered column, at its place in the final database. It is
 read in an OpenROAD session of the block's netlist to rebuild the macro and
-column placement without the flow. In ``route_s8`` the 4,869 column registers
+column placement without the flow. In ``route_s9`` the 4,869 column registers
 lie 0.000 um from their scripted sites (project's site check).
 
 Open items
