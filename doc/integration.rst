@@ -559,44 +559,49 @@ lie 0.000 um from their scripted sites (project's site check).
 Open items
 ----------
 
-The design is not signed off. The sign-off of ``route_s8`` ended in SIGNOFF
-FAIL, and each remaining miss stands in ``signoff/pending`` with its figure
-and cause. The misses and their effect at the SoC are these:
+The whole sign-off of ``route_s9`` ended in SIGNOFF PASS, with 29 groups
+passed and the groups frozen, antenna, levels, faults and record not
+applicable. An earlier whole run on the same database had failed only on
+five rows of ``signoff/pending`` under which nothing failed any more (setup,
+slew, the proof against the RTL, port skew and clock slew), and the second
+run followed their removal. The design is still not signed off, because the
+project's clock and floating-point checks miss, and release 1.0 has not been
+made. The open items and their effect at the SoC are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 24 50 26
 
    * - Item
-     - Figure, run ``route_s8``
+     - Figure
      - Effect at the SoC
-   * - setup at SS
-     - -12.7 ps on 2 of 36,198 endpoints, worst in the weight engine
-     - the block misses its clock at SS by that much
-   * - slew of one data pin
-     - 330.1 ps at SS against 320 ps, the SE pin of a root clock gate on the
-       net of ``scan_mode``
-     - static in functional use, since ``scan_mode`` is held at 0
-   * - port register skew
-     - the core reset synchronizer's flop ``stage[1]`` 48.8 ps from the mean
-       of the port registers at SS, against 45.2 ps
-     - the flop gates ``s_axis_re_tready`` and ``m_axis_eq_tvalid``, which
-       it launches 48.8 ps after the mean that their budgets count from
-   * - clock pin slew at TT
-     - 2 of 17,708 clock pins over 60 ps, worst 113.8 ps
-     - none at the ports
    * - clock skew, project's check
-     - ``clk`` path skew at SS 99.0 ps for setup and -122.0 ps for hold,
-       against 45.2 ps
-     - none at the ports beyond the figures above
-   * - final netlist against the RTL
-     - 1,113 of 17,671 registers and ``s_axil_awready`` not proved by name
-     - the final netlist passes the sign-off's equivalence check against the
-       synthesized netlist but is not proved against the RTL
+     - ``clk`` path skew at SS 68.1 ps for setup and -83.9 ps for hold, at
+       FF 52.7 and -56.9 ps, against 45.2 ps (``route_s9``)
+     - none at the ports. The sign-off's port register skew (28.5 ps
+       against 45.2 ps) and clock pin slew (27.7 ps at TT against 60 ps)
+       pass, and timing closes with this skew.
    * - floating-point accuracy
      - 0.275 dB of SINR lost against 0.25 dB in the model's extremes run
+       (float check on commit b36aaf3)
      - a property of the arithmetic, not of the layout
+   * - four-state reset check on the hand-off netlist
+     - 423 errors, every one a ``scan_out`` bit unknown after reset, since
+       the scan flops have no reset. Every other control output is known.
+       The same check on the RTL, a step of ``make signoff``, passed on
+       ``route_s9``.
+     - ``scan_out`` is unknown after reset in a four-state simulation of
+       the SoC. Whether ``scan_out`` counts as a control output for this
+       check is not settled.
 
-Synthesis has since changed to keep every register of the RTL under its own
-name, and that netlist has not been laid out. A later layout run will
-replace the views and the figures above.
+The passing sign-off of ``route_s9`` also has these limits:
+
+- The final netlist is proved against the RTL only with ``scan_en`` at 0,
+  and ``scan_out`` is not compared. Of 53,680 compare points, 5 registers
+  (4 in the sequence generator, 1 in the weight engine) rest on 20,000
+  random cycles and not on a proof.
+- The DRC deck ran on 100 of the die's 500 windows. Its 41,223 markers lie
+  in 17 rules that stock blocks break too, and were not judged.
+- One control mutant in the weight engine survives.
+- Power, the IR drop and every path at an SRAM pin rest on the macros'
+  typical views and are estimates.
