@@ -6,7 +6,7 @@ requirements. The table keeps every finding that held for the plan, with its
 failing case, its severity, the fix now in the design, and the test or run
 that covers it. Bench runs are named as in the test plan of the
 specification (``+test=NAME``). Every bench run passed in the sign-off of
-layout run ``route_s8`` (bench group, 16 of 16 items), and the sign-off's
+layout run ``route_s9`` (bench group, 16 of 16 items), and the sign-off's
 gate-level group ran each of them on the synthesized and the final netlist
 of that run from three random starts and from all ones (24 of 24 items). A
 finding whose covering run failed is listed in ``signoff/pending``, and a row
@@ -31,7 +31,7 @@ one DMRS beat every fourth cycle, made after the trial placement.
        last output beats of X(c) and X(c+1) with the input offered back to
        back. A second, paced phase gives the power window.
      - run ``workload``, ``FIGURE chunk_cycles`` 3,856 against the goal
-       ``bench_chunk_cycles`` of 5,000 (sign-off of ``route_s8``, goals
+       ``bench_chunk_cycles`` of 5,000 (sign-off of ``route_s9``, goals
        group passed)
    * - DR-2
      - At power-up the root-gate enables reset to closed, so the gated flops,
@@ -44,11 +44,13 @@ one DMRS beat every fourth cycle, made after the trial placement.
        Icarus run ``make xcheck`` (``tb/ceq_xcheck.v``), which starts every
        register unknown with no slot scheduled, holds both resets at their
        minimum length and finds no control output unknown afterwards, passed
-       on the RTL as a step of ``make signoff`` on ``route_s8``; every bench
+       on the RTL as a step of ``make signoff`` on ``route_s9``; every bench
        run on the synthesized and final netlists from three random starts
-       and from all ones (sign-off gatesim group, ``route_s8``). The
-       four-state run on a netlist (``make xcheck NETLIST=...``) has no
-       record.
+       and from all ones (sign-off gatesim group, ``route_s9``). The
+       four-state run on the hand-off netlist of ``route_s9`` (``make xcheck
+       NETLIST=...``) fails with 423 errors, every one a ``scan_out`` bit
+       unknown after reset, because the scan flops have no reset. Every
+       other control output is known after reset.
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
@@ -59,7 +61,7 @@ one DMRS beat every fourth cycle, made after the trial placement.
      - run ``resets`` (no handshake from the first reset cycle on); the
        four-state run checks that both stream handshakes and the AXI4-Lite
        handshakes are low from the third edge of each reset (``make xcheck``
-       in ``make signoff`` on ``route_s8``)
+       in ``make signoff`` on ``route_s9``)
    * - DR-4
      - Chunk c+1's Doppler phasors were written while X(c) was still being
        equalized, so the end symbols of X(c) were rotated by the next chunk's
@@ -85,8 +87,8 @@ one DMRS beat every fourth cycle, made after the trial placement.
        flush north above the lane channel, and the arrangement holds for any
        core from 130 um tall.
      - floorplan check, in CI on the legalized global placement and in
-       ``make signoff`` on the final database of ``route_s8`` (10 of 10
-       items, 73.65 um between the estimate macros, no cell inside a halo)
+       ``make signoff`` on the final database of ``route_s9`` (10 of 10
+       items, 73.48 um between the estimate macros, no cell inside a halo)
    * - DR-7
      - With a long output stall at the end of a slot, the gates closed and
        froze the output register with tvalid high.
