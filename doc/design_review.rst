@@ -116,25 +116,25 @@ one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - The functional SDC gives ``s_axil_aclk`` the divider's delay range as
        source latency; the integration notes bound it.
-     - sign-off timing with the 35 to 110 ps range on ``route_s8``: hold at
-       FF +6.0 ps in every mode, setup at SS -12.7 ps on two endpoints, the
-       worst inside the weight engine, listed in ``signoff/pending``; the clock
-       check on ``route_s8`` puts the mean arrivals of the two trees 13.6 ps
-       apart at SS and 33.0 ps at FF against its bound of 37.5 ps. The
-       listing of every endpoint between the two clocks (``make
-       report-domains``, run ``domains_route_s8`` on ``route_s8``) has 42
-       endpoints on ``s_axil_aclk`` and 190 on ``clk``. Their worst hold at
-       FF is +10.3 ps (``u_axil/rdata_q[5]``) and +16.6 ps, and their worst
-       setup at SS +88.4 ps (from ``scan_in[3]``) and +180.9 ps.
+     - sign-off timing with the 35 to 110 ps range on ``route_s9``, with
+       hold at FF +4.1 ps in every mode and setup at SS +15.3 ps, the worst
+       inside the inversion engine. The clock check on ``route_s9`` puts the
+       mean arrivals of the two trees 14.4 ps apart at SS and 34.5 ps at FF
+       against its bound of 37.5 ps. The listing of every endpoint between
+       the two clocks (``make report-domains`` on ``route_s9``, record
+       Domain and layer reports of route_s9) has 42 endpoints on
+       ``s_axil_aclk`` and 190 on ``clk``. Their worst hold at FF is
+       +10.8 ps (``u_axil/rdata_q[9]``) and +13.9 ps, and their worst setup
+       at SS +107.3 ps (from ``scan_in[3]``) and +223.4 ps.
    * - DR-10
      - One-beat-a-cycle estimation needs about 74 real multipliers, which
        alone exceed the 5,000 um2 of cells first assumed.
      - serious
      - The core is derived from the first synthesis by module.
      - synthesis by module in the specification, section Size and LANES
-       (runs ``ci_trial`` and ``place_s3``); 142,593 placed cells in
-       ``route_s8`` against the planned 55,000, which the same section
-       explains
+       (runs ``ci_trial`` and ``place_s3``); 138,908 placed cells in
+       ``route_s9``, fill and taps left out, against the planned 55,000,
+       which the same section explains
    * - DR-11
      - USER on a gated clock could not be loaded while idle.
      - minor
@@ -155,19 +155,19 @@ one DMRS beat every fourth cycle, made after the trial placement.
        vertically.
      - minor
      - The plan names M6.
-     - ``make report-layers`` on ``route_s8`` (run ``layers_route_s8``):
-       the write-data and address nets of EST_A and EST_B lie over EST_A's
-       interior for 748.4 um on M6, 67.2 um on M5 and none on M7. Another
-       193.4 um of M5 and 56.1 um of M7 run inside the 1 um band along its
-       pin edge, where they reach the M4 pins.
+     - ``make report-layers`` on ``route_s9`` (record Domain and layer
+       reports of route_s9). The write-data and address nets of EST_A and
+       EST_B lie over EST_A's interior for 1,006.8 um on M6, 91.2 um on M5
+       and none on M7. Another 57.8 um of M5 and 16.1 um of M7 run within
+       the 1 um band inside its edges.
    * - DR-14
      - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
      - minor
      - Not adopted: the limit is a ceiling of twice the estimate. The
        55,000-cell target is held by the placed-cell figure and the ``LANES``
        choice.
-     - 135,709 synthesized cells, the sign-off size check passed, and
-       142,593 placed cells (``route_s8``)
+     - 134,786 synthesized cells, the sign-off size check passed, and
+       138,908 placed cells, fill and taps left out (``route_s9``)
    * - R2-1
      - The residual covariance was never scaled to the noise covariance, so
        with taps 0.4, 0.2, 0.1 and s = 100 the gain came out 0.90 in place of
@@ -215,6 +215,6 @@ one DMRS beat every fourth cycle, made after the trial placement.
        starts in its symbol B and still has about 4,200 cycles before X(c + 1)
        needs its weights, against 3,200 for its ten PRBs.
      - flow synthesis of run ``place_s3`` (143,726 cells) and of
-       ``route_s8`` (135,709 cells, sign-off size check passed); run
+       ``route_s9`` (134,786 cells, sign-off size check passed); run
        ``workload`` (``FIGURE chunk_cycles`` 3,856, sign-off of
-       ``route_s8``)
+       ``route_s9``)
