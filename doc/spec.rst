@@ -1912,10 +1912,12 @@ between a macro and the core edge, is either closed (under 0.1 um) or at
 least 14 um, because a shorter row gets no tap cell. Rows end 2 um from every
 macro, which is also the placement and power-grid halo.
 
-The bands below were measured on the final database of run ``route_s8``,
+The bands below were measured on the final database of run ``route_s9``,
 whose core is the frozen one of the flow settings (x from 2.160 to 240.462
 um, y from 2.160 to 192.780 um). The macro outlines are those that
-``make report-layers`` prints.
+``make report-layers`` prints. The band widths follow the unit areas of each
+synthesis, so the macros of ``route_s9`` stand 0.206 to 0.412 um west of
+their places in ``route_s8``.
 
 .. list-table::
    :header-rows: 1
@@ -1926,24 +1928,24 @@ um, y from 2.160 to 192.780 um). The macro outlines are those that
      - Width (um)
      - Bounded by
    * - west band
-     - 2.160 to 73.632
-     - 71.472
+     - 2.160 to 73.389
+     - 71.229
      - core west edge, EST_A
    * - EST_A
-     - 73.632 to 90.352
+     - 73.389 to 90.109
      - 16.720
      -
    * - estimate channel
-     - 90.352 to 164.000
-     - 73.648
+     - 90.109 to 163.588
+     - 73.479
      - pin edges of EST_A and EST_B
    * - EST_B and WGT
-     - 164.000 to 197.440
+     - 163.588 to 197.028
      - 33.440
      - abutted
    * - lane channel
-     - 197.440 to 240.462
-     - 43.022
+     - 197.028 to 240.462
+     - 43.434
      - pin edge of WGT, core east edge
 
 .. list-table::
@@ -1953,28 +1955,28 @@ um, y from 2.160 to 192.780 um). The macro outlines are those that
    * - Macro
      - x (um)
      - y (um)
-     - Clearance in ``route_s8``
+     - Clearance in ``route_s9``
    * - EST_A
-     - 73.632 to 90.352
+     - 73.389 to 90.109
      - 2.160 to 86.160
      - flush south
    * - EST_B
-     - 164.000 to 180.720
+     - 163.588 to 180.308
      - 2.160 to 86.160
      - flush south
    * - WGT
-     - 180.720 to 197.440
+     - 180.308 to 197.028
      - 2.160 to 86.160
      - flush south, abutted with EST_B
    * - COV
-     - 110.551 to 143.801
+     - 110.224 to 143.474
      - 145.968 to 192.768
-     - centred over the estimate channel, 20.199 um from each estimate
-       macro across and 59.808 um above them
+     - centred over the estimate channel, 20.115 um from EST_A and
+       20.114 um from EST_B across and 59.808 um above them
    * - GAIN
-     - 210.591 to 218.951
+     - 210.385 to 218.745
      - 150.768 to 192.768
-     - pin edge at the middle of the lane channel, 21.511 um from the core
+     - pin edge at the middle of the lane channel, 21.717 um from the core
        east edge
    * - USER
      - 2.160 to 18.880
