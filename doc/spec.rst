@@ -2091,14 +2091,13 @@ meet the macros' M4 supply pins.
 
 The grid is sized for a static drop of 3% per rail (21 mV at 0.70 V) with
 2.5 mW for each 256x128 macro and 1.5 mW for each smaller one, 12 mW in all.
-The sign-off's static IR check of run ``route_s8`` passed, 2 of 2 items,
+The sign-off's static IR check of run ``route_s9`` passed, 2 of 2 items,
 one for each supply net. It fed each net over its 11 pin shapes on M9 as
-ideal sources, at the workload's power at TT (104.2 mW), and measured a drop
-of 1.68% (11.79 mV). The run's record keeps that one figure and not one for
-each rail. The drop is an estimate, because the SRAM power in it rests on
-the macros' typical Liberty and the 12 mW assumed above. In the SoC this drop
-adds to that of the SoC grid up to the block's pins, which leaves 1.32% to
-the SoC.
+ideal sources, at the workload's power at TT (103.0 mW), and measured a drop
+of 1.68% (11.74 mV) on VDD and 1.27% (8.86 mV) on VSS. The drop is an
+estimate, because the SRAM power in it rests on the macros' typical Liberty
+and the 12 mW assumed above. In the SoC this drop adds to that of the SoC
+grid up to the block's pins, which leaves 1.32% on VDD to the SoC.
 
 Idle power
 ----------
