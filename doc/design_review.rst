@@ -6,7 +6,7 @@ requirements. The table keeps every finding that held for the plan, with its
 failing case, its severity, the fix now in the design, and the test or run
 that covers it. Bench runs are named as in the test plan of the
 specification (``+test=NAME``). Every bench run passed in the sign-off of
-layout run ``route_s8`` (bench group, 16 of 16 items), and the sign-off's
+layout run ``route_s9`` (bench group, 16 of 16 items), and the sign-off's
 gate-level group ran each of them on the synthesized and the final netlist
 of that run from three random starts and from all ones (24 of 24 items). A
 finding whose covering run failed is listed in ``signoff/pending``, and a row
@@ -31,7 +31,7 @@ one DMRS beat every fourth cycle, made after the trial placement.
        last output beats of X(c) and X(c+1) with the input offered back to
        back. A second, paced phase gives the power window.
      - run ``workload``, ``FIGURE chunk_cycles`` 3,856 against the goal
-       ``bench_chunk_cycles`` of 5,000 (sign-off of ``route_s8``, goals
+       ``bench_chunk_cycles`` of 5,000 (sign-off of ``route_s9``, goals
        group passed)
    * - DR-2
      - At power-up the root-gate enables reset to closed, so the gated flops,
@@ -44,11 +44,15 @@ one DMRS beat every fourth cycle, made after the trial placement.
        Icarus run ``make xcheck`` (``tb/ceq_xcheck.v``), which starts every
        register unknown with no slot scheduled, holds both resets at their
        minimum length and finds no control output unknown afterwards, passed
-       on the RTL as a step of ``make signoff`` on ``route_s8``; every bench
+       on the RTL as a step of ``make signoff`` on ``route_s9``; every bench
        run on the synthesized and final netlists from three random starts
-       and from all ones (sign-off gatesim group, ``route_s8``). The
-       four-state run on a netlist (``make xcheck NETLIST=...``) has no
-       record.
+       and from all ones (sign-off gatesim group, ``route_s9``). The
+       four-state run on the hand-off netlist of ``route_s9`` (``make xcheck
+       NETLIST=...``) fails with 423 errors, every one a ``scan_out`` bit
+       unknown after reset, because the scan flops have no reset. Every
+       other control output is known after reset. It is not listed in
+       ``signoff/pending``, because whether ``scan_out`` counts as a
+       control output for this check is not settled.
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
@@ -59,7 +63,7 @@ one DMRS beat every fourth cycle, made after the trial placement.
      - run ``resets`` (no handshake from the first reset cycle on); the
        four-state run checks that both stream handshakes and the AXI4-Lite
        handshakes are low from the third edge of each reset (``make xcheck``
-       in ``make signoff`` on ``route_s8``)
+       in ``make signoff`` on ``route_s9``)
    * - DR-4
      - Chunk c+1's Doppler phasors were written while X(c) was still being
        equalized, so the end symbols of X(c) were rotated by the next chunk's
@@ -85,8 +89,8 @@ one DMRS beat every fourth cycle, made after the trial placement.
        flush north above the lane channel, and the arrangement holds for any
        core from 130 um tall.
      - floorplan check, in CI on the legalized global placement and in
-       ``make signoff`` on the final database of ``route_s8`` (10 of 10
-       items, 73.65 um between the estimate macros, no cell inside a halo)
+       ``make signoff`` on the final database of ``route_s9`` (10 of 10
+       items, 73.48 um between the estimate macros, no cell inside a halo)
    * - DR-7
      - With a long output stall at the end of a slot, the gates closed and
        froze the output register with tvalid high.
@@ -114,25 +118,25 @@ one DMRS beat every fourth cycle, made after the trial placement.
      - serious
      - The functional SDC gives ``s_axil_aclk`` the divider's delay range as
        source latency; the integration notes bound it.
-     - sign-off timing with the 35 to 110 ps range on ``route_s8``: hold at
-       FF +6.0 ps in every mode, setup at SS -12.7 ps on two endpoints, the
-       worst inside the weight engine, listed in ``signoff/pending``; the clock
-       check on ``route_s8`` puts the mean arrivals of the two trees 13.6 ps
-       apart at SS and 33.0 ps at FF against its bound of 37.5 ps. The
-       listing of every endpoint between the two clocks (``make
-       report-domains``, run ``domains_route_s8`` on ``route_s8``) has 42
-       endpoints on ``s_axil_aclk`` and 190 on ``clk``. Their worst hold at
-       FF is +10.3 ps (``u_axil/rdata_q[5]``) and +16.6 ps, and their worst
-       setup at SS +88.4 ps (from ``scan_in[3]``) and +180.9 ps.
+     - sign-off timing with the 35 to 110 ps range on ``route_s9``, with
+       hold at FF +4.1 ps in every mode and setup at SS +15.3 ps, the worst
+       inside the inversion engine. The clock check on ``route_s9`` puts the
+       mean arrivals of the two trees 14.4 ps apart at SS and 34.5 ps at FF
+       against its bound of 37.5 ps. The listing of every endpoint between
+       the two clocks (``make report-domains`` on ``route_s9``, record
+       Domain and layer reports of route_s9) has 42 endpoints on
+       ``s_axil_aclk`` and 190 on ``clk``. Their worst hold at FF is
+       +10.8 ps (``u_axil/rdata_q[9]``) and +13.9 ps, and their worst setup
+       at SS +107.3 ps (from ``scan_in[3]``) and +223.4 ps.
    * - DR-10
      - One-beat-a-cycle estimation needs about 74 real multipliers, which
        alone exceed the 5,000 um2 of cells first assumed.
      - serious
      - The core is derived from the first synthesis by module.
      - synthesis by module in the specification, section Size and LANES
-       (runs ``ci_trial`` and ``place_s3``); 142,593 placed cells in
-       ``route_s8`` against the planned 55,000, which the same section
-       explains
+       (runs ``ci_trial`` and ``place_s3``); 138,908 placed cells in
+       ``route_s9``, fill and taps left out, against the planned 55,000,
+       which the same section explains
    * - DR-11
      - USER on a gated clock could not be loaded while idle.
      - minor
@@ -153,19 +157,19 @@ one DMRS beat every fourth cycle, made after the trial placement.
        vertically.
      - minor
      - The plan names M6.
-     - ``make report-layers`` on ``route_s8`` (run ``layers_route_s8``):
-       the write-data and address nets of EST_A and EST_B lie over EST_A's
-       interior for 748.4 um on M6, 67.2 um on M5 and none on M7. Another
-       193.4 um of M5 and 56.1 um of M7 run inside the 1 um band along its
-       pin edge, where they reach the M4 pins.
+     - ``make report-layers`` on ``route_s9`` (record Domain and layer
+       reports of route_s9). The write-data and address nets of EST_A and
+       EST_B lie over EST_A's interior for 1,006.8 um on M6, 91.2 um on M5
+       and none on M7. Another 57.8 um of M5 and 16.1 um of M7 run within
+       the 1 um band inside its edges.
    * - DR-14
      - ``cells = 110000`` in the limits admits 165,000 synthesized cells.
      - minor
      - Not adopted: the limit is a ceiling of twice the estimate. The
        55,000-cell target is held by the placed-cell figure and the ``LANES``
        choice.
-     - 135,709 synthesized cells, the sign-off size check passed, and
-       142,593 placed cells (``route_s8``)
+     - 134,786 synthesized cells, the sign-off size check passed, and
+       138,908 placed cells, fill and taps left out (``route_s9``)
    * - R2-1
      - The residual covariance was never scaled to the noise covariance, so
        with taps 0.4, 0.2, 0.1 and s = 100 the gain came out 0.90 in place of
@@ -213,6 +217,6 @@ one DMRS beat every fourth cycle, made after the trial placement.
        starts in its symbol B and still has about 4,200 cycles before X(c + 1)
        needs its weights, against 3,200 for its ten PRBs.
      - flow synthesis of run ``place_s3`` (143,726 cells) and of
-       ``route_s8`` (135,709 cells, sign-off size check passed); run
+       ``route_s9`` (134,786 cells, sign-off size check passed); run
        ``workload`` (``FIGURE chunk_cycles`` 3,856, sign-off of
-       ``route_s8``)
+       ``route_s9``)

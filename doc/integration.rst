@@ -10,11 +10,15 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The hand-off views come from layout run ``route_s8`` (RTL of commit 6491796,
-ECO stage of commit c19d7db), which is the best routed database. That run is
-not signed off, and the section Open items lists what it misses. Every
-measured figure below names the run that made it. Constraint values are
-those of the constraint files and are not measurements.
+The hand-off views come from layout run ``route_s9``, the best routed
+database. It laid out the RTL of commit 6491796 with synthesis at commit
+922a15c and the stages to detailed routing at 57f29bb. Its ECO stage ran at
+5c9aaa3, a repair round followed by a new route of every net on the kept
+guides, with the threshold-flavour swaps of fc85138. The whole sign-off of
+that run ends in SIGNOFF PASS, but the design is not signed off, because
+some of the project's own checks still miss. The section Open items lists
+them. Every measured figure below names the run that made it. Constraint
+values are those of the constraint files and are not measurements.
 
 Clocks
 ------
@@ -57,30 +61,30 @@ measured as the difference of the arrivals at the two pins.
 
 Inside the block the ``s_axil_aclk`` tree is built so that its mean arrival,
 plus the middle of the window (72.5 ps), equals the mean arrival of ``clk``.
-The project's clock check measured the trees of ``route_s8`` on the extracted
+The project's clock check measured the trees of ``route_s9`` on the extracted
 wires, from each clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run ``route_s8``)
+   * - Figure (run ``route_s9``)
      - Corner
      - ``clk``
      - ``s_axil_aclk``
    * - insertion, min / mean / max
      - SS
-     - 349.9 / 379.0 / 452.3 ps
-     - 317.4 / 320.1 / 322.6 ps
+     - 351.0 / 377.0 / 426.3 ps
+     - 316.5 / 318.9 / 321.4 ps
    * - insertion, min / mean / max
      - FF
-     - 206.3 / 226.7 / 291.8 ps
-     - 185.4 / 187.2 / 189.1 ps
+     - 206.9 / 224.4 / 265.0 ps
+     - 184.6 / 186.3 / 188.1 ps
 
 With 72.5 ps of source latency added, the mean arrival of ``s_axil_aclk``
-lies 13.6 ps after that of ``clk`` at SS and 33.0 ps after it at FF, inside
+lies 14.4 ps after that of ``clk`` at SS and 34.5 ps after it at FF, inside
 the check's bound of 37.5 ps, half the width of the window (run
-``route_s8``).
+``route_s9``).
 
 The clock gating of the block is its own. Four root clock gates stop the
 estimation units, the inversion engine, the weight engine and the equalizer
@@ -140,9 +144,10 @@ Each input and output delay below is the share of the cycle that lies
 outside the block. The block uses the rest, less the uncertainty. Every
 budget counts from the mean clock arrival at the block's registers of its
 clock, and not from the clock pin, and the constraints name the register
-nearest that mean as the reference pin. For ``clk`` that mean lies 379.0 ps
-after the pin at SS and 226.7 ps at FF (run ``route_s8``). A neighbour whose registers are clocked with the
-same insertion delay sees the budgets as written. Every input is driven by a
+nearest that mean as the reference pin. For ``clk`` that mean lies 377.0 ps
+after the pin at SS and 224.4 ps at FF (run ``route_s9``). A neighbour whose
+registers are clocked with the same insertion delay sees the budgets as
+written. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in the constraints.
 
 .. list-table::
@@ -197,7 +202,7 @@ end of a west or east segment and the west end of a north or south segment.
 Pin shapes are 0.204 by 0.024 um on M4 on the west and east edges, and 0.024
 by 0.204 um on M5 on the north and south edges. The segments follow from the
 macro positions of the floorplan (``flow/plan.tcl``, ``flow/pins.tcl``). The
-LEF view gives every pin's exact place. The floorplan check of ``route_s8``
+LEF view gives every pin's exact place. The floorplan check of ``route_s9``
 found all 327 ports on their edges and none above M7.
 
 .. list-table::
@@ -298,7 +303,7 @@ the M5 straps pass over them and meet those pins (``flow/pdn.tcl``).
      - 21.6
      - 5.4
 
-The SoC grid connects to the M9 stripes. The sign-off of ``route_s8`` fed
+The SoC grid connects to the M9 stripes. The sign-off of ``route_s9`` fed
 each net over its 11 pin shapes on M9 as ideal sources, which is how the
 block's own drop below was measured.
 
@@ -320,15 +325,18 @@ to the SoC's grid up to the block's pins.
    * - limit per rail, SoC and block together
      - 3%, 21 mV
      - specification
-   * - the block's static drop, ideal supplies at its M9 pins
-     - 1.68%, 11.79 mV
-     - ``route_s8``
-   * - left to the SoC grid for each copy, up to the block's pins
-     - 1.32%, 9.2 mV
-     - ``route_s8``
+   * - the block's static drop on VDD, ideal supplies at its M9 pins
+     - 1.68%, 11.74 mV
+     - ``route_s9``
+   * - the block's static drop on VSS, ideal supplies at its M9 pins
+     - 1.27%, 8.86 mV
+     - ``route_s9``
+   * - left to the SoC grid for each copy on VDD, up to the block's pins
+     - 1.32%, 9.3 mV
+     - ``route_s9``
    * - power behind the drop, workload at TT
-     - 104.2 mW, 73.7 mW of it in standard cells
-     - ``route_s8``
+     - 103.0 mW, 72.5 mW of it in standard cells
+     - ``route_s9``
 
 The drop is an estimate, because the SRAM power in it rests on the macros'
 typical Liberty and on the specification's assumption of 2.5 mW for each
@@ -337,7 +345,7 @@ typical Liberty and on the specification's assumption of 2.5 mW for each
 Outline and keep-out
 --------------------
 
-The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s8``), with the
+The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s9``), with the
 core inset 2.16 um on each side. That ring holds no cells, and the ports
 stand on its outer edge. The LEF view obstructs M1 to M7 over the whole
 outline, so the SoC cannot route across the block on those layers and
@@ -361,8 +369,8 @@ latch on ``s_axil_aclk`` that is transparent while that clock is low, so the
 shift from ``s_axil_aclk`` into ``clk`` flops gets half a cycle of hold
 margin (``flow/stitch.tcl``). The script puts them on chain 3 when their mean
 position lies west of the median ``clk`` flop, as the floorplan's west band
-places the AXI4-Lite slave, and on chain 7 otherwise. Which chain it is in
-``route_s8`` was not read from the database for this document.
+places the AXI4-Lite slave, and on chain 7 otherwise. In ``route_s9`` they
+are on chain 3, the one chain whose trace holds the lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -407,17 +415,17 @@ of ``s_axil_aclk`` behind ``clk``, so the SoC must bring the tester clock to
      - Value
      - Run
    * - scan flops on the chains
-     - 17,703 of 17,703
-     - ``route_s8``
+     - 17,542 of 17,542
+     - ``route_s9``
    * - chain lengths, chains 0 to 7
-     - 2,213 each for chains 0 to 6, 2,212 for chain 7
-     - ``route_s8``
+     - 2,193 each for chains 0 to 5, 2,192 for chains 6 and 7
+     - ``route_s9``
    * - lockup latches
-     - 1
-     - ``route_s8``
+     - 1, on chain 3
+     - ``route_s9``
    * - shift simulation of the hand-off netlist in Icarus
-     - passed, 4,682 shift cycles through every chain
-     - ``route_s8``
+     - passed, 4,642 shift cycles through every chain
+     - ``route_s9``
 
 ASAP7 scan flops have an inverted output only, and each flop shifts in the
 inverted output of the one before it. The data therefore inverts at every
@@ -430,10 +438,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into ``build/views``,
-each in an OpenROAD session of its own (``scripts/write_view.tcl``). They are
-not kept in the repository. The views of ``route_s8`` were written again
-from its final database after the fixes recorded in
-``runs/views_route_s8.rst``, and ``make check-views`` passes on them.
+each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
+and the three Liberty views of ``route_s9`` are also kept in ``views/``, and
+the sign-off's ``rebuilt`` group compares the views of every ``make signoff``
+with them (4 of 4 items passed on ``route_s9``). The other files stay in the
+build. ``make check-views`` compares the views with the final database and
+with the sign-off's port timing, and it passed on the views of ``route_s9``
+with 1,919 items, 397 of them not compared.
 
 .. list-table::
    :header-rows: 1
@@ -486,15 +497,16 @@ The timing views carry these caveats:
   constraints' derates aside, so its arcs and constraints rest on nominal
   delays, and a derate that the SoC sets scales the block's delay arcs but
   not its setup and hold constraints. At SS this alone makes the input
-  constraints 42 to 59 ps optimistic against the sign-off (``route_s8``).
+  constraints 42.5 to 58.9 ps optimistic against the sign-off (views check
+  of ``route_s9``).
   The SoC must add that margin to the paths into the block.
 - A model has one clock-to-output arc per output, with the latest arrival,
   and a timer uses that arc for hold as well. The hold check of a path from
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
-- The hold margin of the block is small. Its worst hold slack is +6.0 ps at
-  FF in every mode (``route_s8``), closed with 8 ps of hold uncertainty and
-  the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
+- The hold margin of the block is small. Its worst hold slack is +4.1 ps at
+  FF in every mode (``route_s9``), on a path into the write data of EST_B,
+  closed with 8 ps of hold uncertainty and the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
   on the paths to and from the block's ports. Whether the models fold the
   block's uncertainty into their arcs was not checked.
 - The SDC view holds the functional mode only, with ``scan_mode`` and
@@ -521,18 +533,18 @@ constant, and are listed with no clock and an arrival of ``inf``.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - ``s_axis_re_tready`` at 5 fF, run ``route_s8``
+   * - ``s_axis_re_tready`` at 5 fF, run ``route_s9``
      - SS
      - TT
      - FF
    * - Liberty arc, latest arrival
-     - 724.1 ps
-     - 544.2 ps
-     - 440.1 ps
-   * - earliest arrival, from the table
-     - 477.3 ps
-     - 351.3 ps
-     - 279.5 ps
+     - 638.2 ps
+     - 487.5 ps
+     - 399.6 ps
+   * - earliest arrival, from the table, with the arc's load term at 5 fF
+     - 500.0 ps
+     - 370.5 ps
+     - 296.7 ps
 
 Placement script
 ~~~~~~~~~~~~~~~~
@@ -541,50 +553,55 @@ Placement script
 each of the six SRAM macros and for each datapath register that the flow
 placed in a bit-ordered column, at its place in the final database. It is
 read in an OpenROAD session of the block's netlist to rebuild the macro and
-column placement without the flow. In ``route_s8`` the 4,869 column registers
+column placement without the flow. In ``route_s9`` the 4,869 column registers
 lie 0.000 um from their scripted sites (project's site check).
 
 Open items
 ----------
 
-The design is not signed off. The sign-off of ``route_s8`` ended in SIGNOFF
-FAIL, and each remaining miss stands in ``signoff/pending`` with its figure
-and cause. The misses and their effect at the SoC are these:
+The whole sign-off of ``route_s9`` ended in SIGNOFF PASS, with 29 groups
+passed and the groups frozen, antenna, levels, faults and record not
+applicable. An earlier whole run on the same database had failed only on
+five rows of ``signoff/pending`` under which nothing failed any more (setup,
+slew, the proof against the RTL, port skew and clock slew), and the second
+run followed their removal. The design is still not signed off, because the
+project's clock and floating-point checks miss, and release 1.0 has not been
+made. The open items and their effect at the SoC are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 24 50 26
 
    * - Item
-     - Figure, run ``route_s8``
+     - Figure
      - Effect at the SoC
-   * - setup at SS
-     - -12.7 ps on 2 of 36,198 endpoints, worst in the weight engine
-     - the block misses its clock at SS by that much
-   * - slew of one data pin
-     - 330.1 ps at SS against 320 ps, the SE pin of a root clock gate on the
-       net of ``scan_mode``
-     - static in functional use, since ``scan_mode`` is held at 0
-   * - port register skew
-     - the core reset synchronizer's flop ``stage[1]`` 48.8 ps from the mean
-       of the port registers at SS, against 45.2 ps
-     - the flop gates ``s_axis_re_tready`` and ``m_axis_eq_tvalid``, which
-       it launches 48.8 ps after the mean that their budgets count from
-   * - clock pin slew at TT
-     - 2 of 17,708 clock pins over 60 ps, worst 113.8 ps
-     - none at the ports
    * - clock skew, project's check
-     - ``clk`` path skew at SS 99.0 ps for setup and -122.0 ps for hold,
-       against 45.2 ps
-     - none at the ports beyond the figures above
-   * - final netlist against the RTL
-     - 1,113 of 17,671 registers and ``s_axil_awready`` not proved by name
-     - the final netlist passes the sign-off's equivalence check against the
-       synthesized netlist but is not proved against the RTL
+     - ``clk`` path skew at SS 68.1 ps for setup and -83.9 ps for hold, at
+       FF 52.7 and -56.9 ps, against 45.2 ps (``route_s9``)
+     - none at the ports. The sign-off's port register skew (28.5 ps
+       against 45.2 ps) and clock pin slew (27.7 ps at TT against 60 ps)
+       pass, and timing closes with this skew.
    * - floating-point accuracy
      - 0.275 dB of SINR lost against 0.25 dB in the model's extremes run
+       (float check on commit b36aaf3)
      - a property of the arithmetic, not of the layout
+   * - four-state reset check on the hand-off netlist
+     - 423 errors, every one a ``scan_out`` bit unknown after reset, since
+       the scan flops have no reset. Every other control output is known.
+       The same check on the RTL, a step of ``make signoff``, passed on
+       ``route_s9``.
+     - ``scan_out`` is unknown after reset in a four-state simulation of
+       the SoC. Whether ``scan_out`` counts as a control output for this
+       check is not settled.
 
-Synthesis has since changed to keep every register of the RTL under its own
-name, and that netlist has not been laid out. A later layout run will
-replace the views and the figures above.
+The passing sign-off of ``route_s9`` also has these limits:
+
+- The final netlist is proved against the RTL only with ``scan_en`` at 0,
+  and ``scan_out`` is not compared. Of 53,680 compare points, 5 registers
+  (4 in the sequence generator, 1 in the weight engine) rest on 20,000
+  random cycles and not on a proof.
+- The DRC deck ran on 100 of the die's 500 windows. Its 41,223 markers lie
+  in 17 rules that stock blocks break too, and were not judged.
+- One control mutant in the weight engine survives.
+- Power, the IR drop and every path at an SRAM pin rest on the macros'
+  typical views and are estimates.
