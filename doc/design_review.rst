@@ -50,9 +50,9 @@ one DMRS beat every fourth cycle, made after the trial placement.
        four-state run on the hand-off netlist of ``route_s9`` (``make xcheck
        NETLIST=...``) fails with 423 errors, every one a ``scan_out`` bit
        unknown after reset, because the scan flops have no reset. Every
-       other control output is known after reset. It is not listed in
-       ``signoff/pending``, because whether ``scan_out`` counts as a
-       control output for this check is not settled.
+       other control output is known after reset. The miss is listed in
+       ``signoff/pending``, since whether ``scan_out`` counts as a control
+       output for this check is not settled.
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
