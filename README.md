@@ -27,7 +27,7 @@ Figures of the routed design come from run `route_s9` and its whole sign-off (`r
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | +15.3 ps (sign-off, worst over the three modes, extracted); -23.1 ps before the ECO stage | `route_s9` | fc85138 |
-| hold at FF | WNS >= 0 | +4.1 ps (sign-off, worst over the three modes); 205 hold buffers from the ECO stage | `route_s9` | fc85138 |
+| hold at FF | WNS >= 0 | +4.1 ps (sign-off, worst over the three modes, on a write-data pin of the EST_B SRAM, whose timing view is typical only); 205 hold buffers from the ECO stage | `route_s9` | fc85138 |
 | scan shift, eight chains | 100 MHz | 8 chains of 2,192 or 2,193 flops and one lockup latch, traced on the final database; the shift simulation on the hand-off netlist passed (4,642 shift cycles in Icarus, 2,363 s) | `route_s9` | fc85138 |
 | synthesized cells | at most 165,000 (1.5 x 110,000) | 134,786; sign-off size check passed | `route_s9` | 922a15c |
 | placed standard cells | about 55,000 | 138,908 (fill and taps left out); sign-off power 103.0 mW on the workload at TT, 72.5 mW of it in standard cells | `route_s9` | fc85138 |
@@ -55,7 +55,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/che
 - The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
-- `make xcheck NETLIST=...` on the hand-off netlist of `route_s9` fails with 423 errors, all of them `scan_out` bits unknown after reset, because the scan flops have no reset; every other control output is known. The four-state check of `make signoff` runs on the RTL only, where it passes; whether `scan_out` counts as a control output for this check is not settled.
+- `make xcheck NETLIST=...` on the hand-off netlist of `route_s9` fails with 423 errors, all of them `scan_out` bits unknown after reset, because the scan flops have no reset; every other control output is known. The four-state check of `make signoff` runs on the RTL only, where it passes; whether `scan_out` counts as a control output for this check is not settled, and the miss is listed in `signoff/pending`.
 - One control mutant survives (the weight engine's final-write condition, which moves `wgt_done` by up to two cycles before data that the equalizer reads much later, so no output can show it).
 
 ## Repository
