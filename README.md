@@ -48,7 +48,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/che
 
 ## Open
 
-- The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers that the tree builder put before it, the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
+- The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers (`u_gate_inv/delaybuf_0_clk` and `delaybuf_1_clk`), the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`. It needs more precision in the inversion engine, an RTL change.
 - Release 1.0 is not made. The release run from a clean checkout takes every stage, with detailed routing twice (2:12 in the route stage and 1:44 in the ECO stage's full reroute), which is longer than one working session here.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
