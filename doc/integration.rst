@@ -505,10 +505,12 @@ The timing views carry these caveats:
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
 - The hold margin of the block is small. Its worst hold slack is +4.1 ps at
-  FF in every mode (``route_s9``), on a path into the write data of EST_B,
-  closed with 8 ps of hold uncertainty and the 0 ps minimum delays above. The SoC must keep its own hold uncertainty
-  on the paths to and from the block's ports. Whether the models fold the
-  block's uncertainty into their arcs was not checked.
+  FF in every mode (``route_s9``), closed with 8 ps of hold uncertainty and
+  the 0 ps minimum delays above. That path ends at the write data of EST_B,
+  whose timing view is typical only, so the figure is an estimate. The SoC
+  must keep its own hold uncertainty on the paths to and from the block's
+  ports. Whether the models fold the block's uncertainty into their arcs
+  was not checked.
 - The SDC view holds the functional mode only, with ``scan_mode`` and
   ``scan_en`` at 0. The test modes are in ``constraints/shift.sdc`` and
   ``constraints/capture.sdc``.
