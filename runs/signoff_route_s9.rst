@@ -124,3 +124,17 @@ not judged. The rtl proof compares with scan_en at 0, leaves the scan
 outputs out, and rests 5 of 53,680 compare points on random cycles. The
 project's clock check, which the sign-off does not make, still fails on skew
 inside the clk tree (``runs/checks.csv``).
+
+Release bars
+------------
+
+``signoff run signoff/ceq.toml --release`` then ran on the same database
+and views at commit 4b4290d (10:36 to 11:13 UTC, on its own output folder,
+without ``--record``). It ended in SIGNOFF PASS with 30 groups passed, the
+record group among them (18 of 18 figures within 2% of ``runs/signoff.csv``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ceq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+That run was not the release run of a clean checkout: the database is the
+one that ``route_s9`` built across the stages named in ``runs/route_s9.rst``.

@@ -22,7 +22,7 @@ The RTL is frozen at commit 6491796 (`rtl/`, with the macro models in `sim/` and
 
 ## Targets and results
 
-Figures of the routed design come from run `route_s9` and its whole sign-off (`runs/route_s9.rst`, `runs/signoff_route_s9.rst`, `runs/signoff.csv`, `runs/checks.csv`). That run laid out the frozen RTL from synthesis (922a15c) through detailed routing (57f29bb); its ECO stage (5c9aaa3) repaired the routed database, routed every net again, and swapped threshold flavours (fc85138). The first whole sign-off on its final database failed only on five pending rows that no longer covered a miss; with those rows removed, the second whole run ended in SIGNOFF PASS.
+Figures of the routed design come from run `route_s9` and its whole sign-off (`runs/route_s9.rst`, `runs/signoff_route_s9.rst`, `runs/signoff.csv`, `runs/checks.csv`). That run laid out the frozen RTL from synthesis (922a15c) through detailed routing (57f29bb); its ECO stage (5c9aaa3) repaired the routed database, routed every net again, and swapped threshold flavours (fc85138). The first whole sign-off on its final database failed only on five pending rows that no longer covered a miss; with those rows removed, the second whole run ended in SIGNOFF PASS. `signoff run --release` on the same database and views also ended in SIGNOFF PASS (30 groups, the record group among them), but it was not the clean-checkout release run.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
