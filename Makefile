@@ -15,6 +15,12 @@ ECO_PORT_FANOUT_BUFFER ?= BUFx12f_ASAP7_75t_L
 # all: the router routes every net again on the kept guides (changed: only the
 # nets of changed cells, which stopped twice with DRT-1231 in route_s9)
 ECO_ROUTE ?= all
+# With ECO_ROUTE = all, no wire of the route stage reaches the final database:
+# its detailed routing only gives the ECO stage's extraction its wires, so it
+# stops after its first pass (41,838 violations and 32:58 of 2:12:29 in
+# route_s9). With only the changed nets rerouted, it routes to the end.
+ROUTE_DRT_PASSES ?= $(if $(filter all,$(ECO_ROUTE)),1,64)
+ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(ROUTE_DRT_PASSES)
 # bounds on the flavour swaps that follow it (flow/eco_swap.tcl)
 ECO_MAX_SWAPS ?= 5000
 ECO_MAX_MINUTES ?= 20
@@ -73,7 +79,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stage_hash,$(STAMPS)/place.hash $(CTS_INPUTS))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call stage_hash,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
+	$(call stage_hash,$(STAMPS)/cts.hash $(ROUTE_INPUTS),'$(ROUTE_SETTINGS)')
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stage_hash,$(STAMPS)/route.hash $(ECO_INPUTS),'$(ECO_SETTINGS)')
@@ -105,7 +111,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
-	$(call orfs_cores,$(ROUTE_CORES)) do-5_2_route
+	$(call orfs_cores,$(ROUTE_CORES)) do-5_2_route $(ROUTE_SETTINGS)
 	$(ORFS) do-5_3_fillcell
 	touch $@
 
