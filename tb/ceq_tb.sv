@@ -31,6 +31,11 @@ module ceq_tb;
     localparam int STEADY_FIRST_CHUNK = 2;
     localparam int STEADY_MIN_INTERVALS = 8;
     localparam int LONG_STALL_CYCLES = 10000;
+    localparam int FINAL_WRITE_SLOT = 1;
+    localparam int ARM_TO_STREAM = 64;
+    // cycles by which the withheld beat leads the first output beat of X(N-1), measured on the RTL,
+    // that put its weight read in the first cycle of the final weight write request
+    localparam int FINAL_WRITE_LEAD = 23;
     localparam int AXIL_TIMEOUT = 4000;
     localparam int PROGRESS_TIMEOUT = 30000;
     localparam int MAX_ERRORS = 20;
@@ -371,6 +376,8 @@ module ceq_tb;
     logic [1:0] beat_flip[int];
     longint slot_arm_cycle[int];
     bit slot_started[int];
+    int withheld_beat = -1;
+    longint withheld_until = 0;
 
     function automatic in_beat_t driven_beat(int index);
         in_beat_t beat = in_beats[index];
@@ -388,7 +395,7 @@ module ceq_tb;
         in_beat_t beat;
 
         while (index < first + count && !stream_abort) begin
-            if (!offered && !random_percent(in_gap_percent)) begin
+            if (!offered && !(index == withheld_beat && cycle < withheld_until) && !random_percent(in_gap_percent)) begin
                 beat = driven_beat(index);
                 s_axis_re_tdata = beat.data;
                 s_axis_re_tlast = beat.last;
@@ -440,6 +447,8 @@ module ceq_tb;
     int out_end = 0;
     bit expect_quiet = 1'b0;
     longint chunk_done_cycle[int];
+    int watched_beat = -1;
+    longint watched_cycle = -1;
 
     initial begin
         forever begin
@@ -466,6 +475,8 @@ module ceq_tb;
             fail($sformatf("unexpected output beat %0d: tlast %0b tdata %016h", out_index, actual[64], actual[63:0]));
         end else begin
             beats_checked++;
+            if (out_index == watched_beat)
+                watched_cycle = cycle;
             if (actual !== out_beats[out_index]) begin
                 beat_errors++;
                 if (beat_errors <= MAX_BEAT_ERRORS)
@@ -1102,6 +1113,72 @@ module ceq_tb;
         check_user_table();
     endtask
 
+    // one slot from a core reset, streamed a fixed time after its SLOT write so that every pass
+    // runs the same schedule, with the last beat of X(N-2) held until release_offset if that is not negative
+    task automatic final_write_pass(input int slot, input longint release_offset, output longint first_offset);
+        int last_unit = slot_unit_first[slot] + slot_chunks[slot];
+        longint start;
+
+        reset_pulse(1'b1, 1'b0);
+        wait_core_ready();
+        clear_slot_marks();
+        // the blocks of earlier slots too, for LOAD and the table entries that the slot keeps from them
+        for (int block = 0; block < slot_block_last[slot]; block++)
+            apply_block(block, 1'b0, slot);
+        apply_block(slot_block_last[slot], 1'b1, slot);
+        start = slot_arm_cycle[slot] + ARM_TO_STREAM;
+        if (cycle >= start)
+            fail($sformatf("slot %0d configured %0d cycles after its SLOT write", slot, cycle - slot_arm_cycle[slot]));
+
+        out_index = slot_out_first[slot];
+        out_end = slot_out_first[slot] + slot_out_count[slot];
+        watched_beat = out_end - unit_count[last_unit];
+        watched_cycle = -1;
+        withheld_beat = (release_offset < 0) ? -1 : unit_first[last_unit] - 1;
+        withheld_until = start + release_offset;
+        while (cycle < start)
+            @(negedge clk);
+        for (int unit = slot_unit_first[slot]; unit <= last_unit; unit++)
+            drive_beats(unit_first[unit], unit_count[unit], slot);
+        withheld_beat = -1;
+        wait (out_index >= out_end);
+        watched_beat = -1;
+        repeat (300) @(posedge clk);
+        check_end(slot_chunks[slot], 1);
+        if (watched_cycle < 0)
+            fail($sformatf("first beat of X(N-1) of slot %0d not seen", slot));
+        first_offset = watched_cycle - start;
+    endtask
+
+    task automatic test_b2b();
+        longint undisturbed;
+        longint refused;
+        longint read_after;
+
+        test_stream("b2b", 0, 5);
+
+        // the last beat of X(N-2) is held so that its weight read meets the final weight write of
+        // X(N-1), which must then wait a cycle, and X(N-1) with it; a read one cycle later delays nothing
+        if (slot_chunks[FINAL_WRITE_SLOT] < 2)
+            fail($sformatf("slot %0d has %0d chunks, too few for the final write check", FINAL_WRITE_SLOT,
+                           slot_chunks[FINAL_WRITE_SLOT]));
+        in_gap_percent = 0;
+        out_stall_percent = 0;
+        axil_jitter = 1'b0;
+        final_write_pass(FINAL_WRITE_SLOT, -1, undisturbed);
+        final_write_pass(FINAL_WRITE_SLOT, undisturbed - FINAL_WRITE_LEAD, refused);
+        final_write_pass(FINAL_WRITE_SLOT, undisturbed - FINAL_WRITE_LEAD + 1, read_after);
+        axil_jitter = 1'b1;
+        $display("first beat of X(N-1) %0d cycles after the stream start, %0d with the final weight write refused, %0d with the read a cycle later",
+                 undisturbed, refused, read_after);
+        if (refused != undisturbed + 1)
+            fail($sformatf("X(N-1) %0d cycles late with its final weight write refused, expected 1",
+                           refused - undisturbed));
+        if (read_after != undisturbed)
+            fail($sformatf("X(N-1) %0d cycles late with the weight read a cycle after the final write, expected 0",
+                           read_after - undisturbed));
+    endtask
+
     task automatic test_backpressure();
         int last = 0;
         int held_from = 0;
@@ -1519,7 +1596,7 @@ module ceq_tb;
             "small": test_stream("small", 15, 20);
             "many": test_stream("many", 5, 10);
             "empty": test_stream("empty", 10, 30);
-            "b2b": test_stream("b2b", 0, 5);
+            "b2b": test_b2b();
             "backpressure": test_backpressure();
             "framing": test_framing();
             "extremes": test_stream("extremes", 10, 10);
