@@ -2417,7 +2417,12 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
    * - b2b
      - b2b
      - four slots back to back, each table written during the previous
-       slot, every write OKAY.
+       slot, every write OKAY. Then slot 1 three more times, each from a
+       core reset with no gaps or stalls. In the second pass the last beat
+       of X(1) is held back so that its weight read meets the final weight
+       write of X(2), and X(2) must leave exactly one cycle later than in
+       the first. In the third the beat comes one cycle later still, and
+       X(2) must leave on time.
    * - backpressure
      - doppler
      - 30% input gaps, 40% output stalls, a 10,000-cycle output stall at the
@@ -2437,9 +2442,10 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
      - frequency offset changing sign from chunk to chunk, including D(0),
        D(1), X(0).
 
-The bench cannot see the 320-cycle program, the memory priorities or the
-collision count. The inversion engine asserts that every PRB ends exactly
-320 cycles after its start. Four-state simulation (Icarus) checks that no
+The bench cannot see the 320-cycle program or the collision count, and it
+sees the memory priorities only in the delay of X(2) in run b2b. The
+inversion engine asserts that every PRB ends exactly 320 cycles after its
+start. Four-state simulation (Icarus) checks that no
 control output is unknown after reset, and random starting states are left
 to the gate-level runs of sign-off. The
 project's own scripts measure utilization, aspect ratio, pin sides, the SLVT
