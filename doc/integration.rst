@@ -604,6 +604,8 @@ The passing sign-off of ``route_s9`` also has these limits:
   random cycles and not on a proof.
 - The DRC deck ran on 100 of the die's 500 windows. Its 41,223 markers lie
   in 17 rules that stock blocks break too, and were not judged.
-- One control mutant in the weight engine survives.
+- One control mutant in the weight engine survived. Run ``b2b`` of the
+  bench has caught it since, in a run of the bench and mutant groups alone,
+  not in a whole sign-off.
 - Power, the IR drop and every path at an SRAM pin rest on the macros'
   typical views and are estimates.

@@ -56,7 +56,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/che
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
 - `make xcheck NETLIST=...` on the hand-off netlist of `route_s9` fails with 423 errors, all of them `scan_out` bits unknown after reset, because the scan flops have no reset; every other control output is known. The four-state check of `make signoff` runs on the RTL only, where it passes; whether `scan_out` counts as a control output for this check is not settled, and the miss is listed in `signoff/pending`.
-- One control mutant survives (the weight engine's final-write condition, which moves `wgt_done` by up to two cycles before data that the equalizer reads much later, so no output can show it).
+- The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off and its gate-level runs have not been repeated with the new bench.
 
 ## Repository
 
