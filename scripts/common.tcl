@@ -1,6 +1,5 @@
-# Procs shared by the checks and reports on the final database. Each script
-# defines its own fail before it sources this file.
-
+# inputs
+# fail comes from the script that sources this file, which prints its own check name.
 proc need_files {variables {test exists}} {
     foreach variable $variables {
         if {![info exists ::env($variable)] || ![file $test $::env($variable)]} {
