@@ -32,13 +32,19 @@ module ceq_xcheck;
         clk = 1'b0;
     end
 
-    // every output port except the two data buses
-    wire [19:0] control = {s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
-                           s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid, scan_out};
+    // every output port except the two data buses and scan_out
+    // scan_out is not a control output, since in func mode it shows the last data register of each chain, which has no reset.
+    wire [11:0] control = {s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
+                           s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid};
 
     integer failures = 0;
     integer checked_cycles = 0;
     reg     check_known = 1'b0;
+
+    // scan_out, reported only
+    integer scan_unknown_bits = 0;
+    integer scan_unknown_cycles = 0;
+    integer i;
 
     task fail;
         input [8*64-1:0] message;
@@ -56,10 +62,16 @@ module ceq_xcheck;
             if (^control === 1'bx) begin
                 fail("control output unknown");
                 if (failures <= 10)
-                    $display("  tready %b tvalid %b tlast %b awready %b wready %b bresp %b bvalid %b arready %b rresp %b rvalid %b scan_out %b",
+                    $display("  tready %b tvalid %b tlast %b awready %b wready %b bresp %b bvalid %b arready %b rresp %b rvalid %b",
                              s_axis_re_tready, m_axis_eq_tvalid, m_axis_eq_tlast, s_axil_awready, s_axil_wready,
-                             s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid, scan_out);
+                             s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid);
             end
+            if (checked_cycles == 1)
+                for (i = 0; i < 8; i = i + 1)
+                    if (scan_out[i] !== 1'b0 && scan_out[i] !== 1'b1)
+                        scan_unknown_bits = scan_unknown_bits + 1;
+            if (^scan_out === 1'bx)
+                scan_unknown_cycles = scan_unknown_cycles + 1;
         end
     end
 
@@ -155,6 +167,8 @@ module ceq_xcheck;
             fail("STATUS not idle after the reset");
         repeat (IDLE_CYCLES) @(posedge clk);
 
+        $display("XCHECK INFO: scan_out %0d of 8 bits unknown after reset, unknown in %0d of %0d cycles, not checked",
+                 scan_unknown_bits, scan_unknown_cycles, checked_cycles);
         if (failures != 0)
             $fatal(1, "XCHECK FAIL: %0d errors", failures);
         $display("XCHECK PASS: %0d cycles after reset, no control output unknown", checked_cycles);
