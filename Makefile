@@ -311,8 +311,9 @@ $(call step,clock): $(call step,views)
 $(call step,power): $(call step,signoff)
 	$(call signoff_step,power,$(MAKE) --no-print-directory check-power CHECK_SPEF=$(VIEWS)/ceq.spef)
 
-$(call step,xcheck):
-	$(call signoff_step,xcheck,$(call optional_target,xcheck))
+# The netlist run goes ahead when the RTL run fails, and the step fails when either does.
+$(call step,xcheck): $(call step,views)
+	$(call signoff_step,xcheck,status=0; $(call optional_target,xcheck) || status=1; $(MAKE) --no-print-directory xcheck NETLIST=$(VIEWS)/ceq.v || status=1; test $$status = 0)
 
 $(call step,scan-shift): $(call step,views)
 	$(call signoff_step,scan-shift,$(call optional_target,scan-shift))
