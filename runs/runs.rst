@@ -389,6 +389,16 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - see ``runs/reports_route_s9.rst``
+   * - ``xcheck_s9``
+     - 665de0e on the hand-off netlist of ``route_s9``
+     - ``scripts/xcheck.sh`` on the RTL and on the hand-off netlist, ``scan_out`` out of the control set: XCHECK PASS on both, 423 cycles after reset
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan_out`` 8 of 8 bits unknown after reset on the netlist, reported only; 423 errors before, all on ``scan_out``
    * - ``power_figures``
      - c36d5d3 (database of 475004f)
      - ``make check-power`` on ``route_s7``, full load from the sign-off's report
@@ -411,7 +421,7 @@ from sign-off. Blank cells were not measured in that run.
      - ``chunk_cycles`` 3,384
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9`` and ``reports_route_s9`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9`` and ``xcheck_s9`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_routed.png`` is from ``route_s9`` and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
