@@ -48,11 +48,13 @@ one DMRS beat every fourth cycle, made after the trial placement.
        run on the synthesized and final netlists from three random starts
        and from all ones (sign-off gatesim group, ``route_s9``). The
        four-state run on the hand-off netlist of ``route_s9`` (``make xcheck
-       NETLIST=...``) fails with 423 errors, every one a ``scan_out`` bit
-       unknown after reset, because the scan flops have no reset. Every
-       other control output is known after reset. The miss is listed in
-       ``signoff/pending``, since whether ``scan_out`` counts as a control
-       output for this check is not settled.
+       NETLIST=...``) also finds no control output unknown after reset (run
+       ``xcheck_s9``). ``scan_out`` is not a control output there, since in
+       func mode it shows the last data register of each chain, which has
+       no reset, and the run reports its 8 unknown bits without failing.
+       The four-state step of ``make signoff`` runs on the RTL and then on
+       the hand-off netlist, but no whole ``make signoff`` has run that step
+       yet.
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after
