@@ -62,6 +62,10 @@ On the real RTL every run passed, and ``b2b`` printed::
 
     first beat of X(N-1) 11111 cycles after the stream start, 11112 with the final weight write refused, 11111 with the read a cycle later
 
+With the lead set to 22 or to 24 in the probe copy, both checks of ``b2b``
+failed on the real RTL (0 cycles late with the write refused, 1 cycle late
+with the read a cycle later), so a lead that misses the request cannot pass.
+
 Results
 -------
 
