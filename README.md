@@ -56,7 +56,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/che
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
 - `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` runs on both, but no whole `make signoff` has run that step yet.
-- One control mutant survives (the weight engine's final-write condition, which moves `wgt_done` by up to two cycles before data that the equalizer reads much later, so no output can show it).
+- The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off and its gate-level runs have not been repeated with the new bench.
 
 ## Repository
 
