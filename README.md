@@ -58,6 +58,8 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/che
 - `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` runs on both, but no whole `make signoff` has run that step yet.
 - The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off and its gate-level runs have not been repeated with the new bench.
 
+- The RTL's assertions are gated by the synchronized reset only. In a Verilator run from random initial values most seeds stop at 0 or 1 ns on an assertion of some unit, before the port reset has reached it (`runs/mutant_94.rst`). Sign-off's gate-level runs from random starts carry no assertions and pass; the RTL runs start from zeros.
+
 ## Repository
 
 | Path | Contents |
