@@ -23,9 +23,9 @@ proc worst_slack {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-# the setup slack of an endpoint, a pin or a port
-proc endpoint_slack {endpoint} {
-    set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+# the setup or hold slack of an endpoint, a pin or a port
+proc endpoint_slack {endpoint {min_max max}} {
+    set path_end [lindex [find_timing_paths -to $endpoint -path_delay $min_max] 0]
     return [get_property $path_end slack]
 }
 
@@ -60,6 +60,12 @@ proc path_stages {path_end} {
     return $names
 }
 
+# A register's name holds its bus index, which get_cells would read as a
+# wildcard.
+proc cell_named {name} {
+    return [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+
 # cells the flow does not use
 proc usable {name} {
     foreach pattern $::env(DONT_USE_CELLS) {
@@ -73,13 +79,14 @@ proc usable {name} {
 # Faster flavours of a cell of the slow corner, fastest last. A cell's name is
 # its function and drive, the kit's suffix and its flavour: R, L or SL.
 set ::faster_flavours {R {L SL} L {SL} SL {}}
-proc faster_cells {lib_cell} {
+set ::slower_flavours {SL {L R} L {R} R {}}
+proc faster_cells {lib_cell {order faster_flavours} {any_flavour 0}} {
     set name [get_name $lib_cell]
     set result {}
     if {[regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
-        foreach other [dict get $::faster_flavours $flavour] {
+        foreach other [dict get [set ::$order] $flavour] {
             set cell [get_lib_cells -quiet "*_SS_*/$stem$other"]
-            if {[llength $cell] == 1 && [usable $stem$other]} {
+            if {[llength $cell] == 1 && ($any_flavour || [usable $stem$other])} {
                 lappend result $cell
             }
         }
@@ -162,7 +169,7 @@ for {set pass 1} {$swaps < $max_swaps} {incr pass} {
             dict set tried $name 1
             incr attempts
             incr pass_tries
-            set inst [get_cells $name]
+            set inst [cell_named $name]
             set master [get_lib_cells -of_objects $inst]
             set base_setup [worst_slack max]
             set hold_floor [expr {min([worst_slack min], $hold_margin)}]
@@ -199,6 +206,65 @@ for {set pass 1} {$swaps < $max_swaps} {incr pass} {
     }
 }
 puts "eco: $swaps cells swapped in [expr {([clock seconds] - $deadline) / 60 + $::env(ECO_MAX_MINUTES)}] min"
+
+# hold, by slower flavours
+# The full reroute left clean_s10 at -0.1 ps of hold on an EST_B write-data pin,
+# repaired to 10 ps on estimates, while route_s9 kept 4.1 ps. A slower flavour on
+# the path mends such a miss without a wire change, where the setup side allows.
+set hold_target $::env(ECO_HOLD_SWAP_MARGIN)
+set hold_swaps 0
+set paths {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
+    # the launching register is no stage of the data path, and comes first
+    set stages [path_stages $path_end]
+    set start [get_property $path_end startpoint]
+    if {![get_property $start is_port]} {
+        set stages [linsert $stages 0 [get_full_name [get_cells -of_objects $start]]]
+    }
+    lappend paths [list [get_full_name [get_property $path_end endpoint]] $stages]
+}
+puts "eco hold: [llength $paths] endpoints below $hold_target ps, worst hold [format %.1f [worst_slack min]] ps"
+foreach path $paths {
+    set endpoint [endpoint_object [lindex $path 0]]
+    foreach name [lindex $path 1] {
+        set base_end [endpoint_slack $endpoint min]
+        if {$base_end >= $hold_target || $hold_swaps >= $max_swaps} {
+            break
+        }
+        set inst [cell_named $name]
+        set master [get_lib_cells -of_objects $inst]
+        set base_setup [worst_slack max]
+        set base_hold [worst_slack min]
+        set best ""
+        set best_end $base_end
+        # The scan flops are barred from synthesis and repair, which must add
+        # none, but a flop that launches the path may take another flavour.
+        foreach cell [faster_cells $master slower_flavours 1] {
+            if {![same_footprint [get_name $master] [get_name $cell]]} {
+                continue
+            }
+            replace_cell $inst $cell
+            set end [endpoint_slack $endpoint min]
+
+            # kept only if the endpoint gains, and worst setup and worst hold
+            # stay where they were
+            if {$end > $best_end + 0.2 && [worst_slack max] >= $base_setup - 0.01
+                && [worst_slack min] >= $base_hold - 0.01} {
+                set best $cell
+                set best_end $end
+            }
+        }
+        if {$best eq ""} {
+            replace_cell $inst $master
+        } else {
+            replace_cell $inst $best
+            incr hold_swaps
+            puts "eco hold swap $name [get_name $master] -> [get_name $best]: [format %.1f $base_end] -> [format %.1f $best_end] ps"
+        }
+    }
+}
+puts "eco hold: $hold_swaps cells swapped, worst hold [format %.1f [worst_slack min]] ps"
 
 check_placement -verbose
 report_slack after
