@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. The whole sign-off of run `route_s9` ends in SIGNOFF PASS; two of the project's own checks still miss (see Open).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. The whole sign-off of run `route_s9` ends in SIGNOFF PASS; two of the project's own checks still miss (see Open). The first whole `make signoff` from a clean checkout (run `clean_s10`) ended in SIGNOFF FAIL, on 0.08 ps of hold and on views that differ from the committed ones, and both are fixed in the flow since but not yet run again.
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -12,7 +12,7 @@ Final layout of run `route_s9` (RTL of 6491796, synthesis at 922a15c, stages to 
 make ci
 ```
 
-CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`). With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
+CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after two passes (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
 
 The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Verilator, Icarus Verilog, Python 3 with numpy for the float check, and the `signoff` command. Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
@@ -22,7 +22,7 @@ The RTL is frozen at commit 6491796 (`rtl/`, with the macro models in `sim/` and
 
 ## Targets and results
 
-Figures of the routed design come from run `route_s9` and its whole sign-off (`runs/route_s9.rst`, `runs/signoff_route_s9.rst`, `runs/signoff.csv`, `runs/checks.csv`). That run laid out the frozen RTL from synthesis (922a15c) through detailed routing (57f29bb); its ECO stage (5c9aaa3) repaired the routed database, routed every net again, and swapped threshold flavours (fc85138). The first whole sign-off on its final database failed only on five pending rows that no longer covered a miss; with those rows removed, the second whole run ended in SIGNOFF PASS. `signoff run --release` on the same database and views also ended in SIGNOFF PASS (30 groups, the record group among them), but it was not the clean-checkout release run.
+Figures of the routed design come from run `route_s9` and its whole sign-off (`runs/route_s9.rst`, `runs/signoff_route_s9.rst`). `runs/signoff.csv` and `runs/checks.csv` now hold the figures of the later clean-checkout run `clean_s10`, which did not pass (see Open). That run laid out the frozen RTL from synthesis (922a15c) through detailed routing (57f29bb); its ECO stage (5c9aaa3) repaired the routed database, routed every net again, and swapped threshold flavours (fc85138). The first whole sign-off on its final database failed only on five pending rows that no longer covered a miss; with those rows removed, the second whole run ended in SIGNOFF PASS. `signoff run --release` on the same database and views also ended in SIGNOFF PASS (30 groups, the record group among them), but it was not the clean-checkout release run.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -44,13 +44,14 @@ Figures of the routed design come from run `route_s9` and its whole sign-off (`r
 | DRC and LVS | no class beyond a stock block's | DRC passes with no class beyond a stock block's (100 of 500 windows); LVS passes 7 of 7 items | `route_s9` | fc85138 |
 | coverage | 90% of lines and branches | 98.47% of lines, 96.61% of branches, in CI | `cts_s6` session, CI | 6491796 |
 
-The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/checks.csv`): floorplan 10 of 10, register sites pass, clock fails on skew, idle power passes, four-state reset check passes, scan shift passes. The floorplan step was run again at c23a376 for the SLVT count without fill and taps.
+The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/route_s9.rst`): floorplan 10 of 10, register sites pass, clock fails on skew, idle power passes, four-state reset check passes, scan shift passes. The floorplan step was run again at c23a376 for the SLVT count without fill and taps.
 
 ## Open
 
 - The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers (`u_gate_inv/delaybuf_0_clk` and `delaybuf_1_clk`), the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`. It needs more precision in the inversion engine, an RTL change.
-- Release 1.0 is not made. The release run from a clean checkout takes every stage, with detailed routing twice (2:12 in the route stage and 1:44 in the ECO stage's full reroute), which is longer than one working session here.
+- Release 1.0 is not made. The first whole `make signoff` from a clean checkout (run `clean_s10`, commit 0c9e239, 11:54 to about 17:15 UTC, `runs/clean_s10.rst`) ended in SIGNOFF FAIL with 27 groups passed. Hold missed by 0.08 ps at FF on `u_est_b/u_macro/wd_in[29]` (a path to an SRAM with a typical-only view), and `rebuilt` failed because the committed views were still those of `route_s9`. Its figures otherwise: setup +11.3 ps, port skew 27.0 ps, clock slew 27.6 ps, power 103.0 mW, IR drop 1.68%, 138,885 placed cells, DRC and LVS pass. The swap step now mends hold misses under 5 ps (tried by hand on that run's repaired database: -0.1 to +5.0 ps), and the views of `clean_s10` are committed. A clean run of the current commit has not been made, so neither fix is judged by sign-off yet.
+- The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). Two more route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout, which was not traced.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
 - The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
