@@ -439,9 +439,12 @@ Hand-off views
 
 ``make views`` writes the views from the final database into ``build/views``,
 each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
-and the three Liberty views of ``route_s9`` are also kept in ``views/``, and
-the sign-off's ``rebuilt`` group compares the views of every ``make signoff``
-with them (4 of 4 items passed on ``route_s9``). The other files stay in the
+and the three Liberty views kept in ``views/`` are those of the clean-checkout
+run ``clean_s10``, and the sign-off's ``rebuilt`` group compares the views of
+every ``make signoff`` with them. The figures in these notes are those of
+``route_s9``, whose own views passed that comparison (4 of 4 items); the LEF of
+the two runs is the same, and their Liberty port figures differ by up to about
+1 ps and 0.24 fF of pin capacitance. The other files stay in the
 build. ``make check-views`` compares the views with the final database and
 with the sign-off's port timing, and it passed on the views of ``route_s9``
 with 1,919 items, 397 of them not compared.
