@@ -443,8 +443,9 @@ and the three Liberty views kept in ``views/`` are those of the clean-checkout
 run ``clean_s10``, and the sign-off's ``rebuilt`` group compares the views of
 every ``make signoff`` with them. The figures in these notes are those of
 ``route_s9``, whose own views passed that comparison (4 of 4 items); the LEF of
-the two runs is the same, and their Liberty port figures differ by up to about
-1 ps and 0.24 fF of pin capacitance. The other files stay in the
+the two runs is the same, while 152 to 262 entries of each Liberty view differ
+beyond the comparison's bounds (for example 1.0 ps on the setup arc of
+``m_axis_eq_tready`` and 0.24 fF on the capacitance of ``m_axis_eq_tlast``). The other files stay in the
 build. ``make check-views`` compares the views with the final database and
 with the sign-off's port timing, and it passed on the views of ``route_s9``
 with 1,919 items, 397 of them not compared.
