@@ -216,6 +216,15 @@ check-clock:
 	CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_CHECK) || status=1; \
 	exit $$status
 
+# clk sinks grouped by tree and by what drives their leaf buffer, with the
+# clock paths of the worst setup and hold pair, one corner a session
+CLOCK_GROUPS = $(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc $(OPENROAD) scripts/report_clock_groups.tcl
+
+.PHONY: report-clock-groups
+report-clock-groups:
+	CHECK_CORNER=SS CHECK_LIBS="$(call liberty,WC)" $(CLOCK_GROUPS)
+	CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_GROUPS)
+
 # Paths between the two clocks, hold at FF and setup at SS, one corner a
 # session. The SS session joins the FF listing into one table.
 REPORTS := build/reports

@@ -6,24 +6,14 @@ proc fail {message} {
 }
 source [file join [file dirname [info script]] common.tcl]
 
-need_files {CHECK_DB CHECK_SDC}
-need_libraries CHECK_LIBS
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "corner"}]
-
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-set parasitics [read_design $::env(CHECK_DB) $::env(CHECK_LIBS) $spef]
-source_constraints $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+set parasitics [read_clock_session]
 
 # source latency of each clock, early and late
-set latency_report [report_text report_clock_latency]
 set source {}
 set range {}
 foreach clock $clocks {
-    if {![regexp "Clock $clock\\s*\\nrise -> rise\\s*\\n\\s*min\\s+max\\s*\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+) source latency" \
-            $latency_report -> early late]} {
-        fail "no source latency of $clock in report_clock_latency"
-    }
+    lassign [clock_source_latency $clock] early late
     dict set source $clock [expr {($early + $late) / 2.0}]
     dict set range $clock [expr {$late - $early}]
 }
@@ -50,12 +40,7 @@ if {$offset_limit <= 0.0} {
 # and is not skew between registers, so the gates' enable and test-enable
 # pins are cut in this session only, before the skew is measured, and each
 # gate's own clock arrival is reported apart.
-set gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
-    }
-}
+set gates [clock_gates]
 if {[llength $gates] == 0} {
     fail "no clock gate (ICG) in the design"
 }
@@ -106,11 +91,7 @@ foreach clock $clocks {
 # skew between the registers of timed paths, as the timer finds it, with the
 # derates, the uncertainty and the source latency range taken out so that only
 # the tree is measured
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-foreach clock $clocks {
-    set_clock_latency -source [dict get $source $clock] [get_clocks $clock]
-}
+time_tree_only $source
 
 # the gates' arrival, then their enable pins are cut
 foreach inst $gates {
@@ -119,13 +100,8 @@ foreach inst $gates {
     set early [get_property $pin arrival_min_rise]
     puts [format "%-12s %s root gate %s, clock arrival %.1f ps" clk $corner [$inst getName] \
         [expr {($early + $late) / 2.0 - [dict get $source clk]}]]
-    foreach name {ENA SE} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-        }
-    }
 }
+cut_gate_enables $gates
 foreach check {setup hold} {
     set text [report_text "report_clock_skew -$check"]
     foreach clock $clocks {
