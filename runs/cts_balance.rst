@@ -199,3 +199,127 @@ slew at TT, port registers against their mean) and the project's check on
 extracted parasitics were not run on this tree; the next whole layout run
 gives them. The SRAM timing views are typical only, so paths at the SRAM
 pins are estimates.
+
+Trace on route_s9, and runs 10 and 11
+-------------------------------------
+
+``scripts/report_clock_groups.tcl`` (``make report-clock-groups``) groups
+the clk sinks by the tree that their leaf buffer belongs to (``regs`` for
+the ungated tree, ``eq``, ``est``, ``inv`` and ``wgt`` behind the root
+gates) and by what drives that leaf buffer: one of the repeaters that
+``flow/post_clock.tcl`` adds for far leaves (``repeat``), the tree
+builder's own branch buffer (``plain``), or an SRAM pin's own buffer
+(``sram``). It then lists the clock paths of the worst setup and hold pair,
+measured as the project's clock check measures them. Insertion is the mean
+of early and late arrival less the middle of the source latency, in ps.
+
+On the final database of ``route_s9`` with its extracted parasitics
+(``make report-clock-groups CHECK_SPEF=build/views/ceq.spef``, the SPEF that
+the clock check reads in ``make signoff``)::
+
+    group SS plain eq                       2066 sinks  min  355.3  mean  369.7  max  408.6 ps
+    group SS plain est                      6546 sinks  min  351.0  mean  372.3  max  393.4 ps
+    group SS plain inv                      2246 sinks  min  359.3  mean  376.1  max  393.0 ps
+    group SS plain regs                      701 sinks  min  363.9  mean  383.5  max  399.2 ps
+    group SS plain wgt                      3663 sinks  min  358.7  mean  375.3  max  393.3 ps
+    group SS repeat eq                      1869 sinks  min  364.9  mean  401.0  max  426.3 ps
+    group SS repeat est                      163 sinks  min  391.7  mean  402.8  max  407.0 ps
+    group SS repeat regs                     102 sinks  min  372.7  mean  377.5  max  405.3 ps
+    group SS sram u_est_b/u_macro              1 sinks  min  415.3  mean  415.3  max  415.3 ps
+    group SS sram u_user/u_macro               1 sinks  min  408.7  mean  408.7  max  408.7 ps
+    group FF plain eq                       2066 sinks  min  210.6  mean  220.0  max  252.3 ps
+    group FF repeat eq                      1869 sinks  min  214.2  mean  244.4  max  265.0 ps
+
+(``repeat inv`` and ``repeat wgt`` have 19 and 15 sinks at 371.9 and
+367.0 ps; the other four SRAM pins lie at 377.3 to 402.5 ps at SS.)
+
+The worst setup pair at SS runs through a repeater at launch and a plain
+branch at capture (cell and wire delay on each line)::
+
+    pair SS setup u_equalizer/bias_sum_i[23]$_DFF_P_/CLK -> u_equalizer/x_i[13]$_SDFF_PN1_/CLK
+         9   42.7   81.8   38.9  287.8 ^ clkbuf_3_7_0_gclk_eq/Y (BUFx8_ASAP7_75t_L)
+        17   32.1   49.3   95.4  383.2 ^ clkbuf_repeat_5/Y (BUFx12_ASAP7_75t_L)
+        11    8.8   19.6   44.1  427.3 ^ clkbuf_leaf_254_gclk_eq/Y (BUFx12_ASAP7_75t_L)
+    capture:
+        14   18.7   38.6   40.0 1218.7 ^ clkbuf_5_7_0_gclk_eq/Y (BUFx8_ASAP7_75t_L)
+        10    5.7   15.7   37.6 1256.2 ^ clkbuf_leaf_139_gclk_eq/Y (BUFx12_ASAP7_75t_L)
+
+``clkbuf_repeat_5`` sits at the level of the branch buffer that it stands
+for, but its 95.4 ps hold 36.1 ps of input wire at 132 ps of slew (the long
+wire to its group's centre) and 17 leaf buffers behind it, against 40.0 ps
+for the branch buffer ``clkbuf_5_7_0_gclk_eq`` with 14. The worst hold
+pair at FF is two repeaters of the same tree, ``clkbuf_repeat_20`` with two
+leaf buffers (27.2 ps) at launch and ``clkbuf_repeat_5`` (67.3 ps) at
+capture. The worst hold pair at SS is EST_B's clock pin (422.1 ps, behind
+``clkbuf_4_7_0_gclk_est`` with 28.5 fF and 55.8 ps of slew, the branch
+buffer ``clkbuf_6_31__f_gclk_est`` at 69.6 ps and ``clkbuf_sram_3`` at
+53.9 ps) against an early denoiser leaf at 348.2 ps.
+
+Cause: the repeaters of ``flow/post_clock.tcl`` take the long wire off the
+branch net but put it on their own input, and a repeater's group of leaf
+buffers (all far leaves within 30 um of the first) ranges from 1 to 17, so
+the repeated leaves of ``gclk_eq`` are 31 ps later than its plain ones at
+SS (24 ps at FF), and they spread among themselves from 364.9 to 426.3 ps.
+The root gate ``u_gate_inv/u_icg`` at 174.9 ps is not on either worst pair.
+The SRAM pins come 10 to 45 ps after their tree's plain mean.
+
+Runs 10 and 11 each changed the repeaters only, on the placed database of
+``route_s9`` (``3_place.odb`` of the main build), in a build folder of its
+own with ``make flow-do-cts NUM_CORES=4``, and were measured with placement
+parasitics as runs 0 to 9 were. The base for them is the clock tree
+database of ``route_s9`` itself (``4_cts.odb`` of the main build), measured
+the same way; its figures differ from run 8's above since the netlist and
+flow have changed since ``place_s7``. The base's and run 10's skew were
+measured by a copy of ``scripts/check_clock.tcl`` extended by the grouping
+that ``scripts/report_clock_groups.tcl`` now does (skew as the check
+computes it); the base's groups were measured again by
+``make report-clock-groups`` with the same figures to 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Path skew SS, setup / hold (ps)
+     - Path skew FF, setup / hold (ps)
+     - repeat eq against plain eq, mean at SS (ps)
+     - Hold buffers (RSZ-0032)
+   * - base
+     - ``4_cts.odb`` of ``route_s9``
+     - 71.4 / -83.3
+     - 52.7 / -57.8
+     - 426.1 / 392.6
+     - 4,210
+   * - 10
+     - each repeater fed from the input of its branch buffer's driver,
+       one level higher (left out)
+     - 61.2 / -85.7
+     - 48.1 / -55.9
+     - 422.8 / 404.3
+     - 4,034
+   * - 11
+     - far leaves grouped six at the most, nearest first, each group with a
+       repeater of its own (left out)
+     - 116.1 / -132.0
+     - 103.7 / -113.2
+     - 446.8 / 392.7
+     - 5,704
+
+Run 10 made the repeated leaves earlier against the plain ones by lifting
+each repeater one level, but the repeaters then loaded the upper nets with
+their long wires, the plain ``gclk_eq`` leaves moved 12 ps later, and the
+hold skew did not improve. Run 11 split the groups so that no repeater drives
+more than six leaf buffers; that made 46 repeaters in place of 30, each with
+a long input wire on the same branch net, and the repeated ``gclk_eq`` leaves
+moved 20 ps later still (up to 493.7 ps). Run 11's skew was measured by
+``make check-clock`` and its groups by ``make report-clock-groups``, both
+with ``FINAL_DB`` set to its ``4_cts.odb``.
+
+Both runs show that the long wires themselves, from branch points that the
+tree builder chose far from their leaves, carry the delay; moving them from
+the branch net onto repeaters only moves the delay. A fix would have to keep
+those leaves off distant branch points when the tree is built (run 3's split
+ratio did so and spread the gated trees further), or add matching delay on
+the plain leaves of ``gclk_eq`` and ``gclk_est`` at the cost of insertion
+and hold buffers. Neither was tried. The committed flow keeps run 8's
+repeaters, and the clock check stays in the pending list.

@@ -12,7 +12,7 @@ Final layout of run `route_s9` (RTL of 6491796, synthesis at 922a15c, stages to 
 make ci
 ```
 
-CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after two passes (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
+CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after two passes (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-clock-groups` groups the clk sinks by tree and by what drives their leaf buffer and lists the clock paths of the worst setup and hold pair (`runs/cts_balance.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
 
 The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Verilator, Icarus Verilog, Python 3 with numpy for the float check, and the `signoff` command. Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
@@ -48,7 +48,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/rou
 
 ## Open
 
-- The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers (`u_gate_inv/delaybuf_0_clk` and `delaybuf_1_clk`), the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
+- The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9`, `make report-clock-groups` traced the skew to the leaf repeaters that `flow/post_clock.tcl` adds for leaf buffers far from their branch buffer: each repeater carries the long wire on its input and drives 1 to 17 leaf buffers, so the repeated leaves of `gclk_eq` come 31 ps after its plain ones at SS (24 ps at FF); the worst setup pair is such a leaf against a plain one, and the worst hold pair at SS is the EST_B clock pin (the SRAM pins come 10 to 45 ps after their tree's plain mean). Two more tree runs (repeaters one level higher, groups of at most six) missed the bound too (`runs/cts_balance.rst`).
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`. It needs more precision in the inversion engine, an RTL change.
 - Release 1.0 is not made. The first whole `make signoff` from a clean checkout (run `clean_s10`, commit 0c9e239, 11:54 to about 17:15 UTC, `runs/clean_s10.rst`) ended in SIGNOFF FAIL with 27 groups passed. Hold missed by 0.08 ps at FF on `u_est_b/u_macro/wd_in[29]` (a path to an SRAM with a typical-only view), and `rebuilt` failed because the committed views were still those of `route_s9`. Its figures otherwise: setup +11.3 ps, port skew 27.0 ps, clock slew 27.6 ps, power 103.0 mW, IR drop 1.68%, 138,885 placed cells, DRC and LVS pass. The swap step now mends hold misses under 5 ps (tried by hand on that run's repaired database: -0.1 to +5.0 ps), and the views of `clean_s10` are committed. A clean run of the current commit has not been made, so neither fix is judged by sign-off yet.
 - The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). Two more route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout, which was not traced.
@@ -72,7 +72,7 @@ The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/rou
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | flow settings and Tcl for each stage |
-| `scripts/` | floorplan, register-site, clock, power and hand-off view checks, views, layout picture |
+| `scripts/` | floorplan, register-site, clock, power and hand-off view checks, views, clock, domain and layer reports, layout picture |
 | `signoff/` | sign-off configuration, limits and pending misses |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
