@@ -16,7 +16,12 @@ database. It laid out the RTL of commit 6491796 with synthesis at commit
 5c9aaa3, a repair round followed by a new route of every net on the kept
 guides, with the threshold-flavour swaps of fc85138. The whole sign-off of
 that run ends in SIGNOFF PASS, but the design is not signed off, because
-some of the project's own checks still miss. The section Open items lists
+some of the project's own checks still miss. The release run
+``release_s11`` (release 1.0, commit 4d3fa8e, a clean checkout) also ended
+in SIGNOFF PASS; the LEF and Liberty views that it wrote are identical to the
+committed ones, so the views described here are those of release 1.0, while
+the figures below stay those of ``route_s9`` unless a line names another
+run. Its own figures are in the README and in ``runs/release_s11.rst``. The section Open items lists
 them. Every measured figure below names the run that made it. Constraint
 values are those of the constraint files and are not measurements.
 

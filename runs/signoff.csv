@@ -7,7 +7,7 @@ ceq,core_area_um2,45425.1
 ceq,die_area_um2,47296.7
 ceq,excepted_endpoints,24
 ceq,exceptions,18
-ceq,hold_slack_ns,-8e-05
+ceq,hold_slack_ns,0.005036
 ceq,max_delays_ns,4.71266
 ceq,period_ns,0.90422
 ceq,power_mw,103.001

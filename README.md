@@ -1,10 +1,10 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. The whole sign-off of run `route_s9` ends in SIGNOFF PASS; two of the project's own checks still miss (see Open). The first whole `make signoff` from a clean checkout (run `clean_s10`) ended in SIGNOFF FAIL, on 0.08 ps of hold and on views that differ from the committed ones, and both are fixed in the flow since but not yet run again.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is run `release_s11`: a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Two of the project's own checks still miss (the clock check and the float check, see Open), so the design is not signed off on those two.
 
-![Routed layout](runs/layout_routed.png)
+![Routed layout](runs/layout_release_s11.png)
 
-Final layout of run `route_s9` (RTL of 6491796, synthesis at 922a15c, stages to detailed routing at 57f29bb, ECO stage at 5c9aaa3 with the flavour swaps of fc85138): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). The placement of the same RTL is in `runs/layout_placed.png` (`place_s6`).
+Final layout of run `release_s11` (commit 4d3fa8e, RTL of 6491796): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). The final layout of the earlier run `route_s9` is in `runs/layout_routed.png`, the placement in `runs/layout_placed.png` (`place_s6`).
 
 ## Running
 
@@ -22,42 +22,46 @@ The RTL is frozen at commit 6491796 (`rtl/`, with the macro models in `sim/` and
 
 ## Targets and results
 
-Figures of the routed design come from run `route_s9` and its whole sign-off (`runs/route_s9.rst`, `runs/signoff_route_s9.rst`). `runs/signoff.csv` and `runs/checks.csv` now hold the figures of the later clean-checkout run `clean_s10`, which did not pass (see Open). That run laid out the frozen RTL from synthesis (922a15c) through detailed routing (57f29bb); its ECO stage (5c9aaa3) repaired the routed database, routed every net again, and swapped threshold flavours (fc85138). The first whole sign-off on its final database failed only on five pending rows that no longer covered a miss; with those rows removed, the second whole run ended in SIGNOFF PASS. `signoff run --release` on the same database and views also ended in SIGNOFF PASS (30 groups, the record group among them), but it was not the clean-checkout release run.
+Figures of the routed design come from the release run `release_s11` (commit 4d3fa8e, `runs/release_s11.rst`), whose `make signoff` wrote `runs/signoff.csv` and `runs/checks.csv`. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | +15.3 ps (sign-off, worst over the three modes, extracted); -23.1 ps before the ECO stage | `route_s9` | fc85138 |
-| hold at FF | WNS >= 0 | +4.1 ps (sign-off, worst over the three modes, on a write-data pin of the EST_B SRAM, whose timing view is typical only); 205 hold buffers from the ECO stage | `route_s9` | fc85138 |
-| scan shift, eight chains | 100 MHz | 8 chains of 2,192 or 2,193 flops and one lockup latch, traced on the final database; the shift simulation on the hand-off netlist passed (4,642 shift cycles in Icarus, 2,363 s) | `route_s9` | fc85138 |
-| synthesized cells | at most 165,000 (1.5 x 110,000) | 134,786; sign-off size check passed | `route_s9` | 922a15c |
-| placed standard cells | about 55,000 | 138,908 (fill and taps left out); sign-off power 103.0 mW on the workload at TT, 72.5 mW of it in standard cells | `route_s9` | fc85138 |
-| starting utilization | 53% | 52.56% | `route_s9` | 922a15c |
-| aspect ratio | 1.25:1 | core 238.302 x 190.620 um, die 242.622 x 194.940 um (47,296.7 um2, the specification's limit is 47,300) | `route_s9` | 57f29bb |
-| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check, 10 of 10 items on the final database) | `route_s9` | fc85138 |
-| signal layers | M1 to M7 | M2 to M7; detailed routing with 0 violations, sign-off routing check clean | `route_s9` | fc85138 |
-| static IR drop | 3% per rail | 1.68%, static, sign-off IR check passed (2 of 2 items) | `route_s9` | fc85138 |
-| SLVT share of cells | at most 35% | 18.1% of 138,908 logic cells, fill and taps left out (floorplan check) | `route_s9` | c23a376 |
-| idle standard-cell power | at most 15% of full load | 4.75% at TT with extracted parasitics (3.443 mW idle against 72.526 mW, the sign-off's standard-cell power on the workload; `scripts/check_power.tcl`) | `route_s9` | fc85138 |
-| scripted registers after the final ECO | within 2 um of their sites | 0.000 um for 4,869 registers | `route_s9` | fc85138 |
-| clock skew | the project's bound of 45.2 ps | 68.1 ps setup and -83.9 ps hold path skew at SS (fails); sign-off's port skew and clock slew checks pass | `route_s9` | fc85138 |
-| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,856 | bench | 6491796 |
-| DRC and LVS | no class beyond a stock block's | DRC passes with no class beyond a stock block's (100 of 500 windows); LVS passes 7 of 7 items | `route_s9` | fc85138 |
-| coverage | 90% of lines and branches | 98.47% of lines, 96.61% of branches, in CI | `cts_s6` session, CI | 6491796 |
+| setup at SS, `clk` 904.22 ps, `s_axil_aclk` 1,808.44 ps | WNS >= 0 | +11.3 ps (sign-off, worst over the three modes, extracted); -33.3 ps extracted before the ECO stage | `release_s11` | 4d3fa8e |
+| hold at FF | WNS >= 0 | +5.0 ps (sign-off, worst over the three modes, on a write-data pin of the EST_B SRAM, whose timing view is typical only); 156 hold buffers and three slower register flavours from the ECO stage | `release_s11` | 4d3fa8e |
+| scan shift, eight chains | 100 MHz | 8 chains of 2,192 or 2,193 flops and one lockup latch, traced on the final database; the shift simulation on the hand-off netlist passed (4,642 shift cycles in Icarus, 1,475 s) | `release_s11` | 4d3fa8e |
+| synthesized cells | at most 165,000 (1.5 x 110,000) | 134,786; sign-off size check passed | `release_s11` | 4d3fa8e |
+| placed standard cells | about 55,000 | 138,885 (fill and taps left out), far above the plan (see Open); sign-off power 103.0 mW on the workload at TT, 72.5 mW of it in standard cells | `release_s11` | 4d3fa8e |
+| starting utilization | 53% | 52.56% | `release_s11` | 4d3fa8e |
+| aspect ratio | 1.25:1 | core 238.302 x 190.620 um, die 242.622 x 194.940 um (47,296.7 um2, the specification's limit is 47,300) | `release_s11` | 4d3fa8e |
+| pin sides | RE west, output east, AXI4-Lite and clock north | 327 ports on their edges (floorplan check, 10 of 10 items on the final database) | `release_s11` | 4d3fa8e |
+| signal layers | M1 to M7 | M2 to M7; detailed routing with 0 violations, sign-off routing check passed (5 of 5 items) | `release_s11` | 4d3fa8e |
+| static IR drop | 3% per rail | 1.68% (11.75 mV), static, sign-off IR check passed (2 of 2 items) | `release_s11` | 4d3fa8e |
+| SLVT share of cells | at most 35% | 18.2% of 138,885 logic cells, fill and taps left out (floorplan check) | `release_s11` | 4d3fa8e |
+| idle standard-cell power | at most 15% of full load | 4.75% at TT with extracted parasitics (3.447 mW idle against 72.523 mW, the sign-off's standard-cell power on the workload; `scripts/check_power.tcl`) | `release_s11` | 4d3fa8e |
+| scripted registers after the final ECO | within 2 um of their sites | 0.000 um for 4,869 registers | `release_s11` | 4d3fa8e |
+| clock skew | the project's bound of 45.2 ps | 67.3 ps setup and -85.5 ps hold path skew at SS, 53.5 and -57.4 ps at FF (fails); sign-off's port skew (27.0 ps) and clock slew (27.6 ps) checks pass | `release_s11` | 4d3fa8e |
+| `chunk_cycles`, 10-PRB chunk in steady state | at most 5,000 | 3,856 (sign-off bench) | `release_s11` | 4d3fa8e |
+| DRC and LVS | no class beyond a stock block's | DRC passes with no class beyond a stock block's (100 of 500 windows); LVS passes 7 of 7 items | `release_s11` | 4d3fa8e |
+| coverage | 90% of lines and branches | 98.47% of lines, 96.61% of branches (sign-off coverage group) | `release_s11` | 4d3fa8e |
 
-The project's own checks ran as steps of `make signoff` on `route_s9` (`runs/route_s9.rst`): floorplan 10 of 10, register sites pass, clock fails on skew, idle power passes, four-state reset check passes, scan shift passes. The floorplan step was run again at c23a376 for the SLVT count without fill and taps.
+The project's own checks ran as steps of the same `make signoff` on the final database of `release_s11` (`runs/release_s11.rst`, `runs/checks.csv`): floorplan 10 of 10, register sites pass, clock fails on skew, idle power passes, four-state reset check passes on the RTL and on the hand-off netlist, scan shift passes.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is commit 4d3fa8e with the records of its release run added. Its figures come from run `release_s11`: a fresh clone of 4d3fa8e with an empty build folder, `make signoff` from 17:46 UTC, 4:31:09 of wall time on 8 threads (6 for detailed routing), 44.9 GB peak (`runs/release_s11.rst`). The whole sign-off ended in SIGNOFF PASS (29 groups passed; frozen, antenna, levels, faults and record not applicable), with the committed LEF and Liberty views equal to the rebuilt ones. The project's clock check failed in the same run (67.3 / -85.5 ps at SS against 45.2 ps), so `make signoff` exited with status 2; the other project checks passed. The clock check and the float check stay open (see Open), and `signoff run --release` was not run.
 
 ## Open
 
-- The project's clock check fails. It measures 68.1 ps of setup path skew and -83.9 ps of hold path skew at SS (52.7 and -56.9 ps at FF) on the extracted final database of `route_s9`, against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers (`u_gate_inv/delaybuf_0_clk` and `delaybuf_1_clk`), the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
+- The project's clock check fails. It measures 67.3 ps of setup path skew and -85.5 ps of hold path skew at SS (53.5 and -57.4 ps at FF) on the extracted final database of `release_s11` (68.1 / -83.9 and 52.7 / -56.9 ps on `route_s9`), against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9` the clock check's log shows the root gate `u_gate_inv/u_icg` clocked at 174.9 ps at SS against 121.9 to 122.5 ps for the other three, behind two delay buffers (`u_gate_inv/delaybuf_0_clk` and `delaybuf_1_clk`), the worst setup pair inside the equalizer (`bias_sum_i[23]` to `x_i[13]`), and the worst hold pair from `u_denoise/dn_smoothed[3]` to the clock pin of the EST_B SRAM; how these add up to the skew was not traced further.
 - The model's floating-point check misses its 0.25 dB SINR bound in the extremes run (0.275 dB), listed in `signoff/pending`. It needs more precision in the inversion engine, an RTL change.
-- Release 1.0 is not made. The first whole `make signoff` from a clean checkout (run `clean_s10`, commit 0c9e239, 11:54 to about 17:15 UTC, `runs/clean_s10.rst`) ended in SIGNOFF FAIL with 27 groups passed. Hold missed by 0.08 ps at FF on `u_est_b/u_macro/wd_in[29]` (a path to an SRAM with a typical-only view), and `rebuilt` failed because the committed views were still those of `route_s9`. Its figures otherwise: setup +11.3 ps, port skew 27.0 ps, clock slew 27.6 ps, power 103.0 mW, IR drop 1.68%, 138,885 placed cells, DRC and LVS pass. The swap step now mends hold misses under 5 ps (tried by hand on that run's repaired database: -0.1 to +5.0 ps), and the views of `clean_s10` are committed. A clean run of the current commit has not been made, so neither fix is judged by sign-off yet.
-- The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). Two more route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout, which was not traced.
+- `signoff run signoff/ceq.toml --release` was not run for release 1.0, since the clock check and the float check stay open in `signoff/pending`.
+- The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). The release run `release_s11`, cloned to the same path as `clean_s10`, repeated `clean_s10`'s detailed routing and ECO stage pass for pass, and two route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout or path, which was not traced.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
 - The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
-- `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` runs on both, but no whole `make signoff` has run that step yet.
-- The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off and its gate-level runs have not been repeated with the new bench.
+- `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` ran on both in `release_s11` and passed.
+- The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off of `release_s11` ran the new bench: mutants 2 of 2 items, gate-level runs 24 of 24.
 
 - The RTL's assertions are gated by the synchronized reset only. In a Verilator run from random initial values most seeds stop at 0 or 1 ns on an assertion of some unit, before the port reset has reached it (`runs/mutant_94.rst`). Sign-off's gate-level runs from random starts carry no assertions and pass; the RTL runs start from zeros.
 
