@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is run `release_s11`: a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Two of the project's own checks still miss (the clock check and the float check, see Open), so the design is not signed off on those two.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is run `release_s11`: a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Two of the project's own checks still miss (the clock check and the float check, see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full.
 
 ![Routed layout](runs/layout_release_s11.png)
 
