@@ -4,7 +4,15 @@ export DESIGN_NAME = ceq
 export DESIGN_NICKNAME = ceq
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(addprefix $(PROJECT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/design.json))
+# Yosys names the nets of inlined functions after the source file as it was
+# given (u_doppler/compress$func$<file>:192$...), and those names reach the
+# database, the route guides and the detailed router's net order. With the
+# checkout's absolute path in them, the same commit routed differently in two
+# checkout paths, so the sources are named relative to the checkout, where
+# make runs, and source attributes are dropped (SYNTH_REPEATABLE_BUILD).
+CEQ_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/design.json)
+export VERILOG_FILES = $(if $(filter $(PROJECT),$(CURDIR)),$(CEQ_RTL),$(addprefix $(PROJECT)/,$(CEQ_RTL)))
+export SYNTH_REPEATABLE_BUILD = 1
 export SDC_FILE = $(PROJECT)/constraints/func.sdc
 export CEQ_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
