@@ -1,15 +1,15 @@
 set results {}
-proc record {item passed figure} {
+proc record {item passed source figure} {
     upvar #0 results results
-    lappend results [list $item [expr {$passed ? "pass" : "FAIL"}] $figure]
+    lappend results [list $item [expr {$passed ? "pass" : "FAIL"}] $source $figure]
 }
 
 proc finish {} {
     upvar #0 results results
     set failed 0
     foreach entry $results {
-        lassign $entry item verdict figure
-        puts [format "%-14s %-5s %s" $item $verdict $figure]
+        lassign $entry item verdict source figure
+        puts [format "%-14s %-5s %s (%s)" $item $verdict $figure $source]
         if {$verdict eq "FAIL"} {
             incr failed
         }
@@ -24,10 +24,17 @@ proc finish {} {
 
 foreach variable {CHECK_DB CHECK_SYNTH_DB CHECK_CONFIG} {
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
-        record inputs 0 "$variable names no file"
+        record inputs 0 "no database read" "$variable names no file"
         finish
     }
 }
+
+set database [file tail $::env(CHECK_DB)]
+set synth_database [file tail $::env(CHECK_SYNTH_DB)]
+set settings_file [file tail $::env(CHECK_CONFIG)]
+puts "floorplan check: database $::env(CHECK_DB)"
+puts "floorplan check: synthesized database $::env(CHECK_SYNTH_DB)"
+puts "floorplan check: flow settings $::env(CHECK_CONFIG)"
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -58,16 +65,57 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 set start_area [expr {$start_area / ($dbu * $dbu)}]
 set target [dict get $settings CORE_UTILIZATION_TARGET]
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
-record utilization [expr {abs($utilization - $target) <= 1.0}] \
+record utilization [expr {abs($utilization - $target) <= 1.0}] "$synth_database, core of $database" \
     [format "%.2f%% at start, target %s%% within 1 point" $utilization $target]
 
-set placed_area 0.0
+proc logic_cell {master} {
+    expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+        && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
+}
+
+# standard-cell density
+# Fill, decap and tap cells are left out, and the density is taken over the
+# rows, which stop at the macro halos. Counted with them and the macros, the
+# final database of release_s11 filled 97.03% of the core.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
+}
+set row_area [expr {$row_area / ($dbu * $dbu)}]
+set cell_area 0.0
+set cells 0
+set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
+    if {![logic_cell $master]} {
+        continue
+    }
+    incr cells
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
-record placed_area 1 [format "%.2f%% of the core after placement, taps and buffers included" \
-    [expr {100.0 * $placed_area / ($dbu * $dbu) / ($core_width * $core_height)}]]
+set cell_area [expr {$cell_area / ($dbu * $dbu)}]
+
+# The global placer cannot spread the cells to its target density
+# (PLACE_DENSITY) when their mean density lies above it, and the later
+# stages are held to the same bound.
+set place_density [expr {[dict exists $settings PLACE_DENSITY] ? [dict get $settings PLACE_DENSITY] : ""}]
+if {![string is double -strict $place_density] || $place_density <= 0.0 || $place_density > 1.0} {
+    record density 0 $settings_file "PLACE_DENSITY is '$place_density', not a fraction of the rows"
+} elseif {$row_area <= 0.0} {
+    record density 0 $database "no rows"
+} else {
+    set density [expr {100.0 * $cell_area / $row_area}]
+    set figure [format "%.2f%% of %.1f um2 of rows by %d cells of %.1f um2, fill and taps left out, %.2f%% of the core, placer target %.0f%%" \
+        $density $row_area $cells $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $place_density}]]
+    if {$unplaced > 0} {
+        append figure ", $unplaced cells unplaced"
+    }
+    record density [expr {$cells > 0 && $unplaced == 0 && $density <= 100.0 * $place_density}] $database $figure
+}
 
 # threshold flavours
 # Fill and tap cells come in every flavour too but hold no logic, so they are
@@ -76,10 +124,10 @@ record placed_area 1 [format "%.2f%% of the core after placement, taps and buffe
 set standard 0
 set slvt 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    if {![logic_cell [$inst getMaster]]} {
         continue
     }
+    set master [[$inst getMaster] getName]
     if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $master -> flavour]} {
         incr standard
         if {$flavour eq "SL"} {
@@ -88,11 +136,11 @@ foreach inst [$block getInsts] {
     }
 }
 set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
-record slvt [expr {$standard > 0 && $share <= 35.0}] [format "%.1f%% of %d cells, fill and taps left out, at most 35%%" $share $standard]
+record slvt [expr {$standard > 0 && $share <= 35.0}] $database [format "%.1f%% of %d cells, fill and taps left out, at most 35%%" $share $standard]
 
 # aspect
 set aspect [expr {$core_width / $core_height}]
-record aspect [expr {abs($aspect - 1.25) <= 0.01}] [format "%.3f (%.2f x %.2f um), target 1.25" $aspect $core_width $core_height]
+record aspect [expr {abs($aspect - 1.25) <= 0.01}] $database [format "%.3f (%.2f x %.2f um), target 1.25" $aspect $core_width $core_height]
 
 # macro orientation and edges
 set plan {
@@ -129,7 +177,7 @@ foreach inst $macros {
         lappend wrong "$name off the north edge"
     }
 }
-record orientation [expr {[llength $wrong] == 0 && [llength $macros] == 6}] \
+record orientation [expr {[llength $wrong] == 0 && [llength $macros] == 6}] $database \
     [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $macros] macros R0 or MY, flush as planned"}]
 
 # estimate channel
@@ -138,7 +186,7 @@ set est_b [[$block findInst u_est_b/u_macro] getBBox]
 set cov [[$block findInst u_cov/u_macro] getBBox]
 set channel [expr {([$est_b xMin] - [$est_a xMax]) / $dbu}]
 set cov_inside [expr {[$cov xMin] >= [$est_a xMax] && [$cov xMax] <= [$est_b xMin]}]
-record channel [expr {$channel >= 38.0 && $cov_inside}] \
+record channel [expr {$channel >= 38.0 && $cov_inside}] $database \
     [format "%.2f um between the estimate macros, at least 38; cov %s" $channel [expr {$cov_inside ? "over the channel" : "over a macro"}]]
 
 # keep-outs
@@ -192,7 +240,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-record keep-outs [expr {[llength $gaps] == 0 && $intruders == 0}] \
+record keep-outs [expr {[llength $gaps] == 0 && $intruders == 0}] $database \
     [format "%d short gaps%s, %d cells inside a 2 um halo" [llength $gaps] \
         [expr {[llength $gaps] ? " ([join $gaps {, }])" : ""}] $intruders]
 
@@ -235,7 +283,7 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name on [expr {$found eq {} ? {no edge} : $found}]"
     }
 }
-record pin-sides [expr {[llength $misplaced] == 0}] \
+record pin-sides [expr {[llength $misplaced] == 0}] $database \
     [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "$signal_ports ports on their edges"}]
 
 # scan chains
@@ -323,13 +371,13 @@ set spread [expr {[lindex $sorted_lengths end] - [lindex $sorted_lengths 0]}]
 # the final database.
 set required [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
 if {$stitched == 0} {
-    record scan-chains [expr {!$required}] "unstitched"
+    record scan-chains [expr {!$required}] $database "unstitched"
 } else {
     set figure "$chains of 8 chains, $chained of $scan_flops scan flops, lengths [join $chain_lengths {, }], $lockups lockup latches"
     if {[llength $broken]} {
         append figure ", [join $broken {, }]"
     }
-    record scan-chains [expr {$chains == 8 && $chained == $scan_flops && $spread <= 1 && $lockups >= 1}] $figure
+    record scan-chains [expr {$chains == 8 && $chained == $scan_flops && $spread <= 1 && $lockups >= 1}] $database $figure
 }
 
 # routing layers
@@ -349,7 +397,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-record routing [expr {$low in {M1 M2} && $high eq "M7" && [llength $above] == 0}] \
+record routing [expr {$low in {M1 M2} && $high eq "M7" && [llength $above] == 0}] "$settings_file, $database" \
     "signals on $low to $high in the flow settings, [llength $above] ports above M7"
 
 finish
