@@ -10,20 +10,15 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The hand-off views come from layout run ``route_s9``, the best routed
-database. It laid out the RTL of commit 6491796 with synthesis at commit
-922a15c and the stages to detailed routing at 57f29bb. Its ECO stage ran at
-5c9aaa3, a repair round followed by a new route of every net on the kept
-guides, with the threshold-flavour swaps of fc85138. The whole sign-off of
-that run ends in SIGNOFF PASS, but the design is not signed off, because
-some of the project's own checks still miss. The release run
-``release_s11`` (release 1.0, commit 4d3fa8e, a clean checkout) also ended
-in SIGNOFF PASS; the LEF and Liberty views that it wrote are identical to the
-committed ones, so the views described here are those of release 1.0, while
-the figures below stay those of ``route_s9`` unless a line names another
-run. Its own figures are in the README and in ``runs/release_s11.rst``. The section Open items lists
-them. Every measured figure below names the run that made it. Constraint
-values are those of the constraint files and are not measurements.
+The hand-off views and the figures of these notes are those of release 1.0,
+commit 7780abf. That commit holds the records of run ``release_s11``
+(``runs/release_s11.rst``), a whole ``make signoff`` from a clean checkout of
+commit 4d3fa8e, which laid out the RTL of commit 6491796. Its whole sign-off
+ended in SIGNOFF PASS, but the design is not signed off, because two of the
+project's own checks still miss (section Open items). The views check was
+run later on the same database and views (``runs/reports_release_s11.rst``).
+Every measured figure below names the run that made it. Constraint values are
+those of the constraint files and are not measurements.
 
 Clocks
 ------
@@ -66,30 +61,30 @@ measured as the difference of the arrivals at the two pins.
 
 Inside the block the ``s_axil_aclk`` tree is built so that its mean arrival,
 plus the middle of the window (72.5 ps), equals the mean arrival of ``clk``.
-The project's clock check measured the trees of ``route_s9`` on the extracted
-wires, from each clock pin to the registers:
+The project's clock check measured the trees of ``release_s11`` on the
+extracted wires, from each clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run ``route_s9``)
+   * - Figure (run ``release_s11``)
      - Corner
      - ``clk``
      - ``s_axil_aclk``
    * - insertion, min / mean / max
      - SS
-     - 351.0 / 377.0 / 426.3 ps
-     - 316.5 / 318.9 / 321.4 ps
+     - 353.1 / 378.3 / 426.4 ps
+     - 317.1 / 319.4 / 322.0 ps
    * - insertion, min / mean / max
      - FF
-     - 206.9 / 224.4 / 265.0 ps
-     - 184.6 / 186.3 / 188.1 ps
+     - 208.2 / 225.2 / 265.2 ps
+     - 185.0 / 186.6 / 188.5 ps
 
 With 72.5 ps of source latency added, the mean arrival of ``s_axil_aclk``
-lies 14.4 ps after that of ``clk`` at SS and 34.5 ps after it at FF, inside
+lies 13.6 ps after that of ``clk`` at SS and 33.9 ps after it at FF, inside
 the check's bound of 37.5 ps, half the width of the window (run
-``route_s9``).
+``release_s11``).
 
 The clock gating of the block is its own. Four root clock gates stop the
 estimation units, the inversion engine, the weight engine and the equalizer
@@ -149,8 +144,8 @@ Each input and output delay below is the share of the cycle that lies
 outside the block. The block uses the rest, less the uncertainty. Every
 budget counts from the mean clock arrival at the block's registers of its
 clock, and not from the clock pin, and the constraints name the register
-nearest that mean as the reference pin. For ``clk`` that mean lies 377.0 ps
-after the pin at SS and 224.4 ps at FF (run ``route_s9``). A neighbour whose
+nearest that mean as the reference pin. For ``clk`` that mean lies 378.3 ps
+after the pin at SS and 225.2 ps at FF (run ``release_s11``). A neighbour whose
 registers are clocked with the same insertion delay sees the budgets as
 written. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in the constraints.
@@ -207,8 +202,8 @@ end of a west or east segment and the west end of a north or south segment.
 Pin shapes are 0.204 by 0.024 um on M4 on the west and east edges, and 0.024
 by 0.204 um on M5 on the north and south edges. The segments follow from the
 macro positions of the floorplan (``flow/plan.tcl``, ``flow/pins.tcl``). The
-LEF view gives every pin's exact place. The floorplan check of ``route_s9``
-found all 327 ports on their edges and none above M7.
+LEF view gives every pin's exact place. The floorplan check of
+``release_s11`` found all 327 ports on their edges and none above M7.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +303,7 @@ the M5 straps pass over them and meet those pins (``flow/pdn.tcl``).
      - 21.6
      - 5.4
 
-The SoC grid connects to the M9 stripes. The sign-off of ``route_s9`` fed
+The SoC grid connects to the M9 stripes. The sign-off of ``release_s11`` fed
 each net over its 11 pin shapes on M9 as ideal sources, which is how the
 block's own drop below was measured.
 
@@ -331,17 +326,17 @@ to the SoC's grid up to the block's pins.
      - 3%, 21 mV
      - specification
    * - the block's static drop on VDD, ideal supplies at its M9 pins
-     - 1.68%, 11.74 mV
-     - ``route_s9``
+     - 1.68%, 11.75 mV
+     - ``release_s11``
    * - the block's static drop on VSS, ideal supplies at its M9 pins
      - 1.27%, 8.86 mV
-     - ``route_s9``
+     - ``release_s11``
    * - left to the SoC grid for each copy on VDD, up to the block's pins
      - 1.32%, 9.3 mV
-     - ``route_s9``
+     - ``release_s11``
    * - power behind the drop, workload at TT
      - 103.0 mW, 72.5 mW of it in standard cells
-     - ``route_s9``
+     - ``release_s11``
 
 The drop is an estimate, because the SRAM power in it rests on the macros'
 typical Liberty and on the specification's assumption of 2.5 mW for each
@@ -350,7 +345,7 @@ typical Liberty and on the specification's assumption of 2.5 mW for each
 Outline and keep-out
 --------------------
 
-The die is 242.622 by 194.940 um (47,296.7 um2, run ``route_s9``), with the
+The die is 242.622 by 194.940 um (47,296.7 um2, run ``release_s11``), with the
 core inset 2.16 um on each side. That ring holds no cells, and the ports
 stand on its outer edge. The LEF view obstructs M1 to M7 over the whole
 outline, so the SoC cannot route across the block on those layers and
@@ -374,7 +369,7 @@ latch on ``s_axil_aclk`` that is transparent while that clock is low, so the
 shift from ``s_axil_aclk`` into ``clk`` flops gets half a cycle of hold
 margin (``flow/stitch.tcl``). The script puts them on chain 3 when their mean
 position lies west of the median ``clk`` flop, as the floorplan's west band
-places the AXI4-Lite slave, and on chain 7 otherwise. In ``route_s9`` they
+places the AXI4-Lite slave, and on chain 7 otherwise. In ``release_s11`` they
 are on chain 3, the one chain whose trace holds the lockup latch.
 
 .. list-table::
@@ -421,16 +416,16 @@ of ``s_axil_aclk`` behind ``clk``, so the SoC must bring the tester clock to
      - Run
    * - scan flops on the chains
      - 17,542 of 17,542
-     - ``route_s9``
+     - ``release_s11``
    * - chain lengths, chains 0 to 7
      - 2,193 each for chains 0 to 5, 2,192 for chains 6 and 7
-     - ``route_s9``
+     - ``release_s11``
    * - lockup latches
      - 1, on chain 3
-     - ``route_s9``
+     - ``release_s11``
    * - shift simulation of the hand-off netlist in Icarus
      - passed, 4,642 shift cycles through every chain
-     - ``route_s9``
+     - ``release_s11``
 
 ASAP7 scan flops have an inverted output only, and each flop shifts in the
 inverted output of the one before it. The data therefore inverts at every
@@ -444,16 +439,14 @@ Hand-off views
 
 ``make views`` writes the views from the final database into ``build/views``,
 each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
-and the three Liberty views kept in ``views/`` are those of the clean-checkout
-run ``clean_s10``, and the sign-off's ``rebuilt`` group compares the views of
-every ``make signoff`` with them. The figures in these notes are those of
-``route_s9``, whose own views passed that comparison (4 of 4 items); the LEF of
-the two runs is the same, while 152 to 262 entries of each Liberty view differ
-beyond the comparison's bounds (for example 1.0 ps on the setup arc of
-``m_axis_eq_tready`` and 0.24 fF on the capacitance of ``m_axis_eq_tlast``). The other files stay in the
-build. ``make check-views`` compares the views with the final database and
-with the sign-off's port timing, and it passed on the views of ``route_s9``
-with 1,919 items, 397 of them not compared.
+and the three Liberty views kept in ``views/`` were committed from the
+clean-checkout run ``clean_s10``. Those that ``release_s11`` wrote are
+byte-identical to them, and the sign-off's ``rebuilt`` group, which compares
+the views of every ``make signoff`` with the committed ones, passed 4 of 4
+items. The other files stay in the build. ``make check-views`` compares the
+views with the final database and with the sign-off's port timing. On the
+database and views of ``release_s11`` it passed 1,920 items and left 396 arcs
+not compared.
 
 .. list-table::
    :header-rows: 1
@@ -506,20 +499,20 @@ The timing views carry these caveats:
   constraints' derates aside, so its arcs and constraints rest on nominal
   delays, and a derate that the SoC sets scales the block's delay arcs but
   not its setup and hold constraints. At SS this alone makes the input
-  constraints 42.5 to 58.9 ps optimistic against the sign-off (views check
-  of ``route_s9``).
+  constraints 42.8 to 59.3 ps optimistic against the sign-off (views check
+  on ``release_s11``).
   The SoC must add that margin to the paths into the block.
 - A model has one clock-to-output arc per output, with the latest arrival,
   and a timer uses that arc for hold as well. The hold check of a path from
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
-- The hold margin of the block is small. Its worst hold slack is +4.1 ps at
-  FF in every mode (``route_s9``), closed with 8 ps of hold uncertainty and
-  the 0 ps minimum delays above. That path ends at the write data of EST_B,
-  whose timing view is typical only, so the figure is an estimate. The SoC
-  must keep its own hold uncertainty on the paths to and from the block's
-  ports. Whether the models fold the block's uncertainty into their arcs
-  was not checked.
+- The hold margin of the block is small. Its worst hold slack is +5.0 ps at
+  FF in every mode (``release_s11``), closed with 8 ps of hold uncertainty
+  and the 0 ps minimum delays above. That path ends at the write data of
+  EST_B, whose timing view is typical only, so the figure is an estimate.
+  The SoC must keep its own hold uncertainty on the paths to and from the
+  block's ports. Whether the models fold the block's uncertainty into their
+  arcs was not checked.
 - The SDC view holds the functional mode only, with ``scan_mode`` and
   ``scan_en`` at 0. The test modes are in ``constraints/shift.sdc`` and
   ``constraints/capture.sdc``.
@@ -544,17 +537,17 @@ constant, and are listed with no clock and an arrival of ``inf``.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - ``s_axis_re_tready`` at 5 fF, run ``route_s9``
+   * - ``s_axis_re_tready`` at 5 fF, run ``release_s11``
      - SS
      - TT
      - FF
    * - Liberty arc, latest arrival
-     - 638.2 ps
-     - 487.5 ps
-     - 399.6 ps
+     - 638.1 ps
+     - 487.1 ps
+     - 399.1 ps
    * - earliest arrival, from the table, with the arc's load term at 5 fF
-     - 500.0 ps
-     - 370.5 ps
+     - 500.6 ps
+     - 370.8 ps
      - 296.7 ps
 
 Placement script
@@ -564,20 +557,17 @@ Placement script
 each of the six SRAM macros and for each datapath register that the flow
 placed in a bit-ordered column, at its place in the final database. It is
 read in an OpenROAD session of the block's netlist to rebuild the macro and
-column placement without the flow. In ``route_s9`` the 4,869 column registers
-lie 0.000 um from their scripted sites (project's site check).
+column placement without the flow. In ``release_s11`` the 4,869 column
+registers lie 0.000 um from their scripted sites (project's site check).
 
 Open items
 ----------
 
-The whole sign-off of ``route_s9`` ended in SIGNOFF PASS, with 29 groups
+The whole sign-off of ``release_s11`` ended in SIGNOFF PASS, with 29 groups
 passed and the groups frozen, antenna, levels, faults and record not
-applicable. An earlier whole run on the same database had failed only on
-five rows of ``signoff/pending`` under which nothing failed any more (setup,
-slew, the proof against the RTL, port skew and clock slew), and the second
-run followed their removal. The design is still not signed off, because the
-project's clock and floating-point checks miss, and release 1.0 has not been
-made. The open items and their effect at the SoC are these:
+applicable. The design is still not signed off, because the project's clock
+and floating-point checks miss, and ``signoff run --release`` was not run.
+The open items and their effect at the SoC are these:
 
 .. list-table::
    :header-rows: 1
@@ -587,35 +577,32 @@ made. The open items and their effect at the SoC are these:
      - Figure
      - Effect at the SoC
    * - clock skew, project's check
-     - ``clk`` path skew at SS 68.1 ps for setup and -83.9 ps for hold, at
-       FF 52.7 and -56.9 ps, against 45.2 ps (``route_s9``)
-     - none at the ports. The sign-off's port register skew (28.5 ps
-       against 45.2 ps) and clock pin slew (27.7 ps at TT against 60 ps)
+     - ``clk`` path skew at SS 67.3 ps for setup and -85.5 ps for hold, at
+       FF 53.5 and -57.4 ps, against 45.2 ps (``release_s11``)
+     - none at the ports. The sign-off's port register skew (27.0 ps
+       against 45.2 ps) and clock pin slew (27.6 ps at TT against 60 ps)
        pass, and timing closes with this skew.
    * - floating-point accuracy
      - 0.275 dB of SINR lost against 0.25 dB in the model's extremes run
-       (float check on commit b36aaf3)
+       (float check on commit b36aaf3, whose model 4d3fa8e keeps unchanged)
      - a property of the arithmetic, not of the layout
    * - ``scan_out`` after reset
      - 8 of 8 bits unknown after reset on the hand-off netlist of
-       ``route_s9``, since the last flop of each chain is a data register
+       ``release_s11``, since the last flop of each chain is a data register
        without reset. The four-state check leaves ``scan_out`` out of the
        control outputs and passes on the RTL and on that netlist (run
-       ``xcheck_s9``).
+       ``release_s11``).
      - ``scan_out`` is unknown after reset in a four-state simulation of
        the SoC until the registers at the chain ends are written or
        shifted. Nothing reads it in functional use.
 
-The passing sign-off of ``route_s9`` also has these limits:
+The passing sign-off of ``release_s11`` also has these limits:
 
 - The final netlist is proved against the RTL only with ``scan_en`` at 0,
   and ``scan_out`` is not compared. Of 53,680 compare points, 5 registers
   (4 in the sequence generator, 1 in the weight engine) rest on 20,000
   random cycles and not on a proof.
-- The DRC deck ran on 100 of the die's 500 windows. Its 41,223 markers lie
-  in 17 rules that stock blocks break too, and were not judged.
-- One control mutant in the weight engine survived. Run ``b2b`` of the
-  bench has caught it since, in a run of the bench and mutant groups alone,
-  not in a whole sign-off.
+- The DRC deck ran on 100 of the die's 500 windows. Its 41,295 markers lie
+  in 18 rules that stock blocks break too, and were not judged.
 - Power, the IR drop and every path at an SRAM pin rest on the macros'
   typical views and are estimates.

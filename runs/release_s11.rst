@@ -81,6 +81,7 @@ Not run
 ``signoff run signoff/ceq.toml --release`` was not run, since two items
 stay open in ``signoff/pending`` (the clock check and the float check).
 ``make check-views``, ``make report-domains`` and ``make report-layers``
-were not run on this database.
+were not part of the run. They ran later on its database
+(``runs/reports_release_s11.rst``).
 
 The layout picture of the final database is ``runs/layout_release_s11.png``.

@@ -470,9 +470,29 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - repeated ``gclk_eq`` leaves 31 ps after the plain ones at SS; path skew at SS 61.2 / -85.7 ps (run 10) and 116.1 / -132.0 ps (run 11) against 71.4 / -83.3 ps on placement parasitics; clock check fails
+   * - ``reports_release_s11``
+     - 5a3617d on the final database, extractions, views and sign-off report of ``release_s11``
+     - ``make check-views``: check PASS, 1,920 items, 396 not compared; ``make report-domains`` and ``make report-layers``
+     - 232 endpoints between the clocks
+     - +109.4 (worst between the clocks)
+     -
+     - +8.6 at FF (between the clocks)
+     -
+     -
+     - over EST_A's interior 1,006.8 um on M6, 95.1 um on M5, 0 on M7
+   * - ``floorplan_s11``
+     - 5b6e600 on the final, placed and legalized global placement databases of ``release_s11``
+     - floorplan check with the density item: 10 of 10 on each; fails on ``PLACE_DENSITY`` 0.45 or 60 and on ``2_floorplan.odb``
+     - 138,885 on the final database, 130,391 on ``3_place.odb``, fill and taps left out
+     -
+     -
+     -
+     -
+     -
+     - density 51.58% of the rows on the final database (placed area 97.03% of the core before), 48.92% on ``3_place.odb``, 48.89% legalized
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9`` and ``release_s11`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11`` and ``floorplan_s11`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_release_s11.png`` is from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
