@@ -1,10 +1,11 @@
 Run release_s11
 ===============
 
-The release run of 1.0: a whole ``make signoff`` from a fresh clone of commit
-4d3fa8e at ``/work/release`` with an empty build folder, started at 17:46 UTC
-on 8 threads (6 for detailed routing). It took 4:31:09 of wall time, with a
-peak of 44.9 GB in detailed routing. Every stage, the views, the whole
+The release run of 1.0, whose records are commit 7780abf: a whole ``make
+signoff`` from a fresh clone of commit 4d3fa8e at ``/work/release`` with an
+empty build folder, started at 17:46 UTC on 8 threads (6 for detailed
+routing). It took 4:31:09 of wall time, with a peak of 44.9 GB in detailed
+routing. Every stage, the views, the whole
 sign-off with ``--record`` and the project's checks ran in that one command
 from committed files.
 

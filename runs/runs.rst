@@ -451,7 +451,7 @@ from sign-off. Blank cells were not measured in that run.
      -
      - not taken through the final stage or sign-off
    * - ``release_s11``
-     - 4d3fa8e, a fresh clone with an empty build folder (release 1.0)
+     - 4d3fa8e, a fresh clone with an empty build folder (release 1.0, records at 7780abf)
      - ``make signoff``: every stage, views, whole sign-off (``--record``) and the project's checks; SIGNOFF PASS, 29 groups passed
      - 138,885 placed (fill and taps left out), 134,786 synthesized
      - +11.3 (sign-off)

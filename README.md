@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is run `release_s11`: a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Two of the project's own checks still miss (the clock check and the float check, see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Two of the project's own checks still miss (the clock check and the float check, see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full.
 
 ![Routed layout](runs/layout_release_s11.png)
 
@@ -48,7 +48,7 @@ The project's own checks ran as steps of the same `make signoff` on the final da
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is commit 4d3fa8e with the records of its release run added. Its figures come from run `release_s11`: a fresh clone of 4d3fa8e with an empty build folder, `make signoff` from 17:46 UTC, 4:31:09 of wall time on 8 threads (6 for detailed routing), 44.9 GB peak (`runs/release_s11.rst`). The whole sign-off ended in SIGNOFF PASS (29 groups passed; frozen, antenna, levels, faults and record not applicable), with the committed LEF and Liberty views equal to the rebuilt ones. The project's clock check failed in the same run (67.3 / -85.5 ps at SS against 45.2 ps), so `make signoff` exited with status 2; the other project checks passed. The clock check and the float check stay open (see Open), and `signoff run --release` was not run. Since the tag, main has gained the clock groups report (`make report-clock-groups`) and the trace of the clock check's miss (`runs/cts_balance.rst`); they change no stage input, and the clock check, whose loading moved into `scripts/common.tcl`, repeats its figures on `route_s9`.
+Release 1.0 is commit 7780abf, which adds the records of its release run to commit 4d3fa8e, from which the layout was built. Its figures come from run `release_s11`: a fresh clone of 4d3fa8e with an empty build folder, `make signoff` from 17:46 UTC, 4:31:09 of wall time on 8 threads (6 for detailed routing), 44.9 GB peak (`runs/release_s11.rst`). The whole sign-off ended in SIGNOFF PASS (29 groups passed; frozen, antenna, levels, faults and record not applicable), with the committed LEF and Liberty views equal to the rebuilt ones. The project's clock check failed in the same run (67.3 / -85.5 ps at SS against 45.2 ps), so `make signoff` exited with status 2; the other project checks passed. The clock check and the float check stay open (see Open), and `signoff run --release` was not run. Since 7780abf, main has gained the clock groups report (`make report-clock-groups`) and the trace of the clock check's miss (`runs/cts_balance.rst`); they change no stage input, and the clock check, whose loading moved into `scripts/common.tcl`, repeats its figures on `route_s9`. Commit 5a3617d then changed the synthesis settings (sources named relative to the checkout), so a build of main does not repeat the release's netlist names.
 
 ## Open
 
