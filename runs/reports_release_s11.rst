@@ -132,19 +132,28 @@ placement first::
     CHECK_CHAINS=1 CHECK_DB=$B/6_final.odb CHECK_SYNTH_DB=$B/1_synth.odb CHECK_CONFIG=flow/config.mk \
         openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
+On the final database and on ``3_place.odb`` it read::
 
     floorplan check: database .../base/6_final.odb
     density        pass  51.58% of 37595.3 um2 of rows by 138885 cells of 19391.9 um2, fill and taps left out, 42.69% of the core, placer target 60% (6_final.odb)
     floorplan check: database .../base/3_place.odb
     density        pass  48.92% of 37595.3 um2 of rows by 130391 cells of 18391.6 um2, fill and taps left out, 40.49% of the core, placer target 60% (3_place.odb)
 
-The CI target runs the check on the legalized global placement. ``make
-gplace`` was not run. Instead ``flow/legalize.tcl`` legalized a copy of
-``release_s11``'s ``3_3_place_gp.odb`` into the scratch build folder, as
-``make ci`` does, and the check passed all 10 items on it::
+The CI target runs the check on the legalized global placement.
+``flow/legalize.tcl`` legalized a copy of ``release_s11``'s
+``3_3_place_gp.odb`` into a scratch folder, as ``make ci`` does, and the check
+passed all 10 items on it::
 
     PLACE_IN=$B/3_3_place_gp.odb PLACE_OUT=build/ci/3_3_place_legal.odb \
         openroad -no_init -exit -threads 4 flow/legalize.tcl
+
+``make gplace NUM_CORES=4`` then ran at commit 059db74 in an empty build
+folder, through synthesis, floorplan and global placement in 13:29 with a
+peak of 3.2 GB. Its placement legalized to the same HPWL as that of
+``release_s11`` (851,894.2 um before and 877,175.9 um after legalization),
+although the synthesized netlist now names the nets of inlined functions
+after ``rtl/ceq_doppler.v`` and no longer after the checkout's absolute
+path. The check gave the same 10 passes on it, with the same density.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +182,12 @@ gplace`` was not run. Instead ``flow/legalize.tcl`` legalized a copy of
      - 40.46%
      - 130,328
      - 10 of 10
+   * - ``3_3_place_gp.odb`` of ``make gplace`` at 059db74, legalized
+     -
+     - 48.89%
+     - 40.46%
+     - 130,328
+     - 10 of 10
 
 The cell count on the final database equals the sign-off's placed cells, and
 its cell area the sign-off's 19,391.9 um2. The rows hold 37,595.3 um2 of the
@@ -195,7 +210,8 @@ with the database at the end of each figure.
 Not run
 -------
 
-``make gplace`` and the rest of ``make ci`` were not run. The clock,
+The rest of ``make ci`` (the sign-off groups and ``signoff run --early`` on
+the legalized placement) was not run. The clock,
 register-site, idle power, four-state and scan shift checks were not run
 again, and their figures in the integration notes are those of
 ``release_s11``'s own ``make signoff``. The float check was not run again.

@@ -481,8 +481,8 @@ from sign-off. Blank cells were not measured in that run.
      -
      - over EST_A's interior 1,006.8 um on M6, 95.1 um on M5, 0 on M7
    * - ``floorplan_s11``
-     - 5b6e600 on the final, placed and legalized global placement databases of ``release_s11``
-     - floorplan check with the density item: 10 of 10 on each; fails on ``PLACE_DENSITY`` 0.45 or 60 and on ``2_floorplan.odb``
+     - 5b6e600 on the final, placed and legalized global placement databases of ``release_s11``; ``make gplace`` at 059db74
+     - floorplan check with the density item: 10 of 10 on each, and on the legalized placement of ``make gplace``; fails on ``PLACE_DENSITY`` 0.45 or 60 and on ``2_floorplan.odb``
      - 138,885 on the final database, 130,391 on ``3_place.odb``, fill and taps left out
      -
      -
