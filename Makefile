@@ -246,6 +246,31 @@ report-layers:
 	mkdir -p $(REPORTS)
 	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(REPORTS)/layers.txt $(OPENROAD) scripts/report_layers.tcl
 
+# The flow's wire RC (WIRE_RC) against the extraction. The net table of the
+# final database and its fit, then the worst endpoints' slack on estimates and
+# on the extraction, on that database and on the repaired one with only the
+# repair round's nets estimated, setup at SS and hold at FF, one corner a
+# session.
+WIRE_RC ?= flow/setup.tcl
+WIRE_RC_OUT ?= $(REPORTS)/wire_rc
+WIRE_RC_TIMING = $(CHECK_ENV) REPORT_SDC=constraints/func.sdc REPORT_RC=$(WIRE_RC) FLOW_SCAN_FREE=1 \
+	$(OPENROAD) scripts/wire_rc_timing.tcl
+
+.PHONY: report-wire-rc
+report-wire-rc:
+	mkdir -p $(WIRE_RC_OUT)
+	$(CHECK_ENV) REPORT_DB=$(RESULTS)/5_route.odb REPORT_SPEF=$(SLOW_SPEF) REPORT_RC=$(WIRE_RC) \
+		REPORT_LIBS="$(call liberty,WC)" REPORT_OUT=$(WIRE_RC_OUT)/nets.csv $(OPENROAD) scripts/wire_rc_nets.tcl
+	python3 scripts/fit_wire_rc.py $(WIRE_RC_OUT)/nets.csv $(FLOW_HOME)/platforms/asap7/setRC.tcl > $(WIRE_RC_OUT)/fit.txt
+	REPORT_DB=$(RESULTS)/5_route.odb REPORT_SPEF=$(SLOW_SPEF) REPORT_CORNER=SS REPORT_LIBS="$(call liberty,WC)" \
+		REPORT_OUT=$(WIRE_RC_OUT)/route_SS.csv $(WIRE_RC_TIMING)
+	REPORT_DB=$(RESULTS)/5_route.odb REPORT_SPEF=$(FAST_SPEF) REPORT_CORNER=FF REPORT_LIBS="$(call liberty,BC)" \
+		REPORT_OUT=$(WIRE_RC_OUT)/route_FF.csv $(WIRE_RC_TIMING)
+	REPORT_DB=$(RESULTS)/5_4_repaired.odb REPORT_BEFORE_DB=$(RESULTS)/5_3_fillcell.odb REPORT_SPEF=$(RESULTS)/5_4_repaired.spef \
+		REPORT_CORNER=SS REPORT_LIBS="$(call liberty,WC)" REPORT_OUT=$(WIRE_RC_OUT)/round_SS.csv $(WIRE_RC_TIMING)
+	REPORT_DB=$(RESULTS)/5_4_repaired.odb REPORT_BEFORE_DB=$(RESULTS)/5_3_fillcell.odb REPORT_SPEF=$(RESULTS)/5_4_repaired.spef \
+		REPORT_CORNER=FF REPORT_LIBS="$(call liberty,BC)" REPORT_OUT=$(WIRE_RC_OUT)/round_FF.csv $(WIRE_RC_TIMING)
+
 # activity of the RTL bench: the idle run once in full, which must pass, then
 # again with a SAIF trace over its first quiet interval
 POWER := $(CHECKS)/power
