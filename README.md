@@ -12,7 +12,7 @@ Final layout of run `release_s11` (commit 4d3fa8e, RTL of 6491796): the six macr
 make ci
 ```
 
-CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after two passes (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-clock-groups` groups the clk sinks by tree and by what drives their leaf buffer and lists the clock paths of the worst setup and hold pair (`runs/cts_balance.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
+CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after two passes (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 45 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/views_route_s9.rst`). `make report-clock-groups` groups the clk sinks by tree and by what drives their leaf buffer and lists the clock paths of the worst setup and hold pair (`runs/cts_balance.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_route_s9.rst`). `make report-wire-rc` fits the wire RC to the extraction of the routed database and times the worst setup and hold paths on the flow's estimates against that extraction (`runs/wire_rc.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
 
 The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Verilator, Icarus Verilog, Python 3 with numpy for the float check, and the `signoff` command. Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
@@ -57,7 +57,7 @@ Release 1.0 (tag `v1.0`) is commit 4d3fa8e with the records of its release run a
 - `signoff run signoff/ceq.toml --release` was not run for release 1.0, since the clock check and the float check stay open in `signoff/pending`.
 - The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). The release run `release_s11`, cloned to the same path as `clean_s10`, repeated `clean_s10`'s detailed routing and ECO stage pass for pass, and two route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout or path, which was not traced.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
-- The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps.
+- The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps. The flow's wire RC now comes from a fit to the extraction of `release_s11` (`runs/wire_rc.rst`). Timed again on that release's repaired database, the round's estimate reads +9.7 ps with the fitted values and +12.8 ps with the old ones, against +0.5 ps extracted. The rest lies in the routed paths of long nets, which no per-um figure follows, and no layout has been built with the new values yet.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
 - `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` ran on both in `release_s11` and passed.
@@ -76,7 +76,7 @@ Release 1.0 (tag `v1.0`) is commit 4d3fa8e with the records of its release run a
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | flow settings and Tcl for each stage |
-| `scripts/` | floorplan, register-site, clock, power and hand-off view checks, views, clock, domain and layer reports, layout picture |
+| `scripts/` | floorplan, register-site, clock, power and hand-off view checks, views, clock, domain, layer and wire RC reports, wire RC fit, layout picture |
 | `signoff/` | sign-off configuration, limits and pending misses |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
