@@ -328,8 +328,8 @@ Not run
 No layout was built with the new values, so their effect on placement, the
 tree, routing and sign-off is not measured, and nothing here shows whether
 the ECO stage will need fewer flavour swaps. The values were fitted and
-judged on one database, and the round view on the repair round that
-produced it. ``route_s9``'s databases were not read. The global-route
+judged on one build, the round view included, so they are not checked on a
+layout that they did not come from. ``route_s9``'s databases were not read. The global-route
 estimate's resistance per net could not be compared, since the resistance
 sum of an estimated net reads 0 in this OpenROAD. Hold was compared at FF
 only, setup at SS only, and the shift and capture modes were not timed.
