@@ -1662,24 +1662,38 @@ gates toggle.
 Clock tree
 ----------
 
-The ``clk`` tree starts at the port on the north edge. The tree builder
-drives the four root gates from one short tree, builds an H-tree below each
-gate and one for the ungated registers, and puts delay buffers at the head
-of the earlier subtrees until their mean insertion delays agree. The SRAM
-clock pins are cut before the tree is built, because the tree builder would
-give the SRAMs a tree of their own, clocked ahead of their registers. After
-the tree, each SRAM clock pin gets a buffer of its own at the pin, fed from
-the net above the nearest leaf buffer of the branch that clocks its read
-column, so that the pin sits at leaf depth. A register that the tree builder
-hung on a branch net moves to the nearest leaf of its own branch. Leaf
-buffers that the tree builder placed more than 40 um from their branch
-buffer get a repeater at their centre, fed from the branch buffer's input,
-so that the long wire carries one input pin and the leaves keep their depth.
-Delay buffers at the head of the ungated tree are then removed while its
-mean insertion delay lies more than half a buffer's delay behind the gated
-branches' mean. The ``s_axil_aclk`` tree is delayed at its root until its
-mean arrival, with the middle of the divider's range, equals that of
-``clk``.
+The ``clk`` tree is built in two parts. A trunk of buffers runs from the
+port on the north edge to 16 taps, one at the centre of each region of a
+4 x 4 grid over the core, moved off the macros where a centre lies on one.
+The trunk splits into quadrants at each level, with a BUFx24 at the core's
+centre, a BUFx16f at the centre of each quadrant's taps and a BUFx12 at
+each tap, fed by two BUFx12 at the port and half-way to the centre, so
+every tap lies at the same depth. Each domain, the ungated registers and the
+four root gates, gets a local tree in every region where it has 16 sinks or
+more, and a smaller group joins the domain's group in the nearest region
+with enough sinks. A local tree's root at the tap is a clone of the root
+gate, which shares the gate's enable and test enable, or a BUFx12 for the
+ungated registers. The tree builder builds each local tree from its region's
+sinks alone and leaves the trunk untouched.
+
+The local trees range from a few dozen sinks to over a thousand, so they are
+padded to one insertion delay at the slow corner. Every tree gets a BUFx4 at
+its root's output, the deepest tree then sets the target, and the others get
+further BUFx4 pads by the step that each measures. Last, each tree takes the
+count (one pad less, the same or one more) and the size of its newest pad,
+from BUFx2 to BUFx8, that bring its mean insertion nearest the target.
+
+The SRAM clock pins are cut before the tree is built, because the tree
+builder would give the SRAMs a tree of their own, clocked ahead of their
+registers. After the tree, each SRAM clock pin gets a buffer of its own at
+the pin, fed from the input of the leaf buffer that clocks the nearest
+register of its read column or from the net above it, with the size from
+BUFx6f to BUFx24 that brings the pin nearest the mean of that local tree. A
+register that the tree builder hung on a branch net moves to the nearest
+leaf of its own local tree, and so does a register more than 20 um from its
+leaf when another leaf of its tree is at least 10 um nearer. The ``s_axil_aclk`` tree is delayed at its root
+until its mean arrival, with the middle of the divider's range, equals that
+of ``clk``.
 
 The tree is held to a skew of 45.2 ps, which is 5% of the ``clk`` period
 (0.05 x 904.22 ps). The bound applies between the launching and capturing

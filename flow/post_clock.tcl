@@ -11,38 +11,87 @@ proc add_clock_buffer {master name input} {
     return [list $buffer $net]
 }
 
+# local trees
+# Local roots are the clone or buffer outputs at the taps (gclk_eq_t5,
+# clk_regs_t12). Sinks are register and SRAM clock pins, not the tree
+# builder's dummy loads, named as the timer names them (no escapes). A tree's leaf buffers drive sinks and no buffer,
+# and sinks on a net that also drives buffers are branch sinks.
+set local_pattern {((?:clk_regs|gclk_[a-z]+)_t\d+)$}
+
+proc local_tree {root} {
+    set sinks {}
+    set leaves {}
+    set branch {}
+    set nets [list [[ord::get_db_block] findNet $root]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set buffers 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                incr buffers
+            } elseif {$pin eq "CLK" || ([[$inst getMaster] isBlock] && $pin eq "clk")} {
+                lappend sinks [string map {\\ {}} [$inst getName]]/$pin
+                lappend loads $iterm
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$buffers > 0} {
+            lappend branch {*}$loads
+        } elseif {[llength $loads] > 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    return [dict create sinks $sinks leaves $leaves branch $branch]
+}
+
+proc nearest_inst {insts x y} {
+    set nearest -1
+    set found ""
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+            set found $inst
+        }
+    }
+    return [list $found $nearest]
+}
+
 # sram clocks at leaf depth
 # Each SRAM clock pin (25 fF, as much as fifty flops) gets a buffer of its own
-# at the pin, driven from the net above the nearest leaf buffer of the branch
-# that clocks its read column. Hung on that leaf itself, the pin slowed the
-# leaf and its read column and reached 100 ps of slew, and a buffer fed from
-# the read column's own parent net put 50 um of wire on that net.
+# at the pin, driven from the input of the leaf buffer that clocks the
+# nearest register of its read column, in that register's local tree. Hung
+# on that leaf itself, the pin slowed the leaf and its read column and
+# reached 100 ps of slew.
 set sram_buffers 0
+set srams {}
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 dict for {name original} $::ceq_sram_clocks {
     set macro [$block findInst $name]
     set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set wrapper [file dirname $name]
-    set root $original
+    set column {}
     foreach inst [$block getInsts] {
-        if {[string match $wrapper/rd_col* [$inst getName]]} {
-            regexp {(clk_regs|gclk_[a-z]+)$} [[[$inst findITerm CLK] getNet] getName] -> root
-            break
+        if {[string match [file dirname $name]/rd_col* [$inst getName]]} {
+            lappend column $inst
         }
     }
-    set nearest -1
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_$root [$inst getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest < 0 || $distance < $nearest} {
-            set nearest $distance
-            set parent [[$inst findITerm A] getNet]
-        }
+    lassign [nearest_inst $column $pin_x $pin_y] register distance
+    if {$register eq ""} {
+        utl::error FLW 918 "clock: $name has no read column registers"
     }
+    set leaf_net [[$register findITerm CLK] getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set parent [expr {[string match BUF* [[$leaf getMaster] getName]] ? [[$leaf findITerm A] getNet] : $leaf_net}]
     set box [$macro getBBox]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
         set x [expr {[$box xMin] - 4000}]
@@ -52,119 +101,350 @@ dict for {name original} $::ceq_sram_clocks {
     incr sram_buffers
     lassign [add_clock_buffer $sram_buffer sram_$sram_buffers $parent] buffer net
     $pin connect $net
+    dict set srams $name [list $buffer $leaf_net [string map {\\ {}} $name]/clk]
     $buffer setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 912 [format "clock: %s on %s from %s, %.1f um from its nearest leaf buffer" \
-        $name [$net getName] [$parent getName] [expr {$nearest / 1000.0}]]
+    utl::info FLW 912 [format "clock: %s on %s from %s above %s, %.1f um from its nearest read column register" \
+        $name [$net getName] [$parent getName] [$leaf getName] [expr {$distance / 1000.0}]]
 }
 
 # registers on branch nets
 # The tree builder hangs a few registers directly on nets that drive leaf
 # buffers (u_ctrl/reset_wgt on 220 um of branch wire had 114 ps of clock slew
-# at TT). Each goes to the nearest leaf of its own root.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
-        dict lappend leaves $root $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![regexp {^clknet_.*_(clk_regs|gclk_[a-z]+)$} [$net getName] -> root] || [string match clknet_leaf_* [$net getName]]} {
+# at TT). Each goes to the nearest leaf of its own local tree.
+foreach root $::ceq_local_roots {
+    set tree [local_tree $root]
+    if {[llength [dict get $tree leaves]] == 0} {
         continue
     }
-    set registers {}
-    set branches 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-            incr branches
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend registers $iterm
-        }
-    }
-    if {$branches == 0} {
-        continue
-    }
-    foreach iterm $registers {
+    foreach iterm [dict get $tree branch] {
         lassign [[$iterm getInst] getLocation] x y
-        set nearest -1
-        foreach leaf [dict get $leaves $root] {
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-            if {$nearest < 0 || $distance < $nearest} {
-                set nearest $distance
-                set target [[$leaf findITerm Y] getNet]
-            }
-        }
+        lassign [nearest_inst [dict get $tree leaves] $x $y] leaf distance
+        set target [[$leaf findITerm Y] getNet]
+        set from [[$iterm getNet] getName]
         $iterm disconnect
         $iterm connect $target
         utl::info FLW 913 [format "clock: %s from branch net %s to leaf %s, %.1f um away" \
-            [[$iterm getInst] getName] [$net getName] [$target getName] [expr {$nearest / 1000.0}]]
+            [[$iterm getInst] getName] $from [$target getName] [expr {$distance / 1000.0}]]
     }
 }
 
-# long leaf wires
-# The tree builder gives each branch point at most 60% of the sinks of its
-# level, so in regions where the sinks are unevenly spread it hangs leaf
-# buffers on branch points up to 130 um away (the eastern ungated leaves of
-# reset_eq and the core reset synchronizer, the north-west leaves of gclk_inv).
-# The long wire slowed the branch net and every leaf on it. Leaf buffers over
-# 40 um from their branch buffer get a repeater of their own at their centre,
-# fed from the branch buffer's input, one for each group of such leaves within
-# 30 um of each other, so that they stay at the same depth and the long wire
-# carries one input pin. A repeater beside the branch buffer left the wire
-# driving the whole group (106 ps from repeater to leaf output at SS).
-set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set repeaters 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-        continue
-    }
-    set branch [$driver getInst]
-    lassign [$branch getLocation] branch_x branch_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        set leaf [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match clkbuf_leaf_* [$leaf getName]]} {
-            continue
-        }
-        lassign [$leaf getLocation] x y
-        if {abs($x - $branch_x) + abs($y - $branch_y) > 40000} {
-            lappend far $iterm
-        }
-    }
-    set input [[$branch findITerm A] getNet]
-    while {[llength $far] > 0} {
-        lassign [[[lindex $far 0] getInst] getLocation] group_x group_y
-        set group {}
-        set rest {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $far {
+# far sinks
+# Where a region's sinks are sparse, the tree builder can cluster a register
+# with sinks tens of um away (u_ctrl/reset_wgt hung 44 um from its leaf,
+# 26 ps after its tree's mean at SS). A sink over 20 um from its leaf moves
+# to the nearest leaf of its own tree when that leaf is at least 10 um nearer.
+set moved 0
+foreach root $::ceq_local_roots {
+    set leaves [dict get [local_tree $root] leaves]
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
             lassign [[$iterm getInst] getLocation] x y
-            if {abs($x - $group_x) + abs($y - $group_y) <= 30000} {
-                lappend group $iterm
-                incr sum_x $x
-                incr sum_y $y
-            } else {
-                lappend rest $iterm
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance <= 20000} {
+                continue
+            }
+            lassign [nearest_inst $leaves $x $y] nearest nearest_distance
+            if {$nearest_distance < $distance - 10000} {
+                $iterm disconnect
+                $iterm connect [[$nearest findITerm Y] getNet]
+                incr moved
+                utl::info FLW 926 [format "clock: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                    [$leaf getName] [expr {$distance / 1000.0}] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
             }
         }
-        set far $rest
-        incr repeaters
-        lassign [add_clock_buffer $repeater_master repeat_$repeaters $input] repeater output
-        foreach iterm $group {
+    }
+}
+utl::info FLW 927 "clock: $moved sinks moved to a nearer leaf"
+
+# tree timing
+# Latencies at each corner come from the helper that the constraints read
+# for their port budgets, and insertion is the mean of the early and late
+# latency at the slow corner on placement parasitics. A pad or an SRAM
+# buffer's feed shifts a whole local tree, or one pin, so after one full
+# measurement each tree is followed by one register of it.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_sinks {}
+foreach root $::ceq_local_roots {
+    dict set tree_sinks $root [dict get [local_tree $root] sinks]
+}
+
+proc measure_all {tree_sinks} {
+    estimate_parasitics -placement
+    set ::ceq_latency {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set name [sta::get_full_name $pin]
+        dict set ::ceq_pins $name $pin
+        dict set ::ceq_latency $name [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set means {}
+    dict for {root sinks} $tree_sinks {
+        set values [lmap sink $sinks {
+            if {![dict exists $::ceq_latency $sink]} {
+                continue
+            }
+            dict get $::ceq_latency $sink
+        }]
+        if {[llength $values] == 0} {
+            utl::error FLW 919 "clock: no latency at the sinks of $root"
+        }
+        dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc measure_pins {names} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set found {}
+    foreach name $names {
+        set times [::clock_arrival::at_vertex [lindex [[dict get $::ceq_pins $name] vertices] 0] rise]
+        dict set found $name [sta::time_sta_ui [dict get $times clk slow]]
+    }
+    return $found
+}
+
+# tree means from each tree's followed register, against a full measurement
+proc followed_means {base_means base_latency followers {now {}}} {
+    if {[dict size $now] == 0} {
+        set now [measure_pins [dict values $followers]]
+    }
+    set means {}
+    dict for {root sink} $followers {
+        dict set means $root [expr {[dict get $base_means $root] + [dict get $now $sink] - [dict get $base_latency $sink]}]
+    }
+    return $means
+}
+
+set base_means [measure_all $tree_sinks]
+set base_latency $::ceq_latency
+set followers {}
+dict for {root sinks} $tree_sinks {
+    foreach sink $sinks {
+        if {[string match */CLK $sink] && [dict exists $base_latency $sink]} {
+            dict set followers $root $sink
+            break
+        }
+    }
+}
+
+# sram feeds
+# Each SRAM pin's buffer is fed from its leaf's input or the net above it,
+# with one of five sizes, whichever brings the pin nearest its tree's mean.
+# Sizes below BUFx6f are left out, since a BUFx4 gave the pin 45 ps of slew
+# at TT on placement parasitics against sign-off's 60 ps.
+# The first layouts of this tree had every SRAM pin 15 to 26 ps after its
+# tree's mean with a BUFx12 fed from the leaf's input, and 18 to 31 ps
+# before it one level higher.
+set feeds {}
+dict for {name sram} $srams {
+    lassign $sram buffer leaf_net pin
+    set net [[$buffer findITerm A] getNet]
+    set candidates [list $net]
+    set driver [$net getFirstOutput]
+    if {![regexp "^$local_pattern" [$net getName]] && $driver ne "NULL"
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend candidates [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set feeds $name $candidates
+    dict for {root sinks} $tree_sinks {
+        if {$pin in $sinks} {
+            dict set sram_tree $name $root
+        }
+    }
+}
+set sram_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set offsets {}
+foreach level {0 1} {
+    foreach size $sram_sizes {
+        dict for {name candidates} $feeds {
+            set buffer [lindex [dict get $srams $name] 0]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+        }
+        set pins [lmap {name sram} $srams {lindex $sram 2}]
+        set now [measure_pins [concat [dict values $followers] $pins]]
+        set means [followed_means $base_means $base_latency $followers $now]
+        dict for {name sram} $srams {
+            dict set offsets $name [list $level $size] \
+                [expr {[dict get $now [lindex $sram 2]] - [dict get $means [dict get $sram_tree $name]]}]
+        }
+    }
+}
+dict for {name candidates} $feeds {
+    set best [lindex [dict keys [dict get $offsets $name]] 0]
+    dict for {choice offset} [dict get $offsets $name] {
+        if {abs($offset) < abs([dict get $offsets $name $best])} {
+            set best $choice
+        }
+    }
+    lassign $best level size
+    set buffer [lindex [dict get $srams $name] 0]
+    set net [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    utl::info FLW 924 [format "clock: %s fed from %s by %s, %.1f ps from its tree's mean" $name [$net getName] \
+        $size [dict get $offsets $name $best]]
+}
+
+# padding of the local trees
+# The local trees range from a few dozen sinks to over a thousand, and one
+# level of the tree builder is 38 to 44 ps at SS, so every local tree is
+# brought to one insertion by pads at its root's output. Each tree gets one
+# pad, the deepest then sets the target, and the others get more pads by the
+# step that each tree measured, or lose one where they passed it. Last,
+# each tree takes the pad count (one less, the same or one more) and the
+# size of its newest pad that bring it nearest the target.
+set pad_master BUFx4_ASAP7_75t_L
+set ::ceq_pads {}
+
+# A pad goes between a root and its loads, so the newest pad is the one at
+# the root, and removing it joins its loads to the root again.
+proc add_pad {root master} {
+    set block [ord::get_db_block]
+    set net [$block findNet $root]
+    set count [expr {[dict exists $::ceq_pads $root] ? [llength [dict get $::ceq_pads $root]] : 0}]
+    set output [odb::dbNet_create $block clknet_pad_${count}_$root]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
             $iterm disconnect
             $iterm connect $output
         }
-        $repeater setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $repeater setPlacementStatus PLACED
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_pad_${count}_$root]
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $output
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    dict lappend ::ceq_pads $root $pad
+}
+
+proc remove_pad {root} {
+    set block [ord::get_db_block]
+    set net [$block findNet $root]
+    set pads [dict get $::ceq_pads $root]
+    set pad [lindex $pads end]
+    set output [[$pad findITerm Y] getNet]
+    odb::dbInst_destroy $pad
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $output
+    dict set ::ceq_pads $root [lrange $pads 0 end-1]
+}
+
+foreach root $::ceq_local_roots {
+    add_pad $root $pad_master
+}
+set base_means [measure_all $tree_sinks]
+set base_latency $::ceq_latency
+set means $base_means
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set steps {}
+for {set round 1} {$round <= 4} {incr round} {
+    set changed {}
+    dict for {root mean} $means {
+        set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : 20.0}]
+        set gap [expr {$target - $mean}]
+        if {$gap > 0.5 * $step} {
+            set count [expr {max(1, int(round($gap / $step)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                add_pad $root $pad_master
+            }
+            dict set changed $root $count
+        } elseif {$gap < -0.5 * $step && [llength [dict get $::ceq_pads $root]] > 1} {
+            remove_pad $root
+            dict set changed $root -1
+        }
+    }
+    if {[dict size $changed] == 0} {
+        break
+    }
+    set before $means
+    set means [followed_means $base_means $base_latency $followers]
+    dict for {root count} $changed {
+        set step [expr {([dict get $means $root] - [dict get $before $root]) / $count}]
+        if {$step > 5.0} {
+            dict set steps $root $step
+        }
+    }
+    set values [dict values $means]
+    utl::info FLW 922 [format "clock: padding round %d, %d trees changed, tree means %.1f to %.1f ps against %.1f ps" \
+        $round [dict size $changed] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+}
+
+# last pads
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set trials {}
+foreach delta {0 1 -1} {
+    set applied {}
+    dict for {root pads} $::ceq_pads {
+        if {$delta > 0} {
+            add_pad $root $pad_master
+        } elseif {$delta < 0 && [llength $pads] > 1} {
+            remove_pad $root
+        } elseif {$delta < 0} {
+            continue
+        }
+        lappend applied $root
+    }
+    foreach size $sizes {
+        foreach root $applied {
+            [lindex [dict get $::ceq_pads $root] end] swapMaster [[ord::get_db] findMaster $size]
+        }
+        set means [followed_means $base_means $base_latency $followers]
+        foreach root $applied {
+            dict set trials $root [list $delta $size] [dict get $means $root]
+        }
+    }
+    foreach root $applied {
+        [lindex [dict get $::ceq_pads $root] end] swapMaster [[ord::get_db] findMaster $pad_master]
+        if {$delta > 0} {
+            remove_pad $root
+        } elseif {$delta < 0} {
+            add_pad $root $pad_master
+        }
     }
 }
-utl::info FLW 914 "clock: $repeaters repeaters for leaf buffers far from their branch buffer"
+dict for {root choices} $trials {
+    set best {}
+    dict for {choice mean} $choices {
+        if {[llength $best] == 0 || abs($target - $mean) < abs($target - [dict get $choices $best])} {
+            set best $choice
+        }
+    }
+    lassign $best delta size
+    if {$delta > 0} {
+        add_pad $root $pad_master
+    } elseif {$delta < 0} {
+        remove_pad $root
+    }
+    [lindex [dict get $::ceq_pads $root] end] swapMaster [[ord::get_db] findMaster $size]
+}
+set means [measure_all $tree_sinks]
+set values [dict values $means]
+utl::info FLW 922 [format "clock: last pads chosen, tree means %.1f to %.1f ps against %.1f ps" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+dict for {root mean} $means {
+    utl::info FLW 923 [format "clock: %s %d sinks, %d pads, newest %s, mean %.1f ps at the slow corner" $root \
+        [llength [dict get $tree_sinks $root]] [llength [dict get $::ceq_pads $root]] \
+        [[[lindex [dict get $::ceq_pads $root] end] getMaster] getName] $mean]
+}
+dict for {name sram} $srams {
+    utl::info FLW 925 [format "clock: %s at %.1f ps, its tree %s at %.1f ps" $name \
+        [dict get $::ceq_latency [lindex $sram 2]] [dict get $sram_tree $name] [dict get $means [dict get $sram_tree $name]]]
+}
 
 # port budgets against the built tree
 # The constraints are read again now that the tree exists, so that the port
@@ -172,58 +452,6 @@ utl::info FLW 914 "clock: $repeaters repeaters for leaf buffers far from their b
 set ::clock_tree_built 1
 source $::env(CEQ_SDC)
 estimate_parasitics -placement
-
-# ungated root delay
-# The tree builder matched the ungated tree's mean insertion to the gated
-# branches' with delay buffers at its head. The repeaters above put long input
-# wires on the ungated tree's sparse branches and moved it 16 ps behind the
-# gated mean at SS. Delay buffers at its head are removed
-# while the ungated mean stays more than half a buffer's delay behind.
-proc ceq_branch_means {} {
-    set sums {ungated 0.0 gated 0.0}
-    set counts {ungated 0 gated 0}
-    foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        if {[string match *clk_regs $net]} {
-            set branch ungated
-        } elseif {[string match *gclk_* $net]} {
-            set branch gated
-        } else {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            dict set sums $branch [expr {[dict get $sums $branch] + $arrival}]
-            dict incr counts $branch
-        }
-    }
-    return [list [expr {[dict get $sums ungated] / [dict get $counts ungated]}] \
-        [expr {[dict get $sums gated] / [dict get $counts gated]}]]
-}
-set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
-set removed 0
-while {1} {
-    lassign [ceq_branch_means] ungated gated
-    set head [[$regs_root findITerm A] getNet]
-    set delay [[$head getFirstOutput] getInst]
-    if {![string match delaybuf_* [$delay getName]]} {
-        break
-    }
-    set step [expr {[get_property [get_pins [$delay getName]/Y] arrival_max_rise] \
-        - [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
-    if {$ungated - $gated <= $step / 2.0} {
-        break
-    }
-    set feed [[$delay findITerm A] getNet]
-    [$regs_root findITerm A] disconnect
-    [$regs_root findITerm A] connect $feed
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $head
-    incr removed
-    estimate_parasitics -placement
-}
-utl::info FLW 917 [format "clock: %d delay buffers removed at the ungated root, mean %.1f ps against %.1f ps gated" \
-    $removed $ungated $gated]
 
 # axi4-lite root delay
 # The s_axil_aclk tree is far smaller than the clk tree, so buffers are added at
