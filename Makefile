@@ -17,10 +17,10 @@ ECO_PORT_FANOUT_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_ROUTE ?= all
 # With ECO_ROUTE = all, no wire of the route stage reaches the final database:
 # its detailed routing only gives the ECO stage's extraction its wires, so it
-# stops early. An end iteration of 1 runs passes 0 and 1 (5,441 violations
-# after 1:26 of 2:12:29 in route_s9). With only the changed nets rerouted, it
-# routes to the end.
-ROUTE_END_ITERATION ?= $(if $(filter all,$(ECO_ROUTE)),1,64)
+# stops after pass 0, which routes every net (26 minutes of the 65 that passes
+# 0 and 1 took in release_s11, where pass 1 took the violations from 41,570 to
+# 5,612). With only the changed nets rerouted, it routes to the end.
+ROUTE_END_ITERATION ?= $(if $(filter all,$(ECO_ROUTE)),0,64)
 ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 # bounds on the flavour swaps that follow it (flow/eco_swap.tcl)
 ECO_MAX_SWAPS ?= 5000
