@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_vectors
 from gen_vectors import SlotPlan, User, Interferer
-from ceq import top, cov, noise_gain
+from ceq import top, cov, inverse, layout, noise_gain
+from ceq import weight as weight_unit
 from ceq.fixed import signed
 
 SLOT_SYMBOLS = gen_vectors.DATA_SYMBOLS
@@ -28,8 +29,8 @@ EXAMPLE_GAIN = 100.0 / 101.0
 EXAMPLE_TOLERANCE = 0.005
 
 
-def complex_parts(word):
-    return numpy.array([complex(signed(word >> (32 * a), 16), signed(word >> (32 * a + 16), 16)) for a in range(4)])
+def complex_parts(word, width=16):
+    return numpy.array([complex(i, q) for i, q in weight_unit.antennas(word, width)])
 
 
 def phasor(word):
@@ -44,18 +45,34 @@ def round_away(value):
     return math.copysign(math.floor(abs(value) + 0.5), value)
 
 
+def word_matrix(word, form, sign):
+    # the matrix that a covariance (sign 1) or inverse word (sign -1) holds
+    exponent, diagonals, pairs = form.unpack(word)
+    matrix = numpy.diag(numpy.array(diagonals, dtype=complex))
+    for (a, b), (re, im) in zip(layout.PAIRS, pairs):
+        matrix[a][b] = complex(re, im) * 2.0 ** -form.pair_shift
+        matrix[b][a] = matrix[a][b].conjugate()
+    return matrix * 2.0 ** (sign * exponent)
+
+
 def stored_matrix(word):
-    exponent = word & 0xFF
-    matrix = numpy.zeros((4, 4), dtype=complex)
-    for a in range(4):
-        matrix[a][a] = (word >> (8 + 14 * a)) & 0x3FFF
-    position = 64
-    for a in range(4):
-        for b in range(a + 1, 4):
-            matrix[a][b] = complex(signed(word >> position, 16), signed(word >> (position + 16), 16))
-            matrix[b][a] = matrix[a][b].conjugate()
-            position += 32
-    return matrix * 2.0 ** exponent
+    return word_matrix(word, layout.COVARIANCE, 1)
+
+
+def engine_inverse(word, bits=16):
+    # the engine's own result, converted into fields wide enough to hold its mantissas
+    form = layout.INVERSE
+    form.diagonal_bits += bits
+    form.pair_bits += bits
+    try:
+        return word_matrix(inverse.invert(word), form, -1)
+    finally:
+        form.diagonal_bits -= bits
+        form.pair_bits -= bits
+
+
+def relative_error(value, reference):
+    return numpy.linalg.norm(value - reference) / numpy.linalg.norm(reference)
 
 
 def residual_sum(records):
@@ -86,6 +103,7 @@ class Statistics:
         self.output = 0.0
         self.loss = 0.0
         self.gains = []
+        self.errors = []
         self.failures = []
 
     def fail(self, text):
@@ -122,8 +140,14 @@ def check_chunk(slot, c, state, data, produced, stats):
         condition = numpy.linalg.cond(stored)
         total = residual_sum([symbol_a[k] for k in span] + [symbol_b[k] for k in span])
         diagonal = [int(round(total[a][a].real)) for a in range(4)]
-        loading = max(slot.load, 1 << (cov.exponent(diagonal, slot.load) + 2))
-        exact = total + loading * numpy.eye(4)
+        exact = total + cov.loading(diagonal, slot.load) * numpy.eye(4)
+        if stats.measure_errors:
+            exact_inverse = numpy.linalg.inv(exact)
+            stored_inverse = numpy.linalg.inv(stored)
+            engine = engine_inverse(state['finals'][p])
+            word = word_matrix(state['inverses'][p], layout.INVERSE, -1)
+            stats.errors.append((relative_error(stored_inverse, exact_inverse), relative_error(engine, stored_inverse),
+                                 relative_error(word, engine), condition))
         b_table = info['b'] / 65536.0
         b_exact = 2.0 ** 24 / noise_gain.prb_gain(info['window_class'], info['left'], info['right'])
 
@@ -138,7 +162,7 @@ def check_chunk(slot, c, state, data, produced, stats):
 
             gain_word = state['gains'][k]
             shift = (gain_word >> 16) & 31
-            model_weight = complex_parts(state['weights'][k]) * 2.0 ** -(shift + 15)
+            model_weight = complex_parts(state['weights'][k], weight_unit.WEIGHT_BITS) * 2.0 ** -(shift + weight_unit.WEIGHT_BITS - 1)
             model_gain = (gain_word & 0xFFFF) / 65536.0
             stats.count += 1
             stats.gains.append(model_gain)
@@ -188,7 +212,7 @@ def check_chunk(slot, c, state, data, produced, stats):
                     stats.fail('%s symbol %d output %s, float %s' % (where, symbol, got, expected))
 
 
-def run_plans(name, plans, rng):
+def run_plans(name, plans, rng, measure_errors=False):
     model = top.Ceq(keep=True)
     beats = []
     for plan in plans:
@@ -198,6 +222,7 @@ def run_plans(name, plans, rng):
     outputs = model.run(beats)
 
     stats = Statistics(name)
+    stats.measure_errors = measure_errors
     position = 0
     produced = 0
     for slot in model.slots:
@@ -230,10 +255,70 @@ def random_plans(rng, slots):
     return plans
 
 
+def print_errors(errors):
+    word, engine, output, condition = [numpy.array(column) for column in zip(*errors)]
+    ratio = word[engine > 0] / engine[engine > 0]
+    print('  %d PRBs, kappa %.0f to %.0f' % (len(errors), condition.min(), condition.max()))
+    print('  covariance word %.2e to %.2e, engine %.2e to %.2e, inverse word %.2e to %.2e' % (
+        word.min(), word.max(), engine.min(), engine.max(), output.min(), output.max()))
+    print('  engine below 2^-14 kappa in %d of %d, covariance word / engine in %d: min %.1f median %.1f max %.1f' % (
+        int((engine < 2.0 ** -14 * condition).sum()), len(errors), len(ratio), ratio.min(), numpy.median(ratio),
+        ratio.max()))
+
+
+def widen(quantity, bits):
+    # one quantity of the block's arithmetic made wider by bits, for the accuracy budget
+    if quantity == 'covariance':
+        # the word's fields and E's range together, so that the loading keeps its absolute value
+        layout.COVARIANCE.diagonal_bits += bits
+        layout.COVARIANCE.pair_bits += bits
+        cov.MANTISSA_LIMIT <<= bits
+        cov.FLOOR_SHIFT += bits
+    elif quantity == 'floor':
+        cov.FLOOR_SHIFT += bits
+    elif quantity == 'engine':
+        inverse.MANTISSA_BITS += bits
+    elif quantity == 'inverse':
+        layout.INVERSE.diagonal_bits += bits
+        layout.INVERSE.pair_bits += bits
+    elif quantity == 'weight':
+        weight_unit.H_BITS += bits
+        weight_unit.VN_BITS += bits
+        weight_unit.RECIPROCAL_BITS += bits
+    elif quantity == 'weights':
+        weight_unit.WEIGHT_BITS += bits
+    else:
+        raise SystemExit('unknown quantity %s' % quantity)
+
+
+def assign(setting):
+    # NAME=VALUE on a constant of the model, for example cov.MANTISSA_LIMIT=16384 or COVARIANCE.pair_shift=1
+    name, value = setting.split('=')
+    path = name.split('.')
+    owner = {'cov': cov, 'inverse': inverse, 'weight': weight_unit,
+             'COVARIANCE': layout.COVARIANCE, 'INVERSE': layout.INVERSE}[path[0]]
+    for part in path[1:-1]:
+        owner = getattr(owner, part)
+    if not hasattr(owner, path[-1]):
+        raise SystemExit('unknown constant %s' % name)
+    setattr(owner, path[-1], int(value))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--slots', type=int, default=40)
+    parser.add_argument('--runs', nargs='+', default=['example', 'random', 'doppler', 'extremes'])
+    parser.add_argument('--widen', action='append', default=[], metavar='QUANTITY:BITS',
+                        help='covariance, floor, engine, inverse, weight or weights')
+    parser.add_argument('--set', action='append', default=[], metavar='NAME=VALUE')
+    parser.add_argument('--errors', action='store_true',
+                        help='relative Frobenius errors of the inverse, by source, for each scheduled PRB')
     arguments = parser.parse_args()
+    for setting in arguments.widen:
+        quantity, bits = setting.split(':')
+        widen(quantity, int(bits))
+    for setting in arguments.set:
+        assign(setting)
 
     runs = [
         ('example', example_plans(random.Random(201)), random.Random(202)),
@@ -248,8 +333,12 @@ def main():
         'run', 'REs', 'outputs', 'clipped', 'weight', 'margin', 'gain', 'margin', 'output', 'loss dB'))
     failed = False
     for name, plans, rng in runs:
-        stats = run_plans(name, plans, rng)
+        if name not in arguments.runs:
+            continue
+        stats = run_plans(name, plans, rng, arguments.errors)
         print(stats.line())
+        if stats.errors:
+            print_errors(stats.errors)
         if name == 'example':
             mean = sum(stats.gains) / len(stats.gains)
             print('example mean gain %.4f, closed form %.4f' % (mean, EXAMPLE_GAIN))

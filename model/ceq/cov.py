@@ -1,9 +1,13 @@
 from .fixed import rnd, sat, usat, signed
+from .layout import PAIRS, COVARIANCE
 from .noise_gain import table_value
 
-PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 FIELD_BITS = 36
 FIELDS_PER_WORD = 7
+
+# E is the smallest with D + L < MANTISSA_LIMIT 2^E, and the loading is at least 2^(E + FLOOR_SHIFT)
+MANTISSA_LIMIT = 8192
+FLOOR_SHIFT = 2
 
 
 def components(word):
@@ -46,20 +50,27 @@ def partial_words(values):
 def exponent(total, load):
     largest = max(total[:4]) + load
     shift = 0
-    while largest >= 1 << (shift + 13):
+    while largest >= MANTISSA_LIMIT << shift:
         shift += 1
     return shift
 
 
+def loading(total, load):
+    return max(load, 1 << (exponent(total, load) + FLOOR_SHIFT))
+
+
+def scaled(value, shift):
+    return rnd(value, shift) if shift >= 0 else value << -shift
+
+
 def final_word(total, load):
     shift = exponent(total, load)
-    loading = max(load, 1 << (shift + 2))
-    word = shift
-    for a in range(4):
-        word |= usat(rnd(total[a] + loading, shift), 14) << (8 + 14 * a)
-    for index, value in enumerate(total[4:]):
-        word |= (sat(rnd(value, shift), 16) & 0xFFFF) << (64 + 16 * index)
-    return word
+    lam = loading(total, load)
+    layout = COVARIANCE
+    diagonals = [usat(rnd(total[a] + lam, shift), layout.diagonal_bits) for a in range(4)]
+    parts = [sat(scaled(value, shift - layout.pair_shift), layout.pair_bits) for value in total[4:]]
+    pairs = [(parts[2 * index], parts[2 * index + 1]) for index in range(6)]
+    return layout.pack(shift, diagonals, pairs)
 
 
 def prb_information(records):

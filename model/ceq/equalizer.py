@@ -1,4 +1,5 @@
 from .fixed import rnd, sat, signed
+from . import weight
 from .weight import antennas
 
 SYMBOLS = 12
@@ -8,14 +9,14 @@ def combine(y_word, w_word):
     # sum over antennas of conj(W_a) Y_a, exact
     re = 0
     im = 0
-    for (wi, wq), (yi, yq) in zip(antennas(w_word), antennas(y_word)):
+    for (wi, wq), (yi, yq) in zip(antennas(w_word, weight.WEIGHT_BITS), antennas(y_word)):
         re += wi * yi + wq * yq
         im += wi * yq - wq * yi
     return re, im
 
 
 def beat(y_word, w_word, gain_word, ramp, symbol, chunk):
-    shift = (gain_word >> 16) & 31
+    shift = ((gain_word >> 16) & 31) + weight.WEIGHT_BITS - 16
     re, im = combine(y_word, w_word)
     xi = sat(rnd(re, shift), 18)
     xq = sat(rnd(im, shift), 18)

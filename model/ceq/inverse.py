@@ -1,11 +1,10 @@
-from .fixed import rnd, sat, usat, signed
+from .fixed import rnd, sat, usat
+from .layout import COVARIANCE, INVERSE
 from .recip import reciprocal, LATENCY as RECIP_LATENCY
 
 MANTISSA_BITS = 18
 EXPONENT_MIN = -512
 EXPONENT_MAX = 511
-PRODUCT_BITS = 2 * MANTISSA_BITS + 1
-C_SHIFT = PRODUCT_BITS - MANTISSA_BITS
 
 # operands a, b and c come through one read port in consecutive steps, then two multiplier passes
 # (real, imaginary), align, add and two normalize stages
@@ -195,9 +194,10 @@ def product(a, b, conj_a, conj_b):
 
 
 def fused(c, products, real_only):
+    c_shift = MANTISSA_BITS + 1
     terms = []
     cr, ci, ce = c
-    terms.append((cr << C_SHIFT, ci << C_SHIFT, ce - C_SHIFT))
+    terms.append((cr << c_shift, ci << c_shift, ce - c_shift))
     terms += products
     live = [t for t in terms if t[0] != 0 or t[1] != 0]
     if not live:
@@ -222,15 +222,20 @@ def to_fixed(mantissa, shift, width, unsigned=False):
     return usat(value, width) if unsigned else sat(value, width)
 
 
-def load(word):
+def entry(real, imaginary, exponent):
+    # a field wider than the engine's mantissas is rounded to them
+    if max(significant_bits(real), significant_bits(imaginary)) >= MANTISSA_BITS:
+        return normalize(real, imaginary, exponent)
+    return (real, imaginary, exponent) if real or imaginary else ZERO
+
+
+def load(word, offset):
     registers = [ZERO] * ENTRIES
-    for index in range(4):
-        value = (word >> (8 + 14 * index)) & 0x3FFF
-        registers[index] = (value, 0, 0) if value else ZERO
-    for index in range(6):
-        real = signed(word >> (64 + 32 * index), 16)
-        imaginary = signed(word >> (80 + 32 * index), 16)
-        registers[E01 + index] = (real, imaginary, 0) if real or imaginary else ZERO
+    _, diagonals, pairs = COVARIANCE.unpack(word)
+    for index, value in enumerate(diagonals):
+        registers[index] = entry(value, 0, -offset)
+    for index, (real, imaginary) in enumerate(pairs):
+        registers[E01 + index] = entry(real, imaginary, -offset - COVARIANCE.pair_shift)
     return registers
 
 
@@ -243,8 +248,10 @@ def read(registers, index):
 
 
 def run(word, trace=None):
-    registers = load(word)
-    exponent_in = word & 0xFF
+    # a wider diagonal field enters at the scale of a 14-bit one, which the pivot's 40-bit argument holds
+    offset = COVARIANCE.diagonal_bits - 14
+    registers = load(word, offset)
+    exponent_in = (word & ((1 << COVARIANCE.exponent_bits) - 1)) + offset
     clamped = False
     scale = 0
     fields = {}
@@ -272,22 +279,19 @@ def run(word, trace=None):
                 trace.append(('op', step, dst, result))
         elif kind == 'scale':
             top = max(registers[index][2] for index in (D0, D1, D2, D3))
-            scale = max(0, min(255, exponent_in + 15 - MANTISSA_BITS - top))
+            scale_raw = exponent_in + INVERSE.diagonal_bits + 1 - MANTISSA_BITS - top
+            scale = max(0, min((1 << INVERSE.exponent_bits) - 1, scale_raw))
         elif kind == 'convert':
             index, part = entry[2], entry[3]
             mantissa = registers[index][part]
             shift = exponent_in - scale - registers[index][2]
             if index < 4:
-                fields[index, part] = to_fixed(mantissa, shift, 14, unsigned=True)
+                fields[index, part] = to_fixed(mantissa, shift, INVERSE.diagonal_bits, unsigned=True)
             else:
-                fields[index, part] = to_fixed(mantissa, shift, 16)
-    word_out = scale
-    for index in range(4):
-        word_out |= fields[index, 0] << (8 + 14 * index)
-    for index in range(6):
-        word_out |= (fields[E01 + index, 0] & 0xFFFF) << (64 + 32 * index)
-        word_out |= (fields[E01 + index, 1] & 0xFFFF) << (80 + 32 * index)
-    return word_out
+                fields[index, part] = to_fixed(mantissa, shift - INVERSE.pair_shift, INVERSE.pair_bits)
+    diagonals = [fields[index, 0] for index in range(4)]
+    pairs = [(fields[E01 + index, 0], fields[E01 + index, 1]) for index in range(6)]
+    return INVERSE.pack(scale, diagonals, pairs)
 
 
 def invert(word):

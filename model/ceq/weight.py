@@ -1,34 +1,40 @@
 from .fixed import rnd, sat, usat, signed
+from .layout import PAIRS, INVERSE
 from .recip import reciprocal
 
-PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 SUBCARRIERS = 12
 UNASSIGNED = 1 << 27
 
+# widths of h, vn, the reciprocal's mantissa and the weights
+H_BITS = 16
+VN_BITS = 16
+RECIPROCAL_BITS = 16
+WEIGHT_BITS = 16
 
-def antennas(word):
-    return [(signed(word >> (32 * a), 16), signed(word >> (32 * a + 16), 16)) for a in range(4)]
+
+def antennas(word, width=16):
+    return [(signed(word >> (2 * width * a), width), signed(word >> (2 * width * a + width), width))
+            for a in range(4)]
 
 
-def join(parts):
+def join(parts, width=16):
+    mask = (1 << width) - 1
     word = 0
     for a, (i, q) in enumerate(parts):
-        word |= (i & 0xFFFF) << (32 * a) | (q & 0xFFFF) << (32 * a + 16)
+        word |= (i & mask) << (2 * width * a) | (q & mask) << (2 * width * a + width)
     return word
 
 
 def unpack_inverse(word):
-    # full Hermitian matrix of (re, im) mantissas and the exponent G
-    exponent = word & 0xFF
+    # full Hermitian matrix of (re, im) mantissas in units of 2^-exponent
+    exponent, diagonals, pairs = INVERSE.unpack(word)
     matrix = [[(0, 0)] * 4 for _ in range(4)]
     for a in range(4):
-        matrix[a][a] = ((word >> (8 + 14 * a)) & 0x3FFF, 0)
-    for index, (a, b) in enumerate(PAIRS):
-        re = signed(word >> (64 + 32 * index), 16)
-        im = signed(word >> (80 + 32 * index), 16)
+        matrix[a][a] = (diagonals[a] << INVERSE.pair_shift, 0)
+    for (a, b), (re, im) in zip(PAIRS, pairs):
         matrix[a][b] = (re, im)
         matrix[b][a] = (re, -im)
-    return matrix, exponent
+    return matrix, exponent + INVERSE.pair_shift
 
 
 def align(word_a, word_b, half):
@@ -38,7 +44,7 @@ def align(word_a, word_b, half):
     for (ai, aq), (bi, bq) in zip(antennas(word_a), antennas(word_b)):
         re = cos * (ai + bi) + sin * (bq - aq)
         im = cos * (aq + bq) + sin * (ai - bi)
-        h.append((sat(rnd(re, 16), 16), sat(rnd(im, 16), 16)))
+        h.append((sat(rnd(re, 32 - H_BITS), H_BITS), sat(rnd(im, 32 - H_BITS), H_BITS)))
     return h
 
 
@@ -51,9 +57,9 @@ def normalize(values):
     combined = 0
     for value in values:
         combined |= magnitude(value)
-    shift = combined.bit_length() - 15
+    shift = combined.bit_length() - (VN_BITS - 1)
     if shift > 0:
-        return [sat(rnd(value, shift), 16) for value in values], shift
+        return [sat(rnd(value, shift), VN_BITS) for value in values], shift
     return [value << -shift for value in values], shift
 
 
@@ -64,8 +70,20 @@ def rounded_shift(value, shift, width):
     return sat(value << -shift, width)
 
 
+def inverse_of(x):
+    # ceq_recip, or an exactly rounded reciprocal when its mantissa is widened
+    if RECIPROCAL_BITS == 16:
+        return reciprocal(x)
+    exponent = x.bit_length() - 1
+    return ((1 << (RECIPROCAL_BITS - 1 + exponent)) + x // 2) // x, exponent
+
+
 def subcarrier(matrix, exponent, b, word_a, word_b, half):
     h = align(word_a, word_b, half)
+    h_fraction = H_BITS - 16
+    recip_fraction = RECIPROCAL_BITS - 16
+    weight_fraction = WEIGHT_BITS - 16
+    vn_fraction = VN_BITS - 16
 
     # v = M h, exact
     v = []
@@ -86,26 +104,28 @@ def subcarrier(matrix, exponent, b, word_a, word_b, half):
         s += h[a][0] * vn[2 * a] + h[a][1] * vn[2 * a + 1]
     s = max(s, 0)
     left = 34 - s.bit_length() if s else 0
-    s_norm = s << left
-    s_exp = nv - exponent - left
+    s_norm = s << left if left >= 0 else s >> -left
+    s_exp = nv - exponent - 2 * h_fraction - left
 
     # x = (b + s) * 2^-frame, below 2^39
     frame = max(s_exp, -38)
     s_term = s_norm >> (frame - s_exp)
     b_term = b << (-16 - frame) if -16 - frame >= 0 else b >> (frame + 16)
-    mant, exp = reciprocal(s_term + b_term)
+    mant, exp = inverse_of(s_term + b_term)
 
     # weights W = v mant 2^-15, rescaled to a shift in 0..31
-    shift_raw = exponent + exp + frame - nv - 15
+    shift_raw = exponent + h_fraction + exp + frame - nv - vn_fraction - 15
     shift = min(max(shift_raw, 0), 31)
     extra = 15 + shift_raw - shift
-    weights = [rounded_shift(value * mant, min(extra, 32), 16) for value in vn]
+    weights = [rounded_shift(value * mant, min(extra, 32) + vn_fraction + recip_fraction - weight_fraction,
+                             WEIGHT_BITS)
+               for value in vn]
 
-    gain_shift = min(max(exp + frame - s_exp - 19, 0), 32)
+    gain_shift = min(max(exp + frame - s_exp - 19, 0), 32) + recip_fraction
     gain = usat(rnd((s_norm >> 18) * mant, gain_shift), 16)
 
     pairs = [(weights[2 * a], weights[2 * a + 1]) for a in range(4)]
-    return join(pairs), gain, shift
+    return join(pairs, WEIGHT_BITS), gain, shift
 
 
 def chunk_weights(inverse_words, est_a, est_b, half, information):
