@@ -451,19 +451,24 @@ module ceq_cov (
         end
     end
 
-    // steps 0 to 3 add L to the diagonals for the exponent, steps 16 to 19 add the loading
+    // steps 0 to 3 add L to the diagonals for the exponent, steps 16 to 19 add the loading,
+    // and the off-diagonal sums of steps 4 to 15 are doubled for their finer mantissa
     reg  [26:0] loading;
     wire        diagonal_first = (tail_step < 5'd4);
     wire        diagonal_again = (tail_step >= 5'd16) && (tail_step < 5'd20);
+    wire        pair_step = (tail_step >= 5'd4) && (tail_step < 5'd16);
     wire [26:0] addend = diagonal_first ? {3'd0, load_lambda} : (diagonal_again ? loading : 27'd0);
+    wire [WIDTH:0] head_value = pair_step ? {head, 1'b0} : {head[WIDTH-1], head};
 
     reg [WIDTH:0] loaded;
 
     always @(posedge clk) begin
-        loaded <= {head[WIDTH-1], head} + {{(WIDTH-26){1'b0}}, addend};
+        loaded <= head_value + {{(WIDTH-26){1'b0}}, addend};
     end
 
     // exponent from the four loaded diagonals in steps 1 to 4, loading in step 5
+    // E is the smallest with S + L < 16,368 x 2^E: the leading one at bit p gives p - 13,
+    // and one more when the nine bits below it are ones as well.
     reg [4:0] top_bit;
     integer   bit_index;
 
@@ -471,14 +476,14 @@ module ceq_cov (
         top_bit = 5'd0;
         for (bit_index = 13; bit_index < 37; bit_index = bit_index + 1) begin
             if (loaded[bit_index]) begin
-                top_bit = bit_index[4:0] - 5'd12;
+                top_bit = bit_index[4:0] - 5'd13 + {4'd0, &loaded[bit_index -: 10]};
             end
         end
     end
 
     reg [4:0] exponent;
 
-    wire [26:0] loading_floor = 27'd4 << exponent;
+    wire [26:0] loading_floor = 27'd8 << exponent;
 
     always @(posedge clk) begin
         if (tail_active && tail_step == 5'd1) begin
@@ -505,7 +510,7 @@ module ceq_cov (
     end
 
     // One signed rounder serves the diagonals too. A loaded diagonal is below
-    // 2^(E+13) + 2^(E+2), so its mantissa lies in 0 to 8,196 and usat(., 14) never acts.
+    // 16,376 x 2^E, so its mantissa lies in 0 to 16,376 and usat(., 14) never acts.
     ceq_round #(.IN_W(WIDTH+3), .SHIFT(2), .OUT_W(16), .SIGNED_OUT(1)) u_round (
         .din(round_input),
         .dout(mantissa)

@@ -32,6 +32,7 @@ module ceq_inverse #(
     localparam signed [EW-1:0] EXPONENT_MIN = -(1 << (EW - 1));
     localparam signed [EW-1:0] EXPONENT_MAX = (1 << (EW - 1)) - 1;
     localparam signed [EW-1:0] ONE_EXPONENT = -16;
+    localparam signed [EW-1:0] PAIR_EXPONENT = -1;
     localparam signed [EW+1:0] RESULT_MIN = -(1 << (EW - 1));
     localparam signed [EW+1:0] RESULT_MAX = (1 << (EW - 1)) - 1;
 
@@ -529,6 +530,25 @@ module ceq_inverse #(
 
     wire op_issue = run && op_valid;
 
+    // b_valid and c_valid have one copy for each group of loads. In route_s9 the worst
+    // setup path after the repair round ran from c_valid through a chain of placement
+    // buffers into one 33-load net, with 266 ps of slew and 88 ps of wire at SS.
+    (* keep *) reg b_valid_port;
+    (* keep *) reg b_valid_operand;
+    (* keep *) reg b_valid_factor;
+    (* keep *) reg c_valid_port;
+    (* keep *) reg c_valid_operand;
+    (* keep *) reg c_valid_exponent;
+
+    always @(posedge clk) begin
+        b_valid_port <= op_issue && !rst;
+        b_valid_operand <= op_issue && !rst;
+        b_valid_factor <= op_issue && !rst;
+        c_valid_port <= b_valid && !rst;
+        c_valid_operand <= b_valid && !rst;
+        c_valid_exponent <= b_valid && !rst;
+    end
+
     always @(posedge clk) begin
         b_valid <= op_issue && !rst;
         b_index <= op_b;
@@ -553,9 +573,9 @@ module ceq_inverse #(
     always @(*) begin
         if (op_issue)
             read_index = op_a;
-        else if (b_valid)
+        else if (b_valid_port)
             read_index = b_index;
-        else if (c_valid)
+        else if (c_valid_port)
             read_index = c_index;
         else
             read_index = {1'b0, convert_entry};
@@ -588,15 +608,17 @@ module ceq_inverse #(
             a_exponent <= port_exponent;
             a_live <= port_live;
         end
-        if (b_valid) begin
+        if (b_valid_operand) begin
             b_real <= port_real;
             b_imag <= port_imag;
             b_exponent <= port_exponent;
             b_live <= port_live;
         end
-        if (c_valid) begin
+        if (c_valid_operand) begin
             c_real <= port_real;
             c_imag <= port_imag;
+        end
+        if (c_valid_exponent) begin
             c_exponent <= {port_exponent[EW-1], port_exponent} - C_SHIFT;
             c_live <= port_live;
         end
@@ -608,7 +630,7 @@ module ceq_inverse #(
     reg signed [MW-1:0] second_factor;
 
     always @(posedge clk) begin
-        if (b_valid) begin
+        if (b_valid_factor) begin
             first_factor <= port_real;
             second_factor <= port_imag;
         end else begin
@@ -635,19 +657,29 @@ module ceq_inverse #(
     // the signs of the two terms are formed a cycle ahead, for the pass that follows
     wire       next_imag_pass = first_valid;
     wire [2:0] next_flags = first_valid ? first_flags[2:0] : c_flags[2:0];
+    wire       next_first_minus = next_flags[2] ^ (next_imag_pass && next_flags[1]);
+    wire       next_second_minus = next_flags[2] ^ (next_imag_pass ? next_flags[0] : (next_flags[0] == next_flags[1]));
+
+    // each sign has one copy for its sum row and one for its carry row, as it inverts 74 bits
     reg        first_minus;
     reg        second_minus;
+    (* keep *) reg first_minus_carry;
+    (* keep *) reg second_minus_carry;
 
     always @(posedge clk) begin
-        first_minus <= next_flags[2] ^ (next_imag_pass && next_flags[1]);
-        second_minus <= next_flags[2] ^ (next_imag_pass ? next_flags[0] : (next_flags[0] == next_flags[1]));
+        first_minus <= next_first_minus;
+        second_minus <= next_second_minus;
+        first_minus_carry <= next_first_minus;
+        second_minus_carry <= next_second_minus;
     end
 
     wire [PW-1:0]        first_mask = {PW{first_minus}};
     wire [PW-1:0]        second_mask = {PW{second_minus}};
+    wire [PW-1:0]        first_carry_mask = {PW{first_minus_carry}};
+    wire [PW-1:0]        second_carry_mask = {PW{second_minus_carry}};
     wire [PW-1:0]        negate_row = {{(PW-3){1'b0}}, first_minus & second_minus, first_minus ^ second_minus, 1'b0};
-    wire [5*PW-1:0]      term_rows = {negate_row, second_carry ^ second_mask, second_sum ^ second_mask,
-                                      first_carry ^ first_mask, first_sum ^ first_mask};
+    wire [5*PW-1:0]      term_rows = {negate_row, second_carry ^ second_carry_mask, second_sum ^ second_mask,
+                                      first_carry ^ first_carry_mask, first_sum ^ first_mask};
     wire [2*PW-1:0]      term_pair = compress5(term_rows);
 
     reg signed [PW-1:0] product_part;
@@ -823,8 +855,12 @@ module ceq_inverse #(
     reg               fixed_imag_part;
     reg signed [38:0] fixed_value;
 
+    // the file's write index and its write data each take a copy of fixed_pending
+    (* keep *) reg fixed_pending_data;
+
     always @(posedge clk) begin
         fixed_pending <= convert_pending && !rst;
+        fixed_pending_data <= convert_pending && !rst;
         fixed_field <= convert_field;
         fixed_imag_part <= convert_imag_part;
         fixed_value <= pivot_fixed;
@@ -912,8 +948,8 @@ module ceq_inverse #(
     wire [4:0]    write_index = fixed_pending ? {1'b0, fixed_field} : count_dst;
     wire [3:0]    write_imag_index = write_index[3:0] - 4'd4;
     wire [MW-1:0] converted = (fixed_field < 4'd4) ? {{(MW-14){1'b0}}, field_diagonal} : {{(MW-16){1'b0}}, field_pair};
-    wire [MW-1:0] write_real = fixed_pending ? converted : result_zero ? {MW{1'b0}} : rounded_real;
-    wire [MW-1:0] write_imag = fixed_pending ? converted : result_zero ? {MW{1'b0}} : rounded_imag;
+    wire [MW-1:0] write_real = fixed_pending_data ? converted : result_zero ? {MW{1'b0}} : rounded_real;
+    wire [MW-1:0] write_imag = fixed_pending_data ? converted : result_zero ? {MW{1'b0}} : rounded_imag;
     integer       entry;
 
     always @(posedge clk) begin
@@ -926,7 +962,7 @@ module ceq_inverse #(
             for (entry = 0; entry < 6; entry = entry + 1) begin
                 file_real[4 + entry] <= {{(MW-16){cov_rdata[64 + 32 * entry + 15]}}, cov_rdata[64 + 32 * entry +: 16]};
                 file_imag[entry] <= {{(MW-16){cov_rdata[80 + 32 * entry + 15]}}, cov_rdata[80 + 32 * entry +: 16]};
-                file_exponent[4 + entry] <= (cov_rdata[64 + 32 * entry +: 32] == 32'd0) ? EXPONENT_MIN : {EW{1'b0}};
+                file_exponent[4 + entry] <= (cov_rdata[64 + 32 * entry +: 32] == 32'd0) ? EXPONENT_MIN : PAIR_EXPONENT;
             end
         end
         if (write_real_valid)

@@ -5,9 +5,10 @@ from .noise_gain import table_value
 FIELD_BITS = 36
 FIELDS_PER_WORD = 7
 
-# E is the smallest with D + L < MANTISSA_LIMIT 2^E, and the loading is at least 2^(E + FLOOR_SHIFT)
-MANTISSA_LIMIT = 8192
-FLOOR_SHIFT = 2
+# E is the smallest with D + L < MANTISSA_LIMIT 2^E, and the loading is at least 2^(E + FLOOR_SHIFT).
+# The limit stays 16 below 2^14, so that a diagonal with its loading still rounds into 14 bits.
+MANTISSA_LIMIT = 16368
+FLOOR_SHIFT = 3
 
 
 def components(word):

@@ -43,5 +43,5 @@ class Layout:
         return exponent, diagonals, pairs
 
 
-COVARIANCE = Layout()
+COVARIANCE = Layout(pair_shift=1)
 INVERSE = Layout()
