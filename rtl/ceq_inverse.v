@@ -477,6 +477,13 @@ module ceq_inverse #(
         convert_part <= decode_convert_part;
     end
 
+    // the pivot's exponent select takes a copy of fix_entry, which also selects its mantissa
+    (* keep *) reg [1:0] fix_exponent_entry;
+
+    always @(posedge clk) begin
+        fix_exponent_entry <= decode_fix_entry;
+    end
+
     wire run = (state == RUN);
     wire scale_step = run && (step == SCALE_STEP);
 
@@ -534,19 +541,23 @@ module ceq_inverse #(
     // setup path after the repair round ran from c_valid through a chain of placement
     // buffers into one 33-load net, with 266 ps of slew and 88 ps of wire at SS.
     (* keep *) reg b_valid_port;
-    (* keep *) reg b_valid_operand;
-    (* keep *) reg b_valid_factor;
+    (* keep *) reg b_valid_real;
+    (* keep *) reg b_valid_imag;
+    (* keep *) reg b_valid_first;
+    (* keep *) reg b_valid_second;
     (* keep *) reg c_valid_port;
-    (* keep *) reg c_valid_operand;
-    (* keep *) reg c_valid_exponent;
+    (* keep *) reg c_valid_real;
+    (* keep *) reg c_valid_imag;
 
     always @(posedge clk) begin
         b_valid_port <= op_issue && !rst;
-        b_valid_operand <= op_issue && !rst;
-        b_valid_factor <= op_issue && !rst;
+        b_valid_real <= op_issue && !rst;
+        b_valid_imag <= op_issue && !rst;
+        b_valid_first <= op_issue && !rst;
+        b_valid_second <= op_issue && !rst;
         c_valid_port <= b_valid && !rst;
-        c_valid_operand <= b_valid && !rst;
-        c_valid_exponent <= b_valid && !rst;
+        c_valid_real <= b_valid && !rst;
+        c_valid_imag <= b_valid && !rst;
     end
 
     always @(posedge clk) begin
@@ -608,20 +619,20 @@ module ceq_inverse #(
             a_exponent <= port_exponent;
             a_live <= port_live;
         end
-        if (b_valid_operand) begin
+        if (b_valid_real) begin
             b_real <= port_real;
-            b_imag <= port_imag;
             b_exponent <= port_exponent;
             b_live <= port_live;
         end
-        if (c_valid_operand) begin
+        if (b_valid_imag)
+            b_imag <= port_imag;
+        if (c_valid_real) begin
             c_real <= port_real;
-            c_imag <= port_imag;
-        end
-        if (c_valid_exponent) begin
             c_exponent <= {port_exponent[EW-1], port_exponent} - C_SHIFT;
             c_live <= port_live;
         end
+        if (c_valid_imag)
+            c_imag <= port_imag;
     end
 
     // two real multipliers, real products in the first pass and cross products in the second
@@ -630,13 +641,8 @@ module ceq_inverse #(
     reg signed [MW-1:0] second_factor;
 
     always @(posedge clk) begin
-        if (b_valid_factor) begin
-            first_factor <= port_real;
-            second_factor <= port_imag;
-        end else begin
-            first_factor <= b_imag;
-            second_factor <= b_real;
-        end
+        first_factor <= b_valid_first ? port_real : b_imag;
+        second_factor <= b_valid_second ? port_imag : b_real;
     end
 
     reg [PW-1:0]      first_sum;
@@ -886,7 +892,7 @@ module ceq_inverse #(
         .out_exp   (recip_exp)
     );
 
-    wire signed [EW-1:0] pivot_exponent = file_exponent[{3'd0, fix_entry}];
+    wire signed [EW-1:0] pivot_exponent = file_exponent[{3'd0, fix_exponent_entry}];
     wire signed [EW+2:0] pivot_shift = -({{3{pivot_exponent[EW-1]}}, pivot_exponent} + 13'sd16);
     reg signed [EW+2:0]  field_base;
     wire signed [EW+2:0] field_shift = field_base - {{3{port_exponent[EW-1]}}, port_exponent};
