@@ -1669,9 +1669,7 @@ The trunk splits into quadrants at each level, with a BUFx24 at the core's
 centre, a BUFx16f at the centre of each quadrant's taps and a BUFx12 at
 each tap, fed by two BUFx12 at the port and half-way to the centre, so
 every tap lies at the same depth. Each domain, the ungated registers and the
-four root gates, gets a local tree in every region where it has 16 sinks or
-more, and a smaller group joins the domain's group in the nearest region
-with enough sinks. A local tree's root at the tap is a clone of the root
+four root gates, gets a local tree in every region where it has sinks. A local tree's root at the tap is a clone of the root
 gate, which shares the gate's enable and test enable, or a BUFx12 for the
 ungated registers. The tree builder builds each local tree from its region's
 sinks alone and leaves the trunk untouched.
@@ -1687,8 +1685,9 @@ The SRAM clock pins are cut before the tree is built, because the tree
 builder would give the SRAMs a tree of their own, clocked ahead of their
 registers. After the tree, each SRAM clock pin gets a buffer of its own at
 the pin, fed from the input of the leaf buffer that clocks the nearest
-register of its read column or from the net above it, with the size from
-BUFx6f to BUFx24 that brings the pin nearest the mean of that local tree. A
+register of its read column or from the net above it, directly or through a
+BUFx2 or BUFx4 beside it, with the size from BUFx6f to BUFx24 that brings the
+pin nearest the mean of that local tree. A
 register that the tree builder hung on a branch net moves to the nearest
 leaf of its own local tree, and so does a register more than 20 um from its
 leaf when another leaf of its tree is at least 10 um nearer. The ``s_axil_aclk`` tree is delayed at its root

@@ -67,11 +67,10 @@ for {set region 0} {$region < $columns * $rows} {incr region} {
 }
 
 # sinks by domain and region
-# The root clock gates' outputs and the ungated clk net are the domains. A
-# region's group of fewer than min_group sinks joins the domain's group in the
-# nearest region with enough sinks, which saves a gate and a tree for a
-# handful of registers.
-set min_group 16
+# The root clock gates' outputs and the ungated clk net are the domains.
+# Every region with sinks of a domain gets that domain's local tree, however
+# few: a sparse group joined to a neighbour's tree hung u_ctrl/reset_eq on a
+# leaf 44 um away, 23 ps after its tree's mean at SS.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -89,24 +88,7 @@ foreach domain [list clk {*}[dict keys $gates]] {
         lassign [$inst getLocation] x y
         dict lappend regions [region_of $x $y] $iterm
     }
-    set large [dict filter $regions script {region sinks} {expr {[llength $sinks] >= $min_group}}]
-    dict for {region sinks} $regions {
-        if {[dict exists $large $region]} {
-            continue
-        }
-        lassign [dict get $::ceq_taps $region] x y
-        set nearest -1
-        dict for {other -} $large {
-            lassign [dict get $::ceq_taps $other] other_x other_y
-            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-            if {$nearest < 0 || $distance < $nearest} {
-                set nearest $distance
-                set target $other
-            }
-        }
-        dict lappend large $target {*}$sinks
-    }
-    dict set groups $domain $large
+    dict set groups $domain $regions
 }
 
 # trunk

@@ -236,12 +236,38 @@ dict for {root sinks} $tree_sinks {
 
 # sram feeds
 # Each SRAM pin's buffer is fed from its leaf's input or the net above it,
-# with one of five sizes, whichever brings the pin nearest its tree's mean.
-# Sizes below BUFx6f are left out, since a BUFx4 gave the pin 45 ps of slew
-# at TT on placement parasitics against sign-off's 60 ps.
-# The first layouts of this tree had every SRAM pin 15 to 26 ps after its
-# tree's mean with a BUFx12 fed from the leaf's input, and 18 to 31 ps
-# before it one level higher.
+# with one of five sizes, or from the net above through a BUFx2 or BUFx4
+# beside it, whichever brings the pin nearest its tree's mean. One level is
+# 35 to 40 ps at SS, and the first layouts of this tree had the SRAM pins 15
+# to 26 ps after their tree's mean with a BUFx12 on the leaf's input, and 18
+# to 31 ps before it one level higher. Sizes below BUFx6f at the pin are left
+# out, since a BUFx4 gave it 45 ps of slew at TT against sign-off's 60 ps.
+proc set_sram_feed {buffer net size prepad} {
+    set block [ord::get_db_block]
+    set input [[$buffer findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    [$buffer findITerm A] disconnect
+    if {$driver ne "NULL" && [string match clkbuf_sramfeed_* [[$driver getInst] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $input
+    }
+    if {$prepad eq ""} {
+        [$buffer findITerm A] connect $net
+    } else {
+        set name sramfeed_[string range [$buffer getName] 12 end]
+        set feed [odb::dbNet_create $block clknet_$name]
+        $feed setSigType CLOCK
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $prepad] clkbuf_$name]
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $feed
+        [$buffer findITerm A] connect $feed
+        lassign [$buffer getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+}
+
 set feeds {}
 dict for {name sram} $srams {
     lassign $sram buffer leaf_net pin
@@ -259,40 +285,39 @@ dict for {name sram} $srams {
         }
     }
 }
-set sram_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set offsets {}
+set options {}
 foreach level {0 1} {
-    foreach size $sram_sizes {
-        dict for {name candidates} $feeds {
-            set buffer [lindex [dict get $srams $name] 0]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
-            $buffer swapMaster [[ord::get_db] findMaster $size]
-        }
-        set pins [lmap {name sram} $srams {lindex $sram 2}]
-        set now [measure_pins [concat [dict values $followers] $pins]]
-        set means [followed_means $base_means $base_latency $followers $now]
-        dict for {name sram} $srams {
-            dict set offsets $name [list $level $size] \
-                [expr {[dict get $now [lindex $sram 2]] - [dict get $means [dict get $sram_tree $name]]}]
-        }
+    foreach size {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+        lappend options [list $level $size ""]
+    }
+}
+lappend options {1 BUFx12_ASAP7_75t_L BUFx2_ASAP7_75t_L} {1 BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set offsets {}
+foreach option $options {
+    lassign $option level size prepad
+    dict for {name candidates} $feeds {
+        set_sram_feed [lindex [dict get $srams $name] 0] [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]] \
+            $size $prepad
+    }
+    set pins [lmap {name sram} $srams {lindex $sram 2}]
+    set now [measure_pins [concat [dict values $followers] $pins]]
+    set means [followed_means $base_means $base_latency $followers $now]
+    dict for {name sram} $srams {
+        dict set offsets $name $option [expr {[dict get $now [lindex $sram 2]] - [dict get $means [dict get $sram_tree $name]]}]
     }
 }
 dict for {name candidates} $feeds {
-    set best [lindex [dict keys [dict get $offsets $name]] 0]
-    dict for {choice offset} [dict get $offsets $name] {
+    set best [lindex $options 0]
+    dict for {option offset} [dict get $offsets $name] {
         if {abs($offset) < abs([dict get $offsets $name $best])} {
-            set best $choice
+            set best $option
         }
     }
-    lassign $best level size
-    set buffer [lindex [dict get $srams $name] 0]
+    lassign $best level size prepad
     set net [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    utl::info FLW 924 [format "clock: %s fed from %s by %s, %.1f ps from its tree's mean" $name [$net getName] \
-        $size [dict get $offsets $name $best]]
+    set_sram_feed [lindex [dict get $srams $name] 0] $net $size $prepad
+    utl::info FLW 924 [format "clock: %s fed from %s by %s%s, %.1f ps from its tree's mean" $name [$net getName] \
+        [expr {$prepad eq "" ? "" : "$prepad and "}] $size [dict get $offsets $name $best]]
 }
 
 # padding of the local trees
