@@ -277,11 +277,12 @@ def case_extremes(rng):
     negative = SlotPlan(2, [User(rng, 0, 2)], mode='negative')
     # v below 15 bits, so its block exponent is negative
     weak = weak_user_plan(2, 2.5)
-    # seed found by search: a PRB whose largest inverse diagonal rounds past 14 bits, and a PRB
-    # in which the imaginary part that a real operation of the inversion drops would change
-    # the inverse word if it were kept
-    corner = single_prb_plan(9572)
-    return [rank_one, rank_two, strong, full, zero, negative, weak, corner]
+    # seeds found by search on the 1.1 covariance word: a PRB whose largest inverse diagonal
+    # rounds past 14 bits, and two PRBs in which the imaginary part that a real operation of
+    # the inversion drops would change the inverse word if it were kept
+    saturating = single_prb_plan(13467)
+    imaginary = single_prb_plan(10146)
+    return [rank_one, rank_two, strong, full, zero, negative, weak, saturating, imaginary]
 
 
 CASES = {

@@ -6,6 +6,7 @@ The package `ceq` is the bit-exact reference model of the block, written with Py
 |---|---|
 | `python3 model/gen_vectors.py [case ...]` | writes `tests/cases/<case>.cfg`, `.in` and `.out` for every case, or for the cases named |
 | `python3 model/check_float.py` | compares the model's weights, gains and equalized output with a floating-point MMSE-IRC solution and exits non-zero when a bound is missed |
+| `python3 model/check_float.py --runs extremes --widen covariance:1` | the same for the runs named, with one quantity widened (covariance, floor, engine, inverse, weight or weights), or with `--set NAME=VALUE` on one constant; `--errors` adds the inverse's error by source |
 
 Both are deterministic, because every case has a fixed seed. The cases take well under a minute together. The float check needs `numpy`, while the model and the generator need only the standard library.
 
@@ -43,4 +44,4 @@ The writes of block 0 are applied before the first input beat is offered. Block 
 | empty | 2 | 20, 12 | 0, 1 | 5,376 | 4,608 | a slot without users, then one with a user |
 | b2b | 4 | 24, 30, 12, 41 | 4, 4, 2, 6 | 17,976 | 15,408 | back-to-back slots, each with a new table |
 | doppler | 1 | 60 | 6 | 10,080 | 8,640 | a frequency offset of alternating sign from chunk to chunk, up to 1,400 Hz |
-| extremes | 8 | 20, 12, 10, 10, 10, 2, 10, 10 | 2, 1, 1, 2, 1, 1, 1, 10 | 14,112 | 12,096 | LOAD = 0, rank-one and rank-two covariances, full-scale, zero and all -32,768 inputs, a user received at about 2.5 LSB without noise, ten 1-PRB users whose inverses saturate |
+| extremes | 9 | 20, 12, 10, 10, 10, 2, 10, 10, 10 | 2, 1, 1, 2, 1, 1, 1, 10, 10 | 15,792 | 13,536 | LOAD = 0, rank-one and rank-two covariances, full-scale, zero and all -32,768 inputs, a user received at about 2.5 LSB without noise, two slots of ten 1-PRB users, one with a saturating inverse diagonal and one whose inverse words depend on the imaginary part that real operations drop |
