@@ -11,7 +11,9 @@ gate-level group ran each of them on the synthesized and the final netlist
 of that run from three random starts and from all ones (24 of 24 items). A
 finding whose covering run failed is listed in ``signoff/pending``, and a row
 that nothing covers says so. Rows R3 come from the review of the change to
-one DMRS beat every fourth cycle, made after the trial placement.
+one DMRS beat every fourth cycle, made after the trial placement. Row DR-17
+comes from the review of release 1.1 and is the only finding of that review
+that touches the arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -107,12 +109,13 @@ one DMRS beat every fourth cycle, made after the trial placement.
        seed table.
      - serious
      - Loading is added in the wide accumulator before the exponent is
-       chosen, with a floor of 4 LSB of the stored mantissa; the reciprocal
-       clamps arguments of zero or less.
+       chosen, with a floor of 8 LSB of the stored diagonal mantissa since
+       release 1.1 (4 LSB before); the reciprocal clamps arguments of zero or
+       less.
      - run ``extremes``, in which the inversion engine's assertion that
        every pivot D is positive holds; the model's floating-point check
-       (``model/check_float.py``), which misses its 0.25 dB bound in the
-       extremes run with 0.275 dB and is listed in ``signoff/pending``
+       (``model/check_float.py``), 0.015 dB against its 0.25 dB bound in the
+       extremes run on commit a157526 (0.275 dB in release 1.0)
    * - DR-9
      - ``s_axil_aclk`` reaches its port after ``clk`` because the SoC divides
        in a flop, so paths between the domains hold-fixed with ideal arrivals
@@ -222,3 +225,17 @@ one DMRS beat every fourth cycle, made after the trial placement.
        ``route_s9`` (134,786 cells, sign-off size check passed); run
        ``workload`` (``FIGURE chunk_cycles`` 3,856, sign-off of
        ``route_s9``)
+   * - DR-17
+     - The 256-bit COV word was taken as full, so a float check miss traced to
+       it would have stayed listed. E was the smallest with
+       D + L < 2^(E+13), so a diagonal mantissa reached only 8,196 of its 14
+       bits, an off-diagonal stayed within 8,192 of its 16 signed bits and
+       E[7:5] were always zero.
+     - serious
+     - E is the smallest with D + L < 16,368 x 2^E and the floor is 8 LSB,
+       the same absolute loading, and the off-diagonals count in units of
+       2^(E-1), which their 16-bit fields hold. E[7:5] stay zero, as three
+       bits cannot widen four diagonals.
+     - the model's accuracy table in run record ``float_accuracy``
+       (extremes run 0.275 dB before, 0.015 dB after); the float check on
+       commit a157526; every bench run against the regenerated vectors

@@ -594,7 +594,9 @@ made. The open items and their effect at the SoC are these:
        pass, and timing closes with this skew.
    * - floating-point accuracy
      - 0.275 dB of SINR lost against 0.25 dB in the model's extremes run
-       (float check on commit b36aaf3)
+       (float check on commit b36aaf3). The covariance word of commit
+       a157526 brings it to 0.015 dB, but no layout has been built from that
+       RTL yet.
      - a property of the arithmetic, not of the layout
    * - ``scan_out`` after reset
      - 8 of 8 bits unknown after reset on the hand-off netlist of

@@ -197,8 +197,11 @@ Covariance and inverse words
 
 The final covariance word of a PRB holds one shared exponent, the four
 diagonal values as unsigned mantissas and the upper triangle as signed real
-and imaginary parts. The inverse word has the same layout with [7:0] holding
-G in place of E.
+and imaginary parts. A diagonal mantissa counts in units of 2^E and an
+off-diagonal one in units of 2^(E-1), because an off-diagonal value is never
+larger than the largest diagonal and so leaves the top bit of its field free.
+The inverse word has the same layout with [7:0] holding G in place of E, and
+all its mantissas count in units of 2^-G.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +210,9 @@ G in place of E.
    * - Bits
      - Field
    * - [7:0]
-     - E, the covariance exponent (value = mantissa x 2^E), or G in the
-       inverse word (R^-1 = mantissa x 2^-G)
+     - E, the covariance exponent (R\ :sub:`aa` = mantissa x 2^E,
+       R\ :sub:`ab` = mantissa x 2^(E-1)), or G in the inverse word
+       (R^-1 = mantissa x 2^-G)
    * - [21:8], [35:22], [49:36], [63:50]
      - diagonal R00, R11, R22, R33, 14 bits unsigned
    * - [79:64], [95:80]
@@ -357,8 +361,9 @@ each of which gives exactly ``rnd(x, S)``:
    * - Unit
      - Method
    * - covariance unit, by E
-     - four times the value shifted right by E, with the bits shifted out
-       kept as a sticky bit, then ``ceq_round`` by two places
+     - four times the value (eight times an off-diagonal value) shifted right
+       by E, with the bits shifted out kept as a sticky bit, then
+       ``ceq_round`` by two places
    * - weight engine (vn, W, gain), equalizer (by sh)
      - add 2^(S-1), or 2^(S-1) - 1 for a negative value, shift right
        arithmetically, then saturate in the unit
@@ -782,21 +787,31 @@ Exponent and loading
 
 With the totals S of the PRB and L from the LOAD register (reset 0x000100),
 the unit takes D = max S\ :sub:`aa` and the smallest E >= 0 with
-D + L < 2^(E+13). The loading term is lam = max(L, 2^(E+2)), never less than
-4 LSB of the stored mantissa, and it is added to each 37-bit diagonal total
-in a 38-bit sum before any rounding. The stored values are
+D + L < 16,368 x 2^E. The loading term is lam = max(L, 2^(E+3)), never less
+than 8 LSB of the stored diagonal mantissa, and it is added to each 37-bit
+diagonal total in a 38-bit sum before any rounding. The stored values are
 
-``R_aa = usat(rnd(S_aa + lam, E), 14)``, ``re, im R_ab = sat(rnd(x, E), 16)``
+``R_aa = usat(rnd(S_aa + lam, E), 14)``, ``re, im R_ab = sat(rnd(2 x, E), 16)``
 
-and [7:0] holds E. S\ :sub:`aa` is at most 24 x 2^31 and L is below 2^24, so
-D + L stays below 2^36, E is at most 23 and is kept in five bits, and [7:5]
-are zero. A diagonal mantissa is then at most 8,192 + 4 and every
-off-diagonal mantissa fits 16 bits, so neither saturation is reached and the
-loading survives. Rounding moves an eigenvalue of the stored matrix by at
-most about 2.6 LSB, so the 4 LSB floor keeps the stored matrix positive
-definite for covariances of rank one or two. One interferer equal on all
-antennas at full scale, for example, gives E = 23, diagonal mantissas of
-6,148 and off-diagonal mantissas of 6,144, whose smallest eigenvalue is 4.
+and [7:0] holds E. The limit 16,368 stays 16 below 2^14 so that a diagonal
+with its loading is below 16,376 x 2^E and its mantissa never reaches the
+saturation of its 14-bit field. An off-diagonal value is at most D, so its
+mantissa is at most 32,736 and never saturates either, and the loading
+survives. S\ :sub:`aa` is at most 24 x 2^31 and L is below 2^24, so E is at
+most 22 and is kept in five bits, and [7:5] are zero. The hardware finds E
+from the leading one of S\ :sub:`aa` + L at bit p as p - 13, plus one when the
+nine bits below it are ones too.
+
+Against the 2^(E+13) limit and 2^(E+2) floor of release 1.0, E is one lower
+for almost every PRB, so the absolute loading is the same and every mantissa
+has one more bit. The floor doubles only where D + L is below 8,192 or lies
+less than 8 x 2^k below 8,192 x 2^k for some k. Rounding moves an eigenvalue of
+the stored matrix by at most about 1.6 LSB (0.5 on the diagonal and 0.35 for
+each of three complex off-diagonals), so the 8 LSB floor keeps the stored
+matrix positive definite for covariances of rank one or two. One interferer
+equal on all antennas at full scale, for example, gives E = 22, diagonal
+mantissas of 12,296 and off-diagonal mantissas of 24,576, whose smallest
+eigenvalue is 8 LSB, or 2^25 as before.
 
 Normalization
 -------------
@@ -821,20 +836,21 @@ steps 0 to 22, step k in cycle 7 + k after the PRB's last beat.
    * - 1 to 4
      - leading one of each, E kept as the largest
    * - 5
-     - lam = max(L, 2^(E+2))
+     - lam = max(L, 2^(E+3))
    * - 4 to 19
-     - the twelve off-diagonal sums, then S\ :sub:`aa` + lam
+     - the twelve off-diagonal sums doubled, then S\ :sub:`aa` + lam
    * - 6 to 21
      - each mantissa written back into the ring at position 13
    * - 22
      - final word written to 20 + 10 bank + p
 
-A value of steps 4 to 19 passes three registers: the add, the doubled value
-shifted right by E with a sticky bit, and ``ceq_round`` by two places to a
-16-bit signed mantissa. One adder, one shifter and one rounder serve the
-whole PRB. A diagonal takes the low 14 bits of the signed mantissa. This
-equals usat(rnd(S\ :sub:`aa` + lam, E), 14) because the loaded diagonal
-rounds to 0 to 8,196, and an assertion checks that each diagonal mantissa
+A value of steps 4 to 19 passes three registers: the add, which doubles an
+off-diagonal sum in place of an addend, the doubled value shifted right by E
+with a sticky bit, and ``ceq_round`` by two places to a 16-bit signed
+mantissa. One adder, one shifter and one rounder serve the whole PRB. A
+diagonal takes the low 14 bits of the signed mantissa. This equals
+usat(rnd(S\ :sub:`aa` + lam, E), 14) because the loaded diagonal rounds to 0
+to 16,376, and an assertion checks that each diagonal mantissa
 stays below 2^14. The mantissa of step k replaces its own value, so in step
 22 it stands at ring position k - 6 modulo 16, from where it is wired to its
 field of the word.
@@ -1083,7 +1099,9 @@ operation computes ``dst = c +/- a b``, where either factor may be
 conjugated. The product is exact in 37 bits, the addend is placed as c 2^19,
 the smaller term is shifted right (truncated) to the larger exponent, the
 terms are added in 38 bits, and the sum is rounded to 18 bits and
-normalized. A real result has its imaginary part forced to zero.
+normalized. A real result has its imaginary part forced to zero. The load
+takes the mantissas of the covariance word as they stand, unnormalized, with
+e = 0 on the diagonal and e = -1 off it, and a zero field as zero.
 
 Operation latency
 -----------------
@@ -1125,6 +1143,38 @@ registered in the step before, so no pass select stands in front of the
 multipliers. The join takes the four rows of both products, each inverted
 where its term is subtracted, with the correction of the inversions in a
 fifth row, through a carry-save stage and one carry-propagate adder.
+
+As single flops, the flags that steer the read port, the operand registers,
+the signs of the join, the file's write port and the pivot select drove 83
+to 143 cell inputs each in the synthesized netlist, and in ``route_s9`` the
+worst setup path ran from ``c_valid`` through placement buffers into one
+33-load net. They are therefore kept in copies, one for each group of loads,
+which synthesis keeps apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Flag
+     - Copies and their loads
+   * - ``b_valid``
+     - ``b_valid_port`` (read index), ``b_valid_real`` (``b_real``,
+       ``b_exponent``, ``b_live``), ``b_valid_imag`` (``b_imag``),
+       ``b_valid_first`` and ``b_valid_second`` (the two factors), and
+       ``b_valid`` itself for the pipeline
+   * - ``c_valid``
+     - ``c_valid_port`` (read index), ``c_valid_real`` (``c_real``,
+       ``c_exponent``, ``c_live``), ``c_valid_imag`` (``c_imag``), and
+       ``c_valid`` itself for the pipeline
+   * - ``first_minus``, ``second_minus``
+     - the sign of each term for its sum row, and ``first_minus_carry``,
+       ``second_minus_carry`` for its carry row
+   * - ``fixed_pending``
+     - the write index and enables, and ``fixed_pending_data`` for the write
+       data
+   * - ``fix_entry``
+     - the pivot's mantissa select, and ``fix_exponent_entry`` for its
+       exponent select
 
 Factorization and inverse
 -------------------------
@@ -1276,8 +1326,13 @@ the two that the timing budget sets adds one step to every operation:
 
 Against a float64 inverse of the matrix that the covariance word holds, the
 engine's relative Frobenius error stays below 2^-14 kappa, where kappa is the
-2-norm condition number of that matrix. This is 30 to 100 times less than
-the error that the rounding of the covariance word itself causes.
+2-norm condition number of that matrix, in every scheduled PRB of the float
+check. The rounding of the covariance word itself moves the inverse 8 to 13
+times as far in the median PRB of each run of the float check, and 2 to 220
+times over all of them (``python3 model/check_float.py --errors``). The
+engine's error does not limit the SINR: with 8 more mantissa bits the
+extremes run loses 0.268 dB instead of 0.275 dB on the covariance word of
+release 1.0.
 
 Reciprocal
 ==========
@@ -2320,7 +2375,7 @@ hence 2^-13 kappa. The floor 2^-11 covers the 16-bit weights, the reciprocal
 and the rounding of h. The check runs the gain example (50 PRBs), 40 random
 slots of 10 to 30 PRBs with up to two interferers, and the slots of the
 doppler and extremes cases. The figures below are from ``python3
-model/check_float.py`` on commit b36aaf3.
+model/check_float.py`` on commit a617272.
 
 .. list-table::
    :header-rows: 1
@@ -2333,32 +2388,44 @@ model/check_float.py`` on commit b36aaf3.
      - SINR loss (dB)
    * - example
      - 600
-     - 0.248
-     - 0.046
-     - 0.170
+     - 0.220
+     - 0.043
+     - 0.168
      - 0.000
    * - random
      - 8,100
-     - 0.279
-     - 0.058
-     - 0.169
-     - 0.080
+     - 0.268
+     - 0.051
+     - 0.173
+     - 0.007
    * - doppler
      - 720
-     - 0.168
-     - 0.054
-     - 0.158
+     - 0.228
+     - 0.048
+     - 0.162
      - 0.000
    * - extremes
-     - 1,008
+     - 1,128
      - 0.507
      - 0.102
      - 0.454
-     - 0.275, above the 0.25 dB bound
+     - 0.015
 
 A margin is the largest ratio of an error to its bound. The example's mean
 gain is 0.9923 against the closed form 0.9901, slightly higher because the
 inverse of a covariance estimated from 24 samples is biased upwards.
+
+The extremes run's loss is set by its two slots with a rank-one interferer
+and no noise, with condition numbers of 4,000 to 11,000, in which the
+weights must cancel the interferer to about 1/kappa of its power. Its loss
+follows the rounding of the covariance word. With the word of release 1.0
+(E from D + L below 2^(E+13), a 4 LSB floor, off-diagonals in units of 2^E)
+it was 0.275 dB, one more bit in every field gave 0.056 dB, and the 1.1 word
+adds the spare top bit of the off-diagonal fields for 0.015 dB. Wider engine
+mantissas, inverse word, weight engine arithmetic or weights leave it at
+0.268 to 0.275 dB. The options ``--runs``, ``--widen QUANTITY:BITS``,
+``--set NAME=VALUE`` and ``--errors`` of the check repeat these
+measurements, which the run record ``float_accuracy`` tabulates.
 
 Test plan
 ---------
@@ -2435,8 +2502,10 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
      - extremes
      - LOAD = 0, rank-one and rank-two covariances at full scale, a strong
        interferer, full-scale, zero and all -32,768 inputs, a user received
-       at about 2.5 LSB without noise, and ten 1-PRB users of which one has
-       an inverse diagonal that saturates.
+       at about 2.5 LSB without noise, and two slots of ten 1-PRB users, one
+       with an inverse diagonal that saturates and one with two PRBs whose
+       inverse word depends on dropping the imaginary part of real
+       operations.
    * - doppler
      - doppler
      - frequency offset changing sign from chunk to chunk, including D(0),
