@@ -293,10 +293,48 @@ join it with the state, with at most 10 loads on any one of them.
 Synthesis gave 135,071 cells against 134,792 (``ceq_cov`` 18,931 against
 18,809, ``ceq_inverse`` 14,398 against 14,335).
 
+Checks run
+----------
+
+On commit a617272 (the RTL of dc04f27 and the nine-slot vectors), each with
+its own output folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants``
+     - lock 2 of 2, design 14 of 14, bench 16 of 16 (``chunk_cycles``
+       3,856), coverage 98.475% of lines and 96.631% of branches, mutants 30
+       of 30 and 20 of 20 with no survivor (mutant 28 caught by run
+       ``extremes``)
+   * - ``make synth NUM_CORES=4``
+     - 135,071 cells in Yosys's count
+   * - ``signoff run signoff/ceq.toml --only gatesim,size``
+     - size 2 of 2 (135,065 cells, 123,793 without buffers and ties);
+       gatesim 12 of 13: every run passes on the synthesized netlist from
+       three random starts and from all ones, and the final netlist's item
+       fails because there is no ``6_final.odb``
+   * - ``signoff run signoff/ceq.toml --early`` on ``1_2_yosys.v``
+     - lock, constrained (26 of 26), exceptions (3 of 3) and sdc (30 of 30)
+       pass; taps not applicable to a netlist
+   * - ``signoff run signoff/ceq.toml --only equiv,rtl,structure,crossings``
+     - all four fail at once: they compare or search the final netlist, and
+       there is no ``6_final.odb``
+   * - ``make xcheck``, and with ``NETLIST`` on ``1_2_yosys.v``
+     - pass on the RTL and on the synthesized netlist, 423 cycles after reset
+       with no control output unknown
+   * - ``python3 model/check_float.py``
+     - FLOAT CHECK PASS, extremes run 0.015 dB
+
 Not checked
 -----------
 
 No layout was built from the new RTL, so the effect of the copies on the
-routed timing, and the setup and hold of the 1.1 RTL at SS and FF, are not
-measured. The float check and the accuracy table rest on the model, which
-the bench ties to the RTL beat for beat.
+routed timing, the setup and hold of the 1.1 RTL at SS and FF, and the
+checks that need the final database (equiv, rtl, structure, crossings, the
+final netlist's gate-level runs and every layout and timing group) were not
+run. The float check and the accuracy table rest on the model, which the
+bench ties to the RTL beat for beat.

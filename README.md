@@ -53,7 +53,7 @@ Release 1.0 (tag `v1.0`) is commit 4d3fa8e with the records of its release run a
 ## Open
 
 - The project's clock check fails. It measures 67.3 ps of setup path skew and -85.5 ps of hold path skew at SS (53.5 and -57.4 ps at FF) on the extracted final database of `release_s11` (68.1 / -83.9 and 52.7 / -56.9 ps on `route_s9`), against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9`, `make report-clock-groups` traced the skew to the leaf repeaters that `flow/post_clock.tcl` adds for leaf buffers far from their branch buffer: each repeater carries the long wire on its input and drives 1 to 17 leaf buffers, so the repeated leaves of `gclk_eq` come 31 ps after its plain ones at SS (24 ps at FF); the worst setup pair is such a leaf against a plain one, and the worst hold pair at SS is the EST_B clock pin (the SRAM pins come 10 to 45 ps after their tree's plain mean). Two more tree runs (repeaters one level higher, groups of at most six) missed the bound too (`runs/cts_balance.rst`).
-- The model's floating-point check missed its 0.25 dB SINR bound in the extremes run of release 1.0 (0.275 dB). The loss came from the rounding of the covariance word, not from the inversion engine (`runs/float_accuracy.rst`). Commit a157526 lets the word fill its fields (E from D + L < 16,368 x 2^E, an 8 LSB floor, off-diagonals in units of 2^(E-1)), and the check passes with 0.015 dB. The same change copies the inversion engine's high-fanout control flags by load group. That RTL has passed `signoff run --only lock,design,bench,coverage,mutants` and synthesis (135,071 cells), but no layout has been built from it, so its timing is not known.
+- The model's floating-point check missed its 0.25 dB SINR bound in the extremes run of release 1.0 (0.275 dB). The loss came from the rounding of the covariance word, not from the inversion engine (`runs/float_accuracy.rst`). Commit a157526 lets the word fill its fields (E from D + L < 16,368 x 2^E, an 8 LSB floor, off-diagonals in units of 2^(E-1)), and the check passes with 0.015 dB. The same change copies the inversion engine's high-fanout control flags by load group. That RTL has passed `signoff run --only lock,design,bench,coverage,mutants`, synthesis (135,071 cells), the gate-level runs and the four-state check on the synthesized netlist, and `--early` on that netlist, but no layout has been built from it, so its timing and the checks of the final netlist are not known (`runs/float_accuracy.rst`).
 - `signoff run signoff/ceq.toml --release` was not run for release 1.0, since the clock check and the float check were open in `signoff/pending`.
 - The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). The release run `release_s11`, cloned to the same path as `clean_s10`, repeated `clean_s10`'s detailed routing and ECO stage pass for pass, and two route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout or path, which was not traced.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
