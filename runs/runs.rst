@@ -451,7 +451,7 @@ from sign-off. Blank cells were not measured in that run.
      -
      - not taken through the final stage or sign-off
    * - ``release_s11``
-     - 4d3fa8e, a fresh clone with an empty build folder (release 1.0)
+     - 4d3fa8e, a fresh clone with an empty build folder (release 1.0, records at 7780abf)
      - ``make signoff``: every stage, views, whole sign-off (``--record``) and the project's checks; SIGNOFF PASS, 29 groups passed
      - 138,885 placed (fill and taps left out), 134,786 synthesized
      - +11.3 (sign-off)
@@ -470,6 +470,36 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - repeated ``gclk_eq`` leaves 31 ps after the plain ones at SS; path skew at SS 61.2 / -85.7 ps (run 10) and 116.1 / -132.0 ps (run 11) against 71.4 / -83.3 ps on placement parasitics; clock check fails
+   * - ``reports_release_s11``
+     - 5a3617d on the final database, extractions, views and sign-off report of ``release_s11``
+     - ``make check-views``: check PASS, 1,920 items, 396 not compared; ``make report-domains`` and ``make report-layers``
+     - 232 endpoints between the clocks
+     - +109.4 (worst between the clocks)
+     -
+     - +8.6 at FF (between the clocks)
+     -
+     -
+     - over EST_A's interior 1,006.8 um on M6, 95.1 um on M5, 0 on M7
+   * - ``floorplan_s11``
+     - 5b6e600 on the final, placed and legalized global placement databases of ``release_s11``; ``make gplace`` at 059db74
+     - floorplan check with the density item: 10 of 10 on each, and on the legalized placement of ``make gplace``; fails on ``PLACE_DENSITY`` 0.45 or 60 and on ``2_floorplan.odb``
+     - 138,885 on the final database, 130,391 on ``3_place.odb``, fill and taps left out
+     -
+     -
+     -
+     -
+     -
+     - density 51.58% of the rows on the final database (placed area 97.03% of the core before), 48.92% on ``3_place.odb``, 48.89% legalized
+   * - ``wire_rc``
+     - 5a8ae86 with the fitted values, on the databases of ``release_s11``
+     - wire RC fitted to the extraction of ``5_route.odb``; estimates timed against the extraction (``make report-wire-rc``), no layout built
+     -
+     - round's estimate +9.7 against +0.5 extracted (+12.8 with the old values)
+     -
+     - placement estimates 7.7 ps better than extracted at FF on average (6.6 before)
+     -
+     -
+     - M2 29.7 ohm/um extracted against the platform's 46.2; signal placement estimates -0.0 ps from extracted on average over the 100 worst setup paths (+19.5 before)
    * - ``float_accuracy``
      - 5cb4a91 and a157526
      - model only: ``python3 model/check_float.py`` with one quantity widened at a time, then the 1.1 covariance word
@@ -492,7 +522,7 @@ from sign-off. Blank cells were not measured in that run.
      - bench 16 of 16, mutants 30 of 30 and 20 of 20, gate-level runs on the synthesized netlist 12 of 12 (the final netlist's item fails with no database), chunk_cycles 3,856
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``float_accuracy`` and ``acc_checks`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy`` and ``acc_checks`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_release_s11.png`` is from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
