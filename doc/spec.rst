@@ -800,7 +800,7 @@ mantissa is at most 32,736 and never saturates either, and the loading
 survives. S\ :sub:`aa` is at most 24 x 2^31 and L is below 2^24, so E is at
 most 22 and is kept in five bits, and [7:5] are zero. The hardware finds E
 from the leading one of S\ :sub:`aa` + L at bit p as p - 13, plus one when the
-nine bits below it are ones too.
+nine bits below it are ones too, and as 0 when p is below 13.
 
 Against the 2^(E+13) limit and 2^(E+2) floor of release 1.0, E is one lower
 for almost every PRB, so the absolute loading is the same and every mantissa
