@@ -105,3 +105,19 @@ proc clock_gates {} {
     }
     return $gates
 }
+
+# REPORT_CORNER with the check and path delay timed there: setup at SS, hold at FF
+proc report_corner {} {
+    set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : ""}]
+    switch -- $corner {
+        SS {
+            return [list SS setup max]
+        }
+        FF {
+            return [list FF hold min]
+        }
+        default {
+            fail "REPORT_CORNER must be SS or FF, not '$corner'"
+        }
+    }
+}

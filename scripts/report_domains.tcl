@@ -25,20 +25,7 @@ if {$merge && (![info exists ::env(REPORT_TABLE)] || $::env(REPORT_TABLE) eq "")
 }
 
 # setup at SS, hold at FF
-set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : ""}]
-switch -- $corner {
-    SS {
-        set check setup
-        set delay max
-    }
-    FF {
-        set check hold
-        set delay min
-    }
-    default {
-        fail "REPORT_CORNER must be SS or FF, not '$corner'"
-    }
-}
+lassign [report_corner] corner check delay
 
 read_design $::env(REPORT_DB) $::env(REPORT_LIBS) $::env(REPORT_SPEF)
 source_constraints $::env(REPORT_SDC)

@@ -9,20 +9,7 @@ need_libraries REPORT_LIBS
 if {![info exists ::env(REPORT_OUT)] || $::env(REPORT_OUT) eq ""} {
     fail "REPORT_OUT names no listing to write"
 }
-set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : ""}]
-switch -- $corner {
-    SS {
-        set check setup
-        set delay max
-    }
-    FF {
-        set check hold
-        set delay min
-    }
-    default {
-        fail "REPORT_CORNER must be SS or FF, not '$corner'"
-    }
-}
+lassign [report_corner] corner check delay
 set count [expr {[info exists ::env(REPORT_COUNT)] ? $::env(REPORT_COUNT) : 100}]
 set before_db [expr {[info exists ::env(REPORT_BEFORE_DB)] ? $::env(REPORT_BEFORE_DB) : ""}]
 if {$before_db ne "" && ![file isfile $before_db]} {
