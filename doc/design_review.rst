@@ -11,9 +11,9 @@ gate-level group ran each of them on the synthesized and the final netlist
 of that run from three random starts and from all ones (24 of 24 items). A
 finding whose covering run failed is listed in ``signoff/pending``, and a row
 that nothing covers says so. Rows R3 come from the review of the change to
-one DMRS beat every fourth cycle, made after the trial placement. Row DR-17
-comes from the review of release 1.1 and is the only finding of that review
-that touches the arithmetic.
+one DMRS beat every fourth cycle, made after the trial placement. Rows DR-15
+to DR-19 come from the review of release 1.1, and DR-17 is the only one of
+them that touches the arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +225,34 @@ that touches the arithmetic.
        ``route_s9`` (134,786 cells, sign-off size check passed); run
        ``workload`` (``FIGURE chunk_cycles`` 3,856, sign-off of
        ``route_s9``)
+   * - DR-15
+     - With a clone of each root gate at every tap, the local trees differ
+       in size by ten times or more (about 130 ``gclk_est`` sinks in EST_B's
+       region, about a thousand in a region of the west band), and one
+       buffer stage is 38 to 44 ps at SS, nearly all of the 45.2 ps bound.
+     - serious
+     - Every local tree is padded at its root to the mean insertion of the
+       deepest one at SS: one pad each, more pads by each tree's measured
+       step, then the count and size of the newest pad that come nearest
+       the target (``flow/post_clock.tcl``).
+     - the clock check at SS and FF and the pairs across local trees of
+       ``make report-clock-groups``; on release 1.0's placement, runs cts2
+       to cts5 of ``cts_two_part`` (tree means within 403.6 to 418.7 ps at
+       SS in cts5)
+   * - DR-16
+     - As a sink of the tree builder, a 25 fF SRAM clock pin gets a tree of
+       its own clocked ahead of its registers, and hung on a leaf it came
+       70 ps late (446.1 against 376.1 ps with 108.8 ps of slew in
+       ``route_s7``).
+     - serious
+     - The SRAM pins are cut before the tree is built. Each gets a buffer at
+       the pin, fed from above the leaf of its nearest read column register
+       in that register's local tree, with the level, size and feed buffer
+       that bring the pin nearest the tree's mean, and counts among that
+       tree's sinks when the trees are padded.
+     - the clock groups report, each SRAM pin against its local tree's
+       mean; ``FLW-0925`` lines of the tree stage (cts5: 13.6 ps before to
+       16.0 ps after)
    * - DR-17
      - The 256-bit COV word was taken as full, so a float check miss traced to
        it would have stayed listed. E was the smallest with
@@ -239,3 +267,25 @@ that touches the arithmetic.
      - the model's accuracy table in run record ``float_accuracy``
        (extremes run 0.275 dB before, 0.015 dB after); the float check on
        commit a157526; every bench run against the regenerated vectors
+   * - DR-18
+     - A release run from a new checkout path was to prove that the layout
+       does not depend on the path, but it did: ``clean_s10`` differed from
+       ``route_s9`` from track assignment on, and its hold missed by
+       0.08 ps where ``route_s9``'s passed.
+     - serious
+     - The nets of inlined functions carried the checkout's absolute path
+       in their names. With the path taken out, the two runs' netlists and
+       route guides were identical, so only those names differed at the
+       router. Synthesis now reads the sources by paths relative to the
+       checkout and drops source attributes (commit 5a3617d).
+     - run ``path_dependence``: two clones of one commit in different paths
+       with empty build folders, compared stage by stage through detailed
+       routing
+   * - DR-19
+     - About 1,390 spare gates and flops would be cells that serve no
+       function, which the requirements exclude, and a late change needs
+       no spares, since it is an ECO script on the frozen database with an
+       RTL patch.
+     - serious
+     - No spare cells in release 1.1.
+     - none needed; the flow places no spare cell

@@ -2219,6 +2219,52 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, with 5%
 OCV on cells and nets and 10% on the macros, which have only a typical view.
 Figures that rest on that view are estimates.
 
+Margins by stage
+----------------
+
+Each repair in the flow works to a margin above zero that covers the error
+of the parasitics it times with, measured against the extraction of the
+routed database (run ``wire_rc``). The final margins are those that the
+sign-off run must show, so that a rebuild of the same commit, which repeats
+every stage at the same thread counts, also meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 12 30
+
+   * - Stage
+     - Parasitics
+     - Setup
+     - Hold
+     - Reason
+   * - clock tree and global route repair
+     - placement, then global route estimates
+     - 0 ps
+     - 10 ps (``HOLD_SLACK_MARGIN``)
+     - hold on placement estimates read 7.7 ps better than extracted at FF
+       on average over the 100 worst endpoints
+   * - ECO repair round
+     - extraction, and placement estimates for the nets it changes
+     - 15 ps (``ECO_SETUP_MARGIN``)
+     - 10 ps (``ECO_HOLD_MARGIN``)
+     - the round's estimate read 9.7 ps better than the extraction of its
+       result, with 18 to 26 ps of scatter on single endpoints
+   * - flavour swaps
+     - extraction of the routed result
+     - 15 ps
+     - 5 ps (``ECO_HOLD_SWAP_MARGIN``)
+     - timed on the same extraction as sign-off, so the swaps aim at the
+       final margins with a little to spare on setup
+   * - sign-off
+     - the command's own extraction
+     - +10 ps at SS
+     - +5 ps at FF
+     - worst over the func, shift and capture modes
+
+Slew and capacitance are repaired to 90% of their limits at every stage
+(``SLEW_MARGIN``, ``CAP_MARGIN``, ``ECO_SLEW_MARGIN``), since placement and
+global-route estimates read the slew of long nets low.
+
 Size and LANES
 ==============
 

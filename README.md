@@ -18,7 +18,7 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 
 ## RTL freeze
 
-The RTL is frozen at commit 6491796 (`rtl/`, with the macro models in `sim/` and the file list in `design.json`); every later layout run builds that RTL. Its floorplan (run `place_s7`): die 242.622 x 194.940 um, core 238.302 x 190.620 um (aspect 1.25), 52.85% starting utilization of the core by cells and macros. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Commits a157526 and dc04f27 change the RTL for the float check and for the worst setup path of `route_s9` (covariance word, copies of the inversion engine's control flags); every layout run listed here still builds 6491796.
+The RTL of release 1.1 is frozen at commit dc04f27 (`rtl/`, with the macro models in `sim/` and the file list in `design.json`). It changes release 1.0's RTL (frozen at 6491796) in two places: the covariance word fills its fields, for the float check (`runs/float_accuracy.rst`), and the inversion engine's high-fanout control flags are copied by load group, for the worst setup path of `route_s9`. Every layout run from `dev_s12` on builds this RTL; the runs before it built 6491796. The floorplan is unchanged: die 242.622 x 194.940 um, core 238.302 x 190.620 um (aspect 1.25). A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
