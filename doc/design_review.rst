@@ -274,12 +274,13 @@ them that touches the arithmetic.
        0.08 ps where ``route_s9``'s passed.
      - serious
      - The nets of inlined functions carried the checkout's absolute path
-       in their names. With the path taken out, the two runs' netlists and
-       route guides were identical, so only those names differed at the
-       router. Synthesis now reads the sources by paths relative to the
-       checkout and drops source attributes (commit 5a3617d).
-     - run ``path_dependence``: two clones of one commit in different paths
-       with empty build folders, compared stage by stage through detailed
+       in their names, into the database and the route guides. Synthesis
+       now reads the sources by paths relative to the checkout and drops
+       source attributes (commit 5a3617d). The names turned out not to
+       steer the router, and what made ``route_s9`` differ was not found
+       (run ``path_dependence``).
+     - run ``path_dependence``: two clones of 5a3617d in different paths
+       with empty build folders agree byte for byte through detailed
        routing
    * - DR-19
      - About 1,390 spare gates and flops would be cells that serve no

@@ -55,7 +55,7 @@ Release 1.0 is commit 7780abf, which adds the records of its release run to comm
 - The project's clock check fails. It measures 67.3 ps of setup path skew and -85.5 ps of hold path skew at SS (53.5 and -57.4 ps at FF) on the extracted final database of `release_s11` (68.1 / -83.9 and 52.7 / -56.9 ps on `route_s9`), against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9`, `make report-clock-groups` traced the skew to the leaf repeaters that `flow/post_clock.tcl` adds for leaf buffers far from their branch buffer: each repeater carries the long wire on its input and drives 1 to 17 leaf buffers, so the repeated leaves of `gclk_eq` come 31 ps after its plain ones at SS (24 ps at FF); the worst setup pair is such a leaf against a plain one, and the worst hold pair at SS is the EST_B clock pin (the SRAM pins come 10 to 45 ps after their tree's plain mean). Two more tree runs (repeaters one level higher, groups of at most six) missed the bound too (`runs/cts_balance.rst`).
 - The model's floating-point check missed its 0.25 dB SINR bound in the extremes run of release 1.0 (0.275 dB). The loss came from the rounding of the covariance word, not from the inversion engine (`runs/float_accuracy.rst`). Commit a157526 lets the word fill its fields (E from D + L < 16,368 x 2^E, an 8 LSB floor, off-diagonals in units of 2^(E-1)), and the check passes with 0.015 dB. The same change copies the inversion engine's high-fanout control flags by load group. That RTL has passed `signoff run --only lock,design,bench,coverage,mutants`, synthesis (135,071 cells), the gate-level runs and the four-state check on the synthesized netlist, and `--early` on that netlist, but no layout has been built from it, so its timing and the checks of the final netlist are not known (`runs/float_accuracy.rst`).
 - `signoff run signoff/ceq.toml --release` was not run for release 1.0, since the clock check and the float check were open in `signoff/pending`.
-- The synthesized netlist, placement, clock tree and global routing of `clean_s10` repeat those of `route_s9`, but its detailed routing did not (track assignment differed from the first pass on). The release run `release_s11`, cloned to the same path as `clean_s10`, repeated `clean_s10`'s detailed routing and ECO stage pass for pass, and two route-stage runs on `clean_s10`'s own global-route database repeated its track assignment, so the difference lies in the database written by global routing in another checkout or path, which was not traced.
+- The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes that nothing downstream reads back into a difference, which was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
 - The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps. The flow's wire RC now comes from a fit to the extraction of `release_s11` (`runs/wire_rc.rst`). Timed again on that release's repaired database, the round's estimate reads +9.7 ps with the fitted values and +12.8 ps with the old ones, against +0.5 ps extracted. The rest lies in the routed paths of long nets, which no per-um figure follows, and no layout has been built with the new values yet.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
