@@ -520,9 +520,29 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - bench 16 of 16, mutants 30 of 30 and 20 of 20, gate-level runs on the synthesized netlist 12 of 12 (the final netlist's item fails with no database), chunk_cycles 3,856
+   * - ``cts_two_part``
+     - 9dba3d0 and its earlier states, on ``3_place.odb`` of ``release_s11``
+     - clock tree stage, five runs of the two-part tree (cts1 to cts5), placement parasitics
+     -
+     -
+     -
+     - 2,972 to 4,724 hold buffers (4,210 in release 1.0)
+     -
+     -
+     - path skew at SS 41.2 / -51.6 ps (cts5) against 69.7 / -81.8 ps for release 1.0's tree on the same placement; 31.6 / -32.8 ps at FF; clock check fails at SS on one far sink
+   * - ``path_dependence``
+     - 5a3617d in two clones, ``/work/ceq_a`` and ``/work/pdep/second_checkout_path/ceq``
+     - route stage (passes 0 and 1), 8 threads, 6 for detailed routing
+     -
+     -
+     -
+     -
+     -
+     - 41,570 / 5,612 after passes 0 and 1 in both
+     - every result file identical through ``5_3_fillcell.odb`` except ``5_1_grt.odb`` (48 bytes, not traced); a track assignment with end iteration 64 repeats the same wires
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy`` and ``acc_checks`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part`` and ``path_dependence`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_release_s11.png`` is from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
