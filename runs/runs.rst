@@ -540,10 +540,20 @@ from sign-off. Blank cells were not measured in that run.
      -
      - 41,570 / 5,612 after passes 0 and 1 in both
      - every result file identical through ``5_3_fillcell.odb`` except ``5_1_grt.odb`` (48 bytes, not traced); a track assignment with end iteration 64 repeats the same wires
+   * - ``dev_s12``
+     - 9ca2165 (RTL of dc04f27) with the tests of 6f46412, fresh clone at ``/work/dev/ceq``
+     - ``make signoff`` through the ECO stage, finishing and the views; sign-off steps not reached
+     - 135,071 synthesized, 138,930 placed
+     - +2.6 after the ECO stage (flow's extraction); +0.4 after the tree stage
+     - 0.0
+     - +6.0 at FF after the ECO stage; 967 hold buffers in the tree stage
+     - 
+     - 0 router violations after the ECO's reroute
+     - clock check extracted: 43.2 / -46.8 ps at SS (fails by 1.6 ps), 29.4 / -31.3 ps at FF; floorplan 10 of 10, density 51.69%
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part`` and ``path_dependence`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
-picture ``runs/layout_release_s11.png`` is from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence`` and ``dev_s12`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
+picture ``runs/layout_dev_s12.png`` is from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL

@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. The project's clock check still misses (see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full. The float check, which release 1.0 missed, passes since commit a157526, whose covariance word is not yet in a layout.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. The project's clock check still misses (see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full. Release 1.1 (RTL of dc04f27, two-part clock tree) is built once, by run `dev_s12` through the ECO stage and the views (`runs/dev_s12.rst`); its float check passes, its clock check misses by 1.6 ps at SS, and its release run has not been made.
 
 ![Routed layout](runs/layout_release_s11.png)
 
@@ -50,20 +50,36 @@ The project's own checks ran as steps of the same `make signoff` on the final da
 
 Release 1.0 is commit 7780abf, which adds the records of its release run to commit 4d3fa8e, from which the layout was built. Its figures come from run `release_s11`: a fresh clone of 4d3fa8e with an empty build folder, `make signoff` from 17:46 UTC, 4:31:09 of wall time on 8 threads (6 for detailed routing), 44.9 GB peak (`runs/release_s11.rst`). The whole sign-off ended in SIGNOFF PASS (29 groups passed; frozen, antenna, levels, faults and record not applicable), with the committed LEF and Liberty views equal to the rebuilt ones. The project's clock check failed in the same run (67.3 / -85.5 ps at SS against 45.2 ps), so `make signoff` exited with status 2; the other project checks passed. The clock check and the float check stay open (see Open), and `signoff run --release` was not run. Since 7780abf, main has gained the clock groups report (`make report-clock-groups`) and the trace of the clock check's miss (`runs/cts_balance.rst`); they change no stage input, and the clock check, whose loading moved into `scripts/common.tcl`, repeats its figures on `route_s9`. Commit 5a3617d then changed the synthesis settings (sources named relative to the checkout), so a build of main does not repeat the release's netlist names.
 
+## Release 1.1
+
+Release 1.1 is not made yet. Its design has been built once, by the development run `dev_s12` (`runs/dev_s12.rst`): a `make signoff` in a fresh clone with an empty build folder, on the flow of 9ca2165 with the tests of 6f46412, which reached the hand-off views before the session ended. Its figures:
+
+| Target | Required | `dev_s12` | Release 1.0 (`release_s11`) |
+|---|---|---|---|
+| float check, extremes run | 0.25 dB | 0.015 dB (commit a157526) | 0.275 dB |
+| clock check, path skew at SS | 45.2 ps | 43.2 / -46.8 ps, extracted (misses by 1.6 ps) | 67.3 / -85.5 ps |
+| clock check, path skew at FF | 45.2 ps | 29.4 / -31.3 ps, extracted | 53.5 / -57.4 ps |
+| setup at SS after the ECO stage | WNS >= 0, +10 ps stated | +2.6 ps on the flow's extraction | +11.3 ps (sign-off) |
+| hold at FF after the ECO stage | WNS >= 0, +5 ps stated | +6.0 ps on the flow's extraction | +5.0 ps (sign-off) |
+| hold buffers of the clock tree stage | | 967 | 4,210 |
+| placed standard cells | about 55,000 | 138,930 | 138,885 |
+| floorplan check | 10 items | 10 of 10 on the final database, density 51.69% of the rows | 10 of 10 |
+
+The whole sign-off, the clock step of `make signoff`, the idle power, four-state and scan shift checks were not reached. The committed views are those of `dev_s12`, and its final layout is drawn in `runs/layout_dev_s12.png`.
+
 ## Open
 
-- The project's clock check fails. It measures 67.3 ps of setup path skew and -85.5 ps of hold path skew at SS (53.5 and -57.4 ps at FF) on the extracted final database of `release_s11` (68.1 / -83.9 and 52.7 / -56.9 ps on `route_s9`), against the 45.2 ps that the specification's clock tree section derives. Timing closes with this skew, and sign-off's port skew and clock slew checks pass, but the tree is not balanced to the bound. The tree stage (`flow/post_clock.tcl`, `runs/cts_balance.rst`) took the skew from 78.5 and -109.8 ps to 59.9 and -70.9 ps at the tree stage. On `route_s9`, `make report-clock-groups` traced the skew to the leaf repeaters that `flow/post_clock.tcl` adds for leaf buffers far from their branch buffer: each repeater carries the long wire on its input and drives 1 to 17 leaf buffers, so the repeated leaves of `gclk_eq` come 31 ps after its plain ones at SS (24 ps at FF); the worst setup pair is such a leaf against a plain one, and the worst hold pair at SS is the EST_B clock pin (the SRAM pins come 10 to 45 ps after their tree's plain mean). Two more tree runs (repeaters one level higher, groups of at most six) missed the bound too (`runs/cts_balance.rst`).
-- The model's floating-point check missed its 0.25 dB SINR bound in the extremes run of release 1.0 (0.275 dB). The loss came from the rounding of the covariance word, not from the inversion engine (`runs/float_accuracy.rst`). Commit a157526 lets the word fill its fields (E from D + L < 16,368 x 2^E, an 8 LSB floor, off-diagonals in units of 2^(E-1)), and the check passes with 0.015 dB. The same change copies the inversion engine's high-fanout control flags by load group. That RTL has passed `signoff run --only lock,design,bench,coverage,mutants`, synthesis (135,071 cells), the gate-level runs and the four-state check on the synthesized netlist, and `--early` on that netlist, but no layout has been built from it, so its timing and the checks of the final netlist are not known (`runs/float_accuracy.rst`).
-- `signoff run signoff/ceq.toml --release` was not run for release 1.0, since the clock check and the float check were open in `signoff/pending`.
-- The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes that nothing downstream reads back into a difference, which was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it.
+- The project's clock check misses by 1.6 ps. On the extracted routed database of `dev_s12` it measures 43.2 ps of setup path skew and -46.8 ps of hold path skew at SS, against the 45.2 ps that the specification's clock tree section derives, and passes at FF (29.4 and -31.3 ps). Release 1.0 measured 67.3 and -85.5 ps at SS. The two-part tree (trunk to 16 taps, a local tree per domain and region, padded to one insertion) took the skew between local trees below the bound; the worst hold pair now lies inside one local tree, where the tree builder gave one branch buffer (BUFx8) 19 loads and another 12, 36 ps apart (`runs/dev_s12.rst`, `runs/cts_two_part.rst`).
+- Release 1.1's release run and `signoff run signoff/ceq.toml --release` have not been made. The whole sign-off of the new design has not run yet: `dev_s12` reached its hand-off views when the session ended.
+- The setup margin after the ECO stage is +2.6 ps in `dev_s12`, below the +10 ps that the specification's section Margins by stage states; the worst path runs inside the inversion engine through a 31-load buffer, where the flavour swaps found no cell left to change. Hold after the ECO stage is +6.0 ps, above its stated +5 ps.
+- The repair round on the routed database still reads its estimates better than their extraction: +10.9 ps estimated against -1.3 ps extracted in `dev_s12` with the fitted wire RC, +7.7 against +0.5 ps in `release_s11` with the platform's values. The fit (`runs/wire_rc.rst`) brought the placement estimates of the worst paths near their extraction on release 1.0's database, but the round's error lies in the routed paths of long nets, which no per-um figure follows.
+- The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes whose content was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it. The new flow (9ca2165 and later) was built from one path only.
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
-- The repair round on the routed database times the nets that it changes on placement estimates, which read better than their extraction: it reached +9.7 ps on its estimates, and the extracted result read -30.7 ps before the flavour swaps took it to +15.3 ps. The flow's wire RC now comes from a fit to the extraction of `release_s11` (`runs/wire_rc.rst`). Timed again on that release's repaired database, the round's estimate reads +9.7 ps with the fitted values and +12.8 ps with the old ones, against +0.5 ps extracted. The rest lies in the routed paths of long nets, which no per-um figure follows, and no layout has been built with the new values yet.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
-- The Booth and carry-save functions are repeated in five modules (`duplicates`); they are not shared yet.
+- The Booth and carry-save functions are repeated in five modules, and `scripts/wire_rc_timing.tcl` repeats the terminal listing of `flow/eco_repair.tcl` (`duplicates`); they are not shared yet, since the second is a stage input of the ECO stage.
 - `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` ran on both in `release_s11` and passed.
-- The whole sign-off of `route_s9` left one control mutant alive, in the weight engine's final-write condition. It lets `wgt_done` come one or two cycles before the last weight write, which shows at an output only when X(N-1) waits for those weights behind an equalizer read. Run `b2b` now builds that case and catches the mutant (`runs/mutant_94.rst`), in a run of the bench and mutant groups alone. The whole sign-off of `release_s11` ran the new bench: mutants 2 of 2 items, gate-level runs 24 of 24.
-
 - The RTL's assertions are gated by the synchronized reset only. In a Verilator run from random initial values most seeds stop at 0 or 1 ns on an assertion of some unit, before the port reset has reached it (`runs/mutant_94.rst`). Sign-off's gate-level runs from random starts carry no assertions and pass; the RTL runs start from zeros.
+- The seeds of the extremes case were chosen by a search that is not committed, and nothing checks that they keep their properties if a format changes (`runs/float_accuracy.rst`). The float check runs by hand (`python3 model/check_float.py`), not in `make ci` or `make signoff`.
 
 ## Repository
 

@@ -3,10 +3,13 @@
 The LEF abstract and the Liberty timing views at SS, TT and FF are generated
 files, written by `make views` (`scripts/write_view.tcl`, with the supply pins
 added by `scripts/liberty_supplies.tcl`) from the final database of run
-`clean_s10` (commit 0c9e239; the LEF is unchanged from `route_s9`). They are committed so that the sign-off's `rebuilt` check can
+`dev_s12` (flow of 9ca2165, RTL of dc04f27), the first layout of release
+1.1's design. They are committed so that the sign-off's `rebuilt` check can
 compare them with the views that each `make signoff` writes into
 `build/views`. The GDS, netlist, SPEF, SDC and placement script are built
 there too and are not committed. `doc/integration.rst` describes the views
-and their caveats, and `runs/views_route_s9.rst` records the check of the
-`route_s9` views against their database. The views of `clean_s10` were not put
-through `make check-views`.
+and their caveats from release 1.0's views (run `release_s11`, whose views
+equalled those of `clean_s10`), and `runs/reports_release_s11.rst` records
+their check against that database. The views of `dev_s12` were not put
+through `make check-views`, and the integration notes' figures are still
+release 1.0's.
