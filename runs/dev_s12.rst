@@ -101,13 +101,37 @@ worst pairs across local trees read 45.9 ps for setup and -41.7 ps for hold
 at SS by ``report_clock_groups.tcl`` (without the common path's credit),
 the hold pair from ``u_denoise/dn_smoothed[96]`` to EST_B's clock pin.
 
-Not run or not finished
------------------------
+Sign-off steps
+--------------
 
-The session ended while ``make signoff`` ran its steps after the views, so
-the whole sign-off, the idle power check, the four-state and scan shift
-runs and the clock step of ``make signoff`` (which reads the views' SPEF)
-have no result for this run. The floorplan check passed 10 of 10 on
-``6_final.odb`` (density 51.69% of the rows, 138,930 cells, SLVT 17.6%),
-and the register sites check passed (4,869 registers, 0.000 um). Clock
-power and the idle figure were not measured.
+``make signoff`` wrote the views at 10:51 UTC and ran its steps side by side
+until the session ended. Finished by then::
+
+    FAIL  rebuilt      0 of 4 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  bench        16 of 16 items passed, 274 s
+    PASS  coverage     3 of 3 items passed, 293 s
+    PASS  crossings    6 of 6 items passed, 317 s
+    PASS  equiv        6 of 6 items passed, 452 s
+    PASS  lvs          7 of 7 items passed, 483 s
+
+``rebuilt`` failed because the clone still held release 1.0's committed
+views; the views of this run are committed since. The clock step, on the
+views' SPEF, repeated the figures above (43.2 / -46.8 ps at SS, FAIL). The
+four-state check passed on the RTL and on the hand-off netlist
+(``XCHECK PASS: 423 cycles after reset, no control output unknown``). The
+floorplan check passed 10 of 10 on ``6_final.odb`` (density 51.69% of the
+rows, 138,930 cells, SLVT 17.6%), and the register sites check passed
+(4,869 registers, 0.000 um).
+
+Not finished
+------------
+
+The sign-off's slack, clocks, electrical, gate-level, mutant, DRC, routing
+and power groups, the idle power check and the scan shift run had not ended
+when the session did, so this run has no sign-off verdict, no sign-off
+slack and no clock power or idle figure.

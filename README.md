@@ -65,12 +65,12 @@ Release 1.1 is not made yet. Its design has been built once, by the development 
 | placed standard cells | about 55,000 | 138,930 | 138,885 |
 | floorplan check | 10 items | 10 of 10 on the final database, density 51.69% of the rows | 10 of 10 |
 
-The whole sign-off, the clock step of `make signoff`, the idle power, four-state and scan shift checks were not reached. The committed views are those of `dev_s12`, and its final layout is drawn in `runs/layout_dev_s12.png`.
+Of the sign-off groups that finished before the session ended, placement, size, design, structure, grid, bench, coverage, crossings, equivalence and LVS passed, and `rebuilt` failed because the clone still held release 1.0's views. The slack, clocks, electrical, gate-level, mutant, DRC, routing and power groups, the idle power check and the scan shift run did not finish; the four-state check passed on the RTL and the hand-off netlist, and the clock step failed as above. The committed views are those of `dev_s12`, and its final layout is drawn in `runs/layout_dev_s12.png`.
 
 ## Open
 
 - The project's clock check misses by 1.6 ps. On the extracted routed database of `dev_s12` it measures 43.2 ps of setup path skew and -46.8 ps of hold path skew at SS, against the 45.2 ps that the specification's clock tree section derives, and passes at FF (29.4 and -31.3 ps). Release 1.0 measured 67.3 and -85.5 ps at SS. The two-part tree (trunk to 16 taps, a local tree per domain and region, padded to one insertion) took the skew between local trees below the bound; the worst hold pair now lies inside one local tree, where the tree builder gave one branch buffer (BUFx8) 19 loads and another 12, 36 ps apart (`runs/dev_s12.rst`, `runs/cts_two_part.rst`).
-- Release 1.1's release run and `signoff run signoff/ceq.toml --release` have not been made. The whole sign-off of the new design has not run yet: `dev_s12` reached its hand-off views when the session ended.
+- Release 1.1's release run and `signoff run signoff/ceq.toml --release` have not been made. The whole sign-off of the new design has not run yet: `dev_s12` ended in the middle of its sign-off steps.
 - The setup margin after the ECO stage is +2.6 ps in `dev_s12`, below the +10 ps that the specification's section Margins by stage states; the worst path runs inside the inversion engine through a 31-load buffer, where the flavour swaps found no cell left to change. Hold after the ECO stage is +6.0 ps, above its stated +5 ps.
 - The repair round on the routed database still reads its estimates better than their extraction: +10.9 ps estimated against -1.3 ps extracted in `dev_s12` with the fitted wire RC, +7.7 against +0.5 ps in `release_s11` with the platform's values. The fit (`runs/wire_rc.rst`) brought the placement estimates of the worst paths near their extraction on release 1.0's database, but the round's error lies in the routed paths of long nets, which no per-um figure follows.
 - The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes whose content was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it. The new flow (9ca2165 and later) was built from one path only.
