@@ -52,9 +52,9 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/columns.tcl flow/post_place.tcl flow/stitch.tcl flow/checks.tcl
-CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl
+CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl flow/clock_trees.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl
+ECO_INPUTS := flow/extract.tcl flow/eco_clock.tcl flow/clock_trees.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl
 FINISH_INPUTS := flow/final.tcl
 
 .PHONY: all synth floorplan place gplace cts route eco finish ci check-floorplan early xcheck signoff clean picture FORCE

@@ -67,7 +67,11 @@ export CAP_MARGIN = 10
 export PRE_CTS_TCL = $(PROJECT)/flow/clock.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# BUFx12 only: with BUFx8 in the list the tree builder gave one level of the
+# larger local trees BUFx8 branch buffers, and in dev_s12 one with 19 loads
+# had 66.5 ps of slew at SS, extracted, under the capture leaf of the worst
+# hold pair. With BUFx12 alone it builds the same trees (run cts_s13).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -81,6 +81,10 @@ remove_fillers
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 
+# local tree pads and SRAM pin buffers against the extracted tree means
+source [file join $::env(PROJECT) flow eco_clock.tcl]
+report_slack "after the clock pads"
+
 # input ports
 # buffer_ports leaves out the inputs under case analysis, the scan inputs
 # among them, so each input that reaches logic other than one buffer gets one.

@@ -105,12 +105,26 @@ cut_gate_enables $gates
 foreach check {setup hold} {
     set text [report_text "report_clock_skew -$check"]
     foreach clock $clocks {
-        set pattern "Clock $clock\\s*\\n\\s*\\S+ source latency (\\S+) \[^\\n\]*\\n\\s*\\S+ target latency (\\S+) (?:(?!Clock )\[^\\n\]*\\n)*?\\s*(-?\[0-9.\]+) $check skew"
-        if {![regexp $pattern $text -> launch capture skew]} {
+        set pattern "Clock $clock\\s*\\n\\s*(\\S+) source latency (\\S+) \[^\\n\]*\\n\\s*(\\S+) target latency (\\S+) ((?:(?!Clock )\[^\\n\]*\\n)*?)\\s*(-?\[0-9.\]+) $check skew"
+        if {![regexp $pattern $text -> source_latency launch target_latency capture between skew]} {
             fail "no $check skew of $clock in report_clock_skew"
         }
         puts [format "%-12s %s %s skew %6.1f ps between registers of a path, limit %.1f ps" $clock $corner $check $skew $skew_limit]
         puts "             from $launch to $capture"
+        # For hold, the timer's skew report takes the common path's credit off
+        # the skew where its hold check adds it to the capture side (a path
+        # report's clock reconvergence pessimism is negative for hold), so its
+        # hold skew is 2 x CRPR beyond the skew of that pair as the hold check
+        # sees it. The bound is still judged on the report's figure; this pair's
+        # figure with the credit as the check applies it is printed beside it.
+        set crpr 0.0
+        if {[regexp {\n\s*(-?[0-9.]+) CRPR} "\n$between" -> crpr]} {
+            set crpr [expr {abs($crpr)}]
+        }
+        set paired [expr {$check eq "setup" ? $source_latency + $target_latency - $crpr : $source_latency + $target_latency + $crpr}]
+        puts [format "             launch %.1f ps, capture %.1f ps, CRPR %.1f ps; with the credit as the %s check applies it %.1f ps" \
+            $source_latency [expr {-$target_latency}] $crpr $check $paired]
+        puts [format "figure clock_%s_%s_%s_pair_skew_ps %.1f" $corner $clock $check $paired]
         puts [format "figure clock_%s_%s_%s_skew_ps %.1f" $corner $clock $check $skew]
         if {abs($skew) > $skew_limit} {
             lappend failures [format "%s %s skew %.1f ps beyond %.1f ps" $clock $check $skew $skew_limit]
