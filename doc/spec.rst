@@ -1727,7 +1727,9 @@ every tap lies at the same depth. Each domain, the ungated registers and the
 four root gates, gets a local tree in every region where it has sinks. A local tree's root at the tap is a clone of the root
 gate, which shares the gate's enable and test enable, or a BUFx12 for the
 ungated registers. The tree builder builds each local tree from its region's
-sinks alone and leaves the trunk untouched.
+sinks alone, with BUFx12 only, and leaves the trunk untouched. With BUFx8 in
+its list it gave one level of the larger trees BUFx8 branch buffers whose
+delay followed their load (run ``cts_s13``).
 
 The local trees range from a few dozen sinks to over a thousand, so they are
 padded to one insertion delay at the slow corner. Every tree gets a BUFx4 at
@@ -1749,6 +1751,17 @@ leaf when another leaf of its tree is at least 10 um nearer. The ``s_axil_aclk``
 until its mean arrival, with the middle of the divider's range, equals that
 of ``clk``.
 
+The pads are set on placement estimates, and the trunk's routed wires move
+the taps apart (in ``dev_s12`` the local trees' means moved by -18.1 to
++4.4 ps from the tree stage to the extraction, by tap). The ECO stage
+therefore sizes the pads again on the extraction of the routed wires,
+before its repairs: each local tree takes the sizes of its newest pad and of
+its other pads, from BUFx2 to BUFx8, that bring its mean at the slow corner
+nearest the mean of all local tree sinks, and each SRAM pin's buffer the
+size from BUFx6f to BUFx24 that brings the pin nearest its tree's mean.
+Only sizes change there, so the clock nets keep their extracted wires until
+the stage routes every net again.
+
 The tree is held to a skew of 45.2 ps, which is 5% of the ``clk`` period
 (0.05 x 904.22 ps). The bound applies between the launching and capturing
 registers of every timed path in both domains, and between each register on
@@ -1761,7 +1774,14 @@ tree recovers at most 45.2 ps on a path that met timing with ideal clocks
 and the 27 ps setup uncertainty, and a hold path needs at most 45.2 ps of
 delay beyond its 8 ps uncertainty and the flow's 10 ps margin. The skew is
 measured with the derates, the uncertainty and the source latency range
-removed, so that only the tree is measured, at SS and at FF.
+removed, so that only the tree is measured, at SS and at FF. The timer's
+early and late latencies still differ by about 3%, since it loads nets with
+the Liberty pins' smaller and larger capacitance, and its skew report, from
+which the check takes the worst pair, counts the common path's credit
+against a hold skew where the hold check gives it to the capture side. The
+bound is judged on the report's figure, which for hold is the larger; the
+check prints the reported pair's figure with the credit as the hold check
+applies it beside it (run ``cts_s13``).
 
 Slot start and enable tree
 --------------------------

@@ -1,0 +1,131 @@
+Run cts_s13
+===========
+
+Clock tree runs on ``dev_s12``'s placed database (``3_place.odb``, RTL of
+dc04f27), each a ``make flow-do-cts NUM_CORES=4`` in a build folder of its
+own, measured by ``make check-clock`` with ``FINAL_DB`` set to its
+``4_cts.odb`` on placement parasitics, and a trial of the ECO stage's clock
+step on ``dev_s12``'s routed database. The flow of commit e9606f2 came out of
+them. The figures of ``dev_s12`` itself are in ``runs/dev_s12.rst``.
+
+Cause of dev_s12's miss
+-----------------------
+
+``dev_s12`` missed the clock bound by 1.6 ps at SS on its extracted routed
+database (hold skew -46.8 ps). Two causes were read from it:
+
+* Inside one local tree. Timing every clock buffer of the extracted database
+  at SS (output slew, delay, arrival at its input) showed that the tree
+  builder gave the third level of the larger local trees BUFx8 branch
+  buffers: in ``gclk_est_t4`` eight of them drive 10 to 19 BUFx12 leaves,
+  and the one with 19 (``clkbuf_3_2_0_gclk_est_t4``) reached 66.5 ps of
+  slew, so that its leaves' inputs arrived 8 to 10 ps after those of the
+  others and each of its leaves took 4 to 5 ps longer (42 against 37 ps).
+  That tree spread over 395.0 to 414.1 ps at SS.
+* Between local trees. From the tree stage (placement parasitics) to the
+  extraction of the routed database the local trees' means moved by -18.1 to
+  +4.4 ps, by tap: the western taps (``t0``, ``t4``, ``t8``, ``t12``) by -10
+  to -18 ps, those of the third column (``t2``, ``t6``, ``t10``, ``t14``) by
+  -0.3 to +4.4 ps. The trunk's own buffers show the cause: the inputs of the
+  quadrant buffers ``clkbuf_trunk_2`` and ``clkbuf_trunk_3`` arrive 7.9 and
+  10.1 ps earlier extracted than estimated, those of ``clkbuf_trunk_4`` and
+  ``clkbuf_trunk_5`` 1.7 ps later and 0.6 ps earlier, and the taps follow.
+  The pads of the tree stage balance the trees on estimates that the trunk's
+  routed wires then shift.
+
+Tree builder's buffers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup / hold skew at SS (ps)
+     - At FF (ps)
+     - Insertion at SS (ps)
+     - Hold buffers
+   * - ``dev_s12`` (base)
+     - BUFx12, BUFx8 and BUFx4 in ``CTS_BUF_LIST``
+     - 32.7 / -44.0
+     - 25.8 / -28.0
+     - 403.7 to 428.8
+     - 967
+   * - ``ctsA``
+     - ``CTS_BUF_LIST`` = BUFx12 alone
+     - 30.9 / -44.1
+     - 22.4 / -29.6
+     - 397.5 to 423.1, mean 411.5
+     - 884
+   * - ``ctsB``
+     - the base list, and every tree buffer below BUFx12 made BUFx12 after
+       the tree is built (104 cells)
+     - 31.1 / -44.7
+     - 22.4 / -29.9
+     - 396.9 to 423.1, mean 411.5
+     - 790
+
+With BUFx12 alone the tree builder builds the same trees: both runs printed
+the same padding rounds (tree means 399.8 to 434.3 ps, then 397.5 to
+420.9 ps against 409.5 ps) and the same SRAM feeds. The flow takes ``ctsA``'s
+setting, since it needs no change after the builder. Neither moves the worst
+hold pair at this stage, which crosses local trees: from
+``u_equalizer/in_y[2][0]`` (under ``u_gate_est/u_icg_t5``) to
+``u_doppler/a_work[23]`` (under ``u_gate_est/u_icg_t1``), as in ``dev_s12``'s
+tree stage. The stage took 18:55 in ``ctsA``.
+
+The timer's hold skew
+---------------------
+
+The clock check takes the worst pair and its skew from OpenSTA's
+``report_clock_skew``. For ``ctsA``'s worst hold pair that report reads::
+
+    391.9 source latency u_equalizer/in_y[2][0]$_DFF_P_/CLK ^
+   -428.0 target latency u_doppler/a_work[23]$_DFF_P_/CLK ^
+     -8.0 CRPR
+    -44.1 hold skew
+
+The early and late latencies differ with the derates removed (391.9 against
+405.5 ps at the launch pin, 410.9 against 428.0 ps at the capture pin),
+because the timer loads nets with the Liberty pins' smaller capacitance when
+early and their larger when late (54.4 against 52.0 fF on the root buffer's
+output). A hold check credits the common path's share of that difference to
+the capture clock: the path report to ``u_doppler/a_work[23]`` shows clock
+reconvergence pessimism of -13.2 ps on the capture side of its hold check,
+and +5.9 ps on that of its setup check. The skew report subtracts its CRPR
+for both checks, which takes it off a setup skew but adds it to the size of
+a hold skew. For this pair the skew as the hold check sees it is
+391.9 - 428.0 + 8.0 = -28.2 ps (unrounded), against -44.1 ps reported. Since
+the report picks its worst pair by its own figure, the worst hold pair as
+the hold check sees it is not known from it; its size is at most that of the
+reported figure. The check still judges the bound on the report's figure,
+and from e9606f2 on it prints the pair's latencies, the CRPR and the credited
+figure beside it (``figure clock_SS_clk_hold_pair_skew_ps``).
+
+Pads on the extracted routed database
+-------------------------------------
+
+``flow/eco_clock.tcl`` runs in the ECO stage on the extraction of the route
+stage's wires, before the repairs: each local tree takes the sizes of its
+newest pad and of its other pads (five each, BUFx2 to BUFx8) that bring its
+mean at the slow corner nearest the mean of all local tree sinks, and each
+SRAM pin's buffer the size (BUFx6f to BUFx24) that brings the pin nearest its
+tree's mean; a tree changes only where that gains over 1 ps. A trial of that
+step on ``dev_s12``'s database (``5_3_fillcell.odb`` with ``5_4_routed.spef``,
+the extraction of the route stage's pass-0 wires; a session of its own that
+wrote nothing)::
+
+    eco clock: 50 local trees, means 398.9 to 423.3 ps at the slow corner, target 409.5 ps (mean of 17403 sinks)
+    eco clock: 30 trees changed, means 398.9 to 411.5 ps against 409.5 ps
+
+The six SRAM pins came to within 0.4 to 4.7 ps of their trees' means (9.5 ps
+before, for ``u_user``'s). The step took 117 s. The one tree left at
+398.9 ps is ``gclk_wgt_t12`` with two sinks. A first version also tried one
+pad more or less; a pad added or removed leaves its nets without extracted
+parasitics, which made every tree read about 4 ps early after the trials, so
+only sizes change now (their nets keep the extracted wires until the ECO
+stage routes every net again).
+
+Not measured here: the effect of either change on the extracted database
+after the ECO stage's reroute, which only a whole run shows (the release
+run of e9606f2).
