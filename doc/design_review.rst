@@ -234,11 +234,16 @@ them that touches the arithmetic.
      - Every local tree is padded at its root to the mean insertion of the
        deepest one at SS: one pad each, more pads by each tree's measured
        step, then the count and size of the newest pad that come nearest
-       the target (``flow/post_clock.tcl``).
+       the target (``flow/post_clock.tcl``). Since the trunk's routed wires
+       shift the taps (-18.1 to +4.4 ps by tap in ``dev_s12``), the ECO
+       stage sizes the pads again on the extraction of the routed wires
+       (``flow/eco_clock.tcl``).
      - the clock check at SS and FF and the pairs across local trees of
        ``make report-clock-groups``; on release 1.0's placement, runs cts2
        to cts5 of ``cts_two_part`` (tree means within 403.6 to 418.7 ps at
-       SS in cts5)
+       SS in cts5); on ``dev_s12``'s routed database, the trial of
+       ``cts_s13`` (extracted tree means 398.9 to 423.3 ps, then 398.9 to
+       411.5 ps)
    * - DR-16
      - As a sink of the tree builder, a 25 fF SRAM clock pin gets a tree of
        its own clocked ahead of its registers, and hung on a leaf it came
@@ -249,10 +254,12 @@ them that touches the arithmetic.
        the pin, fed from above the leaf of its nearest read column register
        in that register's local tree, with the level, size and feed buffer
        that bring the pin nearest the tree's mean, and counts among that
-       tree's sinks when the trees are padded.
+       tree's sinks when the trees are padded. The ECO stage sizes that
+       buffer again on the extracted wires.
      - the clock groups report, each SRAM pin against its local tree's
        mean; ``FLW-0925`` lines of the tree stage (cts5: 13.6 ps before to
-       16.0 ps after)
+       16.0 ps after); the ECO stage's ``eco clock`` lines (``cts_s13``'s
+       trial on ``dev_s12``: from up to 9.5 ps to within 4.7 ps)
    * - DR-17
      - The 256-bit COV word was taken as full, so a float check miss traced to
        it would have stayed listed. E was the smallest with
