@@ -5,11 +5,10 @@
 # taps apart: in dev_s12 the tree means moved by -18.1 to +4.4 ps from the
 # tree stage to the extraction, by tap (the west taps early), and the SRAM pin
 # of u_user 18.9 ps. Here each tree takes the sizes of its newest pad and of
-# its other pads that bring its mean at the slow corner nearest the mean of
-# all local tree sinks, and each SRAM pin's buffer the size that brings the
-# pin nearest its tree's mean. Only cell sizes
-# change; the resized cells are legalized and their nets routed again with
-# the rest.
+# its other pads that bring its mean at the slow corner nearest one target,
+# and each SRAM pin's buffer the size that brings the pin nearest its tree's
+# mean. Only cell sizes change; the resized cells are legalized and their
+# nets routed again with the rest.
 
 source [file join $::env(PROJECT) flow clock_trees.tcl]
 
@@ -145,9 +144,9 @@ proc eco_followed_means {base_means base_latency followers} {
 # trials: every tree at once, one pair of sizes a trial
 # Only sizes change, since a pad added or removed leaves its nets without
 # extracted parasitics, which made every tree read about 4 ps early in a
-# trial on dev_s12's database. The newest pad takes one of five sizes and
+# trial on dev_s12's database. The newest pad takes one of six sizes and
 # the tree's other pads another.
-set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set original {}
 dict for {root pads} $::ceq_pads {
     dict set original $root [lmap pad $pads {[$pad getMaster] getName}]
@@ -181,6 +180,37 @@ dict for {root masters} $original {
         $pad swapMaster [[ord::get_db] findMaster $master]
     }
 }
+
+# The target
+# A pad drives one small load, where a larger size is the slower (on the
+# release run's database BUFx2 to BUFx8 at the newest pad moved a tree by
+# about +6 ps), so the trees that are early with their largest pads can
+# come no later. The target is the time nearest the mean of all sinks among
+# those that bring the farthest tree nearest, each tree taking its nearest
+# choice, its present sizes among them.
+proc eco_reach {choices now time} {
+    set best [expr {abs($time - $now)}]
+    foreach mean [dict values $choices] {
+        set best [expr {min($best, abs($time - $mean))}]
+    }
+    return $best
+}
+set sink_mean $target
+set best_reach -1
+for {set step -300} {$step <= 300} {incr step} {
+    set time [expr {$sink_mean + $step / 10.0}]
+    set reach 0.0
+    dict for {root choices} $trials {
+        set reach [expr {max($reach, [eco_reach $choices [dict get $base_means $root] $time])}]
+    }
+    if {$best_reach < 0 || $reach < $best_reach - 1e-9
+            || (abs($reach - $best_reach) < 1e-9 && abs($time - $sink_mean) < abs($target - $sink_mean))} {
+        set best_reach $reach
+        set target $time
+    }
+}
+puts [format "eco clock: target %.1f ps, every tree within %.1f ps of it (mean of the sinks %.1f ps)" \
+    $target $best_reach $sink_mean]
 
 # A tree changes only where that brings it over 1 ps nearer the target.
 set changed 0
@@ -248,3 +278,13 @@ dict for {root mean} $means {
 set values [dict values $means]
 puts [format "eco clock: %d trees changed, means %.1f to %.1f ps against %.1f ps" $changed \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+
+# Each size change above marked the nets of the swapped cell for new
+# estimates, a state that the repairs refuse (EST-0104 in the first ECO stage
+# with this step). Every net is estimated and the extraction read again, as
+# at the start of the round, so the swapped pads' nets keep their extracted
+# wires.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
