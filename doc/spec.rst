@@ -1756,11 +1756,14 @@ the taps apart (in ``dev_s12`` the local trees' means moved by -18.1 to
 +4.4 ps from the tree stage to the extraction, by tap). The ECO stage
 therefore sizes the pads again on the extraction of the routed wires,
 before its repairs: each local tree takes the sizes of its newest pad and of
-its other pads, from BUFx2 to BUFx8, that bring its mean at the slow corner
-nearest the mean of all local tree sinks, and each SRAM pin's buffer the
+its other pads, from BUFx2 to BUFx12, that bring its mean at the slow corner
+nearest one target, and each SRAM pin's buffer the
 size from BUFx6f to BUFx24 that brings the pin nearest its tree's mean.
-Only sizes change there, so the clock nets keep their extracted wires until
-the stage routes every net again.
+Since a pad drives one small load, a larger size is the slower, and a tree
+that is early with its largest pads can come no later; the target is the
+time nearest the mean of all sinks among those that bring the farthest
+tree nearest. Only sizes change there, so the clock nets keep their
+extracted wires until the stage routes every net again.
 
 The tree is held to a skew of 45.2 ps, which is 5% of the ``clk`` period
 (0.05 x 904.22 ps). The bound applies between the launching and capturing

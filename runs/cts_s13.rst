@@ -107,8 +107,9 @@ Pads on the extracted routed database
 
 ``flow/eco_clock.tcl`` runs in the ECO stage on the extraction of the route
 stage's wires, before the repairs: each local tree takes the sizes of its
-newest pad and of its other pads (five each, BUFx2 to BUFx8) that bring its
-mean at the slow corner nearest the mean of all local tree sinks, and each
+newest pad and of its other pads (five each, BUFx2 to BUFx8, in this
+trial) that bring its mean at the slow corner nearest the mean of all local
+tree sinks, and each
 SRAM pin's buffer the size (BUFx6f to BUFx24) that brings the pin nearest its
 tree's mean; a tree changes only where that gains over 1 ps. A trial of that
 step on ``dev_s12``'s database (``5_3_fillcell.odb`` with ``5_4_routed.spef``,
@@ -126,6 +127,30 @@ parasitics, which made every tree read about 4 ps early after the trials, so
 only sizes change now (their nets keep the extracted wires until the ECO
 stage routes every net again).
 
-Not measured here: the effect of either change on the extracted database
+In the release run's first ECO stage (commit e9606f2, the route stage's
+pass-0 extraction of the same placement) the step changed 30 trees, from
+384.9 to 414.2 ps to 384.9 to 405.1 ps against the sinks' mean of 400.6 ps,
+and the round then stopped in its input buffering with ``EST-0104``
+(inconsistent parasitics state): each size change had marked its cell's
+nets for new estimates. Two trials in a session of their own on that
+database (``insert_buffer`` after the step) gave the fixes of b52383a:
+
+* After the trials every net is estimated and the extraction read again, as
+  at the start of the round; ``insert_buffer`` then ran.
+* The trials showed that a larger pad is the slower, since a pad drives one
+  small load: ``gclk_est_t13`` (one pad) read 381.4, 379.8, 386.7, 382.4 and
+  387.2 ps with BUFx2, BUFx3, BUFx4, BUFx6f and BUFx8, so the trees that were
+  early with BUFx8 pads could come no later, and the target of the sinks'
+  mean left them 8 to 16 ps early. BUFx12 joined the sizes, and the target
+  is now the time nearest the sinks' mean among those that bring the
+  farthest tree nearest::
+
+    eco clock: target 396.3 ps, every tree within 8.8 ps of it (mean of the sinks 400.6 ps)
+    eco clock: 40 trees changed, means 387.5 to 405.1 ps against 396.3 ps
+
+The trees at the two ends are ``gclk_eq_t4`` (one sink, 387.5 ps, its
+largest sizes) and ``gclk_inv_t14`` (881 sinks, 405.1 ps, its smallest).
+
+Not measured here: the effect of these changes on the extracted database
 after the ECO stage's reroute, which only a whole run shows (the release
-run of e9606f2).
+run, continued at b52383a from its route stage).
