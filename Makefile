@@ -212,8 +212,10 @@ CLOCK_CHECK = $(CHECK_ENV) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_S
 
 check-clock:
 	status=0; \
-	CHECK_CORNER=SS CHECK_LIBS="$(call liberty,WC)" $(CLOCK_CHECK) || status=1; \
-	CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_CHECK) || status=1; \
+	for analysis in on_chip_variation single; do \
+		CHECK_ANALYSIS=$$analysis CHECK_CORNER=SS CHECK_LIBS="$(call liberty,WC)" $(CLOCK_CHECK) || status=1; \
+		CHECK_ANALYSIS=$$analysis CHECK_CORNER=FF CHECK_LIBS="$(call liberty,BC)" $(CLOCK_CHECK) || status=1; \
+	done; \
 	exit $$status
 
 # clk sinks grouped by tree and by what drives their leaf buffer, with the

@@ -1784,7 +1784,10 @@ which the check takes the worst pair, counts the common path's credit
 against a hold skew where the hold check gives it to the capture side. The
 bound is judged on the report's figure, which for hold is the larger; the
 check prints the reported pair's figure with the credit as the hold check
-applies it beside it (run ``cts_s13``).
+applies it beside it. Since the report's search does not cover every pair,
+the skew is also read with one condition for early and late (single
+analysis, no credit), and the bound holds for both readings (run
+``cts_s13``).
 
 Slot start and enable tree
 --------------------------

@@ -102,6 +102,32 @@ reported figure. The check still judges the bound on the report's figure,
 and from e9606f2 on it prints the pair's latencies, the CRPR and the credited
 figure beside it (``figure clock_SS_clk_hold_pair_skew_ps``).
 
+The report's pair search
+------------------------
+
+With one analysis condition for early and late (``set_operating_conditions
+-analysis_type single``, the late latencies serving both, so no common path
+credit arises), the same report on the release run's tree stage
+(``4_cts.odb`` of commit e9606f2, placement parasitics) found other pairs::
+
+    clk          SS setup skew   36.5 ps between registers of a path, single analysis, limit 45.2 ps
+                 from u_covariance/p2_phase[2]$_SDFF_PP0_/CLK to u_covariance/ring[283]$_DFF_P_/CLK
+    clk          SS hold skew  -36.3 ps between registers of a path, single analysis, limit 45.2 ps
+                 from u_weight/step[30]$_SDFF_PP0_/CLK to u_weight/wcol_vn[6][1]$_DFFE_PP_/CLK
+
+A setup pair of 36.5 ps at one condition reads more, not less, with the
+early capture latency of the on-chip variation analysis, whose report gave
+30.9 ps as its worst; so that report does not search every pair. From the
+commit after b52383a, ``make check-clock`` therefore reads the skew in both
+analyses, each in a session of its own (switching the analysis after a skew
+report in one session ended in a segmentation fault), and the bound holds
+for both. On release 1.0's final database (``release_s11``, extracted, SS)
+the single analysis fails, as the first reading did::
+
+    clk          SS setup skew   75.2 ps between registers of a path, single analysis, limit 45.2 ps
+    clk          SS hold skew  -75.7 ps between registers of a path, single analysis, limit 45.2 ps
+    clock tree: FAIL SS, single analysis: clk setup skew 75.2 ps beyond 45.2 ps; clk hold skew -75.7 ps beyond 45.2 ps
+
 Pads on the extracted routed database
 -------------------------------------
 

@@ -7,6 +7,18 @@ proc fail {message} {
 source [file join [file dirname [info script]] common.tcl]
 
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "corner"}]
+# CHECK_ANALYSIS: on_chip_variation (the default), where the timer keeps its
+# early and late latencies apart and credits their common path, or single,
+# where one condition (the late one) serves both and no credit arises. The
+# skew report's pair search does not cover every pair: at the tree stage of
+# release 1.1's run the single analysis found a setup pair at 36.5 ps where
+# the first reading's worst was 30.9 ps (run cts_s13). make check-clock runs
+# both, in sessions of their own, since switching the analysis after a skew
+# report crashed the timer, and the bound holds for both.
+set analysis [expr {[info exists ::env(CHECK_ANALYSIS)] ? $::env(CHECK_ANALYSIS) : "on_chip_variation"}]
+if {$analysis ni {on_chip_variation single}} {
+    fail "CHECK_ANALYSIS is $analysis, not on_chip_variation or single"
+}
 set parasitics [read_clock_session]
 
 # source latency of each clock, early and late
@@ -92,6 +104,8 @@ foreach clock $clocks {
 # derates, the uncertainty and the source latency range taken out so that only
 # the tree is measured
 time_tree_only $source
+set_operating_conditions -analysis_type $analysis
+set tag [expr {$analysis eq "single" ? "_single" : ""}]
 
 # the gates' arrival, then their enable pins are cut
 foreach inst $gates {
@@ -109,7 +123,8 @@ foreach check {setup hold} {
         if {![regexp $pattern $text -> source_latency launch target_latency capture between skew]} {
             fail "no $check skew of $clock in report_clock_skew"
         }
-        puts [format "%-12s %s %s skew %6.1f ps between registers of a path, limit %.1f ps" $clock $corner $check $skew $skew_limit]
+        puts [format "%-12s %s %s skew %6.1f ps between registers of a path, %s analysis, limit %.1f ps" \
+            $clock $corner $check $skew [string map {_ -} $analysis] $skew_limit]
         puts "             from $launch to $capture"
         # For hold, the timer's skew report takes the common path's credit off
         # the skew where its hold check adds it to the capture side (a path
@@ -124,8 +139,8 @@ foreach check {setup hold} {
         set paired [expr {$check eq "setup" ? $source_latency + $target_latency - $crpr : $source_latency + $target_latency + $crpr}]
         puts [format "             launch %.1f ps, capture %.1f ps, CRPR %.1f ps; with the credit as the %s check applies it %.1f ps" \
             $source_latency [expr {-$target_latency}] $crpr $check $paired]
-        puts [format "figure clock_%s_%s_%s_pair_skew_ps %.1f" $corner $clock $check $paired]
-        puts [format "figure clock_%s_%s_%s_skew_ps %.1f" $corner $clock $check $skew]
+        puts [format "figure clock_%s_%s_%s%s_pair_skew_ps %.1f" $corner $clock $check $tag $paired]
+        puts [format "figure clock_%s_%s_%s%s_skew_ps %.1f" $corner $clock $check $tag $skew]
         if {abs($skew) > $skew_limit} {
             lappend failures [format "%s %s skew %.1f ps beyond %.1f ps" $clock $check $skew $skew_limit]
         }
@@ -143,6 +158,6 @@ if {abs($offset) > $offset_limit} {
 puts "parasitics   $parasitics"
 
 if {[llength $failures] > 0} {
-    fail "$corner: [join $failures {; }]"
+    fail "$corner, [string map {_ -} $analysis] analysis: [join $failures {; }]"
 }
-puts "clock tree: pass at $corner"
+puts "clock tree: pass at $corner, [string map {_ -} $analysis] analysis"
