@@ -550,6 +550,16 @@ from sign-off. Blank cells were not measured in that run.
      - 
      - 0 router violations after the ECO's reroute
      - clock check extracted: 43.2 / -46.8 ps at SS (fails by 1.6 ps), 29.4 / -31.3 ps at FF; floorplan 10 of 10, density 51.69%
+   * - ``release_s13``
+     - e9606f2 from a fresh clone at ``/work/release`` with an empty build folder, continued at b52383a from the ECO stage
+     - ``make signoff``: every stage, the views, the whole sign-off and the project's checks
+     - 135,065 synthesized, 138,930 placed
+     - +5.2 at sign-off (+15.1 on the repair round's estimates, -5.8 extracted after the reroute, +4.7 after 16 swaps)
+     - 0.0
+     - +6.6 at FF at sign-off; 884 hold buffers in the tree stage, 219 in the repair round
+     - 0
+     - 0 router violations after the ECO's reroute; DRC 3 of 3
+     - SIGNOFF FAIL, 27 groups passed, electrical (SE slew of the clock gates) and rebuilt failed; clock check 38.2 / -46.2 ps at SS (fails by 1.0 ps), single analysis 41.0 / -38.5 ps; 101.0 mW at TT
    * - ``cts_s13``
      - ccbb9ab with the changes of e9606f2, on ``3_place.odb`` of ``dev_s12``
      - clock tree stage, two runs (BUFx12 alone for the tree builder; BUFx8 made BUFx12 after it), placement parasitics; the ECO stage's pad sizing tried on ``dev_s12``'s routed database
@@ -562,8 +572,8 @@ from sign-off. Blank cells were not measured in that run.
      - clock check 30.9 / -44.1 and 31.1 / -44.7 ps at SS (-44.0 in ``dev_s12``'s tree stage); extracted tree means 398.9-423.3 -> 398.9-411.5 ps by the pad sizing
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence``, ``dev_s12`` and ``cts_s13`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
-picture ``runs/layout_dev_s12.png`` is from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13`` and ``release_s13`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
+picture ``runs/layout_release_s13.png`` is from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL

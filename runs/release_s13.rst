@@ -1,0 +1,106 @@
+Run release_s13
+===============
+
+The run made as release 1.1's release run: a whole ``make signoff
+NUM_CORES=8`` (6 threads for detailed routing) from a fresh clone of commit
+e9606f2 at ``/work/release`` with an empty build folder
+(``/var/cache/ceq/rel13_build``), started at 12:06 UTC. Its ECO stage
+stopped at 13:38 with ``EST-0104`` (``runs/cts_s13.rst``). The clone was
+then brought to commit b52383a, which changes only ``flow/eco_clock.tcl``, an
+input of the ECO stage, and ``make signoff`` ran again from 14:03: the
+synthesis, floorplan, placement, clock tree and route stages kept their
+results, since the hashes of their inputs were unchanged, and the ECO stage,
+finishing, the views and the sign-off steps ran anew. So the layout is that
+of a clean build of b52383a (the two commits build the same stages up to
+the route stage from the same inputs). The project's clock check fails at
+SS, so the design is not signed off and ``signoff run --release`` was not
+run.
+
+Stages
+------
+
+Wall times from the stage logs: synthesis 4:00 (135,071 cells), global
+placement 9:50, clock tree 17:11 (884 hold buffers, the figures of
+``ctsA`` in ``runs/cts_s13.rst`` to the digit), global route 12:25, detailed
+routing pass 0 36:52 (40,815 violations, 41.9 GB peak), and from the second
+start: extraction to 14:06, repair round to 14:13, the full reroute to 15:53
+(40,645, 5,272, 3,553, ..., 104, 3, 0 violations; 1,061,653 um of wire),
+flavour swaps to 15:58, the extractions for each corner to 16:02, finishing
+to 16:08, the views to 16:13.
+
+The ECO stage's clock step, on the extraction of the route stage's pass-0
+wires::
+
+    eco clock: 50 local trees, means 384.9 to 414.2 ps at the slow corner, target 400.6 ps (mean of 17403 sinks)
+    eco clock: target 396.3 ps, every tree within 8.8 ps of it (mean of the sinks 400.6 ps)
+    eco clock: 40 trees changed, means 387.5 to 405.1 ps against 396.3 ps
+
+Repair round (flow's figures, extraction with placement estimates for the
+nets that it changes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - before the round, extracted
+     - -23.5
+     - -7.2
+   * - after the clock step
+     - -27.6
+     - -5.8
+   * - after the round, on its estimates
+     - +15.1
+     - +10.0
+   * - after the full reroute, extracted
+     - -5.8
+     - +6.5
+   * - after 16 setup swaps (no hold swap needed)
+     - +4.7
+     - +6.5
+
+The round changed 431 cells (219 hold buffers, 121 cells resized, 5
+cloned, 35 buffers on slew and long nets). Its estimate read 20.9 ps better
+than the extraction of its result (12.2 ps in ``dev_s12``).
+
+Clock check on the final database
+---------------------------------
+
+The clock step of ``make signoff`` ran commit b52383a's check (the on-chip
+variation reading only) on the views' extraction (``ceq.spef``)::
+
+    clk          SS  17409 sinks  insertion min  386.4  max  411.2  mean  397.3 ps  spread  24.8 ps
+    clk          SS setup skew   38.2 ps between registers of a path, limit 45.2 ps
+    clk          SS hold skew  -46.2 ps between registers of a path, limit 45.2 ps
+                 from u_ls/s_total_i[11]$_DFF_P_/CLK to u_ls/l_ls[105]$_SDFF_PN0_/CLK
+                 launch 377.4 ps, capture 412.3 ps, CRPR 11.3 ps; with the credit as the hold check applies it -23.6 ps
+    offset       SS s_axil_aclk mean + 72.5 ps source - clk mean = -4.1 ps, limit 37.5 ps
+    clock tree: FAIL SS: clk hold skew -46.2 ps beyond 45.2 ps
+    clk          FF  17409 sinks  insertion min  238.6  max  258.8  mean  247.7 ps  spread  20.2 ps
+    clk          FF setup skew   26.0 ps between registers of a path, limit 45.2 ps
+    clk          FF hold skew  -30.8 ps between registers of a path, limit 45.2 ps
+    offset       FF s_axil_aclk mean + 72.5 ps source - clk mean = 12.7 ps, limit 37.5 ps
+    clock tree: pass at FF
+
+The single analysis of commit faf5446's check, run on the same database and
+extraction in sessions of their own after the run::
+
+    clk          SS setup skew   41.0 ps between registers of a path, single analysis, limit 45.2 ps
+                 from u_cov/rd_col[85]$_DFFE_PP_/CLK to u_covariance/g_tree[2].accumulator[50]$_DFFE_PP_/CLK
+    clk          SS hold skew  -38.5 ps between registers of a path, single analysis, limit 45.2 ps
+                 from u_inverse/count_dst[1]$_DFF_P_/CLK to u_inverse/file_real[2][7]$_DFFE_PP_/CLK
+    clock tree: pass at SS, single analysis
+    clk          FF setup skew   27.7 ps between registers of a path, single analysis, limit 45.2 ps
+    clk          FF hold skew  -25.6 ps between registers of a path, single analysis, limit 45.2 ps
+    clock tree: pass at FF, single analysis
+
+So the clock check misses by 1.0 ps, in the on-chip variation reading at SS
+and for hold only. The reported pair lies inside the LS estimator's
+registers, whose common clock path carries 11.3 ps of the timer's early and
+late difference: the report counts it against the pair, and with the credit
+as the hold check applies it the pair reads -23.6 ps. Since that report's
+search does not cover every pair, and no other reading gives the worst
+credited pair, the miss stands as measured. Against ``dev_s12`` (43.2 /
+-46.8 ps at SS) setup skew went up by 5.0 ps and the hold figure down by
+0.6 ps; insertion fell by 13 ps (mean 397.3 against 410.7 ps).

@@ -1,10 +1,10 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. The project's clock check still misses (see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full. Release 1.1 (RTL of dc04f27, two-part clock tree) is built once, by run `dev_s12` through the ECO stage and the views (`runs/dev_s12.rst`); its float check passes, its clock check misses by 1.6 ps at SS, and its release run has not been made.
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. The project's clock check still misses (see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s13` (`runs/release_s13.rst`), a `make signoff` from a clean checkout: its float check passes, but its clock check misses by 1.0 ps at SS and the sign-off's electrical group fails on the slew of the clock gates' test-enable net, so release 1.1 is not made (see Release 1.1 and Open).
 
-![Routed layout](runs/layout_release_s11.png)
+![Routed layout](runs/layout_release_s13.png)
 
-Final layout of run `release_s11` (commit 4d3fa8e, RTL of 6491796): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). The final layout of the earlier run `route_s9` is in `runs/layout_routed.png`, the placement in `runs/layout_placed.png` (`place_s6`).
+Final layout of run `release_s13` (release 1.1's design, flow of b52383a, RTL of dc04f27): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). Release 1.0's final layout (`release_s11`, commit 4d3fa8e) is in `runs/layout_release_s11.png`, that of `dev_s12` in `runs/layout_dev_s12.png`, the placement of `place_s6` in `runs/layout_placed.png`.
 
 ## Running
 
@@ -52,31 +52,36 @@ Release 1.0 is commit 7780abf, which adds the records of its release run to comm
 
 ## Release 1.1
 
-Release 1.1 is not made yet. Its design has been built once, by the development run `dev_s12` (`runs/dev_s12.rst`): a `make signoff` in a fresh clone with an empty build folder, on the flow of 9ca2165 with the tests of 6f46412, which reached the hand-off views before the session ended. Its figures:
+Release 1.1 is not made. Its design was built in full by run `release_s13` (`runs/release_s13.rst`), made as its release run: a `make signoff` from a fresh clone of e9606f2 with an empty build folder, whose ECO stage stopped on a fault of the new clock step; the clone was brought to b52383a, which changes only that step, and `make signoff` went on from the ECO stage, the earlier stages keeping their results since their inputs were unchanged. The whole sign-off ended in SIGNOFF FAIL with 27 groups passed: `electrical` failed on the slew of the net from `scan_mode` to the clock gates' test-enable pins (35 pins at SS, worst 415.6 ps against 320 ps), which the flow never repairs because the constraints hold `scan_mode` constant and the two-part tree spreads the gates' clones over the core; `rebuilt` failed because the clone held `dev_s12`'s views (the committed views are now this run's). The project's clock check misses by 1.0 ps at SS. `signoff run --release` was not run. Figures:
 
-| Target | Required | `dev_s12` | Release 1.0 (`release_s11`) |
+| Target | Required | `release_s13` | Release 1.0 (`release_s11`) |
 |---|---|---|---|
 | float check, extremes run | 0.25 dB | 0.015 dB (commit a157526) | 0.275 dB |
-| clock check, path skew at SS | 45.2 ps | 43.2 / -46.8 ps, extracted (misses by 1.6 ps) | 67.3 / -85.5 ps |
-| clock check, path skew at FF | 45.2 ps | 29.4 / -31.3 ps, extracted | 53.5 / -57.4 ps |
-| setup at SS after the ECO stage | WNS >= 0, +10 ps stated | +2.6 ps on the flow's extraction | +11.3 ps (sign-off) |
-| hold at FF after the ECO stage | WNS >= 0, +5 ps stated | +6.0 ps on the flow's extraction | +5.0 ps (sign-off) |
-| hold buffers of the clock tree stage | | 967 | 4,210 |
-| placed standard cells | about 55,000 | 138,930 | 138,885 |
-| floorplan check | 10 items | 10 of 10 on the final database, density 51.69% of the rows | 10 of 10 |
+| clock check, path skew at SS, on-chip variation reading | 45.2 ps | 38.2 / -46.2 ps, extracted (misses by 1.0 ps; the reported hold pair reads -23.6 ps with the common path credited as the hold check applies it) | 67.3 / -85.5 ps |
+| clock check, path skew at SS, single analysis (faf5446's check, run after) | 45.2 ps | 41.0 / -38.5 ps | 75.2 / -75.7 ps |
+| clock check, path skew at FF | 45.2 ps | 26.0 / -30.8 ps; single analysis 27.7 / -25.6 ps | 53.5 / -57.4 ps |
+| clock insertion at SS | | 386.4 to 411.2 ps, mean 397.3 ps | 353 to 426 ps |
+| setup at SS | WNS >= 0, +10 ps stated | +5.2 ps (sign-off) | +11.3 ps |
+| hold at FF | WNS >= 0, +5 ps stated | +6.6 ps (sign-off) | +5.0 ps |
+| electrical | Liberty's and the SDC's limits | fails: slew on the clock gates' SE pins (35 pins at SS, 18 at TT, 11 at FF) | passed |
+| power on the workload at TT | | 101.0 mW (sign-off) | 103.0 mW |
+| hold buffers of the clock tree stage | | 884 | 4,210 |
+| synthesized / placed standard cells | at most 165,000 / about 55,000 | 135,065 / 138,930 | 134,786 / 138,885 |
+| floorplan check | 10 items | 10 of 10 on the final database, density 51.57% of the rows, SLVT 17.8% | 10 of 10 |
 
-Of the sign-off groups that finished before the session ended, placement, size, design, structure, grid, bench, coverage, crossings, equivalence and LVS passed, and `rebuilt` failed because the clone still held release 1.0's views. The slack, clocks, electrical, gate-level, mutant, DRC, routing and power groups, the idle power check and the scan shift run did not finish; the four-state check passed on the RTL and the hand-off netlist, and the clock step failed as above. The committed views are those of `dev_s12`, and its final layout is drawn in `runs/layout_dev_s12.png`.
+The other sign-off groups passed: lock, placement, size, design, structure, grid, bench (16 of 16), coverage, equiv, LVS (7 of 7), crossings, macros, parasitics, slack (63 of 63), corners, gatesim (24 of 24), DRC (3 of 3), mutants, power, rtl, IR, routing (5 of 5), exceptions, constrained, clocks, sdc and goals. The project's floorplan, register-site (0.000 um for 4,869 registers), four-state and scan shift (8 chains, 4,646 shift cycles) checks passed in the same run. Its final layout is drawn in `runs/layout_release_s13.png`.
 
 ## Open
 
-- The project's clock check misses by 1.6 ps. On the extracted routed database of `dev_s12` it measures 43.2 ps of setup path skew and -46.8 ps of hold path skew at SS, against the 45.2 ps that the specification's clock tree section derives, and passes at FF (29.4 and -31.3 ps). Release 1.0 measured 67.3 and -85.5 ps at SS. The two-part tree (trunk to 16 taps, a local tree per domain and region, padded to one insertion) took the skew between local trees below the bound; the worst hold pair now lies inside one local tree, where the tree builder gave one branch buffer (BUFx8) 19 loads and another 12, 36 ps apart (`runs/dev_s12.rst`, `runs/cts_two_part.rst`).
-- Release 1.1's release run and `signoff run signoff/ceq.toml --release` have not been made. The whole sign-off of the new design has not run yet: `dev_s12` ended in the middle of its sign-off steps.
-- The setup margin after the ECO stage is +2.6 ps in `dev_s12`, below the +10 ps that the specification's section Margins by stage states; the worst path runs inside the inversion engine through a 31-load buffer, where the flavour swaps found no cell left to change. Hold after the ECO stage is +6.0 ps, above its stated +5 ps.
-- The repair round on the routed database still reads its estimates better than their extraction: +10.9 ps estimated against -1.3 ps extracted in `dev_s12` with the fitted wire RC, +7.7 against +0.5 ps in `release_s11` with the platform's values. The fit (`runs/wire_rc.rst`) brought the placement estimates of the worst paths near their extraction on release 1.0's database, but the round's error lies in the routed paths of long nets, which no per-um figure follows.
-- The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes whose content was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it. The new flow (9ca2165 and later) was built from one path only.
+- The project's clock check misses by 1.0 ps. On the final database of `release_s13`, extracted, its on-chip variation reading gives 38.2 ps of setup and -46.2 ps of hold path skew at SS against the 45.2 ps that the specification's clock tree section derives; FF passes (26.0 / -30.8 ps), and the single analysis passes at both corners (41.0 / -38.5 ps at SS). The reported hold pair lies among the LS estimator's registers (`u_ls/s_total_i[11]` to `u_ls/l_ls[105]`), whose common clock path carries 11.3 ps of the timer's early and late difference; the timer's skew report counts that against the pair, which reads -23.6 ps with the credit as the hold check applies it, but since the report's search does not cover every pair, the worst credited pair is not known and the miss stands (`runs/release_s13.rst`, `runs/cts_s13.rst`). `dev_s12` measured 43.2 / -46.8 ps, release 1.0 67.3 / -85.5 ps.
+- The sign-off's electrical group fails on the net from `scan_mode` to the test-enable (SE) pins of the root clock gates and their clones: one buffer at the port and one at the core's centre drive the port's 42 loads, the SE pins of the gates at the 16 taps among them, with 415.6 ps of slew at SS against 320 ps. The constraints hold `scan_mode` at 0, so no repair of the flow sees that net; the test-enable net needs a buffer of its own at each tap, like the clock (not built yet).
+- Release 1.1 is not made and `signoff run signoff/ceq.toml --release` has not run.
+- The setup margin is +5.2 ps at sign-off in `release_s13` (+4.7 ps on the flow's extraction after the swaps), below the +10 ps that the specification's section Margins by stage states. Hold is +6.6 ps, above its stated +5 ps.
+- The repair round on the routed database still reads its estimates better than their extraction: +15.1 ps estimated against -5.8 ps extracted in `release_s13` and +10.9 against -1.3 ps in `dev_s12` with the fitted wire RC, +7.7 against +0.5 ps in `release_s11` with the platform's values. The fit (`runs/wire_rc.rst`) brought the placement estimates of the worst paths near their extraction on release 1.0's database, but the round's error lies in the routed paths of long nets, which no per-um figure follows.
+- The layout does not depend on the checkout path: two clones of 5a3617d in different paths, each with an empty build folder, agree byte for byte through detailed routing, and synthesis names the sources relative to the checkout since that commit (`runs/path_dependence.rst`). Their global-route databases differ in 48 bytes whose content was not traced. Why `route_s9`'s detailed routing differed from `clean_s10`'s was not found: neither the path in its net names nor its end iteration explains it. The new flow (9ca2165 and later) was built from one path only (`dev_s12` and `release_s13` from different paths, on different flows).
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2; the specification, section Size and LANES, gives the figures.
-- The Booth and carry-save functions are repeated in five modules, and `scripts/wire_rc_timing.tcl` repeats the terminal listing of `flow/eco_repair.tcl` (`duplicates`); they are not shared yet, since the second is a stage input of the ECO stage.
+- The Booth and carry-save functions are repeated in five modules, and `scripts/wire_rc_timing.tcl` repeats the terminal listing of `flow/eco_repair.tcl` (`duplicates`), as does the choice of each local tree's followed register between `flow/eco_clock.tcl` and `flow/post_clock.tcl`; they are not shared yet, since they are inputs of the ECO and clock tree stages that `release_s13` built.
 - `scan_out` is unknown after reset on the hand-off netlist of `route_s9` (8 of 8 bits), because the last flop of each scan chain is a data register without reset. Nothing reads it in functional use, so the four-state check reports it and leaves it out of the control outputs. `make xcheck` then passes on the RTL and on that netlist (run `xcheck_s9`, `runs/xcheck_netlist.rst`). The four-state step of `make signoff` ran on both in `release_s11` and passed.
 - The RTL's assertions are gated by the synchronized reset only. In a Verilator run from random initial values most seeds stop at 0 or 1 ns on an assertion of some unit, before the port reset has reached it (`runs/mutant_94.rst`). Sign-off's gate-level runs from random starts carry no assertions and pass; the RTL runs start from zeros.
 - The seeds of the extremes case were chosen by a search that is not committed, and nothing checks that they keep their properties if a format changes (`runs/float_accuracy.rst`). The float check runs by hand (`python3 model/check_float.py`), not in `make ci` or `make signoff`.
