@@ -104,3 +104,44 @@ search does not cover every pair, and no other reading gives the worst
 credited pair, the miss stands as measured. Against ``dev_s12`` (43.2 /
 -46.8 ps at SS) setup skew went up by 5.0 ps and the hold figure down by
 0.6 ps; insertion fell by 13 ps (mean 397.3 against 410.7 ps).
+
+Sign-off
+--------
+
+The whole sign-off (``signoff run --record``, from 16:13 UTC) ended in
+SIGNOFF FAIL::
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+    FAIL  electrical   10 of 19 items passed, 966 s
+          fail slew/func/SS: 35 pins over; worst u_gate_est/u_icg/SE 0.4156 ns (at most 0.32), u_gate_eq/u_icg/SE 0.415 ns (at most 0.32)
+          fail slew/func/TT: 18 pins over; ...
+          fail slew/func/FF: 11 pins over; ...  (the same in the shift and capture modes)
+    PASS  slack        63 of 63 items passed, 980 s
+    PASS  gatesim      24 of 24 items passed, 1008 s
+    PASS  drc          3 of 3 items passed, 1048 s
+    PASS  routing      5 of 5 items passed, 1921 s
+    SIGNOFF FAIL ceq (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Figures (``runs/signoff.csv`` of this run): setup +5.2 ps and hold +6.6 ps,
+power 101.0 mW on the workload at TT, 135,065 synthesized cells,
+19,384.1 um2 of cell area, 1,057,600 um of wire, 108,174 timed endpoints.
+
+``rebuilt`` compared the clone's committed views, which were ``dev_s12``'s,
+with this run's; the Liberty views differ in the clock's latencies (for
+example the ``clk`` arcs at SS, 377.2 against 369.7 ps) and the port timing.
+The views committed with this record are this run's.
+
+``electrical`` fails on one net. ``scan_mode`` reaches the test-enable pins
+of the four root clock gates and of their clones at the 16 taps; the ECO
+stage gives the port a BUFx12f and a second BUFx12f at the centre of its 42
+loads, and that drives the whole net, with up to 415.6 ps of slew at SS. The
+flow's constraints hold ``scan_mode`` at 0 in every stage (a free
+``scan_mode`` reaches the gates' SE pins, a path that no sign-off mode has),
+so no repair sees the net; in release 1.0 the four gates stood together near
+the core's centre. The fix is a buffer of the test-enable net at each tap,
+placed by ``flow/clock.tcl`` with the clones.
+
+The project's floorplan check (10 of 10), register sites (0.000 um),
+four-state check (RTL and hand-off netlist) and the scan shift run (8
+chains of 2,194 or 2,195 flops, 4,646 shift cycles, 1,458 s) passed in the
+same ``make signoff``; the clock step failed as above.
