@@ -122,9 +122,15 @@ SIGNOFF FAIL::
     PASS  routing      5 of 5 items passed, 1921 s
     SIGNOFF FAIL ceq (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
 
-Figures (``runs/signoff.csv`` of this run): setup +5.2 ps and hold +6.6 ps,
-power 101.0 mW on the workload at TT, 135,065 synthesized cells,
-19,384.1 um2 of cell area, 1,057,600 um of wire, 108,174 timed endpoints.
+Figures (``runs/signoff.csv`` and ``runs/checks.csv`` of this run): setup
++5.2 ps and hold +6.6 ps, power 101.0 mW on the workload at TT, of which
+22.0 mW in the clock network (24.5 mW in release 1.0), 1.1 mW of leakage
+and 30.5 mW in the macros, static IR drop 1.67%, clock slew 44.5 ps, port
+skew 6.6 ps, 135,065 synthesized cells, 19,384.1 um2 of cell area,
+1,057,599 um of wire, 108,174 timed endpoints. The idle power check
+passed: 3.626 mW of standard-cell power with no slot scheduled (sequential
+1.278, combinational 0.508, clock network 1.840 mW) is 5.14% of the 70.523 mW
+of standard cells at full load, against 15%.
 
 ``rebuilt`` compared the clone's committed views, which were ``dev_s12``'s,
 with this run's; the Liberty views differ in the clock's latencies (for
@@ -139,7 +145,15 @@ flow's constraints hold ``scan_mode`` at 0 in every stage (a free
 ``scan_mode`` reaches the gates' SE pins, a path that no sign-off mode has),
 so no repair sees the net; in release 1.0 the four gates stood together near
 the core's centre. The fix is a buffer of the test-enable net at each tap,
-placed by ``flow/clock.tcl`` with the clones.
+placed by ``flow/clock.tcl`` with the clones, or a repair of that net
+with the case analysis lifted. A trial of the second on this run's
+``4_cts.odb`` (a session of its own that wrote nothing; placement
+parasitics): the 42 SE pins read up to 2,120.1 ps of slew at SS, the port
+driving them directly, with or without the case analysis; with it lifted,
+``repair_design`` found 5 slew and 1 capacitance violations, inserted 21
+buffers in 5 nets and resized 4 cells, and the SE pins then read at most
+103.9 ps. That repair is not in the flow yet: it changes the clock tree
+stage, and the committed views are this run's.
 
 The project's floorplan check (10 of 10), register sites (0.000 um),
 four-state check (RTL and hand-off netlist) and the scan shift run (8
