@@ -243,7 +243,10 @@ them that touches the arithmetic.
        to cts5 of ``cts_two_part`` (tree means within 403.6 to 418.7 ps at
        SS in cts5); on ``dev_s12``'s routed database, the trial of
        ``cts_s13`` (extracted tree means 398.9 to 423.3 ps, then 398.9 to
-       411.5 ps)
+       411.5 ps); in ``release_s13``'s ECO stage 384.9 to 414.2 ps, then
+       387.5 to 405.1 ps against 396.3 ps, and the clock check on its final
+       database 38.2 / -46.2 ps at SS (fails by 1.0 ps, inside the LS
+       estimator's registers), 41.0 / -38.5 ps in the single analysis
    * - DR-16
      - As a sink of the tree builder, a 25 fF SRAM clock pin gets a tree of
        its own clocked ahead of its registers, and hung on a leaf it came
@@ -259,7 +262,8 @@ them that touches the arithmetic.
      - the clock groups report, each SRAM pin against its local tree's
        mean; ``FLW-0925`` lines of the tree stage (cts5: 13.6 ps before to
        16.0 ps after); the ECO stage's ``eco clock`` lines (``cts_s13``'s
-       trial on ``dev_s12``: from up to 9.5 ps to within 4.7 ps)
+       trial on ``dev_s12``: from up to 9.5 ps to within 4.7 ps;
+       ``release_s13``: from up to 10.0 ps to within 5.2 ps)
    * - DR-17
      - The 256-bit COV word was taken as full, so a float check miss traced to
        it would have stayed listed. E was the smallest with
