@@ -95,6 +95,23 @@ extraction in sessions of their own after the run::
     clk          FF hold skew  -25.6 ps between registers of a path, single analysis, limit 45.2 ps
     clock tree: pass at FF, single analysis
 
+The clock paths of the reported hold pair (``scripts/report_clock_groups.tcl``
+on the same database, SS, late capture and early launch)::
+
+    launch   clkbuf_0_gclk_est_t4 -> clkbuf_3_4_0_gclk_est_t4 (10 loads, 19.9 fF, 40.1 ps)
+             -> clkbuf_leaf_93_gclk_est_t4 (9 loads, 32.6 ps)  -> u_ls/s_total_i[11] at 377.4 ps
+    capture  clkbuf_0_gclk_est_t4 -> clkbuf_3_2_0_gclk_est_t4 (19 loads, 34.3 fF, 48.6 ps of slew, 45.8 ps)
+             -> clkbuf_leaf_22_gclk_est_t4 (14 loads, 49.9 ps) -> u_ls/l_ls[105] at 412.3 ps
+
+The pair splits below the local tree's first buffer, and the tree builder
+gave the two third-level branches 10 and 19 leaves: with BUFx12 at both,
+the capture branch is 5.7 ps slower and its leaf 17.3 ps slower (the input
+slew of 48.6 against 30.5 ps and 14 loads against 9). The same branch
+(``clkbuf_3_2_0_gclk_est_t4``, 19 loads) carried the capture side of
+``dev_s12``'s worst pair as a BUFx8. The step that this asks for balances
+the branches of a level, splitting or sizing a branch buffer whose load is
+far above its level's mean; it is not built yet.
+
 So the clock check misses by 1.0 ps, in the on-chip variation reading at SS
 and for hold only. The reported pair lies inside the LS estimator's
 registers, whose common clock path carries 11.3 ps of the timer's early and

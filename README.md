@@ -74,7 +74,7 @@ The other sign-off groups passed: lock, placement, size, design, structure, grid
 
 ## Open
 
-- The project's clock check misses by 1.0 ps. On the final database of `release_s13`, extracted, its on-chip variation reading gives 38.2 ps of setup and -46.2 ps of hold path skew at SS against the 45.2 ps that the specification's clock tree section derives; FF passes (26.0 / -30.8 ps), and the single analysis passes at both corners (41.0 / -38.5 ps at SS). The reported hold pair lies among the LS estimator's registers (`u_ls/s_total_i[11]` to `u_ls/l_ls[105]`), whose common clock path carries 11.3 ps of the timer's early and late difference; the timer's skew report counts that against the pair, which reads -23.6 ps with the credit as the hold check applies it, but since the report's search does not cover every pair, the worst credited pair is not known and the miss stands (`runs/release_s13.rst`, `runs/cts_s13.rst`). `dev_s12` measured 43.2 / -46.8 ps, release 1.0 67.3 / -85.5 ps.
+- The project's clock check misses by 1.0 ps. On the final database of `release_s13`, extracted, its on-chip variation reading gives 38.2 ps of setup and -46.2 ps of hold path skew at SS against the 45.2 ps that the specification's clock tree section derives; FF passes (26.0 / -30.8 ps), and the single analysis passes at both corners (41.0 / -38.5 ps at SS). The reported hold pair lies among the LS estimator's registers (`u_ls/s_total_i[11]` to `u_ls/l_ls[105]`), in one local tree whose third-level branches carry 10 and 19 leaves (the capture side 23 ps slower through its branch and leaf), and whose common clock path carries 11.3 ps of the timer's early and late difference; the timer's skew report counts that against the pair, which reads -23.6 ps with the credit as the hold check applies it, but since the report's search does not cover every pair, the worst credited pair is not known and the miss stands (`runs/release_s13.rst`, `runs/cts_s13.rst`). `dev_s12` measured 43.2 / -46.8 ps, release 1.0 67.3 / -85.5 ps.
 - The sign-off's electrical group fails on the net from `scan_mode` to the test-enable (SE) pins of the root clock gates and their clones: one buffer at the port and one at the core's centre drive the port's 42 loads, the SE pins of the gates at the 16 taps among them, with 415.6 ps of slew at SS against 320 ps. The constraints hold `scan_mode` at 0, so no repair of the flow sees that net; the test-enable net needs buffers of its own. On `release_s13`'s tree stage database, `repair_design` with the case analysis on `scan_mode` lifted took the SE pins from 2,120.1 to 103.9 ps of slew at SS with 21 buffers (`runs/release_s13.rst`); that step is not in the flow yet, since it changes the clock tree stage and the committed views are `release_s13`'s.
 - Release 1.1 is not made and `signoff run signoff/ceq.toml --release` has not run.
 - The setup margin is +5.2 ps at sign-off in `release_s13` (+4.7 ps on the flow's extraction after the swaps), below the +10 ps that the specification's section Margins by stage states. Hold is +6.6 ps, above its stated +5 ps.
