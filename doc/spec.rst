@@ -1751,6 +1751,11 @@ leaf when another leaf of its tree is at least 10 um nearer. The ``s_axil_aclk``
 until its mean arrival, with the middle of the divider's range, equals that
 of ``clk``.
 
+The test-enable net of the root gates and their clones reaches all 16 taps,
+and the constraints hold ``scan_mode`` at 0, which hides the net from every
+repair; after the tree is built, its slew and capacitance are repaired with
+that case analysis lifted (run ``cts_s13``).
+
 The pads are set on placement estimates, and the trunk's routed wires move
 the taps apart (in ``dev_s12`` the local trees' means moved by -18.1 to
 +4.4 ps from the tree stage to the extraction, by tap). The ECO stage

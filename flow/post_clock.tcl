@@ -431,6 +431,18 @@ while {$target - $arrival > $step} {
 utl::info FLW 915 [format "clock: %d buffers at the s_axil_aclk root, mean arrival %.1f ps against %.1f ps for clk" \
     $::ceq_root_buffers $arrival $target]
 
+# test enable of the clock gates
+# The constraints hold scan_mode at 0, so no repair sees its net, which
+# reaches the test-enable pins of the root gates and of their clones at the
+# 16 taps: in release_s13 two buffers drove them with 415.6 ps of slew at SS
+# against 320 ps, and the sign-off's electrical group failed. Its slew and
+# capacitance are repaired here with the case analysis lifted (on
+# release_s13's tree stage database: 2,120.1 -> 103.9 ps, 21 buffers; in
+# the tree stage of run ctsC of cts_s13, 105.1 ps).
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

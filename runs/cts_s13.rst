@@ -180,3 +180,48 @@ largest sizes) and ``gclk_inv_t14`` (881 sinks, 405.1 ps, its smallest).
 Not measured here: the effect of these changes on the extracted database
 after the ECO stage's reroute, which only a whole run shows (the release
 run, continued at b52383a from its route stage).
+
+After the release run: branch balance and the test-enable net
+-------------------------------------------------------------
+
+Run ``ctsC``: the clock tree stage on ``release_s13``'s ``3_place.odb`` with
+two steps added to ``flow/post_clock.tcl``, measured as above (both
+analyses of faf5446's check) and by the slew at the clock gates' SE pins:
+
+* Branch balance: a branch buffer that drives at least 12 buffers and 1.4
+  times the mean of its siblings is split, a copy on the same input taking
+  half of its loads. It split 11 buffers, ``clkbuf_3_2_0_gclk_est_t4`` (19
+  against a mean of 11.4, the capture branch of ``release_s13``'s worst hold
+  pair) among them.
+* Test enable: ``repair_design`` with the case analysis on ``scan_mode``
+  lifted (24 buffers in 5 nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - On-chip variation, SS (ps)
+     - Single analysis, SS (ps)
+     - FF, both readings (ps)
+     - SE pins' slew at SS (ps)
+     - Hold buffers
+   * - ``release_s13``'s tree stage
+     - 30.9 / -44.1
+     - 36.5 / -36.3
+     - 22.4 / -29.6
+     - 2,120.1
+     - 884
+   * - ``ctsC``
+     - 33.6 / -44.0
+     - 39.6 / -36.3
+     - 23.9 / -29.5 and 26.1 / -25.0
+     - 105.1
+     - 901
+
+The branch balance moved no worst pair at this stage (the worst hold pair
+here crosses local trees) and made the setup skew 3 ps worse in both
+readings, since a split branch comes earlier than its siblings; its effect
+on the extracted pair that it aims at is not known. It stays out of the
+flow (its code is not committed). The test-enable repair took the SE pins
+below the 320 ps limit, and is in ``flow/post_clock.tcl`` from the commit
+after c73b5c6; no whole run has built it yet.

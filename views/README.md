@@ -16,3 +16,6 @@ equalled those of `clean_s10`), and `runs/reports_release_s11.rst` records
 their check against that database. The views of `release_s13` were not put
 through `make check-views`, and the integration notes' figures are still
 release 1.0's.
+Main's clock tree stage has changed since that run (the test-enable repair
+in `flow/post_clock.tcl`), so a build of main writes different views until
+they are committed again from a whole run of it.
