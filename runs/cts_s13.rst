@@ -217,11 +217,20 @@ analyses of faf5446's check) and by the slew at the clock gates' SE pins:
      - 23.9 / -29.5 and 26.1 / -25.0
      - 105.1
      - 901
+   * - ``ctsD`` (commit 4431f76: the test-enable repair alone)
+     - 30.8 / -44.0
+     - 36.5 / -36.3
+     - 22.3 / -29.5 and 26.6 / -25.0
+     - 105.1
+     - 884
 
 The branch balance moved no worst pair at this stage (the worst hold pair
 here crosses local trees) and made the setup skew 3 ps worse in both
 readings, since a split branch comes earlier than its siblings; its effect
 on the extracted pair that it aims at is not known. It stays out of the
 flow (its code is not committed). The test-enable repair took the SE pins
-below the 320 ps limit, and is in ``flow/post_clock.tcl`` from the commit
-after c73b5c6; no whole run has built it yet.
+below the 320 ps limit, and is in ``flow/post_clock.tcl`` from commit
+4431f76. Run ``ctsD`` is the tree stage of that commit on the same placed
+database (17:36, 24 buffers in 5 nets by the repair, no slew or capacitance
+violator left at SS on placement estimates): the skew is that of
+``release_s13``'s tree stage within 0.1 ps. No whole run has built it yet.

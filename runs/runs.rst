@@ -569,7 +569,7 @@ from sign-off. Blank cells were not measured in that run.
      - 884 and 790 hold buffers (967 in ``dev_s12``)
      -
      -
-     - clock check 30.9 / -44.1 and 31.1 / -44.7 ps at SS (-44.0 in ``dev_s12``'s tree stage); extracted tree means 398.9-423.3 -> 398.9-411.5 ps by the pad sizing
+     - clock check 30.9 / -44.1 and 31.1 / -44.7 ps at SS (-44.0 in ``dev_s12``'s tree stage); extracted tree means 398.9-423.3 -> 398.9-411.5 ps by the pad sizing; after ``release_s13``, runs ``ctsC`` (branch balance, left out) and ``ctsD`` (test-enable repair of 4431f76: SE slew 2,120.1 -> 105.1 ps, skew unchanged)
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
 ``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13`` and ``release_s13`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
