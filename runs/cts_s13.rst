@@ -231,6 +231,6 @@ on the extracted pair that it aims at is not known. It stays out of the
 flow (its code is not committed). The test-enable repair took the SE pins
 below the 320 ps limit, and is in ``flow/post_clock.tcl`` from commit
 4431f76. Run ``ctsD`` is the tree stage of that commit on the same placed
-database (17:36, 24 buffers in 5 nets by the repair, no slew or capacitance
+database (1,056 s, 24 buffers in 5 nets by the repair, no slew or capacitance
 violator left at SS on placement estimates): the skew is that of
 ``release_s13``'s tree stage within 0.1 ps. No whole run has built it yet.

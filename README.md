@@ -75,7 +75,7 @@ The other sign-off groups passed: lock, placement, size, design, structure, grid
 ## Open
 
 - The project's clock check misses by 1.0 ps. On the final database of `release_s13`, extracted, its on-chip variation reading gives 38.2 ps of setup and -46.2 ps of hold path skew at SS against the 45.2 ps that the specification's clock tree section derives; FF passes (26.0 / -30.8 ps), and the single analysis passes at both corners (41.0 / -38.5 ps at SS). The reported hold pair lies among the LS estimator's registers (`u_ls/s_total_i[11]` to `u_ls/l_ls[105]`), in one local tree whose third-level branches carry 10 and 19 leaves (the capture side 23 ps slower through its branch and leaf), and whose common clock path carries 11.3 ps of the timer's early and late difference; the timer's skew report counts that against the pair, which reads -23.6 ps with the credit as the hold check applies it, but since the report's search does not cover every pair, the worst credited pair is not known and the miss stands (`runs/release_s13.rst`, `runs/cts_s13.rst`). `dev_s12` measured 43.2 / -46.8 ps, release 1.0 67.3 / -85.5 ps.
-- The sign-off's electrical group fails on the net from `scan_mode` to the test-enable (SE) pins of the root clock gates and their clones: one buffer at the port and one at the core's centre drive the port's 42 loads, the SE pins of the gates at the 16 taps among them, with 415.6 ps of slew at SS against 320 ps. The constraints hold `scan_mode` at 0, so no repair of the flow sees that net; the test-enable net needs buffers of its own. On `release_s13`'s tree stage database, `repair_design` with the case analysis on `scan_mode` lifted took the SE pins from 2,120.1 to 103.9 ps of slew at SS with 21 buffers (`runs/release_s13.rst`); that repair is in `flow/post_clock.tcl` since the commit after c73b5c6 (105.1 ps at the tree stage of run `ctsC`, `runs/cts_s13.rst`), but no whole run has built it: main's clock tree stage now differs from `release_s13`'s, so a rebuild of main gives a new layout and new views, and the committed views, which are `release_s13`'s, will fail its `rebuilt` check until that run's views are committed.
+- The sign-off's electrical group fails on the net from `scan_mode` to the test-enable (SE) pins of the root clock gates and their clones: one buffer at the port and one at the core's centre drive the port's 42 loads, the SE pins of the gates at the 16 taps among them, with 415.6 ps of slew at SS against 320 ps. The constraints hold `scan_mode` at 0, so no repair of the flow sees that net; the test-enable net needs buffers of its own. On `release_s13`'s tree stage database, `repair_design` with the case analysis on `scan_mode` lifted took the SE pins from 2,120.1 to 103.9 ps of slew at SS with 21 buffers (`runs/release_s13.rst`); that repair is in `flow/post_clock.tcl` since commit 4431f76 (105.1 ps at the tree stage of run `ctsD`, `runs/cts_s13.rst`), but no whole run has built it: main's clock tree stage now differs from `release_s13`'s, so a rebuild of main gives a new layout and new views, and the committed views, which are `release_s13`'s, will fail its `rebuilt` check until that run's views are committed.
 - Release 1.1 is not made and `signoff run signoff/ceq.toml --release` has not run.
 - The setup margin is +5.2 ps at sign-off in `release_s13` (+4.7 ps on the flow's extraction after the swaps), below the +10 ps that the specification's section Margins by stage states. Hold is +6.6 ps, above its stated +5 ps.
 - The repair round on the routed database still reads its estimates better than their extraction: +15.1 ps estimated against -5.8 ps extracted in `release_s13` and +10.9 against -1.3 ps in `dev_s12` with the fitted wire RC, +7.7 against +0.5 ps in `release_s11` with the platform's values. The fit (`runs/wire_rc.rst`) brought the placement estimates of the worst paths near their extraction on release 1.0's database, but the round's error lies in the routed paths of long nets, which no per-um figure follows.
