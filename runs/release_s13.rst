@@ -108,9 +108,10 @@ gave the two third-level branches 10 and 19 leaves: with BUFx12 at both,
 the capture branch is 5.7 ps slower and its leaf 17.3 ps slower (the input
 slew of 48.6 against 30.5 ps and 14 loads against 9). The same branch
 (``clkbuf_3_2_0_gclk_est_t4``, 19 loads) carried the capture side of
-``dev_s12``'s worst pair as a BUFx8. The step that this asks for balances
-the branches of a level, splitting or sizing a branch buffer whose load is
-far above its level's mean; it is not built yet.
+``dev_s12``'s worst pair as a BUFx8. A step that splits a branch buffer
+whose load is far above its level's mean was tried at the tree stage after
+this run (``ctsC`` in ``runs/cts_s13.rst``): it moved no worst pair there
+and made the setup skew 3 ps worse, and is not in the flow.
 
 So the clock check misses by 1.0 ps, in the on-chip variation reading at SS
 and for hold only. The reported pair lies inside the LS estimator's
@@ -169,8 +170,9 @@ parasitics): the 42 SE pins read up to 2,120.1 ps of slew at SS, the port
 driving them directly, with or without the case analysis; with it lifted,
 ``repair_design`` found 5 slew and 1 capacitance violations, inserted 21
 buffers in 5 nets and resized 4 cells, and the SE pins then read at most
-103.9 ps. That repair is not in the flow yet: it changes the clock tree
-stage, and the committed views are this run's.
+103.9 ps. That repair is in the tree stage from commit 4431f76 (run
+``ctsD``); no whole run has built it yet, and the committed views are this
+run's.
 
 The project's floorplan check (10 of 10), register sites (0.000 um),
 four-state check (RTL and hand-off netlist) and the scan shift run (8
