@@ -1784,15 +1784,20 @@ delay beyond its 8 ps uncertainty and the flow's 10 ps margin. The skew is
 measured with the derates, the uncertainty and the source latency range
 removed, so that only the tree is measured, at SS and at FF. The timer's
 early and late latencies still differ by about 3%, since it loads nets with
-the Liberty pins' smaller and larger capacitance, and its skew report, from
-which the check takes the worst pair, counts the common path's credit
-against a hold skew where the hold check gives it to the capture side. The
-bound is judged on the report's figure, which for hold is the larger; the
-check prints the reported pair's figure with the credit as the hold check
-applies it beside it. Since the report's search does not cover every pair,
-the skew is also read with one condition for early and late (single
-analysis, no credit), and the bound holds for both readings (run
-``cts_s13``).
+the Liberty pins' smaller and larger capacitance. The skew of a register
+pair is the one that the timer's own setup or hold check sees: the check
+sets every timing arc outside the clock network (clock to output, logic and
+data wires) and every setup and hold time to 0, so that a hold path's slack
+is its launch latency less its capture latency, with the common path
+credited as the hold check credits it, and a setup path's slack is the
+period less that difference. The worst slack of each check over the
+register pairs of a clock is then the worst pair of every timed pair, not a
+search's pick. The bound is judged on those figures, in the on-chip
+variation analysis (setup takes the launch late and the capture early, hold
+the reverse) and in the single analysis (setup takes both late, hold both
+early), and holds for both. The timer's skew report is printed beside
+them: its search does not cover every pair, and for hold it counts the
+common path's credit against the pair (run ``skew_pairs_s14``).
 
 Slot start and enable tree
 --------------------------

@@ -7,14 +7,18 @@ proc fail {message} {
 source [file join [file dirname [info script]] common.tcl]
 
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "corner"}]
-# CHECK_ANALYSIS: on_chip_variation (the default), where the timer keeps its
-# early and late latencies apart and credits their common path, or single,
-# where one condition (the late one) serves both and no credit arises. The
-# skew report's pair search does not cover every pair: at the tree stage of
-# release 1.1's run the single analysis found a setup pair at 36.5 ps where
-# the first reading's worst was 30.9 ps (run cts_s13). make check-clock runs
-# both, in sessions of their own, since switching the analysis after a skew
-# report crashed the timer, and the bound holds for both.
+# CHECK_ANALYSIS: on_chip_variation (the default), where a setup check takes
+# the launch latency late and the capture latency early (hold the reverse)
+# and credits their common path, or single, where a setup check takes both
+# late and a hold check both early, and no credit arises. make check-clock
+# runs both, in sessions of their own, since switching the analysis after a
+# skew report crashed the timer, and the bound holds for both. In each, the
+# bound is judged on the worst pair of every register pair of a timed path,
+# as the timer's setup and hold checks see it (below); the skew report's
+# pair is printed for comparison, since its search does not cover every pair
+# (at the tree stage of release 1.1's run the single analysis found a setup
+# pair at 36.5 ps where the first reading's worst was 30.9 ps, run cts_s13)
+# and for hold it counts the common path's credit against the pair.
 set analysis [expr {[info exists ::env(CHECK_ANALYSIS)] ? $::env(CHECK_ANALYSIS) : "on_chip_variation"}]
 if {$analysis ni {on_chip_variation single}} {
     fail "CHECK_ANALYSIS is $analysis, not on_chip_variation or single"
@@ -123,15 +127,15 @@ foreach check {setup hold} {
         if {![regexp $pattern $text -> source_latency launch target_latency capture between skew]} {
             fail "no $check skew of $clock in report_clock_skew"
         }
-        puts [format "%-12s %s %s skew %6.1f ps between registers of a path, %s analysis, limit %.1f ps" \
-            $clock $corner $check $skew [string map {_ -} $analysis] $skew_limit]
+        puts [format "%-12s %s %s skew %6.1f ps in the timer's skew report, %s analysis" \
+            $clock $corner $check $skew [string map {_ -} $analysis]]
         puts "             from $launch to $capture"
         # For hold, the timer's skew report takes the common path's credit off
         # the skew where its hold check adds it to the capture side (a path
         # report's clock reconvergence pessimism is negative for hold), so its
         # hold skew is 2 x CRPR beyond the skew of that pair as the hold check
-        # sees it. The bound is still judged on the report's figure; this pair's
-        # figure with the credit as the check applies it is printed beside it.
+        # sees it. The report's figure and this pair's figure with the credit
+        # as the check applies it are printed; the bound is judged below.
         set crpr 0.0
         if {[regexp {\n\s*(-?[0-9.]+) CRPR} "\n$between" -> crpr]} {
             set crpr [expr {abs($crpr)}]
@@ -140,6 +144,84 @@ foreach check {setup hold} {
         puts [format "             launch %.1f ps, capture %.1f ps, CRPR %.1f ps; with the credit as the %s check applies it %.1f ps" \
             $source_latency [expr {-$target_latency}] $crpr $check $paired]
         puts [format "figure clock_%s_%s_%s%s_pair_skew_ps %.1f" $corner $clock $check $tag $paired]
+        puts [format "figure clock_%s_%s_%s%s_report_skew_ps %.1f" $corner $clock $check $tag $skew]
+    }
+}
+
+# Every pair, with the credit as the checks apply it
+# The skew report above searches pairs by its own measure, which is not
+# exhaustive and, for hold, counts the common path's credit against the pair.
+# Here the timer's own setup and hold checks give the skew of every register
+# pair of a timed path: every timing arc outside the clock network (clock to
+# output, logic, data wires) and every setup and hold time is set to 0, so a
+# path's hold slack is its launch latency less its capture latency, with the
+# common path credited as the hold check credits it, and its setup slack is
+# the capture period less that difference, again credited. The worst slack of
+# each check over the register pairs of one clock is then that clock's worst
+# pair. The bound is judged on these figures. Paths under a multicycle
+# exception read their extra cycles as slack and are never the worst here.
+set scene [sta::cmd_scene]
+set zeroed 0
+set kept 0
+set vertices [sta::vertex_iterator]
+while {[$vertices has_next]} {
+    set vertex [$vertices next]
+    set from_clock [sta::is_clock [$vertex pin]]
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        set role [$edge role]
+        if {[sta::timing_role_is_check $role]} {
+            if {$role ni {setup hold}} {
+                continue
+            }
+        } elseif {$from_clock && [sta::is_clock [$edge to_pin]]} {
+            incr kept
+            continue
+        }
+        foreach arc [$edge timing_arcs] {
+            sta::set_arc_delay $edge $arc $scene min_max 0.0
+        }
+        incr zeroed
+    }
+    $edges finish
+}
+$vertices finish
+puts [format "pairs        %s %d timing edges outside the clock network set to 0, %d clock network edges kept" $corner $zeroed $kept]
+if {$zeroed == 0 || $kept == 0} {
+    fail "$corner: no timing edge set to 0 or none kept ($zeroed, $kept)"
+}
+foreach clock $clocks {
+    set period [get_property [get_clocks $clock] period]
+    set from [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]]
+    set to [all_registers -data_pins -edge_triggered -clock [get_clocks $clock]]
+    foreach check {setup hold} {
+        set ends [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+            -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            fail "$corner: no $check path between registers of $clock with the data delays set to 0"
+        }
+        # one path for each path group: the worst of them
+        set end [lindex $ends 0]
+        foreach other $ends {
+            if {[$other slack] < [$end slack]} {
+                set end $other
+            }
+        }
+        set slack [sta::time_sta_ui [$end slack]]
+        set capture [get_full_name [$end pin]]
+        set launch [get_full_name [[[$end path] start_path] pin]]
+        set skew [expr {$check eq "setup" ? $period - $slack : $slack}]
+        puts [format "%-12s %s %s skew %6.1f ps, worst of every register pair with the credit as the %s check applies it, %s analysis, limit %.1f ps" \
+            $clock $corner $check $skew $check [string map {_ -} $analysis] $skew_limit]
+        # the data path's delays are 0, so its arrival is the launch latency;
+        # the required time is the capture latency with the credit (and, for
+        # setup, one period)
+        set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] - [dict get $source $clock]}]
+        set required [expr {[sta::time_sta_ui [$end data_required_time]] - [dict get $source $clock]
+            - ($check eq "setup" ? $period : 0.0)}]
+        puts [format "             from %s to %s, launch %.1f ps, capture %.1f ps with the credit" \
+            $launch $capture $arrival $required]
         puts [format "figure clock_%s_%s_%s%s_skew_ps %.1f" $corner $clock $check $tag $skew]
         if {abs($skew) > $skew_limit} {
             lappend failures [format "%s %s skew %.1f ps beyond %.1f ps" $clock $check $skew $skew_limit]
