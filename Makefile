@@ -27,10 +27,14 @@ ECO_MAX_SWAPS ?= 5000
 ECO_MAX_MINUTES ?= 20
 # hold endpoints below this slack in ps get slower flavours after the swaps
 ECO_HOLD_SWAP_MARGIN ?= 5
+# setup endpoints below this slack in ps have their registers tried in faster
+# flavours after the ECO stage (flow/eco_fix.tcl)
+ECO_FIX_MARGIN ?= 15
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_FANOUT_BUFFER=$(ECO_PORT_FANOUT_BUFFER) \
 	ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) ECO_MAX_MINUTES=$(ECO_MAX_MINUTES) ECO_ROUTE=$(ECO_ROUTE) \
 	ECO_HOLD_SWAP_MARGIN=$(ECO_HOLD_SWAP_MARGIN)
+FIX_SETTINGS = ECO_FIX_MARGIN=$(ECO_FIX_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 FLOW_WORK ?= build/flow
 CONFIG := signoff/ceq.toml
 
@@ -55,9 +59,10 @@ PLACE_INPUTS := flow/columns.tcl flow/post_place.tcl flow/stitch.tcl flow/checks
 CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl flow/clock_trees.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/extract.tcl flow/eco_clock.tcl flow/clock_trees.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_swap.tcl
+FIX_INPUTS := flow/eco_fix.tcl
 FINISH_INPUTS := flow/final.tcl
 
-.PHONY: all synth floorplan place gplace cts route eco finish ci check-floorplan early xcheck signoff clean picture FORCE
+.PHONY: all synth floorplan place gplace cts route eco fix finish ci check-floorplan early xcheck signoff clean picture FORCE
 
 all: finish
 
@@ -88,8 +93,11 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call stage_hash,$(STAMPS)/route.hash $(ECO_INPUTS),'$(ECO_SETTINGS)')
 
-$(STAMPS)/finish.hash: $(STAMPS)/eco.hash FORCE
-	$(call stage_hash,$(STAMPS)/eco.hash $(FINISH_INPUTS))
+$(STAMPS)/fix.hash: $(STAMPS)/eco.hash FORCE
+	$(call stage_hash,$(STAMPS)/eco.hash $(FIX_INPUTS),'$(FIX_SETTINGS)')
+
+$(STAMPS)/finish.hash: $(STAMPS)/fix.hash FORCE
+	$(call stage_hash,$(STAMPS)/fix.hash $(FINISH_INPUTS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) clean_synth
@@ -139,7 +147,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	done
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
+# Register flavours for the last setup endpoints (flow/eco_fix.tcl), on the
+# ECO stage's result. That result is kept as 5_5_eco.odb, copied again only
+# when the ECO stage has run since, so that this stage repeats from it and
+# not from its own output.
+$(STAMPS)/fix.done: $(STAMPS)/fix.hash $(STAMPS)/eco.done
+	if [ ! -f $(RESULTS)/5_5_eco.odb ] || [ $(STAMPS)/eco.done -nt $(RESULTS)/5_5_eco.odb ]; then \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
+		ECO_SPEF=$(abspath $(RESULTS))/5_4_repaired.spef $(FIX_SETTINGS)
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/fix.done
 	$(ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final.tcl
 	touch $@
 
@@ -150,6 +169,7 @@ gplace: $(STAMPS)/gplace.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+fix: $(STAMPS)/fix.done
 finish: $(STAMPS)/finish.done
 
 # floorplan and scan targets on the placed database
