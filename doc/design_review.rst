@@ -245,8 +245,13 @@ them that touches the arithmetic.
        ``cts_s13`` (extracted tree means 398.9 to 423.3 ps, then 398.9 to
        411.5 ps); in ``release_s13``'s ECO stage 384.9 to 414.2 ps, then
        387.5 to 405.1 ps against 396.3 ps, and the clock check on its final
-       database 38.2 / -46.2 ps at SS (fails by 1.0 ps, inside the LS
-       estimator's registers), 41.0 / -38.5 ps in the single analysis
+       database 38.2 / -46.2 ps at SS in the skew report (fails by 1.0 ps,
+       inside the LS estimator's registers), 38.2 / -35.8 ps over every
+       timed pair (``skew_pairs_s14``); in ``release_s14``'s ECO stage
+       387.9 to 412.9 ps, then 390.5 to 402.9 ps against 396.7 ps, and the
+       clock check on its final database 36.7 / -33.5 ps at SS and
+       24.0 / -21.9 ps at FF over every timed pair (pass; single analysis
+       20.6 / -21.1 and 16.8 / -13.6 ps)
    * - DR-16
      - As a sink of the tree builder, a 25 fF SRAM clock pin gets a tree of
        its own clocked ahead of its registers, and hung on a leaf it came
@@ -263,7 +268,8 @@ them that touches the arithmetic.
        mean; ``FLW-0925`` lines of the tree stage (cts5: 13.6 ps before to
        16.0 ps after); the ECO stage's ``eco clock`` lines (``cts_s13``'s
        trial on ``dev_s12``: from up to 9.5 ps to within 4.7 ps;
-       ``release_s13``: from up to 10.0 ps to within 5.2 ps)
+       ``release_s13``: from up to 10.0 ps to within 5.2 ps;
+       ``release_s14``: from up to 9.3 ps to within 4.5 ps)
    * - DR-17
      - The 256-bit COV word was taken as full, so a float check miss traced to
        it would have stayed listed. E was the smallest with

@@ -2291,6 +2291,13 @@ every stage at the same thread counts, also meets them.
      - 5 ps (``ECO_HOLD_SWAP_MARGIN``)
      - timed on the same extraction as sign-off, so the swaps aim at the
        final margins with a little to spare on setup
+   * - register flavours (``make fix``)
+     - extraction of the routed result
+     - 15 ps (``ECO_FIX_MARGIN``)
+     - the worst hold before, at most 10 ps
+     - the flavour swaps leave the scan flops alone; a faster flavour of a
+       register that launches or captures a path below the margin took
+       ``release_s14`` from -1.3 to +13.6 ps (11 registers)
    * - sign-off
      - the command's own extraction
      - +10 ps at SS

@@ -580,10 +580,20 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - every timed register pair as the setup and hold checks see it: 38.2 / -35.8 ps at SS and 26.0 / -23.9 ps at FF (on-chip variation), 23.3 / -22.2 and 18.7 / -15.7 ps (single), pass; a damaged copy fails all four (135.2 / -135.3 ps at SS); branch balance left out (report's hold skew -47.7 -> -50.1 ps)
+   * - ``release_s14``
+     - 5c06aa1 from a fresh clone at ``/work/rel14`` with an empty build folder, continued at 0d0d0f1 from the register flavour stage; views committed at 0ef7a95
+     - ``make signoff``: every stage, the views, the whole sign-off and the project's checks; then ``signoff run --release`` at 704cc1f
+     - 135,065 synthesized, 138,963 placed
+     - +13.8 at sign-off (+15.1 on the repair round's estimates, -16.1 extracted after the reroute, -1.3 after 25 swaps, +13.6 after 11 register flavours)
+     - 0.0
+     - +5.0 at FF at sign-off (4.989); 884 hold buffers in the tree stage, 225 in the repair round
+     - 0
+     - 0 router violations after the ECO's reroute; DRC 3 of 3
+     - SIGNOFF PASS, 29 groups; clock check 36.7 / -33.5 ps at SS over every timed pair (pass in all four readings); 101.05 mW at TT, idle 5.16%
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13`` and ``skew_pairs_s14`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
-picture ``runs/layout_release_s13.png`` is from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13``, ``skew_pairs_s14`` and ``release_s14`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks``, otherwise ``runs/NAME.rst``). The
+picture ``runs/layout_release_s14.png`` is from ``release_s14``, ``runs/layout_release_s13.png`` from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL
