@@ -153,6 +153,21 @@ worst of every timed register pair as the setup and hold checks see it:
      - 25.6 / -24.2
      - 3.8 / -2.6
 
+The worst ``clk`` pairs (launch and capture latency with the credit):
+
+* setup, on-chip variation, SS and FF: ``u_cov/rd_col[85]`` to
+  ``u_covariance/g_tree[2].accumulator[124]`` (419.8 / 383.1 ps at SS);
+* hold, on-chip variation, SS and FF, and single at FF:
+  ``u_inverse/fixed_pending`` to ``u_inverse/file_real[2][2]`` (383.8 /
+  417.3 ps at SS);
+* setup, single, SS and FF: ``u_inverse/normal_real[36]`` to
+  ``u_inverse/file_real[6][7]`` (420.3 / 399.7 ps at SS);
+* hold, single, SS: ``u_covariance/ring[176]`` to the ``u_cov`` SRAM's
+  ``wd_in[64]`` (378.2 / 399.3 ps).
+
+Which local trees and taps these registers hang from was not traced in this
+run (``make report-clock-groups`` was not run on it).
+
 Insertion at SS 387.9 to 411.4 ps (mean 398.1 ps), at FF 239.5 to 258.2 ps;
 the two trees' means differ by -5.4 ps at SS and 12.1 ps at FF against
 37.5 ps. The bound is 45.2 ps. The skew report's hold figure at SS, on which
@@ -163,4 +178,18 @@ Release
 -------
 
 ``signoff run signoff/ceq.toml --release -D flow=build/flow`` at 704cc1f in
-the same clone: see the section Release 1.1 of the README for its verdict.
+the same clone, 23:08 to 23:41 UTC, with ``signoff/pending`` empty, ended in
+SIGNOFF PASS::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ceq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every group of the ``make signoff`` run passed again with the same item
+counts, and ``record`` compared the run's figures with the committed
+``runs/signoff.csv``. Its notes say what the command left out or estimated,
+among them: the SRAMs are black boxes taken as their LEF pins, with typical
+timing views only; LVS traces metal and vias to the cells' pins (the kit has
+no LVS deck); DRC ran on 100 of the die's 500 windows and does not judge 16
+rules that stock blocks break too; power and IR drop take the SRAMs' power
+from Liberty alone and leave glitch power out; equivalence rests on random
+cycles for 6 of 53,734 compare points.

@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. The project's clock check still misses (see Open and `signoff/pending`), so the design is not signed off: only the `signoff` command's own checks pass in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them (see Release 1.1).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1).
 
 ![Routed layout](runs/layout_release_s14.png)
 
@@ -53,7 +53,7 @@ Release 1.0 is commit 7780abf, which adds the records of its release run to comm
 
 ## Release 1.1
 
-Release 1.1 is built by run `release_s14` (`runs/release_s14.rst`), its release run: a `make signoff` from a fresh clone of 5c06aa1 with an empty build folder, continued after its first sign-off, which missed setup by 0.5 ps on the ECO stage's database, by the register flavour stage (`make fix`, from d89ea5c): the clone was brought to 0d0d0f1, `make views` ran that stage, finishing and the views, the views were committed (0ef7a95) and `make signoff` ran at 0ef7a95. No input of the stages before `make fix` differs between 5c06aa1 and 0ef7a95, so the layout is that of a clean build of 0ef7a95. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), with the committed views equal to the rebuilt ones, and every project check passed in the same run. The release bars (`signoff run signoff/ceq.toml --release`) were run at 704cc1f in the same clone; their verdict is in `runs/release_s14.rst`, section Release.
+Release 1.1 is built by run `release_s14` (`runs/release_s14.rst`), its release run: a `make signoff` from a fresh clone of 5c06aa1 with an empty build folder, continued after its first sign-off, which missed setup by 0.5 ps on the ECO stage's database, by the register flavour stage (`make fix`, from d89ea5c): the clone was brought to 0d0d0f1, `make views` ran that stage, finishing and the views, the views were committed (0ef7a95) and `make signoff` ran at 0ef7a95. No input of the stages before `make fix` differs between 5c06aa1 and 0ef7a95, so the layout is that of a clean build of 0ef7a95. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), with the committed views equal to the rebuilt ones, and every project check passed in the same run. With `signoff/pending` empty, `signoff run signoff/ceq.toml --release` at 704cc1f in the same clone ended in SIGNOFF PASS with 30 groups passed (record among them; frozen, antenna, levels and faults not applicable), so release 1.1 is made: the design of commit 0ef7a95, with its records at 704cc1f and later.
 
 | Target | Required | `release_s14` | `release_s13` | Release 1.0 (`release_s11`) |
 |---|---|---|---|---|
