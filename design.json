@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=framing",
       "+test=extremes",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=highroot",
+      "+test=lateuser"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,8 +16,10 @@ set_clock_uncertainty -hold 8 [get_clocks s_axil_aclk]
 # mode
 # test mode: clock gates are held open through their test enable
 set_case_analysis 1 [get_ports scan_mode]
-# capture: scan flops take their functional input
-set_case_analysis 0 [get_ports scan_en]
+# capture: scan_en is left free, so that its path from the port to every scan
+# flop's SE pin is timed for setup and hold against the tester clock, with the
+# 2,000 ps input budget below; with it free, the scan inputs' paths are timed
+# here too, as in shift mode
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

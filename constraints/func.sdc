@@ -26,8 +26,9 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # flow only: scan_en is free here so that hold is repaired on the shift paths.
-    # Its setup to every scan flop belongs to shift mode at 100 MHz, so the flow's
-    # setup repair is kept off its 17,000-flop fan-out.
+    # Its setup to the 17,555 SE pins is signed off in capture mode against the
+    # 10 ns tester clock (capture.sdc leaves it free), not against clk, so the
+    # flow's setup repair is kept off that fan-out; its hold is repaired here.
     set_false_path -setup -from [get_ports scan_en]
     # scan_mode is a static pin, held at 0 here as in functional operation:
     # left free, it reaches the root clock gates' SE pins, a path that no

@@ -67,6 +67,33 @@ module ceq_seqgen (
         end
     endfunction
 
+    // one quotient bit of a restoring division: the remainder with the next dividend bit shifted
+    // in, less the divisor where that does not go below 0 (with a divisor of 0 the bits pass)
+    function [13:0] remainder_step;
+        input [13:0] remainder;
+        input        dividend_bit;
+        input [13:0] divisor;
+        reg [14:0] shifted;
+        // verilator lint_off UNUSEDSIGNAL
+        reg [15:0] difference;
+        // verilator lint_on UNUSEDSIGNAL
+        begin
+            shifted        = {remainder, dividend_bit};
+            difference     = {1'b0, shifted} - {2'b00, divisor};
+            remainder_step = difference[15] ? shifted[13:0] : difference[13:0];
+        end
+    endfunction
+
+    // code index at which the scan reaches a user: 12 (prb - first) past its first PRB, which only
+    // a user of one or two PRBs reads (a later PRB is past its end), and 0 at or before it
+    function [4:0] start_count;
+        input [11:0] prb;
+        input [10:0] first;
+        begin
+            start_count = (prb > {1'b0, first}) ? 5'd12 : 5'd0;
+        end
+    endfunction
+
     function [3:0] shift_add;
         input [3:0] a;
         input [3:0] b;
@@ -85,6 +112,7 @@ module ceq_seqgen (
     reg  [6:0]        next_index;
     reg  [REC_W-1:0]  next_rec;
     reg               next_valid;
+    reg               next_landed;
     reg               prev_scheduled;
 
     // recursion state of the current user
@@ -176,7 +204,7 @@ module ceq_seqgen (
     wire [14:0]      eff_phase = use_next ? 15'd0 : src_phase;
     wire [14:0]      eff_step  = use_next ? `REC_STEP0(next_rec) : src_step;
     wire [3:0]       eff_shift = use_next ? 4'd0  : src_shift;
-    wire [4:0]       eff_count = use_next ? 5'd0  : src_count;
+    wire [4:0]       eff_count = use_next ? start_count(prb_ext, `REC_FIRST(next_rec)) : src_count;
 
     // step: the resolved state is in cur_rec and rec_*, the held fields still name the beat
     wire scheduled = (prb_ext >= {1'b0, `REC_FIRST(cur_rec)}) & (prb_ext < `REC_END(cur_rec));
@@ -238,16 +266,26 @@ module ceq_seqgen (
     wire [10:0] land_first    = user_rdata[10:0];
     wire [10:0] land_count    = user_rdata[21:11];
     wire [14:0] land_nzc2     = {user_rdata[41:28], 1'b0};
-    wire [14:0] land_q2       = {user_rdata[55:42], 1'b0};
     wire [73:0] land_fields   = {
-        modular_add(15'd0, land_q2, land_nzc2),
-        land_q2,
+        15'd0,
+        15'd0,
         land_nzc2,
         user_rdata[27:24],
         user_rdata[23:22],
         {1'b0, land_first} + {1'b0, land_count},
         land_first
     };
+
+    // 2q mod 2 Nzc of the prefetch record: q mod Nzc by restoring division, two quotient bits a
+    // cycle in the seven cycles after word 0 lands, written as 2q and as d(0) in the last. A
+    // record whose word 1 has landed (next_landed) becomes valid once the division is done.
+    reg  [13:0] div_dividend;
+    reg  [13:0] div_remainder;
+    reg  [2:0]  div_left;
+    wire [13:0] div_nzc   = next_rec[43:30];
+    wire [13:0] div_half  = remainder_step(div_remainder, div_dividend[13], div_nzc);
+    wire [13:0] div_next  = remainder_step(div_half, div_dividend[12], div_nzc);
+    wire [14:0] div_q2    = {div_next, 1'b0};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -261,7 +299,7 @@ module ceq_seqgen (
             case (fetch_state)
                 FETCH_IDLE: begin
                     fetch_stale <= 1'b0;
-                    if (scan_active && !slot_start && !next_valid && (wanted_index < user_count)) begin
+                    if (scan_active && !slot_start && !next_valid && !next_landed && (wanted_index < user_count)) begin
                         fetch_state  <= FETCH_WORD0;
                         fetch_index  <= wanted_index;
                         fetch_second <= 1'b0;
@@ -306,6 +344,8 @@ module ceq_seqgen (
             next_index     <= 7'd0;
             next_rec       <= {REC_W{1'b0}};
             next_valid     <= 1'b0;
+            next_landed    <= 1'b0;
+            div_left       <= 3'd0;
             prev_scheduled <= 1'b0;
             rec_phase      <= 15'd0;
             rec_step       <= 15'd0;
@@ -317,6 +357,7 @@ module ceq_seqgen (
             cur_index      <= 7'h7F;
             cur_rec        <= {REC_W{1'b0}};
             next_valid     <= 1'b0;
+            next_landed    <= 1'b0;
             prev_scheduled <= 1'b0;
         end else begin
             if (skip_next) begin
@@ -325,7 +366,7 @@ module ceq_seqgen (
                 rec_phase  <= 15'd0;
                 rec_step   <= `REC_STEP0(next_rec);
                 rec_shift  <= 4'd0;
-                rec_count  <= 5'd0;
+                rec_count  <= start_count(prb_ext, `REC_FIRST(next_rec));
             end else if (go) begin
                 cur_index  <= eff_index;
                 cur_rec    <= eff_rec;
@@ -348,17 +389,34 @@ module ceq_seqgen (
                 scan_active <= 1'b0;
             end
 
+            if (div_left != 3'd0) begin
+                div_dividend  <= {div_dividend[11:0], 2'b00};
+                div_remainder <= div_next;
+                div_left      <= div_left - 3'd1;
+                if (div_left == 3'd1) begin
+                    `REC_Q2(next_rec)    <= div_q2;
+                    `REC_STEP0(next_rec) <= div_q2;
+                end
+            end
+
             if (word0_landing) begin
                 `REC_SMALL(next_rec) <= (land_count <= 11'd2);
                 next_rec[73:0]       <= land_fields;
+                div_dividend         <= user_rdata[55:42];
+                div_remainder        <= 14'd0;
+                div_left             <= 3'd7;
             end
 
             if (drop_next) begin
-                next_valid <= 1'b0;
+                next_valid  <= 1'b0;
+                next_landed <= 1'b0;
             end else if (land_ok) begin
-                next_valid           <= 1'b1;
+                next_landed          <= 1'b1;
                 next_index           <= fetch_index;
                 `REC_WORD1(next_rec) <= user_rdata[47:0];
+            end else if (next_landed && div_left == 3'd0) begin
+                next_landed <= 1'b0;
+                next_valid  <= 1'b1;
             end
         end
     end

@@ -36,6 +36,13 @@ def modular_add(a, b, modulus):
     return total & 0x7FFF
 
 
+def root_step(user):
+    # 2q mod 2 Nzc, the recursion's increment and d(0), for every q that the field holds
+    # (with Nzc = 0 the design adds 2q unreduced, modulo 2^15)
+    modulus = 2 * user['nzc']
+    return 2 * user['root'] % modulus if modulus else 2 * user['root']
+
+
 class Scan:
     # user scan and recursion state of one slot, carried from chunk to chunk
 
@@ -60,11 +67,11 @@ class Scan:
             self.index += 1
             self.user = self.users[self.index]
             self.end = self.user['first'] + self.user['count']
-            modulus = 2 * self.user['nzc']
             self.phase_state = 0
-            self.step_state = modular_add(0, 2 * self.user['root'], modulus)
+            self.step_state = root_step(self.user)
             self.shift_state = 0
-            self.count = 0
+            # code index of the PRB at which the scan reaches the user, n = 12 (prb - first)
+            self.count = 12 * (prb - self.user['first']) if prb > self.user['first'] else 0
 
     def owns(self, prb):
         return self.user is not None and self.user['first'] <= prb < self.end
@@ -82,7 +89,7 @@ class Scan:
         user = self.user
         modulus = 2 * user['nzc']
         self.phase_state = modular_add(self.phase_state, self.step_state, modulus)
-        self.step_state = modular_add(self.step_state, 2 * user['root'], modulus)
+        self.step_state = modular_add(self.step_state, root_step(user), modulus)
         shift = self.shift_state + user['shift']
         if shift >= 12:
             shift -= 12
