@@ -88,7 +88,7 @@ Ports
      - in
      - 32, 4
      - Write data and strobes. A write with ``wstrb`` other than ``4'hf`` is
-       answered SLVERR and has no effect.
+       answered SLVERR and has no effect, at every address.
    * - ``s_axil_wvalid``, ``s_axil_wready``
      - in, out
      - 1
@@ -154,7 +154,10 @@ recorded in the ERR register and have no other effect.
      - Accepted and discarded. ERR.orphan set.
    * - Beat with ``tuser`` = 1 while no slot runs at the input
      - Held (``tready`` low) until a slot is pending in SLOT. The pending slot
-       is then started and the beat accepted a few cycles later.
+       is then started and the beat accepted at most 8 ``clk`` cycles after
+       the SLOT write's address handshake, or 1 cycle after one of the two
+       input entries frees where both still hold beats of the previous slot,
+       whichever is later.
 
 The block passes DMRS beats on at most one every fourth cycle, so once its
 two input entries are full, D(c) is accepted at that pace. ``s_axis_re_tready``
@@ -238,12 +241,22 @@ answer while the core is in reset. All other addresses belong to the core.
        ``slot_active``: a started slot has beats still to be sent at the
        output. [2] ``slot_pending``: a slot is armed and not yet started.
        [3] ``idle``: no slot pending or active and every unit idle.
+       ``slot_active`` falls 1 ``clk`` cycle after the slot's last output
+       beat is taken. ``user_free`` rises at most 24 cycles after the slot's
+       last DMRS beat is accepted, later only where the sequence generator
+       waits for a user record, which only an unsorted or overlapping table
+       causes. ``idle`` rises 2 cycles after the last output beat is taken
+       or an orphan is accepted, and a core reset sets it.
    * - 0x018
      - ERR
      - RW1C
      - 0
      - [0] ``tlast``, [1] ``tuser``, [2] ``orphan``. Sticky, cleared by
-       writing 1.
+       writing 1. A bit is set at most 8 ``clk`` cycles after the beat that
+       causes it is accepted. A beat that waits in the two input entries
+       for its unit (an X beat ahead of its chunk's weights, a D beat ahead
+       of a free bank or of a user record) sets it in the cycle after it is
+       passed on, before the second beat behind it can be accepted.
    * - 0x01C
      - LOAD
      - RW
@@ -253,12 +266,14 @@ answer while the core is in reset. All other addresses belong to the core.
      - CHUNKS
      - RO
      - 0
-     - [15:0] chunks whose last output beat has been taken, wrapping.
+     - [15:0] chunks whose last output beat has been taken, wrapping. It
+       counts 1 ``clk`` cycle after that beat is taken.
    * - 0x024
      - SLOTS
      - RO
      - 0
-     - [15:0] slots whose last output beat has been taken, wrapping.
+     - [15:0] slots whose last output beat has been taken, wrapping. It
+       counts 1 ``clk`` cycle after that beat is taken.
    * - 0x800 to 0xBFC
      - USER
      - RW
@@ -267,8 +282,8 @@ answer while the core is in reset. All other addresses belong to the core.
        0x800 + 16u + 8w + 4h. Word layouts are given in the specification,
        section User table.
 
-Any other address reads 0 and ignores writes with OKAY. Writes to read-only
-registers are ignored with OKAY.
+Any other address reads 0 and ignores full-strobe writes with OKAY.
+Full-strobe writes to read-only registers are ignored with OKAY.
 
 A 64-bit user word is written as two 32-bit halves. A low-half write goes to
 a single staging register shared by all words. A high-half write stores
@@ -286,9 +301,9 @@ beat of the running slot has been accepted.
 
 The slave handles one access at a time. A write is taken once both its
 address and its data are valid. When a read and a write are both offered,
-they are taken in turn, starting with the write after a reset of the slave.
-Core registers and the user table are answered within a few
-``s_axil_aclk`` cycles.
+they are taken in turn: the kind not taken last goes first, and the write
+after a reset of the slave. Core registers and the user table are answered
+at most 4 ``s_axil_aclk`` cycles after the address handshake.
 
 Concurrent requests
 -------------------

@@ -169,7 +169,11 @@ output beats of X(c) and X(c+1), over eight steady-state chunks, while the
 stream is offered back to back. In steady state the ingress passes D(c+1)
 in 957 cycles and then X(c) in 2,880 cycles at the equalizer's pace, so the
 input stream sets the pace at about 3,850 cycles a chunk, above the 3,200
-cycles of the inversion engine.
+cycles of the inversion engine. At ``LANES`` = 3 the input stream takes
+about 2,880 cycles a chunk (957 and 1,920), so the inversion engine's 320
+cycles a PRB set the pace. The workload run of the testbench on that build
+of the RTL of commit 502930c measured a chunk interval of 3,216 cycles for
+10 scheduled PRBs.
 
 Number formats and word layouts
 ===============================
@@ -306,8 +310,10 @@ word, as the interface document describes.
 
 Users 0 to U-1 are scanned in order. The scan holds a current user, and at
 the first subcarrier of every PRB it advances while the PRB is at or past
-first + n of the current user and a further user exists. A PRB belongs to the
-current user when first <= PRB < first + n, and is unscheduled otherwise.
+first + n of the current user and a further user exists. With no current
+user every PRB is past, so the first PRB advances the scan to user 0 when
+U > 0. A PRB belongs to the current user when first <= PRB < first + n, and
+is unscheduled otherwise.
 Software gives the users sorted and disjoint, and any other table still gives
 the result of this rule.
 
@@ -444,7 +450,9 @@ Sequence generator
 The scan of the user table follows the rule in the section User table. At
 ``slot_start`` the scan is cleared to no current user and U is taken from
 SLOT. The next user is always prefetched through the USER port, two reads of
-one word each, so a sorted, disjoint table never stalls the stream. The
+one word each, and becomes usable once its increment is formed (section
+Reference phase). A PRB's DMRS beats take at least 48 cycles, so a sorted,
+disjoint table never stalls the stream. The
 stream waits only at a slot's first beat until user 0 has arrived, and at a
 PRB that needs two advances, which only an unsorted or overlapping table
 causes.
@@ -465,16 +473,22 @@ users of three or more PRBs the phase comes from the modular recursion
 
 with p(0) = 0 and d(0) = 2q mod 2 N\ :sub:`zc`. For odd N\ :sub:`zc` and
 q < N\ :sub:`zc` this equals p = q m (m + 1) mod 2 N\ :sub:`zc` with
-m = n mod N\ :sub:`zc`. Each step is one add and one conditional subtraction
-on 15-bit values. The recursion starts when the scan reaches the user and
-steps once for every subcarrier of that user. Then
+m = n mod N\ :sub:`zc`. The increment 2q mod 2 N\ :sub:`zc`, which is also
+d(0), is formed once for each user record by a restoring division of q by
+N\ :sub:`zc`, two quotient bits a cycle in the seven cycles after word 0
+arrives, so the recursion holds for every q from 0 to 16,383 (with
+N\ :sub:`zc` = 0, 2q is added unreduced, modulo 2^15). Each step is then one
+add and one conditional subtraction on 15-bit values. The recursion starts
+when the scan reaches the user and steps once for every subcarrier of that
+user. Then
 
 ``zc12 = floor(p Rzc / 2^16) mod 4096``
 
 ``ph12 = (CS[(cs n) mod 12] - zc12) mod 4096``
 
 with CS[k] = round(4096 k / 12). Users of one or two PRBs take code c of
-subcarrier n from word 1, and ph12 = (512 c' + CS[(cs n) mod 12]) mod 4096
+subcarrier n from word 1, and n counts from 12 when the scan reaches such a
+user at its second PRB. Then ph12 = (512 c' + CS[(cs n) mod 12]) mod 4096
 with c' = -3, -1, +1, +3 for codes 0 to 3. The reference r = cos + j sin is
 the sine table at ph10 = ph12 >> 2.
 
@@ -943,7 +957,7 @@ and accumulates
 
 ``C += sum over a of B_a conj(A_a)``
 
-in which every component of both words is first rounded to 8 bits,
+where A and B are the smoothed estimates of symbols A and B, and in which every component of both words is first rounded to 8 bits,
 sat(rnd(x, 8), 8). The products are exact. One antenna adds at most 2^15 to
 each part, which its 17-bit sum holds, and each part of C is accumulated in
 25 bits, because neither part reaches 2^24 in magnitude for 120
@@ -1097,9 +1111,11 @@ share a 10-bit signed exponent e. A result is normalized so that the larger
 mantissa needs exactly 18 signed bits, and zero is (0, 0, -512). Each
 operation computes ``dst = c +/- a b``, where either factor may be
 conjugated. The product is exact in 37 bits, the addend is placed as c 2^19,
-the smaller term is shifted right (truncated) to the larger exponent, the
-terms are added in 38 bits, and the sum is rounded to 18 bits and
-normalized. A real result has its imaginary part forced to zero. The load
+the smaller term is shifted right with its sign to the larger exponent
+(arithmetically, toward minus infinity), and the terms are added in 38 bits.
+The sum is normalized by a shift and then rounded to 18 bits with
+saturation, so a rounding that carries out saturates at the same
+exponent. A real result has its imaginary part forced to zero. The load
 takes the mantissas of the covariance word as they stand, unnormalized, with
 e = 0 on the diagonal and e = -1 off it, and a zero field as zero.
 
@@ -1211,7 +1227,8 @@ Program
 
 Entries are d0 to d3, e01 to e23, u01 to u23, rt (reciprocal) and t
 (correction). A reciprocal step reads the pivot, converts it in the next
-step and writes rt 13 cycles later, 15 steps in all. A conversion reads its
+step and writes rt 13 cycles later, 15 steps in all. rt is written as
+``out_mant``, unnormalized, with e = 1 - ``out_exp``. A conversion reads its
 entry, scales it in the next step and writes the saturated field back into
 the file in the step after that.
 
