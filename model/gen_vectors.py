@@ -40,7 +40,8 @@ def zc_length(count):
 
 class User:
 
-    def __init__(self, rng, first, count, power=1.0, doppler=0.0, taps=3, window=None, flat=None):
+    def __init__(self, rng, first, count, power=1.0, doppler=0.0, taps=3, window=None, flat=None,
+                 nzc=None, root=None, base=None):
         self.first = first
         self.count = count
         self.window = rng.randrange(4) if window is None else window
@@ -48,13 +49,13 @@ class User:
         self.modulation = rng.choice((QPSK, QAM16))
         self.doppler = doppler
         if count <= 2:
-            self.base = [rng.randrange(4) for _ in range(12 * count)]
+            self.base = [rng.randrange(4) for _ in range(12 * count)] if base is None else list(base)
             self.nzc = self.root = self.rzc = 0
         else:
             self.base = None
-            self.nzc = zc_length(count)
+            self.nzc = zc_length(count) if nzc is None else nzc
             group = rng.randrange(30)
-            self.root = int(math.floor(self.nzc * (group + 1) / 31 + 0.5))
+            self.root = int(math.floor(self.nzc * (group + 1) / 31 + 0.5)) if root is None else root
             self.rzc = int(math.floor(2 ** 28 / (2 * self.nzc) + 0.5))
         self.channel = Channel(rng, power, taps, 300e-9, doppler, flat)
 
@@ -66,8 +67,10 @@ class User:
         cyclic = 2 * math.pi * ((self.shift * n) % 12) / 12
         if self.count <= 2:
             return cmath.exp(1j * (math.pi / 4 * (2 * self.base[n] - 3) + cyclic))
+        # m (m + 1) is even, so root q and q + Nzc give the same sequence
         m = n % self.nzc
-        return cmath.exp(1j * (cyclic - math.pi * self.root * m * (m + 1) / self.nzc))
+        root = self.root % self.nzc
+        return cmath.exp(1j * (cyclic - math.pi * root * m * (m + 1) / self.nzc))
 
 
 class Channel:
@@ -131,11 +134,7 @@ class SlotPlan:
         if self.seed is not None:
             rng = random.Random(self.seed)
         chunks = top.chunk_prbs(self.prbs)
-        owner = [None] * self.prbs
-        for user in self.users:
-            for prb in range(user.first, min(user.first + user.count, self.prbs)):
-                if owner[prb] is None:
-                    owner[prb] = user
+        owner = scan_owners(self.prbs, self.users)
         beats = []
         for kind, c in top.stream_order(len(chunks)):
             symbols = DMRS_SYMBOLS if kind == 'D' else DATA_SYMBOLS
@@ -174,6 +173,20 @@ class SlotPlan:
             sigma = math.sqrt(self.noise / 2)
             y = [value + complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for value in y]
         return top.join_word([(sat(round(SCALE * v.real), 16), sat(round(SCALE * v.imag), 16)) for v in y])
+
+
+def scan_owners(prbs, users):
+    # owner of every PRB by the scan rule, which also holds for unsorted and overlapping tables
+    owner = [None] * prbs
+    index = -1
+    end = 0
+    for prb in range(prbs):
+        while prb >= end and index + 1 < len(users):
+            index += 1
+            end = users[index].first + users[index].count
+        if index >= 0 and users[index].first <= prb < end:
+            owner[prb] = users[index]
+    return owner
 
 
 def allocate(rng, prbs, sizes, gaps=False):
