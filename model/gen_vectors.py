@@ -219,6 +219,13 @@ def weak_user_plan(seed, amplitude):
     return SlotPlan(10, [user], noise=0.0, seed=rng.randrange(1 << 30))
 
 
+def high_roots(rng, nzc, index):
+    highest = 16383 // nzc * nzc
+    near_top = (highest - 1, highest, highest + 1 if highest < 16383 else highest - 1)[index % 3]
+    near_first = (nzc - 1, nzc + 1 if nzc < 16383 else 0, 0, rng.randrange(nzc, 16384))[index % 4]
+    return list(dict.fromkeys([nzc, near_top, 16383, near_first]))
+
+
 def case_workload(rng):
     prbs = 222
     sizes = [24, 18, 31, 7, 40, 12, 26, 3, 35, 14, 12]
@@ -298,6 +305,28 @@ def case_extremes(rng):
     return [rank_one, rank_two, strong, full, zero, negative, weak, saturating, imaginary]
 
 
+def case_highroot(rng):
+    # reported slot: q = 30 on Nzc = 23, the sequence of root 7
+    report = SlotPlan(14, [User(rng, 0, 14, window=2, nzc=23, root=30)])
+
+    # roots at and around multiples of Nzc, over the whole 14-bit field
+    # even lengths stay above 12 n, where the recursion and the reduced formula agree
+    lengths = [zc_length(count) for count in (3, 4, 6, 10, 12)]
+    lengths += [9, 11, 25, 63, 127, 1021, 2047, 4096, 8191, 8192, 12289, 16382, 16383]
+    pairs = [(nzc, root) for index, nzc in enumerate(lengths) for root in high_roots(rng, nzc, index)]
+
+    plans = [report]
+    half = (len(pairs) + 1) // 2
+    for group in (pairs[:half], pairs[half:]):
+        sizes = [rng.choice((3, 3, 3, 4)) for _ in group]
+        layout = allocate(rng, top.MAX_PRBS, sizes, gaps=True)
+        users = [User(rng, first, count, doppler=rng.uniform(-200, 200), nzc=nzc, root=root)
+                 for (first, count), (nzc, root) in zip(layout, group)]
+        prbs = layout[-1][0] + layout[-1][1]
+        plans.append(SlotPlan(prbs, users, [Interferer(rng, 0, prbs, 0.05)], noise=0.01))
+    return plans
+
+
 CASES = {
     'workload': (case_workload, 101),
     'idle': (case_idle, 102),
@@ -307,6 +336,7 @@ CASES = {
     'b2b': (case_b2b, 106),
     'doppler': (case_doppler, 107),
     'extremes': (case_extremes, 108),
+    'highroot': (case_highroot, 109),
 }
 
 

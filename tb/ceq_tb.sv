@@ -1601,6 +1601,7 @@ module ceq_tb;
             "framing": test_framing();
             "extremes": test_stream("extremes", 10, 10);
             "doppler": test_stream("doppler", 20, 20);
+            "highroot": test_stream("highroot", 10, 15);
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();
