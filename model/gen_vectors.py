@@ -226,6 +226,12 @@ def high_roots(rng, nzc, index):
     return list(dict.fromkeys([nzc, near_top, 16383, near_first]))
 
 
+def split_codes(rng):
+    # codes 12 to 23 differ from codes 0 to 11 on every subcarrier
+    low = [rng.randrange(4) for _ in range(12)]
+    return low + [(code + rng.randrange(1, 4)) % 4 for code in low]
+
+
 def case_workload(rng):
     prbs = 222
     sizes = [24, 18, 31, 7, 40, 12, 26, 3, 35, 14, 12]
@@ -327,6 +333,37 @@ def case_highroot(rng):
     return plans
 
 
+def case_lateuser(rng):
+    # reported slot: user 1 is reached at PRB 2, its second, and takes codes 12 to 23
+    report = SlotPlan(3, [User(rng, 1, 1), User(rng, 1, 2, window=2, base=[3] * 12 + [0] * 12)])
+
+    # one-PRB users carry 24 codes, so a code index of 12 at their only PRB would show
+    layout = [
+        (0, 4),     # normal
+        (3, 2),     # reached at PRB 4, its second
+        (7, 1),     # reached at PRB 5, before its first
+        (8, 2),     # at its first
+        (9, 2),     # reached at PRB 10, its second and the first of chunk 1
+        (11, 1),    # at its first
+        (10, 2),    # passed over at PRB 12
+        (11, 2),    # reached at PRB 12, its second, after two advances
+        (15, 2),    # reached at PRB 13, before its first
+        (17, 2),    # at its first
+        (2, 1),     # last, reached at PRB 19 past its end
+    ]
+    users = [User(rng, first, count, doppler=rng.uniform(-200, 200),
+                  base=split_codes(rng) if count <= 2 else None)
+             for first, count in layout]
+    overlapping = SlotPlan(20, users, [Interferer(rng, 0, 20, 0.05)], noise=0.01)
+
+    # at PRB 8 the scan advances four times and reaches (7, 2) at its second PRB
+    layout = [(6, 2), (2, 2), (0, 1), (4, 2), (7, 2), (9, 1)]
+    users = [User(rng, first, count, doppler=rng.uniform(-200, 200), base=split_codes(rng))
+             for first, count in layout]
+    unsorted = SlotPlan(10, users, [Interferer(rng, 5, 5, 0.05)], noise=0.01)
+    return [report, overlapping, unsorted]
+
+
 CASES = {
     'workload': (case_workload, 101),
     'idle': (case_idle, 102),
@@ -337,6 +374,7 @@ CASES = {
     'doppler': (case_doppler, 107),
     'extremes': (case_extremes, 108),
     'highroot': (case_highroot, 109),
+    'lateuser': (case_lateuser, 110),
 }
 
 

@@ -1602,6 +1602,7 @@ module ceq_tb;
             "extremes": test_stream("extremes", 10, 10);
             "doppler": test_stream("doppler", 20, 20);
             "highroot": test_stream("highroot", 10, 15);
+            "lateuser": test_stream("lateuser", 15, 10);
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();
