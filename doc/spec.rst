@@ -2629,6 +2629,17 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
      - doppler
      - frequency offset changing sign from chunk to chunk, including D(0),
        D(1), X(0).
+   * - highroot
+     - highroot
+     - roots q at and above N\ :sub:`zc` (q = 30 on N\ :sub:`zc` = 23, then
+       70 users of three or four PRBs with q = N\ :sub:`zc`, N\ :sub:`zc`
+       +/- 1, 0, 16,383 and next to the largest multiple of N\ :sub:`zc`
+       in the field, on prime and other lengths from 9 to 16,383).
+   * - lateuser
+     - lateuser
+     - overlapping and unsorted tables in which the scan reaches users of
+       one and two PRBs at their second PRB, at their first and before it,
+       with codes 12 to 23 unlike codes 0 to 11.
 
 The bench cannot see the 320-cycle program or the collision count, and it
 sees the memory priorities only in the delay of X(2) in run b2b. The
