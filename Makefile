@@ -6,8 +6,10 @@ ROUTE_CORES ?= 6
 # repair round on the routed database (flow/eco_repair.tcl): slack margins in
 # ps, slew and capacitance margin in percent of the limits, input port buffer
 # The setup margin overfixes, since the round estimates the nets that it
-# touches from the placement, which read up to 30 ps better than extraction.
-ECO_SETUP_MARGIN ?= 15
+# touches from the placement, which read better than extraction: its result
+# was 20.9 ps (release_s13) and 31.2 ps (release_s14) worse extracted than
+# estimated, which left -5.8 and -16.1 ps at a margin of 15.
+ECO_SETUP_MARGIN ?= 30
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
