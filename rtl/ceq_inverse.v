@@ -484,6 +484,16 @@ module ceq_inverse #(
         fix_exponent_entry <= decode_fix_entry;
     end
 
+    // A conversion's shift reads its exponent by its own select, not through the read port,
+    // which it only has when no operation reads (asserted below). Through the port the shift
+    // was the worst setup path of route_s15's routed database, from the port's priority
+    // select into the subtraction and the limit.
+    (* keep *) reg [3:0] convert_exponent_entry;
+
+    always @(posedge clk) begin
+        convert_exponent_entry <= decode_convert_entry;
+    end
+
     wire run = (state == RUN);
     wire scale_step = run && (step == SCALE_STEP);
 
@@ -895,7 +905,13 @@ module ceq_inverse #(
     wire signed [EW-1:0] pivot_exponent = file_exponent[{3'd0, fix_exponent_entry}];
     wire signed [EW+2:0] pivot_shift = -({{3{pivot_exponent[EW-1]}}, pivot_exponent} + 13'sd16);
     reg signed [EW+2:0]  field_base;
-    wire signed [EW+2:0] field_shift = field_base - {{3{port_exponent[EW-1]}}, port_exponent};
+    wire signed [EW-1:0] field_exponent = file_exponent[{1'b0, convert_exponent_entry}];
+    wire signed [EW+2:0] field_shift = field_base - {{3{field_exponent[EW-1]}}, field_exponent};
+
+    always @(posedge clk) begin
+        if (!rst)
+            assert (!(run && convert_valid && (op_issue || b_valid_port || c_valid_port)));
+    end
 
     // output scale from the largest diagonal exponent
     // d1 to d3 are final before the scale step, so their largest exponent is registered
