@@ -55,7 +55,10 @@ RESULTS := $(FLOW_WORK)/results/asap7/ceq/base
 STAMPS := $(FLOW_WORK)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc
+# the parts of design.json that synthesis reads, so that a change of the
+# bench's runs leaves the layout standing
+SYNTH_DESIGN := $(STAMPS)/design_synth.json
 FLOORPLAN_INPUTS := flow/setup.tcl flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/columns.tcl flow/post_place.tcl flow/stitch.tcl flow/checks.tcl
 CTS_INPUTS := flow/clock.tcl flow/post_clock.tcl flow/clock_trees.tcl
@@ -78,7 +81,9 @@ define stage_hash
 endef
 
 $(STAMPS)/synth.hash: FORCE
-	$(call stage_hash,$(SYNTH_INPUTS))
+	@mkdir -p $(STAMPS)
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); design.pop("bench"); json.dump(design, sys.stdout, sort_keys=True)' > $(SYNTH_DESIGN)
+	$(call stage_hash,$(SYNTH_DESIGN) $(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call stage_hash,$(STAMPS)/synth.hash $(FLOORPLAN_INPUTS))

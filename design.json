@@ -67,14 +67,12 @@
       "+test=regs",
       "+test=small",
       "+test=many",
-      "+test=empty",
       "+test=b2b",
       "+test=backpressure",
       "+test=framing",
       "+test=extremes",
       "+test=doppler",
-      "+test=highroot",
-      "+test=lateuser"
+      "+test=sequence"
     ]
   },
   "spec": "doc/spec.rst",
