@@ -2596,10 +2596,7 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
        chunk, 15% input gaps, 20% output stalls.
    * - many
      - many
-     - 64 users with gaps.
-   * - empty
-     - empty
-     - a slot with no users, then a slot with one.
+     - 64 users with gaps, then a slot with no users and a slot with one.
    * - b2b
      - b2b
      - four slots back to back, each table written during the previous
@@ -2629,15 +2626,13 @@ watchdog of 30,000 idle cycles. It ends with ``BENCH PASS`` or
      - doppler
      - frequency offset changing sign from chunk to chunk, including D(0),
        D(1), X(0).
-   * - highroot
-     - highroot
+   * - sequence
+     - sequence
      - roots q at and above N\ :sub:`zc` (q = 30 on N\ :sub:`zc` = 23, then
        70 users of three or four PRBs with q = N\ :sub:`zc`, N\ :sub:`zc`
        +/- 1, 0, 16,383 and next to the largest multiple of N\ :sub:`zc`
-       in the field, on prime and other lengths from 9 to 16,383).
-   * - lateuser
-     - lateuser
-     - overlapping and unsorted tables in which the scan reaches users of
+       in the field, on prime and other lengths from 9 to 16,383), then
+       overlapping and unsorted tables in which the scan reaches users of
        one and two PRBs at their second PRB, at their first and before it,
        with codes 12 to 23 unlike codes 0 to 11.
 

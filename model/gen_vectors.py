@@ -365,23 +365,21 @@ def case_lateuser(rng):
 
 
 CASES = {
-    'workload': (case_workload, 101),
-    'idle': (case_idle, 102),
-    'small': (case_small, 103),
-    'many': (case_many, 104),
-    'empty': (case_empty, 105),
-    'b2b': (case_b2b, 106),
-    'doppler': (case_doppler, 107),
-    'extremes': (case_extremes, 108),
-    'highroot': (case_highroot, 109),
-    'lateuser': (case_lateuser, 110),
+    'workload': ((case_workload,), 101),
+    'idle': ((case_idle,), 102),
+    'small': ((case_small,), 103),
+    'many': ((case_many, case_empty), 104),
+    'b2b': ((case_b2b,), 106),
+    'doppler': ((case_doppler,), 107),
+    'extremes': ((case_extremes,), 108),
+    'sequence': ((case_highroot, case_lateuser), 109),
 }
 
 
 def build(name):
-    builder, seed = CASES[name]
+    builders, seed = CASES[name]
     rng = random.Random(seed)
-    plans = builder(rng)
+    plans = [plan for builder in builders for plan in builder(rng)]
     model = top.Ceq()
     blocks = []
     beats = []

@@ -1595,14 +1595,12 @@ module ceq_tb;
             "regs": test_regs();
             "small": test_stream("small", 15, 20);
             "many": test_stream("many", 5, 10);
-            "empty": test_stream("empty", 10, 30);
             "b2b": test_b2b();
             "backpressure": test_backpressure();
             "framing": test_framing();
             "extremes": test_stream("extremes", 10, 10);
             "doppler": test_stream("doppler", 20, 20);
-            "highroot": test_stream("highroot", 10, 15);
-            "lateuser": test_stream("lateuser", 15, 10);
+            "sequence": test_stream("sequence", 10, 15);
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();
