@@ -402,7 +402,9 @@ are on chain 3, the one chain whose trace holds the lockup latch.
      - ``capture.sdc``
 
 In both test modes ``scan_mode`` opens every root clock gate, and the tester
-clock drives both clock pins. The test constraints keep the 35 to 110 ps lag
+clock drives both clock pins. The capture constraints leave ``scan_en``
+free, so that its path from the port to every SE pin is timed against the
+tester clock with the 2,000 ps input budget. The test constraints keep the 35 to 110 ps lag
 of ``s_axil_aclk`` behind ``clk``, so the SoC must bring the tester clock to
 ``s_axil_aclk`` over the divider's path with the division bypassed.
 ``scan_mode`` and ``scan_en`` must be held at 0 in functional use.

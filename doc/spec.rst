@@ -1927,7 +1927,12 @@ twin. The chains are stitched into eight, from ``scan_in[k]`` to
 ``scan_out[k]``, and shift at 100 MHz. Until they are stitched, each scan
 input is tied to its own flop's output and ``scan_out`` stays low. The flops
 of the two reset synchronizers keep their asynchronous clear and stay off the
-chains. In both test modes ``scan_mode`` opens every root gate.
+chains. In both test modes ``scan_mode`` opens every root gate. ``scan_en``
+switches between shift and capture in every pattern, so the capture
+constraints leave it free: its path from the port to every SE pin is timed
+for setup and hold at SS and FF against the 10 ns tester clock with the
+2,000 ps input budget, and the shift and functional paths are both timed in
+that mode.
 
 Floorplan
 =========
