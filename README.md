@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). That design is not released yet: its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses, and its release run `release_s15` had not reached its sign-off when this README was written (see Open).
 
 ![Routed layout](runs/layout_release_s14.png)
 
@@ -18,7 +18,7 @@ The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, de
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit dc04f27 (`rtl/`, with the macro models in `sim/` and the file list in `design.json`). It changes release 1.0's RTL (frozen at 6491796) in two places: the covariance word fills its fields, for the float check (`runs/float_accuracy.rst`), and the inversion engine's high-fanout control flags are copied by load group, for the worst setup path of `route_s9`. Every layout run from `dev_s12` on builds this RTL; the runs before it built 6491796. The floorplan is unchanged: die 242.622 x 194.940 um, core 238.302 x 190.620 um (aspect 1.25). A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit e5b231a (`rtl/`, with the macro models in `sim/` and the file list in `design.json`). It changes release 1.1's RTL in two modules: the sequence generator reduces 2q modulo 2 N_zc once for each user record and starts the code index at 12 where the scan reaches a small user at its second PRB (502930c, tests in run `sequence`, `runs/bench_s15.rst`), and the inversion engine's conversion shift reads its exponent by a select of its own, for the worst setup path of `route_s15` (`runs/route_s15.rst`). The RTL of release 1.1, frozen at commit dc04f27, changed release 1.0's RTL (frozen at 6491796) in two places: the covariance word fills its fields, for the float check (`runs/float_accuracy.rst`), and the inversion engine's high-fanout control flags are copied by load group, for the worst setup path of `route_s9`. The layout runs from `dev_s12` to `release_s14` built dc04f27, `route_s15` built 502930c and `release_s15` builds e5b231a; the runs before `dev_s12` built 6491796. The floorplan is unchanged: die 242.622 x 194.940 um, core 238.302 x 190.620 um (aspect 1.25). A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -76,6 +76,10 @@ Until run `skew_pairs_s14` the clock check judged the bound on the timer's skew 
 
 ## Open
 
+- The design of e5b231a is not released. Run `release_s15` (a `make views` from a fresh clone of 31ac499 with an empty build folder, in `/var/cache/ceq/rel15b_build`) read -21.9 ps of setup after the tree stage on placement estimates, against -80.8 ps in `route_s15`; its ECO stage, views, sign-off and release run were not reached when this README was written. Until then the targets table and the hand-off views are release 1.1's, built from the RTL of dc04f27 and without the sequence generator's repair, and the timing of `scan_en` in capture mode has been judged by no sign-off.
+- The integration notes still give the figures of release 1.0 (`release_s11`), while `views/` holds release 1.1's views (`release_s14`); `make check-views`, `make report-domains` and `make report-layers` were not run on `release_s14`'s database, which is no longer kept, and wait for the next release's.
+- The tree stage's hold repair inserted 2,833 buffers in `route_s15` and 2,879 in `release_s15` (884 in `release_s14`), most on the AXI4-Lite inputs, where the launch takes `s_axil_aclk`'s early source latency and the capture its late one with no common-path credit between them (`runs/route_s15.rst`). Why `release_s14` needed far fewer was not traced.
+- In `route_s15` the worst setup path had 65 ps of skew against it inside two local trees whose means agreed within 0.1 ps (the launching leaf 27 ps above its tree's mean, the capturing one 32 ps below); the flow balances the local trees' means, not their leaves.
 - The clock check judges every timed register pair on the timer's own setup and hold checks with the data delays set to 0 in its session (`runs/skew_pairs_s14.rst`); pairs under a multicycle exception read their extra cycles as slack and are not measured, and the skew report's hold figure, which counts the common path's credit against its pair, still reads -46.8 ps at SS on `release_s14` and is printed, not judged.
 - A branch balance step in the ECO clock step (sizes of the tree builder's buffers by level) changed little in the skew report on `release_s13`'s ECO input and is not in the flow; it was not judged on every pair (`runs/skew_pairs_s14.rst`).
 - Hold is +5.0 ps at sign-off in `release_s14` (4.989 ps), 0.011 ps below the +5 ps that the specification's section Margins by stage states for hold; setup is +13.8 ps, above its stated +10 ps. The ECO stage keeps hold at or above 5.0 ps on the flow's extraction, the floor that `make fix` also holds.
