@@ -10,14 +10,15 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The hand-off views and the figures of these notes are those of release 1.0,
-commit 7780abf. That commit holds the records of run ``release_s11``
-(``runs/release_s11.rst``), a whole ``make signoff`` from a clean checkout of
-commit 4d3fa8e, which laid out the RTL of commit 6491796. Its whole sign-off
-ended in SIGNOFF PASS, but the design is not signed off, because two of the
-project's own checks still miss (section Open items). The views check was
-run later on the same database and views (``runs/reports_release_s11.rst``).
-Every measured figure below names the run that made it. Constraint values are
+The figures of these notes are those of release 1.0, commit 7780abf. That
+commit holds the records of run ``release_s11`` (``runs/release_s11.rst``), a
+whole ``make signoff`` from a clean checkout of commit 4d3fa8e, which laid
+out the RTL of commit 6491796. The views check was run later on the same
+database and views (``runs/reports_release_s11.rst``). The hand-off views in
+``views/`` are release 1.1's (run ``release_s14``, commit 0ef7a95), on which
+the views check, the domain report and the layer report were not run, so
+these notes do not yet describe the views that they accompany. Every
+measured figure below names the run that made it. Constraint values are
 those of the constraint files and are not measurements.
 
 Clocks
