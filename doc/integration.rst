@@ -566,40 +566,40 @@ registers lie 0.000 um from their scripted sites (project's site check).
 Open items
 ----------
 
-The whole sign-off of ``release_s11`` ended in SIGNOFF PASS, with 29 groups
-passed and the groups frozen, antenna, levels, faults and record not
-applicable. The design is still not signed off, because the project's clock
-and floating-point checks miss, and ``signoff run --release`` was not run.
-The open items and their effect at the SoC are these:
+The open items are those of the README's section Open. These bear on the
+SoC:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 50 26
 
    * - Item
-     - Figure
+     - State
      - Effect at the SoC
-   * - clock skew, project's check
-     - ``clk`` path skew at SS 67.3 ps for setup and -85.5 ps for hold, at
-       FF 53.5 and -57.4 ps, against 45.2 ps (``release_s11``)
-     - none at the ports. The sign-off's port register skew (27.0 ps
-       against 45.2 ps) and clock pin slew (27.6 ps at TT against 60 ps)
-       pass, and timing closes with this skew.
-   * - floating-point accuracy
-     - 0.275 dB of SINR lost against 0.25 dB in the model's extremes run
-       (float check on commit b36aaf3, whose model 4d3fa8e keeps unchanged).
-       The covariance word of commit a157526 brings it to 0.015 dB, but no
-       layout has been built from that RTL yet.
-     - a property of the arithmetic, not of the layout
+   * - figures of these notes
+     - release 1.0's (``release_s11``). Release 1.1 (``release_s14``)
+       closed the clock check and the float check that release 1.0 missed,
+       and its views are in ``views/``, but its views check, domain report
+       and layer report were not run.
+     - budgets, arrivals and margins must be taken from the views until the
+       notes carry the next release's figures
+   * - sequence generator repair and ``scan_en`` in capture mode
+     - in the RTL and constraints of main (e5b231a), not yet in a released
+       layout. Release 1.1 computes wrong references for roots q at or
+       above N\ :sub:`zc` and for users of one or two PRBs that the scan
+       reaches past their first PRB.
+     - software should give roots below N\ :sub:`zc` and sorted, disjoint
+       tables to release 1.1
+   * - hold margin
+     - +5.0 ps at FF (4.989 ps) in ``release_s14``, closed with 8 ps of
+       hold uncertainty and 0 ps minimum delays
+     - the SoC must keep its own hold uncertainty on the block's ports
    * - ``scan_out`` after reset
-     - 8 of 8 bits unknown after reset on the hand-off netlist of
-       ``release_s11``, since the last flop of each chain is a data register
-       without reset. The four-state check leaves ``scan_out`` out of the
-       control outputs and passes on the RTL and on that netlist (run
-       ``release_s11``).
-     - ``scan_out`` is unknown after reset in a four-state simulation of
-       the SoC until the registers at the chain ends are written or
-       shifted. Nothing reads it in functional use.
+     - 8 of 8 bits unknown after reset on the hand-off netlist, since the
+       last flop of each chain is a data register without reset
+     - ``scan_out`` is unknown in a four-state simulation of the SoC until
+       the chain ends are written or shifted. Nothing reads it in
+       functional use.
 
 The passing sign-off of ``release_s11`` also has these limits:
 
