@@ -82,3 +82,37 @@ pins read:
 The arrivals show about 3.3 ns (SS) of buffering from the port to the last
 SE pin, well inside the 8 ns that the tester budget leaves. These are the
 flow's figures before the ECO stage, not the sign-off's.
+
+ECO and register flavour stages
+-------------------------------
+
+The full reroute ran from 16:33 to about 17:55 with 41,526, 5,502, 3,907
+and, after further passes, 4 and 0 violations (1,052,302 um of wire). On the
+extraction of its result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - after the full reroute, extracted
+     - -0.7
+     - +6.1
+   * - after 55 setup swaps (no hold swap needed)
+     - -0.7
+     - +6.1
+   * - after 8 register flavours (``make fix``)
+     - +6.1
+     - +6.1
+
+This time the round's estimate (-19.4 ps) read 18.7 ps worse than the
+extraction of its result, where ``release_s14``'s read 31.2 ps better. The
+swaps left the worst endpoint at -0.7 ps with no cell of its path to try;
+the register flavour stage took eight ``u_weight`` registers from L to SL
+(``wcol_pair_re[6]``, ``wcol_acc_b_re[34..35]``, ``wcol_pp_carry[2][3]``,
+``wcol_product[2][31..32]``, ``wcol_v_row1_re[34..35]``). Setup is +6.1 ps
+on the flow's extraction, below the +10 ps that the specification's margins
+table states. Finishing and the views followed to 18:15; the views were
+committed at a580028 and ``make signoff`` started in the clone at that
+commit at 18:15.
