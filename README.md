@@ -1,10 +1,10 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). That design is not released yet: its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses, and its release run `release_s15` had not reached its sign-off when this README was written (see Open).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). Its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses. Run `release_s15` (`runs/release_s15.rst`) then built e5b231a from a fresh clone of 31ac499 with an empty build folder: its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups, with the capture mode timing `scan_en` to every SE pin, and the project checks passed (see Release 1.2).
 
-![Routed layout](runs/layout_release_s14.png)
+![Routed layout](runs/layout_release_s15.png)
 
-Final layout of run `release_s14` (release 1.1, commit 0ef7a95, RTL of dc04f27): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). That of `release_s13` is in `runs/layout_release_s13.png`, release 1.0's (`release_s11`, commit 4d3fa8e) in `runs/layout_release_s11.png`, that of `dev_s12` in `runs/layout_dev_s12.png`, the placement of `place_s6` in `runs/layout_placed.png`.
+Final layout of run `release_s15` (commit a580028, RTL of e5b231a): the six macros, detailed routing on M2 to M7 with no violations, the pins on their edges (RE stream west, output east, AXI4-Lite and clocks north, scan south). That of `release_s14` (release 1.1) is in `runs/layout_release_s14.png`, that of `release_s13` in `runs/layout_release_s13.png`, release 1.0's (`release_s11`, commit 4d3fa8e) in `runs/layout_release_s11.png`, that of `dev_s12` in `runs/layout_dev_s12.png`, the placement of `place_s6` in `runs/layout_placed.png`.
 
 ## Running
 
@@ -74,10 +74,37 @@ Release 1.1 is built by run `release_s14` (`runs/release_s14.rst`), its release 
 
 Until run `skew_pairs_s14` the clock check judged the bound on the timer's skew report, which for hold counts the common path's credit against the pair and does not search every pair; `release_s13` failed it by 1.0 ps there (-46.2 ps), while its worst pair as the hold check sees it read -35.8 ps. The check now times every register pair with the data delays set to 0 and prints the report beside it; a damaged database fails it in all four readings (`runs/skew_pairs_s14.rst`). The final layout is drawn in `runs/layout_release_s14.png`.
 
+## Release 1.2
+
+Run `release_s15` (`runs/release_s15.rst`) is a `make views NUM_CORES=8` from a fresh clone of 31ac499 with an empty build folder, on the RTL of e5b231a; the views were committed (a580028) and `make signoff` ran in the clone at that commit. Later commits change no stage input. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), and its record is in `runs/signoff.csv`.
+
+| Target | Required | `release_s15` | `release_s14` (release 1.1) |
+|---|---|---|---|
+| setup at SS, worst over the three modes | WNS >= 0, +10 ps stated | +6.3 ps (sign-off; -0.7 ps extracted after the ECO stage, +6.1 ps after 8 register flavours) | +13.8 ps |
+| hold at FF | WNS >= 0, +5 ps stated | +6.2 ps (sign-off) | +5.0 ps (4.989) |
+| `scan_en` to the SE pins, capture mode | timed at SS and FF | worst setup of capture mode at SS +4,441 ps, from `scan_en`; capture hold +6.2 ps at FF | not timed |
+| clock check, every timed register pair, on-chip variation | 45.2 ps | 36.5 / -32.5 ps at SS, 28.3 / -25.9 ps at FF | 36.7 / -33.5, 24.0 / -21.9 ps |
+| the same, single analysis | 45.2 ps | 22.2 / -18.0 ps at SS, 21.2 / -18.2 ps at FF | 20.6 / -21.1, 16.8 / -13.6 ps |
+| clock insertion at SS | | 385.0 to 413.0 ps, mean 396.8 ps | 387.9 to 411.4 ps |
+| port skew, clock slew | 45.2 ps, 60 ps | 9.1 ps, 47.7 ps | 7.1 ps, 48.0 ps |
+| power on the workload at TT | | 100.8 mW | 101.05 mW |
+| static IR drop | 3% | 1.67% VDD, 1.26% VSS | 1.67% |
+| hold buffers of the tree stage | | 2,879 (7 more in the ECO round) | 884 |
+| synthesized / placed cells | at most 165,000 / about 55,000 | 124,780 buffers and ties aside (sign-off size check) / 140,442 placed, fill and taps aside | 135,065 / 138,963 |
+| floorplan check | 10 items | 10 of 10, density 51.97%, SLVT 16.8%, utilization 52.86% at start | 10 of 10 |
+| register sites | within 2 um | 0.000 um for 4,869 registers | 0.000 um |
+| scan shift | 100 MHz | 8 chains of 2,198 or 2,199 flops and one lockup latch, 4,654 shift cycles on the hand-off netlist, pass | pass |
+| four-state reset check | | pass on the RTL and the hand-off netlist | pass |
+| DRC, LVS, routing | | pass (3 of 3, 7 of 7, 5 of 5), 0 router violations | pass |
+| `chunk_cycles` | at most 5,000 | 3,856 | 3,856 |
+
+Setup is 3.7 ps under the +10 ps that the specification's margins table states. The tree stage's hold repair buffered the AXI4-Lite inputs (see Open).
+
 ## Open
 
-- The design of e5b231a is not released. Run `release_s15` (a `make views` from a fresh clone of 31ac499 with an empty build folder, in `/var/cache/ceq/rel15b_build`) read -21.9 ps of setup after the tree stage on placement estimates, against -80.8 ps in `route_s15`; its ECO stage, views, sign-off and release run were not reached when this README was written. Until then the targets table and the hand-off views are release 1.1's, built from the RTL of dc04f27 and without the sequence generator's repair, and the timing of `scan_en` in capture mode has been judged by no sign-off.
-- The integration notes still give the figures of release 1.0 (`release_s11`), while `views/` holds release 1.1's views (`release_s14`); `make check-views`, `make report-domains` and `make report-layers` were not run on `release_s14`'s database, which is no longer kept, and wait for the next release's.
+- `signoff run --release` on `release_s15`'s database is the release bar of release 1.2; its result is given in Release 1.2 once it has run. The targets table above (Targets and results) still gives release 1.1's figures.
+- The integration notes still give the figures of release 1.0 (`release_s11`), while `views/` holds `release_s15`'s views; `make check-views`, `make report-domains` and `make report-layers` were not run on `release_s15`'s database.
+- Setup at sign-off is +6.3 ps in `release_s15`, under the +10 ps that the specification's margins table states (WNS >= 0 is met); the worst path is the weight engine's carry-save product sum (`u_weight/wcol_product[2][32]`, eleven MAJ cells).
 - The tree stage's hold repair inserted 2,833 buffers in `route_s15` and 2,879 in `release_s15` (884 in `release_s14`), most on the AXI4-Lite inputs, where the launch takes `s_axil_aclk`'s early source latency and the capture its late one with no common-path credit between them (`runs/route_s15.rst`). Why `release_s14` needed far fewer was not traced.
 - In `route_s15` the worst setup path had 65 ps of skew against it inside two local trees whose means agreed within 0.1 ps (the launching leaf 27 ps above its tree's mean, the capturing one 32 ps below); the flow balances the local trees' means, not their leaves.
 - The clock check judges every timed register pair on the timer's own setup and hold checks with the data delays set to 0 in its session (`runs/skew_pairs_s14.rst`); pairs under a multicycle exception read their extra cycles as slack and are not measured, and the skew report's hold figure, which counts the common path's credit against its pair, still reads -46.8 ps at SS on `release_s14` and is printed, not judged.
