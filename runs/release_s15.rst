@@ -116,3 +116,60 @@ on the flow's extraction, below the +10 ps that the specification's margins
 table states. Finishing and the views followed to 18:15; the views were
 committed at a580028 and ``make signoff`` started in the clone at that
 commit at 18:15.
+
+Sign-off
+--------
+
+``make signoff`` at a580028 in the same clone, 18:15 to about 19:00. Its
+sign-off (``signoff run --record``) ended in SIGNOFF PASS::
+
+    PASS  lock, rebuilt (4 of 4), placement, size, design (14 of 14), structure, grid,
+          crossings, bench (16 of 16), equiv, coverage, lvs (7 of 7), parasitics,
+          electrical (19 of 19), corners, slack (63 of 63), macros, drc (3 of 3), power,
+          mutants, gatesim (24 of 24), rtl, ir, exceptions, constrained (26 of 26),
+          clocks (24 of 24), sdc (30 of 30), routing (5 of 5), goals
+    SIGNOFF PASS ceq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures (``runs/signoff.csv``): setup +6.3 ps (``u_weight/wcol_pp_carry[2][6]``
+to ``u_weight/wcol_product[2][32]``), hold +6.2 ps at FF (``u_ls/s_total_q[15]``
+to an SI pin of ``u_denoise``), power 100.8 mW on the workload at TT, static
+IR drop 1.67% on VDD and 1.26% on VSS, port skew 9.1 ps, clock slew 47.7 ps,
+124,780 cells in the size check (buffers and ties aside), 1,052,300 um of
+wire, 125,970 timed endpoints. In capture mode the worst setup at SS starts
+at ``scan_en`` (+4,441 ps to ``u_inverse/u_recip/product_sum[5]``, an SE
+pin), so the scan enable is timed in that mode, and the mode's worst hold is
++6.2 ps at FF.
+
+Project checks in the same ``make signoff``: floorplan 10 of 10 (density
+51.97%, SLVT 16.8% of 140,442 cells, 327 ports on their edges, 8 chains of
+2,198 or 2,199 flops and one lockup latch), register sites 0.000 um for
+4,869 registers, four-state check pass on the RTL and the hand-off netlist
+(``scan_out`` unknown after reset, not checked), scan shift pass (4,654
+shift cycles, 1,628 s), clock check pass in all four readings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - clk setup / hold (ps)
+     - skew report, setup / hold (ps)
+     - s_axil_aclk setup / hold (ps)
+   * - SS, on-chip variation
+     - 36.5 / -32.5
+     - 36.5 / -47.2
+     - 9.7 / -8.2
+   * - FF, on-chip variation
+     - 28.3 / -25.9
+     - 28.3 / -31.8
+     -
+   * - SS, single analysis
+     - 22.2 / -18.0
+     -
+     - 7.1 / -4.6
+   * - FF, single analysis
+     - 21.2 / -18.2
+     -
+     - 5.1 / -3.5
+
+Insertion at SS: ``clk`` 385.0 to 413.0 ps (mean 396.8 ps) over 17,445
+sinks, ``s_axil_aclk`` 319.5 to 326.1 ps over 156.
