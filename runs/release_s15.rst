@@ -161,7 +161,7 @@ shift cycles, 1,628 s), clock check pass in all four readings:
    * - FF, on-chip variation
      - 28.3 / -25.9
      - 28.3 / -31.8
-     -
+     - 6.6 / -5.6
    * - SS, single analysis
      - 22.2 / -18.0
      -
