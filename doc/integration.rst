@@ -10,14 +10,16 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The figures of these notes are those of release 1.0, commit 7780abf. That
-commit holds the records of run ``release_s11`` (``runs/release_s11.rst``), a
-whole ``make signoff`` from a clean checkout of commit 4d3fa8e, which laid
-out the RTL of commit 6491796. The views check was run later on the same
-database and views (``runs/reports_release_s11.rst``). The hand-off views in
-``views/`` are release 1.1's (run ``release_s14``, commit 0ef7a95), on which
-the views check, the domain report and the layer report were not run, so
-these notes do not yet describe the views that they accompany. Every
+The hand-off views in ``views/`` are those of run ``release_s15``
+(``runs/release_s15.rst``): a ``make views`` from a clean checkout of commit
+31ac499 with an empty build folder, on the RTL of commit e5b231a, whose
+``make signoff`` at commit a580028 ended in SIGNOFF PASS. The views check,
+the domain report and the layer report ran on its final database
+(``runs/reports_release_s15.rst``). The figures of the sections Clocks,
+Port budgets, Scan and Hand-off views come from that run. The sections Pins,
+Static IR drop, Outline and the earliest output arrival still give release
+1.0's figures (run ``release_s11``, ``runs/release_s11.rst``), except where a
+figure names ``release_s15``. Every
 measured figure below names the run that made it. Constraint values are
 those of the constraint files and are not measurements.
 
@@ -62,30 +64,30 @@ measured as the difference of the arrivals at the two pins.
 
 Inside the block the ``s_axil_aclk`` tree is built so that its mean arrival,
 plus the middle of the window (72.5 ps), equals the mean arrival of ``clk``.
-The project's clock check measured the trees of ``release_s11`` on the
+The project's clock check measured the trees of ``release_s15`` on the
 extracted wires, from each clock pin to the registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (run ``release_s11``)
+   * - Figure (run ``release_s15``)
      - Corner
      - ``clk``
      - ``s_axil_aclk``
    * - insertion, min / mean / max
      - SS
-     - 353.1 / 378.3 / 426.4 ps
-     - 317.1 / 319.4 / 322.0 ps
+     - 385.0 / 396.8 / 413.0 ps
+     - 319.5 / 323.1 / 326.1 ps
    * - insertion, min / mean / max
      - FF
-     - 208.2 / 225.2 / 265.2 ps
-     - 185.0 / 186.6 / 188.5 ps
+     - 236.5 / 247.4 / 260.5 ps
+     - 187.0 / 189.6 / 191.9 ps
 
 With 72.5 ps of source latency added, the mean arrival of ``s_axil_aclk``
-lies 13.6 ps after that of ``clk`` at SS and 33.9 ps after it at FF, inside
+lies 1.2 ps before that of ``clk`` at SS and 14.7 ps after it at FF, inside
 the check's bound of 37.5 ps, half the width of the window (run
-``release_s11``).
+``release_s15``).
 
 The clock gating of the block is its own. Four root clock gates stop the
 estimation units, the inversion engine, the weight engine and the equalizer
@@ -145,8 +147,8 @@ Each input and output delay below is the share of the cycle that lies
 outside the block. The block uses the rest, less the uncertainty. Every
 budget counts from the mean clock arrival at the block's registers of its
 clock, and not from the clock pin, and the constraints name the register
-nearest that mean as the reference pin. For ``clk`` that mean lies 378.3 ps
-after the pin at SS and 225.2 ps at FF (run ``release_s11``). A neighbour whose
+nearest that mean as the reference pin. For ``clk`` that mean lies 396.8 ps
+after the pin at SS and 247.4 ps at FF (run ``release_s15``). A neighbour whose
 registers are clocked with the same insertion delay sees the budgets as
 written. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in the constraints.
@@ -370,7 +372,7 @@ latch on ``s_axil_aclk`` that is transparent while that clock is low, so the
 shift from ``s_axil_aclk`` into ``clk`` flops gets half a cycle of hold
 margin (``flow/stitch.tcl``). The script puts them on chain 3 when their mean
 position lies west of the median ``clk`` flop, as the floorplan's west band
-places the AXI4-Lite slave, and on chain 7 otherwise. In ``release_s11`` they
+places the AXI4-Lite slave, and on chain 7 otherwise. In ``release_s15`` they
 are on chain 3, the one chain whose trace holds the lockup latch.
 
 .. list-table::
@@ -418,17 +420,17 @@ of ``s_axil_aclk`` behind ``clk``, so the SoC must bring the tester clock to
      - Value
      - Run
    * - scan flops on the chains
-     - 17,542 of 17,542
-     - ``release_s11``
+     - 17,591 of 17,591
+     - ``release_s15``
    * - chain lengths, chains 0 to 7
-     - 2,193 each for chains 0 to 5, 2,192 for chains 6 and 7
-     - ``release_s11``
+     - 2,199 each for chains 0 to 6, 2,198 for chain 7
+     - ``release_s15``
    * - lockup latches
      - 1, on chain 3
-     - ``release_s11``
+     - ``release_s15``
    * - shift simulation of the hand-off netlist in Icarus
-     - passed, 4,642 shift cycles through every chain
-     - ``release_s11``
+     - passed, 4,654 shift cycles through every chain
+     - ``release_s15``
 
 ASAP7 scan flops have an inverted output only, and each flop shifts in the
 inverted output of the one before it. The data therefore inverts at every
@@ -442,14 +444,13 @@ Hand-off views
 
 ``make views`` writes the views from the final database into ``build/views``,
 each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
-and the three Liberty views kept in ``views/`` were committed from the
-clean-checkout run ``clean_s10``. Those that ``release_s11`` wrote are
-byte-identical to them, and the sign-off's ``rebuilt`` group, which compares
-the views of every ``make signoff`` with the committed ones, passed 4 of 4
-items. The other files stay in the build. ``make check-views`` compares the
-views with the final database and with the sign-off's port timing. On the
-database and views of ``release_s11`` it passed 1,920 items and left 396 arcs
-not compared.
+and the three Liberty views kept in ``views/`` were committed from run
+``release_s15`` (commit a580028), and the sign-off's ``rebuilt`` group,
+which compares the views of every ``make signoff`` with the committed ones,
+passed 4 of 4 items in that run. The other files stay in the build. ``make
+check-views`` compares the views with the final database and with the
+sign-off's port timing. On the database and views of ``release_s15`` it
+passed 1,919 items and left 397 arcs not compared.
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +510,9 @@ The timing views carry these caveats:
   and a timer uses that arc for hold as well. The hold check of a path from
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
-- The hold margin of the block is small. Its worst hold slack is +5.0 ps at
-  FF in every mode (``release_s11``), closed with 8 ps of hold uncertainty
-  and the 0 ps minimum delays above. That path ends at the write data of
-  EST_B, whose timing view is typical only, so the figure is an estimate.
+- The hold margin of the block is small. Its worst hold slack is +6.2 ps at
+  FF in every mode (``release_s15``), closed with 8 ps of hold uncertainty
+  and the 0 ps minimum delays above.
   The SoC must keep its own hold uncertainty on the paths to and from the
   block's ports. Whether the models fold the block's uncertainty into their
   arcs was not checked.
@@ -577,22 +577,17 @@ SoC:
      - State
      - Effect at the SoC
    * - figures of these notes
-     - release 1.0's (``release_s11``). Release 1.1 (``release_s14``)
-       closed the clock check and the float check that release 1.0 missed,
-       and its views are in ``views/``, but its views check, domain report
-       and layer report were not run.
-     - budgets, arrivals and margins must be taken from the views until the
-       notes carry the next release's figures
-   * - sequence generator repair and ``scan_en`` in capture mode
-     - in the RTL and constraints of main (e5b231a), not yet in a released
-       layout. Release 1.1 computes wrong references for roots q at or
-       above N\ :sub:`zc` and for users of one or two PRBs that the scan
-       reaches past their first PRB.
-     - software should give roots below N\ :sub:`zc` and sorted, disjoint
-       tables to release 1.1
+     - the sections Pins, Static IR drop, Outline and the earliest output
+       arrival still give release 1.0's figures (``release_s11``)
+     - those figures must be taken from the views where they differ
+   * - release bar
+     - ``release_s15``'s sign-off ended in SIGNOFF PASS, and its project
+       checks are listed in ``runs/release_s15.rst``; the result of
+       ``signoff run --release`` is in the README
+     - none, once that run has passed
    * - hold margin
-     - +5.0 ps at FF (4.989 ps) in ``release_s14``, closed with 8 ps of
-       hold uncertainty and 0 ps minimum delays
+     - +6.2 ps at FF in ``release_s15``, closed with 8 ps of hold
+       uncertainty and 0 ps minimum delays
      - the SoC must keep its own hold uncertainty on the block's ports
    * - ``scan_out`` after reset
      - 8 of 8 bits unknown after reset on the hand-off netlist, since the
