@@ -145,7 +145,9 @@ Project checks in the same ``make signoff``: floorplan 10 of 10 (density
 2,198 or 2,199 flops and one lockup latch), register sites 0.000 um for
 4,869 registers, four-state check pass on the RTL and the hand-off netlist
 (``scan_out`` unknown after reset, not checked), scan shift pass (4,654
-shift cycles, 1,628 s), clock check pass in all four readings:
+shift cycles, 1,628 s), idle power pass (3.598 mW with no slot scheduled,
+5.12% of the 70.320 mW of standard cells at full load, against 15%), clock
+check pass in all four readings:
 
 .. list-table::
    :header-rows: 1

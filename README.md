@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). Its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses. Run `release_s15` (`runs/release_s15.rst`) then built e5b231a from a fresh clone of 31ac499 with an empty build folder: its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups, with the capture mode timing `scan_en` to every SE pin, and the project checks passed (see Release 1.2).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). Its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses. Run `release_s15` (`runs/release_s15.rst`) then built e5b231a from a fresh clone of 31ac499 with an empty build folder: its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups, with the capture mode timing `scan_en` to every SE pin, and every project check passed in the same run (see Release 1.2).
 
 ![Routed layout](runs/layout_release_s15.png)
 
@@ -95,6 +95,7 @@ Run `release_s15` (`runs/release_s15.rst`) is a `make views NUM_CORES=8` from a 
 | register sites | within 2 um | 0.000 um for 4,869 registers | 0.000 um |
 | scan shift | 100 MHz | 8 chains of 2,198 or 2,199 flops and one lockup latch, 4,654 shift cycles on the hand-off netlist, pass | pass |
 | four-state reset check | | pass on the RTL and the hand-off netlist | pass |
+| idle standard-cell power | at most 15% of full load | 5.12% (3.598 mW against 70.320 mW) | 5.16% |
 | DRC, LVS, routing | | pass (3 of 3, 7 of 7, 5 of 5), 0 router violations | pass |
 | `chunk_cycles` | at most 5,000 | 3,856 | 3,856 |
 
