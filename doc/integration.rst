@@ -15,12 +15,9 @@ The hand-off views in ``views/`` are those of run ``release_s15``
 31ac499 with an empty build folder, on the RTL of commit e5b231a, whose
 ``make signoff`` at commit a580028 ended in SIGNOFF PASS. The views check,
 the domain report and the layer report ran on its final database
-(``runs/reports_release_s15.rst``). The figures of the sections Clocks,
-Port budgets, Scan and Hand-off views come from that run. The sections Pins,
-Static IR drop, Outline and the earliest output arrival still give release
-1.0's figures (run ``release_s11``, ``runs/release_s11.rst``), except where a
-figure names ``release_s15``. Every
-measured figure below names the run that made it. Constraint values are
+(``runs/reports_release_s15.rst``). Every measured figure below names the
+run that made it; the few that still name release 1.0's run ``release_s11``
+(``runs/release_s11.rst``) were not measured again. Constraint values are
 those of the constraint files and are not measurements.
 
 Clocks
@@ -206,7 +203,7 @@ Pin shapes are 0.204 by 0.024 um on M4 on the west and east edges, and 0.024
 by 0.204 um on M5 on the north and south edges. The segments follow from the
 macro positions of the floorplan (``flow/plan.tcl``, ``flow/pins.tcl``). The
 LEF view gives every pin's exact place. The floorplan check of
-``release_s11`` found all 327 ports on their edges and none above M7.
+``release_s15`` found all 327 ports on their edges and none above M7.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +303,7 @@ the M5 straps pass over them and meet those pins (``flow/pdn.tcl``).
      - 21.6
      - 5.4
 
-The SoC grid connects to the M9 stripes. The sign-off of ``release_s11`` fed
+The SoC grid connects to the M9 stripes. The sign-off of ``release_s15`` fed
 each net over its 11 pin shapes on M9 as ideal sources, which is how the
 block's own drop below was measured.
 
@@ -329,17 +326,17 @@ to the SoC's grid up to the block's pins.
      - 3%, 21 mV
      - specification
    * - the block's static drop on VDD, ideal supplies at its M9 pins
-     - 1.68%, 11.75 mV
-     - ``release_s11``
+     - 1.67%, 11.7 mV
+     - ``release_s15``
    * - the block's static drop on VSS, ideal supplies at its M9 pins
-     - 1.27%, 8.86 mV
-     - ``release_s11``
+     - 1.26%, 8.81 mV
+     - ``release_s15``
    * - left to the SoC grid for each copy on VDD, up to the block's pins
-     - 1.32%, 9.3 mV
-     - ``release_s11``
+     - 1.33%, 9.3 mV
+     - ``release_s15``
    * - power behind the drop, workload at TT
-     - 103.0 mW, 72.5 mW of it in standard cells
-     - ``release_s11``
+     - 100.8 mW
+     - ``release_s15``
 
 The drop is an estimate, because the SRAM power in it rests on the macros'
 typical Liberty and on the specification's assumption of 2.5 mW for each
@@ -348,7 +345,7 @@ typical Liberty and on the specification's assumption of 2.5 mW for each
 Outline and keep-out
 --------------------
 
-The die is 242.622 by 194.940 um (47,296.7 um2, run ``release_s11``), with the
+The die is 242.622 by 194.940 um (47,297 um2, run ``release_s15``), with the
 core inset 2.16 um on each side. That ring holds no cells, and the ports
 stand on its outer edge. The LEF view obstructs M1 to M7 over the whole
 outline, so the SoC cannot route across the block on those layers and
@@ -540,18 +537,14 @@ constant, and are listed with no clock and an arrival of ``inf``.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - ``s_axis_re_tready`` at 5 fF, run ``release_s11``
+   * - ``s_axis_re_tready``, run ``release_s15``
      - SS
      - TT
      - FF
-   * - Liberty arc, latest arrival
-     - 638.1 ps
-     - 487.1 ps
-     - 399.1 ps
-   * - earliest arrival, from the table, with the arc's load term at 5 fF
-     - 500.6 ps
-     - 370.8 ps
-     - 296.7 ps
+   * - earliest arrival at no load, rise / fall
+     - 514.7 / 514.0 ps
+     - 386.5 / 391.7 ps
+     - 313.4 / 319.9 ps
 
 Placement script
 ~~~~~~~~~~~~~~~~
@@ -560,7 +553,7 @@ Placement script
 each of the six SRAM macros and for each datapath register that the flow
 placed in a bit-ordered column, at its place in the final database. It is
 read in an OpenROAD session of the block's netlist to rebuild the macro and
-column placement without the flow. In ``release_s11`` the 4,869 column
+column placement without the flow. In ``release_s15`` the 4,869 column
 registers lie 0.000 um from their scripted sites (project's site check).
 
 Open items
@@ -577,8 +570,8 @@ SoC:
      - State
      - Effect at the SoC
    * - figures of these notes
-     - the sections Pins, Static IR drop, Outline and the earliest output
-       arrival still give release 1.0's figures (``release_s11``)
+     - a few still name release 1.0's run ``release_s11`` (the models'
+       derate optimism and the limits of its sign-off)
      - those figures must be taken from the views where they differ
    * - release bar
      - ``release_s15``'s sign-off ended in SIGNOFF PASS, and its project
