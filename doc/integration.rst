@@ -574,10 +574,9 @@ SoC:
        derate optimism and the limits of its sign-off)
      - those figures must be taken from the views where they differ
    * - release bar
-     - ``release_s15``'s sign-off ended in SIGNOFF PASS, and its project
-       checks are listed in ``runs/release_s15.rst``; the result of
-       ``signoff run --release`` is in the README
-     - none, once that run has passed
+     - ``release_s15``'s sign-off and ``signoff run --release`` ended in
+       SIGNOFF PASS, and its project checks passed (``runs/release_s15.rst``)
+     - none
    * - hold margin
      - +6.2 ps at FF in ``release_s15``, closed with 8 ps of hold
        uncertainty and 0 ps minimum delays

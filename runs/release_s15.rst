@@ -175,3 +175,16 @@ check pass in all four readings:
 
 Insertion at SS: ``clk`` 385.0 to 413.0 ps (mean 396.8 ps) over 17,445
 sinks, ``s_axil_aclk`` 319.5 to 326.1 ps over 156.
+
+Release
+-------
+
+With ``signoff/pending`` empty, ``signoff run signoff/ceq.toml --release
+--out /var/cache/ceq/release15_out`` at ec99df8 in the same clone, 18:52 to
+19:24 UTC, ended in SIGNOFF PASS::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ceq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+So release 1.2 is the design of commit a580028, with its records at
+ec99df8 and later.

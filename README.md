@@ -1,6 +1,6 @@
 # Caserta-CEQ
 
-Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). Its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses. Run `release_s15` (`runs/release_s15.rst`) then built e5b231a from a fresh clone of 31ac499 with an empty build folder: its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups, with the capture mode timing `scan_en` to every SE pin, and every project check passed in the same run (see Release 1.2).
+Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS. Release 1.0 is commit 7780abf, which holds the records of run `release_s11` (`runs/release_s11.rst`): a whole `make signoff` from a clean checkout of commit 4d3fa8e with an empty build folder, which ended in SIGNOFF PASS. Release 1.0 missed two of the project's own checks (the clock check and the float check), so it was not signed off in full. Release 1.1 (RTL of dc04f27, two-part clock tree) was built in full by run `release_s14` (`runs/release_s14.rst`), a `make signoff` from a clean checkout with an empty build folder: its sign-off at commit 0ef7a95 ended in SIGNOFF PASS with 29 groups, and every project check passed, the float check and the clock check among them; `signoff run --release` then passed too, so release 1.1 is made (see Release 1.1). Main has since repaired the sequence generator for roots q at or above N_zc and for users of one or two PRBs that the scan reaches past their first PRB, times `scan_en` in capture mode, and takes the inversion engine's conversion shift off the shared read port (RTL of e5b231a). Its first layout, `route_s15`, was stopped at the ECO stage on a setup miss that e5b231a addresses. Run `release_s15` (`runs/release_s15.rst`) then built e5b231a from a fresh clone of 31ac499 with an empty build folder: its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups, with the capture mode timing `scan_en` to every SE pin, and every project check passed in the same run; `signoff run --release` at ec99df8 then ended in SIGNOFF PASS with 30 groups, so release 1.2 is made (see Release 1.2).
 
 ![Routed layout](runs/layout_release_s15.png)
 
@@ -76,7 +76,7 @@ Until run `skew_pairs_s14` the clock check judged the bound on the timer's skew 
 
 ## Release 1.2
 
-Run `release_s15` (`runs/release_s15.rst`) is a `make views NUM_CORES=8` from a fresh clone of 31ac499 with an empty build folder, on the RTL of e5b231a; the views were committed (a580028) and `make signoff` ran in the clone at that commit. Later commits change no stage input. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), and its record is in `runs/signoff.csv`.
+Run `release_s15` (`runs/release_s15.rst`) is a `make views NUM_CORES=8` from a fresh clone of 31ac499 with an empty build folder, on the RTL of e5b231a; the views were committed (a580028) and `make signoff` ran in the clone at that commit. Later commits change no stage input. Its whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), and its record is in `runs/signoff.csv`. With `signoff/pending` empty, `signoff run signoff/ceq.toml --release` at ec99df8 in the same clone ended in SIGNOFF PASS with 30 groups passed (record among them; frozen, antenna, levels and faults not applicable), so release 1.2 is made: the design of commit a580028, with its records at ec99df8 and later.
 
 | Target | Required | `release_s15` | `release_s14` (release 1.1) |
 |---|---|---|---|
@@ -103,7 +103,7 @@ Setup is 3.7 ps under the +10 ps that the specification's margins table states. 
 
 ## Open
 
-- `signoff run --release` on `release_s15`'s database is the release bar of release 1.2; its result is given in Release 1.2 once it has run. The targets table above (Targets and results) still gives release 1.1's figures.
+- The targets table of the section Targets and results still gives release 1.1's figures; release 1.2's are in the section Release 1.2.
 - The integration notes still give the figures of release 1.0 (`release_s11`), while `views/` holds `release_s15`'s views; `make check-views`, `make report-domains` and `make report-layers` were not run on `release_s15`'s database.
 - Setup at sign-off is +6.3 ps in `release_s15`, under the +10 ps that the specification's margins table states (WNS >= 0 is met); the worst path is the weight engine's carry-save product sum (`u_weight/wcol_product[2][32]`, eleven MAJ cells).
 - The tree stage's hold repair inserted 2,833 buffers in `route_s15` and 2,879 in `release_s15` (884 in `release_s14`), most on the AXI4-Lite inputs, where the launch takes `s_axil_aclk`'s early source latency and the capture its late one with no common-path credit between them (`runs/route_s15.rst`). Why `release_s14` needed far fewer was not traced.
