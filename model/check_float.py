@@ -325,9 +325,10 @@ def main():
         ('random', random_plans(random.Random(203), arguments.slots), random.Random(204)),
     ]
     for name in ('doppler', 'extremes'):
-        builder, seed = gen_vectors.CASES[name]
+        builders, seed = gen_vectors.CASES[name]
         rng = random.Random(seed)
-        runs.append((name, builder(rng), rng))
+        plans = [plan for builder in builders for plan in builder(rng)]
+        runs.append((name, plans, rng))
 
     print('%-9s %6s %7s %7s %9s %7s %9s %7s %7s %7s' % (
         'run', 'REs', 'outputs', 'clipped', 'weight', 'margin', 'gain', 'margin', 'output', 'loss dB'))
