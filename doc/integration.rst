@@ -16,9 +16,8 @@ The hand-off views in ``views/`` are those of run ``release_s15``
 ``make signoff`` at commit a580028 ended in SIGNOFF PASS. The views check,
 the domain report and the layer report ran on its final database
 (``runs/reports_release_s15.rst``). Every measured figure below names the
-run that made it; the few that still name release 1.0's run ``release_s11``
-(``runs/release_s11.rst``) were not measured again. Constraint values are
-those of the constraint files and are not measurements.
+run that made it. Constraint values are those of the constraint files and
+are not measurements.
 
 Clocks
 ------
@@ -500,8 +499,8 @@ The timing views carry these caveats:
   constraints' derates aside, so its arcs and constraints rest on nominal
   delays, and a derate that the SoC sets scales the block's delay arcs but
   not its setup and hold constraints. At SS this alone makes the input
-  constraints 42.8 to 59.3 ps optimistic against the sign-off (views check
-  on ``release_s11``).
+  setup constraints 46.6 to 60.1 ps and the input hold constraints 44.5 to
+  49.8 ps optimistic against the sign-off (views check on ``release_s15``).
   The SoC must add that margin to the paths into the block.
 - A model has one clock-to-output arc per output, with the latest arrival,
   and a timer uses that arc for hold as well. The hold check of a path from
@@ -569,10 +568,6 @@ SoC:
    * - Item
      - State
      - Effect at the SoC
-   * - figures of these notes
-     - a few still name release 1.0's run ``release_s11`` (the models'
-       derate optimism and the limits of its sign-off)
-     - those figures must be taken from the views where they differ
    * - release bar
      - ``release_s15``'s sign-off and ``signoff run --release`` ended in
        SIGNOFF PASS, and its project checks passed (``runs/release_s15.rst``)
@@ -582,19 +577,20 @@ SoC:
        uncertainty and 0 ps minimum delays
      - the SoC must keep its own hold uncertainty on the block's ports
    * - ``scan_out`` after reset
-     - 8 of 8 bits unknown after reset on the hand-off netlist, since the
-       last flop of each chain is a data register without reset
+     - 8 of 8 bits unknown after reset on the hand-off netlist of
+       ``release_s15``, since the last flop of each chain is a data register
+       without reset
      - ``scan_out`` is unknown in a four-state simulation of the SoC until
        the chain ends are written or shifted. Nothing reads it in
        functional use.
 
-The passing sign-off of ``release_s11`` also has these limits:
+The passing sign-off of ``release_s15`` also has these limits:
 
 - The final netlist is proved against the RTL only with ``scan_en`` at 0,
-  and ``scan_out`` is not compared. Of 53,680 compare points, 5 registers
-  (4 in the sequence generator, 1 in the weight engine) rest on 20,000
-  random cycles and not on a proof.
-- The DRC deck ran on 100 of the die's 500 windows. Its 41,295 markers lie
-  in 18 rules that stock blocks break too, and were not judged.
+  and ``scan_out`` is not compared. Of 53,842 compare points, 5 registers
+  (4 in the sequence generator, 1 in the weight engine) rest on 64 random
+  runs of 20,000 cycles, with no difference, and not on a proof.
+- The DRC deck ran on 100 of the die's 500 windows. Its 41,060 markers lie
+  in 19 rules that stock blocks break too, and were not judged.
 - Power, the IR drop and every path at an SRAM pin rest on the macros'
   typical views and are estimates.

@@ -302,8 +302,10 @@ beat of the running slot has been accepted.
 The slave handles one access at a time. A write is taken once both its
 address and its data are valid. When a read and a write are both offered,
 they are taken in turn: the kind not taken last goes first, and the write
-after a reset of the slave. Core registers and the user table are answered
-at most 4 ``s_axil_aclk`` cycles after the address handshake.
+after a reset of the slave. For an access to the core registers or the user
+table, ``bvalid`` or ``rvalid`` rises at the latest at the fourth
+``s_axil_aclk`` edge after the address handshake, or at the fifth where a
+core reset turns the answer into SLVERR.
 
 Concurrent requests
 -------------------

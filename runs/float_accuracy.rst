@@ -338,3 +338,24 @@ checks that need the final database (equiv, rtl, structure, crossings, the
 final netlist's gate-level runs and every layout and timing group) were not
 run. The float check and the accuracy table rest on the model, which the
 bench ties to the RTL beat for beat.
+
+Run float_s16 on the model of release 1.2
+-----------------------------------------
+
+Since a6272c2 each bench case in ``model/gen_vectors.py`` is a tuple of
+builders, and ``model/check_float.py`` still called the entry as one
+builder, so the float check stopped at once::
+
+    File "/work/main/model/check_float.py", line 330, in main
+      runs.append((name, builder(rng), rng))
+    TypeError: 'tuple' object is not callable
+
+Commit b41d31c makes the check join the plans of every builder of a case,
+as the vector generator does. The doppler and extremes cases have one builder each, so
+their plans are those of the earlier check. The plain command on the model
+of the RTL of e5b231a (release 1.2) then read, in 10 s::
+
+    random      8100   97200     341  3.40e-03   0.268  3.67e-04   0.051   0.173   0.007  ok
+    doppler      720    8640       0  2.27e-04   0.228  4.28e-05   0.048   0.162   0.000  ok
+    extremes    1128   13536       0  3.20e-01   0.507  6.45e-02   0.102   0.454   0.015  ok
+    FLOAT CHECK PASS

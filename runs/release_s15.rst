@@ -176,6 +176,19 @@ check pass in all four readings:
 Insertion at SS: ``clk`` 385.0 to 413.0 ps (mean 396.8 ps) over 17,445
 sinks, ``s_axil_aclk`` 319.5 to 326.1 ps over 156.
 
+The sign-off's notes give the limits of its passing groups. The RTL
+comparison ran with ``scan_en`` at 0 and left ``scan_out`` out, and five
+registers were undecided and were compared by simulation only
+(``rtl/points.txt``: ``u_seqgen.snap_phase[0]``, ``snap_rec[29]``,
+``snap_rec[44]``, ``snap_step[0]`` and ``u_weight.wcol_b_term[38]``)::
+
+    random: 0 differences from the RTL in 64 random runs of 20000 cycles
+    not a full proof: 5 of 53842 compare points rest on 20000 random cycles
+    the deck ran on 100 of the die's 500 windows; --seed draws others
+    41060 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The release run's report gives the same notes.
+
 Release
 -------
 

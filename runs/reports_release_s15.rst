@@ -28,6 +28,23 @@ Views check
     note liberty FF input hold                        201 arcs compared, residual 1.9 to 10.8 ps, mean 4.4 ps, positive where the view is optimistic
     check views: PASS, 1919 items, 397 not compared
 
+Each input constraint item gives the share of the derates that the check
+takes off the sign-off's figure, because the views carry none. Over the
+items of each group of the check's output (the figure before ``ps of
+derates``)::
+
+    corner  check  items  derates (ps)
+    SS      setup     71  46.6 to 60.1
+    SS      hold     200  44.5 to 49.8
+    TT      setup     71  33.8 to 45.2
+    TT      hold     201  32.3 to 38.1
+    FF      setup     71  26.1 to 37.1
+    FF      hold     201  25.0 to 31.4
+
+One item of the SS group reads::
+
+    pass liberty SS setup m_axis_eq_tready  setup constraint clk: view -39.0 ps, sign-off 20.1 ps - 58.5 ps of derates = -38.4 ps, view optimistic by 0.5 ps (limit 39.7)
+
 Paths between the clocks
 ------------------------
 

@@ -7,7 +7,6 @@ added by `scripts/liberty_supplies.tcl`) from the final database of run
 committed so that the sign-off's `rebuilt` check can compare them with the
 views that each `make signoff` writes into `build/views`. The GDS, netlist,
 SPEF, SDC and placement script are built there too and are not committed.
-`doc/integration.rst` describes the views and their caveats with release
-1.0's figures (run `release_s11`), and `runs/reports_release_s11.rst`
-records their check against that database. The views of `release_s15` have
-not been through `make check-views`.
+`doc/integration.rst` describes these views and their caveats, and
+`runs/reports_release_s15.rst` records their check (`make check-views`)
+against the final database of `release_s15` and its sign-off.
