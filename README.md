@@ -2,7 +2,7 @@
 
 Caserta-CEQ is the SC-FDMA uplink channel estimator and MMSE-IRC equalizer of one sector, for four receive antennas and up to 1,092 PRBs a 0.5 ms slot. It takes received elements on a 128-bit AXI4-Stream, estimates and inverts the noise and interference covariance of every PRB, and returns equalized 16-bit I/Q with a gain and a tag on a 64-bit AXI4-Stream. It is one flat ASAP7 macro with six SRAM macros, closed at 1,105.92 MHz at SS.
 
-This README describes release 1.2, the design of commit a580028 on the RTL of e5b231a. Run `release_s15` (`runs/release_s15.rst`) built it from a clean checkout with an empty build folder. Its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups and every project check passed, and `signoff run --release` at ec99df8 ended in SIGNOFF PASS with 30 groups. Earlier releases and runs are listed in `runs/runs.rst`.
+This README describes release 1.2, the design of commit a580028 on the RTL of e5b231a. Run `release_s15` (`runs/release_s15.rst`) built it from a clean checkout with an empty build folder. Its `make signoff` at a580028 ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable) and every project check passed, and `signoff run --release` at ec99df8 ended in SIGNOFF PASS with 30 groups. Earlier releases and runs are listed in `runs/runs.rst`.
 
 ![Routed layout](runs/layout_release_s15.png)
 
@@ -24,7 +24,7 @@ The RTL is frozen at commit e5b231a (`rtl/`, with the macro models in `sim/` and
 
 ## Targets and results
 
-Every figure comes from run `release_s15` at commit a580028, from its `make signoff` (`runs/signoff.csv`, `runs/checks.csv`), except the float check. The whole sign-off ended in SIGNOFF PASS with 29 groups passed (frozen, antenna, levels, faults and record not applicable), and the project's own checks passed in the same run.
+Every figure comes from the `make signoff` of run `release_s15` at commit a580028 (`runs/signoff.csv`, `runs/checks.csv`), except the float check.
 
 | Target | Required | Measured |
 |---|---|---|
