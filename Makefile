@@ -189,6 +189,7 @@ early: place
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory xcheck
 	$(MAKE) gplace
 	PLACE_IN=$(RESULTS)/3_3_place_gp.odb PLACE_OUT=$(RESULTS)/3_3_place_legal.odb \
 		openroad -no_init -exit -threads $(NUM_CORES) flow/legalize.tcl

@@ -55,8 +55,10 @@ them that touches the arithmetic.
        func mode it shows the last data register of each chain, which has
        no reset, and the run reports its 8 unknown bits without failing.
        The four-state step of ``make signoff`` runs on the RTL and then on
-       the hand-off netlist, but no whole ``make signoff`` has run that step
-       yet.
+       the hand-off netlist. On the RTL the same run also checks every bit
+       of ``scan_out`` at 0 from the start of the resets, and ``make ci``
+       runs it; with the tie of ``scan_out`` removed from the RTL it failed
+       on all 454 sampled cycles (``scan_out`` floating).
    * - DR-3
      - Through a registered reset tree, ``s_axis_re_tready`` and
        ``m_axis_eq_tvalid`` kept their values for several cycles after

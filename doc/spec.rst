@@ -2645,7 +2645,9 @@ The bench cannot see the 320-cycle program or the collision count, and it
 sees the memory priorities only in the delay of X(2) in run b2b. The
 inversion engine asserts that every PRB ends exactly 320 cycles after its
 start. Four-state simulation (Icarus) checks that no
-control output is unknown after reset, and random starting states are left
+control output is unknown after reset and, on the RTL, that every bit of
+``scan_out`` is 0 from the start of the resets on (``make xcheck``, a step of
+``make ci``), so that an undriven scan output fails; random starting states are left
 to the gate-level runs of sign-off. The
 project's own scripts measure utilization, aspect ratio, pin sides, the SLVT
 share, idle power, clock skew and insertion delay, the register column sites

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 # usage: scripts/xcheck.sh [NETLIST]
 netlist=${1:-}
+defines=()
 work=${XCHECK_WORK:-build/xcheck}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
@@ -18,6 +19,8 @@ done
 if [ -z "$netlist" ]; then
     design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
     log=$work/rtl.log
+    # on the RTL scan_out is checked at 0 as well (tb/ceq_xcheck.v)
+    defines=(-DXCHECK_RTL)
 else
     design=$netlist
     log=$work/netlist.log
@@ -35,7 +38,7 @@ else
     libraries+=(-l "$cells/empty.v")
 fi
 
-iverilog -g2012 -I tb -o "$work/xcheck.vvp" -s ceq_xcheck "${libraries[@]}" sim/*.v $design tb/ceq_xcheck.v \
+iverilog -g2012 "${defines[@]}" -I tb -o "$work/xcheck.vvp" -s ceq_xcheck "${libraries[@]}" sim/*.v $design tb/ceq_xcheck.v \
     > "$work/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$work/compile.log"; echo "XCHECK FAIL: compile"; exit 1; }
 
 status=0

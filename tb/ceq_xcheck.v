@@ -41,7 +41,9 @@ module ceq_xcheck;
     integer checked_cycles = 0;
     reg     check_known = 1'b0;
 
-    // scan_out, reported only
+    // scan_out, reported only on a netlist. On the RTL (XCHECK_RTL) the chains are not
+    // stitched yet and scan_out stays low (specification, Scan): every bit is checked
+    // at 0 from the start of the resets on, so an undriven or floating bit fails.
     integer scan_unknown_bits = 0;
     integer scan_unknown_cycles = 0;
     integer i;
@@ -54,6 +56,22 @@ module ceq_xcheck;
                 $display("ERROR at %0.3f ns: %0s", $realtime, message);
         end
     endtask
+
+`ifdef XCHECK_RTL
+    integer scan_low_cycles = 0;
+    reg     check_scan_low = 1'b0;
+
+    always @(negedge clk) begin
+        if (check_scan_low) begin
+            scan_low_cycles = scan_low_cycles + 1;
+            if (scan_out !== 8'd0) begin
+                fail("scan_out not low on the RTL");
+                if (failures <= 10)
+                    $display("  scan_out %b", scan_out);
+            end
+        end
+    end
+`endif
 
     // outputs are sampled in the middle of the clk cycle, when the logic has settled
     always @(negedge clk) begin
@@ -146,6 +164,9 @@ module ceq_xcheck;
             fail("every control output known before the reset, so the start was not unknown");
         rst_n = 1'b0;
         s_axil_aresetn = 1'b0;
+`ifdef XCHECK_RTL
+        check_scan_low = 1'b1;
+`endif
 
         // both resets at their minimum length, the slave released in the low phase of s_axil_aclk
         repeat (CORE_RESET_CYCLES) @(posedge clk);
@@ -167,11 +188,22 @@ module ceq_xcheck;
             fail("STATUS not idle after the reset");
         repeat (IDLE_CYCLES) @(posedge clk);
 
+`ifdef XCHECK_RTL
+        $display("XCHECK INFO: scan_out checked at 0 in %0d cycles from the start of the resets (RTL)",
+                 scan_low_cycles);
+        if (scan_low_cycles == 0)
+            fail("scan_out never sampled");
+`else
         $display("XCHECK INFO: scan_out %0d of 8 bits unknown after reset, unknown in %0d of %0d cycles, not checked",
                  scan_unknown_bits, scan_unknown_cycles, checked_cycles);
+`endif
         if (failures != 0)
             $fatal(1, "XCHECK FAIL: %0d errors", failures);
+`ifdef XCHECK_RTL
+        $display("XCHECK PASS: %0d cycles after reset, no control output unknown, scan_out low", checked_cycles);
+`else
         $display("XCHECK PASS: %0d cycles after reset, no control output unknown", checked_cycles);
+`endif
         $finish;
     end
 

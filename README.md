@@ -14,7 +14,7 @@ Final layout of run `release_s15`: the six macros, detailed routing on M2 to M7 
 make ci
 ```
 
-CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that first sizes the local clock trees' pads and the SRAM pins' clock buffers to one insertion on the extracted wires (`flow/eco_clock.tcl`, `runs/cts_s13.rst`), then buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. After the ECO stage, `make fix` (`flow/eco_fix.tcl`) gives the registers that launch or capture a setup path below 15 ps a faster flavour of the same cell where that gains, on the ECO stage's result kept as `5_5_eco.odb` (`runs/release_s15.rst`). With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after its first pass (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 42 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-clock` measures the clock tree's insertion and path skew on `FINAL_DB` at SS and FF, each in the timer's on-chip variation analysis and in the single analysis, in sessions of their own, against the bound of 45.2 ps: the skew of every register pair of a timed path as the timer's setup and hold checks see it, with every data arc and setup and hold time set to 0 in its session; the timer's skew report is printed beside it (`runs/skew_pairs_s14.rst`, `runs/cts_s13.rst`). `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/reports_release_s15.rst`). `make report-clock-groups` groups the clk sinks by tree and by what drives their leaf buffer and lists the clock paths of the worst setup and hold pair (`runs/cts_balance.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_release_s15.rst`). `make report-wire-rc` fits the wire RC to the extraction of the routed database and times the worst setup and hold paths on the flow's estimates against that extraction (`runs/wire_rc.rst`). `make xcheck` runs the four-state reset check in Icarus. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
+CI runs the same target through `.ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state check on the RTL (`make xcheck`, which also checks `scan_out` at 0), the flow through global placement with the scan chains stitched, `signoff run --early` on the placed database and the floorplan check. `make signoff` builds every stage to GDS, writes the hand-off views (`make views`), runs the full sign-off and the project's own checks side by side, and writes `runs/signoff.csv` and `runs/checks.csv`; it takes hours and runs outside CI. The ECO stage (`make eco`) works on the routed database: extraction in sessions that write no database, a repair round that first sizes the local clock trees' pads and the SRAM pins' clock buffers to one insertion on the extracted wires (`flow/eco_clock.tcl`, `runs/cts_s13.rst`), then buffers the inputs and repairs slew, setup and hold on the extracted wires (`flow/eco_repair.tcl`), detailed routing of the result in a session of its own (`flow/eco_route.tcl`), then threshold-flavour swaps timed on the extraction of its result (`flow/eco_swap.tcl`), for setup and then for hold endpoints under 5 ps, where slower flavours along the path (its launching register included) add delay without a wire change. After the ECO stage, `make fix` (`flow/eco_fix.tcl`) gives the registers that launch or capture a setup path below 15 ps a faster flavour of the same cell where that gains, on the ECO stage's result kept as `5_5_eco.odb` (`runs/release_s15.rst`). With `ECO_ROUTE = all`, the default, every net loses its wires after the repair and the router routes the block again on the kept global-route guides, so the route stage's detailed routing ends after its first pass (`ROUTE_END_ITERATION`), whose wires serve the first extraction only. `ECO_ROUTE = changed` routes only the nets of changed cells and their neighbours; on `route_s9` it stopped twice with DRT-1231. Detailed routing of this design needs about 42 GB of memory on its 6 threads (`ROUTE_CORES`), in the route stage and in the ECO stage alike, so run it alone. `make check-clock` measures the clock tree's insertion and path skew on `FINAL_DB` at SS and FF, each in the timer's on-chip variation analysis and in the single analysis, in sessions of their own, against the bound of 45.2 ps: the skew of every register pair of a timed path as the timer's setup and hold checks see it, with every data arc and setup and hold time set to 0 in its session; the timer's skew report is printed beside it (`runs/skew_pairs_s14.rst`, `runs/cts_s13.rst`). `make check-views` compares the hand-off views with the final database and with the sign-off's port timing of that database (`runs/reports_release_s15.rst`). `make report-clock-groups` groups the clk sinks by tree and by what drives their leaf buffer and lists the clock paths of the worst setup and hold pair (`runs/cts_balance.rst`). `make report-domains` lists the paths between the two clocks at SS and FF, and `make report-layers` the layers of the estimate write nets over the SRAMs (`runs/reports_release_s15.rst`). `make report-wire-rc` fits the wire RC to the extraction of the routed database and times the worst setup and hold paths on the flow's estimates against that extraction (`runs/wire_rc.rst`). `make xcheck` runs the four-state reset check in Icarus; on the RTL it also checks every bit of `scan_out` at 0 from the start of the resets, as the specification's Scan section states before the chains are stitched. `python3 model/gen_vectors.py` regenerates the test vectors and `python3 model/check_float.py` runs the floating-point check.
 
 The tools needed are Yosys, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Verilator, Icarus Verilog, Python 3 with numpy for the float check, and the `signoff` command. Only a `signoff` run that ends in SIGNOFF PASS counts as signed off.
 
