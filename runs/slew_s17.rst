@@ -1,0 +1,62 @@
+Slew at FF on rebuilds of 4124e85 (slew_s17)
+============================================
+
+What was reported
+-----------------
+
+``make signoff`` of commit 4124e85 from a clean checkout, on two machines
+other than the one that built ``release_s15``, failed three items that the
+pending list did not cover::
+
+    ceq:electrical:slew/func/FF: 12 pins over; worst u_seqgen/_11947_/B 0.3298 ns (at most 0.32), u_seqgen/_11948_/A2 0.3295 ns (at most 0.32)
+    ceq:electrical:slew/shift/FF: 12 pins over; worst u_seqgen/_11947_/B 0.3298 ns (at most 0.32), u_seqgen/_11948_/A2 0.3295 ns (at most 0.32)
+    ceq:electrical:slew/capture/FF: 12 pins over; worst u_seqgen/_11947_/B 0.3298 ns (at most 0.32), u_seqgen/_11948_/A2 0.3295 ns (at most 0.32)
+
+The 0.32 ns is the Liberty limit (``max_transition`` 320 ps on every input
+pin of the kit's cells at SS, TT and FF). ``release_s15``'s own
+``make signoff`` passed ``electrical`` with 19 of 19 items
+(``runs/release_s15.rst``), and its flow inputs are those of 4124e85 (no
+stage input changed between 31ac499 and 4124e85). The three items stand in
+``signoff/pending`` as misses with that figure.
+
+What was run here
+-----------------
+
+Run ``chk34``: ``make signoff`` with the defaults (``NUM_CORES`` 8,
+``ROUTE_CORES`` 6) in a fresh clone of 4124e85 at a new path, with an empty
+build folder, on this session's machine, started at 14:15 UTC. Through the
+tree stage it agrees with ``release_s15``: 2,879 hold buffers in the tree
+stage's repair. The run had not reached the ECO stage when this record was
+written, so no final figure of it is here.
+
+On its ``3_4_place_resized.odb`` and ``4_cts.odb``, in one OpenROAD session
+per corner with the functional constraints and placement estimates (a probe
+that wrote nothing, not committed), both reported pins lie on one net,
+``u_seqgen/net20967``: a ``BUFx10_ASAP7_75t_L`` (``u_seqgen/place20968``)
+driving 84 loads, the buffered fanout of the sequence generator's
+``far_slot`` register. After the tree stage the net reads 126.5 ps (rise) at
+SS and 91.8 ps at FF at ``_11947_/B``, far below the limit, and the worst slew
+of the whole database is 284.6 ps at SS and 265.3 ps at FF.
+
+What the flow does after its last slew repair
+---------------------------------------------
+
+Read in the scripts: the ECO stage's repair round (``flow/eco_repair.tcl``)
+repairs slew and capacitance on the extracted wires with a 10% margin
+(``ECO_SLEW_MARGIN``), then setup and hold. After it come the full reroute
+(``flow/eco_route.tcl``), the flavour swaps (``flow/eco_swap.tcl``) and the
+register flavours (``flow/eco_fix.tcl``). None of these three checks slew or
+capacitance, so nothing in the flow stops a net that the reroute or a swap
+takes over the limit. The swaps are also bounded by wall-clock minutes
+(``ECO_MAX_MINUTES`` = 20), so where that bound is reached their result
+depends on the machine's speed; ``release_s15``'s record gives 55 swaps but
+not whether the bound was reached.
+
+Not found
+---------
+
+Why the other machines' layouts read 12 pins over at FF on this net while
+``release_s15`` passed was not found: their databases were not available
+here, and ``chk34`` had not reached the stages after the repair round. The
+report names no SS item, although the same pins read higher slews at SS than
+at FF on every database probed here; that was not explained either.
