@@ -521,7 +521,7 @@ from sign-off. Blank cells were not measured in that run.
      -
      - FLOAT CHECK PASS, extremes run 0.015 dB, random 0.007 dB; the check had stopped on a TypeError since a6272c2
    * - ``xcheck_s17``
-     - RTL of 4124e85, bench and script of this row's commit
+     - 446d488 (RTL of 4124e85)
      - ``scripts/xcheck.sh`` on the RTL, then on a copy without the tie of ``scan_out``
      -
      -
@@ -530,6 +530,16 @@ from sign-off. Blank cells were not measured in that run.
      -
      -
      - XCHECK PASS, ``scan_out`` at 0 in 454 cycles; without the tie XCHECK FAIL, 454 errors (``scan_out`` floating)
+   * - ``chk34``
+     - 4124e85
+     - ``make signoff`` in a fresh clone at a new path, on another machine; probes on its placed and tree-stage databases
+     -
+     -
+     -
+     - 2,879 tree-stage hold buffers
+     -
+     -
+     - agrees with ``release_s15`` through the tree stage; ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there; later stages not recorded
    * - ``acc_checks``
      - a617272 (RTL of dc04f27)
      - ``signoff run --only lock,design,bench,coverage,mutants``, ``make synth``, ``--only gatesim,size`` and ``--early`` on the synthesized netlist; no layout
@@ -632,7 +642,7 @@ from sign-off. Blank cells were not measured in that run.
      - SIGNOFF PASS, 29 groups; clock check 36.5 / -32.5 ps at SS over every timed pair (pass in all four readings); 100.8 mW at TT; scan_en timed in capture mode
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``xcheck_s17``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``float_s16``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13``, ``skew_pairs_s14``, ``release_s14``, ``route_s15``, ``bench_s15`` and ``release_s15`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks`` and ``float_s16``, otherwise ``runs/NAME.rst``). The
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``xcheck_s17``, ``chk34``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``float_s16``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13``, ``skew_pairs_s14``, ``release_s14``, ``route_s15``, ``bench_s15`` and ``release_s15`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks`` and ``float_s16``, ``runs/slew_s17.rst`` for ``chk34``, otherwise ``runs/NAME.rst``). The
 picture ``runs/layout_release_s15.png`` is from ``release_s15``, ``runs/layout_release_s14.png`` from ``release_s14``, ``runs/layout_release_s13.png`` from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
