@@ -539,7 +539,7 @@ from sign-off. Blank cells were not measured in that run.
      - 2,879 tree-stage hold buffers
      -
      -
-     - agrees with ``release_s15`` through the tree stage; ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there; later stages not recorded
+     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there; later stages not recorded
    * - ``acc_checks``
      - a617272 (RTL of dc04f27)
      - ``signoff run --only lock,design,bench,coverage,mutants``, ``make synth``, ``--only gatesim,size`` and ``--early`` on the synthesized netlist; no layout

@@ -24,10 +24,12 @@ What was run here
 
 Run ``chk34``: ``make signoff`` with the defaults (``NUM_CORES`` 8,
 ``ROUTE_CORES`` 6) in a fresh clone of 4124e85 at a new path, with an empty
-build folder, on this session's machine, started at 14:15 UTC. Through the
-tree stage it agrees with ``release_s15``: 2,879 hold buffers in the tree
-stage's repair. The run had not reached the ECO stage when this record was
-written, so no final figure of it is here.
+build folder, on another machine than ``release_s15``'s, started at
+14:15 UTC. Through global route it agrees with ``release_s15``: 2,879 hold
+buffers in the tree stage's repair, and the global route stage's repair from
+-47.3 ps to -5.1 ps on ``u_weight/wcol_product[2][32]`` (flow log). Its
+detailed routing started at 15:12; the run had not reached the ECO stage when
+this record was written, so no final figure of it is here.
 
 On its ``3_4_place_resized.odb`` and ``4_cts.odb``, in one OpenROAD session
 per corner with the functional constraints and placement estimates (a probe
