@@ -40,6 +40,17 @@ driving 84 loads, the buffered fanout of the sequence generator's
 SS and 91.8 ps at FF at ``_11947_/B``, far below the limit, and the worst slew
 of the whole database is 284.6 ps at SS and 265.3 ps at FF.
 
+On the route stage's database with its extraction (``5_3_fillcell.odb``,
+``5_4_routed.spef``: the wires of detailed routing's first pass, which the
+ECO stage's repair round reads), in the same probe, the net reads 263.5 ps
+(rise) at SS and 267.1 ps at FF at ``_11947_/B``: on the extracted wires it
+is higher at FF than at SS. Its slew there comes mostly from the wire, which
+is the same at both corners, while the loads' pin capacitance is about 17%
+higher in the FF Liberty files than in the SS ones (``NAND2x1`` input B
+1.081 against 0.924 fF). The repair round repairs slew only above
+320 x (1 - 10%) = 288 ps, so this net is left as it is, and the full reroute
+that follows draws its wires again.
+
 What the flow does after its last slew repair
 ---------------------------------------------
 
@@ -57,8 +68,10 @@ not whether the bound was reached.
 Not found
 ---------
 
-Why the other machines' layouts read 12 pins over at FF on this net while
-``release_s15`` passed was not found: their databases were not available
-here, and ``chk34`` had not reached the stages after the repair round. The
-report names no SS item, although the same pins read higher slews at SS than
-at FF on every database probed here; that was not explained either.
+Why the other machines' final layouts read 12 pins over at FF on this net
+while ``release_s15`` passed was not found: their databases were not
+available here, and ``chk34`` had not passed the ECO stage's reroute when
+this record was written. What was seen is a net 33 ps under the limit at FF,
+and 21 ps over the repair round's threshold, before a reroute that no slew
+check follows. That the report names no SS item fits the extracted net
+reading higher at FF than at SS.
