@@ -44,10 +44,12 @@ On the route stage's database with its extraction (``5_3_fillcell.odb``,
 ``5_4_routed.spef``: the wires of detailed routing's first pass, which the
 ECO stage's repair round reads), in the same probe, the net reads 263.5 ps
 (rise) at SS and 267.1 ps at FF at ``_11947_/B``: on the extracted wires it
-is higher at FF than at SS. Its slew there comes mostly from the wire, which
-is the same at both corners, while the loads' pin capacitance is about 17%
-higher in the FF Liberty files than in the SS ones (``NAND2x1`` input B
-1.081 against 0.924 fF). The repair round repairs slew only above
+is higher at FF than at SS. Its slew there comes from the wire: the
+driver's output reads 107.3 ps at SS and 33.3 ps at FF (rise), its far loads
+263.5 and 267.1 ps. The wire is the same at both corners (16.3 fF), while
+the loads' pin capacitance is higher in the FF Liberty files (38.5 to
+69.3 fF in all, against 33.7 to 59.0 fF at SS; ``NAND2x1`` input B 1.081
+against 0.924 fF). The repair round repairs slew only above
 320 x (1 - 10%) = 288 ps, so this net is left as it is, and the full reroute
 that follows draws its wires again.
 
