@@ -572,6 +572,14 @@ SoC:
      - ``release_s15``'s sign-off and ``signoff run --release`` ended in
        SIGNOFF PASS, and its project checks passed (``runs/release_s15.rst``)
      - none
+   * - slew at FF on rebuilds
+     - ``make signoff`` of 4124e85 rebuilt on two other machines read 12
+       pins over the 0.32 ns slew limit at FF, worst 0.3298 ns at
+       ``u_seqgen/_11947_/B``, listed as a miss in ``signoff/pending``;
+       ``release_s15`` passed (``runs/slew_s17.rst``)
+     - a rebuilt block can reach the SoC with a few data pins up to about
+       10 ps over the slew limit at FF; the views of ``release_s15`` are not
+       affected
    * - hold margin
      - +6.2 ps at FF in ``release_s15``, closed with 8 ps of hold
        uncertainty and 0 ps minimum delays
