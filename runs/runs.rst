@@ -539,7 +539,7 @@ from sign-off. Blank cells were not measured in that run.
      - 2,879 tree-stage hold buffers
      -
      -
-     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there; later stages not recorded
+     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there, 267.1 ps at FF on the route stage's extraction and 303.8 ps at FF after the ECO reroute (the design's worst slew); 1,052,316 um of wire against ``release_s15``'s 1,052,302 um; swaps, flavours and sign-off not recorded
    * - ``acc_checks``
      - a617272 (RTL of dc04f27)
      - ``signoff run --only lock,design,bench,coverage,mutants``, ``make synth``, ``--only gatesim,size`` and ``--early`` on the synthesized netlist; no layout

@@ -53,6 +53,17 @@ against 0.924 fF). The repair round repairs slew only above
 320 x (1 - 10%) = 288 ps, so this net is left as it is, and the full reroute
 that follows draws its wires again.
 
+After the ECO stage's full reroute (``5_4_repaired.odb`` with the ECO
+stage's own extraction ``5_4_repaired.spef``, 17:52 UTC, 0 router
+violations, 1,052,316 um of wire against ``release_s15``'s 1,052,302 um), the
+same probe reads the net at 294.5 ps at SS and 303.8 ps at FF (rise, at
+``_11947_/B``), and it holds the worst slew of the whole database at both
+corners: 16.2 ps under the limit at FF on the flow's extraction, where the
+other machines' sign-off read 0.3298 ns. The reroute took it from 267.1 to
+303.8 ps at FF, after the repair round had left it. The wire length shows
+that ``chk34`` no longer agrees with ``release_s15`` after the repair round;
+where they first part was not traced.
+
 What the flow does after its last slew repair
 ---------------------------------------------
 
@@ -72,8 +83,9 @@ Not found
 
 Why the other machines' final layouts read 12 pins over at FF on this net
 while ``release_s15`` passed was not found: their databases were not
-available here, and ``chk34`` had not passed the ECO stage's reroute when
-this record was written. What was seen is a net 33 ps under the limit at FF,
-and 21 ps over the repair round's threshold, before a reroute that no slew
-check follows. That the report names no SS item fits the extracted net
+available here, and ``chk34``'s swaps, register flavours and sign-off had
+not run when this record was written. What was seen is a net 33 ps under the
+limit at FF, under the repair round's threshold, before a reroute that took
+it to 16.2 ps under the limit on the flow's extraction, with no slew check
+after it. That the report names no SS item fits the extracted net
 reading higher at FF than at SS.
