@@ -532,7 +532,7 @@ from sign-off. Blank cells were not measured in that run.
      - XCHECK PASS, ``scan_out`` at 0 in 454 cycles; without the tie XCHECK FAIL, 454 errors (``scan_out`` floating)
    * - ``chk34``
      - 4124e85
-     - ``make signoff`` in a fresh clone at a new path, on another machine; probes on its placed and tree-stage databases
+     - ``make signoff`` in a fresh clone at a new path, on another machine; probes on its placed, tree-stage, route-stage and rerouted ECO databases
      -
      -
      -

@@ -61,7 +61,7 @@ The project's own checks in the same run: floorplan 10 of 10 (density 51.97% of 
 - The clock check judges every timed register pair on the timer's own setup and hold checks with the data delays set to 0 (`runs/skew_pairs_s14.rst`). Pairs under a multicycle exception read their extra cycles as slack and are not measured. The skew report's hold figure, which counts the common path's credit against its pair, reads -47.2 ps at SS and is printed, not judged.
 - The ECO stage's repair round reads its estimates 18.7 ps worse than the extraction of its result (-19.4 ps against -0.7 ps). The error lies in the routed paths of long nets, which no per-um wire figure follows (`runs/wire_rc.rst`).
 - The ECO stage routes the whole block again after its repair round (`ECO_ROUTE = all`), because routing only the changed nets stopped twice with DRT-1231 on untouched pins (`runs/route_s9.rst`).
-- `make signoff` of 4124e85 rebuilt from a clean checkout on two machines other than `release_s15`'s failed the slew items at FF: 12 pins over in each of the three modes, worst `u_seqgen/_11947_/B` 0.3298 ns and `u_seqgen/_11948_/A2` 0.3295 ns against 0.32 ns. They stand in `signoff/pending` as misses, so such a rebuild ends in SIGNOFF OPEN, not PASS; a rebuild that passes them, as `release_s15` did, fails on the rows themselves, since the sign-off judges a pending row under which nothing fails as a failure. The cause was not found. On the extracted wires that the ECO stage's repair round reads, that net (84 loads) reads 267.1 ps at FF and 263.5 ps at SS in run `chk34`, under the round's threshold of 288 ps (a 10% margin); the full reroute took it to 303.8 ps at FF, the worst slew of that database, and no stage after the round (full reroute, flavour swaps, register flavours) checks slew; the swaps are also bounded by wall-clock minutes (`runs/slew_s17.rst`). A rebuild of 4124e85 in a new path on another machine (run `chk34`) agreed with `release_s15` through global route (2,879 tree-stage hold buffers, global route repair from -47.3 to -5.1 ps); its later stages were not compared.
+- `make signoff` of 4124e85 rebuilt from a clean checkout on two machines other than `release_s15`'s failed the slew items at FF: 12 pins over in each of the three modes, worst `u_seqgen/_11947_/B` 0.3298 ns and `u_seqgen/_11948_/A2` 0.3295 ns against 0.32 ns. They stand in `signoff/pending` as misses, so such a rebuild ends in SIGNOFF OPEN, not PASS; a rebuild that passes them, as `release_s15` did, fails on the rows themselves, since the sign-off judges a pending row under which nothing fails as a failure. The cause was not found. On the extracted wires that the ECO stage's repair round reads, that net (84 loads) reads 267.1 ps at FF and 263.5 ps at SS in run `chk34`, under the round's threshold of 288 ps (a 10% margin); the full reroute took it to 303.8 ps at FF, the worst slew of that database, and no stage after the round (full reroute, flavour swaps, register flavours) checks slew; the swaps are also bounded by wall-clock minutes (`runs/slew_s17.rst`). A rebuild of 4124e85 in a new path on another machine (run `chk34`) agreed with `release_s15` through global route (2,879 tree-stage hold buffers, global route repair from -47.3 to -5.1 ps); after the ECO stage's reroute its wire length differs from `release_s15`'s (1,052,316 against 1,052,302 um), and where the two part was not traced.
 - That the layout does not depend on the checkout path was shown on two clones of an earlier flow, which agreed byte for byte through detailed routing (`runs/path_dependence.rst`). No two builds of the current flow from different paths were compared.
 - The design is 2.6 times the planned 55,000 cells at `LANES` = 2. The specification, section Size and LANES, gives the figures.
 - The Booth and carry-save functions are repeated in five modules, and `scripts/wire_rc_timing.tcl` repeats the terminal listing of `flow/eco_repair.tcl` (`duplicates`), as does the choice of each local tree's followed register between `flow/eco_clock.tcl` and `flow/post_clock.tcl`, and the session opening of `flow/eco_fix.tcl` that of `flow/eco_swap.tcl`. They are not shared, since they are inputs of the stages that `release_s15` built.
