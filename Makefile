@@ -11,7 +11,15 @@ ROUTE_CORES ?= 6
 # estimated, which left -5.8 and -16.1 ps at a margin of 15.
 ECO_SETUP_MARGIN ?= 30
 ECO_HOLD_MARGIN ?= 10
-ECO_SLEW_MARGIN ?= 10
+# The round reads the wires of the route stage's first pass, and the full
+# reroute after it lengthens them: in chk34, nets of u_seqgen that it left
+# alone went from 240 to 280 ps at FF (16%), and a net that read 267 ps there
+# read 304 ps after the reroute and 299 ps in the sign-off of that database,
+# while rebuilds of the same commit elsewhere read 330 ps at sign-off against
+# the limit of 320 ps (runs/slew_s17.rst). At 30% the round repairs every net
+# above 224 ps. Capacitance keeps its margin of 10%.
+ECO_SLEW_MARGIN ?= 30
+ECO_CAP_MARGIN ?= 10
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_PORT_FANOUT_BUFFER ?= BUFx12f_ASAP7_75t_L
 # all: the router routes every net again on the kept guides (changed: only the
@@ -33,7 +41,7 @@ ECO_HOLD_SWAP_MARGIN ?= 5
 # flavours after the ECO stage (flow/eco_fix.tcl)
 ECO_FIX_MARGIN ?= 15
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_FANOUT_BUFFER=$(ECO_PORT_FANOUT_BUFFER) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_FANOUT_BUFFER=$(ECO_PORT_FANOUT_BUFFER) \
 	ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) ECO_MAX_MINUTES=$(ECO_MAX_MINUTES) ECO_ROUTE=$(ECO_ROUTE) \
 	ECO_HOLD_SWAP_MARGIN=$(ECO_HOLD_SWAP_MARGIN)
 FIX_SETTINGS = ECO_FIX_MARGIN=$(ECO_FIX_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

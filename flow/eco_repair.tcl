@@ -139,8 +139,9 @@ foreach port [all_inputs] {
     }
 }
 
-# slew and capacitance on the extracted wires, with a margin to the limits
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# slew and capacitance on the extracted wires, with margins to the limits
+# (percent): the slew margin covers the reroute that follows (Makefile)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_slack "after design repair"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

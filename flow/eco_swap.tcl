@@ -10,13 +10,17 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# worst over both corners: setup at the slow one, hold at the fast one
+# worst over both corners: setup at the slow one, hold at the fast one; and
+# the worst slew and capacitance on the extracted wires of the reroute, which
+# no stage after this one repairs
 proc report_slack {tag} {
     foreach check {max min} name {setup hold} {
         puts "eco $tag $name:"
         report_worst_slack -$check -digits 1
         report_tns -$check -digits 1
     }
+    puts "eco $tag slew and capacitance:"
+    report_check_types -max_slew -max_capacitance -digits 1
 }
 
 proc worst_slack {min_max} {
