@@ -16,7 +16,7 @@ ECO_HOLD_MARGIN ?= 10
 # alone went from 240 to 280 ps at FF (16%), and a net that read 267 ps there
 # read 304 ps after the reroute and 299 ps in the sign-off of that database,
 # while rebuilds of the same commit elsewhere read 330 ps at sign-off against
-# the limit of 320 ps (runs/slew_s17.rst). At 30% the round repairs every net
+# the limit of 320 ps (runs/slew_s18.rst). At 30% the round repairs every net
 # above 224 ps. Capacitance keeps its margin of 10%.
 ECO_SLEW_MARGIN ?= 30
 ECO_CAP_MARGIN ?= 10
