@@ -10,14 +10,17 @@ configured over AXI4-Lite on its north edge. What happens at the ports is
 specified in the Caserta-CEQ interface document, and the design itself in
 the Caserta-CEQ specification.
 
-The hand-off views in ``views/`` are those of run ``release_s15``
-(``runs/release_s15.rst``): a ``make views`` from a clean checkout of commit
-31ac499 with an empty build folder, on the RTL of commit e5b231a, whose
-``make signoff`` at commit a580028 ended in SIGNOFF PASS. The views check,
-the domain report and the layer report ran on its final database
-(``runs/reports_release_s15.rst``). Every measured figure below names the
-run that made it. Constraint values are those of the constraint files and
-are not measurements.
+The hand-off views in ``views/`` are those of run ``slew_s18``
+(``runs/slew_s18.rst``): the ``make views`` of its ``make signoff`` of
+commit ecb2f4c, on the RTL of commit e5b231a, committed at b9b5896. The
+views check ran on its final database and views and passed. The figures
+below that name ``release_s15`` (release 1.2, ``runs/release_s15.rst``,
+``runs/reports_release_s15.rst``) were measured on that run's database and
+views and were not measured again on ``slew_s18``'s, whose ECO stage and
+later stages differ; its stages up to route are those of a rebuild of the
+same inputs. Every measured figure below names the run that made it.
+Constraint values are those of the constraint files and are not
+measurements.
 
 Clocks
 ------
@@ -441,12 +444,14 @@ Hand-off views
 ``make views`` writes the views from the final database into ``build/views``,
 each in an OpenROAD session of its own (``scripts/write_view.tcl``). The LEF
 and the three Liberty views kept in ``views/`` were committed from run
-``release_s15`` (commit a580028), and the sign-off's ``rebuilt`` group,
-which compares the views of every ``make signoff`` with the committed ones,
-passed 4 of 4 items in that run. The other files stay in the build. ``make
-check-views`` compares the views with the final database and with the
-sign-off's port timing. On the database and views of ``release_s15`` it
-passed 1,919 items and left 397 arcs not compared.
+``slew_s18`` (commit b9b5896). The sign-off's ``rebuilt`` group compares the
+views of every ``make signoff`` with the committed ones, Liberty figures
+within 1%; in ``slew_s18`` it failed 3 of 4 items against the views of
+``release_s15`` that were committed then, and the ``signoff run --release``
+that followed compared it with its own. The other files stay in the build.
+``make check-views`` compares the views with the final database and with
+the sign-off's port timing. On the database and views of ``slew_s18`` it
+passed 1,919 items and left 397 arcs not compared, as on ``release_s15``'s.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +511,8 @@ The timing views carry these caveats:
   and a timer uses that arc for hold as well. The hold check of a path from
   a block output must therefore start from the output's figure in
   ``ceq_<corner>_output_min.csv``, never from the arc.
-- The hold margin of the block is small. Its worst hold slack is +6.2 ps at
-  FF in every mode (``release_s15``), closed with 8 ps of hold uncertainty
+- The hold margin of the block is small. Its worst hold slack is +8.0 ps at
+  FF in every mode (``slew_s18``), closed with 8 ps of hold uncertainty
   and the 0 ps minimum delays above.
   The SoC must keep its own hold uncertainty on the paths to and from the
   block's ports. Whether the models fold the block's uncertainty into their
@@ -569,24 +574,26 @@ SoC:
      - State
      - Effect at the SoC
    * - release bar
-     - ``release_s15``'s sign-off and ``signoff run --release`` ended in
-       SIGNOFF PASS, and its project checks passed (``runs/release_s15.rst``)
+     - ``slew_s18``'s sign-off failed only ``rebuilt`` (the views of
+       release 1.2) and three stale pending rows, and its project checks
+       passed; with its views committed and the rows removed,
+       ``signoff run --release`` ended in SIGNOFF PASS
+       (``runs/slew_s18.rst``)
      - none
-   * - slew at FF on rebuilds
-     - ``make signoff`` of 4124e85 rebuilt on two other machines read 12
-       pins over the 0.32 ns slew limit at FF, worst 0.3298 ns at
-       ``u_seqgen/_11947_/B``, listed as a miss in ``signoff/pending``;
-       ``release_s15`` passed (``runs/slew_s17.rst``)
-     - a rebuilt block can reach the SoC with a few data pins up to about
-       10 ps over the slew limit at FF; the views of ``release_s15`` are not
-       affected
+   * - slew on rebuilds
+     - rebuilds of one commit on different machines read different slews
+       at sign-off (0.3298 and 0.2995 ns at FF on one net of 4124e85);
+       ``slew_s18``'s worst is 0.2336 ns at FF, after the ECO stage's
+       repair round moved to a 30% slew margin; no rebuild of ecb2f4c on
+       another machine was run (``runs/slew_s18.rst``)
+     - none known for these views
    * - hold margin
-     - +6.2 ps at FF in ``release_s15``, closed with 8 ps of hold
+     - +8.0 ps at FF in ``slew_s18``, closed with 8 ps of hold
        uncertainty and 0 ps minimum delays
      - the SoC must keep its own hold uncertainty on the block's ports
    * - ``scan_out`` after reset
-     - 8 of 8 bits unknown after reset on the hand-off netlist of
-       ``release_s15``, since the last flop of each chain is a data register
+     - 8 of 8 bits unknown after reset on the hand-off netlists of
+       ``release_s15`` and ``slew_s18``, since the last flop of each chain is a data register
        without reset
      - ``scan_out`` is unknown in a four-state simulation of the SoC until
        the chain ends are written or shifted. Nothing reads it in

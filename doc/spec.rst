@@ -2327,8 +2327,11 @@ every stage at the same thread counts, also meets them.
      - worst over the func, shift and capture modes
 
 Slew and capacitance are repaired to 90% of their limits at every stage
-(``SLEW_MARGIN``, ``CAP_MARGIN``, ``ECO_SLEW_MARGIN``), since placement and
-global-route estimates read the slew of long nets low.
+(``SLEW_MARGIN``, ``CAP_MARGIN``, ``ECO_CAP_MARGIN``), since placement and
+global-route estimates read the slew of long nets low, except slew in the
+ECO stage's repair round, which is repaired to 70% (``ECO_SLEW_MARGIN``):
+the round reads the wires of the route stage's first pass, and the full
+reroute after it lengthens nets.
 
 Size and LANES
 ==============

@@ -539,7 +539,27 @@ from sign-off. Blank cells were not measured in that run.
      - 2,879 tree-stage hold buffers
      -
      -
-     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there, 267.1 ps at FF on the route stage's extraction and 303.8 ps at FF after the ECO reroute (the design's worst slew); 1,052,316 um of wire against ``release_s15``'s 1,052,302 um; swaps, flavours and sign-off not recorded
+     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there, 267.1 ps at FF on the route stage's extraction and 303.8 ps at FF after the ECO reroute (the design's worst slew); 1,052,316 um of wire against ``release_s15``'s 1,052,302 um; then (in the next session, from its kept databases) its last extractions, ``make finish`` (setup -4.1 to +9.0 ps on the flow's extraction, 3 register flavours) and ``signoff run --only electrical``: passed, worst slew ``u_seqgen/_11947_/B`` 0.2995 ns at FF, 0.2907 ns at SS
+   * - ``slew_s18``
+     - ecb2f4c (RTL of e5b231a); stages through route taken from ``chk34``, whose stage hashes match; views, pending rows and figures committed at b9b5896
+     - ``make signoff``: the ECO stage with a slew margin of 30% and every stage after it, the views, the whole sign-off and the project's checks
+     - 124,785 in the size check, 140,561 placed
+     - +7.2 at sign-off (-19.8 on the repair round's estimates, -4.4 extracted after the reroute and 76 swaps, +7.0 after 4 register flavours)
+     - 0.0
+     - +8.0 at FF at sign-off; 2,879 hold buffers in the tree stage, 248 in the repair round
+     - 0
+     - 0 router violations after the ECO's reroute; DRC 3 of 3
+     - SIGNOFF FAIL on ``rebuilt`` (the committed views were ``release_s15``'s) and on the three stale pending slew rows, every electrical item passed (worst slew 0.2336 ns at FF, 0.2430 ns at SS); 27 groups passed and every project check; repair round: 124 buffers in 89 nets on slew; 100.8 mW
+   * - ``release_s18``
+     - b9b5896 (views of ``slew_s18``, no pending row)
+     - ``signoff run --release`` on ``slew_s18``'s build
+     - 140,561 placed
+     - +7.2 at sign-off
+     -
+     - +8.0 at FF
+     -
+     - DRC 3 of 3
+     - SIGNOFF PASS, 30 groups (release 1.3); ``rebuilt`` 4 of 4, ``electrical`` 19 of 19, ``record`` 18 of 18
    * - ``acc_checks``
      - a617272 (RTL of dc04f27)
      - ``signoff run --only lock,design,bench,coverage,mutants``, ``make synth``, ``--only gatesim,size`` and ``--early`` on the synthesized netlist; no layout
@@ -642,8 +662,8 @@ from sign-off. Blank cells were not measured in that run.
      - SIGNOFF PASS, 29 groups; clock check 36.5 / -32.5 ps at SS over every timed pair (pass in all four readings); 100.8 mW at TT; scan_en timed in capture mode
 
 The runs that have a record of their own are ``place_run1``, ``place_s2``,
-``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``xcheck_s17``, ``chk34``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``float_s16``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13``, ``skew_pairs_s14``, ``release_s14``, ``route_s15``, ``bench_s15`` and ``release_s15`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks`` and ``float_s16``, ``runs/slew_s17.rst`` for ``chk34``, otherwise ``runs/NAME.rst``). The
-picture ``runs/layout_release_s15.png`` is from ``release_s15``, ``runs/layout_release_s14.png`` from ``release_s14``, ``runs/layout_release_s13.png`` from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
+``route_s4``, ``place_s5``, ``route_s7``, ``signoff_s7``, ``power_figures``, ``gds_s7``, ``synth_names``, ``cts_balance``, ``route_s8``, ``signoff_s8``, ``views_s8``, ``views2_s8``, ``domains_route_s8``, ``layers_route_s8``, ``route_s9``, ``signoff_s9``, ``signoff2_s9``, ``release_s9``, ``views_s9``, ``reports_route_s9``, ``xcheck_s9``, ``xcheck_s17``, ``chk34``, ``slew_s18``, ``release_s18``, ``mutant_94``, ``clean_s10``, ``holdswap_s10``, ``clock_trace_s9``, ``release_s11``, ``reports_release_s11``, ``floorplan_s11``, ``wire_rc``, ``float_accuracy``, ``acc_checks``, ``float_s16``, ``cts_two_part``, ``path_dependence``, ``dev_s12``, ``cts_s13``, ``release_s13``, ``skew_pairs_s14``, ``release_s14``, ``route_s15``, ``bench_s15`` and ``release_s15`` (``runs/route_s7.rst``, ``runs/signoff_route_s7.rst``, ``runs/gds_shapes.rst``, ``runs/signoff_route_s8.rst``, ``runs/views_route_s8.rst`` for both views runs, ``runs/signoff_route_s9.rst`` for the three sign-off runs of ``route_s9``, ``runs/views_route_s9.rst`` for ``views_s9``, ``runs/xcheck_netlist.rst`` for ``xcheck_s9``, ``runs/clean_s10.rst`` for ``holdswap_s10``, ``runs/cts_balance.rst`` for ``clock_trace_s9``, ``runs/reports_release_s11.rst`` for ``floorplan_s11``, ``runs/float_accuracy.rst`` for ``acc_checks`` and ``float_s16``, ``runs/slew_s17.rst`` and ``runs/slew_s18.rst`` for ``chk34``, ``runs/slew_s18.rst`` for ``release_s18``, otherwise ``runs/NAME.rst``). The
+picture ``runs/layout_slew_s18.png`` is from ``slew_s18``, ``runs/layout_release_s15.png`` from ``release_s15``, ``runs/layout_release_s14.png`` from ``release_s14``, ``runs/layout_release_s13.png`` from ``release_s13``, ``runs/layout_dev_s12.png`` from ``dev_s12``, ``runs/layout_release_s11.png`` from ``release_s11``, ``runs/layout_routed.png`` from ``route_s9``, ``runs/layout_clean_s10.png`` from ``clean_s10``, and ``runs/layout_placed.png`` from ``place_s6``, drawn by
 ``make picture``. Runs ``route_s2`` and ``cts_s3`` were made with
 ``SETUP_SLACK_MARGIN=-450`` (``-400``) and ``SKIP_LAST_GASP=1`` on make's
 command line, so that the flow skipped setup repair of paths that only an RTL
