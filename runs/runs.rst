@@ -539,7 +539,7 @@ from sign-off. Blank cells were not measured in that run.
      - 2,879 tree-stage hold buffers
      -
      -
-     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there, 267.1 ps at FF on the route stage's extraction and 303.8 ps at FF after the ECO reroute (the design's worst slew); 1,052,316 um of wire against ``release_s15``'s 1,052,302 um; then (in the next session, from its kept databases) its last extractions, ``make finish`` (setup -4.1 to +9.0 ps on the flow's extraction, 3 register flavours) and ``signoff run --only electrical``: passed, worst slew ``u_seqgen/_11947_/B`` 0.2995 ns at FF, 0.2907 ns at SS
+     - agrees with ``release_s15`` through global route (its repair -47.3 to -5.1 ps); ``u_seqgen/net20967`` (84 loads) at 126.5 ps at SS and 91.8 ps at FF there, 267.1 ps at FF on the route stage's extraction and 303.8 ps at FF after the ECO reroute (the design's worst slew); 1,052,316 um of wire against ``release_s15``'s 1,052,302 um; then (later, from its kept databases) its last extractions, ``make finish`` (setup -4.1 to +9.0 ps on the flow's extraction, 3 register flavours) and ``signoff run --only electrical``: passed, worst slew ``u_seqgen/_11947_/B`` 0.2995 ns at FF, 0.2907 ns at SS
    * - ``slew_s18``
      - ecb2f4c (RTL of e5b231a); stages through route taken from ``chk34``, whose stage hashes match; views, pending rows and figures committed at b9b5896
      - ``make signoff``: the ECO stage with a slew margin of 30% and every stage after it, the views, the whole sign-off and the project's checks

@@ -9,8 +9,8 @@ worst ``u_seqgen/_11947_/B`` 0.3298 ns against the Liberty limit of
 chk34 to the end
 ----------------
 
-``chk34`` had stopped in the ECO stage's last extraction when its session
-ended; its databases were kept. The two extractions of its ``5_route.odb``
+``chk34`` had been stopped in the ECO stage's last extraction; its
+databases were kept. The two extractions of its ``5_route.odb``
 were run again by hand with the Makefile's command lines, then
 ``make finish`` (the register flavours: setup -4.1 to +9.0 ps on the flow's
 extraction, 3 registers), then ``signoff run signoff/ceq.toml --only
